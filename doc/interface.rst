@@ -391,7 +391,20 @@ appears, whatever ``rec_ready`` is. Commands come at most one per cycle, so
 the window never sees a read and a write together.
 
 After the last record of a frame that passed its header checks, the decoder
-makes one frame report. A frame with no record reports a count of 0.
+makes one frame report. A frame with no record reports a count of 0. The
+report's first number and count are those of the records the frame actually
+sent. A frame that ends short of its IPv4 total length plus 18 bytes is
+reported not ok once any of its records may have left, and is dropped
+silently only if it ends before its header checks are done.
+
+The SPH message count is not used: the walk is bounded by the UDP length. A
+continuation that the end of its payload cuts off again is skipped, counted in
+``SPLIT_LOST``, and not saved.
+
+The output queue holds four records. When it is full, the newest live record
+is dropped at its notice stage, so no notice goes out for it, and ``DROPS``
+counts it. ``cfg_valid`` is low for at least one cycle between two requests,
+and ``cfg_rvalid`` comes at least one cycle after ``cfg_ready``.
 
 Context
 ~~~~~~~

@@ -1,5 +1,7 @@
 package walhalla_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   // record kinds
   localparam logic [3:0] KIND_MESSAGE = 4'd1;
   localparam logic [3:0] KIND_GAP = 4'd2;
