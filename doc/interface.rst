@@ -403,8 +403,17 @@ continuation that the end of its payload cuts off again is skipped, counted in
 
 The output queue holds four records. When it is full, the newest live record
 is dropped at its notice stage, so no notice goes out for it, and ``DROPS``
-counts it. ``cfg_valid`` is low for at least one cycle between two requests,
-and ``cfg_rvalid`` comes at least one cycle after ``cfg_ready``.
+counts it.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+The configuration bridge drives one request at a time to each target on
+``clk_core``. It holds ``cfg_valid`` and the request until ``cfg_ready``,
+lowers ``cfg_valid`` in the next cycle, and waits for ``cfg_rvalid``. A
+target answers with exactly one ``cfg_rvalid`` for each request, writes
+included, in the cycle of ``cfg_ready`` or later. The decoder answers one
+cycle after ``cfg_ready`` at the earliest, the arbiter in the same cycle.
 
 Context
 ~~~~~~~
@@ -512,7 +521,20 @@ Top registers
      - ``LANE_DROPS`` n
      - RO, core side
      - 0
-     - frames of lane n truncated at a full lane FIFO
+     - frames of lane n truncated or lost whole at a full lane FIFO
+
+Offsets 0x014 to 0x01C and 0x030 to 0xFFF, the pages 0x5000 to 0x7FFF and
+everything from 0xA000 up answer ERROR. ``ahb_haddr[31:16]`` is not decoded.
+Writes to read-only registers are ignored and answered OKAY. A top register
+read right after a write to it returns the new value.
+
+A frame whose first word meets a full FIFO is lost whole. The write side
+counts truncated and lost frames and passes the count to the core side as a
+Gray code, so ``LANE_DROPS`` counts both. The bridge answers ``LANE_DROPS``
+itself and gives ERROR until ``STATUS[0]`` is set. A core reset clears the
+counters, a PHY reset does not. While the decoders sweep after a core reset,
+the lane FIFOs fill and drop frames, so ``LANE_DROPS`` usually reads a few
+frames right after the reset.
 
 Decoder registers
 ~~~~~~~~~~~~~~~~~
