@@ -1,0 +1,136 @@
+include = "signoff/arb_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/arb_top/synth.v"
+odb = "build/arb_top/final.odb"
+gds = "build/arb_top/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/arb_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/arb_top_shift.sdc"]
+
+# macros
+[[macro]]
+name = "rx_phy"
+lef = "views/rx_phy.lef"
+lib = { slow = "views/rx_phy_ss.lib", typical = "views/rx_phy_tt.lib", fast = "views/rx_phy_ff.lib" }
+model = ["tb/rx_phy_model.sv"]
+
+[[macro]]
+name = "line_decoder"
+lef = "build/arb_top/views/line_decoder.lef"
+gds = "build/line_decoder/final.gds"
+lib = { slow = "build/arb_top/views/line_decoder_ss.lib", typical = "build/arb_top/views/line_decoder_tt.lib", fast = "build/arb_top/views/line_decoder_ff.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ports beyond the locked budgets
+[[timing.port]]
+name = "rst_ahb_n"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.analog_port]]
+name = ["phy_rx_p*", "phy_rx_n*", "phy_refclk_p", "phy_refclk_n"]
+reason = "serial lane and reference clock inputs wired straight to the phy receivers, with no clock of the block"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched during layout, so the netlist shifts only with scan_en high"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_phy_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through reset_sync in every clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ahb_n"]
+to = ["u_reset_sync_ahb.async_stage*"]
+modes = ["func"]
+reason = "the bus reset clears the core side through its own reset_sync in clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_phy_n", "rst_ahb_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers and the tester drives the resets on the shift clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lock"]
+reason = "phy lane lock is asynchronous to every clock and passes sync_bit in clk_core and clk_ahb"
+
+# synthesis names the lane fifo pointer registers after the sync_bit input net they drive
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo*.g_pointer_sync*.u_sync_*.d", "u_lane_fifo*.g_drop_sync*.u_sync_drop.d"]
+reason = "Gray-coded lane fifo pointers and truncation count, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo*.u_sync_request.d", "u_lane_fifo*.read_acknowledge"]
+reason = "lane fifo reset handshake, each level held until the other side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_fifo*.storage*"]
+reason = "lane fifo words are read only once the write pointer that covers them has passed its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo*.drop_request", "u_lane_fifo*.drop_acknowledge"]
+reason = "truncation interrupt handshake between the core and bus sides, each level held until seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request", "u_cfg_bridge.acknowledge", "core_ready"]
+reason = "configuration bridge request and acknowledge levels and the core ready status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.hold_*", "u_cfg_bridge.core_rdata", "u_cfg_bridge.core_error"]
+reason = "bridge address, write data and response are held until the synchronized request or acknowledge is seen"
