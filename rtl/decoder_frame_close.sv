@@ -66,9 +66,10 @@ module decoder_frame_close (
       have_fcs <= 1'b0;
       have_walk <= 1'b0;
     end else if (close) begin
-      have_header <= 1'b0;
-      have_fcs <= 1'b0;
-      have_walk <= 1'b0;
+      // a result of the next frame can arrive in the closing cycle
+      have_header <= header_result;
+      have_fcs <= fcs_done;
+      have_walk <= walk_finished;
     end else begin
       if (header_result) begin
         have_header <= 1'b1;
