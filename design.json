@@ -86,7 +86,7 @@
       "+test=failures",
       "+test=credits",
       "+test=resets",
-      "+test=reset_minimum",
+      "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+5",
       "+test=registers"
     ]
   },

@@ -525,7 +525,9 @@ Top registers
 
 Offsets 0x014 to 0x01C and 0x030 to 0xFFF, the pages 0x5000 to 0x7FFF and
 everything from 0xA000 up answer ERROR. ``ahb_haddr[31:16]`` is not decoded.
-Writes to read-only registers are ignored and answered OKAY. A top register
+Writes to read-only registers are ignored and answered OKAY. Inside a
+decoder or arbiter page, offsets that the tables below do not list read 0,
+ignore writes and answer OKAY. A top register
 read right after a write to it returns the new value.
 
 A frame whose first word meets a full FIFO is lost whole. The write side

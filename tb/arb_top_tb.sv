@@ -1,0 +1,1977 @@
+module arb_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import phy_bench_pkg::*;
+  import frame_model_pkg::*;
+  import record_check_pkg::*;
+
+  // register map
+  localparam logic [31:0] TOP_ID = 32'h0000;
+  localparam logic [31:0] TOP_STATUS = 32'h0004;
+  localparam logic [31:0] TOP_PHY_CTRL = 32'h0008;
+  localparam logic [31:0] TOP_IRQ_STATUS = 32'h000C;
+  localparam logic [31:0] TOP_IRQ_ENABLE = 32'h0010;
+  localparam logic [31:0] TOP_LANE_DROPS = 32'h0020;
+
+  localparam logic [31:0] DEC_PORT_BASE = 32'h000;
+  localparam logic [31:0] DEC_CHAN_EN_LOW = 32'h004;
+  localparam logic [31:0] DEC_CHAN_EN_HIGH = 32'h008;
+  localparam logic [31:0] DEC_FRAMES = 32'h010;
+  localparam logic [31:0] DEC_HDR_ERRORS = 32'h014;
+  localparam logic [31:0] DEC_FCS_ERRORS = 32'h018;
+  localparam logic [31:0] DEC_RECORDS = 32'h01C;
+  localparam logic [31:0] DEC_DROPS = 32'h020;
+  localparam logic [31:0] DEC_SPLIT_LOST = 32'h024;
+  localparam logic [31:0] DEC_TEMPLATE = 32'h100;
+  localparam logic [31:0] DEC_CHAN_BANK = 32'h200;
+
+  localparam logic [31:0] ARB_LINE_CTRL = 32'h000;
+  localparam logic [31:0] ARB_LINE_TIMEOUT = 32'h004;
+  localparam logic [31:0] ARB_CHANNEL_WAIT = 32'h008;
+  localparam logic [31:0] ARB_LINE_STATUS = 32'h00C;
+  localparam logic [31:0] ARB_COMMITS = 32'h010;
+  localparam logic [31:0] ARB_SQUASHES = 32'h014;
+  localparam logic [31:0] ARB_HOLDS = 32'h018;
+  localparam logic [31:0] ARB_DROPS = 32'h01C;
+  localparam logic [31:0] ARB_GAPS = 32'h020;
+  localparam logic [31:0] ARB_OVERLOADS = 32'h024;
+  localparam logic [31:0] ARB_REPLACEMENTS = 32'h028;
+  localparam logic [31:0] ARB_WITHDRAWS = 32'h02C;
+
+  function automatic logic [31:0] decoder_base(int decoder);
+    return 32'h1000 + 32'h1000 * decoder;
+  endfunction
+
+  function automatic logic [31:0] arbiter_base(int port);
+    return 32'h8000 + 32'h1000 * port;
+  endfunction
+
+  // clocks
+  real period_ns = 0.941;
+  int core_high_ps;
+  int core_low_ps;
+  logic clk_core = 1'b0;
+  logic clk_ahb = 1'b0;
+  longint cycle;
+  bit core_clock_hold;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_high_ps = int'(period_ns * 500.0);
+    core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
+    #0.35ns;
+    forever begin
+      if (core_clock_hold)
+        wait (!core_clock_hold);
+      clk_core = 1'b1;
+      #(core_high_ps * 1ps);
+      clk_core = 1'b0;
+      #(core_low_ps * 1ps);
+    end
+  end
+
+  initial begin
+    #0.2ns;
+    forever begin
+      clk_ahb = 1'b1;
+      #1ns;
+      clk_ahb = 1'b0;
+      #1ns;
+    end
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  longint core_released;
+
+  always @(posedge rst_core_n)
+    core_released = cycle;
+
+  // block ports
+  logic rst_core_n = 1'b0;
+  logic rst_ahb_n = 1'b0;
+  logic rst_phy_n = 1'b0;
+  logic ahb_hsel;
+  logic [31:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic ahb_irq;
+  logic rec0_valid;
+  logic [255:0] rec0_data;
+  logic rec0_ready;
+  logic rec0_credit;
+  logic rec1_valid;
+  logic [255:0] rec1_data;
+  logic rec1_ready;
+  logic rec1_credit;
+  logic [3:0] phy_rx_p = 4'b0101;
+  logic [3:0] phy_rx_n = 4'b1010;
+  logic phy_refclk_p = 1'b0;
+  logic phy_refclk_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  arb_top dut (
+    .clk_core(clk_core),
+    .clk_ahb(clk_ahb),
+    .rst_core_n(rst_core_n),
+    .rst_ahb_n(rst_ahb_n),
+    .rst_phy_n(rst_phy_n),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .ahb_irq(ahb_irq),
+    .rec0_valid(rec0_valid),
+    .rec0_data(rec0_data),
+    .rec0_ready(rec0_ready),
+    .rec0_credit(rec0_credit),
+    .rec1_valid(rec1_valid),
+    .rec1_data(rec1_data),
+    .rec1_ready(rec1_ready),
+    .rec1_credit(rec1_credit),
+    .phy_rx_p(phy_rx_p),
+    .phy_rx_n(phy_rx_n),
+    .phy_refclk_p(phy_refclk_p),
+    .phy_refclk_n(phy_refclk_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  ahb_master u_ahb (
+    .clk(clk_ahb),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hburst(ahb_hburst),
+    .hprot(ahb_hprot),
+    .hwdata(ahb_hwdata),
+    .hreadyout(ahb_hreadyout),
+    .hrdata(ahb_hrdata),
+    .hresp(ahb_hresp)
+  );
+
+  link_sink u_sink0 (
+    .clk(clk_core),
+    .cycle(cycle),
+    .valid(rec0_valid),
+    .data(rec0_data),
+    .ready(rec0_ready),
+    .credit(rec0_credit)
+  );
+
+  link_sink u_sink1 (
+    .clk(clk_core),
+    .cycle(cycle),
+    .valid(rec1_valid),
+    .data(rec1_data),
+    .ready(rec1_ready),
+    .credit(rec1_credit)
+  );
+
+  link_checker scoreboard[2];
+  line_model model[4];
+
+  // watchdog
+  real watchdog_us = 400.0;
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1us);
+    $display("MISS watchdog expired at %0t", $realtime);
+    $display("BENCH FAIL");
+    $finish(0);
+  end
+
+  traffic_source traffic;
+  int seed = 1;
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_lanes_idle(int settle = 120);
+    int guard;
+    guard = 0;
+    while (!(lane_idle(0) && lane_idle(1) && lane_idle(2) && lane_idle(3))) begin
+      @(posedge clk_core);
+      guard++;
+      if (guard > 200000) begin
+        miss("lanes never went idle");
+        break;
+      end
+    end
+    wait_cycles(settle);
+  endtask
+
+  task automatic wait_frame_sent(phy_frame frame);
+    while (frame.state == FRAME_QUEUED || frame.state == FRAME_SENDING)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_ready();
+    int guard;
+    guard = 0;
+    while (!(rec0_ready === 1'b1 && rec1_ready === 1'b1)) begin
+      @(posedge clk_core);
+      guard++;
+      if (guard > 5000) begin
+        miss("rec0_ready and rec1_ready never rose");
+        break;
+      end
+    end
+  endtask
+
+  // STATUS bit 0 rises once every decoder and arbiter has swept its SRAMs
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int guard;
+    status = '0;
+    for (guard = 0; guard < 400 && status[0] !== 1'b1; guard++)
+      u_ahb.read32(TOP_STATUS, status);
+    if (status[0] !== 1'b1)
+      miss("STATUS core ready never rose");
+  endtask
+
+  // configuration helpers that keep the reference decoders in step
+  task automatic set_template(int decoder, int template_number, int offsets[6]);
+    logic [31:0] word0;
+    logic [31:0] word1;
+    word0 = {2'b00, 6'(offsets[3]), 2'b00, 6'(offsets[2]), 2'b00, 6'(offsets[1]), 2'b00, 6'(offsets[0])};
+    word1 = {18'd0, 6'(offsets[5]), 2'b00, 6'(offsets[4])};
+    u_ahb.write32(decoder_base(decoder) + DEC_TEMPLATE + 8 * template_number, word0);
+    u_ahb.write32(decoder_base(decoder) + DEC_TEMPLATE + 8 * template_number + 4, word1);
+    for (int k = 0; k < 6; k++)
+      model[decoder].offsets[template_number][k] = offsets[k];
+  endtask
+
+  task automatic set_bank(int decoder, int channel, bit bank);
+    u_ahb.write32(decoder_base(decoder) + DEC_CHAN_BANK + 4 * channel, 32'(bank));
+    model[decoder].bank[channel] = bank;
+  endtask
+
+  task automatic check_decoder_counters(int decoder, string phase);
+    u_ahb.read_check(decoder_base(decoder) + DEC_FRAMES, model[decoder].frames, '1, $sformatf("%s decoder %0d FRAMES", phase, decoder));
+    u_ahb.read_check(decoder_base(decoder) + DEC_HDR_ERRORS, model[decoder].header_errors, '1, $sformatf("%s decoder %0d HDR_ERRORS", phase, decoder));
+    u_ahb.read_check(decoder_base(decoder) + DEC_FCS_ERRORS, model[decoder].fcs_errors, '1, $sformatf("%s decoder %0d FCS_ERRORS", phase, decoder));
+    u_ahb.read_check(decoder_base(decoder) + DEC_RECORDS, model[decoder].records, '1, $sformatf("%s decoder %0d RECORDS", phase, decoder));
+    u_ahb.read_check(decoder_base(decoder) + DEC_DROPS, 0, '1, $sformatf("%s decoder %0d DROPS", phase, decoder));
+    u_ahb.read_check(decoder_base(decoder) + DEC_SPLIT_LOST, model[decoder].split_lost, '1, $sformatf("%s decoder %0d SPLIT_LOST", phase, decoder));
+  endtask
+
+  task automatic check_arbiter_counters(int port, string phase);
+    u_ahb.read_check(arbiter_base(port) + ARB_COMMITS, scoreboard[port].messages, '1, $sformatf("%s arbiter %0d COMMITS", phase, port));
+    u_ahb.read_check(arbiter_base(port) + ARB_REPLACEMENTS, scoreboard[port].replacements, '1, $sformatf("%s arbiter %0d REPLACEMENTS", phase, port));
+    u_ahb.read_check(arbiter_base(port) + ARB_WITHDRAWS, scoreboard[port].withdraws, '1, $sformatf("%s arbiter %0d WITHDRAWS", phase, port));
+  endtask
+
+  task automatic read_register(input logic [31:0] address, output logic [31:0] value);
+    u_ahb.read32(address, value);
+  endtask
+
+  // resets
+  task automatic reset_all(realtime core_length = 14ns, int ahb_cycles = 6);
+    rst_core_n = 1'b0;
+    rst_phy_n = 1'b0;
+    @(posedge clk_ahb);
+    #0.1ns;
+    rst_ahb_n = 1'b0;
+    fork
+      begin
+        #(core_length);
+        rst_core_n = 1'b1;
+      end
+      begin
+        wait_cycles(6);
+        u_sink0.armed = 1'b1;
+        u_sink1.armed = 1'b1;
+      end
+      begin
+        #(core_length + 0.29ns);
+        rst_phy_n = 1'b1;
+      end
+      begin
+        repeat (ahb_cycles) @(posedge clk_ahb);
+        #0.1ns;
+        rst_ahb_n = 1'b1;
+      end
+    join
+    for (int d = 0; d < 4; d++)
+      model[d].reset();
+    scoreboard[0].new_epoch();
+    scoreboard[1].new_epoch();
+  endtask
+
+  task automatic core_reset(realtime length = 14ns);
+    #0.17ns;
+    rst_core_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+    for (int d = 0; d < 4; d++)
+      model[d].reset();
+    scoreboard[0].new_epoch();
+    scoreboard[1].new_epoch();
+  endtask
+
+  task automatic ahb_reset(int ahb_cycles = 6);
+    @(posedge clk_ahb);
+    #0.1ns;
+    rst_ahb_n = 1'b0;
+    repeat (ahb_cycles) @(posedge clk_ahb);
+    #0.1ns;
+    rst_ahb_n = 1'b1;
+  endtask
+
+  // the slave answers idle while rst_ahb_n is asserted
+  bit ahb_in_reset;
+
+  always @(posedge clk_ahb)
+    ahb_in_reset <= (rst_ahb_n === 1'b0);
+
+  always @(negedge clk_ahb)
+    if (ahb_in_reset && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_irq !== 1'b0))
+      miss($sformatf("during rst_ahb_n: hreadyout %b hresp %b irq %b", ahb_hreadyout, ahb_hresp, ahb_irq));
+
+  function automatic longint find_record(int port, int channel, int kind, int unsigned seq, int first_index);
+    for (int i = first_index; i < scoreboard[port].log.size(); i++)
+      if (scoreboard[port].log[i].data[245:240] == channel && scoreboard[port].log[i].data[255:252] == kind
+          && scoreboard[port].log[i].data[239:208] == seq)
+        return scoreboard[port].log[i].cycle;
+    return -1;
+  endfunction
+
+  task automatic arbiter_counter(int port, logic [31:0] offset, output int value);
+    logic [31:0] data;
+    u_ahb.read32(arbiter_base(port) + offset, data);
+    value = data;
+  endtask
+
+  task automatic run_workload();
+    int channels[4] = '{0, 5, 17, 63};
+    int packets = 300;
+    int lag = 18;
+    longint records;
+    longint cycles;
+    void'($value$plusargs("packets=%d", packets));
+    traffic.next_number[0][63] = 32'hFFFF_FFC0;
+    traffic.next_number[1][17] = 32'hFFFF_FF80;
+    u_sink0.target = 32;
+    u_sink1.target = 32;
+
+    for (int port = 0; port < 2; port++) begin
+      int lead;
+      int trail;
+      int carried_idle;
+      int history[$];
+      lead = port == 0 ? 0 : 3;
+      trail = port == 0 ? 1 : 2;
+      carried_idle = 0;
+      history = '{-1, -1};
+      for (int i = 0; i < packets; i++) begin
+        int channel;
+        byte_queue frame;
+        bit lose;
+        lose = i > 8 && i < packets - 4 && ($urandom % 7 == 0);
+
+        // a loss never takes a channel's first packet, which would synchronize the channel past it
+        if (lose) begin
+          int candidates[$];
+          foreach (channels[k])
+            if (channels[k] != history[history.size() - 1] && channels[k] != history[history.size() - 2]
+                && channels[k] inside {history})
+              candidates.push_back(channels[k]);
+          lose = candidates.size() > 0;
+          if (lose)
+            channel = candidates[$urandom % candidates.size()];
+        end
+        if (lose) begin
+          frame = traffic.uniform_frame(port, channel, random_range(1, 2));
+          void'(traffic.queue_frame(trail, frame, i == 0 ? lag : 0));
+          carried_idle += traffic.word_count(frame);
+          frame = traffic.uniform_frame(port, channel, random_range(5, 8));
+          void'(traffic.queue_frame(lead, frame, carried_idle));
+          void'(traffic.queue_frame(trail, frame));
+          carried_idle = 0;
+          i++;
+        end else begin
+          channel = channels[$urandom % 4];
+          frame = traffic.uniform_frame(port, channel, random_range(1, 8));
+          void'(traffic.queue_frame(lead, frame, carried_idle));
+          void'(traffic.queue_frame(trail, frame, i == 0 ? lag : 0));
+          carried_idle = 0;
+        end
+        history.push_back(channel);
+      end
+    end
+
+    wait_lanes_idle(400);
+    scoreboard[0].check_complete("workload");
+    scoreboard[1].check_complete("workload");
+    for (int d = 0; d < 4; d++)
+      check_decoder_counters(d, "workload");
+    check_arbiter_counters(0, "workload");
+    check_arbiter_counters(1, "workload");
+
+    records = 0;
+    cycles = 0;
+    scoreboard[0].drain_rate(records, cycles);
+    scoreboard[1].drain_rate(records, cycles);
+    if (cycles == 0) begin
+      miss("workload: no run of held records was released");
+      $display("FIGURE drain_records_per_kcycle 0");
+    end else begin
+      $display("held runs: %0d link records in %0d cycles", records, cycles);
+      $display("FIGURE drain_records_per_kcycle %0d", (records * 1000) / cycles);
+    end
+  endtask
+
+  task automatic wait_port_idle(int port, int settle = 120);
+    int guard;
+    guard = 0;
+    while (!(lane_idle(2 * port) && lane_idle(2 * port + 1))) begin
+      @(posedge clk_core);
+      guard++;
+      if (guard > 200000) begin
+        miss($sformatf("lanes of port %0d never went idle", port));
+        break;
+      end
+    end
+    wait_cycles(settle);
+  endtask
+
+  task automatic sync_channel(int port, int channel);
+    byte_queue frame;
+    frame = traffic.uniform_frame(port, channel, 1);
+    void'(traffic.queue_frame(2 * port, frame));
+    void'(traffic.queue_frame(2 * port + 1, frame));
+    wait_port_idle(port);
+  endtask
+
+  // keepalive traffic on one channel, on line A or on both lines
+  bit keepalive_on;
+
+  task automatic keepalive(int port, int channel, bit both_lines, int interval);
+    byte_queue frame;
+    while (keepalive_on) begin
+      frame = traffic.uniform_frame(port, channel, 1);
+      void'(traffic.queue_frame(2 * port, frame));
+      if (both_lines)
+        void'(traffic.queue_frame(2 * port + 1, frame));
+      wait_cycles(interval);
+    end
+  endtask
+
+  task automatic run_arbitration();
+    int mark;
+    int unsigned e;
+    int channel;
+    record_expect_t expected[$];
+    byte_queue frame;
+    byte_queue filler;
+    byte_queue ahead;
+    byte_queue later;
+    int old_count;
+    int new_count;
+    int holds;
+    int drops;
+    longint sent_cycle;
+    longint gap_cycle;
+    phy_frame handle;
+    logic [31:0] status;
+
+    // first record of a channel commits and sets the expected number
+    channel = 20;
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    frame = traffic.uniform_frame(0, channel, 1);
+    void'(traffic.queue_frame(1, frame));
+    wait_port_idle(0);
+    expected = {};
+    expected.push_back(expect_record(1, e, 0, 1, 0));
+    scoreboard[0].check_list("first record", channel, mark, expected);
+
+    // commit on line A, squash on line B
+    arbiter_counter(0, ARB_SQUASHES, old_count);
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    frame = traffic.uniform_frame(0, channel, 4);
+    void'(traffic.queue_frame(0, frame));
+    wait_port_idle(0);
+    void'(traffic.queue_frame(1, frame));
+    wait_port_idle(0);
+    expected = {};
+    for (int i = 0; i < 4; i++)
+      expected.push_back(expect_record(1, e + i, 0, 0, 0));
+    scoreboard[0].check_list("commit and squash", channel, mark, expected);
+    arbiter_counter(0, ARB_SQUASHES, new_count);
+    if (new_count - old_count != 4)
+      miss($sformatf("commit and squash: SQUASHES rose by %0d, expected 4", new_count - old_count));
+
+    // both lines offer one number in one cycle
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    frame = traffic.uniform_frame(0, channel, 3);
+    void'(traffic.queue_frame(0, frame));
+    void'(traffic.queue_frame(1, frame));
+    wait_port_idle(0);
+    expected = {};
+    for (int i = 0; i < 3; i++)
+      expected.push_back(expect_record(1, e + i, 0, 0, 0));
+    scoreboard[0].check_list("same cycle", channel, mark, expected);
+
+    // hold and drain
+    arbiter_counter(0, ARB_HOLDS, holds);
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    filler = traffic.uniform_frame(0, channel, 1);
+    ahead = traffic.uniform_frame(0, channel, 3);
+    void'(traffic.queue_frame(0, ahead));
+    wait_port_idle(0);
+    if (scoreboard[0].log.size() != mark)
+      miss("hold and drain: a record left before its filler");
+    arbiter_counter(0, ARB_HOLDS, new_count);
+    if (new_count - holds != 3)
+      miss($sformatf("hold and drain: HOLDS rose by %0d, expected 3", new_count - holds));
+    void'(traffic.queue_frame(1, filler));
+    wait_port_idle(0);
+    void'(traffic.queue_frame(1, ahead));
+    wait_port_idle(0);
+    expected = {};
+    expected.push_back(expect_record(1, e, 0, 1, 0));
+    for (int i = 1; i < 4; i++)
+      expected.push_back(expect_record(1, e + i, 0, 0, 1));
+    scoreboard[0].check_list("hold and drain", channel, mark, expected);
+
+    // window full, then beyond the window
+    arbiter_counter(0, ARB_HOLDS, holds);
+    arbiter_counter(0, ARB_DROPS, drops);
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    filler = traffic.uniform_frame(0, channel, 1);
+    ahead = traffic.uniform_frame(0, channel, 6);
+    void'(traffic.queue_frame(0, ahead));
+    wait_port_idle(0);
+    void'(traffic.queue_frame(1, filler));
+    wait_port_idle(0);
+    void'(traffic.queue_frame(1, ahead));
+    wait_port_idle(0);
+    expected = {};
+    expected.push_back(expect_record(1, e, 0, 1, 0));
+    for (int i = 1; i < 5; i++)
+      expected.push_back(expect_record(1, e + i, 0, 0, 1));
+    expected.push_back(expect_record(1, e + 5, 0, 1, 0));
+    expected.push_back(expect_record(1, e + 6, 0, 1, 0));
+    scoreboard[0].check_list("window full", channel, mark, expected);
+    arbiter_counter(0, ARB_HOLDS, new_count);
+    if (new_count - holds != 4)
+      miss($sformatf("window full: HOLDS rose by %0d, expected 4", new_count - holds));
+    arbiter_counter(0, ARB_DROPS, new_count);
+    if (new_count - drops != 2)
+      miss($sformatf("window full: DROPS rose by %0d, expected 2", new_count - drops));
+
+    // gap on both lines
+    arbiter_counter(0, ARB_GAPS, old_count);
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    void'(traffic.uniform_frame(0, channel, 1));
+    ahead = traffic.uniform_frame(0, channel, 1);
+    later = traffic.uniform_frame(0, channel, 1);
+    void'(traffic.queue_frame(0, ahead));
+    void'(traffic.queue_frame(0, later));
+    wait_port_idle(0);
+    void'(traffic.queue_frame(1, later));
+    wait_port_idle(0);
+    expected = {};
+    expected.push_back(expect_record(2, e, 1));
+    expected.push_back(expect_record(1, e + 1, 0, 0, 1));
+    expected.push_back(expect_record(1, e + 2, 0, -1, 1));
+    scoreboard[0].check_list("gap on both lines", channel, mark, expected);
+    arbiter_counter(0, ARB_GAPS, new_count);
+    if (new_count - old_count != 1)
+      miss($sformatf("gap on both lines: GAPS rose by %0d, expected 1", new_count - old_count));
+
+    // gap on both lines when both deliver the same next number
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    void'(traffic.uniform_frame(0, channel, 1));
+    ahead = traffic.uniform_frame(0, channel, 1);
+    void'(traffic.queue_frame(0, ahead));
+    wait_port_idle(0);
+    void'(traffic.queue_frame(1, ahead));
+    wait_port_idle(0);
+    expected = {};
+    expected.push_back(expect_record(2, e, 1));
+    expected.push_back(expect_record(1, e + 1, 0, -1));
+    scoreboard[0].check_list("gap on both lines, same number", channel, mark, expected);
+
+    // beyond the window: line A's record is dropped, line B carries every number
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    filler = traffic.uniform_frame(0, channel, 1);
+    later = traffic.uniform_frame(0, channel, 6);
+    traffic.next_number[0][channel] = e + 6;
+    ahead = traffic.uniform_frame(0, channel, 1);
+    void'(traffic.queue_frame(0, ahead));
+    wait_port_idle(0);
+    void'(traffic.queue_frame(1, filler));
+    wait_port_idle(0);
+    void'(traffic.queue_frame(1, later));
+    wait_port_idle(0);
+    expected = {};
+    for (int i = 0; i < 7; i++)
+      expected.push_back(expect_record(1, e + i, 0, 1, 0));
+    scoreboard[0].check_list("beyond the window", channel, mark, expected);
+
+    // a held run drained while line A's next numbers arrive, at several offsets
+    for (int offset = 0; offset < 10; offset++) begin
+      mark = scoreboard[0].log.size();
+      e = traffic.next_number[0][channel];
+      filler = traffic.uniform_frame(0, channel, 1);
+      ahead = traffic.uniform_frame(0, channel, 4);
+      later = traffic.uniform_frame(0, channel, 4);
+      void'(traffic.queue_frame(0, ahead));
+      wait_port_idle(0);
+      void'(traffic.queue_frame(1, filler));
+      void'(traffic.queue_frame(0, later, offset));
+      wait_port_idle(0);
+      void'(traffic.queue_frame(1, ahead));
+      void'(traffic.queue_frame(1, later));
+      wait_port_idle(0);
+      expected = {};
+      for (int i = 0; i < 9; i++)
+        expected.push_back(expect_record(1, e + i));
+      scoreboard[0].check_list($sformatf("drain in flight, offset %0d", offset), channel, mark, expected);
+    end
+
+    // line B disabled: line A's gaps are declared at once
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h1);
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    void'(traffic.uniform_frame(0, channel, 2));
+    ahead = traffic.uniform_frame(0, channel, 2);
+    handle = traffic.queue_frame(0, ahead);
+    wait_frame_sent(handle);
+    sent_cycle = cycle;
+    wait_port_idle(0, 300);
+    expected = {};
+    expected.push_back(expect_record(2, e, 2));
+    expected.push_back(expect_record(1, e + 2, 0, 0));
+    expected.push_back(expect_record(1, e + 3, 0, 0));
+    scoreboard[0].check_list("line B disabled", channel, mark, expected);
+    gap_cycle = find_record(0, channel, 2, e, mark);
+    if (gap_cycle >= 0 && gap_cycle - sent_cycle > 150)
+      miss($sformatf("line B disabled: gap declared %0d cycles after the frame", gap_cycle - sent_cycle));
+
+    // line A disabled: line B's gaps at once
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h2);
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    void'(traffic.uniform_frame(0, channel, 1));
+    ahead = traffic.uniform_frame(0, channel, 1);
+    void'(traffic.queue_frame(1, ahead));
+    wait_port_idle(0, 300);
+    expected = {};
+    expected.push_back(expect_record(2, e, 1));
+    expected.push_back(expect_record(1, e + 1, 0, 1));
+    scoreboard[0].check_list("line A disabled", channel, mark, expected);
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h3);
+
+    // lock lost on lane 1
+    lock_down[1] = 1'b1;
+    wait_cycles(300);
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    void'(traffic.uniform_frame(0, channel, 1));
+    ahead = traffic.uniform_frame(0, channel, 1);
+    handle = traffic.queue_frame(0, ahead);
+    wait_frame_sent(handle);
+    sent_cycle = cycle;
+    wait_port_idle(0, 300);
+    expected = {};
+    expected.push_back(expect_record(2, e, 1));
+    expected.push_back(expect_record(1, e + 1, 0, 0));
+    scoreboard[0].check_list("lock lost", channel, mark, expected);
+    gap_cycle = find_record(0, channel, 2, e, mark);
+    if (gap_cycle >= 0 && gap_cycle - sent_cycle > 150)
+      miss($sformatf("lock lost: gap declared %0d cycles after the frame", gap_cycle - sent_cycle));
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h2, 32'hF, "IRQ_STATUS after lock loss on lane 1");
+    u_ahb.read_check(TOP_STATUS, 32'h0, 32'h20, "STATUS lock of lane 1 while lost");
+    lock_down[1] = 1'b0;
+    wait_cycles(200);
+    u_ahb.write32(TOP_IRQ_STATUS, 32'h2);
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS after its clear");
+    u_ahb.read_check(TOP_STATUS, 32'hF0, 32'hF0, "STATUS lock after relock");
+
+    // line B is up again: line A's lead is held, not declared lost
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    filler = traffic.uniform_frame(0, channel, 1);
+    ahead = traffic.uniform_frame(0, channel, 1);
+    void'(traffic.queue_frame(0, ahead));
+    wait_port_idle(0, 300);
+    void'(traffic.queue_frame(1, filler));
+    wait_port_idle(0);
+    void'(traffic.queue_frame(1, ahead));
+    wait_port_idle(0);
+    expected = {};
+    expected.push_back(expect_record(1, e, 0, 1, 0));
+    expected.push_back(expect_record(1, e + 1, 0, 0, 1));
+    scoreboard[0].check_list("relocked line", channel, mark, expected);
+
+    // LINE_TIMEOUT: line B silent while line A keeps reporting frames
+    sync_channel(0, 24);
+    u_ahb.write32(arbiter_base(0) + ARB_CHANNEL_WAIT, 60000);
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_TIMEOUT, 1500);
+    u_ahb.read_check(arbiter_base(0) + ARB_LINE_STATUS, 32'h3, 32'h3, "LINE_STATUS with both lines reporting");
+    keepalive_on = 1'b1;
+    fork
+      keepalive(0, 21, 1'b0, 300);
+    join_none
+    wait_cycles(2000);
+    u_ahb.read_check(arbiter_base(0) + ARB_LINE_STATUS, 32'h1, 32'h3, "LINE_STATUS after line B timed out");
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][24];
+    void'(traffic.uniform_frame(0, 24, 1));
+    ahead = traffic.uniform_frame(0, 24, 1);
+    handle = traffic.queue_frame(0, ahead);
+    wait_frame_sent(handle);
+    sent_cycle = cycle;
+    wait_cycles(300);
+    keepalive_on = 1'b0;
+    wait_port_idle(0);
+    expected = {};
+    expected.push_back(expect_record(2, e, 1));
+    expected.push_back(expect_record(1, e + 1, 0, 0));
+    scoreboard[0].check_list("line timeout", 24, mark, expected);
+    gap_cycle = find_record(0, 24, 2, e, mark);
+    if (gap_cycle >= 0 && gap_cycle - sent_cycle > 150)
+      miss($sformatf("line timeout: gap declared %0d cycles after the frame", gap_cycle - sent_cycle));
+    sync_channel(0, 24);
+    u_ahb.read_check(arbiter_base(0) + ARB_LINE_STATUS, 32'h3, 32'h3, "LINE_STATUS after line B reported again");
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_TIMEOUT, 65536);
+
+    // channel wait with line B silent on one channel only
+    u_ahb.write32(arbiter_base(0) + ARB_CHANNEL_WAIT, 400);
+    sync_channel(0, 23);
+    keepalive_on = 1'b1;
+    fork
+      keepalive(0, 22, 1'b1, 250);
+    join_none
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][23];
+    void'(traffic.uniform_frame(0, 23, 1));
+    ahead = traffic.uniform_frame(0, 23, 1);
+    handle = traffic.queue_frame(0, ahead);
+    wait_frame_sent(handle);
+    sent_cycle = cycle;
+    wait_cycles(800);
+    gap_cycle = find_record(0, 23, 2, e, mark);
+    if (gap_cycle < 0)
+      miss("channel wait: no gap declared");
+    else if (gap_cycle - sent_cycle < 380 || gap_cycle - sent_cycle > 720)
+      miss($sformatf("channel wait: gap declared %0d cycles after the frame, CHANNEL_WAIT is 400 (1.0 to 1.5 times it plus a 64-cycle scan)", gap_cycle - sent_cycle));
+
+    // the silent flag declares the next loss at once
+    void'(traffic.uniform_frame(0, 23, 1));
+    ahead = traffic.uniform_frame(0, 23, 1);
+    handle = traffic.queue_frame(0, ahead);
+    wait_frame_sent(handle);
+    sent_cycle = cycle;
+    wait_cycles(300);
+    gap_cycle = find_record(0, 23, 2, e + 2, mark);
+    if (gap_cycle < 0)
+      miss("silent flag: no gap declared");
+    else if (gap_cycle - sent_cycle > 150)
+      miss($sformatf("silent flag: gap declared %0d cycles after the frame", gap_cycle - sent_cycle));
+
+    // line B delivers on the channel again and clears its flag
+    frame = traffic.uniform_frame(0, 23, 1);
+    void'(traffic.queue_frame(0, frame));
+    void'(traffic.queue_frame(1, frame));
+    wait_port_idle(0, 100);
+    void'(traffic.uniform_frame(0, 23, 1));
+    ahead = traffic.uniform_frame(0, 23, 1);
+    handle = traffic.queue_frame(0, ahead);
+    wait_frame_sent(handle);
+    sent_cycle = cycle;
+    wait_cycles(800);
+    gap_cycle = find_record(0, 23, 2, e + 5, mark);
+    if (gap_cycle < 0)
+      miss("cleared silent flag: no gap declared");
+    else if (gap_cycle - sent_cycle < 380)
+      miss($sformatf("cleared silent flag: gap declared %0d cycles after the frame, CHANNEL_WAIT is 400", gap_cycle - sent_cycle));
+    keepalive_on = 1'b0;
+    wait_port_idle(0);
+    expected = {};
+    expected.push_back(expect_record(2, e, 1));
+    expected.push_back(expect_record(1, e + 1, 0, 0));
+    expected.push_back(expect_record(2, e + 2, 1));
+    expected.push_back(expect_record(1, e + 3, 0, 0));
+    expected.push_back(expect_record(1, e + 4, 0, 0));
+    expected.push_back(expect_record(2, e + 5, 1));
+    expected.push_back(expect_record(1, e + 6, 0, 0));
+    scoreboard[0].check_list("channel wait", 23, mark, expected);
+    u_ahb.write32(arbiter_base(0) + ARB_CHANNEL_WAIT, 4096);
+
+    wait_lanes_idle(200);
+    scoreboard[0].check_complete("arbitration");
+    scoreboard[1].check_complete("arbitration");
+    check_arbiter_counters(0, "arbitration");
+  endtask
+
+  task automatic run_decode();
+    int lag = 24;
+    int idle;
+    byte_queue good;
+    byte_queue bad;
+    byte_queue frame;
+    int offsets[6];
+    header_faults_t faults;
+    phy_frame long_frame;
+    longint start_words;
+    int sizes[3] = '{16, 40, 64};
+
+    // a short channel wait, so that numbers only one line passes are settled before the checks
+    u_ahb.write32(arbiter_base(0) + ARB_CHANNEL_WAIT, 300);
+    u_ahb.write32(arbiter_base(1) + ARB_CHANNEL_WAIT, 300);
+
+    fork
+      // port 1: split messages at every byte offset
+      begin
+        int lengths[3] = '{16, 40, 64};
+        int first;
+        first = 1;
+        foreach (lengths[l])
+          for (int at = 1; at < lengths[l]; at++) begin
+            frame = traffic.make_frame(1, 11, '{16}, lengths[l], at);
+            void'(traffic.queue_frame(2, frame));
+            void'(traffic.queue_frame(3, frame, first ? lag : 0));
+            first = 0;
+          end
+        frame = traffic.make_frame(1, 11, '{16});
+        void'(traffic.queue_frame(2, frame));
+        void'(traffic.queue_frame(3, frame));
+      end
+
+      // port 0: decoding, templates, banks, faults
+      begin
+        // every length at every byte offset of the lane word
+        foreach (sizes[l]) begin
+          for (int k = 0; k < 8; k++) begin
+            frame = traffic.make_frame(0, 1, '{16 + k, sizes[l], sizes[l]});
+            void'(traffic.queue_frame(0, frame));
+            void'(traffic.queue_frame(1, frame, (l == 0 && k == 0) ? lag : 0));
+          end
+        end
+        wait_port_idle(0);
+
+        // templates of bank 0
+        for (int t = 0; t < 16; t++) begin
+          for (int k = 0; k < 6; k++)
+            offsets[k] = (5 * t + 11 * k + 1) % 64;
+          set_template(0, t, offsets);
+          set_template(1, t, offsets);
+        end
+        for (int i = 0; i < 12; i++) begin
+          frame = traffic.make_frame(0, 2, '{64, 16, 16 + 3 * i, 64 - 2 * i});
+          void'(traffic.queue_frame(0, frame));
+          void'(traffic.queue_frame(1, frame, i == 0 ? lag : 0));
+        end
+        wait_port_idle(0);
+
+        // bank 1 on channel 3, bank 0 on channel 4
+        for (int t = 16; t < 32; t++) begin
+          for (int k = 0; k < 6; k++)
+            offsets[k] = (7 * t + 3 * k + 2) % 64;
+          set_template(0, t, offsets);
+          set_template(1, t, offsets);
+        end
+        set_bank(0, 3, 1'b1);
+        set_bank(1, 3, 1'b1);
+        for (int i = 0; i < 8; i++) begin
+          frame = traffic.make_frame(0, 3 + i % 2, '{64, 48, 32, 16});
+          void'(traffic.queue_frame(0, frame));
+          void'(traffic.queue_frame(1, frame, i == 0 ? lag : 0));
+        end
+        wait_port_idle(0);
+
+        // CHAN_BANK written while a frame of the channel is in progress
+        frame = traffic.uniform_frame(0, 5, 20, 64);
+        long_frame = traffic.queue_frame(0, frame);
+        void'(traffic.queue_frame(1, frame, lag));
+        start_words = words_sent[1];
+        while (words_sent[1] < start_words + 12)
+          @(posedge clk_core);
+        u_ahb.write32(decoder_base(0) + DEC_CHAN_BANK + 4 * 5, 1);
+        u_ahb.write32(decoder_base(1) + DEC_CHAN_BANK + 4 * 5, 1);
+        if (long_frame.state != FRAME_SENDING)
+          miss("decode: the bank writes outlasted the frame in progress");
+        wait_port_idle(0, 20);
+        model[0].bank[5] = 1'b1;
+        model[1].bank[5] = 1'b1;
+        for (int i = 0; i < 3; i++) begin
+          frame = traffic.make_frame(0, 5, '{64, 40, 16});
+          void'(traffic.queue_frame(0, frame));
+          void'(traffic.queue_frame(1, frame, i == 0 ? lag : 0));
+        end
+        u_ahb.read_check(decoder_base(0) + DEC_CHAN_BANK + 4 * 5, 1, 32'h1, "CHAN_BANK 5");
+        wait_port_idle(0);
+
+        // header faults on the trailing line alone
+        u_ahb.write32(decoder_base(1) + DEC_CHAN_EN_HIGH, 32'hFFFF_FEFF);
+        model[1].channel_enable[40] = 1'b0;
+        for (int fault = 0; fault < 9; fault++) begin
+          faults = no_faults();
+          case (fault)
+            0: faults.bad_ethertype = 1'b1;
+            1: faults.bad_version = 1'b1;
+            2: faults.bad_ihl = 1'b1;
+            3: faults.bad_protocol = 1'b1;
+            4: faults.bad_checksum = 1'b1;
+            5: faults.long_total_length = 1'b1;
+            6: faults.bad_udp_length = 1'b1;
+            7: faults.port_offset = 64;
+            default: ;
+          endcase
+          traffic.twin_frames(0, fault == 8 ? 40 : 6, '{16, 16, 32}, faults, good, bad);
+          void'(traffic.queue_frame(0, good));
+          void'(traffic.queue_frame(1, bad, fault == 0 ? lag : 0));
+        end
+        wait_port_idle(0);
+
+        // a header fault on both lines loses its numbers on both
+        faults = no_faults();
+        faults.bad_checksum = 1'b1;
+        frame = traffic.make_frame(0, 7, '{16, 16});
+        void'(traffic.queue_frame(0, frame));
+        void'(traffic.queue_frame(1, frame, lag));
+        frame = traffic.make_frame(0, 7, '{16, 16, 16}, 0, 0, faults);
+        void'(traffic.queue_frame(0, frame));
+        void'(traffic.queue_frame(1, frame));
+        frame = traffic.make_frame(0, 7, '{16, 16});
+        void'(traffic.queue_frame(0, frame));
+        void'(traffic.queue_frame(1, frame));
+        wait_port_idle(0);
+
+        // lengths outside 16 to 64 end the walk on both lines
+        frame = traffic.make_frame(0, 8, '{16, 16, 15, 16});
+        void'(traffic.queue_frame(0, frame));
+        void'(traffic.queue_frame(1, frame, lag));
+        frame = traffic.make_frame(0, 8, '{24, 65, 16});
+        void'(traffic.queue_frame(0, frame));
+        void'(traffic.queue_frame(1, frame));
+        frame = traffic.make_frame(0, 8, '{16, 16});
+        void'(traffic.queue_frame(0, frame));
+        void'(traffic.queue_frame(1, frame));
+        wait_port_idle(0);
+
+        // bad fcs and err on the trailing line
+        frame = traffic.make_frame(0, 9, '{16, 32, 16});
+        void'(traffic.queue_frame(0, frame));
+        bad = frame;
+        traffic.flip_bit(bad, 60, 3);
+        void'(traffic.queue_frame(1, bad, lag));
+        frame = traffic.make_frame(0, 9, '{16, 32, 16});
+        void'(traffic.queue_frame(0, frame));
+        void'(traffic.queue_frame(1, frame, 0, traffic.word_count(frame) - 1));
+        frame = traffic.make_frame(0, 9, '{16});
+        void'(traffic.queue_frame(0, frame));
+        void'(traffic.queue_frame(1, frame));
+        wait_port_idle(0);
+
+        // lost continuation on line A, which then trails, and a failed continuation carrier on line B
+        frame = traffic.make_frame(0, 10, '{16}, 40, 13);
+        void'(traffic.queue_frame(0, frame));
+        void'(traffic.queue_frame(1, frame, lag));
+        frame = traffic.make_frame(0, 10, '{16}, 64, 30);
+        void'(traffic.queue_frame(1, frame));
+        idle = traffic.word_count(frame) + lag + 30;
+        frame = traffic.make_frame(0, 10, '{16, 16});
+        void'(traffic.queue_frame(0, frame, idle));
+        void'(traffic.queue_frame(1, frame));
+        frame = traffic.make_frame(0, 10, '{16}, 40, 21);
+        void'(traffic.queue_frame(0, frame));
+        void'(traffic.queue_frame(1, frame));
+        frame = traffic.make_frame(0, 10, '{32}, 48, 7);
+        void'(traffic.queue_frame(0, frame));
+        bad = frame;
+        traffic.flip_bit(bad, bad.size() - 9, 0);
+        void'(traffic.queue_frame(1, bad));
+        frame = traffic.make_frame(0, 10, '{16});
+        void'(traffic.queue_frame(0, frame));
+        void'(traffic.queue_frame(1, frame));
+      end
+    join
+
+    wait_lanes_idle(800);
+    scoreboard[0].check_complete("decode");
+    scoreboard[1].check_complete("decode");
+    for (int d = 0; d < 4; d++)
+      check_decoder_counters(d, "decode");
+  endtask
+
+  task automatic run_failures();
+    int mark;
+    int unsigned e;
+    int unsigned corrupt;
+    record_expect_t expected[$];
+    byte_queue frame;
+    byte_queue bad;
+    byte_queue next_frame;
+    int old_count;
+    int new_count;
+
+    // payload bit flipped on the leading line
+    for (int variant = 0; variant < 2; variant++) begin
+      int channel;
+      channel = 30 + variant;
+      sync_channel(0, channel);
+      arbiter_counter(0, ARB_REPLACEMENTS, old_count);
+      mark = scoreboard[0].log.size();
+      e = traffic.next_number[0][channel];
+      frame = traffic.uniform_frame(0, channel, 4);
+      bad = frame;
+      if (variant == 0)
+        traffic.flip_bit(bad, 50 + 16 + 5, 2);
+      void'(traffic.queue_frame(0, variant == 0 ? bad : frame, 0, variant == 0 ? -1 : traffic.word_count(frame) - 1));
+      wait_port_idle(0, 200);
+      void'(traffic.queue_frame(1, frame));
+      wait_port_idle(0);
+      frame = traffic.uniform_frame(0, channel, 1);
+      void'(traffic.queue_frame(0, frame));
+      void'(traffic.queue_frame(1, frame));
+      wait_port_idle(0);
+      expected = {};
+      for (int i = 0; i < 4; i++)
+        expected.push_back(expect_record(1, e + i, 0, 0, 0));
+      expected.push_back(expect_record(4, e, 4, 0));
+      for (int i = 0; i < 4; i++)
+        expected.push_back(expect_record(3, e + i, 0, 1));
+      expected.push_back(expect_record(1, e + 4, 0, 0));
+      scoreboard[0].check_list(variant == 0 ? "payload bit flipped" : "err on the leading line", channel, mark, expected);
+      arbiter_counter(0, ARB_REPLACEMENTS, new_count);
+      if (new_count - old_count != 4)
+        miss($sformatf("failed frame: REPLACEMENTS rose by %0d, expected 4", new_count - old_count));
+    end
+
+    // the frame fails after committing while the twin trails by more than a frame
+    sync_channel(0, 32);
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][32];
+    frame = traffic.uniform_frame(0, 32, 4);
+    next_frame = traffic.uniform_frame(0, 32, 2);
+    bad = frame;
+    traffic.flip_bit(bad, 50 + 40, 6);
+    void'(traffic.queue_frame(0, bad));
+    void'(traffic.queue_frame(0, next_frame));
+    void'(traffic.queue_frame(1, frame, traffic.word_count(frame) + traffic.word_count(next_frame) + 12));
+    void'(traffic.queue_frame(1, next_frame));
+    wait_port_idle(0);
+    expected = {};
+    for (int i = 0; i < 6; i++)
+      expected.push_back(expect_record(1, e + i, 0, 0, 0));
+    scoreboard[0].check_list("twin trails, messages", 32, mark, expected, 1);
+    expected = {};
+    expected.push_back(expect_record(4, e, 4, 0));
+    scoreboard[0].check_list("twin trails, withdraw", 32, mark, expected, 4);
+    expected = {};
+    for (int i = 0; i < 4; i++)
+      expected.push_back(expect_record(3, e + i, 0, 1));
+    scoreboard[0].check_list("twin trails, replacements", 32, mark, expected, 3);
+
+    // corrupted header number on a failed frame, channel not yet synchronized
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][33];
+    corrupt = e ^ 32'h0010_0000;
+    frame = traffic.uniform_frame(0, 33, 4);
+    bad = frame;
+    traffic.flip_bit(bad, 43, 4);
+    void'(traffic.queue_frame(0, bad));
+    wait_port_idle(0, 200);
+    void'(traffic.queue_frame(1, frame));
+    wait_port_idle(0);
+    frame = traffic.uniform_frame(0, 33, 1);
+    void'(traffic.queue_frame(0, frame));
+    void'(traffic.queue_frame(1, frame));
+    wait_port_idle(0);
+    expected = {};
+    for (int i = 0; i < 4; i++)
+      expected.push_back(expect_record(1, corrupt + i, 0, 0, 0));
+    expected.push_back(expect_record(4, corrupt, 4, 0));
+    for (int i = 0; i < 4; i++)
+      expected.push_back(expect_record(1, e + i, 0, 1, 0));
+    expected.push_back(expect_record(1, e + 4, 0, 0, 0));
+    scoreboard[0].check_list("corrupt number, unsynchronized", 33, mark, expected);
+
+    // corrupted header number on a failed frame while the channel wait expires within it
+    sync_channel(0, 34);
+    u_ahb.write32(arbiter_base(0) + ARB_CHANNEL_WAIT, 100);
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][34];
+    frame = traffic.uniform_frame(0, 34, 20, 64);
+    bad = frame;
+    traffic.flip_bit(bad, 43, 4);
+    void'(traffic.queue_frame(0, bad));
+    wait_port_idle(0, 200);
+    u_ahb.write32(arbiter_base(0) + ARB_CHANNEL_WAIT, 4096);
+    void'(traffic.queue_frame(1, frame));
+    void'(traffic.queue_frame(0, frame, traffic.word_count(frame) + 8));
+    wait_port_idle(0);
+
+    // line B must not be left silent: line A's next lead waits for it
+    next_frame = traffic.uniform_frame(0, 34, 1);
+    frame = traffic.uniform_frame(0, 34, 1);
+    void'(traffic.queue_frame(0, frame));
+    wait_port_idle(0, 300);
+    void'(traffic.queue_frame(1, next_frame));
+    void'(traffic.queue_frame(1, frame));
+    wait_port_idle(0);
+    expected = {};
+    for (int i = 0; i < 20; i++)
+      expected.push_back(expect_record(1, e + i));
+    expected.push_back(expect_record(1, e + 20, 0, 1, 0));
+    expected.push_back(expect_record(1, e + 21, 0, 0, 1));
+    scoreboard[0].check_list("corrupt number, channel wait", 34, mark, expected, 1, e, 64);
+
+    // corrupted header number on a failed frame with line B disabled
+    sync_channel(0, 35);
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h1);
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][35];
+    corrupt = e ^ 32'h0010_0000;
+    frame = traffic.uniform_frame(0, 35, 4);
+    bad = frame;
+    traffic.flip_bit(bad, 43, 4);
+    void'(traffic.queue_frame(0, bad));
+    wait_port_idle(0, 200);
+    void'(traffic.queue_frame(0, frame));
+    wait_port_idle(0);
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h3);
+    expected = {};
+    expected.push_back(expect_record(2, e, corrupt - e));
+    for (int i = 0; i < 4; i++)
+      expected.push_back(expect_record(1, corrupt + i, 0, 0));
+    expected.push_back(expect_record(4, e, corrupt - e + 4, 0));
+    for (int i = 0; i < 4; i++)
+      expected.push_back(expect_record(1, e + i, 0, 0, 0));
+    scoreboard[0].check_list("corrupt number, line B disabled", 35, mark, expected);
+
+    // corrupted header number at the default channel wait: dropped beyond the window, nothing lost
+    sync_channel(0, 36);
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][36];
+    frame = traffic.uniform_frame(0, 36, 20, 64);
+    bad = frame;
+    traffic.flip_bit(bad, 43, 4);
+    void'(traffic.queue_frame(0, bad));
+    wait_port_idle(0, 200);
+    void'(traffic.queue_frame(1, frame));
+    wait_port_idle(0);
+    next_frame = traffic.uniform_frame(0, 36, 1);
+    frame = traffic.uniform_frame(0, 36, 1);
+    void'(traffic.queue_frame(0, frame));
+    wait_port_idle(0, 300);
+    void'(traffic.queue_frame(1, next_frame));
+    void'(traffic.queue_frame(1, frame));
+    wait_port_idle(0);
+    expected = {};
+    for (int i = 0; i < 20; i++)
+      expected.push_back(expect_record(1, e + i, 0, 1, 0));
+    expected.push_back(expect_record(1, e + 20, 0, 1, 0));
+    expected.push_back(expect_record(1, e + 21, 0, 0, 1));
+    scoreboard[0].check_list("corrupt number, default channel wait", 36, mark, expected);
+
+    // failed frame with held records: nothing of it is drained
+    sync_channel(0, 37);
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][37];
+    next_frame = traffic.uniform_frame(0, 37, 1);
+    frame = traffic.uniform_frame(0, 37, 2);
+    bad = frame;
+    traffic.flip_bit(bad, 50 + 5, 1);
+    void'(traffic.queue_frame(0, bad));
+    wait_port_idle(0, 200);
+    void'(traffic.queue_frame(1, next_frame));
+    wait_port_idle(0);
+    void'(traffic.queue_frame(1, frame));
+    wait_port_idle(0);
+    expected = {};
+    for (int i = 0; i < 3; i++)
+      expected.push_back(expect_record(1, e + i, 0, 1, 0));
+    scoreboard[0].check_list("failed frame with held records", 37, mark, expected);
+
+    wait_lanes_idle(200);
+    scoreboard[0].check_complete("failures");
+    check_arbiter_counters(0, "failures");
+  endtask
+
+  // traffic that queues frames just ahead of the lanes, strict only while no reset is near
+  bit traffic_on;
+  longint quiet_since;
+
+  function automatic bit traffic_settled();
+    return rst_core_n && rst_phy_n && rec0_ready && rec1_ready && cycle - quiet_since > 320;
+  endfunction
+
+  task automatic background_traffic(int port, int lag, int max_messages = 6);
+    int channels[3] = '{1, 2, 3};
+    bit first;
+    first = 1'b1;
+    while (traffic_on) begin
+      if (lane_queue[2 * port].size() < 2) begin
+        byte_queue frame;
+        int policy;
+        policy = traffic_settled() ? STRICT : LOOSE;
+        frame = traffic.uniform_frame(port, channels[$urandom % 3], random_range(1, max_messages));
+        void'(traffic.queue_frame(2 * port, frame, 0, -1, policy));
+        void'(traffic.queue_frame(2 * port + 1, frame, first ? lag : 0, -1, policy));
+        first = 1'b0;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // ready and valid stay low from a few cycles after rst_core_n falls until the sweep ends
+  bit reset_watch;
+
+  task automatic watch_core_reset();
+    longint asserted;
+    while (rst_core_n === 1'b1)
+      @(posedge clk_core);
+    asserted = cycle;
+    while (reset_watch) begin
+      @(posedge clk_core);
+      if (cycle - asserted > 4 && rst_core_n === 1'b0)
+        if (rec0_ready !== 1'b0 || rec1_ready !== 1'b0 || rec0_valid !== 1'b0 || rec1_valid !== 1'b0)
+          miss("record link active while rst_core_n is asserted");
+    end
+  endtask
+
+  task automatic check_ready_after_sweep();
+    wait_ready();
+    wait_cycles(1);
+    if (u_sink0.ready_rise_cycle - core_released < 64 || u_sink1.ready_rise_cycle - core_released < 64)
+      miss($sformatf("recN_ready rose %0d and %0d cycles after rst_core_n, before the 64-cycle sweep",
+                     u_sink0.ready_rise_cycle - core_released, u_sink1.ready_rise_cycle - core_released));
+    wait_core_ready();
+  endtask
+
+  task automatic run_credits();
+    longint granted;
+    int mark;
+    int unsigned e;
+    record_expect_t expected[$];
+    byte_queue frame;
+    int overloads[64];
+
+    // credits withheld for 200 cycles under line-rate traffic
+    u_sink0.target = 16;
+    u_sink1.target = 16;
+    traffic_on = 1'b1;
+    fork
+      background_traffic(0, 18, 8);
+      background_traffic(1, 18, 8);
+    join_none
+    wait_cycles(1500);
+    scoreboard[0].overload_allowed = 1'b1;
+    mark = scoreboard[0].log.size();
+    u_sink0.withhold = 1'b1;
+    wait_cycles(200);
+    u_sink0.withhold = 1'b0;
+    wait_cycles(1500);
+    traffic_on = 1'b0;
+    wait_lanes_idle(300);
+    scoreboard[0].overload_allowed = 1'b0;
+    for (int c = 0; c < 64; c++)
+      overloads[c] = 0;
+    for (int i = mark; i < scoreboard[0].log.size(); i++)
+      if (scoreboard[0].log[i].data[255:252] == 2 && scoreboard[0].log[i].data[249])
+        overloads[scoreboard[0].log[i].data[245:240]]++;
+    if (scoreboard[0].overload_gaps == 0)
+      miss("credits withheld: no overload gap record");
+    for (int c = 0; c < 64; c++)
+      if (overloads[c] > 1)
+        miss($sformatf("credits withheld: %0d overload gap records on channel %0d, expected one", overloads[c], c));
+    scoreboard[0].check_complete("credits withheld");
+    scoreboard[1].check_complete("credits withheld");
+    for (int d = 0; d < 4; d++) begin
+      u_ahb.read_check(decoder_base(d) + DEC_DROPS, 0, '1, $sformatf("decoder %0d DROPS after credits withheld", d));
+      u_ahb.read_check(TOP_LANE_DROPS + 4 * d, 0, '1, $sformatf("LANE_DROPS %0d after credits withheld", d));
+    end
+    u_ahb.read_check(TOP_IRQ_STATUS, 0, 32'hF0, "IRQ_STATUS truncation bits after credits withheld");
+    for (int d = 0; d < 4; d++)
+      check_decoder_counters(d, "credits withheld");
+
+    // credits outstanding at a core reset
+    u_sink0.target = 40;
+    u_sink1.target = 40;
+    wait_cycles(100);
+    u_sink0.pulse_in_reset = 1'b1;
+    u_sink1.pulse_in_reset = 1'b1;
+    reset_watch = 1'b1;
+    fork
+      watch_core_reset();
+    join_none
+    core_reset(100ns);
+    u_sink0.pulse_in_reset = 1'b0;
+    u_sink1.pulse_in_reset = 1'b0;
+    u_sink0.target = 3;
+    u_sink1.target = 3;
+    granted = u_sink0.granted;
+    check_ready_after_sweep();
+    reset_watch = 1'b0;
+
+    // exactly three credits for port 0 after the reset
+    while (u_sink0.granted - granted < 3)
+      @(posedge clk_core);
+    u_sink0.withhold = 1'b1;
+    wait_cycles(50);
+    scoreboard[0].overload_allowed = 1'b1;
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][4];
+    for (int i = 0; i < 4; i++) begin
+      frame = traffic.uniform_frame(0, 4, 4);
+      void'(traffic.queue_frame(0, frame));
+      void'(traffic.queue_frame(1, frame));
+    end
+    wait_port_idle(0, 300);
+    if (scoreboard[0].log.size() - mark != 3)
+      miss($sformatf("credits after a core reset: %0d records left on 3 credits", scoreboard[0].log.size() - mark));
+    u_sink0.target = 32;
+    u_sink0.withhold = 1'b0;
+    wait_cycles(100);
+    frame = traffic.uniform_frame(0, 4, 2);
+    void'(traffic.queue_frame(0, frame));
+    void'(traffic.queue_frame(1, frame));
+    wait_port_idle(0);
+    scoreboard[0].overload_allowed = 1'b0;
+    expected = {};
+    for (int i = 0; i < 3; i++)
+      expected.push_back(expect_record(1, e + i, 0, 0));
+    expected.push_back(expect_record(2, e + 3, 13));
+    expected.push_back(expect_record(1, e + 16, 0, 0));
+    expected.push_back(expect_record(1, e + 17, 0, 0));
+    scoreboard[0].check_list("credits after a core reset", 4, mark, expected);
+    if (scoreboard[0].log.size() > mark + 3 && scoreboard[0].log[mark + 3].data[249] !== 1'b1)
+      miss("credits after a core reset: the gap record is not marked overload");
+  endtask
+
+  task automatic core_reset_in_traffic(realtime length = 14ns);
+    realtime asserted;
+    reset_watch = 1'b1;
+    fork
+      watch_core_reset();
+    join_none
+    asserted = $realtime;
+    quiet_since = cycle + 100000;
+    core_reset(length);
+    traffic.forbid_frames_between(asserted + 8ns, $realtime);
+    check_ready_after_sweep();
+    reset_watch = 1'b0;
+    quiet_since = cycle;
+  endtask
+
+  task automatic phy_reset_in_traffic(realtime length = 14ns);
+    quiet_since = cycle + 100000;
+    rst_phy_n = 1'b0;
+    traffic.loosen_frames_in_flight($realtime - 80ns);
+    #(length);
+    rst_phy_n = 1'b1;
+    traffic.loosen_frames_in_flight($realtime - 80ns);
+    quiet_since = cycle + 60;
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    bit error;
+    longint start_words;
+    int iterations = 4;
+    void'($value$plusargs("iterations=%d", iterations));
+
+    u_sink0.target = 32;
+    u_sink1.target = 32;
+    traffic_on = 1'b1;
+    quiet_since = cycle;
+    fork
+      background_traffic(0, 18);
+      background_traffic(1, 18);
+    join_none
+    wait_cycles(600);
+
+    // rst_phy_n alone in mid-traffic, lanes drop while it is asserted
+    rst_phy_n = 1'b0;
+    quiet_since = cycle + 100000;
+    traffic.loosen_frames_in_flight($realtime - 80ns);
+    wait_cycles(30);
+    u_ahb.read_check(TOP_STATUS, 32'h01, 32'hF1, "STATUS during rst_phy_n");
+    wait_cycles(34);
+    rst_phy_n = 1'b1;
+    quiet_since = cycle;
+    wait_cycles(800);
+
+    // rst_core_n alone in mid-traffic, long enough for whole frames to meet it
+    core_reset_in_traffic(300ns);
+    wait_cycles(800);
+
+    // rst_ahb_n alone in mid-traffic leaves the records alone
+    ahb_reset();
+    u_ahb.read_check(TOP_PHY_CTRL, 32'hF, 32'hF, "PHY_CTRL after rst_ahb_n");
+    wait_cycles(600);
+
+    // a second reset during the sweep of the first, one rx cycle later each time
+    for (int k = 0; k < iterations; k++) begin
+      realtime asserted;
+      reset_watch = 1'b1;
+      fork
+        watch_core_reset();
+      join_none
+      quiet_since = cycle + 100000;
+      asserted = $realtime;
+      core_reset();
+      traffic.forbid_frames_between(asserted + 8ns, $realtime);
+      #(k * 2.482ns + k * 0.13ns);
+      if (k % 2 == 0) begin
+        phy_reset_in_traffic();
+        quiet_since = cycle + 100000;
+      end else begin
+        asserted = $realtime;
+        core_reset();
+        traffic.forbid_frames_between(asserted + 8ns, $realtime);
+      end
+      check_ready_after_sweep();
+      reset_watch = 1'b0;
+      quiet_since = cycle;
+      wait_cycles(400);
+    end
+
+    // each reset alone at every lane FIFO occupancy, the FIFOs filled by holding clk_core
+    for (int k = 0; k < 10; k++) begin
+      start_words = words_sent[0];
+      while (words_sent[0] == start_words)
+        #10ps;
+      core_clock_hold = 1'b1;
+      #(k * 2.482ns + 0.3ns);
+      fork
+        if (k % 2 == 0)
+          phy_reset_in_traffic();
+        else
+          core_reset_in_traffic();
+        begin
+          #1ns;
+          core_clock_hold = 1'b0;
+        end
+      join
+      wait_cycles(500);
+    end
+
+    // each reset alone at every phase of a word transfer into clk_core
+    for (int k = 0; k < 12; k++) begin
+      start_words = words_sent[0];
+      while (words_sent[0] == start_words)
+        #10ps;
+      #((k / 2) * 0.41ns);
+      if (k % 2 == 0)
+        phy_reset_in_traffic();
+      else
+        core_reset_in_traffic();
+      wait_cycles(400);
+    end
+
+    traffic_on = 1'b0;
+    wait_lanes_idle(400);
+    scoreboard[0].check_complete("resets");
+    scoreboard[1].check_complete("resets");
+  endtask
+
+  // a decoder register polled through a core reset answers ERROR until the sweep ends
+  task automatic poll_through_core_reset(realtime length);
+    logic [31:0] value;
+    bit error;
+    int errors;
+    bit done;
+    bit okay_after;
+    bit started_in_reset;
+    errors = 0;
+    done = 1'b0;
+    okay_after = 1'b0;
+    fork
+      begin
+        wait_cycles(10);
+        core_reset(length);
+        done = 1'b1;
+      end
+      for (int guard = 0; guard < 3000 && !okay_after; guard++) begin
+        started_in_reset = (rst_core_n === 1'b0);
+        u_ahb.transfer(1'b0, decoder_base(0) + DEC_PORT_BASE, 3'd2, '0, value, error);
+        if (error) begin
+          errors++;
+        end else if (done) begin
+          okay_after = 1'b1;
+          if (cycle - core_released < 256)
+            miss($sformatf("decoder register answered OKAY %0d cycles after rst_core_n, inside the sweep", cycle - core_released));
+          if (value !== 32'h4E20)
+            miss($sformatf("PORT_BASE reads %h after a core reset", value));
+        end else if (started_in_reset) begin
+          miss("decoder register answered OKAY during rst_core_n");
+        end
+      end
+    join
+    if (errors == 0)
+      miss("no ERROR from a decoder register during a core reset");
+    if (!okay_after)
+      miss("decoder register never answered OKAY after a core reset");
+  endtask
+
+  task automatic first_access_after_ahb_reset(bit write_first);
+    logic [31:0] value;
+    bit error;
+    @(posedge clk_ahb);
+    #0.1ns;
+    rst_ahb_n = 1'b0;
+    repeat (6) @(posedge clk_ahb);
+    #0.1ns;
+    rst_ahb_n = 1'b1;
+    if (write_first) begin
+      u_ahb.transfer(1'b1, TOP_IRQ_ENABLE, 3'd2, 32'h5, value, error, 1'b1);
+      if (error)
+        miss("write in the first cycle after rst_ahb_n answered ERROR");
+      u_ahb.read_check(TOP_IRQ_ENABLE, 32'h5, 32'hFF, "IRQ_ENABLE written in the first cycle after rst_ahb_n");
+      u_ahb.write32(TOP_IRQ_ENABLE, 0);
+    end else begin
+      u_ahb.transfer(1'b0, decoder_base(2) + DEC_PORT_BASE, 3'd2, '0, value, error, 1'b1);
+      if (error || value !== 32'h4E20)
+        miss($sformatf("read in the first cycle after rst_ahb_n: %s %h", error ? "ERROR" : "OKAY", value));
+    end
+  endtask
+
+  task automatic run_reset_minimum();
+    logic [31:0] value;
+    bit error;
+    phy_frame handle;
+    byte_queue frame;
+    realtime length_core = 14ns;
+
+    // after the power-up reset at minimum length from a random state
+    u_ahb.read_check(TOP_ID, 32'h5741_5242, '1, "ID");
+    u_ahb.read_check(TOP_PHY_CTRL, 32'hF, 32'hF, "PHY_CTRL");
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS");
+    u_ahb.read_check(TOP_STATUS, 32'hF1, 32'hF1, "STATUS");
+    u_ahb.read_check(arbiter_base(1) + ARB_LINE_CTRL, 32'h3, 32'h3, "LINE_CTRL");
+    u_ahb.read_check(decoder_base(3) + DEC_PORT_BASE, 32'h4E20, 32'hFFFF, "PORT_BASE");
+    for (int port = 0; port < 2; port++)
+      for (int i = 0; i < 3; i++) begin
+        frame = traffic.uniform_frame(port, 40 + i, 3);
+        void'(traffic.queue_frame(2 * port, frame));
+        void'(traffic.queue_frame(2 * port + 1, frame));
+      end
+    wait_lanes_idle();
+    scoreboard[0].check_complete("first traffic");
+    scoreboard[1].check_complete("first traffic");
+
+    // rst_core_n alone at minimum length: ERROR while in reset and sweeping
+    u_sink0.pulse_in_reset = 1'b1;
+    u_sink1.pulse_in_reset = 1'b1;
+    reset_watch = 1'b1;
+    fork
+      watch_core_reset();
+    join_none
+    poll_through_core_reset(length_core);
+    reset_watch = 1'b0;
+    u_sink0.pulse_in_reset = 1'b0;
+    u_sink1.pulse_in_reset = 1'b0;
+    u_ahb.read_check(TOP_STATUS, 32'h1, 32'h1, "STATUS core ready after the sweep");
+
+    // an AHB transfer in the first clk_ahb cycle after rst_core_n ends
+    fork
+      core_reset(length_core);
+      begin
+        while (rst_core_n !== 1'b0)
+          #10ps;
+        while (rst_core_n !== 1'b1)
+          #10ps;
+        @(posedge clk_ahb);
+        #0.1ns;
+        u_ahb.transfer(1'b0, arbiter_base(0) + ARB_LINE_CTRL, 3'd2, '0, value, error, 1'b1);
+        if (!error)
+          miss("arbiter register answered OKAY in the first cycle after rst_core_n");
+        u_ahb.read_check(TOP_ID, 32'h5741_5242, '1, "ID in the first cycles after rst_core_n");
+      end
+    join
+    check_ready_after_sweep();
+    for (int port = 0; port < 2; port++) begin
+      frame = traffic.uniform_frame(port, 44, 2);
+      void'(traffic.queue_frame(2 * port, frame));
+      void'(traffic.queue_frame(2 * port + 1, frame));
+    end
+    wait_lanes_idle();
+
+    // rst_phy_n alone at minimum length, a frame from the first rx cycle after it
+    lock_delay_cycles = 0;
+    rst_phy_n = 1'b0;
+    for (int port = 0; port < 2; port++) begin
+      frame = traffic.uniform_frame(port, 45, 2);
+      void'(traffic.queue_frame(2 * port, frame, 0, -1, LOOSE));
+      void'(traffic.queue_frame(2 * port + 1, frame, 0, -1, LOOSE));
+      frame = traffic.uniform_frame(port, 45, 2);
+      void'(traffic.queue_frame(2 * port, frame));
+      void'(traffic.queue_frame(2 * port + 1, frame));
+    end
+    #(length_core);
+    rst_phy_n = 1'b1;
+    wait_lanes_idle();
+    lock_delay_cycles = 16;
+    u_ahb.read_check(TOP_STATUS, 32'hF1, 32'hF1, "STATUS after rst_phy_n");
+
+    // rst_ahb_n alone at minimum length, then a write or a read in the first cycle
+    first_access_after_ahb_reset(1'b1);
+    first_access_after_ahb_reset(1'b0);
+    u_ahb.read_check(TOP_PHY_CTRL, 32'hF, 32'hF, "PHY_CTRL after rst_ahb_n");
+
+    // all three together at minimum length
+    fork
+      begin
+        #0.05ns;
+        rst_core_n = 1'b0;
+        #(length_core);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #0.41ns;
+        rst_phy_n = 1'b0;
+        #(length_core);
+        rst_phy_n = 1'b1;
+      end
+      first_access_after_ahb_reset(1'b1);
+    join
+    for (int d = 0; d < 4; d++)
+      model[d].reset();
+    scoreboard[0].new_epoch();
+    scoreboard[1].new_epoch();
+    check_ready_after_sweep();
+    u_ahb.read_check(decoder_base(1) + DEC_FRAMES, 0, '1, "FRAMES after all resets");
+    for (int port = 0; port < 2; port++) begin
+      frame = traffic.uniform_frame(port, 46, 3);
+      void'(traffic.queue_frame(2 * port, frame));
+      void'(traffic.queue_frame(2 * port + 1, frame));
+    end
+    wait_lanes_idle();
+
+    // rst_core_n in each cycle of a transfer through the configuration bridge
+    for (int k = 0; k < 24; k += 2) begin
+      realtime asserted;
+      realtime completed;
+      fork
+        begin
+          u_ahb.transfer(1'b0, decoder_base(k % 4) + DEC_CHAN_EN_LOW, 3'd2, '0, value, error);
+          completed = $realtime;
+        end
+        begin
+          @(posedge clk_ahb);
+          wait_cycles(k);
+          asserted = $realtime;
+          core_reset(length_core);
+        end
+      join
+      if (completed > asserted + 20ns && !error)
+        miss($sformatf("an access waiting at rst_core_n (%0d cycles in) ended OKAY", k));
+      check_ready_after_sweep();
+      u_ahb.read_check(decoder_base(k % 4) + DEC_CHAN_EN_LOW, 32'hFFFF_FFFF, '1,
+                       $sformatf("CHAN_EN after a core reset %0d cycles into a transfer", k));
+      u_ahb.read_check(decoder_base((k + 1) % 4) + DEC_PORT_BASE, 32'h4E20, '1,
+                       $sformatf("PORT_BASE after a core reset %0d cycles into a transfer", k));
+    end
+
+    // rst_ahb_n in each cycle of a transfer through the configuration bridge
+    u_ahb.quiet = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      fork
+        u_ahb.transfer(1'b0, decoder_base(0) + DEC_SPLIT_LOST, 3'd2, '0, value, error);
+        begin
+          @(posedge clk_ahb);
+          repeat (k) @(posedge clk_ahb);
+          #0.1ns;
+          rst_ahb_n = 1'b0;
+          repeat (6) @(posedge clk_ahb);
+          #0.1ns;
+          rst_ahb_n = 1'b1;
+        end
+      join
+      u_ahb.quiet = 1'b0;
+      u_ahb.read_check(decoder_base(0) + DEC_PORT_BASE, 32'h4E20, '1,
+                       $sformatf("PORT_BASE after rst_ahb_n %0d cycles into a transfer", k));
+      u_ahb.read_check(decoder_base(3) + DEC_CHAN_EN_HIGH, 32'hFFFF_FFFF, '1,
+                       $sformatf("CHAN_EN after rst_ahb_n %0d cycles into a transfer", k));
+      u_ahb.quiet = 1'b1;
+    end
+    u_ahb.quiet = 1'b0;
+
+    for (int port = 0; port < 2; port++) begin
+      frame = traffic.uniform_frame(port, 47, 3);
+      void'(traffic.queue_frame(2 * port, frame));
+      void'(traffic.queue_frame(2 * port + 1, frame));
+    end
+    wait_lanes_idle();
+    scoreboard[0].check_complete("reset minimum");
+    scoreboard[1].check_complete("reset minimum");
+  endtask
+
+  task automatic check_access(string name, logic [31:0] address, logic [31:0] reset_value, logic [31:0] mask,
+                              bit writable, logic [31:0] pattern);
+    u_ahb.read_check(address, reset_value, mask, {name, " reset value"});
+    u_ahb.write32(address, pattern);
+    u_ahb.read_check(address, writable ? pattern : reset_value, mask, {name, writable ? " written" : " after a write"});
+    if (writable)
+      u_ahb.write32(address, reset_value);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] template0;
+    logic [31:0] template1;
+    bit error;
+    byte_queue frame;
+    phy_frame handle;
+    int unmapped[$];
+    int sizes[3] = '{0, 1, 3};
+
+    // top registers answer without wait states
+    check_access("ID", TOP_ID, 32'h5741_5242, '1, 1'b0, 32'h1234_5678);
+    if (u_ahb.last_waits != 0)
+      miss($sformatf("ID read took %0d wait states", u_ahb.last_waits));
+    u_ahb.read_check(TOP_STATUS, 32'hF1, 32'hF1, "STATUS");
+    if (u_ahb.last_waits != 0)
+      miss($sformatf("STATUS read took %0d wait states", u_ahb.last_waits));
+    check_access("PHY_CTRL", TOP_PHY_CTRL, 32'hF, 32'hF, 1'b1, 32'h5);
+    check_access("IRQ_ENABLE", TOP_IRQ_ENABLE, 32'h0, 32'hFF, 1'b1, 32'hA5);
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS reset value");
+    for (int n = 0; n < 4; n++) begin
+      check_access($sformatf("LANE_DROPS %0d", n), TOP_LANE_DROPS + 4 * n, 32'h0, '1, 1'b0, 32'hFFFF_FFFF);
+      if (u_ahb.last_waits == 0)
+        miss($sformatf("LANE_DROPS %0d, a core-side register, answered without a wait state", n));
+    end
+
+    // decoder registers
+    template0 = {2'b00, 6'd16, 2'b00, 6'd12, 2'b00, 6'd8, 2'b00, 6'd4};
+    template1 = {18'd0, 6'd24, 2'b00, 6'd20};
+    for (int d = 0; d < 4; d++) begin
+      logic [31:0] base;
+      base = decoder_base(d);
+      check_access($sformatf("decoder %0d PORT_BASE", d), base + DEC_PORT_BASE, 32'h4E20, 32'hFFFF, 1'b1, 32'h1357);
+      if (u_ahb.last_waits == 0)
+        miss("decoder register answered without a wait state");
+      check_access($sformatf("decoder %0d CHAN_EN low", d), base + DEC_CHAN_EN_LOW, '1, '1, 1'b1, 32'h0F0F_1234);
+      check_access($sformatf("decoder %0d CHAN_EN high", d), base + DEC_CHAN_EN_HIGH, '1, '1, 1'b1, 32'h8000_0001);
+      for (int offset = 'h10; offset <= 'h24; offset += 4)
+        check_access($sformatf("decoder %0d counter %h", d, offset), base + offset, 0, '1, 1'b0, 32'hFFFF_FFFF);
+      for (int t = 0; t < 32; t += (d == 0 ? 1 : 31)) begin
+        check_access($sformatf("decoder %0d TEMPLATE %0d word 0", d, t), base + DEC_TEMPLATE + 8 * t, template0,
+                     32'h3F3F_3F3F, 1'b1, 32'h3F01_2A15);
+        check_access($sformatf("decoder %0d TEMPLATE %0d word 1", d, t), base + DEC_TEMPLATE + 8 * t + 4, template1,
+                     32'h3F3F, 1'b1, 32'h0D30);
+      end
+      for (int c = 0; c < 64; c += (d == 0 ? 1 : 63))
+        check_access($sformatf("decoder %0d CHAN_BANK %0d", d, c), base + DEC_CHAN_BANK + 4 * c, 0, 32'h1, 1'b1, 32'h1);
+    end
+
+    // arbiter registers
+    for (int p = 0; p < 2; p++) begin
+      logic [31:0] base;
+      base = arbiter_base(p);
+      check_access($sformatf("arbiter %0d LINE_CTRL", p), base + ARB_LINE_CTRL, 32'h3, 32'h3, 1'b1, 32'h2);
+      check_access($sformatf("arbiter %0d LINE_TIMEOUT", p), base + ARB_LINE_TIMEOUT, 65536, 32'h1FFFF, 1'b1, 32'h1_2345);
+      check_access($sformatf("arbiter %0d CHANNEL_WAIT", p), base + ARB_CHANNEL_WAIT, 4096, 32'h1FFF, 1'b1, 32'h0ABC);
+      u_ahb.read32(base + ARB_LINE_STATUS, value);
+      u_ahb.write32(base + ARB_LINE_STATUS, ~value);
+      u_ahb.read_check(base + ARB_LINE_STATUS, value, 32'h3, $sformatf("arbiter %0d LINE_STATUS after a write", p));
+      for (int offset = 'h10; offset <= 'h2C; offset += 4)
+        check_access($sformatf("arbiter %0d counter %h", p, offset), base + offset, 0, '1, 1'b0, 32'hFFFF_FFFF);
+    end
+
+    // word accesses only
+    foreach (sizes[i]) begin
+      u_ahb.transfer(1'b0, TOP_ID, 3'(sizes[i]), '0, value, error);
+      if (!error)
+        miss($sformatf("ID read of size %0d answered OKAY", sizes[i]));
+      u_ahb.transfer(1'b1, TOP_PHY_CTRL, 3'(sizes[i]), 32'h0, value, error);
+      if (!error)
+        miss($sformatf("PHY_CTRL write of size %0d answered OKAY", sizes[i]));
+      u_ahb.transfer(1'b1, decoder_base(1) + DEC_PORT_BASE, 3'(sizes[i]), 32'h0, value, error);
+      if (!error)
+        miss($sformatf("PORT_BASE write of size %0d answered OKAY", sizes[i]));
+      u_ahb.transfer(1'b0, arbiter_base(1) + ARB_COMMITS, 3'(sizes[i]), '0, value, error);
+      if (!error)
+        miss($sformatf("COMMITS read of size %0d answered OKAY", sizes[i]));
+    end
+    u_ahb.read_check(TOP_PHY_CTRL, 32'hF, 32'hF, "PHY_CTRL after refused writes");
+    u_ahb.read_check(decoder_base(1) + DEC_PORT_BASE, 32'h4E20, 32'hFFFF, "PORT_BASE after refused writes");
+
+    // unmapped addresses
+    unmapped = '{'h0014, 'h0018, 'h001C, 'h0030, 'h0400, 'h0FFC, 'h5000, 'h6000, 'h7FFC, 'hA000, 'hC000,
+                 'hF000, 'hFFFC};
+    foreach (unmapped[i]) begin
+      u_ahb.transfer(1'b0, unmapped[i], 3'd2, '0, value, error);
+      if (!error)
+        miss($sformatf("read of unmapped address %h answered OKAY", unmapped[i]));
+      u_ahb.transfer(1'b1, unmapped[i], 3'd2, 32'hFFFF_FFFF, value, error);
+      if (!error)
+        miss($sformatf("write of unmapped address %h answered OKAY", unmapped[i]));
+    end
+
+    // interrupt on lock loss, then W1C
+    u_ahb.write32(TOP_IRQ_ENABLE, 32'h1);
+    lock_down[2] = 1'b1;
+    wait_cycles(100);
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h4, 32'hFF, "IRQ_STATUS after lock loss on lane 2");
+    if (ahb_irq !== 1'b0)
+      miss("ahb_irq raised by a disabled source");
+    lock_down[0] = 1'b1;
+    wait_cycles(100);
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h5, 32'hFF, "IRQ_STATUS after lock loss on lanes 0 and 2");
+    if (ahb_irq !== 1'b1)
+      miss("ahb_irq low with an enabled source set");
+    lock_down[0] = 1'b0;
+    lock_down[2] = 1'b0;
+    wait_cycles(200);
+    u_ahb.write32(TOP_IRQ_STATUS, 32'h4);
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h1, 32'hFF, "IRQ_STATUS after clearing bit 2");
+    u_ahb.write32(TOP_IRQ_STATUS, 32'h0);
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h1, 32'hFF, "IRQ_STATUS after writing 0");
+    if (ahb_irq !== 1'b1)
+      miss("ahb_irq fell before its source was cleared");
+    u_ahb.write32(TOP_IRQ_STATUS, 32'h1);
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS after clearing bit 0");
+    @(negedge clk_ahb);
+    @(negedge clk_ahb);
+    if (ahb_irq !== 1'b0)
+      miss("ahb_irq high after its source was cleared");
+
+    // PHY_CTRL lane enable reaches the PHY
+    u_ahb.write32(TOP_PHY_CTRL, 32'hE);
+    frame = traffic.uniform_frame(0, 50, 2);
+    void'(traffic.queue_frame(0, frame, 0, -1, LOOSE));
+    void'(traffic.queue_frame(1, frame));
+    wait_lanes_idle();
+    if (frames_discarded[0] != 1)
+      miss($sformatf("lane 0 took %0d frames while disabled in PHY_CTRL", 1 - frames_discarded[0]));
+    u_ahb.write32(TOP_PHY_CTRL, 32'hF);
+
+    // a frame truncated at a full lane FIFO while clk_core stands still
+    u_ahb.write32(TOP_IRQ_ENABLE, 32'h20);
+    frame = traffic.uniform_frame(0, 51, 20, 64);
+    handle = traffic.queue_frame(1, frame, 0, -1, LOOSE);
+    while (handle.state == FRAME_QUEUED)
+      #1ns;
+    core_clock_hold = 1'b1;
+    #100ns;
+    core_clock_hold = 1'b0;
+    wait_lanes_idle();
+    u_ahb.read32(TOP_LANE_DROPS + 4, value);
+    if (value != 1)
+      miss($sformatf("LANE_DROPS 1 is %0d after one frame met a full lane FIFO", value));
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h20, 32'hF0, "IRQ_STATUS truncation bit of lane 1");
+    if (ahb_irq !== 1'b1)
+      miss("ahb_irq low after a truncation with its enable set");
+    u_ahb.write32(TOP_IRQ_STATUS, 32'h20);
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h0, 32'hF0, "IRQ_STATUS after clearing the truncation bit");
+    if (ahb_irq !== 1'b0)
+      miss("ahb_irq high after the truncation bit was cleared");
+    u_ahb.write32(TOP_IRQ_ENABLE, 32'h0);
+
+    // traffic still runs after it all
+    for (int port = 0; port < 2; port++) begin
+      frame = traffic.uniform_frame(port, 52, 3);
+      void'(traffic.queue_frame(2 * port, frame));
+      void'(traffic.queue_frame(2 * port + 1, frame));
+    end
+    wait_lanes_idle();
+    scoreboard[0].check_complete("registers");
+    scoreboard[1].check_complete("registers");
+  endtask
+
+  string test_name = "workload";
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    scoreboard[0] = new(0);
+    scoreboard[1] = new(1);
+    traffic = new();
+    for (int d = 0; d < 4; d++) begin
+      model[d] = new(d % 2);
+      traffic.model[d] = model[d];
+    end
+    traffic.scoreboard = scoreboard;
+    u_sink0.scoreboard = scoreboard[0];
+    u_sink0.port = 0;
+    u_sink1.scoreboard = scoreboard[1];
+    u_sink1.port = 1;
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < 64; c++)
+        traffic.next_number[p][c] = 1000 * c + 100 * p + 17;
+
+    reset_all();
+    wait_ready();
+    wait_core_ready();
+
+    case (test_name)
+      "workload": run_workload();
+      "decode": run_decode();
+      "arbitration": run_arbitration();
+      "failures": run_failures();
+      "credits": run_credits();
+      "resets": run_resets();
+      "reset_minimum": run_reset_minimum();
+      "registers": run_registers();
+      default: miss($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    $display("records port 0: %0d messages, %0d gaps, %0d overload gaps, %0d replacements, %0d withdraws, %0d drained",
+             scoreboard[0].messages, scoreboard[0].gaps, scoreboard[0].overload_gaps, scoreboard[0].replacements,
+             scoreboard[0].withdraws, scoreboard[0].drained);
+    $display("records port 1: %0d messages, %0d gaps, %0d overload gaps, %0d replacements, %0d withdraws, %0d drained",
+             scoreboard[1].messages, scoreboard[1].gaps, scoreboard[1].overload_gaps, scoreboard[1].replacements,
+             scoreboard[1].withdraws, scoreboard[1].drained);
+    if (error_count > 0) begin
+      $display("%0d misses", error_count);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish(0);
+  end
+
+endmodule
