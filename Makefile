@@ -1,0 +1,105 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := all
+
+THREADS ?= 5
+BUILD ?= build
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+YOSYS ?= yosys
+OPENROAD ?= openroad
+LIB_CACHE := $(BUILD)/common/lib
+SYNTH_SCRIPTS := flow/common/platform.tcl flow/common/synth.tcl flow/common/cell_count.py
+OPENROAD_SCRIPTS := flow/common/platform.tcl flow/common/openroad.tcl
+
+export THREADS LIB_CACHE
+
+# a stage runs again only when the sha256 of its inputs and command differs from its stamp
+# $(call stage,STAMP,INPUTS,COMMAND)
+define stage
+	@mkdir -p $(dir $(1))
+	@sum=$$( { sha256sum $(2); echo '$(subst ','"'"',$(3))'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(1); echo "$(1): running"; $(3); echo $$sum > $(1); \
+	fi
+endef
+
+line_decoder_RTL ?= rtl/walhalla_pkg.sv rtl/sram_context.sv rtl/sram_window.sv \
+  $(sort $(wildcard rtl/decoder_*.sv)) rtl/line_decoder.sv
+line_decoder_SDC ?= constraints/line_decoder.sdc
+line_decoder_MACROS := fakeram_256x128 fakeram_256x64
+line_decoder_PERIOD_PS := 941
+line_decoder_PARAMETERS ?=
+
+LD := $(BUILD)/line_decoder
+
+.PHONY: all model ci-flow trial-synth check-floorplan-cases image-line_decoder early-line_decoder
+.PHONY: synth-line_decoder floorplan-line_decoder pdn-line_decoder place-line_decoder check-line_decoder
+
+all: place-line_decoder check-line_decoder
+
+model:
+	$(MAKE) -C models
+
+synth-line_decoder:
+	$(call stage,$(LD)/synth.stamp,$(line_decoder_RTL) $(SYNTH_SCRIPTS),\
+	  TOP=line_decoder RESULTS=$(LD) RTL="$(line_decoder_RTL)" MACROS="$(line_decoder_MACROS)" \
+	  PARAMETERS="$(line_decoder_PARAMETERS)" BLACKBOXES="" PERIOD_PS=$(line_decoder_PERIOD_PS) \
+	  $(YOSYS) -q -l $(LD)/synth.log -c flow/common/synth.tcl > /dev/null && \
+	  $(PYTHON) flow/common/cell_count.py $(LD)/synth_stat.json > $(LD)/synth_cells.txt && cat $(LD)/synth_cells.txt)
+
+LD_OPENROAD = LEVEL=line_decoder RESULTS=$(LD) SDC=$(line_decoder_SDC) MACROS="$(line_decoder_MACROS)" \
+  $(OPENROAD) -no_init -no_splash -exit
+
+floorplan-line_decoder: synth-line_decoder
+	$(call stage,$(LD)/2_floorplan.stamp,$(LD)/synth.v $(line_decoder_SDC) $(OPENROAD_SCRIPTS) flow/line_decoder/floorplan.tcl,\
+	  $(LD_OPENROAD) -log $(LD)/2_floorplan.log flow/line_decoder/floorplan.tcl > /dev/null)
+
+pdn-line_decoder: floorplan-line_decoder
+	$(call stage,$(LD)/2_pdn.stamp,$(LD)/2_floorplan.odb $(OPENROAD_SCRIPTS) flow/line_decoder/pdn.tcl,\
+	  $(LD_OPENROAD) -log $(LD)/2_pdn.log flow/line_decoder/pdn.tcl > /dev/null)
+
+place-line_decoder: pdn-line_decoder
+	$(call stage,$(LD)/3_place.stamp,$(LD)/2_pdn.odb $(line_decoder_SDC) $(OPENROAD_SCRIPTS) flow/line_decoder/place.tcl,\
+	  $(LD_OPENROAD) -log $(LD)/3_place.log flow/line_decoder/place.tcl > /dev/null)
+
+check-line_decoder: place-line_decoder
+	$(call stage,$(LD)/check.stamp,$(LD)/3_place.odb flow/common/floorplan_report.tcl flow/line_decoder/targets.json scripts/check_floorplan.py,\
+	  LEVEL=line_decoder DB=$(LD)/3_place.odb REPORT=$(LD)/floorplan_report.json \
+	  $(OPENROAD) -no_init -no_splash -exit -log $(LD)/floorplan_report.log flow/common/floorplan_report.tcl > /dev/null && \
+	  $(PYTHON) scripts/check_floorplan.py line_decoder $(LD)/floorplan_report.json)
+
+ci-flow: check-line_decoder check-floorplan-cases
+
+check-floorplan-cases:
+	@mkdir -p $(LD)
+	@for case in tests/cases/floorplan_*_bad.json; do \
+	  if $(PYTHON) scripts/check_floorplan.py line_decoder $$case > $(LD)/floorplan_cases.log; then \
+	    cat $(LD)/floorplan_cases.log; echo "$$case: the floorplan check passed a bad report"; exit 1; \
+	  else \
+	    grep '^FAIL' $(LD)/floorplan_cases.log || { echo "$$case: the check stopped without naming a failure"; exit 1; }; \
+	    echo "$$case: rejected as it should be"; \
+	  fi; \
+	done
+
+image-line_decoder: place-line_decoder
+	DB=$(LD)/3_place.odb DEF=$(LD)/3_place.def $(OPENROAD) -no_init -no_splash -exit flow/common/write_def.tcl > /dev/null
+	$(PYTHON) flow/common/place_image.py $(LD)/3_place.def doc/images/line_decoder_place.png --macros $(line_decoder_MACROS)
+
+early-line_decoder: place-line_decoder
+	signoff run signoff/line_decoder.toml --early $(LD)/3_place.odb --out $(BUILD)/flow/early_dec -j 2
+
+TRIAL_DEPTHS := 2 4 8
+
+trial-synth: $(foreach depth,$(TRIAL_DEPTHS),trial-synth-$(depth))
+	$(PYTHON) flow/common/cell_count.py --table $(foreach depth,$(TRIAL_DEPTHS),WINDOW_DEPTH=$(depth):$(LD)/trial_$(depth)/synth_stat.json) \
+	  | tee $(LD)/trial_synthesis.txt
+
+trial-synth-%:
+	$(call stage,$(LD)/trial_$*/synth.stamp,$(line_decoder_RTL) $(SYNTH_SCRIPTS),\
+	  TOP=line_decoder RESULTS=$(LD)/trial_$* RTL="$(line_decoder_RTL)" MACROS="$(line_decoder_MACROS)" \
+	  PARAMETERS="WINDOW_DEPTH=$*" BLACKBOXES="sram_window" PERIOD_PS=$(line_decoder_PERIOD_PS) \
+	  $(YOSYS) -q -l $(LD)/trial_$*/synth.log -c flow/common/synth.tcl > /dev/null)
+
+-include flow/arb_top/rules.mk
