@@ -103,3 +103,23 @@ trial-synth-%:
 	  $(YOSYS) -q -l $(LD)/trial_$*/synth.log -c flow/common/synth.tcl > /dev/null)
 
 -include flow/arb_top/rules.mk
+
+# the test command of the README, run by CI
+CI_OUT := $(BUILD)/ci
+SIGNOFF_JOBS ?= 8
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: test test-function test-model early-top
+test: test-model test-function ci-flow early-line_decoder early-top
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
+	$(PYTHON) scripts/check_phy_views.py
+	signoff lock
+
+test-function:
+	signoff run signoff/line_decoder.toml --only $(CI_CHECKS) --out $(CI_OUT)/function_line_decoder -j $(SIGNOFF_JOBS)
+	signoff run signoff/arb_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/function_arb_top -j $(SIGNOFF_JOBS)
+
+early-top: synth-arb_top views-line_decoder
+	signoff run signoff/arb_top.toml --early $(AT)/synth.v --out $(CI_OUT)/early_arb_top -j 2

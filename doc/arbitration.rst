@@ -1,0 +1,621 @@
+Arbitration
+===========
+
+Each port has one ``line_arbiter`` (``u_arbiter0``, ``u_arbiter1``). It takes
+the records of its line A and line B decoders, decides one record per core
+cycle against the state of the record's channel, and sends the first copy of
+every sequence number on the record link. The twin copy is squashed. A record
+that arrives ahead of the expected number is held in its own decoder's window
+and drained back once the numbers before it have been sent. Numbers that
+neither line delivers are reported in gap records. The arbiter owns the link
+credits, sets the kind and line bit of every record it sends, and answers the
+registers of "Walhalla-ARB interface, Arbiter registers".
+
+Pipeline
+--------
+
+Every arbiter input is registered on entry and every output leaves a
+register. A record passes four stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - t
+     - input register
+     - record, notice, frame report, lock and credit captured from the pins
+   * - t
+     - select
+     - one operation chosen, its channel-state word read from the register
+       file
+   * - t + 1
+     - decide
+     - state compared and updated, table written, verdict and drain requests
+       queued, record built
+   * - t + 2
+     - output register
+     - ``link_valid``, ``link_data`` and the window command registers
+       ``a_win_*``, ``b_win_*``
+
+The select stage takes a record straight from the input register when its
+queue is empty, so a first copy with no contention leaves the arbiter two
+cycles after its input register. The register file read is issued in the
+select cycle and its data appears in the decide cycle. The decide stage
+writes the updated word at the end of the cycle and keeps a copy in a bypass
+register. The next decision on the same channel uses the bypass copy instead
+of the read data, because the read was issued in the cycle of the write and
+returns the old word. A record that follows another on the same channel in
+the next cycle therefore sees the advanced expected number and commits.
+
+Selection
+~~~~~~~~~
+
+One operation is selected per cycle, in this order of priority:
+
+#. a drained record, first from the drained queue, then from the line A and
+   line B input registers,
+#. a channel event from the channel scan (below),
+#. a frame report whose records have all been decided, line A before line B,
+#. a live record, line A before line B,
+#. a notice, line A before line B.
+
+When both lines offer the same number in one cycle, line A is decided first
+and commits, and the line B copy is squashed in the next cycle. A notice that
+is not selected in the cycle after it arrives is dropped. Drained records
+arrive at most one per cycle, because the drain commands of both decoders
+leave at most one per cycle.
+
+Replay
+~~~~~~
+
+Some decisions must send two records: a gap record and then the record that
+follows the gap, or an overload gap record and then a commit. Such a decision
+sends the first record, writes the state, and repeats the same operation in
+the next cycle. During the repeat the select stage holds its choice, takes
+nothing from the queues and reads the register file again at the repeated
+channel. Replay is the only stall of the pipeline. It also repeats a failed
+frame report, or a commit into a full overload count, until a credit is in
+hand.
+
+Input queues and rec_ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each line has a queue of four live records (record and tag) and a queue of
+two frame reports. A frame report stores the number of that line's live
+records that are still ahead of it and is selected only when that number is
+0, so it is decided after the records of its frame. Drained records that are
+not selected at once wait in a shared queue of four.
+
+``rec_ready`` is registered. Because a record may leave the decoder in any
+cycle in which the decoder's registered copy of ``rec_ready`` is high, up to
+three records can still arrive after the arbiter decides to lower it. The
+arbiter raises ``rec_ready`` only when the queued records, the record in the
+input register, the two earlier ``rec_ready`` cycles still in flight and the
+record that the new cycle permits together fit the four entries. With this
+rule a line that is served every cycle keeps ``rec_ready`` high. ``rec_ready``
+is low in reset and during the sweep. Drained records ignore it.
+
+Channel state
+-------------
+
+The state of channel c is the word at address c of the ``fakeregfile_64x64``
+behind ``rf_channel_state`` (instance ``u_channel_state``, macro ``u_macro``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - expected
+     - next number to send
+   * - 32
+     - synchronized
+     - expected is valid
+   * - 37:33
+     - held A
+     - bit i set: line A holds number expected + i in its window
+   * - 42:38
+     - held B
+     - the same for line B
+   * - 50:43
+     - beyond A
+     - offset from expected of the first number line A delivered beyond
+       expected, 0 for none, 255 for 255 or more
+   * - 58:51
+     - beyond B
+     - the same for line B
+   * - 63:59
+     - issued
+     - bit i set: a drain command for number expected + i has been issued
+
+The count is 32 + 1 + 5 + 5 + 8 + 8 + 5 = 64 bits. The held and issued bits
+are kept relative to expected and shift down as it advances. A held number
+lies in expected to expected + 4. Its window slot is the number modulo 4
+(``win_addr`` = {channel, number[1:0]}), so expected and expected + 4 share a
+slot. Bit 0 is set only while the held expected number is being drained.
+
+What does not fit the word is kept in flops, read in the decide cycle by the
+registered channel number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - size
+     - meaning
+   * - silent
+     - 64 x 2
+     - the line has been silent on the channel past the channel wait
+   * - overload
+     - 64 x 8
+     - numbers taken into the channel's overload gap, 0 to 255
+   * - passed
+     - 64 x 2
+     - copy of beyond A and beyond B being non-zero, for the channel scan
+   * - age
+     - 64 x 2
+     - channel wait age, in ticks of ``CHANNEL_WAIT`` / 2 cycles
+
+Each line also has one frame state and one replacement range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - meaning
+   * - frame active, channel
+     - the line has sent live records since its last frame report
+   * - frame committed, low, high
+     - first and last number that the line committed in the frame, live or
+       drained, on the frame's channel
+   * - saved valid, saved
+     - expected number before the first gap that one of the frame's records
+       declared
+   * - synchronized
+     - the frame's first commit synchronized the channel
+   * - gapped
+     - a gap was declared on the channel while the frame was open
+   * - replacement valid, channel, low, high
+     - numbers of the last withdrawn frame whose twin copies leave as
+       replacements
+
+Saved and synchronized are cleared when a record that is not the frame's own
+leaves on the channel (a twin commit, a gap declared by the channel scan, an
+overload gap) or when a number of the channel goes into the overload gap.
+After that the frame can no longer be undone exactly, and its failure
+withdraws only its own commits.
+
+The register file model reads on the rising edge of ``rclk`` when ``ren_in``
+is high and writes the bits set in ``wmask_in`` on the rising edge of
+``wclk`` when ``wen_in`` is high. A read of the address being written returns
+the old word. The arbiter writes with every mask bit set.
+
+Decisions
+---------
+
+For a record of number s from line X on channel c with expected number E,
+line Y being the twin, the offset is k = s - E in 32-bit arithmetic. s is
+before E when k lies in 2^31 + 1 to 2^32 - 1. Line Y is gone when it is down
+or marked silent on c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - action
+   * - channel not synchronized
+     - commit, E = s + 1, synchronized set, held and beyond cleared
+   * - s = E
+     - commit: record sent with kind 1 and line X, E advances by 1, the
+       twin's held copy of s is discarded, the held run is drained
+   * - s before E, s in line Y's replacement range
+     - sent as a replacement (kind 3, line X)
+   * - s before E otherwise
+     - squash, release verdict
+   * - s after E, E not held, beyond Y set or Y gone
+     - gap: the gap record covers E to m - 1, m - E being the least of k,
+       beyond A, beyond B and the lowest held offset, E becomes m and the record is decided again
+   * - s after E, k at most 4, slot free in line X
+     - hold: hold verdict at {c, s[1:0]}, held X bit k set, beyond X set to
+       k if it was 0
+   * - k = 4 while line X holds E, or held X bit k already set, or k above 4
+     - drop and count, release verdict, beyond X set to k (255 at most) if it
+       was 0
+   * - drained record with s = E, held X bit 0 set
+     - commit, drained bit set in the record
+   * - drained record with s after E
+     - stays held, its issued bit is cleared so that it is drained again
+   * - drained record otherwise
+     - discarded (its number was sent or its frame failed)
+   * - no credit for a commit
+     - E advances as for a commit, the number goes into the channel's
+       overload gap
+   * - failed frame report
+     - see Failed frames
+
+Every live record gets exactly one verdict: release or hold. A live record
+also clears the silent flag of its line on its channel.
+
+A gap never covers a number that either line can still deliver. Lines deliver
+the numbers of one channel in increasing order, so a line whose first number
+beyond E was f will never deliver a number from E to f - 1. The least of the
+two first-beyond numbers, the new record and the lowest held number is
+therefore the end of the numbers that are lost on both lines. A beyond value
+of 255 stands for 255 or more and limits the gap to 255 numbers, which is
+safe. After a gap, a beyond value that cannot be carried across it is cleared,
+which can only delay a later gap.
+
+Window commands and drains
+--------------------------
+
+Window commands leave the output registers ``a_win_*`` and ``b_win_*``, at
+most one per decoder per cycle. Verdicts wait in a queue of four per decoder
+(one per pending entry, so it cannot overflow). Drain commands come from a
+queue of drain runs and go ahead of verdicts, except that a drain waits while
+a hold verdict for the same slot of the same decoder is still queued. Without
+that exception a record held during a drain run that has already reached its
+offset (an early drain, or a run extended by a new hold) would be read from the
+window before its hold verdict had written it. A run entry holds the channel,
+the slot of E and one bit per offset to drain with the line that holds it
+(line A when both hold the number). The run queue sends one drain command per
+cycle in number order, so the drained records come back in number order.
+
+After every decision the arbiter takes the run of held numbers from E upward
+(held A or held B) and issues a drain for each number of the run whose issued
+bit is clear, then sets those bits. A drained record is decided like any
+other record. Drain timing is fixed by the decoder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - u
+     - drain command in the arbiter's output register
+   * - u + 1
+     - command in the decoder's input register
+   * - u + 5
+     - drained record at the decoder's output pins
+   * - u + 6
+     - drained record in the arbiter's input register, selected
+   * - u + 7
+     - decided
+   * - u + 8
+     - in the arbiter's link output register
+
+Commands of one run leave in consecutive cycles and the drained records are
+selected first, so a full window (four held numbers behind the filler) leaves
+one record per cycle without a bubble. A record held after its run started
+waits for its hold verdict and can leave one cycle late.
+
+A slot stays occupied until its record commits or is discarded. A number
+whose slot is occupied in its own line is dropped, and the twin still carries
+it. While E is held and its drain is in flight, E + 4 maps to the slot of E
+and is dropped. A hold verdict for a slot can follow a drain of the same slot
+only after the drained number has been sent or discarded, and because the
+decoder executes window commands in order, the drain reads the slot before
+the hold writes it.
+
+Notices and early drain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A notice is selected only in a cycle with no other work. Its decision checks
+whether the noticed number equals E, E is not held, and offset 1 is held and
+not yet issued. If so it issues the drains of the run from offset 1 at once,
+before its filler arrives. If the filler is then delayed, the drained records
+that come back before it are still ahead of E, stay held and are drained
+again.
+
+From a notice in the input register at cycle n, the first drain command is in
+the output register at n + 3 and the first held record is in the link output
+register at n + 11. The filler, n + 3 in the input register for a notice
+lead of 3 cycles, is in the link output register at n + 5. Against the
+latency budget of "Walhalla-ARB architecture, Data flow and pipeline" (filler
+in the arbiter input register at cycle 10, first held record on the link
+within 17 cycles), the first held record needs the notice in the arbiter's
+input register by cycle 4, that is a notice lead of at least 6 cycles at the
+decoder pins. With the minimum lead of 3 cycles the first held record reaches
+the link at cycle 20.
+
+Credits and overload
+--------------------
+
+The credit count is 8 bits, starts at 0 after reset and saturates at 255.
+``link_credit`` adds one credit per cycle in which it is high, after
+``link_ready`` has risen. Every cycle with ``link_valid`` high uses one. A
+record is built only with a credit in hand.
+
+The arbiter never waits for a credit to decide a record. A number that would
+commit without a credit advances E as a commit does and is counted in the
+channel's overload count. A gap declared without a credit goes into the same
+count. When a credit is in hand, the overload gap is sent as one gap record
+with the overload bit set, first number E - count and count, either by the
+next decision on the channel (which then repeats) or by the channel scan. An
+overload gap is always sent before any other record of its channel. When the
+count would exceed 255 the decision repeats until a credit returns, which at
+the line rate takes more than 1,300 cycles without credit.
+
+Line down and channel wait
+--------------------------
+
+Line l is up while it is enabled in ``LINE_CTRL``, its synchronized PHY lock
+is high and fewer than ``LINE_TIMEOUT`` cycles have passed since its last
+frame report. ``LINE_STATUS`` shows the registered result. When line Y is
+down, a record of line X beyond E declares the gap at once.
+
+A line can be up and carry no records on one channel. The channel scan visits
+one channel per cycle. Once the channel has had exactly one line beyond E for
+three ticks of ``CHANNEL_WAIT`` / 2 cycles, between 1.0 and 1.5 times
+``CHANNEL_WAIT`` plus one scan round of 64 cycles, the scan raises an event.
+The event sets the silent flag of the missing line on the channel and
+declares the gap up to the leading line's first-beyond number or its lowest
+held number. While the flag is set, the leading line's later gaps are
+declared at once. The flag is cleared when the silent line next delivers a
+record on the channel. The scan also raises an event for a channel with both
+lines beyond E, or with one line beyond E and the other down, and for a
+channel with an overload gap while a credit is in hand.
+
+Failed frames
+-------------
+
+A frame report with ``rec_frame_ok`` low, on the channel of the line's open
+frame, is decided after the frame's records. It waits for a credit when it
+will send a withdraw record, and it first sends a pending overload gap. Its
+decision:
+
+#. discards the line's held numbers from ``rec_frame_first`` to
+   ``rec_frame_first`` + ``rec_frame_count`` - 1, clears the line's beyond
+   value and every issued bit,
+#. if the frame synchronized the channel, clears synchronized and every held
+   and beyond field, and withdraws the numbers from the frame's first commit
+   to E - 1,
+#. else if one of the frame's records declared a gap, restores E to the saved
+   number, shifts the held bits up by the difference (numbers beyond
+   offset 4 are discarded), raises the beyond values by it, gives a line that
+   still holds numbers and has no beyond value its lowest held offset, and
+   withdraws from the frame's first commit or the saved number, whichever is
+   earlier, to the old E - 1,
+#. else withdraws the frame's commits, from its first to its last commit
+   within the reported range,
+#. then drains the held run again.
+
+The withdraw record has kind 4, the line of the failed frame, the first
+withdrawn number and the count. It cancels every record of that line in the
+range, and every gap record in it when the frame synchronized the channel or
+restored E. After a withdraw, twin copies that arrive with numbers in the
+replacement range and before E are sent as replacements (kind 3) instead of
+being squashed. The range is the withdrawn range, limited to numbers below
+the saved number after a restore. It is not set when the frame synchronized
+the channel or when a gap was declared on the channel while the frame was
+open, because a late copy of a gapped number must not be sent again. Twin
+copies that arrived before the failed report was decided were squashed, so
+their numbers stay withdrawn.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. While it is low every control
+register of the arbiter is cleared, ``link_valid``, ``link_ready``,
+``rec_ready`` and ``win_valid`` are low, and credits are ignored. After
+``rst_n`` rises the arbiter writes zeros to the 64 words of the register file
+in 64 cycles, one per cycle, then raises ``link_ready``. No operation is
+selected during the sweep, so the first record decided after reset finds
+every channel unsynchronized, with no held, beyond, issued, silent or
+overload state. The configuration registers return to their reset values.
+The minimum ``rst_n`` length for the arbiter is one cycle, plus the two
+input register cycles that the pins need to reach it.
+
+Model checking
+--------------
+
+The protocol and the pipeline were checked with Rumur before the RTL was
+written. ``make -C models`` builds and runs the three checks (two threads,
+each check limited to 300 seconds) and fails when a check finds an error, a
+cover is not hit, or a run does not finish.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - contents
+     - checks
+   * - ``arb_messages.m``, scenario 1
+     - two lines, two channels, window depth 2, sequence numbers modulo 16 in
+       serial comparison, channel 0 feed of three numbers starting at 14,
+       losses on either line, one frame that fails (one or two records,
+       possibly with its first number corrupted), one credit, overload count
+       of 1
+     - every link record has a credit, committed and gap numbers are
+       contiguous per channel, no number leaves twice except after a
+       withdraw, replacements only for withdrawn numbers with good data,
+       window commands meet the state the decoder expects, a hold never
+       overwrites a held record, held records always have a way out
+   * - ``arb_messages.m``, scenario 2
+     - as scenario 1 without the failed frame, with a line that goes down,
+       the channel wait and one record of channel 1 from line A
+     - as scenario 1
+   * - ``arb_pipeline.m``
+     - cycle model of the select, decide and command stages, bypass,
+       replay, notice path, drain return of 6 cycles, notice lead of 3
+       cycles, two channels (numbers 0 to 3 on channel 0, number 0 from
+       line B on channel 1), at most two records of a line between its
+       notice and its decision
+     - no decision sees a stale channel state, a drain run has no bubble,
+       a held number never lands on a slot still to be drained, back-to-back
+       commits and full-window drains are reached
+
+A message that a state does not expect is an assertion failure: a verdict
+for a free pending entry, a drain of an empty slot or of another number, a
+record without a credit, a number out of order.
+
+The models leave out the following. The message model decides atomically
+and in any order, so it covers every selection order but not the pipeline.
+It combines a failed frame with neither a line going down nor the channel
+wait, because the combined state space did not finish in 300 seconds. Good
+frames carry one record. The liveness form of deadlock freedom did not finish
+at these sizes, so deadlock freedom is checked by invariants instead: a held
+record always has a first-beyond mark or waits behind a held expected number,
+and a held expected number always has its drain issued. With those, a
+decision, a gap event or a drain is always enabled once lines deliver or the
+channel wait expires. The pipeline model has no frame reports, credits,
+overload, line events or channel wait, gives each line a separate input
+register for drained records, and uses window depth 2. Its bubble check
+applies to drained records whose commands left in consecutive cycles.
+
+Results of ``make -C models`` with two threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - states
+     - verifier time
+     - result
+   * - ``arb_messages_1``
+     - 1,946,204
+     - 86 s
+     - no error, every cover hit
+   * - ``arb_messages_2``
+     - 1,693,062
+     - 83 s
+     - no error, every cover hit
+   * - ``arb_pipeline``
+     - 1,066,130
+     - 60 s
+     - no error, both covers hit
+
+To see the checks fail, a copy of ``arb_pipeline.m`` with the slot-occupied
+test removed from the hold case was run through the same Makefile
+(``make -C models PIPELINE=<copy> arb_pipeline``). It stopped with "held
+number lands on a slot still held" and make returned 2. The same edit in a
+copy of ``arb_messages.m`` was not found, because the three-number feed of
+the message model never lets a line deliver E + 2 while it holds E. The slot
+rule of DR-2 therefore rests on the pipeline model.
+
+Findings
+~~~~~~~~
+
+Each counterexample found while the models were written changed the rules
+above and is a verification case below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - rule that followed
+     - case
+   * - An overload gap is pending and a record of the leading line declares a
+       gap at once. The declared gap left before the overload gap, out of
+       order.
+     - A declared gap first sends the channel's overload gap and repeats.
+     - 14
+   * - A frame that synchronized the channel opened a gap and failed. Only its
+       commits were withdrawn, and the twin later committed a number already
+       gapped.
+     - The withdraw of such a frame covers every number from its first commit
+       to E - 1, gaps included.
+     - 16
+   * - A failed frame's range held a gapped number, and a late twin copy of it
+       left as a replacement.
+     - No replacement range after a gap was declared during the frame.
+     - 19
+   * - After a restore, the replacement range still covered numbers at and
+       above the restored E, which were gapped again and then replaced.
+     - After a restore the range ends below the saved number.
+     - 20
+   * - A record held behind a gap that a failed frame had opened lost its
+       first-beyond mark when E was restored and could never be released.
+     - A restore gives every line that holds numbers and has no mark its
+       lowest held offset.
+     - 21
+   * - An early drain reached offset 1 of a run, then a new hold extended the
+       run, and its drain reached the decoder before its hold verdict.
+     - A drain waits while a hold verdict for its slot is queued.
+     - 24
+
+Verification cases
+------------------
+
+Each case is a directed testbench case on one arbiter. Records are given as
+line and number on one channel, starting from a synchronized channel with
+expected number E and all credits available unless stated.
+
+#. Commit and squash. A sends E, B sends E two cycles later. Link: E (kind
+   1, line 0). ``COMMITS`` 1, ``SQUASHES`` 1.
+#. Same cycle. A and B send E in the same cycle. Link: E from line A only.
+#. Back to back. A sends E, E + 1, E + 2 in consecutive cycles. Link: E,
+   E + 1, E + 2 in consecutive cycles, each two cycles after its input
+   register.
+#. Hold and drain. A sends E + 1 and E + 2, B sends E. Link: E (line 1),
+   E + 1 and E + 2 (line 0, drained bit set). B's later E + 1 and E + 2 are
+   squashed.
+#. Full window. A sends E + 1 to E + 4, then B sends E. Link: E, then E + 1 to
+   E + 4 drained in four consecutive cycles.
+#. Slot still draining (DR-2). A holds E + 1 and E + 2, B sends E, and A
+   sends E + 5 while E + 1 is draining. A's E + 5 is dropped (``DROPS`` 1),
+   B's E + 5 later commits. No window slot is overwritten before it is read.
+#. Gap on both lines. A sends E + 1, B sends E + 1. Link: gap (first E,
+   count 1), then E + 1 from line B.
+#. Beyond the window. A sends E + 6, B sends E. Link: E. A's record is
+   dropped. Then B sends E + 1 to E + 6 and all commit from line B.
+#. Line disabled. ``LINE_CTRL`` = 1, A sends E + 3. Link: gap (E, 3), then
+   E + 3 from line A.
+#. Lock low. As case 9 with ``b_lock`` low instead of the disable.
+#. Line timeout. ``LINE_TIMEOUT`` = 100, no frame report from B for 100
+   cycles, then A sends E + 2. Link: gap (E, 2), E + 2.
+#. Channel wait. ``CHANNEL_WAIT`` = 64. On channel 9 A sends E + 1 and B sends
+   nothing on it while carrying other channels. Within 64 to 160 cycles the
+   link shows gap (E, 1) and E + 1 drained. A then sends E + 3: gap (E + 2, 1)
+   at once and E + 3. B then sends E + 4 on channel 9, which clears the silent
+   flag.
+#. Overload. Credits withheld for 200 cycles while both lines send 20 numbers
+   on two channels. No ``rec_ready`` falls for credits. When credits return,
+   each channel shows one gap record with the overload bit set and the count
+   of its numbers, before any later record of the channel. ``OVERLOADS``
+   counts the numbers.
+#. Overload before a declared gap. With an overload gap pending on a channel
+   and B down, A sends E + 1 as the first credit returns. Link: overload gap,
+   then gap (E, 1), then E + 1, in that order.
+#. Failed frame with commits. A sends a frame of E to E + 2 that commits,
+   then reports it failed. Link: E to E + 2, withdraw (line 0, first E,
+   count 3). B's E to E + 2 arriving after the report leave as replacements
+   (kind 3, line 1).
+#. Failed frame that synchronized. After reset A sends a frame whose header
+   number is corrupted to N + 2, B is down and the frame carries a second
+   number that opens a gap. A reports it failed. Link: the commits and gap,
+   then one withdraw covering all of them. The channel is unsynchronized and
+   B's next record N commits and synchronizes it again.
+#. Corrupt number opens a gap. B down, A sends a frame with number E + 2
+   (corrupted from E). Link: gap (E, 2), E + 2. A reports it failed. Link:
+   withdraw (line 0, first E, count 3). Expected returns to E and A's next
+   frame E commits.
+#. Failed frame with held records. A sends E + 1 and E + 2 (held) in a frame
+   that fails. B then sends E: E commits and nothing is drained. B's E + 1
+   and E + 2 commit.
+#. No replacement after a gap. A's frame commits E and E + 2 while a gap for
+   E + 1 is declared during the frame, then fails. Link: withdraw. A late B
+   copy of E + 1 is squashed, not replaced.
+#. Replacement after a restore. A commits E in a frame, then its corrupt E + 3
+   opens a gap (B silent). The frame fails. Link: withdraw from E. B's later
+   E leaves as a replacement, B's E + 1 and E + 2 commit as messages.
+#. Held record behind a restored gap. B holds E + 1, A's corrupt frame opens
+   gap (E, 1) with B marked silent and then fails. After the withdraw, E is
+   restored, B's held E + 1 keeps a first-beyond mark, and a later gap or
+   filler releases it.
+#. Reset and sweep. ``link_ready`` rises 64 cycles after ``rst_n`` rises plus
+   the register stages. A credit before it is ignored. The first record after
+   it commits and synchronizes its channel. With credits outstanding at a
+   reset, the count restarts at 0.
+#. Early drain. A holds E + 1 to E + 3, B's notice for E arrives 6 cycles
+   before its record. The first drained record reaches the link output
+   register 6 cycles after the filler's input register, the others in the
+   following cycles.
+#. Hold during an early drain. B holds E + 1, B's notice for E starts the
+   early drain, and B's live E + 2 is held while that run is in flight. The
+   drain of E + 2 leaves after its hold verdict. Link: E, E + 1, E + 2.
+#. Registers. Write and read back ``LINE_CTRL``, ``LINE_TIMEOUT`` and
+   ``CHANNEL_WAIT``, read ``LINE_STATUS`` and the eight counters after case 4.

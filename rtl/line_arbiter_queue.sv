@@ -1,0 +1,132 @@
+module line_arbiter_queue (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic enable,
+
+  input  logic rec_valid,
+  input  logic rec_drained,
+  input  logic [1:0] rec_tag,
+  input  logic [255:0] rec_data,
+  input  logic frame_valid,
+  input  logic frame_ok,
+  input  logic [5:0] frame_channel,
+  input  logic [31:0] frame_first,
+  input  logic [7:0] frame_count,
+  output logic rec_ready,
+
+  output logic live_valid,
+  output logic [1:0] live_tag,
+  output logic [255:0] live_data,
+  input  logic live_take,
+
+  output logic report_valid,
+  output logic report_ok,
+  output logic [5:0] report_channel,
+  output logic [31:0] report_first,
+  output logic [7:0] report_count,
+  input  logic report_take
+);
+
+  localparam int DEPTH = 4;
+
+  logic live_arrival;
+  logic queue_push;
+  logic queue_pop;
+  logic [257:0] queue_head;
+  logic queue_not_empty;
+  logic [2:0] queue_count;
+  logic [2:0] records_ahead;
+  logic ready_delayed;
+  logic ready_delayed_twice;
+  logic [3:0] promised;
+
+  assign live_arrival = rec_valid && !rec_drained;
+
+  // a direct take bypasses the queue only while it is empty
+  assign live_valid = queue_not_empty || live_arrival;
+  assign live_tag = queue_not_empty ? queue_head[257:256] : rec_tag;
+  assign live_data = queue_not_empty ? queue_head[255:0] : rec_data;
+  assign queue_pop = live_take && queue_not_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      queue_count <= '0;
+    else if (queue_push && !queue_pop)
+      queue_count <= queue_count + 3'd1;
+    else if (queue_pop && !queue_push)
+      queue_count <= queue_count - 3'd1;
+  end
+  assign queue_push = live_arrival && !(live_take && !queue_not_empty);
+
+  line_arbiter_fifo #(.WIDTH(258), .DEPTH(DEPTH)) u_records (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(queue_push),
+    .push_data({rec_tag, rec_data}),
+    .pop(queue_pop),
+    .head(queue_head),
+    .not_empty(queue_not_empty)
+  );
+
+  // rec_ready covers the records already allowed onto the wires
+  assign promised = {1'b0, queue_count} + {3'd0, live_arrival} + {3'd0, ready_delayed} + {3'd0, ready_delayed_twice} + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_ready <= 1'b0;
+      ready_delayed <= 1'b0;
+      ready_delayed_twice <= 1'b0;
+    end else begin
+      rec_ready <= enable && promised <= 4'(DEPTH);
+      ready_delayed <= rec_ready;
+      ready_delayed_twice <= ready_delayed;
+    end
+  end
+
+  // frame reports wait behind the records that arrived before them
+  logic [1:0] report_pending;
+  logic [2:0] report_ahead [2];
+  logic [47:0] report_fields [2];
+  logic report_ok_bits [2];
+  logic report_write;
+  logic report_read;
+
+  assign records_ahead = queue_count + {2'd0, live_arrival} - {2'd0, live_take};
+  assign report_valid = report_pending[report_read] && report_ahead[report_read] == 3'd0;
+  assign report_ok = report_ok_bits[report_read];
+  assign report_channel = report_fields[report_read][45:40];
+  assign report_first = report_fields[report_read][39:8];
+  assign report_count = report_fields[report_read][7:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_pending <= 2'b00;
+      report_write <= 1'b0;
+      report_read <= 1'b0;
+      report_ahead[0] <= 3'd0;
+      report_ahead[1] <= 3'd0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (report_pending[i] && live_take && report_ahead[i] != 3'd0)
+          report_ahead[i] <= report_ahead[i] - 3'd1;
+      end
+      if (report_take) begin
+        report_pending[report_read] <= 1'b0;
+        report_read <= !report_read;
+      end
+      if (frame_valid) begin
+        report_pending[report_write] <= 1'b1;
+        report_ahead[report_write] <= records_ahead;
+        report_write <= !report_write;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_valid) begin
+      report_ok_bits[report_write] <= frame_ok;
+      report_fields[report_write] <= {2'b00, frame_channel, frame_first, frame_count};
+    end
+  end
+
+endmodule
