@@ -184,6 +184,12 @@ Record layout
      - 0
      - 0
 
+A withdraw record cancels every record of its line on its channel with a
+number in its range, and every gap record in that range when the failed frame
+had synchronized the channel or its failure restored the expected number.
+Copies of those numbers from the twin line follow as replacement records. The
+rules are in the arbitration chapter, Failed frames.
+
 Sequence numbers are compared in 32-bit serial arithmetic: a is before b when
 (b - a) mod 2^32 lies in 1 to 2^31 - 1.
 
@@ -212,8 +218,8 @@ network order (most significant byte first).
        the frame length less 18
    * - 34 to 41
      - UDP header, destination port at 36 and 37, length at 38 and 39
-     - UDP length equals IPv4 total length less 20; destination port maps to
-       an enabled channel
+     - UDP length equals IPv4 total length less 20 and is at least 16, so
+       that the SPH is complete; destination port maps to an enabled channel
    * - 42 to 49
      - sequenced packet header (SPH)
      -
@@ -388,10 +394,12 @@ A drain command reads ``win_addr`` and presents the record with
 ``rec_drained`` high exactly four cycles after the command is at the pins,
 ahead of any live record. The arbiter takes a drained record in the cycle it
 appears, whatever ``rec_ready`` is. Commands come at most one per cycle, so
-the window never sees a read and a write together.
+the window never sees a read and a write together. The decoder executes them
+in the order they arrive.
 
 After the last record of a frame that passed its header checks, the decoder
-makes one frame report. A frame with no record reports a count of 0. The
+makes one frame report, never before that record is at the pins. A frame
+with no record reports a count of 0 and its SPH number as the first. The
 report's first number and count are those of the records the frame actually
 sent. A frame that ends short of its IPv4 total length plus 18 bytes is
 reported not ok once any of its records may have left, and is dropped
@@ -446,6 +454,12 @@ The 256x64 context holds four words for each channel, at address
        received are 0
    * - 255:249
      - reserved, 0
+
+The split message's number is not stored. It is the last number plus one,
+so a packet whose first message is split sets the last number to that
+message's number less one. The template bank is read with the context at the
+start of each packet, so the second part of a split message uses the bank in
+force when its packet starts.
 
 The count is 35 bits of line state and 214 of split message, 249 of the 256.
 Because the record's fields are taken from the byte stream as it passes, the
