@@ -1,0 +1,66 @@
+arb_top_RTL ?= rtl/walhalla_pkg.sv rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_mux.sv rtl/lane_fifo.sv rtl/lane_pipe.sv \
+  rtl/ahb_slave.sv rtl/cfg_bridge.sv rtl/top_regs.sv rtl/link_out.sv rtl/rf_channel_state.sv \
+  $(sort $(wildcard rtl/line_arbiter*.sv)) rtl/rx_phy.sv rtl/line_decoder.sv rtl/arb_top.sv
+arb_top_SDC ?= constraints/arb_top.sdc
+arb_top_MACROS := fakeregfile_64x64
+arb_top_BLACKBOXES := line_decoder rx_phy
+arb_top_PERIOD_PS := 941
+arb_top_FLOW := $(sort $(wildcard flow/arb_top/*.tcl))
+PHY_VIEWS ?= views
+DECODER_ODB ?= $(firstword $(wildcard $(LD)/3_place.odb $(LD)/2_pdn.odb))
+DECODER_SDC ?= $(line_decoder_SDC)
+
+AT := $(BUILD)/arb_top
+DECODER_VIEWS ?= $(AT)/views
+
+export PHY_VIEWS DECODER_VIEWS
+
+.PHONY: synth-arb_top views-line_decoder floorplan-arb_top pdn-arb_top ir-phy place-arb_top keepout-arb_top early-arb_top
+
+synth-arb_top:
+	$(call stage,$(AT)/synth.stamp,$(arb_top_RTL) $(COMMON),\
+	  TOP=arb_top RESULTS=$(AT) RTL="$(arb_top_RTL)" MACROS="$(arb_top_MACROS)" PARAMETERS="" \
+	  BLACKBOXES="$(arb_top_BLACKBOXES)" PERIOD_PS=$(arb_top_PERIOD_PS) \
+	  $(YOSYS) -q -l $(AT)/synth.log -c flow/common/synth.tcl > /dev/null && \
+	  $(PYTHON) flow/common/cell_count.py $(AT)/synth_stat.json > $(AT)/synth_cells.txt && cat $(AT)/synth_cells.txt)
+
+# one session for each corner, so that each view keeps its own clock-to-output
+views-line_decoder:
+	@test -n "$(DECODER_ODB)" || { echo "views-line_decoder: no placed line_decoder database"; exit 1; }
+	$(call stage,$(AT)/views.stamp,$(DECODER_ODB) $(DECODER_SDC) flow/arb_top/decoder_views.tcl,\
+	  for corner in SS TT FF; do \
+	    CORNER=$$corner DECODER_ODB=$(DECODER_ODB) DECODER_SDC=$(DECODER_SDC) VIEWS=$(DECODER_VIEWS) \
+	    LEVEL=line_decoder RESULTS=$(AT) MACROS="$(line_decoder_MACROS)" \
+	    $(OPENROAD) -no_init -no_splash -exit -log $(AT)/views_$$corner.log flow/arb_top/decoder_views.tcl > /dev/null || exit 1; \
+	  done)
+
+AT_OPENROAD = LEVEL=arb_top RESULTS=$(AT) SDC=$(arb_top_SDC) MACROS="$(arb_top_MACROS)" \
+  $(OPENROAD) -no_init -no_splash -exit
+
+floorplan-arb_top: synth-arb_top views-line_decoder
+	$(call stage,$(AT)/2_floorplan.stamp,$(AT)/synth.v $(arb_top_SDC) $(DECODER_VIEWS)/line_decoder.lef \
+	  $(PHY_VIEWS)/rx_phy.lef $(COMMON) $(arb_top_FLOW),\
+	  $(AT_OPENROAD) -log $(AT)/2_floorplan.log flow/arb_top/floorplan.tcl > /dev/null)
+
+pdn-arb_top: floorplan-arb_top
+	$(call stage,$(AT)/2_pdn.stamp,$(AT)/2_floorplan.odb flow/arb_top/bumps.json $(COMMON) $(arb_top_FLOW),\
+	  $(AT_OPENROAD) -log $(AT)/2_pdn.log flow/arb_top/pdn.tcl > /dev/null)
+
+ir-phy: pdn-arb_top
+	$(call stage,$(AT)/ir_phy.stamp,$(AT)/2_pdn.odb flow/arb_top/bumps.json $(COMMON) $(arb_top_FLOW) scripts/check_phy_ir.py,\
+	  $(AT_OPENROAD) -log $(AT)/ir_phy.log flow/arb_top/ir_phy.tcl > /dev/null && \
+	  $(PYTHON) scripts/check_phy_ir.py $(AT)/ir_phy.rpt)
+
+place-arb_top: pdn-arb_top
+	$(call stage,$(AT)/3_place.stamp,$(AT)/2_pdn.odb $(arb_top_SDC) $(COMMON) $(arb_top_FLOW),\
+	  $(AT_OPENROAD) -log $(AT)/3_place.log flow/arb_top/place.tcl > /dev/null)
+
+keepout-arb_top: place-arb_top
+	$(PYTHON) scripts/check_keepout.py flow/arb_top/targets.json $(AT)/keepout.rpt
+
+early-arb_top: place-arb_top
+	signoff run signoff/arb_top.toml --early $(AT)/3_place.odb --out $(AT)/early -j 2
+
+doc/images/arb_top_place.png: place-arb_top
+	@mkdir -p doc/images
+	$(PYTHON) flow/arb_top/place_image.py $(AT)/3_place.def $@ --lefs $(PHY_VIEWS)/rx_phy.lef $(DECODER_VIEWS)/line_decoder.lef --width 800

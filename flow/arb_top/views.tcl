@@ -1,0 +1,8 @@
+# the phy views and the decoder's abstract, one corner
+proc read_top_views {corner} {
+  set corner [string tolower $corner]
+  read_lef $::env(PHY_VIEWS)/rx_phy.lef
+  read_lef $::env(DECODER_VIEWS)/line_decoder.lef
+  read_liberty $::env(PHY_VIEWS)/rx_phy_$corner.lib
+  read_liberty $::env(DECODER_VIEWS)/line_decoder_$corner.lib
+}
