@@ -102,6 +102,13 @@ trial-synth-%:
 	  PARAMETERS="WINDOW_DEPTH=$*" BLACKBOXES="sram_window" PERIOD_PS=$(line_decoder_PERIOD_PS) \
 	  $(YOSYS) -q -l $(LD)/trial_$*/synth.log -c flow/common/synth.tcl > /dev/null)
 
+# the decoder's units are read too, or slang cannot elaborate the black box
+arb_top_RTL ?= rtl/walhalla_pkg.sv rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_mux.sv rtl/lane_fifo.sv rtl/lane_pipe.sv \
+  rtl/ahb_slave.sv rtl/cfg_bridge.sv rtl/top_regs.sv rtl/link_out.sv rtl/rf_channel_state.sv \
+  $(sort $(wildcard rtl/line_arbiter*.sv)) rtl/rx_phy.sv $(filter-out rtl/walhalla_pkg.sv,$(line_decoder_RTL)) rtl/arb_top.sv
+
+DECODER_ODB ?= $(LD)/3_place.odb
+
 -include flow/arb_top/rules.mk
 
 # the test command of the README, run by CI

@@ -56,6 +56,7 @@ One operation is selected per cycle, in this order of priority:
 
 #. a drained record, first from the drained queue, then from the line A and
    line B input registers,
+#. a parked record that is ready, line A before line B (see Parked records),
 #. a channel event from the channel scan (below),
 #. a frame report whose records have all been decided, line A before line B,
 #. a live record, line A before line B,
@@ -172,22 +173,28 @@ Each line also has one frame state and one replacement range:
    * - frame committed, low, high
      - first and last number that the line committed in the frame, live or
        drained, on the frame's channel
+   * - beyond
+     - one of the frame's records was decided beyond expected
    * - saved valid, saved
-     - expected number before the first gap that one of the frame's records
-       declared
+     - expected number before the first gap declared on the channel while
+       the frame was beyond and the line had a beyond value
    * - synchronized
      - the frame's first commit synchronized the channel
    * - gapped
-     - a gap was declared on the channel while the frame was open
+     - a gap that the frame cannot undo was declared on the channel while
+       the frame was open
    * - replacement valid, channel, low, high
      - numbers of the last withdrawn frame whose twin copies leave as
        replacements
 
-Saved and synchronized are cleared when a record that is not the frame's own
-leaves on the channel (a twin commit, a gap declared by the channel scan, an
-overload gap) or when a number of the channel goes into the overload gap.
-After that the frame can no longer be undone exactly, and its failure
-withdraws only its own commits.
+The gap that sets saved may be declared by any cause: the frame's own
+record, the twin's record with both lines beyond, the channel wait, or the
+twin line being down. A gap declared while the frame is not beyond, or while
+the line has no beyond value, clears saved and synchronized and sets gapped.
+Saved and synchronized are also cleared when a twin commit or any
+replacement leaves on the channel, when an overload gap leaves, or when a
+number of the channel goes into the overload gap. After that the frame can
+no longer be undone exactly, and its failure withdraws only its own commits.
 
 The register file model reads on the rising edge of ``rclk`` when ``ren_in``
 is high and writes the bits set in ``wmask_in`` on the rising edge of
@@ -219,6 +226,9 @@ or marked silent on c.
    * - s after E, E not held, beyond Y set or Y gone
      - gap: the gap record covers E to m - 1, m - E being the least of k,
        beyond A, beyond B and the lowest held offset, E becomes m and the record is decided again
+   * - live s after E, k at most 4, every number from E to s - 1 held with
+       its drain issued
+     - park (see Parked records), no verdict yet
    * - s after E, k at most 4, slot free in line X
      - hold: hold verdict at {c, s[1:0]}, held X bit k set, beyond X set to
        k if it was 0
@@ -262,7 +272,11 @@ offset (an early drain, or a run extended by a new hold) would be read from the
 window before its hold verdict had written it. A run entry holds the channel,
 the slot of E and one bit per offset to drain with the line that holds it
 (line A when both hold the number). The run queue sends one drain command per
-cycle in number order, so the drained records come back in number order.
+cycle in number order, so the drained records come back in number order. The
+first drain of a run that a notice starts skips the run queue when the queue
+is empty and no hold verdict for its slot is queued. It then leaves the
+output register in the cycle after the notice's decision, together with the
+push of the rest of the run.
 
 After every decision the arbiter takes the run of held numbers from E upward
 (held A or held B) and issues a drain for each number of the run whose issued
@@ -292,6 +306,28 @@ selected first, so a full window (four held numbers behind the filler) leaves
 one record per cycle without a bubble. A record held after its run started
 waits for its hold verdict and can leave one cycle late.
 
+Parked records
+~~~~~~~~~~~~~~
+
+A live record of line X that arrives while every number from E to s - 1 is
+held and its drain is already issued would only repeat the window round trip
+of its predecessors if it were held. A line that leads its twin by less than
+one record after a filler would then send its records at the rate at which
+they arrive, each one a window round trip behind its live arrival. Such a
+record is parked in the arbiter instead. Each line has two park entries
+(record and tag). The parked record gets no verdict until it is decided again, so its
+pending entry in the decoder stays taken.
+
+While a line has a parked record, its live records and frame reports are not
+selected, and the one live record of that line already in the decide stage
+is parked behind it without a decision. A frame report is also not selected
+while a live record of its line is in the decide stage. The first park entry
+becomes ready when any other decision is made on its channel and is then
+selected after the drained records. Its decision is that of a live record,
+so it normally commits right after its last drained predecessor, and it is
+parked again if its predecessors are still on their way. The second entry is
+ready as soon as the first has been decided.
+
 A slot stays occupied until its record commits or is discarded. A number
 whose slot is occupied in its own line is dropped, and the twin still carries
 it. While E is held and its drain is in flight, E + 4 maps to the slot of E
@@ -311,15 +347,33 @@ that come back before it are still ahead of E, stay held and are drained
 again.
 
 From a notice in the input register at cycle n, the first drain command is in
-the output register at n + 3 and the first held record is in the link output
-register at n + 11. The filler, n + 3 in the input register for a notice
-lead of 3 cycles, is in the link output register at n + 5. Against the
-latency budget of "Walhalla-ARB architecture, Data flow and pipeline" (filler
-in the arbiter input register at cycle 10, first held record on the link
-within 17 cycles), the first held record needs the notice in the arbiter's
-input register by cycle 4, that is a notice lead of at least 6 cycles at the
-decoder pins. With the minimum lead of 3 cycles the first held record reaches
-the link at cycle 20.
+the output register at n + 2 and the first held record is in the link output
+register at n + 10. The filler, n + 3 in the input register for a notice
+lead of 3 cycles, is in the link output register at n + 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - notice lead at the decoder pins
+     - first held record on the link, cycles after the filler's last-word read
+   * - 3
+     - 19
+   * - 4
+     - 18
+   * - 5
+     - 17
+
+The table is derived from the budget of "Walhalla-ARB architecture, Data
+flow and pipeline", in which the filler is in the arbiter input register at
+cycle 10 and on the link at cycle 14. The first held record follows the
+filler by 5 cycles at a notice lead of 3 cycles and by one cycle less for
+each further cycle of lead. The arbiter part
+(notice in the input register at n, filler in the link output register at
+n + 5, first held record at n + 10) was read from a trace of the arbiter's
+input and link output registers in the bench run ``+test=arbitration``
+(channel 20, numbers 20026 to 20028 behind filler 20025). The decision
+needs the channel state word, so n + 2 is the earliest cycle for a drain
+command, and 17 cycles need a notice lead of at least 5 cycles.
 
 Credits and overload
 --------------------
@@ -373,9 +427,10 @@ decision:
 #. if the frame synchronized the channel, clears synchronized and every held
    and beyond field, and withdraws the numbers from the frame's first commit
    to E - 1,
-#. else if one of the frame's records declared a gap, restores E to the saved
-   number, shifts the held bits up by the difference (numbers beyond
-   offset 4 are discarded), raises the beyond values by it, gives a line that
+#. else if a gap was declared on the channel while the frame stood beyond E
+   (saved valid, whatever declared the gap), restores E to the saved number,
+   shifts the held bits up by the difference (numbers beyond offset 4 are
+   discarded), raises the beyond values by it, gives a line that
    still holds numbers and has no beyond value its lowest held offset, and
    withdraws from the frame's first commit or the saved number, whichever is
    earlier, to the old E - 1,
@@ -464,7 +519,10 @@ decision, a gap event or a drain is always enabled once lines deliver or the
 channel wait expires. The pipeline model has no frame reports, credits,
 overload, line events or channel wait, gives each line a separate input
 register for drained records, and uses window depth 2. Its bubble check
-applies to drained records whose commands left in consecutive cycles.
+applies to drained records whose commands left in consecutive cycles. It
+sends the first drain of every run in the cycle after the decision, where the
+RTL does so only for a run that a notice starts, and it has no parked
+records. The park rule rests on the bench.
 
 Results of ``make -C models`` with two threads:
 
@@ -476,16 +534,16 @@ Results of ``make -C models`` with two threads:
      - verifier time
      - result
    * - ``arb_messages_1``
-     - 1,946,204
-     - 86 s
+     - 2,288,284
+     - 89 s
      - no error, every cover hit
    * - ``arb_messages_2``
-     - 1,693,062
-     - 83 s
+     - 1,942,502
+     - 79 s
      - no error, every cover hit
    * - ``arb_pipeline``
      - 1,066,130
-     - 60 s
+     - 56 s
      - no error, both covers hit
 
 To see the checks fail, a copy of ``arb_pipeline.m`` with the slot-occupied
@@ -619,3 +677,13 @@ expected number E and all credits available unless stated.
    drain of E + 2 leaves after its hold verdict. Link: E, E + 1, E + 2.
 #. Registers. Write and read back ``LINE_CTRL``, ``LINE_TIMEOUT`` and
    ``CHANNEL_WAIT``, read ``LINE_STATUS`` and the eight counters after case 4.
+#. Channel wait during a failed frame. ``CHANNEL_WAIT`` = 100, line B silent
+   on the channel. A sends a frame of 20 records whose header number is
+   corrupted far beyond E, so its records are dropped beyond the window and
+   the channel wait declares gap (E, 255) during the frame. The frame fails:
+   E is restored to the number saved before that gap and the withdraw covers
+   the gaps. B's copies of E to E + 19 then commit as messages.
+#. Parked record. A holds E + 1 behind a filler from B, and A's live E + 2
+   arrives while the drain of E + 1 is in flight. A's E + 2 is parked, then
+   leaves as a message (not drained) in the cycle after E + 1, and A's later
+   records of the channel commit as they arrive.

@@ -72,6 +72,7 @@ type
     saved: seq_t;
     synced: boolean;
     gapped: boolean;
+    beyond: boolean;
   end;
 
   replace_t: record
@@ -346,6 +347,23 @@ begin
   return false;
 end;
 
+-- an open frame that stood beyond expected saves it, any other open frame can no longer be undone
+procedure gap_output(c: chan_t; x: line_t);
+begin
+  if frame[x].active & frame[x].chan = c then
+    if frame[x].beyond & state[c].mark[x] > 0 then
+      if !frame[x].saved_valid then
+        frame[x].saved_valid := true;
+        frame[x].saved := state[c].expected;
+      end;
+    else
+      frame[x].saved_valid := false;
+      frame[x].synced := false;
+      frame[x].gapped := true;
+    end;
+  end;
+end;
+
 -- declare the gap [expected, expected + m); returns false if it must wait for a credit
 function declare_gap(c: chan_t; m: distance_t; l: line_t; by_record: boolean): boolean;
 begin
@@ -360,10 +378,9 @@ begin
         frame[l].saved_valid := true;
         frame[l].saved := state[c].expected;
       end;
-      other_output(c, l);
-      if frame[other(l)].active & frame[other(l)].chan = c then frame[other(l)].gapped := true; end;
+      gap_output(c, other(l));
     else
-      overload_output(c);
+      for x: line_t do gap_output(c, x); end;
     end;
   elsif state[c].overload + m <= OVERLOAD_MAX then
     state[c].overload := state[c].overload + m;
@@ -423,6 +440,7 @@ begin
   if !frame[l].active then
     frame[l].active := true;
     frame[l].chan := c;
+    frame[l].beyond := false;
   end;
 
   if !state[c].sync then
@@ -451,6 +469,7 @@ begin
   end;
 
   k := distance(state[c].expected, r.num);
+  if frame[l].chan = c then frame[l].beyond := true; end;
   if !held_any(c, 0) & (state[c].mark[y] > 0 | gone(c, y)) then
     if declare_gap(c, gap_end(c, k), l, true) then
       issue_drains(c, 0);
@@ -498,6 +517,7 @@ begin
     undefine frame[l].saved;
     frame[l].synced := false;
     frame[l].gapped := false;
+    frame[l].beyond := false;
     replace[l].valid := false;
     undefine replace[l].chan;
     undefine replace[l].low;
@@ -792,6 +812,7 @@ ruleset l: line_t do
       undefine frame[l].saved;
       frame[l].synced := false;
       frame[l].gapped := false;
+      frame[l].beyond := false;
       pop_queue(l);
     end;
   end;

@@ -194,6 +194,9 @@ module line_arbiter (
   logic [1:0] run_base;
   logic [4:0] run_mask;
   logic [4:0] run_line_b;
+  logic early_valid;
+  logic early_line;
+  logic [7:0] early_address;
   logic [7:0] event_count;
 
   line_arbiter_decide u_decide (
@@ -235,6 +238,9 @@ module line_arbiter (
     .run_base(run_base),
     .run_mask(run_mask),
     .run_line_b(run_line_b),
+    .early_valid(early_valid),
+    .early_line(early_line),
+    .early_address(early_address),
     .event_count(event_count)
   );
 
@@ -257,6 +263,9 @@ module line_arbiter (
     .run_base(run_base),
     .run_mask(run_mask),
     .run_line_b(run_line_b),
+    .early_valid(early_valid),
+    .early_line(early_line),
+    .early_address(early_address),
     .win_valid(win_valid),
     .win_op(win_op),
     .win_tag(win_tag),

@@ -14,6 +14,9 @@ module line_arbiter_commands
   input  logic [1:0] run_base,
   input  logic [4:0] run_mask,
   input  logic [4:0] run_line_b,
+  input  logic early_valid,
+  input  logic early_line,
+  input  logic [7:0] early_address,
 
   output logic [1:0] win_valid,
   output logic [1:0] win_op [2],
@@ -85,11 +88,27 @@ module line_arbiter_commands
   logic drain_line;
   logic [7:0] drain_address;
 
+  // the first drain of a notice run skips an empty run queue
+  logic early_blocked;
+  logic early_drain;
+  logic [4:0] push_mask;
+
+  always_comb begin
+    early_blocked = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (verdict_held[early_line][i] && verdict_slot[early_line][i] == early_address)
+        early_blocked = 1'b1;
+    end
+  end
+
+  assign early_drain = early_valid && !run_not_empty && !early_blocked;
+  assign push_mask = early_drain ? run_mask & 5'b11101 : run_mask;
+
   line_arbiter_fifo #(.WIDTH(18), .DEPTH(4)) u_runs (
     .clk(clk),
     .rst_n(rst_n),
-    .push(run_valid),
-    .push_data({run_channel, run_base, run_mask, run_line_b}),
+    .push(run_valid && push_mask != 5'd0),
+    .push_data({run_channel, run_base, push_mask, run_line_b}),
     .pop(run_pop),
     .head(run_head),
     .not_empty(run_not_empty)
@@ -135,9 +154,13 @@ module line_arbiter_commands
 
   // command output registers, drains ahead of verdicts
 
+  logic [1:0] drain_here;
+
   always_comb begin
-    for (int l = 0; l < 2; l++)
-      verdict_pop[l] = verdict_not_empty[l] && !(drain_valid && drain_line == l[0]);
+    for (int l = 0; l < 2; l++) begin
+      drain_here[l] = (drain_valid && drain_line == l[0]) || (early_drain && early_line == l[0]);
+      verdict_pop[l] = verdict_not_empty[l] && !drain_here[l];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -145,16 +168,16 @@ module line_arbiter_commands
       win_valid <= 2'b00;
     end else begin
       for (int l = 0; l < 2; l++)
-        win_valid[l] <= verdict_pop[l] || (drain_valid && drain_line == l[0]);
+        win_valid[l] <= verdict_pop[l] || drain_here[l];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      if (drain_valid && drain_line == l[0]) begin
+      if (drain_here[l]) begin
         win_op[l] <= WIN_DRAIN;
         win_tag[l] <= 2'd0;
-        win_address[l] <= drain_address;
+        win_address[l] <= early_drain ? early_address : drain_address;
       end else begin
         win_op[l] <= verdict_head[l][11:10];
         win_tag[l] <= verdict_head[l][9:8];

@@ -47,6 +47,9 @@ module line_arbiter_decide
   output logic [1:0] run_base,
   output logic [4:0] run_mask,
   output logic [4:0] run_line_b,
+  output logic early_valid,
+  output logic early_line,
+  output logic [7:0] early_address,
 
   output logic [7:0] event_count
 );
@@ -57,7 +60,8 @@ module line_arbiter_decide
     OP_EVENT,
     OP_REPORT,
     OP_LIVE,
-    OP_NOTICE
+    OP_NOTICE,
+    OP_PARKED
   } op_kind_t;
 
   typedef struct packed {
@@ -131,6 +135,17 @@ module line_arbiter_decide
    || (passed[scan_channel] == 2'b01 && (scan_gone[1] || scan_expired[1]))
    || (passed[scan_channel] == 2'b10 && (scan_gone[0] || scan_expired[0]));
 
+  // parked live records, two per line
+
+  logic [1:0] park_count [2];
+  logic [1:0] park_ready;
+  logic [1:0] park_tag [2][2];
+  logic [255:0] park_data [2][2];
+  logic [1:0] park_take;
+  logic [1:0] park_woken;
+  logic [1:0] live_open;
+  logic [1:0] report_open;
+
   // select stage
 
   logic replay;
@@ -139,6 +154,7 @@ module line_arbiter_decide
   logic [5:0] select_channel;
 
   op_kind_t op_kind;
+  op_kind_t decide_kind;
   logic op_line;
   logic [5:0] op_channel;
   logic [31:0] op_seq;
@@ -147,6 +163,18 @@ module line_arbiter_decide
   logic op_ok;
   logic [31:0] op_first;
   logic [7:0] op_count;
+
+  // a line waits while it has parked records, and its report also waits for the record in decision
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      park_woken[l] = decide_kind != OP_NONE && op_channel == park_data[l][0][REC_CHANNEL_HI:REC_CHANNEL_LO]
+                      && !(op_kind == OP_PARKED && op_line == l[0]);
+      park_take[l] = park_count[l] != 2'd0 && (park_ready[l] || park_woken[l]);
+      live_open[l] = live_valid[l] && park_count[l] == 2'd0;
+      report_open[l] = report_valid[l] && park_count[l] == 2'd0
+                       && !((op_kind == OP_LIVE || op_kind == OP_PARKED) && op_line == l[0]);
+    end
+  end
 
   always_comb begin
     select_kind = OP_NONE;
@@ -165,17 +193,21 @@ module line_arbiter_decide
         select_kind = OP_DRAINED;
         select_line = drained_direct_line;
         select_channel = drained_data[drained_direct_line][REC_CHANNEL_HI:REC_CHANNEL_LO];
+      end else if (park_take != 2'b00) begin
+        select_kind = OP_PARKED;
+        select_line = !park_take[0];
+        select_channel = park_data[select_line][0][REC_CHANNEL_HI:REC_CHANNEL_LO];
       end else if (event_candidate) begin
         select_kind = OP_EVENT;
         select_channel = scan_channel;
-      end else if (report_valid[0] || report_valid[1]) begin
+      end else if (report_open != 2'b00) begin
         select_kind = OP_REPORT;
-        select_line = !report_valid[0];
+        select_line = !report_open[0];
         select_channel = report_channel[select_line];
         report_take[select_line] = 1'b1;
-      end else if (live_valid[0] || live_valid[1]) begin
+      end else if (live_open != 2'b00) begin
         select_kind = OP_LIVE;
-        select_line = !live_valid[0];
+        select_line = !live_open[0];
         select_channel = live_data[select_line][REC_CHANNEL_HI:REC_CHANNEL_LO];
         live_take[select_line] = 1'b1;
       end else if (notice_valid[0] || notice_valid[1]) begin
@@ -213,6 +245,11 @@ module line_arbiter_decide
           op_data <= live_data[select_line];
           op_seq <= live_data[select_line][REC_SEQ_HI:REC_SEQ_LO];
           op_tag <= live_tag[select_line];
+        end
+        OP_PARKED: begin
+          op_data <= park_data[select_line][0];
+          op_seq <= park_data[select_line][0][REC_SEQ_HI:REC_SEQ_LO];
+          op_tag <= park_tag[select_line][0];
         end
         OP_NOTICE: begin
           op_seq <= notice_seq[select_line];
@@ -316,6 +353,7 @@ module line_arbiter_decide
   logic [31:0] frame_saved [2];
   logic [1:0] frame_synced;
   logic [1:0] frame_gapped;
+  logic [1:0] frame_beyond;
   logic [1:0] replace_valid;
   logic [5:0] replace_channel [2];
   logic [31:0] replace_low [2];
@@ -336,6 +374,8 @@ module line_arbiter_decide
   logic [2:0] run_from;
   logic run_request;
   logic gap_by_record;
+  logic scan_gap;
+  logic record_beyond;
   logic frame_commit;
   logic frame_close;
   logic frame_open;
@@ -347,6 +387,25 @@ module line_arbiter_decide
   logic other_output;
   logic [7:0] lowest_restored_a;
   logic [7:0] lowest_restored_b;
+  logic live_op;
+  logic behind;
+  logic in_flight;
+  logic park_push;
+  logic park_keep;
+  logic park_pop;
+
+  // a live record of a line with parked records is parked behind them undecided
+  assign behind = op_kind == OP_LIVE && park_count[op_line] != 2'd0;
+  assign decide_kind = behind ? OP_NONE : op_kind;
+  assign live_op = op_kind == OP_LIVE || op_kind == OP_PARKED;
+
+  always_comb begin
+    in_flight = offset >= 32'd1 && offset <= 32'd4;
+    for (int j = 0; j < 4; j++) begin
+      if (32'(j) < offset && !(held_any[j] && current.issued[j]))
+        in_flight = 1'b0;
+    end
+  end
 
   function automatic logic [255:0] gap_record(input logic [5:0] channel, input logic [31:0] first, input logic [31:0] count, input logic overloaded);
     logic [255:0] result;
@@ -376,6 +435,8 @@ module line_arbiter_decide
     run_from = 3'd0;
     run_request = 1'b0;
     gap_by_record = 1'b0;
+    scan_gap = 1'b0;
+    record_beyond = 1'b0;
     frame_commit = 1'b0;
     frame_close = 1'b0;
     frame_open = 1'b0;
@@ -393,14 +454,17 @@ module line_arbiter_decide
     gap_length = 32'd0;
     lowest_restored_a = 8'd0;
     lowest_restored_b = 8'd0;
+    park_push = behind;
+    park_keep = 1'b0;
+    early_valid = 1'b0;
 
-    case (op_kind)
-      OP_LIVE, OP_DRAINED: begin
-        if (op_kind == OP_LIVE) begin
+    case (decide_kind)
+      OP_LIVE, OP_DRAINED, OP_PARKED: begin
+        if (live_op) begin
           silent_clear = 1'b1;
           frame_open = !frame_active[x_line];
         end
-        if (op_kind == OP_LIVE && !current.sync) begin
+        if (live_op && !current.sync) begin
           if (op_overload != 8'd0 && credit_available) begin
             emit = 1'b1;
             record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
@@ -434,7 +498,7 @@ module line_arbiter_decide
           end
         end else if (!current.sync) begin
           // drained record of a channel that lost its synchronization
-        end else if (is_equal && (op_kind == OP_LIVE || held_x[0])) begin
+        end else if (is_equal && (live_op || held_x[0])) begin
           if (op_overload != 8'd0 && credit_available) begin
             emit = 1'b1;
             record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
@@ -446,7 +510,7 @@ module line_arbiter_decide
             next_state = advance(current, 32'd1);
             write = 1'b1;
             run_request = 1'b1;
-            verdict_valid[x_line] = op_kind == OP_LIVE;
+            verdict_valid[x_line] = live_op;
             if (credit_available) begin
               emit = 1'b1;
               record = op_data;
@@ -483,6 +547,7 @@ module line_arbiter_decide
             event_count[1] = 1'b1;
           end
         end else if (!held_any[0] && (mark_y != 8'd0 || gone[y_line])) begin
+          record_beyond = 1'b1;
           gap_length = offset;
           if (mark_x != 8'd0)
             gap_length = smaller(gap_length, {24'd0, mark_x});
@@ -513,7 +578,13 @@ module line_arbiter_decide
             run_request = 1'b1;
             event_count[5] = 1'b1;
           end
+        end else if (live_op && in_flight && (op_kind == OP_PARKED || park_count[x_line] == 2'd0)) begin
+          // every number before it is on its way back from a window, so it waits here for them
+          record_beyond = 1'b1;
+          park_push = op_kind == OP_LIVE;
+          park_keep = op_kind == OP_PARKED;
         end else begin
+          record_beyond = 1'b1;
           verdict_valid[x_line] = 1'b1;
           write = 1'b1;
           if (mark_x == 8'd0) begin
@@ -544,6 +615,7 @@ module line_arbiter_decide
           write = 1'b1;
           run_request = 1'b1;
           run_from = 3'd1;
+          early_valid = 1'b1;
         end
       end
 
@@ -579,6 +651,7 @@ module line_arbiter_decide
             if (credit_available) begin
               emit = 1'b1;
               record = gap_record(op_channel, current.expected, gap_length, 1'b0);
+              scan_gap = 1'b1;
               event_count[4] = 1'b1;
             end else if ({24'd0, op_overload} + gap_length <= 32'd255) begin
               next_overload = op_overload + gap_length[7:0];
@@ -693,6 +766,8 @@ module line_arbiter_decide
       end
     endcase
 
+    park_pop = op_kind == OP_PARKED && !replay && !park_keep;
+
     // drain commands for the held run
     run_valid = 1'b0;
     run_mask = held_run(next_state.held_a | next_state.held_b, run_from) & ~next_state.issued;
@@ -704,6 +779,10 @@ module line_arbiter_decide
     run_base = next_state.expected[1:0];
     run_line_b = ~next_state.held_a;
   end
+
+  // first drain of a notice run, known from the notice alone
+  assign early_line = !current.held_a[1];
+  assign early_address = {op_channel, op_seq[1:0] + 2'd1};
 
   // table write and bypass register
 
@@ -730,6 +809,43 @@ module line_arbiter_decide
   always_ff @(posedge clk) begin
     last_write_address <= op_channel;
     last_write <= next_state;
+  end
+
+  // parked records
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_count[0] <= 2'd0;
+      park_count[1] <= 2'd0;
+      park_ready <= 2'b00;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (park_pop && op_line == l[0]) begin
+          park_count[l] <= park_count[l] - 2'd1;
+          park_ready[l] <= 1'b1;
+        end else if (park_push && op_line == l[0]) begin
+          park_count[l] <= park_count[l] + 2'd1;
+          if (park_count[l] == 2'd0)
+            park_ready[l] <= 1'b0;
+        end else if (select_kind == OP_PARKED && select_line == l[0]) begin
+          park_ready[l] <= 1'b0;
+        end else if (park_woken[l]) begin
+          park_ready[l] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (park_pop && op_line == l[0]) begin
+        park_data[l][0] <= park_data[l][1];
+        park_tag[l][0] <= park_tag[l][1];
+      end else if (park_push && op_line == l[0]) begin
+        park_data[l][park_count[l][0]] <= op_data;
+        park_tag[l][park_count[l][0]] <= op_tag;
+      end
+    end
   end
 
   // link output register and credits
@@ -799,6 +915,7 @@ module line_arbiter_decide
       frame_saved_valid <= 2'b00;
       frame_synced <= 2'b00;
       frame_gapped <= 2'b00;
+      frame_beyond <= 2'b00;
       replace_valid <= 2'b00;
     end else if (op_kind != OP_NONE && !replay) begin
       if (frame_open) begin
@@ -808,6 +925,9 @@ module line_arbiter_decide
         frame_saved_valid[x_line] <= 1'b0;
         frame_synced[x_line] <= 1'b0;
         frame_gapped[x_line] <= 1'b0;
+        frame_beyond[x_line] <= record_beyond;
+      end else if (record_beyond && frame_active[x_line] && frame_channel[x_line] == op_channel) begin
+        frame_beyond[x_line] <= 1'b1;
       end
       if (frame_commit && (frame_open || (frame_active[x_line] && frame_channel[x_line] == op_channel))) begin
         frame_committed[x_line] <= 1'b1;
@@ -818,10 +938,18 @@ module line_arbiter_decide
           frame_synced[x_line] <= 1'b1;
       end
       for (int l = 0; l < 2; l++) begin
-        if (frame_active[l] && frame_channel[l] == op_channel
-            && (other_output || overload_write || (emit && l != int'(x_line)))) begin
-          frame_saved_valid[l] <= 1'b0;
-          frame_synced[l] <= 1'b0;
+        if (frame_active[l] && frame_channel[l] == op_channel) begin
+          if (scan_gap && frame_beyond[l] && (l == 0 ? current.mark_a : current.mark_b) != 8'd0) begin
+            if (!frame_saved_valid[l]) begin
+              frame_saved_valid[l] <= 1'b1;
+              frame_saved[l] <= current.expected;
+            end
+          end else if (other_output || overload_write || (emit && l != int'(x_line))) begin
+            frame_saved_valid[l] <= 1'b0;
+            frame_synced[l] <= 1'b0;
+            if (scan_gap)
+              frame_gapped[l] <= 1'b1;
+          end
         end
       end
       if (frame_close) begin
@@ -830,6 +958,7 @@ module line_arbiter_decide
         frame_saved_valid[x_line] <= 1'b0;
         frame_synced[x_line] <= 1'b0;
         frame_gapped[x_line] <= 1'b0;
+        frame_beyond[x_line] <= 1'b0;
       end
       if (frame_fail && record[REC_KIND_HI:REC_KIND_LO] == KIND_WITHDRAW && emit) begin
         replace_valid[x_line] <= withdraw_replaceable;
@@ -849,10 +978,21 @@ module line_arbiter_decide
         frame_synced[x_line] <= 1'b0;
         frame_gapped[x_line] <= 1'b0;
       end
+      if (frame_active[x_line] || frame_open)
+        frame_beyond[x_line] <= 1'b1;
+
+      // the twin's open frame stood beyond E too, so its failure can undo this gap
       if (frame_active[y_line] && frame_channel[y_line] == op_channel) begin
-        frame_saved_valid[y_line] <= 1'b0;
-        frame_synced[y_line] <= 1'b0;
-        frame_gapped[y_line] <= 1'b1;
+        if (frame_beyond[y_line] && mark_y != 8'd0) begin
+          if (!frame_saved_valid[y_line]) begin
+            frame_saved_valid[y_line] <= 1'b1;
+            frame_saved[y_line] <= current.expected;
+          end
+        end else begin
+          frame_saved_valid[y_line] <= 1'b0;
+          frame_synced[y_line] <= 1'b0;
+          frame_gapped[y_line] <= 1'b1;
+        end
       end
     end else if (op_kind != OP_NONE && emit) begin
       for (int l = 0; l < 2; l++) begin

@@ -42,6 +42,13 @@ foreach module $::env(BLACKBOXES) {
 read_slang {*}$slang_args {*}$::env(RTL)
 hierarchy -check -top $top
 
+# a black box keeps no parameters, or the netlist does not read in sta
+foreach module $::env(BLACKBOXES) {
+  foreach parameter {WINDOW_DEPTH WINDOW_ADDRESS_BITS} {
+    setparam -unset $parameter t:$module
+  }
+}
+
 # generic synthesis
 synth -top $top -flatten -noabc -run :fine
 synth -top $top -flatten -noabc -run fine:check
