@@ -114,7 +114,7 @@ DECODER_ODB ?= $(LD)/3_place.odb
 # the test command of the README, run by CI
 CI_OUT := $(BUILD)/ci
 SIGNOFF_JOBS ?= 8
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: test test-function test-model early-top
 test: test-model test-function ci-flow early-line_decoder early-top
