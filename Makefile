@@ -130,3 +130,8 @@ test-function:
 
 early-top: synth-arb_top views-line_decoder
 	signoff run signoff/arb_top.toml --early $(AT)/synth.v --out $(CI_OUT)/early_arb_top -j 2
+
+# project checks outside CI
+.PHONY: latency
+latency:
+	scripts/latency_probe.sh
