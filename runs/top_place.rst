@@ -1,86 +1,127 @@
 Top floorplan and placement
 ===========================
 
-The top was taken through synthesis, floorplan, power grid and placement::
+The top is taken through synthesis, floorplan, power grid and placement with
+the arbiter RTL and the placed line_decoder's own views::
 
-   make place-arb_top
+   make THREADS=6 views-line_decoder
+   make THREADS=6 ir-phy place-arb_top
 
-Inputs of this run: ``rtl/arb_top.sv`` and its units, with a port-level model
-of ``line_arbiter`` and ``rf_channel_state`` (registered inputs and outputs and
-one 64x64 register file each, about 700 cells an arbiter), because the arbiter
-RTL was not yet readable when the run started. The line_decoder abstract was an
-estimate of 150 x 100 um with its pins on one face, since no placed decoder
-existed. Timing is at SS with 5% derates (10% on the register file), ideal
-clocks and placement parasitics, so every figure here is an estimate and will
-move with the real arbiter and decoder views.
+The arbiter RTL changed twice during the session, so the run synthesized a
+copy of ``rtl/`` taken at 18:46 UTC (``line_arbiter_decide.sv`` as saved at
+18:45), given to make as ``arb_top_RTL``. The decoder views come from
+``build/line_decoder/3_place.odb``, with the abstract at 152.388 x 103.95 um
+and SS, TT and FF models each written in a session of its own.
+
+Synthesis
+---------
+
+The decoder is a black box in the top, but its sources now hold the full RTL.
+Two faults followed. Slang stopped on the decoder's SRAM wrappers
+(``unknown module 'fakeram_256x64'``), so the decoder's macro libraries are
+read at the top's synthesis too. The black-box instances then came out with the
+decoder's default parameters written on them, which the netlist reader refuses
+(``STA-0171 ... syntax error`` at ``line_decoder #(``), so they are taken off
+after synthesis. The block is hardened with the same defaults. The result::
+
+   cells    84383
+   flops    20218
+   area     12176.2
 
 Floorplan
 ---------
 
-Positions come from two constraint graphs. Left-of edges run PHY, keep-out
-(15 um), a 5 um channel, decoder column, 12 um channel, decoder column, east
-column (42 um). Below edges run south row, spine, north row. The longest paths
-give x 110 and 272 for the decoder columns, y 132 for the north row and a die
-of 464 x 232 um, snapped to 464.022 x 232.2 um (sites and rows) with the
-decoders at x 110.16 and 272.16 and y 132.03 (0.432 um grid, M5 tracks on the
-site grid). The floorplan prints::
+The outline grows with the real abstract to 468.8 x 240.0 um, with the
+decoders at x 110.16 and 274.32 and the north row at y 136.08::
 
-   outline: top logic 2992 um2 (register files 468) in 40621 um2 outside the decoders, phy and keep-out: 7%
-   spine: 666 M4 tracks
-   spine: 500 M6 tracks
-   spine: 1166 horizontal tracks on M4 and M6 in 32.0 um for about 550 signals (47%)
+   outline: top logic 11718 um2 and register files 468 um2 in 41950 um2 outside the decoders, phy and keep-out: 28%
 
-The outline is therefore set by the decoders, the PHY with its keep-out and the
-spine's tracks, not by the top's area. A synthesis of the top with the arbiter
-RTL as it now stands gave 77,497 cells and 11,090 um2 (18,018 flops, 6,300 in
-each arbiter), which is 27% of the free area and still fits the outline, but
-each arbiter's 150 x 32 um spine section (4,800 um2) can no longer hold its
-logic at 60% density. This is a finding for the top's cell budget (16,500
-planned, 33,000 locked).
+The arbiters lost their regions. Each synthesizes to about 4,500 um2 (5,400
+with the placement padding) against the 4,550 um2 of its 152 x 32 um spine
+section, so at a density of 0.6 each needs about twice its section. The rest
+of its logic now goes where wire length takes it: the east column, the
+channels and the spine west of the decoders. A region in OpenROAD is closed to
+every other cell, which rules out two measures that look harmless.
+
+* The link output stages had the whole east column as their two regions. Cut
+  to a 5.4 um strip along their pins, the strips stayed at an overflow of 2.3
+  until the placer stopped with ``GPL-0307 RePlAce divergence detected``. They
+  now have no region.
+* The bus region covered the whole north-west corner above the PHY,
+  11,450 um2 for 40 um2 of named registers. With it, the top level had
+  23,050 um2 free for 14,370 um2 of padded cells (``Utilization: 62.320 %``,
+  ``GPL-0302 Target density 0.6000 is too low``) and the placer diverged at an
+  overflow of 0.81. It is now a 24 um band along the bus pins, in the same
+  corner, and the top level reads ``Utilization: 45.380 %``.
+
+The lane FIFO region, the keep-out, the PHY and the pins are unchanged. The
+power grid was rebuilt for the new outline and the PHY-pin drop still passes::
+
+   ok phy_ir VDD: 9.61 mV (1.52%) at (45.0000 18.0000), limit 12.6 mV at 0.63 V
+   ok phy_ir VSS: 10.70 mV (1.70%) at (45.0000 23.0000), limit 12.6 mV at 0.63 V
 
 Placement
 ---------
 
-The first run used timing-driven global placement. Its virtual repair found
-15,392 slew violations and buffered 55,248 times, and the placer inflated the
-cell area by 180% (``Final placement area: 10289.29 (+180.13%)``). The sparse
-top logic was spread away from its pins and the worst slack after placement
-was -4.037 ns. Placement is now driven by wire length alone, and
-``repair_design`` and ``repair_timing`` follow.
+Global placement is driven by wire length at a density of 0.6, as argued
+above. It reached an overflow of 0.20, diverged once in the last iterations and
+went back to its best snapshot (``Revert to iter: 344 overflow: 0.141``).
+``repair_design`` took about two minutes and left::
 
-A second fault came from freeing ``test_mode`` for the resizer. The reset
-synchronizers' test bypass then joins ``rst_ahb_n``, with its 900 ps input
-budget, to core registers under the 941 ps crossing bound::
+   stage repair_design: wns -3.579 ns tns -11617.8 ns hold 0.027 ns failing 7220 slew 92 cap 0 cells 90169 area 12668 um2
 
-   Startpoint: rst_ahb_n (input port clocked by clk_ahb)
-   Endpoint: u_arbiter1.cfg_valid$_SDFFE_PN0P_
-       -863.7   slack (VIOLATED)
+``repair_timing``, bounded to 1,000 path repairs of at most five passes, had
+not ended after 12 minutes and was stopped, so the flow now leaves it out. The
+placement was resumed from the database saved after ``repair_design``
+(``3_place_repair_design.odb``).
 
-No functional path does this, so ``test_mode`` stays at 0 and only ``scan_en``
-is freed.
+Detailed placement then failed (``DPL-0036``) on 279 cells at x 0 to 50 um,
+y 40 to 80 um, inside the lane FIFO region. A region's group holds only the
+registers whose names match, but the global placer puts their logic inside it
+too, and the legalizer admits no cell from outside the group there. Those
+cells now join the group before legalization, which left six failing cells,
+the input buffers ``input58`` to ``input64`` of the west-edge ports beside that
+region. That is where the session ended.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - global placement
-     - worst slack after placement (ns)
-     - stage reached
-   * - 1
-     - timing-driven, 180% inflation
-     - -4.037 (before repair)
-     - stopped in ``repair_timing`` (4,276 failing endpoints)
-   * - 2
-     - wire length, ``test_mode`` free
-     - -3.722 (before repair)
-     - stopped, test bypass path found
-   * - 3
-     - wire length, ``test_mode`` at 0
-     - -3.737 (before repair)
-     - ``repair_design`` done (1,486 buffers), no result from ``repair_timing`` after 13 minutes
+   * - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - failing endpoints
+     - overflow
+     - cell area (um2)
+   * - synthesis, buffers removed
+     - -11.107
+     - -39374
+     - 0.004
+     - 9145
+     - 
+     - 11532
+   * - global placement
+     - not recorded
+     - 
+     - 
+     - 
+     - 0.141
+     - 
+   * - ``repair_design``
+     - -3.579
+     - -11618
+     - 0.027
+     - 7220
+     - 
+     - 12668
 
-The slack before repair is set by nets whose synthesis buffers were removed and
-not yet rebuilt, so it says little. No run reached detailed placement, so there
-is no ``3_place.odb``, no keep-out report from a placed database, no WNS after
-repair and no ``signoff run --early`` on the top yet. The regions were honoured
-by the global placer (``Region 'bus_slave' placement finished``).
+Timing is at SS with 5% OCV, ideal clocks, placement parasitics and the SDC's
+uncertainty. The global placement line was lost in Tcl's output buffer when
+the run was stopped. The flow now sets the output to line buffering.
+
+Not done: ``3_place.odb``, the keep-out check on a placed database, the early
+sign-off run, the picture, the worst paths by group and the congestion of the
+placed design. At -3.6 ns and 7,220 failing endpoints after ``repair_design``
+the WNS goal of -0.047 ns is far off. The worst paths have not been read yet,
+so it is not known whether the cause is RTL depth, distance across the die or a
+constraint.

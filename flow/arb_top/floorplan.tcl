@@ -1,6 +1,6 @@
 source flow/common/openroad.tcl
 source flow/arb_top/views.tcl
-set_thread_count 4
+set_thread_count 6
 
 read_kit
 read_top_views SS
@@ -90,7 +90,6 @@ proc snap {value grid} {
 set spine_y [dict get $y_of spine]
 set north_y [snap [dict get $y_of north_row] 0.27]
 set column_x [list [snap [dict get $x_of column0] 0.432] [snap [dict get $x_of column1] 0.432]]
-set east_x [dict get $x_of east]
 set die_width [expr {ceil($die_width / 0.054) * 0.054}]
 set die_height [expr {ceil($die_height / 0.27) * 0.27}]
 
@@ -251,11 +250,13 @@ proc guide {name box patterns} {
 }
 set lane_top $spine_y
 guide lane_fifos [list 0 $phy_height [expr {$phy_width - 20.0}] $lane_top] {u_lane_fifo*}
-guide bus_slave [list 0 $north_y [lindex $column_x 0] $die_height] {u_ahb_slave* u_cfg_bridge* u_top_regs*}
-guide arbiter0 [list [lindex $column_x 0] $spine_y [expr {[lindex $column_x 0] + $decoder_width}] $north_y] {u_arbiter0*}
-guide arbiter1 [list [lindex $column_x 1] $spine_y [expr {[lindex $column_x 1] + $decoder_width}] $north_y] {u_arbiter1*}
-guide link0 [list $east_x [expr {$spine_y + $spine_height / 2}] $die_width $die_height] {u_link_out0*}
-guide link1 [list $east_x 0 $die_width [expr {$spine_y + $spine_height / 2}]] {u_link_out1*}
+# a band along the bus pins: the whole north-west corner closed 11,450 um2 to the arbiters for 40 um2 of registers
+guide bus_slave [list 0 [expr {$die_height - 24.0}] [lindex $column_x 0] $die_height] {u_ahb_slave* u_cfg_bridge* u_top_regs*}
+
+# The arbiters and the link output stages get no region. Each arbiter holds about twice its spine section at the
+# placement density, so its logic spreads from the spine into the east column, and a region is closed to other
+# cells. A 5.4 um strip for the link stages along their pins left the placer at an overflow of 2.3 in it until
+# it diverged (GPL-0307), and the stages are drawn to their pins by wire length alone.
 
 # pins
 proc ports_matching {patterns} {

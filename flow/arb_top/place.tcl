@@ -1,6 +1,7 @@
 source flow/common/openroad.tcl
 source flow/arb_top/views.tcl
-set_thread_count 4
+set_thread_count 6
+fconfigure stdout -buffering line
 
 read_kit
 read_top_views SS
@@ -17,29 +18,69 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+proc stage_report {stage} {
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isEndCap]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  set area [expr {$area / 1e6}]
+  puts [format "stage %s: wns %.3f ns tns %.1f ns hold %.3f ns failing %d slew %d cap %d cells %d area %.0f um2" $stage \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::endpoint_violation_count max] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [$block getInsts]] $area]
+}
+
 remove_buffers
 buffer_ports
+stage_report synthesis
 
-# timing-driven mode buffered its virtual netlist 55,000 times and inflated the sparse top logic by 180%,
+# timing-driven mode buffered its virtual netlist 55,000 times and inflated the top logic by 180%,
 # which spread the cells away from their pins, so the placement is wire-driven and repair follows
+# each arbiter synthesizes to about 4,500 um2, 5,400 with the padding; at 0.6 that needs 9,000 um2 against the
+# 4,550 um2 of its spine section, so about half of it goes into the east column, the channels and the spine west
+# of the decoders. The spine's through signals already take half of its M4 and M6 tracks, which argues against
+# packing it tighter.
 global_placement -density 0.6 -pad_left 1 -pad_right 1
-estimate_parasitics -placement
-report_worst_slack -max -digits 3
+stage_report global_placement
 
 repair_design
-repair_timing -setup -setup_margin 0 -max_utilization 70 -max_passes 10
+stage_report repair_design
+save_stage 3_place_repair_design
+
+# no repair_timing: bounded to 1,000 path repairs it still ran over 12 minutes on 86,000 cells without an end,
+# so the placement is reported as repair_design leaves it
+
+# a region's group holds only the named registers, but the placer puts their logic inside it too, where the
+# legalizer admits no cell from outside the group (DPL-0036 on 279 lane fifo cells), so those cells join the group
+foreach region [[ord::get_db_block] getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set group [lindex [$region getGroups] 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"
+        && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+    }
+  }
+}
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_macros
+stage_report detailed_placement
 save_stage 3_place
 write_def $results/3_place.def
 
 # signals along the spine at the east column's edge, where both record links run
 set block [ord::get_db_block]
-set cut_x [ord::microns_to_dbu 420.0]
+set cut_x [[[$block findInst u_decoder_a1] getBBox] xMax]
 set crossing 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
@@ -57,7 +98,7 @@ foreach net [$block getNets] {
     incr crossing
   }
 }
-puts "spine: $crossing signal nets cross x 420 um"
+puts [format "spine: %d signal nets cross x %.1f um" $crossing [ord::dbu_to_microns $cut_x]]
 
 # keep-out contents for scripts/check_keepout.py
 proc overlaps {box x1 y1 x2 y2} {
@@ -139,4 +180,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+puts "failing setup endpoints: [sta::endpoint_violation_count max]"
+puts "failing hold endpoints: [sta::endpoint_violation_count min]"
 report_design_area

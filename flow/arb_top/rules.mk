@@ -1,6 +1,6 @@
 arb_top_RTL ?= rtl/walhalla_pkg.sv rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_mux.sv rtl/lane_fifo.sv rtl/lane_pipe.sv \
   rtl/ahb_slave.sv rtl/cfg_bridge.sv rtl/top_regs.sv rtl/link_out.sv rtl/rf_channel_state.sv \
-  $(sort $(wildcard rtl/line_arbiter*.sv)) rtl/rx_phy.sv rtl/line_decoder.sv rtl/arb_top.sv
+  $(sort $(wildcard rtl/line_arbiter*.sv)) rtl/rx_phy.sv $(filter-out rtl/walhalla_pkg.sv,$(line_decoder_RTL)) rtl/arb_top.sv
 arb_top_SDC ?= constraints/arb_top.sdc
 arb_top_MACROS := fakeregfile_64x64
 arb_top_BLACKBOXES := line_decoder rx_phy
@@ -17,11 +17,15 @@ export PHY_VIEWS DECODER_VIEWS
 
 .PHONY: synth-arb_top views-line_decoder floorplan-arb_top pdn-arb_top ir-phy place-arb_top keepout-arb_top early-arb_top
 
+# the decoder is a black box, but its sources name the decoder's srams, so their libraries are read too.
+# Its instances come out with the default parameters written on them, which the netlist reader refuses,
+# so they are taken off (the block is hardened with the defaults).
 synth-arb_top:
 	$(call stage,$(AT)/synth.stamp,$(arb_top_RTL) $(COMMON),\
-	  TOP=arb_top RESULTS=$(AT) RTL="$(arb_top_RTL)" MACROS="$(arb_top_MACROS)" PARAMETERS="" \
+	  TOP=arb_top RESULTS=$(AT) RTL="$(arb_top_RTL)" MACROS="$(arb_top_MACROS) $(line_decoder_MACROS)" PARAMETERS="" \
 	  BLACKBOXES="$(arb_top_BLACKBOXES)" PERIOD_PS=$(arb_top_PERIOD_PS) \
 	  $(YOSYS) -q -l $(AT)/synth.log -c flow/common/synth.tcl > /dev/null && \
+	  perl -0pi -e 's/line_decoder #\x28\n.*?\n  \x29 (u_decoder_\w+) \x28/line_decoder $$1 \x28/gs' $(AT)/synth.v && \
 	  $(PYTHON) flow/common/cell_count.py $(AT)/synth_stat.json > $(AT)/synth_cells.txt && cat $(AT)/synth_cells.txt)
 
 # one session for each corner, so that each view keeps its own clock-to-output
