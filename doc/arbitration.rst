@@ -64,7 +64,8 @@ One operation is selected per cycle, in this order of priority:
 
 When both lines offer the same number in one cycle, line A is decided first
 and commits, and the line B copy is squashed in the next cycle. A notice that
-is not selected in the cycle after it arrives is dropped. Drained records
+is not selected in the cycle after it arrives is kept (see Notices and early
+drain). Drained records
 arrive at most one per cycle, because the drain commands of both decoders
 leave at most one per cycle.
 
@@ -346,34 +347,60 @@ before its filler arrives. If the filler is then delayed, the drained records
 that come back before it are still ahead of E, stay held and are drained
 again.
 
+Each line keeps its latest notice in a notice register until the notice is
+selected. A newer notice of the same line replaces it. The register is needed
+when the filler is a short message right behind another message of its
+frame. The filler's notice then reaches the input register in the same cycle
+as the record before it, which takes the select stage. The kept notice is
+selected in the next free cycle and is decided against the state that the
+earlier record has just written, so it finds E equal to the filler's number.
+A kept notice whose filler has already been decided finds E past its number
+and does nothing.
+
 From a notice in the input register at cycle n, the first drain command is in
 the output register at n + 2 and the first held record is in the link output
-register at n + 10. The filler, n + 3 in the input register for a notice
-lead of 3 cycles, is in the link output register at n + 5.
+register at n + 10. A notice kept behind the record before it adds one cycle.
+The filler, n + 5 in the input register for a notice lead of 5 cycles, is in
+the link output register at n + 7.
 
 .. list-table::
    :header-rows: 1
 
    * - notice lead at the decoder pins
      - first held record on the link, cycles after the filler's last-word read
+     - measured, notice selected at once
+     - measured, notice kept one cycle
    * - 3
      - 19
+     - 18
+     - 18
    * - 4
      - 18
+     - not measured
+     - not measured
    * - 5
      - 17
+     - 16
+     - 17
 
-The table is derived from the budget of "Walhalla-ARB architecture, Data
-flow and pipeline", in which the filler is in the arbiter input register at
-cycle 10 and on the link at cycle 14. The first held record follows the
+The second column is derived from the budget of "Walhalla-ARB architecture,
+Data flow and pipeline", in which the filler is in the arbiter input register
+at cycle 10 and on the link at cycle 14. The first held record follows the
 filler by 5 cycles at a notice lead of 3 cycles and by one cycle less for
-each further cycle of lead. The arbiter part
-(notice in the input register at n, filler in the link output register at
-n + 5, first held record at n + 10) was read from a trace of the arbiter's
-input and link output registers in the bench run ``+test=arbitration``
-(channel 20, numbers 20026 to 20028 behind filler 20025). The decision
-needs the channel state word, so n + 2 is the earliest cycle for a drain
-command, and 17 cycles need a notice lead of at least 5 cycles.
+each further cycle of lead. The decision needs the channel state word, so
+n + 2 is the earliest cycle for a drain command.
+
+The measured columns are the worst held runs of the latency probe
+(``scripts/latency_probe.sh``, figure ``latency_held_run_cycles``). A
+notice selected at once gives one cycle less than the derived figure, because
+the decoder takes one cycle less than the budget. At a lead of 5 cycles, the
+cases of channels 20 to 23 and 25 take 16 cycles. Those of channels 24, 26
+and 27 take 17 cycles through the notice register, their filler being a
+16-byte message right behind another message of its frame. The lead of
+3 cycles was measured on an export of the committed decoder with these
+arbiter files (``RTL_ROOT=<export> scripts/latency_probe.sh``). Every held run
+then takes 18 cycles, because the notice arrives after the filler's
+predecessor has been decided.
 
 Credits and overload
 --------------------
@@ -495,8 +522,8 @@ cover is not hit, or a run does not finish.
      - as scenario 1
    * - ``arb_pipeline.m``
      - cycle model of the select, decide and command stages, bypass,
-       replay, notice path, drain return of 6 cycles, notice lead of 3
-       cycles, two channels (numbers 0 to 3 on channel 0, number 0 from
+       replay, notices kept until selected, drain return of 6 cycles,
+       notice lead of 3 cycles, two channels (numbers 0 to 3 on channel 0, number 0 from
        line B on channel 1), at most two records of a line between its
        notice and its decision
      - no decision sees a stale channel state, a drain run has no bubble,
@@ -524,7 +551,7 @@ sends the first drain of every run in the cycle after the decision, where the
 RTL does so only for a run that a notice starts, and it has no parked
 records. The park rule rests on the bench.
 
-Results of ``make -C models`` with two threads:
+Results of ``make -C models THREADS=3``:
 
 .. list-table::
    :header-rows: 1
@@ -535,15 +562,15 @@ Results of ``make -C models`` with two threads:
      - result
    * - ``arb_messages_1``
      - 2,288,284
-     - 89 s
+     - 66 s
      - no error, every cover hit
    * - ``arb_messages_2``
      - 1,942,502
-     - 79 s
+     - 57 s
      - no error, every cover hit
    * - ``arb_pipeline``
-     - 1,066,130
-     - 56 s
+     - 1,267,867
+     - 45 s
      - no error, both covers hit
 
 To see the checks fail, a copy of ``arb_pipeline.m`` with the slot-occupied

@@ -382,7 +382,7 @@ Records and notices
 ~~~~~~~~~~~~~~~~~~~
 
 Each live record is announced by ``rec_notice_valid`` with its channel and
-number at least three cycles before its ``rec_valid`` first rises. Notices
+number at least five cycles before its ``rec_valid`` first rises. Notices
 come in record order. A live record is held in one of four pending entries,
 named by ``rec_tag``, until a window command with that tag arrives: release
 frees the entry, and hold writes the record into the window at ``win_addr``

@@ -231,6 +231,7 @@ var view: state_t;
     pick: op_t;
     from_queue: array[line_t] of boolean;
     from_drained_queue: boolean;
+    from_notice: array[line_t] of boolean;
     new_read: state_t;
     committed: boolean;
     new_command: array[line_t] of command_t;
@@ -345,7 +346,7 @@ begin
   end;
 
   -- select stage, drained records first
-  for l: line_t do from_queue[l] := false; end;
+  for l: line_t do from_queue[l] := false; from_notice[l] := false; end;
   from_drained_queue := false;
   pick := no_op();
   if !replay then
@@ -356,8 +357,8 @@ begin
     elsif live_in[0].kind != NONE then pick := live_in[0];
     elsif queue_count[1] > 0 then pick := queue[1][0]; from_queue[1] := true;
     elsif live_in[1].kind != NONE then pick := live_in[1];
-    elsif notice[0].kind != NONE then pick := notice[0];
-    elsif notice[1].kind != NONE then pick := notice[1];
+    elsif notice[0].kind != NONE then pick := notice[0]; from_notice[0] := true;
+    elsif notice[1].kind != NONE then pick := notice[1]; from_notice[1] := true;
     end;
   end;
   if pick.kind != NONE then new_read := memory[pick.chan]; else undefine new_read; end;
@@ -473,9 +474,14 @@ begin
     flight[1][1].kind := LIVE; flight[1][1].line := 1; flight[1][1].chan := chan_b; flight[1][1].num := num_b;
     next[1][chan_b] := num_b + 1;
   end;
+  -- a notice is kept until it is picked or a newer one of its line arrives
   for l: line_t do
-    notice[l] := flight[l][1];
-    if notice[l].kind = LIVE then notice[l].kind := NOTICE; end;
+    if flight[l][1].kind = LIVE then
+      notice[l] := flight[l][1];
+      notice[l].kind := NOTICE;
+    elsif from_notice[l] then
+      notice[l] := no_op();
+    end;
   end;
 
   -- pipeline registers, then the table write and its bypass register

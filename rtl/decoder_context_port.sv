@@ -191,11 +191,17 @@ module decoder_context_port (
   end
 
   always_ff @(posedge clk_core) begin
+    // a constant select per word, since yosys writes a variable one as a negative-base
+    // part-select that verilator reads back as zero
     if (load_valid) begin
-      if (writeback_busy && pending_channel == image_channel) begin
-        context_image[64*load_word +: 64] <= pending_image[64*load_word +: 64];
-      end else begin
-        context_image[64*load_word +: 64] <= memory_rdata;
+      for (int w = 0; w < 4; w++) begin
+        if (load_word == 2'(w)) begin
+          if (writeback_busy && pending_channel == image_channel) begin
+            context_image[64*w +: 64] <= pending_image[64*w +: 64];
+          end else begin
+            context_image[64*w +: 64] <= memory_rdata;
+          end
+        end
       end
     end else if (bank_patch && image_channel == bank_channel) begin
       context_image[33] <= bank_value;

@@ -26,6 +26,7 @@ module decoder_frame_parser (
 
   output logic header_result,
   output logic header_ok,
+  output logic header_pass,
   output logic [5:0] channel,
   output logic [31:0] sph_sequence,
   output logic [7:0] continuation_length,
@@ -220,6 +221,10 @@ module decoder_frame_parser (
       checksum_ok <= checksum_fold == 17'h0FFFF;
     end
   end
+
+  // the same checks ahead of header_ok, valid from the first payload word to the end of the frame
+  assign header_pass = ethertype_ok & version_ok & protocol_ok & total_ok & udp_ok & channel_ok
+                       & (checksum_fold == 17'h0FFFF);
 
   // header result, once for each frame
   assign header_cut = (frame_word & word_eof & ~abort & (word_index <= 13'd3)) | (abort & (word_count <= 13'd4));

@@ -13,6 +13,15 @@ module decoder_message_walker (
   input  logic [7:0] continuation_length,
   input  logic [6:0] split_received,
 
+  input  logic [5:0] channel,
+  input  logic [31:0] sph_sequence,
+  input  logic header_pass,
+  input  logic [31:0] context_last,
+  input  logic context_last_valid,
+  input  logic context_split_valid,
+  input  logic [6:0] context_length,
+  input  logic queue_space,
+
   output logic step_valid,
   output logic [63:0] step_data,
   output logic [7:0] step_own,
@@ -35,7 +44,13 @@ module decoder_message_walker (
   output logic flush_tag,
   output logic [6:0] flush_received,
   output logic bad_length,
-  output logic walk_done
+  output logic walk_done,
+
+  output logic notice_valid,
+  output logic [5:0] notice_channel,
+  output logic [31:0] notice_sequence,
+  output logic reserve,
+  output logic record_dropped
 );
 
   logic walking;
@@ -77,6 +92,15 @@ module decoder_message_walker (
   logic done_here;
   logic [3:0] a_type_position;
   logic [3:0] n_type_position;
+
+  logic [31:0] next_number;
+  logic [31:0] number_base;
+  logic [7:0] continuation_first;
+  logic [7:0] continuation_length_byte;
+  logic [7:0] joined_length;
+  logic sequence_follows;
+  logic join_ok;
+  logic record_ok;
 
   for (genvar p = 0; p < 8; p++) begin : g_bytes
     assign byte_value[p] = word_data[8*p +: 8];
@@ -240,6 +264,42 @@ module decoder_message_walker (
     flush_base <= 8'd0 - {4'd0, start};
     flush_tag <= n_tag;
     flush_received <= {3'd0, limit} - {3'd0, start};
+  end
+
+  // notice at the walk of a message's last byte
+  assign number_base = payload_first ? sph_sequence : next_number;
+  assign sequence_follows = context_last + 32'd2 == sph_sequence;
+  assign continuation_length_byte = payload_first ? byte_value[2] : continuation_first;
+  assign joined_length = (split_received >= 7'd2) ? {1'b0, context_length} : continuation_length_byte;
+  assign join_ok = context_split_valid & context_last_valid & sequence_follows
+                   & ({1'b0, split_received} + continuation_length == joined_length)
+                   & (joined_length >= 8'd16) & (joined_length <= 8'd64);
+  assign record_ok = walked & a_complete & header_pass & (~a_continuation | join_ok);
+  assign reserve = record_ok & queue_space;
+  assign record_dropped = record_ok & ~queue_space;
+
+  always_ff @(posedge clk_core) begin
+    if (walked) begin
+      next_number <= (a_complete && !a_continuation) ? number_base + 32'd1 : number_base;
+    end
+
+    // a split after one byte has its length byte first in the continuation
+    if (walked && payload_first) begin
+      continuation_first <= byte_value[2];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      notice_valid <= 1'b0;
+    end else begin
+      notice_valid <= reserve;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    notice_channel <= channel;
+    notice_sequence <= a_continuation ? sph_sequence - 32'd1 : number_base;
   end
 
 endmodule

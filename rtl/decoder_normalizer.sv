@@ -20,22 +20,17 @@ module decoder_normalizer (
   input  logic [35:0] lookup_offsets,
   input  logic window_bad_length,
   input  logic window_walk_done,
+  input  logic window_keep,
 
   input  logic header_ok,
   input  logic [5:0] channel,
   input  logic [31:0] sph_sequence,
   input  logic [7:0] continuation_length,
   input  logic [255:0] context_image,
-  input  logic queue_space,
 
-  output logic notice_valid,
-  output logic [5:0] notice_channel,
-  output logic [31:0] notice_sequence,
-  output logic reserve,
   output logic record_valid,
   output logic [255:0] record_data,
 
-  output logic record_dropped,
   output logic split_lost,
   output logic header_error_walk,
 
@@ -69,7 +64,6 @@ module decoder_normalizer (
   logic join_ok;
   logic sequence_follows;
   logic message_end;
-  logic record_ok;
   logic notify;
   logic [31:0] number_base;
   logic [31:0] number_following;
@@ -160,30 +154,26 @@ module decoder_normalizer (
                    & ({1'b0, context_received} + continuation_length == joined_length)
                    & (joined_length >= 8'd16) & (joined_length <= 8'd64);
 
-  // numbering and notice
+  // numbering
+  // A message that ends here becomes a record only when the walker sent its notice.
   assign message_end = window_valid & window_serve & window_end;
-  assign record_ok = header_ok & (~window_continuation | join_ok);
-  assign notify = message_end & record_ok & queue_space;
+  assign notify = message_end & window_keep;
   assign number_base = window_first ? sph_sequence : next_number;
   assign number = window_continuation ? sph_sequence - 32'd1 : number_base;
   assign number_following = (window_first ? sph_sequence : next_number) + 32'd1;
   assign count_base = window_first ? 8'd0 : record_count;
-  assign reserve = notify;
-  assign record_dropped = message_end & record_ok & ~queue_space;
   assign split_lost = window_valid & header_ok & window_serve & window_continuation
                       & ((window_end & ~join_ok) | window_split);
   assign header_error_walk = window_bad_length & header_ok;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      notice_valid <= 1'b0;
       completion_valid <= 1'b0;
       walk_finished <= 1'b0;
       first_valid <= 1'b0;
       walk_started <= 1'b0;
       record_count <= '0;
     end else begin
-      notice_valid <= notify;
       completion_valid <= notify;
       walk_finished <= window_walk_done;
 
@@ -212,9 +202,6 @@ module decoder_normalizer (
     if (notify && (window_first || !first_valid)) begin
       first_number <= number;
     end
-
-    notice_channel <= channel;
-    notice_sequence <= number;
 
     if (message_end) begin
       for (int j = 0; j < 27; j++) begin

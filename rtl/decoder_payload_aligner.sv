@@ -25,6 +25,7 @@ module decoder_payload_aligner (
   input  logic [6:0] flush_received,
   input  logic bad_length,
   input  logic walk_done,
+  input  logic step_keep,
 
   input  logic frame_bank,
   input  logic [3:0] context_type,
@@ -48,7 +49,8 @@ module decoder_payload_aligner (
   output logic lookup_for_served,
   output logic [35:0] lookup_offsets,
   output logic window_bad_length,
-  output logic window_walk_done
+  output logic window_walk_done,
+  output logic window_keep
 );
 
   logic [63:0] previous_data;
@@ -84,12 +86,14 @@ module decoder_payload_aligner (
       window_serve <= 1'b0;
       window_bad_length <= 1'b0;
       window_walk_done <= 1'b0;
+      window_keep <= 1'b0;
       flush_pending <= 1'b0;
     end else begin
       window_valid <= step_valid | flush_pending;
       window_serve <= (step_valid & serve_valid) | flush_pending;
       window_bad_length <= step_valid & bad_length;
       window_walk_done <= (walk_done & ~flush) | flush_pending;
+      window_keep <= step_valid & step_keep;
       flush_pending <= step_valid & flush;
     end
   end

@@ -6,6 +6,8 @@ module decoder_pending_buffer #(
 
   input  logic reserve,
   output logic queue_space,
+  input  logic reserve_step,
+  input  logic reserve_window,
   input  logic record_valid,
   input  logic [255:0] record_data,
 
@@ -179,7 +181,8 @@ module decoder_pending_buffer #(
         report_entry_channel[r] <= report_channel;
         report_entry_first[r] <= report_first;
         report_entry_count[r] <= report_count;
-        report_entry_ahead[r] <= reserved_after_pop;
+        // slots reserved by the next frame's messages still in the walk stages are not ahead of the report
+        report_entry_ahead[r] <= reserved_after_pop - COUNT_BITS'(reserve_step) - COUNT_BITS'(reserve_window);
       end else if (pop && report_entry_ahead[r] != '0) begin
         report_entry_ahead[r] <= report_entry_ahead[r] - COUNT_BITS'(1);
       end

@@ -146,6 +146,23 @@ module line_arbiter_decide
   logic [1:0] live_open;
   logic [1:0] report_open;
 
+  // notices, each kept until it is selected or a newer one of its line arrives
+
+  logic [1:0] notice_kept;
+  logic [5:0] kept_channel [2];
+  logic [31:0] kept_seq [2];
+  logic [1:0] notice_open;
+  logic [5:0] open_channel [2];
+  logic [31:0] open_seq [2];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      notice_open[l] = notice_valid[l] || notice_kept[l];
+      open_channel[l] = notice_valid[l] ? notice_channel[l] : kept_channel[l];
+      open_seq[l] = notice_valid[l] ? notice_seq[l] : kept_seq[l];
+    end
+  end
+
   // select stage
 
   logic replay;
@@ -210,10 +227,28 @@ module line_arbiter_decide
         select_line = !live_open[0];
         select_channel = live_data[select_line][REC_CHANNEL_HI:REC_CHANNEL_LO];
         live_take[select_line] = 1'b1;
-      end else if (notice_valid[0] || notice_valid[1]) begin
+      end else if (notice_open != 2'b00) begin
         select_kind = OP_NOTICE;
-        select_line = !notice_valid[0];
-        select_channel = notice_channel[select_line];
+        select_line = !notice_open[0];
+        select_channel = open_channel[select_line];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      notice_kept <= 2'b00;
+    end else begin
+      for (int l = 0; l < 2; l++)
+        notice_kept[l] <= notice_open[l] && !(select_kind == OP_NOTICE && select_line == l[0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (notice_valid[l]) begin
+        kept_channel[l] <= notice_channel[l];
+        kept_seq[l] <= notice_seq[l];
       end
     end
   end
@@ -252,7 +287,7 @@ module line_arbiter_decide
           op_tag <= park_tag[select_line][0];
         end
         OP_NOTICE: begin
-          op_seq <= notice_seq[select_line];
+          op_seq <= open_seq[select_line];
         end
         OP_REPORT: begin
           op_ok <= report_ok[select_line];

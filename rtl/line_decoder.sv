@@ -50,6 +50,7 @@ module line_decoder #(
   logic pre_read;
   logic header_result;
   logic header_ok;
+  logic header_pass;
   logic [5:0] channel;
   logic [31:0] sph_sequence;
   logic [7:0] continuation_length;
@@ -103,6 +104,7 @@ module line_decoder #(
   logic [35:0] lookup_offsets;
   logic window_bad_length;
   logic window_walk_done;
+  logic window_keep;
   logic [4:0] template_index;
   logic [35:0] template_offsets;
 
@@ -220,6 +222,7 @@ module line_decoder #(
     .pre_read(pre_read),
     .header_result(header_result),
     .header_ok(header_ok),
+    .header_pass(header_pass),
     .channel(channel),
     .sph_sequence(sph_sequence),
     .continuation_length(continuation_length),
@@ -253,6 +256,14 @@ module line_decoder #(
     .sph_word(sph_word),
     .continuation_length(continuation_length),
     .split_received(context_image[41:35]),
+    .channel(channel),
+    .sph_sequence(sph_sequence),
+    .header_pass(header_pass),
+    .context_last(context_image[31:0]),
+    .context_last_valid(context_image[32]),
+    .context_split_valid(context_image[34]),
+    .context_length(context_image[48:42]),
+    .queue_space(queue_space),
     .step_valid(step_valid),
     .step_data(step_data),
     .step_own(step_own),
@@ -275,7 +286,12 @@ module line_decoder #(
     .flush_tag(flush_tag),
     .flush_received(flush_received),
     .bad_length(bad_length),
-    .walk_done(walk_done)
+    .walk_done(walk_done),
+    .notice_valid(rec_notice_valid),
+    .notice_channel(rec_notice_channel),
+    .notice_sequence(rec_notice_seq),
+    .reserve(reserve),
+    .record_dropped(record_dropped)
   );
 
   decoder_payload_aligner u_payload_aligner (
@@ -304,6 +320,7 @@ module line_decoder #(
     .flush_received(flush_received),
     .bad_length(bad_length),
     .walk_done(walk_done),
+    .step_keep(rec_notice_valid),
     .frame_bank(frame_bank),
     .context_type(context_image[52:49]),
     .template_index(template_index),
@@ -325,7 +342,8 @@ module line_decoder #(
     .lookup_for_served(lookup_for_served),
     .lookup_offsets(lookup_offsets),
     .window_bad_length(window_bad_length),
-    .window_walk_done(window_walk_done)
+    .window_walk_done(window_walk_done),
+    .window_keep(window_keep)
   );
 
   decoder_normalizer u_normalizer (
@@ -349,19 +367,14 @@ module line_decoder #(
     .lookup_offsets(lookup_offsets),
     .window_bad_length(window_bad_length),
     .window_walk_done(window_walk_done),
+    .window_keep(window_keep),
     .header_ok(header_ok),
     .channel(channel),
     .sph_sequence(sph_sequence),
     .continuation_length(continuation_length),
     .context_image(context_image),
-    .queue_space(queue_space),
-    .notice_valid(rec_notice_valid),
-    .notice_channel(rec_notice_channel),
-    .notice_sequence(rec_notice_seq),
-    .reserve(reserve),
     .record_valid(record_valid),
     .record_data(record_data),
-    .record_dropped(record_dropped),
     .split_lost(split_lost),
     .header_error_walk(header_error_walk),
     .walk_finished(walk_finished),
@@ -438,6 +451,8 @@ module line_decoder #(
     .rst_n(rst_n),
     .reserve(reserve),
     .queue_space(queue_space),
+    .reserve_step(rec_notice_valid),
+    .reserve_window(window_keep),
     .record_valid(record_valid),
     .record_data(record_data),
     .ready(ready_held),

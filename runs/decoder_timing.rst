@@ -122,6 +122,56 @@ Line from the earlier revision, ``build/line_decoder/3_place_timing.rpt``::
                                    891.330   data required time
                                   -123.581   slack (VIOLATED)
 
+Early notice
+------------
+
+The notice now leaves a register of the walker stage, in the cycle after the
+input register takes the message's last word, where it used to leave the
+normalizer two stages later. The walker decides there whether the message
+becomes a record. It applies the header checks with the checksum fold taken
+straight from the sum register, which is complete from the first payload
+word on, joins a continuation against context word 0, and reserves an output
+queue slot. A keep bit follows the message through the aligner, and the
+normalizer builds a record only for a kept message, so a record dropped at a
+full queue still gets no notice. A frame report does not count the slots
+reserved by the next frame's messages still in the two walk stages, which
+keeps its margin against the next frame's first record as before.
+
+The smoke simulation (14 seeds and four variants, two of them with drops)
+gives a notice lead of 5 or 6 cycles and a latency of 6 cycles, 7 when a
+drained record takes the slot. The run was ``make BUILD=build/notice
+THREADS=3 place-line_decoder``, with the register paths taken as for the
+rounds above. The figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - WNS (ns)
+     - TNS (ns)
+     - cells
+     - worst register path (ns)
+     - notice lead (cycles)
+   * - round 2
+     - +0.037
+     - 0.000
+     - 35298
+     - +0.102
+     - 3 or 4
+   * - early notice
+     - +0.011
+     - 0.000
+     - 35989
+     - +0.090
+     - 5 or 6
+
+The worst path still starts at ``rst_n``, now ending at
+``u_pending_buffer.report_entry_valid[1]``, and the worst register path still
+runs from the template lookup into the normalizer's fields. The new paths
+into ``rec_notice_valid`` and ``u_pending_buffer.reserved`` keep 211 ps and
+180 ps. The WNS is 26 ps lower than in round 2, close to the 20 ps by which
+placement alone moves the ``rst_n`` paths, and still within the target.
+
 Open points
 -----------
 
