@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the decoder flow. Timing is at SS with 5% derates (10% on
+Each row is one run of the flow, decoder rows first. Timing is at SS with 5% derates (10% on
 the SRAM arcs), ideal clocks and placement parasitics, so hold is not yet
 meaningful. Every figure rests on the typical-only SRAM views and is an estimate.
 Overflow is from ``global_route -allow_congestion`` on the placed database. No
@@ -60,6 +60,56 @@ run has been routed in detail yet, so there is no DRC count.
      - none
      - 8,082, 53%
      - 01_decoder_placement.rst
+   * - 5
+     - ``make place-line_decoder`` with the five-cycle notice
+     - placement
+     - +0.011
+     - 0.000
+     - not measured
+     - not measured
+     - none
+     - 35,989 cells, 53%
+     - decoder_timing.rst
+   * - top 1
+     - ``make ir-phy``, first grid
+     - power grid
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - none
+     - PHY pins 13.4 mV of 12.6
+     - top_pdn_phy_ir.rst
+   * - top 2
+     - ``make ir-phy``, wide M9 straps
+     - power grid
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - none
+     - PHY pins 9.61 and 10.70 mV
+     - top_pdn_phy_ir.rst
+   * - top 3
+     - ``make place-arb_top``, timing-driven placement
+     - global placement
+     - -4.037
+     - not recorded
+     - not recorded
+     - not routed
+     - none
+     - cell area +180% in the placer
+     - top_place.rst
+   * - top 4
+     - ``make place-arb_top``, wire-length placement and repair_design
+     - repair_design, legalization failed on 6 cells
+     - -3.579
+     - -11,618
+     - +0.027
+     - global placement 0.141
+     - none
+     - 90,169 cells, 12,668 um2, 45%
+     - top_place.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

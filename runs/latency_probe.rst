@@ -130,6 +130,42 @@ drained from the filler's own decision, 6 cycles later than from the notice.
 With a lead of 3 cycles the notice arrives two cycles later, after that record
 has been decided, which is why the shorter lead passes these cases at 18.
 
+Notice kept until used
+----------------------
+
+The arbiter now keeps each line's latest notice in a register until the select
+stage takes it, and the decoder sends its notice five cycles ahead of the
+record. The three late cases then drain from the notice one cycle after the
+record before the filler is decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - first copy, worst
+     - first held record, worst
+     - result
+   * - notice lead 3, notice held one cycle
+     - 13
+     - 18
+     - LATENCY FAIL
+   * - notice lead 5, notice held one cycle
+     - 13
+     - 22
+     - LATENCY FAIL
+   * - notice lead 3, notice kept until used
+     - 13
+     - 18
+     - LATENCY FAIL
+   * - notice lead 5, notice kept until used (commit "Send the decoder's
+       notice five cycles ahead")
+     - 13
+     - 17
+     - LATENCY PASS
+
+Channels 20 to 23 and 25 take 16 cycles, channels 24, 26 and 27 take 17 on
+both ports, so the held-run bound is met with no margin.
+
 Failing on a bad input
 ----------------------
 
