@@ -674,6 +674,23 @@ module arb_top_tb;
       scoreboard[0].check_list($sformatf("drain in flight, offset %0d", offset), channel, mark, expected);
     end
 
+    // drained records of other lengths and contents
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    filler = traffic.uniform_frame(0, channel, 1);
+    ahead = traffic.make_frame(0, channel, '{24, 61, 40, 57}, 0, 0, no_faults(), 7);
+    void'(traffic.queue_frame(0, ahead));
+    wait_port_idle(0);
+    void'(traffic.queue_frame(1, filler));
+    wait_port_idle(0);
+    void'(traffic.queue_frame(1, ahead));
+    wait_port_idle(0);
+    expected = {};
+    expected.push_back(expect_record(1, e, 0, 1, 0));
+    for (int i = 1; i < 5; i++)
+      expected.push_back(expect_record(1, e + i, 0, 0, 1));
+    scoreboard[0].check_list("drain of mixed lengths", channel, mark, expected);
+
     // line B disabled: line A's gaps are declared at once
     u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h1);
     mark = scoreboard[0].log.size();
@@ -869,7 +886,7 @@ module arb_top_tb;
     fork
       // port 1: split messages at every byte offset
       begin
-        int lengths[3] = '{16, 40, 64};
+        int lengths[4] = '{16, 40, 64, 21};
         int first;
         first = 1;
         foreach (lengths[l])
@@ -989,6 +1006,12 @@ module arb_top_tb;
         void'(traffic.queue_frame(0, frame));
         void'(traffic.queue_frame(1, frame, lag));
         frame = traffic.make_frame(0, 8, '{24, 65, 16});
+        void'(traffic.queue_frame(0, frame));
+        void'(traffic.queue_frame(1, frame));
+        frame = traffic.make_frame(0, 8, '{24, 16 + 256, 16});
+        void'(traffic.queue_frame(0, frame));
+        void'(traffic.queue_frame(1, frame));
+        frame = traffic.make_frame(0, 8, '{19, 16 + 256, 16});
         void'(traffic.queue_frame(0, frame));
         void'(traffic.queue_frame(1, frame));
         frame = traffic.make_frame(0, 8, '{16, 16});
@@ -1764,6 +1787,8 @@ module arb_top_tb;
     phy_frame handle;
     int unmapped[$];
     int sizes[3] = '{0, 1, 3};
+    logic [31:0] irq_patterns[4] = '{32'h08, 32'hF7, 32'h00, 32'hFF};
+    int irq_wrong;
 
     // top registers answer without wait states
     check_access("ID", TOP_ID, 32'h5741_5242, '1, 1'b0, 32'h1234_5678);
@@ -1876,6 +1901,34 @@ module arb_top_tb;
     if (ahb_irq !== 1'b0)
       miss("ahb_irq high after its source was cleared");
 
+    // every enable bit gates its own source
+    lock_down[3] = 1'b1;
+    wait_cycles(100);
+    lock_down[3] = 1'b0;
+    wait_cycles(200);
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h8, 32'hFF, "IRQ_STATUS after lock loss on lane 3");
+    foreach (irq_patterns[i]) begin
+      u_ahb.write32(TOP_IRQ_ENABLE, irq_patterns[i]);
+      for (int gap = 0; gap < 4; gap++) begin
+        repeat (gap)
+          @(posedge clk_ahb);
+        u_ahb.read_check(TOP_IRQ_ENABLE, irq_patterns[i], 32'hFF,
+                         $sformatf("IRQ_ENABLE %h read after %0d idle cycles", irq_patterns[i], gap));
+      end
+      irq_wrong = 0;
+      repeat (16) begin
+        @(negedge clk_ahb);
+        if (ahb_irq !== irq_patterns[i][3])
+          irq_wrong++;
+      end
+      if (irq_wrong > 0)
+        miss($sformatf("ahb_irq wrong in %0d of 16 cycles with IRQ_ENABLE %h and lane 3 lock loss pending",
+                       irq_wrong, irq_patterns[i]));
+    end
+    u_ahb.write32(TOP_IRQ_ENABLE, 32'h0);
+    u_ahb.write32(TOP_IRQ_STATUS, 32'h8);
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS after clearing bit 3");
+
     // PHY_CTRL lane enable reaches the PHY
     u_ahb.write32(TOP_PHY_CTRL, 32'hE);
     frame = traffic.uniform_frame(0, 50, 2);
@@ -1907,6 +1960,24 @@ module arb_top_tb;
     if (ahb_irq !== 1'b0)
       miss("ahb_irq high after the truncation bit was cleared");
     u_ahb.write32(TOP_IRQ_ENABLE, 32'h0);
+
+    // test mode bypasses the reset synchronizers, so a phy reset pulse between two clock edges resets
+    // nothing, whereas a synchronized copy would hold the lane fifo read sides in reset for good
+    wait_lanes_idle();
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    repeat (8)
+      @(posedge clk_core);
+    #(core_high_ps / 4 * 1ps);
+    rst_phy_n = 1'b0;
+    #100ps;
+    rst_phy_n = 1'b1;
+    repeat (8)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    wait_cycles(400);
+    u_ahb.write32(TOP_IRQ_STATUS, 32'hFF);
 
     // traffic still runs after it all
     for (int port = 0; port < 2; port++) begin
