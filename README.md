@@ -37,7 +37,7 @@ routed. The design is not signed off.
 | latency, first held record after its filler | at most 17 cycles | 17 | `make latency` (runs/latency_probe.rst) |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
 | testbench | every run passes | 8 of 8 | `signoff run signoff/arb_top.toml --only design,bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | top 19 of 30 and 13 of 20, decoder 23 of 30 | `signoff run ... --only mutants` |
+| mutants caught | 85% of 30, 70% of 20 in control | top 21 of 30 and 12 of 20, decoder 25 of 30 (open) | `signoff run ... --only mutants` |
 | record link and AHB port budgets | 376 ps, 900 ps | written in the constraints, timed only at placement | constraints/arb_top.sdc |
 
 Figures from placement rest on the typical-only SRAM views and are
