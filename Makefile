@@ -110,6 +110,8 @@ arb_top_RTL ?= rtl/walhalla_pkg.sv rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_m
 DECODER_ODB ?= $(LD)/3_place.odb
 
 -include flow/arb_top/rules.mk
+-include flow/line_decoder/rules.mk
+-include flow/checks.mk
 
 # the test command of the README, run by CI
 CI_OUT := $(BUILD)/ci

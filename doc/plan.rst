@@ -27,7 +27,7 @@ placed four times in the top.
      - module
      - copies
      - contents
-     - own cells (estimate)
+     - own cells
    * - top
      - ``arb_top``
      - 1
@@ -35,14 +35,21 @@ placed four times in the top.
        configuration bridge, two arbiters with one 64x64 channel-state
        register file each, reset and clock control, record link output
        stages
-     - 16,500
+     - 85,000 (planned 16,500)
    * - partition
      - ``line_decoder``
      - 4
      - frame parser, payload aligner, message walker, normalizer, context
        SRAM, two window SRAMs, pending-record buffer, window port,
        configuration registers and counters
-     - 26,000 each
+     - 35,000 each (planned 26,000)
+
+The counts are those of the first synthesis at depth 4, with scan-ready flops
+and clock gates. The decoder is 35% over its estimate at every window depth
+tried, so the estimate is corrected. The top is five times its estimate, most of
+it in the two arbiters, whose record queues, parked records and
+drained-record queue hold 256-bit records in flops (about 6,300 flops each).
+The top's locked cell limit is not met with this arbiter.
 
 .. list-table::
    :header-rows: 1
@@ -310,20 +317,21 @@ contention.
      - 2
      - 2
    * - parse, align, walk, normalize, decoder output register
-     - 7
-     - 9
+     - 6
+     - 8
    * - decoder pins to arbiter input register
      - 1
-     - 10
+     - 9
    * - channel-state compare (state read from the notice) and arbiter
        output register
      - 2
-     - 12
+     - 11
    * - record link output register at the east edge
      - 2
-     - 14
+     - 13
 
-A first copy arrives in 14 cycles, which leaves 3 cycles of margin.
+A first copy arrives in 13 cycles, which leaves 4 cycles of margin. The
+latency probe measures 13 cycles on the RTL.
 
 A held run released by its filler is measured from the filler's last-word
 read. Its first record must be on the link within 17 cycles, and the rest
@@ -358,9 +366,11 @@ register.
      - 17
 
 The held run meets 17 cycles exactly when the notice leads its record by at
-least 5 cycles at the decoder pins. A lead of 3 cycles, the least stated for
-notices in Walhalla-ARB interface (Records and notices), gives 19 cycles. A
-lead of 7 cycles lets the run follow its filler without a bubble.
+least 5 cycles at the decoder pins, the least stated for notices in
+Walhalla-ARB interface (Records and notices). The latency probe measures 17
+cycles on the RTL, so this budget has no spare cycle and no stage can be added
+on the record or drain path. A lead of 7 cycles lets the run follow its filler
+without a bubble.
 
 Memories
 --------
@@ -691,8 +701,8 @@ Standard-cell power is taken from the activity of the sustained workload.
 Threshold voltages
 ------------------
 
-Synthesis maps to RVT cells. Timing repair may swap cells to LVT and, where
-that is not enough, to SLVT. SLVT cells are at most 35% of each level's
+Synthesis maps flops, clock gates and clock buffers to LVT and logic to LVT,
+RVT and SLVT, choosing by delay. Timing repair may swap cells further. SLVT cells are at most 35% of each level's
 standard cells, counted by instance with taps and fill excluded.
 
 Scan

@@ -291,7 +291,8 @@ spread_pins [ports_matching {rec0_*}] M4 east [expr {$spine_y + $spine_height / 
 spread_pins [ports_matching {rec1_*}] M4 east 2.0 [expr {$spine_y + $spine_height / 2}]
 spread_pins clk_core M4 west [expr {$spine_y + $spine_height / 2 - 1}] [expr {$spine_y + $spine_height / 2 + 1}]
 set test_ports [ports_matching {rst_core_n rst_phy_n test_mode scan_en scan_in* scan_out*}]
-spread_pins $test_ports M4 west [expr {$phy_height + $keepout}] [expr {$spine_y - 2.0}]
+# above the spine, clear of the lane fifo region, whose group would not admit the port buffers
+spread_pins $test_ports M4 west [expr {$spine_y + $spine_height + 2.0}] [expr {$die_height - 26.0}]
 
 # serial ports straight under the macro's own pins
 set phy [$block findInst u_phy]

@@ -36,7 +36,12 @@ proc stage_report {stage} {
 }
 
 remove_buffers
+
+# the serial lane and reference clock inputs go straight to the phy, under whose rows no buffer can stand
+set analog_nets [get_nets {phy_rx_p* phy_rx_n* phy_refclk_p phy_refclk_n}]
+set_dont_touch $analog_nets
 buffer_ports
+unset_dont_touch $analog_nets
 stage_report synthesis
 
 # timing-driven mode buffered its virtual netlist 55,000 times and inflated the top logic by 180%,
@@ -51,6 +56,9 @@ stage_report global_placement
 repair_design
 stage_report repair_design
 save_stage 3_place_repair_design
+report_checks -path_delay max -group_path_count 60 -endpoint_path_count 1 -unique_paths_to_endpoint -format end \
+  -digits 3 > $results/3_place_repair_ends.rpt
+report_checks -path_delay max -group_path_count 2 -fields {fanout cap} -digits 3 > $results/3_place_repair_paths.rpt
 
 # no repair_timing: bounded to 1,000 path repairs it still ran over 12 minutes on 86,000 cells without an end,
 # so the placement is reported as repair_design leaves it
