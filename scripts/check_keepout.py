@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the placed top's PLL keep-outs free of cells, rows and shapes below M8, from the report of flow/arb_top/place.tcl."""
+"""Hold the top's PLL keep-outs free of cells, rows and shapes below M8, from the report of flow/arb_top/place.tcl
+or, for a routed database, of scripts/keepout_report.tcl."""
 import json
 import sys
 
@@ -10,6 +11,7 @@ def read_report(path):
     keepouts = []
     layers = None
     routed = None
+    traced = None
     ended = False
     for number, line in enumerate(open(path).read().splitlines(), 1):
         words = line.split()
@@ -22,6 +24,8 @@ def read_report(path):
             layers = words[1:]
         elif kind == "routed_nets" and len(words) == 2:
             routed = int(words[1])
+        elif kind == "traced_nets" and len(words) == 2:
+            traced = int(words[1])
         elif kind == "keepout" and len(words) == 5:
             keepouts.append({"box": [float(word) for word in words[1:]], "found": [], "checked": None})
         elif kind in ("cell", "row", "shape") and keepouts:
@@ -36,7 +40,7 @@ def read_report(path):
         raise ValueError("the report has no end line")
     if layers is None or routed is None:
         raise ValueError("the report lacks its layers or routed_nets line")
-    return layers, routed, keepouts
+    return layers, routed, traced, keepouts
 
 
 def main(targets_path, report_path):
@@ -44,12 +48,13 @@ def main(targets_path, report_path):
         targets = json.load(open(targets_path))
         wanted = targets["keepouts"]
         wanted_layers = targets["keepout_layers"]
-        layers, routed, keepouts = read_report(report_path)
+        layers, routed, traced, keepouts = read_report(report_path)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL keepout: {error}")
         return 1
 
     failures = 0
+    inside = 0
 
     def expect(condition, message):
         nonlocal failures
@@ -57,8 +62,11 @@ def main(targets_path, report_path):
         failures += not condition
 
     expect(layers == wanted_layers, f"layers searched {' '.join(layers)}")
-    # signal wires are not traced, so a routed database can't be judged here
-    expect(routed == 0, f"database has no signal routing to trace ({routed} routed nets)")
+    # the placement report traces no signal wires, so only a report that traced every routed net may judge routing
+    if traced is None:
+        expect(routed == 0, f"database has no signal routing to trace ({routed} routed nets)")
+    else:
+        expect(traced == routed, f"signal wires and vias of {traced} of {routed} routed nets traced")
     for name, box in sorted(wanted.items()):
         match = [keepout for keepout in keepouts
                  if all(abs(have - want) <= TOLERANCE_UM for have, want in zip(keepout["box"], box))]
@@ -71,8 +79,11 @@ def main(targets_path, report_path):
             continue
         instances, shapes = keepout["checked"]
         found = keepout["found"]
+        inside += len(found)
         expect(not found, f"{name} {box} free of cells, rows and shapes on {layers[0]} to {layers[-1]} "
                f"({instances} instances and {shapes} shapes searched, {len(found)} inside{': ' + found[0] if found else ''})")
+    print(f"{'FAIL' if failures else 'PASS'} keepout: {inside} cells, rows and shapes inside the keep-outs, limit 0"
+          f"{f', {failures} failed items' if failures else ''}")
     return 1 if failures else 0
 
 

@@ -51,6 +51,8 @@ def main(path):
         failed |= verdict == "FAIL"
         print(f"{verdict} phy_ir {net}: {drop_mv:.2f} mV ({percent:.2f}%) at ({where}), limit {limit_mv:.1f} mV "
               f"at {values['supply_v']} V, {values['sources']}")
+    worst = max(drop_mv for _, drop_mv, _ in nets.values())
+    print(f"{'FAIL' if failed else 'PASS'} phy_ir: worst drop {worst:.2f} mV at the phy supply pins, limit {limit_mv:.1f} mV")
     return 1 if failed else 0
 
 

@@ -192,7 +192,7 @@ def main():
     for miss in misses:
         print(f"MISS {miss}")
     if misses:
-        print(f"FAIL: {len(misses)} misses")
+        print(f"FAIL: rx_phy views, {len(misses)} misses, clock-to-out limit {CLOCK_TO_OUT_PS[0]:g} to {CLOCK_TO_OUT_PS[1]:g} ps")
         return 1
     print(f"PASS: rx_phy {WIDTH:g} x {HEIGHT:g} um, {len(lef_pins)} signal pins on their faces, "
           f"clock-to-out within {CLOCK_TO_OUT_PS[0]:g} to {CLOCK_TO_OUT_PS[1]:g} ps at {', '.join(CORNERS)}")

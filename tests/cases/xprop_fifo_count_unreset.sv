@@ -1,0 +1,45 @@
+module line_arbiter_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic pop,
+  output logic [WIDTH-1:0] head,
+  output logic not_empty
+);
+
+  localparam int POINTER = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] storage [DEPTH];
+  logic [POINTER-1:0] read_pointer;
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER:0] count;
+
+  assign head = storage[read_pointer];
+  assign not_empty = count != 0;
+
+  always_ff @(posedge clk) begin
+    if (push)
+      storage[write_pointer] <= push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 1'b1;
+      if (pop)
+        read_pointer <= read_pointer + 1'b1;
+      if (push && !pop)
+        count <= count + 1'b1;
+      else if (pop && !push)
+        count <= count - 1'b1;
+    end
+  end
+
+endmodule
