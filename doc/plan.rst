@@ -501,7 +501,10 @@ Decoder outline
 ~~~~~~~~~~~~~~~
 
 The decoder outline comes from its cell estimate at 53% utilization, counted
-as standard cells, taps and macros over the core area. The cell areas are
+as standard cells, taps and macros over the core area of the routed decoder.
+Scan flops, the clock tree and timing repair add about 17% to the synthesized
+cell area (52.7% placed, 61.9% after the clock tree on the first outline), so
+the flow draws the outline from the synthesized netlist at 45%. The cell areas are
 estimates. About a quarter of the cells are scan flops (SDFHx1, 1.35 x 0.27 =
 0.365 um2), and the rest average about 0.105 um2, between a NAND2xp5 (0.058
 um2) and an AO22x1 (0.131 um2).

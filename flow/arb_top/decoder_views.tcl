@@ -1,5 +1,4 @@
 source flow/common/platform.tcl
-set_thread_count 6
 
 set corner $::env(CORNER)
 set view_dir $::env(VIEWS)

@@ -1,6 +1,5 @@
 source flow/common/openroad.tcl
 source flow/arb_top/views.tcl
-set_thread_count 6
 
 read_kit
 read_top_views SS
@@ -46,7 +45,10 @@ set rf_area [expr {2 * $rf_width * $rf_height}]
 set spine_signals 550
 set spine_tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
 set spine_need [expr {$spine_signals / (0.5 * $spine_tracks_per_um)}]
-set spine_height 32.0
+# At 32 um the first global route overflowed 38,000 times, nearly all where the spine meets the west column
+# and the channel between the decoder columns: the arbiters spill beyond the spine, and every east-west wire
+# between their parts squeezes through it, since only M7 crosses the decoders. Doubling it doubles those tracks.
+set spine_height 64.0
 if {$spine_height < $spine_need} {
   utl::error FLW 33 [format "spine of %.1f um is under the %.1f um that %d signals need" $spine_height $spine_need $spine_signals]
 }
@@ -225,38 +227,10 @@ foreach row [$block getRows] {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
-# placement guidance from the data flow
-proc guide {name box patterns} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  puts "region $name: $count cells in $box"
-}
-set lane_top $spine_y
-guide lane_fifos [list 0 $phy_height [expr {$phy_width - 20.0}] $lane_top] {u_lane_fifo*}
-# a band along the bus pins: the whole north-west corner closed 11,450 um2 to the arbiters for 40 um2 of registers
-guide bus_slave [list 0 [expr {$die_height - 24.0}] [lindex $column_x 0] $die_height] {u_ahb_slave* u_cfg_bridge* u_top_regs*}
-
-# The arbiters and the link output stages get no region. Each arbiter holds about twice its spine section at the
-# placement density, so its logic spreads from the spine into the east column, and a region is closed to other
-# cells. A 5.4 um strip for the link stages along their pins left the placer at an overflow of 2.3 in it until
-# it diverged (GPL-0307), and the stages are drawn to their pins by wire length alone.
+# No placement regions. A region's group admits no other cell in the legalizer, yet the global placer fills
+# it with the neighbours' logic: the lane fifo region left 279 foreign cells and then 66 members outside
+# it (DPL-0036, DPL-0008). The lane fifos and the bus slave sit by their pins through wire length alone.
+# The arbiters spread beyond the spine anyway, since each holds about twice its spine section.
 
 # pins
 proc ports_matching {patterns} {
@@ -291,7 +265,7 @@ spread_pins [ports_matching {rec0_*}] M4 east [expr {$spine_y + $spine_height / 
 spread_pins [ports_matching {rec1_*}] M4 east 2.0 [expr {$spine_y + $spine_height / 2}]
 spread_pins clk_core M4 west [expr {$spine_y + $spine_height / 2 - 1}] [expr {$spine_y + $spine_height / 2 + 1}]
 set test_ports [ports_matching {rst_core_n rst_phy_n test_mode scan_en scan_in* scan_out*}]
-# above the spine, clear of the lane fifo region, whose group would not admit the port buffers
+# above the spine, clear of the lane fifos at the phy
 spread_pins $test_ports M4 west [expr {$spine_y + $spine_height + 2.0}] [expr {$die_height - 26.0}]
 
 # serial ports straight under the macro's own pins

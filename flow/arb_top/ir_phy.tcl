@@ -1,5 +1,4 @@
 source flow/common/platform.tcl
-set_thread_count 6
 
 # the bare grid: no liberty, so the phy's 50 mA is the only load
 read_lef $tech_lef

@@ -1,6 +1,5 @@
 source flow/common/openroad.tcl
 source flow/arb_top/views.tcl
-set_thread_count 6
 
 read_kit
 read_top_views SS

@@ -1,84 +1,23 @@
 source flow/common/openroad.tcl
 source flow/arb_top/views.tcl
-set_thread_count 6
 fconfigure stdout -buffering line
 
 read_kit
 read_top_views SS
-read_db $results/2_pdn.odb
+read_db $results/3_1_global.odb
 set_corner_slow
 read_constraints $::env(SDC)
 set_dont_use $dont_use
-
-# the resizer skips nets under case analysis, so scan_en stays free while repairing
-# test_mode stays at 0: free, its reset bypass joins rst_ahb_n's 900 ps input budget to core registers (-864 ps)
 unset_case_analysis [get_ports scan_en]
-
-# M1 carries the cell pins and rails, M7 is the only signal layer over the decoders
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-
-proc stage_report {stage} {
-  estimate_parasitics -placement
-  set block [ord::get_db_block]
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isEndCap]} {
-      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-    }
-  }
-  set area [expr {$area / 1e6}]
-  puts [format "stage %s: wns %.3f ns tns %.1f ns hold %.3f ns failing %d slew %d cap %d cells %d area %.0f um2" $stage \
-    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
-    [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::endpoint_violation_count max] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [$block getInsts]] $area]
-}
-
-remove_buffers
-
-# the serial lane and reference clock inputs go straight to the phy, under whose rows no buffer can stand
-set analog_nets [get_nets {phy_rx_p* phy_rx_n* phy_refclk_p phy_refclk_n}]
-set_dont_touch $analog_nets
-buffer_ports
-unset_dont_touch $analog_nets
-stage_report synthesis
-
-# timing-driven mode buffered its virtual netlist 55,000 times and inflated the top logic by 180%,
-# which spread the cells away from their pins, so the placement is wire-driven and repair follows
-# each arbiter synthesizes to about 4,500 um2, 5,400 with the padding; at 0.6 that needs 9,000 um2 against the
-# 4,550 um2 of its spine section, so about half of it goes into the east column, the channels and the spine west
-# of the decoders. The spine's through signals already take half of its M4 and M6 tracks, which argues against
-# packing it tighter.
-global_placement -density 0.6 -pad_left 1 -pad_right 1
-stage_report global_placement
-
-repair_design
-stage_report repair_design
-save_stage 3_place_repair_design
-report_checks -path_delay max -group_path_count 60 -endpoint_path_count 1 -unique_paths_to_endpoint -format end \
-  -digits 3 > $results/3_place_repair_ends.rpt
-report_checks -path_delay max -group_path_count 2 -fields {fanout cap} -digits 3 > $results/3_place_repair_paths.rpt
 
 # no repair_timing: bounded to 1,000 path repairs it still ran over 12 minutes on 86,000 cells without an end,
 # so the placement is reported as repair_design leaves it
 
-# a region's group holds only the named registers, but the placer puts their logic inside it too, where the
-# legalizer admits no cell from outside the group (DPL-0036 on 279 lane fifo cells), so those cells join the group
-foreach region [[ord::get_db_block] getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  set group [lindex [$region getGroups] 0]
-  foreach inst [[ord::get_db_block] getInsts] {
-    lassign [$inst getLocation] x y
-    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"
-        && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      $group addInst $inst
-    }
-  }
-}
-
+# repair buffers on long nets stand over the decoders, up to 50 um from the nearest row
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 check_macros
@@ -176,8 +115,8 @@ foreach blockage [$block getBlockages] {
 puts $report "end"
 close $report
 
-# routing demand
-global_route -allow_congestion -congestion_report_file $results/3_place_congestion.rpt
+# routing demand, a few rounds only: this global route is a forecast, and the full one follows the tree
+global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $results/3_place_congestion.rpt
 
 # reports at SS in functional mode
 read_constraints $::env(SDC)

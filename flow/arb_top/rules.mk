@@ -5,7 +5,6 @@ arb_top_SDC ?= constraints/arb_top.sdc
 arb_top_MACROS := fakeregfile_64x64
 arb_top_BLACKBOXES := line_decoder rx_phy
 arb_top_PERIOD_PS := 941
-arb_top_FLOW := $(sort $(wildcard flow/arb_top/*.tcl))
 PHY_VIEWS ?= views
 DECODER_ODB ?= $(firstword $(wildcard $(LD)/3_place.odb $(LD)/2_pdn.odb))
 DECODER_SDC ?= $(line_decoder_SDC)
@@ -15,13 +14,13 @@ DECODER_VIEWS ?= $(AT)/views
 
 export PHY_VIEWS DECODER_VIEWS
 
-.PHONY: synth-arb_top views-line_decoder floorplan-arb_top pdn-arb_top ir-phy place-arb_top keepout-arb_top early-arb_top
+.PHONY: synth-arb_top views-line_decoder floorplan-arb_top pdn-arb_top ir-phy global-place-arb_top place-arb_top keepout-arb_top early-arb_top
 
 # the decoder is a black box, but its sources name the decoder's srams, so their libraries are read too.
 # Its instances come out with the default parameters written on them, which the netlist reader refuses,
 # so they are taken off (the block is hardened with the defaults).
 synth-arb_top:
-	$(call stage,$(AT)/synth.stamp,$(arb_top_RTL) $(COMMON),\
+	$(call stage,$(AT)/synth.stamp,$(arb_top_RTL) $(SYNTH_SCRIPTS),\
 	  TOP=arb_top RESULTS=$(AT) RTL="$(arb_top_RTL)" MACROS="$(arb_top_MACROS) $(line_decoder_MACROS)" PARAMETERS="" \
 	  BLACKBOXES="$(arb_top_BLACKBOXES)" PERIOD_PS=$(arb_top_PERIOD_PS) \
 	  $(YOSYS) -q -l $(AT)/synth.log -c flow/common/synth.tcl > /dev/null && \
@@ -43,20 +42,24 @@ AT_OPENROAD = LEVEL=arb_top RESULTS=$(AT) SDC=$(arb_top_SDC) MACROS="$(arb_top_M
 
 floorplan-arb_top: synth-arb_top views-line_decoder
 	$(call stage,$(AT)/2_floorplan.stamp,$(AT)/synth.v $(arb_top_SDC) $(DECODER_VIEWS)/line_decoder.lef \
-	  $(PHY_VIEWS)/rx_phy.lef $(COMMON) $(arb_top_FLOW),\
+	  $(PHY_VIEWS)/rx_phy.lef $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl flow/arb_top/floorplan.tcl,\
 	  $(AT_OPENROAD) -log $(AT)/2_floorplan.log flow/arb_top/floorplan.tcl > /dev/null)
 
 pdn-arb_top: floorplan-arb_top
-	$(call stage,$(AT)/2_pdn.stamp,$(AT)/2_floorplan.odb flow/arb_top/bumps.json $(COMMON) $(arb_top_FLOW),\
+	$(call stage,$(AT)/2_pdn.stamp,$(AT)/2_floorplan.odb flow/arb_top/bumps.json $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl flow/arb_top/pdn.tcl,\
 	  $(AT_OPENROAD) -log $(AT)/2_pdn.log flow/arb_top/pdn.tcl > /dev/null)
 
 ir-phy: pdn-arb_top
-	$(call stage,$(AT)/ir_phy.stamp,$(AT)/2_pdn.odb flow/arb_top/bumps.json $(COMMON) $(arb_top_FLOW) scripts/check_phy_ir.py,\
+	$(call stage,$(AT)/ir_phy.stamp,$(AT)/2_pdn.odb flow/arb_top/bumps.json $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl flow/arb_top/ir_phy.tcl scripts/check_phy_ir.py,\
 	  $(AT_OPENROAD) -log $(AT)/ir_phy.log flow/arb_top/ir_phy.tcl > /dev/null && \
 	  $(PYTHON) scripts/check_phy_ir.py $(AT)/ir_phy.rpt)
 
-place-arb_top: pdn-arb_top
-	$(call stage,$(AT)/3_place.stamp,$(AT)/2_pdn.odb $(arb_top_SDC) $(COMMON) $(arb_top_FLOW),\
+global-place-arb_top: pdn-arb_top
+	$(call stage,$(AT)/3_1_global.stamp,$(AT)/2_pdn.odb $(arb_top_SDC) $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl flow/arb_top/global_place.tcl,\
+	  $(AT_OPENROAD) -log $(AT)/3_1_global.log flow/arb_top/global_place.tcl > /dev/null)
+
+place-arb_top: global-place-arb_top
+	$(call stage,$(AT)/3_place.stamp,$(AT)/3_1_global.odb $(arb_top_SDC) $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl flow/arb_top/place.tcl,\
 	  $(AT_OPENROAD) -log $(AT)/3_place.log flow/arb_top/place.tcl > /dev/null)
 
 keepout-arb_top: place-arb_top
@@ -68,3 +71,36 @@ early-arb_top: place-arb_top
 doc/images/arb_top_place.png: place-arb_top
 	@mkdir -p doc/images
 	$(PYTHON) flow/arb_top/place_image.py $(AT)/3_place.def $@ --lefs $(PHY_VIEWS)/rx_phy.lef $(DECODER_VIEWS)/line_decoder.lef --width 800
+
+# scan, clock tree, routing and the final database
+AT_TOP_VIEWS := $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl $(PHY_VIEWS)/rx_phy.lef $(DECODER_VIEWS)/line_decoder.lef
+AT_CORNER_SCRIPTS := $(AT_TOP_VIEWS) flow/common/extract.tcl
+
+.PHONY: scan-arb_top cts-arb_top grt-arb_top detail-route-arb_top route-arb_top signoff-arb_top
+
+scan-arb_top: place-arb_top
+	$(call stage,$(AT)/4_1_scan.stamp,$(AT)/3_place.odb $(arb_top_SDC) $(AT_TOP_VIEWS) flow/common/scan_stitch.tcl flow/arb_top/scan.tcl,\
+	  $(AT_OPENROAD) -log $(AT)/4_1_scan.log flow/arb_top/scan.tcl > /dev/null)
+
+cts-arb_top: scan-arb_top
+	$(call stage,$(AT)/4_2_cts.stamp,$(AT)/4_1_scan.odb $(arb_top_SDC) $(AT_CORNER_SCRIPTS) flow/common/clock_tree.tcl flow/arb_top/cts.tcl,\
+	  $(AT_OPENROAD) -log $(AT)/4_2_cts.log flow/arb_top/cts.tcl > /dev/null)
+
+grt-arb_top: cts-arb_top
+	$(call stage,$(AT)/5_1_grt.stamp,$(AT)/4_2_cts.odb $(arb_top_SDC) $(AT_CORNER_SCRIPTS) flow/arb_top/grt.tcl,\
+	  $(AT_OPENROAD) -log $(AT)/5_1_grt.log flow/arb_top/grt.tcl > /dev/null)
+
+detail-route-arb_top: grt-arb_top
+	$(call stage,$(AT)/5_2_route.stamp,$(AT)/5_1_grt.odb $(AT_TOP_VIEWS) flow/arb_top/route.tcl,\
+	  $(AT_OPENROAD) -log $(AT)/5_2_route.log flow/arb_top/route.tcl > /dev/null)
+
+route-arb_top: detail-route-arb_top
+	$(call stage,$(AT)/6_final.stamp,$(AT)/5_2_route.odb $(AT)/scan_chains.json $(arb_top_SDC) $(AT_CORNER_SCRIPTS) \
+	  flow/common/scan_stitch.tcl flow/arb_top/finish.tcl flow/common/gds.py $(LD)/final.gds,\
+	  $(AT_OPENROAD) -log $(AT)/6_final.log flow/arb_top/finish.tcl > /dev/null && \
+	  $(PYTHON) flow/common/gds.py --def $(AT)/final.def --top arb_top --macros "$(arb_top_MACROS)" \
+	    --lefs "$(PHY_VIEWS)/rx_phy.lef $(DECODER_VIEWS)/line_decoder.lef" --layouts $(LD)/final.gds \
+	    --allow-empty 'fake.*|rx_phy' --out $(AT)/final.gds > $(AT)/6_final_gds.log)
+
+signoff-arb_top: route-arb_top
+	signoff run signoff/arb_top.toml --out $(AT)/signoff -j 6

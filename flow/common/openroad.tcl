@@ -126,3 +126,22 @@ proc check_macros {} {
   }
   puts "macros: [expr {[llength $boxes] / 2}] placed legally"
 }
+
+# one line of figures after a step
+proc stage_report {stage} {
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isEndCap]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  set area [expr {$area / 1e6}]
+  puts [format "stage %s: wns %.3f ns tns %.1f ns hold %.3f ns failing %d slew %d cap %d cells %d area %.0f um2" $stage \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::endpoint_violation_count max] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [$block getInsts]] $area]
+}
+

@@ -1,0 +1,60 @@
+source flow/common/openroad.tcl
+source flow/arb_top/views.tcl
+source flow/common/extract.tcl
+source flow/common/clock_tree.tcl
+fconfigure stdout -buffering line
+
+read_kit_corners {SS FF}
+read_top_views_corners {SS FF}
+read_db $results/4_1_scan.odb
+set_corner_slow
+read_constraints $::env(SDC)
+set_dont_use $dont_use
+unset_dont_use [get_lib_cells */SDFH*]
+# test_mode stays at 0, since its reset bypass would join rst_ahb_n's bus budget to core registers
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# register files off the tree until it stands; the decoders stay on it as macro sinks
+set detached {}
+foreach iterm [macro_clock_iterms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend detached [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $detached] register file clock pins held off"
+
+set clock_buffers [lmap size {12 8} {string cat BUFx$size _ASAP7_75t_ $primary_tag}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+hang_macro_clocks $detached
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement {1000 200}
+estimate_parasitics -placement
+read_constraints_built $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+stage_report tree
+report_clock_skew -digits 3
+
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 > $results/4_2_cts_tree_hold.rpt
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end -digits 3 >> $results/4_2_cts_tree_hold.rpt
+
+# No setup repair here. On the first floorplan it ran 15 minutes over a tenth of 8,816 failing endpoints
+# without ending, and the misses come from the arbiter's decision logic, which sizing cannot recover.
+repair_timing -hold -hold_margin 10 -max_utilization 72
+detailed_placement -max_displacement {1000 200}
+check_placement -verbose
+stage_report hold_repair
+save_stage 4_2_cts
+
+# reports at SS and FF in functional mode
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 3 > $results/4_2_cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $results/4_2_cts_timing.rpt
+report_corners cts
+report_clock_skew -digits 3
+report_design_area
