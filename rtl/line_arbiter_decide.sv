@@ -267,27 +267,52 @@ module line_arbiter_decide
     end
   end
 
+  logic op_load;
+  logic [31:0] select_seq;
+  logic [31:0] op_seq_next;
+  logic [23:0] op_upper_back;
+
+  assign op_load = !replay && select_kind != OP_NONE;
+
+  always_comb begin
+    case (select_kind)
+      OP_DRAINED:
+        select_seq = drained_queue_not_empty ? drained_queue_head[REC_SEQ_HI:REC_SEQ_LO]
+                                             : drained_data[drained_direct_line][REC_SEQ_HI:REC_SEQ_LO];
+      OP_LIVE: select_seq = live_data[select_line][REC_SEQ_HI:REC_SEQ_LO];
+      OP_PARKED: select_seq = park_data[select_line][0][REC_SEQ_HI:REC_SEQ_LO];
+      OP_NOTICE: select_seq = open_seq[select_line];
+      default: select_seq = op_seq;
+    endcase
+  end
+
+  // sums of the number alone are registered beside it, so the decision needs no incrementer
   always_ff @(posedge clk) begin
-    if (!replay && select_kind != OP_NONE) begin
+    if (op_load) begin
+      op_seq_next <= select_seq + 32'd1;
+      op_upper_back <= select_seq[31:8] - 24'd1;
+    end else begin
+      op_seq_next <= op_seq + 32'd1;
+      op_upper_back <= op_seq[31:8] - 24'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_load) begin
       op_line <= select_line;
       op_channel <= select_channel;
+      op_seq <= select_seq;
       case (select_kind)
         OP_DRAINED: begin
           op_data <= drained_queue_not_empty ? drained_queue_head[255:0] : drained_data[drained_direct_line];
-          op_seq <= drained_queue_not_empty ? drained_queue_head[REC_SEQ_HI:REC_SEQ_LO] : drained_data[drained_direct_line][REC_SEQ_HI:REC_SEQ_LO];
         end
         OP_LIVE: begin
           op_data <= live_data[select_line];
-          op_seq <= live_data[select_line][REC_SEQ_HI:REC_SEQ_LO];
           op_tag <= live_tag[select_line];
         end
         OP_PARKED: begin
           op_data <= park_data[select_line][0];
-          op_seq <= park_data[select_line][0][REC_SEQ_HI:REC_SEQ_LO];
           op_tag <= park_tag[select_line][0];
-        end
-        OP_NOTICE: begin
-          op_seq <= open_seq[select_line];
         end
         OP_REPORT: begin
           op_ok <= report_ok[select_line];
@@ -302,30 +327,37 @@ module line_arbiter_decide
 
   // decision stage
 
-  logic last_write_valid;
-  logic [5:0] last_write_address;
+  logic bypass_valid;
   channel_state_t last_write;
   channel_state_t current;
 
-  assign current = (last_write_valid && last_write_address == op_channel) ? last_write : state_read_data;
+  assign current = bypass_valid ? last_write : state_read_data;
 
-  function automatic logic [4:0] shift_down(input logic [4:0] bits, input logic [31:0] amount);
-    return amount >= 32'd5 ? 5'd0 : bits >> amount[2:0];
+  // Icarus takes no variable bit select of a struct member
+  logic [4:0] current_issued;
+
+  assign current_issued = current.issued;
+
+  // an amount of 256 or more (wide) clears every mark and held bit
+  function automatic logic [4:0] shift_down(input logic [4:0] bits, input logic wide, input logic [7:0] amount);
+    return (wide || amount >= 8'd5) ? 5'd0 : bits >> amount[2:0];
   endfunction
 
-  function automatic logic [7:0] mark_down(input logic [7:0] mark, input logic [31:0] amount);
-    return ({24'd0, mark} > amount && mark != 8'd255) ? mark - amount[7:0] : 8'd0;
+  function automatic logic [7:0] mark_down(input logic [7:0] mark, input logic wide, input logic [7:0] amount);
+    return (!wide && mark > amount && mark != 8'd255) ? mark - amount : 8'd0;
   endfunction
 
-  function automatic channel_state_t advance(input channel_state_t state, input logic [31:0] amount);
+  // the new expected number is passed in, as the caller has it without an adder in series
+  function automatic channel_state_t advance(input channel_state_t state, input logic [31:0] expected,
+                                             input logic wide, input logic [7:0] amount);
     channel_state_t result;
     result = state;
-    result.expected = state.expected + amount;
-    result.held_a = shift_down(state.held_a, amount);
-    result.held_b = shift_down(state.held_b, amount);
-    result.issued = shift_down(state.issued, amount);
-    result.mark_a = mark_down(state.mark_a, amount);
-    result.mark_b = mark_down(state.mark_b, amount);
+    result.expected = expected;
+    result.held_a = shift_down(state.held_a, wide, amount);
+    result.held_b = shift_down(state.held_b, wide, amount);
+    result.issued = shift_down(state.issued, wide, amount);
+    result.mark_a = mark_down(state.mark_a, wide, amount);
+    result.mark_b = mark_down(state.mark_b, wide, amount);
     return result;
   endfunction
 
@@ -359,8 +391,8 @@ module line_arbiter_decide
   logic [2:0] lowest_held;
 
   assign offset = op_seq - current.expected;
-  assign is_equal = offset == 32'd0;
-  assign is_before = offset[31] && offset[30:0] != 31'd0;
+  assign is_equal = op_seq == current.expected;
+  assign is_before = offset[31] && op_seq[30:0] != current.expected[30:0];
   assign x_line = op_line;
   assign y_line = !op_line;
   assign held_x = x_line ? current.held_b : current.held_a;
@@ -377,6 +409,76 @@ module line_arbiter_decide
         lowest_held = 3'(j);
     end
   end
+
+  // gap lengths
+
+  logic [7:0] limit_x;
+  logic [7:0] limit_y;
+  logic [7:0] limit_held;
+  logic [7:0] nearest;
+  logic [31:0] expected_nearest;
+  logic offset_short;
+  logic offset_first;
+  logic [31:0] beyond_length;
+  logic [31:0] beyond_expected;
+  logic beyond_wide;
+  logic [7:0] beyond_amount;
+
+  // every mark and held record lies within 255 of E, so the nearest is found with 8-bit compares side by side
+  assign limit_x = mark_x != 8'd0 ? mark_x : 8'd255;
+  assign limit_y = mark_y != 8'd0 ? mark_y : 8'd255;
+  assign limit_held = lowest_held != 3'd7 ? {5'd0, lowest_held} : 8'd255;
+
+  logic pick_x;
+  logic pick_y;
+
+  assign pick_x = limit_x <= limit_y && limit_x <= limit_held;
+  assign pick_y = !pick_x && limit_y <= limit_held;
+  assign nearest = pick_x ? limit_x : pick_y ? limit_y : limit_held;
+
+  // E plus a gap of at most 255, as an 8-bit sum for each candidate and one shared increment of the upper bits
+  logic [23:0] expected_upper_next;
+  logic [8:0] sum_x;
+  logic [8:0] sum_y;
+  logic [8:0] sum_held;
+  logic [8:0] sum_nearest;
+
+  assign expected_upper_next = current.expected[31:8] + 24'd1;
+  assign sum_x = {1'b0, current.expected[7:0]} + {1'b0, limit_x};
+  assign sum_y = {1'b0, current.expected[7:0]} + {1'b0, limit_y};
+  assign sum_held = {1'b0, current.expected[7:0]} + {1'b0, limit_held};
+  assign sum_nearest = pick_x ? sum_x : pick_y ? sum_y : sum_held;
+  assign expected_nearest = {sum_nearest[8] ? expected_upper_next : current.expected[31:8], sum_nearest[7:0]};
+
+  // offset[31:8] is zero when the upper bits of the number, less the borrow of the lower byte, equal those of E
+  logic offset_borrow;
+
+  assign offset_borrow = op_seq[7:0] < current.expected[7:0];
+  assign offset_short = offset_borrow ? op_upper_back == current.expected[31:8] : op_seq[31:8] == current.expected[31:8];
+
+  // the record itself is the nearest when no mark or held record comes first, and E + offset is its own number
+  assign offset_first = (mark_x == 8'd0 && mark_y == 8'd0 && lowest_held == 3'd7)
+                     || (offset_short && offset[7:0] <= limit_x && offset[7:0] <= limit_y
+                         && offset[7:0] <= limit_held);
+  assign beyond_length = offset_first ? offset : {24'd0, nearest};
+  assign beyond_expected = offset_first ? op_seq : expected_nearest;
+  assign beyond_wide = offset_first && !offset_short;
+  assign beyond_amount = offset_first ? offset[7:0] : nearest;
+
+  // drain runs of each branch, found side by side rather than after the new state
+  logic [4:0] run_after_step;
+  logic [4:0] run_after_beyond;
+  logic [4:0] run_after_event;
+  logic [4:0] run_after_hold;
+  logic [4:0] run_after_notice;
+
+  assign run_after_step = held_run(held_any >> 1, 3'd0) & ~(current.issued >> 1);
+  assign run_after_beyond = held_run(shift_down(held_any, beyond_wide, beyond_amount), 3'd0)
+                          & ~shift_down(current.issued, beyond_wide, beyond_amount);
+  assign run_after_event = held_run(shift_down(held_any, 1'b0, nearest), 3'd0)
+                         & ~shift_down(current.issued, 1'b0, nearest);
+  assign run_after_hold = held_run(held_any | (5'd1 << offset[2:0]), offset[2:0]) & ~current.issued;
+  assign run_after_notice = held_run(held_any, 3'd1) & ~current.issued;
 
   // per-line frame state and replacement ranges
   logic [1:0] frame_active;
@@ -406,7 +508,6 @@ module line_arbiter_decide
   logic overload_write;
   logic [1:0] silent_set;
   logic silent_clear;
-  logic [2:0] run_from;
   logic run_request;
   logic gap_by_record;
   logic scan_gap;
@@ -431,13 +532,17 @@ module line_arbiter_decide
 
   // a live record of a line with parked records is parked behind them undecided
   assign behind = op_kind == OP_LIVE && park_count[op_line] != 2'd0;
-  assign decide_kind = behind ? OP_NONE : op_kind;
+  always_comb begin
+    decide_kind = op_kind;
+    if (behind)
+      decide_kind = OP_NONE;
+  end
   assign live_op = op_kind == OP_LIVE || op_kind == OP_PARKED;
 
   always_comb begin
     in_flight = offset >= 32'd1 && offset <= 32'd4;
     for (int j = 0; j < 4; j++) begin
-      if (32'(j) < offset && !(held_any[j] && current.issued[j]))
+      if (32'(j) < offset && !(held_any[j] && current_issued[j]))
         in_flight = 1'b0;
     end
   end
@@ -467,8 +572,8 @@ module line_arbiter_decide
     overload_write = 1'b0;
     silent_set = 2'b00;
     silent_clear = 1'b0;
-    run_from = 3'd0;
     run_request = 1'b0;
+    run_mask = 5'd0;
     gap_by_record = 1'b0;
     scan_gap = 1'b0;
     record_beyond = 1'b0;
@@ -510,7 +615,7 @@ module line_arbiter_decide
           end else begin
             next_state = current;
             next_state.sync = 1'b1;
-            next_state.expected = op_seq + 32'd1;
+            next_state.expected = op_seq_next;
             next_state.held_a = '0;
             next_state.held_b = '0;
             next_state.mark_a = '0;
@@ -542,9 +647,10 @@ module line_arbiter_decide
             replay = 1'b1;
             event_count[4] = 1'b1;
           end else if (credit_available || op_overload != 8'd255) begin
-            next_state = advance(current, 32'd1);
+            next_state = advance(current, op_seq_next, 1'b0, 8'd1);
             write = 1'b1;
             run_request = 1'b1;
+            run_mask = run_after_step;
             verdict_valid[x_line] = live_op;
             if (credit_available) begin
               emit = 1'b1;
@@ -564,7 +670,7 @@ module line_arbiter_decide
           end
         end else if (op_kind == OP_DRAINED) begin
           if (!is_before && !is_equal && offset < 32'd5) begin
-            next_state.issued[offset[2:0]] = 1'b0;
+            next_state.issued = next_state.issued & ~(5'd1 << offset[2:0]);
             write = 1'b1;
           end
         end else if (is_before || is_equal) begin
@@ -583,13 +689,7 @@ module line_arbiter_decide
           end
         end else if (!held_any[0] && (mark_y != 8'd0 || gone[y_line])) begin
           record_beyond = 1'b1;
-          gap_length = offset;
-          if (mark_x != 8'd0)
-            gap_length = smaller(gap_length, {24'd0, mark_x});
-          if (mark_y != 8'd0)
-            gap_length = smaller(gap_length, {24'd0, mark_y});
-          if (lowest_held != 3'd7)
-            gap_length = smaller(gap_length, {29'd0, lowest_held});
+          gap_length = beyond_length;
           replay = 1'b1;
           if (op_overload != 8'd0 && credit_available) begin
             emit = 1'b1;
@@ -600,17 +700,19 @@ module line_arbiter_decide
           end else if (credit_available) begin
             emit = 1'b1;
             record = gap_record(op_channel, current.expected, gap_length, 1'b0);
-            next_state = advance(current, gap_length);
+            next_state = advance(current, beyond_expected, beyond_wide, beyond_amount);
             write = 1'b1;
             run_request = 1'b1;
+            run_mask = run_after_beyond;
             gap_by_record = 1'b1;
             event_count[4] = 1'b1;
-          end else if ({24'd0, op_overload} + gap_length <= 32'd255) begin
+          end else if (!beyond_wide && {1'b0, op_overload} + {1'b0, beyond_amount} <= 9'd255) begin
             next_overload = op_overload + gap_length[7:0];
             overload_write = 1'b1;
-            next_state = advance(current, gap_length);
+            next_state = advance(current, beyond_expected, beyond_wide, beyond_amount);
             write = 1'b1;
             run_request = 1'b1;
+            run_mask = run_after_beyond;
             event_count[5] = 1'b1;
           end
         end else if (live_op && in_flight && (op_kind == OP_PARKED || park_count[x_line] == 2'd0)) begin
@@ -631,12 +733,12 @@ module line_arbiter_decide
           if (offset < 32'd5 && !held_x[offset[2:0]] && !(offset == 32'd4 && held_x[0])) begin
             verdict_op = WIN_HOLD;
             if (x_line)
-              next_state.held_b[offset[2:0]] = 1'b1;
+              next_state.held_b = next_state.held_b | (5'd1 << offset[2:0]);
             else
-              next_state.held_a[offset[2:0]] = 1'b1;
-            if (current.issued[offset[2:0] - 3'd1]) begin
+              next_state.held_a = next_state.held_a | (5'd1 << offset[2:0]);
+            if (current_issued[offset[2:0] - 3'd1]) begin
               run_request = 1'b1;
-              run_from = offset[2:0];
+              run_mask = run_after_hold;
             end
             event_count[2] = 1'b1;
           end else begin
@@ -649,7 +751,7 @@ module line_arbiter_decide
         if (current.sync && is_equal && !held_any[0] && held_any[1] && !current.issued[1]) begin
           write = 1'b1;
           run_request = 1'b1;
-          run_from = 3'd1;
+          run_mask = run_after_notice;
           early_valid = 1'b1;
         end
       end
@@ -672,24 +774,19 @@ module line_arbiter_decide
           if (!held_any[0]
               && ((current.mark_a != 8'd0 && (current.mark_b != 8'd0 || gone[1] || silent_set[1]))
                || (current.mark_b != 8'd0 && (gone[0] || silent_set[0])))) begin
-            gap_length = 32'd255;
-            if (current.mark_a != 8'd0)
-              gap_length = smaller(gap_length, {24'd0, current.mark_a});
-            if (current.mark_b != 8'd0)
-              gap_length = smaller(gap_length, {24'd0, current.mark_b});
-            if (lowest_held != 3'd7)
-              gap_length = smaller(gap_length, {29'd0, lowest_held});
-            next_state = advance(current, gap_length);
+            gap_length = {24'd0, nearest};
+            next_state = advance(current, expected_nearest, 1'b0, nearest);
             write = 1'b1;
             run_request = 1'b1;
+            run_mask = run_after_event;
             other_output = 1'b1;
             if (credit_available) begin
               emit = 1'b1;
               record = gap_record(op_channel, current.expected, gap_length, 1'b0);
               scan_gap = 1'b1;
               event_count[4] = 1'b1;
-            end else if ({24'd0, op_overload} + gap_length <= 32'd255) begin
-              next_overload = op_overload + gap_length[7:0];
+            end else if ({1'b0, op_overload} + {1'b0, nearest} <= 9'd255) begin
+              next_overload = op_overload + nearest;
               overload_write = 1'b1;
               event_count[5] = 1'b1;
             end else begin
@@ -723,9 +820,9 @@ module line_arbiter_decide
           for (int j = 0; j < 5; j++) begin
             if ((current.expected + 32'(j) - op_first) < {24'd0, op_count}) begin
               if (x_line)
-                next_state.held_b[j] = 1'b0;
+                next_state.held_b = next_state.held_b & ~(5'd1 << j);
               else
-                next_state.held_a[j] = 1'b0;
+                next_state.held_a = next_state.held_a & ~(5'd1 << j);
             end
           end
           next_state.issued = '0;
@@ -754,9 +851,9 @@ module line_arbiter_decide
             if (next_state.mark_b != 8'd0)
               next_state.mark_b = saturate_mark({24'd0, next_state.mark_b} + gap_length);
             for (int j = 4; j >= 1; j--) begin
-              if (next_state.mark_a == 8'd0 && next_state.held_a[j])
+              if (next_state.mark_a == 8'd0 && (next_state.held_a & (5'd1 << j)) != 5'd0)
                 lowest_restored_a = 8'(j);
-              if (next_state.mark_b == 8'd0 && next_state.held_b[j])
+              if (next_state.mark_b == 8'd0 && (next_state.held_b & (5'd1 << j)) != 5'd0)
                 lowest_restored_b = 8'(j);
             end
             if (next_state.mark_a == 8'd0)
@@ -804,8 +901,9 @@ module line_arbiter_decide
     park_pop = op_kind == OP_PARKED && !replay && !park_keep;
 
     // drain commands for the held run
+    if (decide_kind == OP_REPORT)
+      run_mask = held_run(next_state.held_a | next_state.held_b, 3'd0) & ~next_state.issued;
     run_valid = 1'b0;
-    run_mask = held_run(next_state.held_a | next_state.held_b, run_from) & ~next_state.issued;
     if (run_request && next_state.sync && run_mask != 5'd0) begin
       run_valid = 1'b1;
       next_state.issued = next_state.issued | run_mask;
@@ -833,16 +931,15 @@ module line_arbiter_decide
     end
   end
 
+  // the channel match of the bypass is known one cycle early, from the operation being selected
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_write_valid <= 1'b0;
-    end else begin
-      last_write_valid <= swept && write;
-    end
+    if (!rst_n)
+      bypass_valid <= 1'b0;
+    else
+      bypass_valid <= swept && write && (!op_load || select_channel == op_channel);
   end
 
   always_ff @(posedge clk) begin
-    last_write_address <= op_channel;
     last_write <= next_state;
   end
 
