@@ -131,9 +131,21 @@ test-function:
 	signoff run signoff/arb_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/function_arb_top -j $(SIGNOFF_JOBS)
 
 early-top: synth-arb_top views-line_decoder
-	signoff run signoff/arb_top.toml --early $(AT)/synth.v --out $(CI_OUT)/early_arb_top -j 2
+	signoff run signoff/arb_top.toml --early $(AT)/synth.v -D decoder_views=$(PLACED_DECODER_VIEWS) \
+	  --out $(CI_OUT)/early_arb_top -j 2
 
 # project checks outside CI
 .PHONY: latency
 latency:
 	scripts/latency_probe.sh
+
+# every level to GDS, both sign-off runs, flat timing and the project checks, recorded in runs/signoff.csv
+.PHONY: signoff
+signoff:
+	-$(MAKE) signoff-line_decoder
+	-$(MAKE) signoff-arb_top
+	-$(MAKE) flat-timing
+	-$(MAKE) --no-print-directory signoff-checks 2>&1 | tee $(BUILD)/signoff_checks.log
+	$(PYTHON) scripts/signoff_table.py --report line_decoder=$(LD)/signoff/report.json \
+	  --report arb_top=$(AT)/signoff/report.json --checks $(BUILD)/signoff_checks.log \
+	  --check-names "$(SIGNOFF_CHECKS)" --out runs/signoff.csv

@@ -503,8 +503,11 @@ Decoder outline
 The decoder outline comes from its cell estimate at 53% utilization, counted
 as standard cells, taps and macros over the core area of the routed decoder.
 Scan flops, the clock tree and timing repair add about 17% to the synthesized
-cell area (52.7% placed, 61.9% after the clock tree on the first outline), so
-the flow draws the outline from the synthesized netlist at 45%. The cell areas are
+cell area (52.7% placed, 61.9% after the clock tree), so an outline drawn at 53%
+from the synthesized netlist ends near 62% when routed. An outline drawn at 45%
+was placed, but its clock tree stopped with the hold repair's buffer limit
+reached (7,668 buffers), so the flow still draws at 53% and the routed figure
+misses the target. The cell areas are
 estimates. About a quarter of the cells are scan flops (SDFHx1, 1.35 x 0.27 =
 0.365 um2), and the rest average about 0.105 um2, between a NAND2xp5 (0.058
 um2) and an AO22x1 (0.131 um2).

@@ -1,6 +1,10 @@
 include = "signoff/arb_top.limits.toml"
 design = "design.json"
 
+# the routed decoder's views; early runs take those of the placed decoder
+[vars]
+decoder_views = "build/line_decoder/views"
+
 [files]
 synth = "build/arb_top/synth.v"
 odb = "build/arb_top/final.odb"
@@ -24,9 +28,9 @@ model = ["tb/rx_phy_model.sv"]
 
 [[macro]]
 name = "line_decoder"
-lef = "build/arb_top/views/line_decoder.lef"
+lef = "$decoder_views/line_decoder.lef"
 gds = "build/line_decoder/final.gds"
-lib = { slow = "build/arb_top/views/line_decoder_ss.lib", typical = "build/arb_top/views/line_decoder_tt.lib", fast = "build/arb_top/views/line_decoder_ff.lib" }
+lib = { slow = "$decoder_views/line_decoder_ss.lib", typical = "$decoder_views/line_decoder_tt.lib", fast = "$decoder_views/line_decoder_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

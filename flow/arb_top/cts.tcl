@@ -26,8 +26,10 @@ foreach iterm [macro_clock_iterms] {
 puts "clock tree: [llength $detached] register file clock pins held off"
 
 set clock_buffers [lmap size {12 8} {string cat BUFx$size _ASAP7_75t_ $primary_tag}]
+# the builder read the decoders' clock arcs as insertion delay and put 60 delay buffers (1.4 ns) ahead of
+# the register tree to match them, so the decoder pins are taken as plain sinks
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets -no_insertion_delay
 hang_macro_clocks $detached
 
 set_placement_padding -global -left 0 -right 0

@@ -10,7 +10,8 @@ DECODER_ODB ?= $(firstword $(wildcard $(LD)/3_place.odb $(LD)/2_pdn.odb))
 DECODER_SDC ?= $(line_decoder_SDC)
 
 AT := $(BUILD)/arb_top
-DECODER_VIEWS ?= $(AT)/views
+PLACED_DECODER_VIEWS := $(AT)/views
+DECODER_VIEWS ?= $(LD)/views
 
 export PHY_VIEWS DECODER_VIEWS
 
@@ -32,7 +33,7 @@ views-line_decoder:
 	@test -n "$(DECODER_ODB)" || { echo "views-line_decoder: no placed line_decoder database"; exit 1; }
 	$(call stage,$(AT)/views.stamp,$(DECODER_ODB) $(DECODER_SDC) flow/arb_top/decoder_views.tcl,\
 	  for corner in SS TT FF; do \
-	    CORNER=$$corner DECODER_ODB=$(DECODER_ODB) DECODER_SDC=$(DECODER_SDC) VIEWS=$(DECODER_VIEWS) \
+	    CORNER=$$corner DECODER_ODB=$(DECODER_ODB) DECODER_SDC=$(DECODER_SDC) VIEWS=$(PLACED_DECODER_VIEWS) \
 	    LEVEL=line_decoder RESULTS=$(AT) MACROS="$(line_decoder_MACROS)" \
 	    $(OPENROAD) -no_init -no_splash -exit -log $(AT)/views_$$corner.log flow/arb_top/decoder_views.tcl > /dev/null || exit 1; \
 	  done)
@@ -40,7 +41,7 @@ views-line_decoder:
 AT_OPENROAD = LEVEL=arb_top RESULTS=$(AT) SDC=$(arb_top_SDC) MACROS="$(arb_top_MACROS)" \
   $(OPENROAD) -no_init -no_splash -exit
 
-floorplan-arb_top: synth-arb_top views-line_decoder
+floorplan-arb_top: synth-arb_top routed-views-line_decoder
 	$(call stage,$(AT)/2_floorplan.stamp,$(AT)/synth.v $(arb_top_SDC) $(DECODER_VIEWS)/line_decoder.lef \
 	  $(PHY_VIEWS)/rx_phy.lef $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl flow/arb_top/floorplan.tcl,\
 	  $(AT_OPENROAD) -log $(AT)/2_floorplan.log flow/arb_top/floorplan.tcl > /dev/null)
@@ -74,7 +75,7 @@ doc/images/arb_top_place.png: place-arb_top
 
 # scan, clock tree, routing and the final database
 AT_TOP_VIEWS := $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl $(PHY_VIEWS)/rx_phy.lef $(DECODER_VIEWS)/line_decoder.lef
-AT_CORNER_SCRIPTS := $(AT_TOP_VIEWS) flow/common/extract.tcl
+AT_CORNER_SCRIPTS := $(AT_TOP_VIEWS) flow/common/extract.tcl $(DECODER_VIEWS)/line_decoder_ss.lib $(DECODER_VIEWS)/line_decoder_ff.lib
 
 .PHONY: scan-arb_top cts-arb_top grt-arb_top detail-route-arb_top route-arb_top signoff-arb_top
 
@@ -104,3 +105,13 @@ route-arb_top: detail-route-arb_top
 
 signoff-arb_top: route-arb_top
 	signoff run signoff/arb_top.toml --out $(AT)/signoff -j 6
+
+# flat timing across both levels with extracted parasitics, SS then FF
+.PHONY: flat-timing
+flat-timing: route-arb_top
+	@mkdir -p $(BUILD)/flat
+	for corner in SS FF; do \
+	  CORNER=$$corner TOP_RESULTS=$(AT) DECODER_RESULTS=$(LD) SDC=$(arb_top_SDC) PHY_VIEWS=$(PHY_VIEWS) \
+	    REPORT=$(BUILD)/flat/flat_$$corner.rpt sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/flat/flat_$$corner.log || exit 1; \
+	  head -3 $(BUILD)/flat/flat_$$corner.rpt; \
+	done

@@ -21,9 +21,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# scan flops, the clock tree and timing repair add about 17% to the synthesized cell area, so the
-# outline is drawn at 45% for the routed decoder to stand at the planned 53%
-set utilization 0.45
+set utilization 0.53
 set aspect 1.5
 set row_height 0.270
 set site_width 0.054
