@@ -139,13 +139,10 @@ early-top: synth-arb_top views-line_decoder
 latency:
 	scripts/latency_probe.sh
 
-# every level to GDS, both sign-off runs, flat timing and the project checks, recorded in runs/signoff.csv
+# every level to GDS, both sign-off runs (recorded in runs/signoff.csv), flat timing and the project checks
 .PHONY: signoff
 signoff:
 	-$(MAKE) signoff-line_decoder
 	-$(MAKE) signoff-arb_top
 	-$(MAKE) flat-timing
-	-$(MAKE) --no-print-directory signoff-checks 2>&1 | tee $(BUILD)/signoff_checks.log
-	$(PYTHON) scripts/signoff_table.py --report line_decoder=$(LD)/signoff/report.json \
-	  --report arb_top=$(AT)/signoff/report.json --checks $(BUILD)/signoff_checks.log \
-	  --check-names "$(SIGNOFF_CHECKS)" --out runs/signoff.csv
+	$(MAKE) --no-print-directory signoff-checks

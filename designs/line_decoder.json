@@ -66,8 +66,11 @@
     "plusargs": [
       "+test=workload",
       "+test=decode",
+      "+test=decode +port=1 +lead=1",
       "+test=arbitration",
+      "+test=arbitration +port=1",
       "+test=failures",
+      "+test=failures +port=1 +lead=1",
       "+test=credits",
       "+test=resets",
       "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+5",

@@ -20,7 +20,8 @@ CLOCK_AT_SPEF ?= $(wildcard $(AT)/final.spef)
 DECODER_INSERTION ?= $(LD)/clock_insertion.json
 
 SIGNOFF_CHECKS := check-latency check-scan-line_decoder check-scan-arb_top check-xprop check-slvt-line_decoder \
-  check-slvt-arb_top check-utilization check-channels check-keepout-routed check-phy-ir check-phy-views check-clock-trees
+  check-slvt-arb_top check-utilization check-channels check-keepout-routed check-phy-ir check-phy-views check-clock-trees \
+  check-known-misses
 
 .PHONY: signoff-checks check-bad-cases $(SIGNOFF_CHECKS)
 
@@ -114,6 +115,10 @@ check-clock-trees:
 	  $(PYTHON) scripts/check_clock_tree.py $(OUT)/clock_tree_line_decoder.rpt && \
 	  $(PYTHON) scripts/check_clock_tree.py $(OUT)/clock_tree_arb_top.rpt)
 
+check-known-misses:
+	$(call need,tests/known_misses.txt)
+	$(call timed,KNOWN_MISSES_OUT=$(OUT)/known_misses THREADS=$(CHECK_THREADS) scripts/known_misses.sh)
+
 # each bad input must be rejected with a FAIL line, and each control case must pass
 # $(call reject,NAME,COMMAND)
 define reject
@@ -158,4 +163,6 @@ check-bad-cases:
 	$(call reject,phy_views_ss_200ps,$(PYTHON) scripts/check_phy_views.py --lib ss=tests/cases/rx_phy_ss_200ps.lib)
 	$(call reject,clock_tree_decoder_unclocked,$(PYTHON) scripts/check_clock_tree.py \
 	  tests/cases/clock_tree_decoder_unclocked.rpt)
+	$(call reject,known_misses_passing,KNOWN_MISSES_OUT=$(OUT)/cases/known_misses \
+	  KNOWN_MISSES_LIST=tests/cases/known_misses_passing.txt THREADS=$(CHECK_THREADS) scripts/known_misses.sh)
 	@echo "PASS check-bad-cases: every bad input rejected, every control passed"

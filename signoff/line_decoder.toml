@@ -54,3 +54,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched during layout, so the netlist shifts only with scan_en high"
+
+# the decoder has no reset bypass or clock mux of its own; the port keeps its pin set equal to the top's
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the decoder holds no synchronizer or clock mux, so test mode changes nothing inside it; the port stays so that every partition pin list matches the top's scan and test wiring"

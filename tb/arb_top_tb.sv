@@ -212,6 +212,9 @@ module arb_top_tb;
 
   traffic_source traffic;
   int seed = 1;
+  int long_frame_pad;
+  int port = 0;
+  int lead = 0;
 
   function automatic int random_range(int low, int high);
     return low + int'($urandom % (high - low + 1));
@@ -478,15 +481,20 @@ module arb_top_tb;
     wait_port_idle(port);
   endtask
 
-  // keepalive traffic on one channel, on line A or on both lines
+  // keepalive traffic on one channel, lines 1 for line A, 2 for line B, 3 for both
   bit keepalive_on;
+  int keepalive_serial;
 
-  task automatic keepalive(int port, int channel, bit both_lines, int interval);
+  // a newer keepalive ends the older one, which may still be waiting out its interval
+  task automatic keepalive(int port, int channel, int lines, int interval);
     byte_queue frame;
-    while (keepalive_on) begin
+    int serial;
+    serial = ++keepalive_serial;
+    while (keepalive_on && serial == keepalive_serial) begin
       frame = traffic.uniform_frame(port, channel, 1);
-      void'(traffic.queue_frame(2 * port, frame));
-      if (both_lines)
+      if (lines[0])
+        void'(traffic.queue_frame(2 * port, frame));
+      if (lines[1])
         void'(traffic.queue_frame(2 * port + 1, frame));
       wait_cycles(interval);
     end
@@ -509,347 +517,398 @@ module arb_top_tb;
     longint gap_cycle;
     phy_frame handle;
     logic [31:0] status;
+    int lane_a;
+    int lane_b;
+    lane_a = 2 * port;
+    lane_b = 2 * port + 1;
 
     // first record of a channel commits and sets the expected number
     channel = 20;
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][channel];
-    frame = traffic.uniform_frame(0, channel, 1);
-    void'(traffic.queue_frame(1, frame));
-    wait_port_idle(0);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    frame = traffic.uniform_frame(port, channel, 1);
+    void'(traffic.queue_frame(lane_b, frame));
+    wait_port_idle(port);
     expected = {};
     expected.push_back(expect_record(1, e, 0, 1, 0));
-    scoreboard[0].check_list("first record", channel, mark, expected);
+    scoreboard[port].check_list("first record", channel, mark, expected);
 
     // commit on line A, squash on line B
-    arbiter_counter(0, ARB_SQUASHES, old_count);
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][channel];
-    frame = traffic.uniform_frame(0, channel, 4);
-    void'(traffic.queue_frame(0, frame));
-    wait_port_idle(0);
-    void'(traffic.queue_frame(1, frame));
-    wait_port_idle(0);
+    arbiter_counter(port, ARB_SQUASHES, old_count);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    frame = traffic.uniform_frame(port, channel, 4);
+    void'(traffic.queue_frame(lane_a, frame));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_b, frame));
+    wait_port_idle(port);
     expected = {};
     for (int i = 0; i < 4; i++)
       expected.push_back(expect_record(1, e + i, 0, 0, 0));
-    scoreboard[0].check_list("commit and squash", channel, mark, expected);
-    arbiter_counter(0, ARB_SQUASHES, new_count);
+    scoreboard[port].check_list("commit and squash", channel, mark, expected);
+    arbiter_counter(port, ARB_SQUASHES, new_count);
     if (new_count - old_count != 4)
       miss($sformatf("commit and squash: SQUASHES rose by %0d, expected 4", new_count - old_count));
 
     // both lines offer one number in one cycle
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][channel];
-    frame = traffic.uniform_frame(0, channel, 3);
-    void'(traffic.queue_frame(0, frame));
-    void'(traffic.queue_frame(1, frame));
-    wait_port_idle(0);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    frame = traffic.uniform_frame(port, channel, 3);
+    void'(traffic.queue_frame(lane_a, frame));
+    void'(traffic.queue_frame(lane_b, frame));
+    wait_port_idle(port);
     expected = {};
     for (int i = 0; i < 3; i++)
       expected.push_back(expect_record(1, e + i, 0, 0, 0));
-    scoreboard[0].check_list("same cycle", channel, mark, expected);
+    scoreboard[port].check_list("same cycle", channel, mark, expected);
 
     // hold and drain
-    arbiter_counter(0, ARB_HOLDS, holds);
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][channel];
-    filler = traffic.uniform_frame(0, channel, 1);
-    ahead = traffic.uniform_frame(0, channel, 3);
-    void'(traffic.queue_frame(0, ahead));
-    wait_port_idle(0);
-    if (scoreboard[0].log.size() != mark)
+    arbiter_counter(port, ARB_HOLDS, holds);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    filler = traffic.uniform_frame(port, channel, 1);
+    ahead = traffic.uniform_frame(port, channel, 3);
+    void'(traffic.queue_frame(lane_a, ahead));
+    wait_port_idle(port);
+    if (scoreboard[port].log.size() != mark)
       miss("hold and drain: a record left before its filler");
-    arbiter_counter(0, ARB_HOLDS, new_count);
+    arbiter_counter(port, ARB_HOLDS, new_count);
     if (new_count - holds != 3)
       miss($sformatf("hold and drain: HOLDS rose by %0d, expected 3", new_count - holds));
-    void'(traffic.queue_frame(1, filler));
-    wait_port_idle(0);
-    void'(traffic.queue_frame(1, ahead));
-    wait_port_idle(0);
+    void'(traffic.queue_frame(lane_b, filler));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_b, ahead));
+    wait_port_idle(port);
     expected = {};
     expected.push_back(expect_record(1, e, 0, 1, 0));
     for (int i = 1; i < 4; i++)
       expected.push_back(expect_record(1, e + i, 0, 0, 1));
-    scoreboard[0].check_list("hold and drain", channel, mark, expected);
+    scoreboard[port].check_list("hold and drain", channel, mark, expected);
 
     // window full, then beyond the window
-    arbiter_counter(0, ARB_HOLDS, holds);
-    arbiter_counter(0, ARB_DROPS, drops);
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][channel];
-    filler = traffic.uniform_frame(0, channel, 1);
-    ahead = traffic.uniform_frame(0, channel, 6);
-    void'(traffic.queue_frame(0, ahead));
-    wait_port_idle(0);
-    void'(traffic.queue_frame(1, filler));
-    wait_port_idle(0);
-    void'(traffic.queue_frame(1, ahead));
-    wait_port_idle(0);
+    arbiter_counter(port, ARB_HOLDS, holds);
+    arbiter_counter(port, ARB_DROPS, drops);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    filler = traffic.uniform_frame(port, channel, 1);
+    ahead = traffic.uniform_frame(port, channel, 6);
+    void'(traffic.queue_frame(lane_a, ahead));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_b, filler));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_b, ahead));
+    wait_port_idle(port);
     expected = {};
     expected.push_back(expect_record(1, e, 0, 1, 0));
     for (int i = 1; i < 5; i++)
       expected.push_back(expect_record(1, e + i, 0, 0, 1));
     expected.push_back(expect_record(1, e + 5, 0, 1, 0));
     expected.push_back(expect_record(1, e + 6, 0, 1, 0));
-    scoreboard[0].check_list("window full", channel, mark, expected);
-    arbiter_counter(0, ARB_HOLDS, new_count);
+    scoreboard[port].check_list("window full", channel, mark, expected);
+    arbiter_counter(port, ARB_HOLDS, new_count);
     if (new_count - holds != 4)
       miss($sformatf("window full: HOLDS rose by %0d, expected 4", new_count - holds));
-    arbiter_counter(0, ARB_DROPS, new_count);
+    arbiter_counter(port, ARB_DROPS, new_count);
     if (new_count - drops != 2)
       miss($sformatf("window full: DROPS rose by %0d, expected 2", new_count - drops));
 
     // gap on both lines
-    arbiter_counter(0, ARB_GAPS, old_count);
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][channel];
-    void'(traffic.uniform_frame(0, channel, 1));
-    ahead = traffic.uniform_frame(0, channel, 1);
-    later = traffic.uniform_frame(0, channel, 1);
-    void'(traffic.queue_frame(0, ahead));
-    void'(traffic.queue_frame(0, later));
-    wait_port_idle(0);
-    void'(traffic.queue_frame(1, later));
-    wait_port_idle(0);
+    arbiter_counter(port, ARB_GAPS, old_count);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    void'(traffic.uniform_frame(port, channel, 1));
+    ahead = traffic.uniform_frame(port, channel, 1);
+    later = traffic.uniform_frame(port, channel, 1);
+    void'(traffic.queue_frame(lane_a, ahead));
+    void'(traffic.queue_frame(lane_a, later));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_b, later));
+    wait_port_idle(port);
     expected = {};
     expected.push_back(expect_record(2, e, 1));
     expected.push_back(expect_record(1, e + 1, 0, 0, 1));
     expected.push_back(expect_record(1, e + 2, 0, -1, 1));
-    scoreboard[0].check_list("gap on both lines", channel, mark, expected);
-    arbiter_counter(0, ARB_GAPS, new_count);
+    scoreboard[port].check_list("gap on both lines", channel, mark, expected);
+    arbiter_counter(port, ARB_GAPS, new_count);
     if (new_count - old_count != 1)
       miss($sformatf("gap on both lines: GAPS rose by %0d, expected 1", new_count - old_count));
 
     // gap on both lines when both deliver the same next number
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][channel];
-    void'(traffic.uniform_frame(0, channel, 1));
-    ahead = traffic.uniform_frame(0, channel, 1);
-    void'(traffic.queue_frame(0, ahead));
-    wait_port_idle(0);
-    void'(traffic.queue_frame(1, ahead));
-    wait_port_idle(0);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    void'(traffic.uniform_frame(port, channel, 1));
+    ahead = traffic.uniform_frame(port, channel, 1);
+    void'(traffic.queue_frame(lane_a, ahead));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_b, ahead));
+    wait_port_idle(port);
     expected = {};
     expected.push_back(expect_record(2, e, 1));
     expected.push_back(expect_record(1, e + 1, 0, -1));
-    scoreboard[0].check_list("gap on both lines, same number", channel, mark, expected);
+    scoreboard[port].check_list("gap on both lines, same number", channel, mark, expected);
 
     // beyond the window: line A's record is dropped, line B carries every number
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][channel];
-    filler = traffic.uniform_frame(0, channel, 1);
-    later = traffic.uniform_frame(0, channel, 6);
-    traffic.next_number[0][channel] = e + 6;
-    ahead = traffic.uniform_frame(0, channel, 1);
-    void'(traffic.queue_frame(0, ahead));
-    wait_port_idle(0);
-    void'(traffic.queue_frame(1, filler));
-    wait_port_idle(0);
-    void'(traffic.queue_frame(1, later));
-    wait_port_idle(0);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    filler = traffic.uniform_frame(port, channel, 1);
+    later = traffic.uniform_frame(port, channel, 6);
+    traffic.next_number[port][channel] = e + 6;
+    ahead = traffic.uniform_frame(port, channel, 1);
+    void'(traffic.queue_frame(lane_a, ahead));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_b, filler));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_b, later));
+    wait_port_idle(port);
     expected = {};
     for (int i = 0; i < 7; i++)
       expected.push_back(expect_record(1, e + i, 0, 1, 0));
-    scoreboard[0].check_list("beyond the window", channel, mark, expected);
+    scoreboard[port].check_list("beyond the window", channel, mark, expected);
 
     // a held run drained while line A's next numbers arrive, at several offsets
     for (int offset = 0; offset < 10; offset++) begin
-      mark = scoreboard[0].log.size();
-      e = traffic.next_number[0][channel];
-      filler = traffic.uniform_frame(0, channel, 1);
-      ahead = traffic.uniform_frame(0, channel, 4);
-      later = traffic.uniform_frame(0, channel, 4);
-      void'(traffic.queue_frame(0, ahead));
-      wait_port_idle(0);
-      void'(traffic.queue_frame(1, filler));
-      void'(traffic.queue_frame(0, later, offset));
-      wait_port_idle(0);
-      void'(traffic.queue_frame(1, ahead));
-      void'(traffic.queue_frame(1, later));
-      wait_port_idle(0);
+      mark = scoreboard[port].log.size();
+      e = traffic.next_number[port][channel];
+      filler = traffic.uniform_frame(port, channel, 1);
+      ahead = traffic.uniform_frame(port, channel, 4);
+      later = traffic.uniform_frame(port, channel, 4);
+      void'(traffic.queue_frame(lane_a, ahead));
+      wait_port_idle(port);
+      void'(traffic.queue_frame(lane_b, filler));
+      void'(traffic.queue_frame(lane_a, later, offset));
+      wait_port_idle(port);
+      void'(traffic.queue_frame(lane_b, ahead));
+      void'(traffic.queue_frame(lane_b, later));
+      wait_port_idle(port);
       expected = {};
       for (int i = 0; i < 9; i++)
         expected.push_back(expect_record(1, e + i));
-      scoreboard[0].check_list($sformatf("drain in flight, offset %0d", offset), channel, mark, expected);
+      scoreboard[port].check_list($sformatf("drain in flight, offset %0d", offset), channel, mark, expected);
     end
 
     // drained records of other lengths and contents
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][channel];
-    filler = traffic.uniform_frame(0, channel, 1);
-    ahead = traffic.make_frame(0, channel, '{24, 61, 40, 57}, 0, 0, no_faults(), 7);
-    void'(traffic.queue_frame(0, ahead));
-    wait_port_idle(0);
-    void'(traffic.queue_frame(1, filler));
-    wait_port_idle(0);
-    void'(traffic.queue_frame(1, ahead));
-    wait_port_idle(0);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    filler = traffic.uniform_frame(port, channel, 1);
+    ahead = traffic.make_frame(port, channel, '{24, 61, 40, 57}, 0, 0, no_faults(), 7);
+    void'(traffic.queue_frame(lane_a, ahead));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_b, filler));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_b, ahead));
+    wait_port_idle(port);
     expected = {};
     expected.push_back(expect_record(1, e, 0, 1, 0));
     for (int i = 1; i < 5; i++)
       expected.push_back(expect_record(1, e + i, 0, 0, 1));
-    scoreboard[0].check_list("drain of mixed lengths", channel, mark, expected);
+    scoreboard[port].check_list("drain of mixed lengths", channel, mark, expected);
+
+    // a hold while an early drain is in flight, whose own drain waits for its hold verdict
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    filler = traffic.uniform_frame(port, channel, 1);
+    ahead = traffic.uniform_frame(port, channel, 1);
+    later = traffic.uniform_frame(port, channel, 1);
+    void'(traffic.queue_frame(lane_a, ahead));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_a, later));
+    void'(traffic.queue_frame(lane_b, filler));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_b, ahead));
+    void'(traffic.queue_frame(lane_b, later));
+    wait_port_idle(port);
+    expected = {};
+    expected.push_back(expect_record(1, e, 0, 1, 0));
+    expected.push_back(expect_record(1, e + 1, 0, 0, 1));
+    expected.push_back(expect_record(1, e + 2, 0, 0, 1));
+    scoreboard[port].check_list("hold during an early drain", channel, mark, expected);
 
     // line B disabled: line A's gaps are declared at once
-    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h1);
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][channel];
-    void'(traffic.uniform_frame(0, channel, 2));
-    ahead = traffic.uniform_frame(0, channel, 2);
-    handle = traffic.queue_frame(0, ahead);
+    u_ahb.write32(arbiter_base(port) + ARB_LINE_CTRL, 32'h1);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    void'(traffic.uniform_frame(port, channel, 2));
+    ahead = traffic.uniform_frame(port, channel, 2);
+    handle = traffic.queue_frame(lane_a, ahead);
     wait_frame_sent(handle);
     sent_cycle = cycle;
-    wait_port_idle(0, 300);
+    wait_port_idle(port, 300);
     expected = {};
     expected.push_back(expect_record(2, e, 2));
     expected.push_back(expect_record(1, e + 2, 0, 0));
     expected.push_back(expect_record(1, e + 3, 0, 0));
-    scoreboard[0].check_list("line B disabled", channel, mark, expected);
-    gap_cycle = find_record(0, channel, 2, e, mark);
+    scoreboard[port].check_list("line B disabled", channel, mark, expected);
+    gap_cycle = find_record(port, channel, 2, e, mark);
     if (gap_cycle >= 0 && gap_cycle - sent_cycle > 150)
       miss($sformatf("line B disabled: gap declared %0d cycles after the frame", gap_cycle - sent_cycle));
 
     // line A disabled: line B's gaps at once
-    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h2);
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][channel];
-    void'(traffic.uniform_frame(0, channel, 1));
-    ahead = traffic.uniform_frame(0, channel, 1);
-    void'(traffic.queue_frame(1, ahead));
-    wait_port_idle(0, 300);
+    u_ahb.write32(arbiter_base(port) + ARB_LINE_CTRL, 32'h2);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    void'(traffic.uniform_frame(port, channel, 1));
+    ahead = traffic.uniform_frame(port, channel, 1);
+    void'(traffic.queue_frame(lane_b, ahead));
+    wait_port_idle(port, 300);
     expected = {};
     expected.push_back(expect_record(2, e, 1));
     expected.push_back(expect_record(1, e + 1, 0, 1));
-    scoreboard[0].check_list("line A disabled", channel, mark, expected);
-    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h3);
+    scoreboard[port].check_list("line A disabled", channel, mark, expected);
+    u_ahb.write32(arbiter_base(port) + ARB_LINE_CTRL, 32'h3);
 
     // lock lost on lane 1
-    lock_down[1] = 1'b1;
+    lock_down[lane_b] = 1'b1;
     wait_cycles(300);
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][channel];
-    void'(traffic.uniform_frame(0, channel, 1));
-    ahead = traffic.uniform_frame(0, channel, 1);
-    handle = traffic.queue_frame(0, ahead);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    void'(traffic.uniform_frame(port, channel, 1));
+    ahead = traffic.uniform_frame(port, channel, 1);
+    handle = traffic.queue_frame(lane_a, ahead);
     wait_frame_sent(handle);
     sent_cycle = cycle;
-    wait_port_idle(0, 300);
+    wait_port_idle(port, 300);
     expected = {};
     expected.push_back(expect_record(2, e, 1));
     expected.push_back(expect_record(1, e + 1, 0, 0));
-    scoreboard[0].check_list("lock lost", channel, mark, expected);
-    gap_cycle = find_record(0, channel, 2, e, mark);
+    scoreboard[port].check_list("lock lost", channel, mark, expected);
+    gap_cycle = find_record(port, channel, 2, e, mark);
     if (gap_cycle >= 0 && gap_cycle - sent_cycle > 150)
       miss($sformatf("lock lost: gap declared %0d cycles after the frame", gap_cycle - sent_cycle));
-    u_ahb.read_check(TOP_IRQ_STATUS, 32'h2, 32'hF, "IRQ_STATUS after lock loss on lane 1");
-    u_ahb.read_check(TOP_STATUS, 32'h0, 32'h20, "STATUS lock of lane 1 while lost");
-    lock_down[1] = 1'b0;
+    u_ahb.read_check(TOP_IRQ_STATUS, 32'h1 << lane_b, 32'hF, $sformatf("IRQ_STATUS after lock loss on lane %0d", lane_b));
+    u_ahb.read_check(TOP_STATUS, 32'h0, 32'h10 << lane_b, $sformatf("STATUS lock of lane %0d while lost", lane_b));
+    lock_down[lane_b] = 1'b0;
     wait_cycles(200);
-    u_ahb.write32(TOP_IRQ_STATUS, 32'h2);
+    u_ahb.write32(TOP_IRQ_STATUS, 32'h1 << lane_b);
     u_ahb.read_check(TOP_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS after its clear");
     u_ahb.read_check(TOP_STATUS, 32'hF0, 32'hF0, "STATUS lock after relock");
 
     // line B is up again: line A's lead is held, not declared lost
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][channel];
-    filler = traffic.uniform_frame(0, channel, 1);
-    ahead = traffic.uniform_frame(0, channel, 1);
-    void'(traffic.queue_frame(0, ahead));
-    wait_port_idle(0, 300);
-    void'(traffic.queue_frame(1, filler));
-    wait_port_idle(0);
-    void'(traffic.queue_frame(1, ahead));
-    wait_port_idle(0);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][channel];
+    filler = traffic.uniform_frame(port, channel, 1);
+    ahead = traffic.uniform_frame(port, channel, 1);
+    void'(traffic.queue_frame(lane_a, ahead));
+    wait_port_idle(port, 300);
+    void'(traffic.queue_frame(lane_b, filler));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_b, ahead));
+    wait_port_idle(port);
     expected = {};
     expected.push_back(expect_record(1, e, 0, 1, 0));
     expected.push_back(expect_record(1, e + 1, 0, 0, 1));
-    scoreboard[0].check_list("relocked line", channel, mark, expected);
+    scoreboard[port].check_list("relocked line", channel, mark, expected);
 
     // LINE_TIMEOUT: line B silent while line A keeps reporting frames
-    sync_channel(0, 24);
-    u_ahb.write32(arbiter_base(0) + ARB_CHANNEL_WAIT, 60000);
-    u_ahb.write32(arbiter_base(0) + ARB_LINE_TIMEOUT, 1500);
-    u_ahb.read_check(arbiter_base(0) + ARB_LINE_STATUS, 32'h3, 32'h3, "LINE_STATUS with both lines reporting");
+    sync_channel(port, 24);
+    u_ahb.write32(arbiter_base(port) + ARB_CHANNEL_WAIT, 60000);
+    u_ahb.write32(arbiter_base(port) + ARB_LINE_TIMEOUT, 1500);
+    u_ahb.read_check(arbiter_base(port) + ARB_LINE_STATUS, 32'h3, 32'h3, "LINE_STATUS with both lines reporting");
     keepalive_on = 1'b1;
     fork
-      keepalive(0, 21, 1'b0, 300);
+      keepalive(port, 21, 1, 300);
     join_none
     wait_cycles(2000);
-    u_ahb.read_check(arbiter_base(0) + ARB_LINE_STATUS, 32'h1, 32'h3, "LINE_STATUS after line B timed out");
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][24];
-    void'(traffic.uniform_frame(0, 24, 1));
-    ahead = traffic.uniform_frame(0, 24, 1);
-    handle = traffic.queue_frame(0, ahead);
+    u_ahb.read_check(arbiter_base(port) + ARB_LINE_STATUS, 32'h1, 32'h3, "LINE_STATUS after line B timed out");
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][24];
+    void'(traffic.uniform_frame(port, 24, 1));
+    ahead = traffic.uniform_frame(port, 24, 1);
+    handle = traffic.queue_frame(lane_a, ahead);
     wait_frame_sent(handle);
     sent_cycle = cycle;
     wait_cycles(300);
     keepalive_on = 1'b0;
-    wait_port_idle(0);
+    wait_port_idle(port);
     expected = {};
     expected.push_back(expect_record(2, e, 1));
     expected.push_back(expect_record(1, e + 1, 0, 0));
-    scoreboard[0].check_list("line timeout", 24, mark, expected);
-    gap_cycle = find_record(0, 24, 2, e, mark);
+    scoreboard[port].check_list("line timeout", 24, mark, expected);
+    gap_cycle = find_record(port, 24, 2, e, mark);
     if (gap_cycle >= 0 && gap_cycle - sent_cycle > 150)
       miss($sformatf("line timeout: gap declared %0d cycles after the frame", gap_cycle - sent_cycle));
-    sync_channel(0, 24);
-    u_ahb.read_check(arbiter_base(0) + ARB_LINE_STATUS, 32'h3, 32'h3, "LINE_STATUS after line B reported again");
-    u_ahb.write32(arbiter_base(0) + ARB_LINE_TIMEOUT, 65536);
+    sync_channel(port, 24);
+    u_ahb.read_check(arbiter_base(port) + ARB_LINE_STATUS, 32'h3, 32'h3, "LINE_STATUS after line B reported again");
 
-    // channel wait with line B silent on one channel only
-    u_ahb.write32(arbiter_base(0) + ARB_CHANNEL_WAIT, 400);
-    sync_channel(0, 23);
+    // LINE_TIMEOUT: line A silent while line B keeps reporting frames
     keepalive_on = 1'b1;
     fork
-      keepalive(0, 22, 1'b1, 250);
+      keepalive(port, 21, 2, 300);
     join_none
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][23];
-    void'(traffic.uniform_frame(0, 23, 1));
-    ahead = traffic.uniform_frame(0, 23, 1);
-    handle = traffic.queue_frame(0, ahead);
+    wait_cycles(2000);
+    u_ahb.read_check(arbiter_base(port) + ARB_LINE_STATUS, 32'h2, 32'h3, "LINE_STATUS after line A timed out");
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][24];
+    void'(traffic.uniform_frame(port, 24, 1));
+    ahead = traffic.uniform_frame(port, 24, 1);
+    handle = traffic.queue_frame(lane_b, ahead);
+    wait_frame_sent(handle);
+    sent_cycle = cycle;
+    wait_cycles(300);
+    keepalive_on = 1'b0;
+    wait_port_idle(port);
+    expected = {};
+    expected.push_back(expect_record(2, e, 1));
+    expected.push_back(expect_record(1, e + 1, 0, 1));
+    scoreboard[port].check_list("line A timeout", 24, mark, expected);
+    gap_cycle = find_record(port, 24, 2, e, mark);
+    if (gap_cycle >= 0 && gap_cycle - sent_cycle > 150)
+      miss($sformatf("line A timeout: gap declared %0d cycles after the frame", gap_cycle - sent_cycle));
+    sync_channel(port, 24);
+    u_ahb.read_check(arbiter_base(port) + ARB_LINE_STATUS, 32'h3, 32'h3, "LINE_STATUS after line A reported again");
+    u_ahb.write32(arbiter_base(port) + ARB_LINE_TIMEOUT, 65536);
+
+    // channel wait with line B silent on one channel only
+    u_ahb.write32(arbiter_base(port) + ARB_CHANNEL_WAIT, 400);
+    sync_channel(port, 23);
+    keepalive_on = 1'b1;
+    fork
+      keepalive(port, 22, 3, 250);
+    join_none
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][23];
+    void'(traffic.uniform_frame(port, 23, 1));
+    ahead = traffic.uniform_frame(port, 23, 1);
+    handle = traffic.queue_frame(lane_a, ahead);
     wait_frame_sent(handle);
     sent_cycle = cycle;
     wait_cycles(800);
-    gap_cycle = find_record(0, 23, 2, e, mark);
+    gap_cycle = find_record(port, 23, 2, e, mark);
     if (gap_cycle < 0)
       miss("channel wait: no gap declared");
     else if (gap_cycle - sent_cycle < 380 || gap_cycle - sent_cycle > 720)
       miss($sformatf("channel wait: gap declared %0d cycles after the frame, CHANNEL_WAIT is 400 (1.0 to 1.5 times it plus a 64-cycle scan)", gap_cycle - sent_cycle));
 
     // the silent flag declares the next loss at once
-    void'(traffic.uniform_frame(0, 23, 1));
-    ahead = traffic.uniform_frame(0, 23, 1);
-    handle = traffic.queue_frame(0, ahead);
+    void'(traffic.uniform_frame(port, 23, 1));
+    ahead = traffic.uniform_frame(port, 23, 1);
+    handle = traffic.queue_frame(lane_a, ahead);
     wait_frame_sent(handle);
     sent_cycle = cycle;
     wait_cycles(300);
-    gap_cycle = find_record(0, 23, 2, e + 2, mark);
+    gap_cycle = find_record(port, 23, 2, e + 2, mark);
     if (gap_cycle < 0)
       miss("silent flag: no gap declared");
     else if (gap_cycle - sent_cycle > 150)
       miss($sformatf("silent flag: gap declared %0d cycles after the frame", gap_cycle - sent_cycle));
 
     // line B delivers on the channel again and clears its flag
-    frame = traffic.uniform_frame(0, 23, 1);
-    void'(traffic.queue_frame(0, frame));
-    void'(traffic.queue_frame(1, frame));
-    wait_port_idle(0, 100);
-    void'(traffic.uniform_frame(0, 23, 1));
-    ahead = traffic.uniform_frame(0, 23, 1);
-    handle = traffic.queue_frame(0, ahead);
+    frame = traffic.uniform_frame(port, 23, 1);
+    void'(traffic.queue_frame(lane_a, frame));
+    void'(traffic.queue_frame(lane_b, frame));
+    wait_port_idle(port, 100);
+    void'(traffic.uniform_frame(port, 23, 1));
+    ahead = traffic.uniform_frame(port, 23, 1);
+    handle = traffic.queue_frame(lane_a, ahead);
     wait_frame_sent(handle);
     sent_cycle = cycle;
     wait_cycles(800);
-    gap_cycle = find_record(0, 23, 2, e + 5, mark);
+    gap_cycle = find_record(port, 23, 2, e + 5, mark);
     if (gap_cycle < 0)
       miss("cleared silent flag: no gap declared");
     else if (gap_cycle - sent_cycle < 380)
       miss($sformatf("cleared silent flag: gap declared %0d cycles after the frame, CHANNEL_WAIT is 400", gap_cycle - sent_cycle));
     keepalive_on = 1'b0;
-    wait_port_idle(0);
+    wait_port_idle(port);
     expected = {};
     expected.push_back(expect_record(2, e, 1));
     expected.push_back(expect_record(1, e + 1, 0, 0));
@@ -858,13 +917,174 @@ module arb_top_tb;
     expected.push_back(expect_record(1, e + 4, 0, 0));
     expected.push_back(expect_record(2, e + 5, 1));
     expected.push_back(expect_record(1, e + 6, 0, 0));
-    scoreboard[0].check_list("channel wait", 23, mark, expected);
-    u_ahb.write32(arbiter_base(0) + ARB_CHANNEL_WAIT, 4096);
+    scoreboard[port].check_list("channel wait", 23, mark, expected);
+
+    // channel wait with line A silent on one channel only
+    wait_cycles(300);
+    sync_channel(port, 25);
+    keepalive_on = 1'b1;
+    fork
+      keepalive(port, 22, 3, 250);
+    join_none
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][25];
+    void'(traffic.uniform_frame(port, 25, 1));
+    ahead = traffic.uniform_frame(port, 25, 1);
+    handle = traffic.queue_frame(lane_b, ahead);
+    wait_frame_sent(handle);
+    sent_cycle = cycle;
+    wait_cycles(800);
+    gap_cycle = find_record(port, 25, 2, e, mark);
+    if (gap_cycle < 0)
+      miss("line A silent: no gap declared");
+    else if (gap_cycle - sent_cycle < 380 || gap_cycle - sent_cycle > 720)
+      miss($sformatf("line A silent: gap declared %0d cycles after the frame, CHANNEL_WAIT is 400", gap_cycle - sent_cycle));
+    void'(traffic.uniform_frame(port, 25, 1));
+    ahead = traffic.uniform_frame(port, 25, 1);
+    handle = traffic.queue_frame(lane_b, ahead);
+    wait_frame_sent(handle);
+    sent_cycle = cycle;
+    wait_cycles(300);
+    gap_cycle = find_record(port, 25, 2, e + 2, mark);
+    if (gap_cycle < 0)
+      miss("line A silent flag: no gap declared");
+    else if (gap_cycle - sent_cycle > 150)
+      miss($sformatf("line A silent flag: gap declared %0d cycles after the frame", gap_cycle - sent_cycle));
+    keepalive_on = 1'b0;
+    wait_port_idle(port);
+    expected = {};
+    expected.push_back(expect_record(2, e, 1));
+    expected.push_back(expect_record(1, e + 1, 0, 1));
+    expected.push_back(expect_record(2, e + 2, 1));
+    expected.push_back(expect_record(1, e + 3, 0, 1));
+    scoreboard[port].check_list("line A silent", 25, mark, expected);
+    u_ahb.write32(arbiter_base(port) + ARB_CHANNEL_WAIT, 4096);
+
+    // a hold shorter than CHANNEL_WAIT declares no gap, on every channel
+    begin
+      byte_queue fillers[64];
+      byte_queue held[64];
+      for (int c = 0; c < 64; c++) begin
+        frame = traffic.uniform_frame(port, c, 1);
+        void'(traffic.queue_frame(lane_a, frame));
+        void'(traffic.queue_frame(lane_b, frame));
+      end
+      wait_port_idle(port);
+
+      // each pass starts a word later, so that the holds begin in other cycles of the channel scan
+      for (int pass = 0; pass < 3; pass++) begin
+        mark = scoreboard[port].log.size();
+        for (int c = 0; c < 64; c++) begin
+          e = traffic.next_number[port][c];
+          fillers[c] = traffic.uniform_frame(port, c, 2);
+          traffic.next_number[port][c] = e + 1;
+          held[c] = traffic.uniform_frame(port, c, 1);
+          void'(traffic.queue_frame(lane_a, held[c], c == 0 ? pass : 0));
+        end
+        wait_port_idle(port, 20);
+        for (int c = 0; c < 64; c++)
+          void'(traffic.queue_frame(lane_b, fillers[c]));
+        wait_port_idle(port);
+        for (int c = pass; c < 64; c += 21) begin
+          e = traffic.next_number[port][c] - 2;
+          expected = {};
+          expected.push_back(expect_record(1, e, 0, 1, 0));
+          expected.push_back(expect_record(1, e + 1, 0, 0, 1));
+          scoreboard[port].check_list($sformatf("short hold on channel %0d, pass %0d", c, pass), c, mark, expected);
+        end
+      end
+    end
+
+    // A commit into a full overload count replays until a credit returns. Line A's filler commits just
+    // ahead of it, so the drained run it releases comes back during the replay and waits in the drained queue.
+    sync_channel(port, 26);
+    sync_channel(port, 27);
+    sink_credits(port, 0, 1'b0);
+    wait_cycles(100);
+    if (credits_in_hand(port) > 0) begin
+      frame = traffic.uniform_frame(port, 28, credits_in_hand(port));
+      void'(traffic.queue_frame(lane_a, frame));
+      wait_port_idle(port);
+    end
+    sink_credits(port, 0, 1'b1);
+    if (credits_in_hand(port) != 0)
+      miss($sformatf("overload replay: %0d credits in hand, expected 0", credits_in_hand(port)));
+    scoreboard[port].overload_allowed = 1'b1;
+    mark = scoreboard[port].log.size();
+    begin
+      int unsigned first_full;
+      int unsigned first_drain;
+      byte_queue drain_ahead;
+      byte_queue drain_filler;
+      byte_queue last;
+      first_full = traffic.next_number[port][26];
+      for (int i = 0; i < 4; i++) begin
+        frame = traffic.uniform_frame(port, 26, i < 3 ? 64 : 63);
+        void'(traffic.queue_frame(lane_b, frame));
+      end
+      first_drain = traffic.next_number[port][27];
+      drain_filler = traffic.uniform_frame(port, 27, 1);
+      drain_ahead = traffic.uniform_frame(port, 27, 4);
+      void'(traffic.queue_frame(lane_b, drain_ahead));
+      wait_port_idle(port);
+      last = traffic.uniform_frame(port, 26, 1);
+      void'(traffic.queue_frame(lane_a, drain_filler));
+      void'(traffic.queue_frame(lane_b, last));
+      wait_port_idle(port, 200);
+      if (scoreboard[port].log.size() != mark)
+        miss($sformatf("overload replay: %0d records left without credits", scoreboard[port].log.size() - mark));
+      sink_credits(port, 32, 1'b0);
+      wait_port_idle(port);
+      expected = {};
+      expected.push_back(expect_record(2, first_full, 255));
+      expected.push_back(expect_record(1, first_full + 255, 0, 1, 0));
+      scoreboard[port].check_list("overload replay, full channel", 26, mark, expected);
+      expected = {};
+      expected.push_back(expect_record(2, first_drain, 1));
+      for (int i = 1; i < 5; i++)
+        expected.push_back(expect_record(1, first_drain + i, 0, 1, 1));
+      scoreboard[port].check_list("overload replay, drained run", 27, mark, expected);
+      for (int i = mark; i < scoreboard[port].log.size(); i++)
+        if (scoreboard[port].log[i].data[255:252] == 2 && scoreboard[port].log[i].data[249] !== 1'b1)
+          miss("overload replay: a gap record without the overload bit");
+    end
+    scoreboard[port].overload_allowed = 1'b0;
+
+    // the channel wait expires on every channel, with line B silent on all of them
+    u_ahb.write32(arbiter_base(port) + ARB_CHANNEL_WAIT, 200);
+    begin
+      phy_frame handles[64];
+      int unsigned lost[64];
+      mark = scoreboard[port].log.size();
+      for (int c = 0; c < 64; c++) begin
+        lost[c] = traffic.next_number[port][c];
+        void'(traffic.uniform_frame(port, c, 1));
+        ahead = traffic.uniform_frame(port, c, 1);
+        handles[c] = traffic.queue_frame(lane_a, ahead);
+      end
+      wait_port_idle(port, 600);
+      for (int c = 0; c < 64; c++) begin
+        gap_cycle = find_record(port, c, 2, lost[c], mark);
+        sent_cycle = longint'((handles[c].end_time - 0.35ns) / (period_ns * 1ns));
+        if (gap_cycle < 0)
+          miss($sformatf("channel wait on channel %0d: no gap declared", c));
+        else if (gap_cycle - sent_cycle < 190 || gap_cycle - sent_cycle > 424)
+          miss($sformatf("channel wait on channel %0d: gap declared %0d cycles after the frame, CHANNEL_WAIT is 200",
+                         c, gap_cycle - sent_cycle));
+      end
+      for (int c = 0; c < 64; c += 9) begin
+        expected = {};
+        expected.push_back(expect_record(2, lost[c], 1));
+        expected.push_back(expect_record(1, lost[c] + 1, 0, 0, 1));
+        scoreboard[port].check_list($sformatf("channel wait on channel %0d", c), c, mark, expected);
+      end
+    end
+    u_ahb.write32(arbiter_base(port) + ARB_CHANNEL_WAIT, 4096);
 
     wait_lanes_idle(200);
     scoreboard[0].check_complete("arbitration");
     scoreboard[1].check_complete("arbitration");
-    check_arbiter_counters(0, "arbitration");
+    check_arbiter_counters(port, "arbitration");
   endtask
 
   task automatic run_decode();
@@ -878,96 +1098,102 @@ module arb_top_tb;
     phy_frame long_frame;
     longint start_words;
     int sizes[3] = '{16, 40, 64};
+    int split_port;
+    int lane_lead;
+    int lane_trail;
+    split_port = 1 - port;
+    lane_lead = 2 * port + lead;
+    lane_trail = 2 * port + 1 - lead;
 
     // a short channel wait, so that numbers only one line passes are settled before the checks
     u_ahb.write32(arbiter_base(0) + ARB_CHANNEL_WAIT, 300);
     u_ahb.write32(arbiter_base(1) + ARB_CHANNEL_WAIT, 300);
 
     fork
-      // port 1: split messages at every byte offset
+      // other port: split messages at every byte offset
       begin
         int lengths[4] = '{16, 40, 64, 21};
         int first;
         first = 1;
         foreach (lengths[l])
           for (int at = 1; at < lengths[l]; at++) begin
-            frame = traffic.make_frame(1, 11, '{16}, lengths[l], at);
-            void'(traffic.queue_frame(2, frame));
-            void'(traffic.queue_frame(3, frame, first ? lag : 0));
+            frame = traffic.make_frame(split_port, 11, '{16}, lengths[l], at);
+            void'(traffic.queue_frame(2 * split_port, frame));
+            void'(traffic.queue_frame(2 * split_port + 1, frame, first ? lag : 0));
             first = 0;
           end
-        frame = traffic.make_frame(1, 11, '{16});
-        void'(traffic.queue_frame(2, frame));
-        void'(traffic.queue_frame(3, frame));
+        frame = traffic.make_frame(split_port, 11, '{16});
+        void'(traffic.queue_frame(2 * split_port, frame));
+        void'(traffic.queue_frame(2 * split_port + 1, frame));
       end
 
-      // port 0: decoding, templates, banks, faults
+      // decoding, templates, banks, faults
       begin
         // every length at every byte offset of the lane word
         foreach (sizes[l]) begin
           for (int k = 0; k < 8; k++) begin
-            frame = traffic.make_frame(0, 1, '{16 + k, sizes[l], sizes[l]});
-            void'(traffic.queue_frame(0, frame));
-            void'(traffic.queue_frame(1, frame, (l == 0 && k == 0) ? lag : 0));
+            frame = traffic.make_frame(port, 1, '{16 + k, sizes[l], sizes[l]});
+            void'(traffic.queue_frame(lane_lead, frame));
+            void'(traffic.queue_frame(lane_trail, frame, (l == 0 && k == 0) ? lag : 0));
           end
         end
-        wait_port_idle(0);
+        wait_port_idle(port);
 
         // templates of bank 0
         for (int t = 0; t < 16; t++) begin
           for (int k = 0; k < 6; k++)
             offsets[k] = (5 * t + 11 * k + 1) % 64;
-          set_template(0, t, offsets);
-          set_template(1, t, offsets);
+          set_template(2 * port, t, offsets);
+          set_template(2 * port + 1, t, offsets);
         end
         for (int i = 0; i < 12; i++) begin
-          frame = traffic.make_frame(0, 2, '{64, 16, 16 + 3 * i, 64 - 2 * i});
-          void'(traffic.queue_frame(0, frame));
-          void'(traffic.queue_frame(1, frame, i == 0 ? lag : 0));
+          frame = traffic.make_frame(port, 2, '{64, 16, 16 + 3 * i, 64 - 2 * i});
+          void'(traffic.queue_frame(lane_lead, frame));
+          void'(traffic.queue_frame(lane_trail, frame, i == 0 ? lag : 0));
         end
-        wait_port_idle(0);
+        wait_port_idle(port);
 
         // bank 1 on channel 3, bank 0 on channel 4
         for (int t = 16; t < 32; t++) begin
           for (int k = 0; k < 6; k++)
             offsets[k] = (7 * t + 3 * k + 2) % 64;
-          set_template(0, t, offsets);
-          set_template(1, t, offsets);
+          set_template(2 * port, t, offsets);
+          set_template(2 * port + 1, t, offsets);
         end
-        set_bank(0, 3, 1'b1);
-        set_bank(1, 3, 1'b1);
+        set_bank(2 * port, 3, 1'b1);
+        set_bank(2 * port + 1, 3, 1'b1);
         for (int i = 0; i < 8; i++) begin
-          frame = traffic.make_frame(0, 3 + i % 2, '{64, 48, 32, 16});
-          void'(traffic.queue_frame(0, frame));
-          void'(traffic.queue_frame(1, frame, i == 0 ? lag : 0));
+          frame = traffic.make_frame(port, 3 + i % 2, '{64, 48, 32, 16});
+          void'(traffic.queue_frame(lane_lead, frame));
+          void'(traffic.queue_frame(lane_trail, frame, i == 0 ? lag : 0));
         end
-        wait_port_idle(0);
+        wait_port_idle(port);
 
         // CHAN_BANK written while a frame of the channel is in progress
-        frame = traffic.uniform_frame(0, 5, 20, 64);
-        long_frame = traffic.queue_frame(0, frame);
-        void'(traffic.queue_frame(1, frame, lag));
-        start_words = words_sent[1];
-        while (words_sent[1] < start_words + 12)
+        frame = traffic.uniform_frame(port, 5, 20, 64);
+        long_frame = traffic.queue_frame(lane_lead, frame);
+        void'(traffic.queue_frame(lane_trail, frame, lag));
+        start_words = words_sent[lane_trail];
+        while (words_sent[lane_trail] < start_words + 12)
           @(posedge clk_core);
-        u_ahb.write32(decoder_base(0) + DEC_CHAN_BANK + 4 * 5, 1);
-        u_ahb.write32(decoder_base(1) + DEC_CHAN_BANK + 4 * 5, 1);
+        u_ahb.write32(decoder_base(2 * port) + DEC_CHAN_BANK + 4 * 5, 1);
+        u_ahb.write32(decoder_base(2 * port + 1) + DEC_CHAN_BANK + 4 * 5, 1);
         if (long_frame.state != FRAME_SENDING)
           miss("decode: the bank writes outlasted the frame in progress");
-        wait_port_idle(0, 20);
-        model[0].bank[5] = 1'b1;
-        model[1].bank[5] = 1'b1;
+        wait_port_idle(port, 20);
+        model[2 * port].bank[5] = 1'b1;
+        model[2 * port + 1].bank[5] = 1'b1;
         for (int i = 0; i < 3; i++) begin
-          frame = traffic.make_frame(0, 5, '{64, 40, 16});
-          void'(traffic.queue_frame(0, frame));
-          void'(traffic.queue_frame(1, frame, i == 0 ? lag : 0));
+          frame = traffic.make_frame(port, 5, '{64, 40, 16});
+          void'(traffic.queue_frame(lane_lead, frame));
+          void'(traffic.queue_frame(lane_trail, frame, i == 0 ? lag : 0));
         end
-        u_ahb.read_check(decoder_base(0) + DEC_CHAN_BANK + 4 * 5, 1, 32'h1, "CHAN_BANK 5");
-        wait_port_idle(0);
+        u_ahb.read_check(decoder_base(2 * port) + DEC_CHAN_BANK + 4 * 5, 1, 32'h1, "CHAN_BANK 5");
+        wait_port_idle(port);
 
         // header faults on the trailing line alone
-        u_ahb.write32(decoder_base(1) + DEC_CHAN_EN_HIGH, 32'hFFFF_FEFF);
-        model[1].channel_enable[40] = 1'b0;
+        u_ahb.write32(decoder_base(lane_trail) + DEC_CHAN_EN_HIGH, 32'hFFFF_FEFF);
+        model[lane_trail].channel_enable[40] = 1'b0;
         for (int fault = 0; fault < 9; fault++) begin
           faults = no_faults();
           case (fault)
@@ -981,87 +1207,168 @@ module arb_top_tb;
             7: faults.port_offset = 64;
             default: ;
           endcase
-          traffic.twin_frames(0, fault == 8 ? 40 : 6, '{16, 16, 32}, faults, good, bad);
-          void'(traffic.queue_frame(0, good));
-          void'(traffic.queue_frame(1, bad, fault == 0 ? lag : 0));
+          traffic.twin_frames(port, fault == 8 ? 40 : 6, '{16, 16, 32}, faults, good, bad);
+          void'(traffic.queue_frame(lane_lead, good));
+          void'(traffic.queue_frame(lane_trail, bad, fault == 0 ? lag : 0));
         end
-        wait_port_idle(0);
+        wait_port_idle(port);
 
         // a header fault on both lines loses its numbers on both
         faults = no_faults();
         faults.bad_checksum = 1'b1;
-        frame = traffic.make_frame(0, 7, '{16, 16});
-        void'(traffic.queue_frame(0, frame));
-        void'(traffic.queue_frame(1, frame, lag));
-        frame = traffic.make_frame(0, 7, '{16, 16, 16}, 0, 0, faults);
-        void'(traffic.queue_frame(0, frame));
-        void'(traffic.queue_frame(1, frame));
-        frame = traffic.make_frame(0, 7, '{16, 16});
-        void'(traffic.queue_frame(0, frame));
-        void'(traffic.queue_frame(1, frame));
-        wait_port_idle(0);
+        frame = traffic.make_frame(port, 7, '{16, 16});
+        void'(traffic.queue_frame(lane_lead, frame));
+        void'(traffic.queue_frame(lane_trail, frame, lag));
+        frame = traffic.make_frame(port, 7, '{16, 16, 16}, 0, 0, faults);
+        void'(traffic.queue_frame(lane_lead, frame));
+        void'(traffic.queue_frame(lane_trail, frame));
+        frame = traffic.make_frame(port, 7, '{16, 16});
+        void'(traffic.queue_frame(lane_lead, frame));
+        void'(traffic.queue_frame(lane_trail, frame));
+        wait_port_idle(port);
 
         // lengths outside 16 to 64 end the walk on both lines
-        frame = traffic.make_frame(0, 8, '{16, 16, 15, 16});
-        void'(traffic.queue_frame(0, frame));
-        void'(traffic.queue_frame(1, frame, lag));
-        frame = traffic.make_frame(0, 8, '{24, 65, 16});
-        void'(traffic.queue_frame(0, frame));
-        void'(traffic.queue_frame(1, frame));
-        frame = traffic.make_frame(0, 8, '{24, 16 + 256, 16});
-        void'(traffic.queue_frame(0, frame));
-        void'(traffic.queue_frame(1, frame));
-        frame = traffic.make_frame(0, 8, '{19, 16 + 256, 16});
-        void'(traffic.queue_frame(0, frame));
-        void'(traffic.queue_frame(1, frame));
-        frame = traffic.make_frame(0, 8, '{16, 16});
-        void'(traffic.queue_frame(0, frame));
-        void'(traffic.queue_frame(1, frame));
-        wait_port_idle(0);
+        frame = traffic.make_frame(port, 8, '{16, 16, 15, 16});
+        void'(traffic.queue_frame(lane_lead, frame));
+        void'(traffic.queue_frame(lane_trail, frame, lag));
+        frame = traffic.make_frame(port, 8, '{24, 65, 16});
+        void'(traffic.queue_frame(lane_lead, frame));
+        void'(traffic.queue_frame(lane_trail, frame));
+        frame = traffic.make_frame(port, 8, '{24, 16 + 256, 16});
+        void'(traffic.queue_frame(lane_lead, frame));
+        void'(traffic.queue_frame(lane_trail, frame));
+        frame = traffic.make_frame(port, 8, '{19, 16 + 256, 16});
+        void'(traffic.queue_frame(lane_lead, frame));
+        void'(traffic.queue_frame(lane_trail, frame));
+        frame = traffic.make_frame(port, 8, '{16, 16});
+        void'(traffic.queue_frame(lane_lead, frame));
+        void'(traffic.queue_frame(lane_trail, frame));
+        wait_port_idle(port);
 
         // bad fcs and err on the trailing line
-        frame = traffic.make_frame(0, 9, '{16, 32, 16});
-        void'(traffic.queue_frame(0, frame));
+        frame = traffic.make_frame(port, 9, '{16, 32, 16});
+        void'(traffic.queue_frame(lane_lead, frame));
         bad = frame;
         traffic.flip_bit(bad, 60, 3);
-        void'(traffic.queue_frame(1, bad, lag));
-        frame = traffic.make_frame(0, 9, '{16, 32, 16});
-        void'(traffic.queue_frame(0, frame));
-        void'(traffic.queue_frame(1, frame, 0, traffic.word_count(frame) - 1));
-        frame = traffic.make_frame(0, 9, '{16});
-        void'(traffic.queue_frame(0, frame));
-        void'(traffic.queue_frame(1, frame));
-        wait_port_idle(0);
+        void'(traffic.queue_frame(lane_trail, bad, lag));
+        frame = traffic.make_frame(port, 9, '{16, 32, 16});
+        void'(traffic.queue_frame(lane_lead, frame));
+        void'(traffic.queue_frame(lane_trail, frame, 0, traffic.word_count(frame) - 1));
+        frame = traffic.make_frame(port, 9, '{16});
+        void'(traffic.queue_frame(lane_lead, frame));
+        void'(traffic.queue_frame(lane_trail, frame));
+        wait_port_idle(port);
 
-        // lost continuation on line A, which then trails, and a failed continuation carrier on line B
-        frame = traffic.make_frame(0, 10, '{16}, 40, 13);
-        void'(traffic.queue_frame(0, frame));
-        void'(traffic.queue_frame(1, frame, lag));
-        frame = traffic.make_frame(0, 10, '{16}, 64, 30);
-        void'(traffic.queue_frame(1, frame));
+        // lost continuation on the leading line, which then trails, and a failed continuation carrier on the other
+        frame = traffic.make_frame(port, 10, '{16}, 40, 13);
+        void'(traffic.queue_frame(lane_lead, frame));
+        void'(traffic.queue_frame(lane_trail, frame, lag));
+        frame = traffic.make_frame(port, 10, '{16}, 64, 30);
+        void'(traffic.queue_frame(lane_trail, frame));
         idle = traffic.word_count(frame) + lag + 30;
-        frame = traffic.make_frame(0, 10, '{16, 16});
-        void'(traffic.queue_frame(0, frame, idle));
-        void'(traffic.queue_frame(1, frame));
-        frame = traffic.make_frame(0, 10, '{16}, 40, 21);
-        void'(traffic.queue_frame(0, frame));
-        void'(traffic.queue_frame(1, frame));
-        frame = traffic.make_frame(0, 10, '{32}, 48, 7);
-        void'(traffic.queue_frame(0, frame));
+        frame = traffic.make_frame(port, 10, '{16, 16});
+        void'(traffic.queue_frame(lane_lead, frame, idle));
+        void'(traffic.queue_frame(lane_trail, frame));
+        frame = traffic.make_frame(port, 10, '{16}, 40, 21);
+        void'(traffic.queue_frame(lane_lead, frame));
+        void'(traffic.queue_frame(lane_trail, frame));
+        frame = traffic.make_frame(port, 10, '{32}, 48, 7);
+        void'(traffic.queue_frame(lane_lead, frame));
         bad = frame;
         traffic.flip_bit(bad, bad.size() - 9, 0);
-        void'(traffic.queue_frame(1, bad));
-        frame = traffic.make_frame(0, 10, '{16});
-        void'(traffic.queue_frame(0, frame));
-        void'(traffic.queue_frame(1, frame));
+        void'(traffic.queue_frame(lane_trail, bad));
+        frame = traffic.make_frame(port, 10, '{16});
+        void'(traffic.queue_frame(lane_lead, frame));
+        void'(traffic.queue_frame(lane_trail, frame));
       end
     join
 
     wait_lanes_idle(800);
+
+    // A frame ending in a split message, then the next frame of its channel in a burst from the lane fifo,
+    // so that the second frame's context read follows the first frame's write-back as closely as the fifo
+    // allows. clk_core stands still while the last word of the first frame and three of the second arrive.
+    begin
+      byte_queue second;
+      phy_frame handle;
+      longint start_words;
+      frame = traffic.make_frame(port, 12, '{16}, 40, 20);
+      second = traffic.make_frame(port, 12, '{16});
+      start_words = words_sent[lane_lead];
+      handle = traffic.queue_frame(lane_lead, frame);
+      void'(traffic.queue_frame(lane_lead, second));
+      while (words_sent[lane_lead] < start_words + traffic.word_count(frame) - 1)
+        @(posedge clk_core);
+      core_clock_hold = 1'b1;
+      while (words_sent[lane_lead] < start_words + traffic.word_count(frame) + 3)
+        #100ps;
+      core_clock_hold = 1'b0;
+      wait_port_idle(port);
+      void'(traffic.queue_frame(lane_trail, frame));
+      void'(traffic.queue_frame(lane_trail, second));
+      wait_port_idle(port);
+      u_ahb.read_check(TOP_LANE_DROPS + 4 * lane_lead, 0, '1, "LANE_DROPS after the burst");
+    end
+
+    // a frame padded to 65,535 bytes, whose last word is the last one that the word count can name;
+    // +long_frame_pad=65532 gives the 65,536-byte frame that the decoder reports not ok
+    long_frame_pad = 65531;
+    void'($value$plusargs("long_frame_pad=%d", long_frame_pad));
+    frame = traffic.make_frame(port, 13, '{64, 64, 16}, 0, 0, no_faults(), 0, long_frame_pad);
+    void'(traffic.queue_frame(lane_lead, frame));
+    void'(traffic.queue_frame(lane_trail, frame, lag));
+    frame = traffic.make_frame(port, 13, '{16, 16});
+    void'(traffic.queue_frame(lane_lead, frame));
+    void'(traffic.queue_frame(lane_trail, frame));
+    wait_port_idle(port);
+
     scoreboard[0].check_complete("decode");
     scoreboard[1].check_complete("decode");
     for (int d = 0; d < 4; d++)
       check_decoder_counters(d, "decode");
+
+    // a frame that ends inside its sph counts exactly once, either as a header error or as a frame
+    // reported not ok, and the frame after it decodes as usual
+    for (int p = 0; p < 2; p++) begin
+      logic [31:0] earlier[4][3];
+      logic [31:0] later[4][3];
+      byte_queue runt;
+      phy_frame runt_frame;
+      for (int d = 2 * p; d < 2 * p + 2; d++) begin
+        read_register(decoder_base(d) + DEC_FRAMES, earlier[d][0]);
+        read_register(decoder_base(d) + DEC_HDR_ERRORS, earlier[d][1]);
+        read_register(decoder_base(d) + DEC_FCS_ERRORS, earlier[d][2]);
+      end
+      frame = traffic.uniform_frame(p, 12, 3);
+      for (int b = 0; b < 48; b++)
+        runt.push_back(frame[b]);
+      frame = traffic.uniform_frame(p, 12, 2);
+      for (int d = 2 * p; d < 2 * p + 2; d++) begin
+        runt_frame = new();
+        runt_frame.bytes = runt;
+        send_frame(d, runt_frame);
+        void'(traffic.queue_frame(d, frame));
+      end
+      wait_port_idle(p);
+      for (int d = 2 * p; d < 2 * p + 2; d++) begin
+        read_register(decoder_base(d) + DEC_FRAMES, later[d][0]);
+        read_register(decoder_base(d) + DEC_HDR_ERRORS, later[d][1]);
+        read_register(decoder_base(d) + DEC_FCS_ERRORS, later[d][2]);
+        if (later[d][0] - earlier[d][0] == 2 && later[d][1] == earlier[d][1] && later[d][2] - earlier[d][2] == 1) begin
+          model[d].frames++;
+          model[d].fcs_errors++;
+        end else if (later[d][0] - earlier[d][0] == 1 && later[d][1] - earlier[d][1] == 1 && later[d][2] == earlier[d][2]) begin
+          model[d].header_errors++;
+        end else begin
+          miss($sformatf("decoder %0d after a 48-byte frame and a good one: FRAMES +%0d, HDR_ERRORS +%0d, FCS_ERRORS +%0d",
+                         d, later[d][0] - earlier[d][0], later[d][1] - earlier[d][1], later[d][2] - earlier[d][2]));
+        end
+      end
+    end
+    scoreboard[0].check_complete("decode after short frames");
+    scoreboard[1].check_complete("decode after short frames");
+    for (int d = 0; d < 4; d++)
+      check_decoder_counters(d, "decode after short frames");
   endtask
 
   task automatic run_failures();
@@ -1074,189 +1381,361 @@ module arb_top_tb;
     byte_queue next_frame;
     int old_count;
     int new_count;
+    int trail;
+    int lane_lead;
+    int lane_trail;
+    trail = 1 - lead;
+    lane_lead = 2 * port + lead;
+    lane_trail = 2 * port + trail;
 
     // payload bit flipped on the leading line
     for (int variant = 0; variant < 2; variant++) begin
       int channel;
       channel = 30 + variant;
-      sync_channel(0, channel);
-      arbiter_counter(0, ARB_REPLACEMENTS, old_count);
-      mark = scoreboard[0].log.size();
-      e = traffic.next_number[0][channel];
-      frame = traffic.uniform_frame(0, channel, 4);
+      sync_channel(port, channel);
+      arbiter_counter(port, ARB_REPLACEMENTS, old_count);
+      mark = scoreboard[port].log.size();
+      e = traffic.next_number[port][channel];
+      frame = traffic.uniform_frame(port, channel, 4);
       bad = frame;
       if (variant == 0)
         traffic.flip_bit(bad, 50 + 16 + 5, 2);
-      void'(traffic.queue_frame(0, variant == 0 ? bad : frame, 0, variant == 0 ? -1 : traffic.word_count(frame) - 1));
-      wait_port_idle(0, 200);
-      void'(traffic.queue_frame(1, frame));
-      wait_port_idle(0);
-      frame = traffic.uniform_frame(0, channel, 1);
-      void'(traffic.queue_frame(0, frame));
-      void'(traffic.queue_frame(1, frame));
-      wait_port_idle(0);
+      void'(traffic.queue_frame(lane_lead, variant == 0 ? bad : frame, 0, variant == 0 ? -1 : traffic.word_count(frame) - 1));
+      wait_port_idle(port, 200);
+      void'(traffic.queue_frame(lane_trail, frame));
+      wait_port_idle(port);
+      frame = traffic.uniform_frame(port, channel, 1);
+      void'(traffic.queue_frame(lane_lead, frame));
+      void'(traffic.queue_frame(lane_trail, frame));
+      wait_port_idle(port);
       expected = {};
       for (int i = 0; i < 4; i++)
-        expected.push_back(expect_record(1, e + i, 0, 0, 0));
-      expected.push_back(expect_record(4, e, 4, 0));
+        expected.push_back(expect_record(1, e + i, 0, lead, 0));
+      expected.push_back(expect_record(4, e, 4, lead));
       for (int i = 0; i < 4; i++)
-        expected.push_back(expect_record(3, e + i, 0, 1));
+        expected.push_back(expect_record(3, e + i, 0, trail));
       expected.push_back(expect_record(1, e + 4, 0, 0));
-      scoreboard[0].check_list(variant == 0 ? "payload bit flipped" : "err on the leading line", channel, mark, expected);
-      arbiter_counter(0, ARB_REPLACEMENTS, new_count);
+      scoreboard[port].check_list(variant == 0 ? "payload bit flipped" : "err on the leading line", channel, mark, expected);
+      arbiter_counter(port, ARB_REPLACEMENTS, new_count);
       if (new_count - old_count != 4)
         miss($sformatf("failed frame: REPLACEMENTS rose by %0d, expected 4", new_count - old_count));
     end
 
     // the frame fails after committing while the twin trails by more than a frame
-    sync_channel(0, 32);
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][32];
-    frame = traffic.uniform_frame(0, 32, 4);
-    next_frame = traffic.uniform_frame(0, 32, 2);
+    sync_channel(port, 32);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][32];
+    frame = traffic.uniform_frame(port, 32, 4);
+    next_frame = traffic.uniform_frame(port, 32, 2);
     bad = frame;
     traffic.flip_bit(bad, 50 + 40, 6);
-    void'(traffic.queue_frame(0, bad));
-    void'(traffic.queue_frame(0, next_frame));
-    void'(traffic.queue_frame(1, frame, traffic.word_count(frame) + traffic.word_count(next_frame) + 12));
-    void'(traffic.queue_frame(1, next_frame));
-    wait_port_idle(0);
+    void'(traffic.queue_frame(lane_lead, bad));
+    void'(traffic.queue_frame(lane_lead, next_frame));
+    void'(traffic.queue_frame(lane_trail, frame, traffic.word_count(frame) + traffic.word_count(next_frame) + 12));
+    void'(traffic.queue_frame(lane_trail, next_frame));
+    wait_port_idle(port);
     expected = {};
     for (int i = 0; i < 6; i++)
-      expected.push_back(expect_record(1, e + i, 0, 0, 0));
-    scoreboard[0].check_list("twin trails, messages", 32, mark, expected, 1);
+      expected.push_back(expect_record(1, e + i, 0, lead, 0));
+    scoreboard[port].check_list("twin trails, messages", 32, mark, expected, 1);
     expected = {};
-    expected.push_back(expect_record(4, e, 4, 0));
-    scoreboard[0].check_list("twin trails, withdraw", 32, mark, expected, 4);
+    expected.push_back(expect_record(4, e, 4, lead));
+    scoreboard[port].check_list("twin trails, withdraw", 32, mark, expected, 4);
     expected = {};
     for (int i = 0; i < 4; i++)
-      expected.push_back(expect_record(3, e + i, 0, 1));
-    scoreboard[0].check_list("twin trails, replacements", 32, mark, expected, 3);
+      expected.push_back(expect_record(3, e + i, 0, trail));
+    scoreboard[port].check_list("twin trails, replacements", 32, mark, expected, 3);
 
     // corrupted header number on a failed frame, channel not yet synchronized
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][33];
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][33];
     corrupt = e ^ 32'h0010_0000;
-    frame = traffic.uniform_frame(0, 33, 4);
+    frame = traffic.uniform_frame(port, 33, 4);
     bad = frame;
     traffic.flip_bit(bad, 43, 4);
-    void'(traffic.queue_frame(0, bad));
-    wait_port_idle(0, 200);
-    void'(traffic.queue_frame(1, frame));
-    wait_port_idle(0);
-    frame = traffic.uniform_frame(0, 33, 1);
-    void'(traffic.queue_frame(0, frame));
-    void'(traffic.queue_frame(1, frame));
-    wait_port_idle(0);
+    void'(traffic.queue_frame(lane_lead, bad));
+    wait_port_idle(port, 200);
+    void'(traffic.queue_frame(lane_trail, frame));
+    wait_port_idle(port);
+    frame = traffic.uniform_frame(port, 33, 1);
+    void'(traffic.queue_frame(lane_lead, frame));
+    void'(traffic.queue_frame(lane_trail, frame));
+    wait_port_idle(port);
     expected = {};
     for (int i = 0; i < 4; i++)
-      expected.push_back(expect_record(1, corrupt + i, 0, 0, 0));
-    expected.push_back(expect_record(4, corrupt, 4, 0));
+      expected.push_back(expect_record(1, corrupt + i, 0, lead, 0));
+    expected.push_back(expect_record(4, corrupt, 4, lead));
     for (int i = 0; i < 4; i++)
-      expected.push_back(expect_record(1, e + i, 0, 1, 0));
+      expected.push_back(expect_record(1, e + i, 0, trail, 0));
     expected.push_back(expect_record(1, e + 4, 0, 0, 0));
-    scoreboard[0].check_list("corrupt number, unsynchronized", 33, mark, expected);
+    scoreboard[port].check_list("corrupt number, unsynchronized", 33, mark, expected);
 
     // corrupted header number on a failed frame while the channel wait expires within it
-    sync_channel(0, 34);
-    u_ahb.write32(arbiter_base(0) + ARB_CHANNEL_WAIT, 100);
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][34];
-    frame = traffic.uniform_frame(0, 34, 20, 64);
+    sync_channel(port, 34);
+    u_ahb.write32(arbiter_base(port) + ARB_CHANNEL_WAIT, 100);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][34];
+    frame = traffic.uniform_frame(port, 34, 20, 64);
     bad = frame;
     traffic.flip_bit(bad, 43, 4);
-    void'(traffic.queue_frame(0, bad));
-    wait_port_idle(0, 200);
-    u_ahb.write32(arbiter_base(0) + ARB_CHANNEL_WAIT, 4096);
-    void'(traffic.queue_frame(1, frame));
-    void'(traffic.queue_frame(0, frame, traffic.word_count(frame) + 8));
-    wait_port_idle(0);
+    void'(traffic.queue_frame(lane_lead, bad));
+    wait_port_idle(port, 200);
+    u_ahb.write32(arbiter_base(port) + ARB_CHANNEL_WAIT, 4096);
+    void'(traffic.queue_frame(lane_trail, frame));
+    void'(traffic.queue_frame(lane_lead, frame, traffic.word_count(frame) + 8));
+    wait_port_idle(port);
 
-    // line B must not be left silent: line A's next lead waits for it
-    next_frame = traffic.uniform_frame(0, 34, 1);
-    frame = traffic.uniform_frame(0, 34, 1);
-    void'(traffic.queue_frame(0, frame));
-    wait_port_idle(0, 300);
-    void'(traffic.queue_frame(1, next_frame));
-    void'(traffic.queue_frame(1, frame));
-    wait_port_idle(0);
+    // the trailing line must not be left silent: the next lead waits for it
+    next_frame = traffic.uniform_frame(port, 34, 1);
+    frame = traffic.uniform_frame(port, 34, 1);
+    void'(traffic.queue_frame(lane_lead, frame));
+    wait_port_idle(port, 300);
+    void'(traffic.queue_frame(lane_trail, next_frame));
+    void'(traffic.queue_frame(lane_trail, frame));
+    wait_port_idle(port);
     expected = {};
     for (int i = 0; i < 20; i++)
       expected.push_back(expect_record(1, e + i));
-    expected.push_back(expect_record(1, e + 20, 0, 1, 0));
-    expected.push_back(expect_record(1, e + 21, 0, 0, 1));
-    scoreboard[0].check_list("corrupt number, channel wait", 34, mark, expected, 1, e, 64);
+    expected.push_back(expect_record(1, e + 20, 0, trail, 0));
+    expected.push_back(expect_record(1, e + 21, 0, lead, 1));
+    scoreboard[port].check_list("corrupt number, channel wait", 34, mark, expected, 1, e, 64);
 
-    // corrupted header number on a failed frame with line B disabled
-    sync_channel(0, 35);
-    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h1);
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][35];
+    // corrupted header number on a failed frame with the trailing line disabled
+    sync_channel(port, 35);
+    u_ahb.write32(arbiter_base(port) + ARB_LINE_CTRL, 32'(1 << lead));
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][35];
     corrupt = e ^ 32'h0010_0000;
-    frame = traffic.uniform_frame(0, 35, 4);
+    frame = traffic.uniform_frame(port, 35, 4);
     bad = frame;
     traffic.flip_bit(bad, 43, 4);
-    void'(traffic.queue_frame(0, bad));
-    wait_port_idle(0, 200);
-    void'(traffic.queue_frame(0, frame));
-    wait_port_idle(0);
-    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h3);
+    void'(traffic.queue_frame(lane_lead, bad));
+    wait_port_idle(port, 200);
+    void'(traffic.queue_frame(lane_lead, frame));
+    wait_port_idle(port);
+    u_ahb.write32(arbiter_base(port) + ARB_LINE_CTRL, 32'h3);
     expected = {};
     expected.push_back(expect_record(2, e, corrupt - e));
     for (int i = 0; i < 4; i++)
-      expected.push_back(expect_record(1, corrupt + i, 0, 0));
-    expected.push_back(expect_record(4, e, corrupt - e + 4, 0));
+      expected.push_back(expect_record(1, corrupt + i, 0, lead));
+    expected.push_back(expect_record(4, e, corrupt - e + 4, lead));
     for (int i = 0; i < 4; i++)
-      expected.push_back(expect_record(1, e + i, 0, 0, 0));
-    scoreboard[0].check_list("corrupt number, line B disabled", 35, mark, expected);
+      expected.push_back(expect_record(1, e + i, 0, lead, 0));
+    scoreboard[port].check_list("corrupt number, trailing line disabled", 35, mark, expected);
 
     // corrupted header number at the default channel wait: dropped beyond the window, nothing lost
-    sync_channel(0, 36);
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][36];
-    frame = traffic.uniform_frame(0, 36, 20, 64);
+    sync_channel(port, 36);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][36];
+    frame = traffic.uniform_frame(port, 36, 20, 64);
     bad = frame;
     traffic.flip_bit(bad, 43, 4);
-    void'(traffic.queue_frame(0, bad));
-    wait_port_idle(0, 200);
-    void'(traffic.queue_frame(1, frame));
-    wait_port_idle(0);
-    next_frame = traffic.uniform_frame(0, 36, 1);
-    frame = traffic.uniform_frame(0, 36, 1);
-    void'(traffic.queue_frame(0, frame));
-    wait_port_idle(0, 300);
-    void'(traffic.queue_frame(1, next_frame));
-    void'(traffic.queue_frame(1, frame));
-    wait_port_idle(0);
+    void'(traffic.queue_frame(lane_lead, bad));
+    wait_port_idle(port, 200);
+    void'(traffic.queue_frame(lane_trail, frame));
+    wait_port_idle(port);
+    next_frame = traffic.uniform_frame(port, 36, 1);
+    frame = traffic.uniform_frame(port, 36, 1);
+    void'(traffic.queue_frame(lane_lead, frame));
+    wait_port_idle(port, 300);
+    void'(traffic.queue_frame(lane_trail, next_frame));
+    void'(traffic.queue_frame(lane_trail, frame));
+    wait_port_idle(port);
     expected = {};
     for (int i = 0; i < 20; i++)
-      expected.push_back(expect_record(1, e + i, 0, 1, 0));
-    expected.push_back(expect_record(1, e + 20, 0, 1, 0));
-    expected.push_back(expect_record(1, e + 21, 0, 0, 1));
-    scoreboard[0].check_list("corrupt number, default channel wait", 36, mark, expected);
+      expected.push_back(expect_record(1, e + i, 0, trail, 0));
+    expected.push_back(expect_record(1, e + 20, 0, trail, 0));
+    expected.push_back(expect_record(1, e + 21, 0, lead, 1));
+    scoreboard[port].check_list("corrupt number, default channel wait", 36, mark, expected);
 
     // failed frame with held records: nothing of it is drained
-    sync_channel(0, 37);
-    mark = scoreboard[0].log.size();
-    e = traffic.next_number[0][37];
-    next_frame = traffic.uniform_frame(0, 37, 1);
-    frame = traffic.uniform_frame(0, 37, 2);
+    sync_channel(port, 37);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][37];
+    next_frame = traffic.uniform_frame(port, 37, 1);
+    frame = traffic.uniform_frame(port, 37, 2);
     bad = frame;
     traffic.flip_bit(bad, 50 + 5, 1);
-    void'(traffic.queue_frame(0, bad));
-    wait_port_idle(0, 200);
-    void'(traffic.queue_frame(1, next_frame));
-    wait_port_idle(0);
-    void'(traffic.queue_frame(1, frame));
-    wait_port_idle(0);
+    void'(traffic.queue_frame(lane_lead, bad));
+    wait_port_idle(port, 200);
+    void'(traffic.queue_frame(lane_trail, next_frame));
+    wait_port_idle(port);
+    void'(traffic.queue_frame(lane_trail, frame));
+    wait_port_idle(port);
     expected = {};
     for (int i = 0; i < 3; i++)
-      expected.push_back(expect_record(1, e + i, 0, 1, 0));
-    scoreboard[0].check_list("failed frame with held records", 37, mark, expected);
+      expected.push_back(expect_record(1, e + i, 0, trail, 0));
+    scoreboard[port].check_list("failed frame with held records", 37, mark, expected);
+
+    // message begun in a failed frame on the leading line
+    frame = traffic.make_frame(port, 38, '{16}, 40, 30);
+    void'(traffic.queue_frame(lane_lead, frame));
+    void'(traffic.queue_frame(lane_trail, frame));
+    wait_port_idle(port);
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][38] - 1;
+    frame = traffic.make_frame(port, 38, '{16}, 48, 20);
+    next_frame = traffic.make_frame(port, 38, '{16});
+    bad = frame;
+    traffic.flip_bit(bad, bad.size() - 5, 0);
+    void'(traffic.queue_frame(lane_lead, bad));
+    void'(traffic.queue_frame(lane_lead, next_frame));
+    wait_port_idle(port, 200);
+    void'(traffic.queue_frame(lane_trail, frame));
+    void'(traffic.queue_frame(lane_trail, next_frame));
+    wait_port_idle(port);
+    expected = {};
+    expected.push_back(expect_record(1, e, 0, lead, 0));
+    expected.push_back(expect_record(1, e + 1, 0, lead, 0));
+    expected.push_back(expect_record(4, e, 2, lead));
+    expected.push_back(expect_record(3, e, 0, trail));
+    expected.push_back(expect_record(3, e + 1, 0, trail));
+    expected.push_back(expect_record(1, e + 2, 0, trail, 0));
+    expected.push_back(expect_record(1, e + 3, 0, lead, 1));
+    scoreboard[port].check_list("split begun in a failed frame", 38, mark, expected);
+    check_decoder_counters(lane_lead, "split begun in a failed frame");
+    check_decoder_counters(lane_trail, "split begun in a failed frame");
+
+    // a failed report that waits for a credit stalls the arbiter while both lines keep sending
+    run_stall(lane_lead, lane_trail);
 
     wait_lanes_idle(200);
-    scoreboard[0].check_complete("failures");
-    check_arbiter_counters(0, "failures");
+    scoreboard[port].check_complete("failures");
+    check_arbiter_counters(port, "failures");
+  endtask
+
+  task automatic sink_credits(int link, int target, bit withhold);
+    if (link == 0) begin
+      u_sink0.target = target;
+      u_sink0.withhold = withhold;
+    end else begin
+      u_sink1.target = target;
+      u_sink1.withhold = withhold;
+    end
+  endtask
+
+  function automatic int credits_in_hand(int link);
+    return link == 0 ? u_sink0.outstanding : u_sink1.outstanding;
+  endfunction
+
+  // The leading line's failed frame commits with the last credit, so its report replays until credits
+  // return. Meanwhile the leading line sends four records to hold and a failing frame of four behind them,
+  // and the trailing line its copy of the failed frame, a frame of seven and three frames without messages.
+  // That fills the arbiter's queues, both decoders' output queues and every report entry of the trailing
+  // line's decoder.
+  task automatic run_stall(int lane_lead, int lane_trail);
+    int lead_line;
+    int trail_line;
+    int mark;
+    int unsigned first_cause;
+    int unsigned first_held;
+    int unsigned first_failed;
+    int unsigned first_trail;
+    int spare;
+    byte_queue cause;
+    byte_queue cause_bad;
+    byte_queue held_full;
+    byte_queue held_ahead;
+    byte_queue failed;
+    byte_queue failed_bad;
+    byte_queue trail_frame;
+    byte_queue frame;
+    phy_frame handle;
+    phy_frame handle_empty;
+    int no_lengths[$];
+    record_expect_t expected[$];
+    lead_line = lane_lead % 2;
+    trail_line = lane_trail % 2;
+
+    for (int c = 39; c < 44; c++)
+      sync_channel(port, c);
+
+    // spend the credits in hand down to one
+    sink_credits(port, 1, 1'b0);
+    wait_cycles(100);
+    spare = credits_in_hand(port) - 1;
+    if (spare > 0) begin
+      frame = traffic.uniform_frame(port, 43, spare);
+      void'(traffic.queue_frame(lane_lead, frame));
+      wait_port_idle(port);
+    end
+    sink_credits(port, 1, 1'b1);
+    if (credits_in_hand(port) != 1)
+      miss($sformatf("stall: %0d credits in hand, expected 1", credits_in_hand(port)));
+
+    first_cause = traffic.next_number[port][39];
+    cause = traffic.uniform_frame(port, 39, 1);
+    cause_bad = cause;
+    traffic.flip_bit(cause_bad, 50 + 10, 3);
+    first_held = traffic.next_number[port][40];
+    held_full = traffic.uniform_frame(port, 40, 5);
+    traffic.next_number[port][40] = first_held + 1;
+    held_ahead = traffic.uniform_frame(port, 40, 4);
+    first_failed = traffic.next_number[port][41];
+    failed = traffic.uniform_frame(port, 41, 4);
+    failed_bad = failed;
+    traffic.flip_bit(failed_bad, failed.size() - 5, 1);
+    first_trail = traffic.next_number[port][42];
+    trail_frame = traffic.uniform_frame(port, 42, 7);
+
+    mark = scoreboard[port].log.size();
+    handle = traffic.queue_frame(lane_lead, cause_bad);
+    wait_frame_sent(handle);
+    void'(traffic.queue_frame(lane_lead, held_ahead));
+    handle = traffic.queue_frame(lane_lead, failed_bad);
+    void'(traffic.queue_frame(lane_trail, cause));
+    void'(traffic.queue_frame(lane_trail, trail_frame));
+    for (int i = 0; i < 3; i++)
+      handle_empty = traffic.queue_frame(lane_trail, traffic.make_frame(port, 42, no_lengths));
+    wait_frame_sent(handle);
+    wait_frame_sent(handle_empty);
+    wait_cycles(200);
+    if (scoreboard[port].log.size() != mark + 1)
+      miss($sformatf("stall: %0d records left without credits, expected 1", scoreboard[port].log.size() - mark));
+    sink_credits(port, 32, 1'b0);
+    wait_port_idle(port);
+
+    // the twins
+    void'(traffic.queue_frame(lane_trail, held_full));
+    void'(traffic.queue_frame(lane_trail, failed));
+    void'(traffic.queue_frame(lane_lead, trail_frame));
+    wait_port_idle(port);
+
+    expected = {};
+    expected.push_back(expect_record(1, first_cause, 0, lead_line, 0));
+    expected.push_back(expect_record(4, first_cause, 1, lead_line));
+    expected.push_back(expect_record(3, first_cause, 0, trail_line));
+    scoreboard[port].check_list("stall, failed report waiting for a credit", 39, mark, expected);
+    expected = {};
+    expected.push_back(expect_record(1, first_held, 0, trail_line, 0));
+    for (int i = 1; i < 5; i++)
+      expected.push_back(expect_record(1, first_held + i, 0, lead_line, 1));
+    scoreboard[port].check_list("stall, records held after it", 40, mark, expected);
+    expected = {};
+    for (int i = 0; i < 4; i++)
+      expected.push_back(expect_record(1, first_failed + i, 0, lead_line, 0));
+    expected.push_back(expect_record(4, first_failed, 4, lead_line));
+    for (int i = 0; i < 4; i++)
+      expected.push_back(expect_record(3, first_failed + i, 0, trail_line));
+    scoreboard[port].check_list("stall, failed frame queued behind it", 41, mark, expected);
+    expected = {};
+    for (int i = 0; i < 7; i++)
+      expected.push_back(expect_record(1, first_trail + i, 0, trail_line, 0));
+    scoreboard[port].check_list("stall, trailing line's frame", 42, mark, expected);
+    check_decoder_counters(lane_lead, "stall");
+    check_decoder_counters(lane_trail, "stall");
+
+    // every frame report still reaches the arbiter, so neither line times out
+    u_ahb.write32(arbiter_base(port) + ARB_LINE_TIMEOUT, 2000);
+    keepalive_on = 1'b1;
+    fork
+      keepalive(port, 43, 3, 400);
+    join_none
+    wait_cycles(3000);
+    u_ahb.read_check(arbiter_base(port) + ARB_LINE_STATUS, 32'h3, 32'h3, "LINE_STATUS after the stall");
+    keepalive_on = 1'b0;
+    wait_port_idle(port, 500);
+    u_ahb.write32(arbiter_base(port) + ARB_LINE_TIMEOUT, 65536);
   endtask
 
   // traffic that queues frames just ahead of the lanes, strict only while no reset is near
@@ -1317,6 +1796,7 @@ module arb_top_tb;
     record_expect_t expected[$];
     byte_queue frame;
     int overloads[64];
+    int unsigned first_unsynced;
 
     // credits withheld for 200 cycles under line-rate traffic
     u_sink0.target = 16;
@@ -1388,6 +1868,10 @@ module arb_top_tb;
       void'(traffic.queue_frame(0, frame));
       void'(traffic.queue_frame(1, frame));
     end
+    first_unsynced = traffic.next_number[0][5];
+    frame = traffic.uniform_frame(0, 5, 2);
+    void'(traffic.queue_frame(0, frame));
+    void'(traffic.queue_frame(1, frame));
     wait_port_idle(0, 300);
     if (scoreboard[0].log.size() - mark != 3)
       miss($sformatf("credits after a core reset: %0d records left on 3 credits", scoreboard[0].log.size() - mark));
@@ -1395,6 +1879,9 @@ module arb_top_tb;
     u_sink0.withhold = 1'b0;
     wait_cycles(100);
     frame = traffic.uniform_frame(0, 4, 2);
+    void'(traffic.queue_frame(0, frame));
+    void'(traffic.queue_frame(1, frame));
+    frame = traffic.uniform_frame(0, 5, 1);
     void'(traffic.queue_frame(0, frame));
     void'(traffic.queue_frame(1, frame));
     wait_port_idle(0);
@@ -1408,6 +1895,12 @@ module arb_top_tb;
     scoreboard[0].check_list("credits after a core reset", 4, mark, expected);
     if (scoreboard[0].log.size() > mark + 3 && scoreboard[0].log[mark + 3].data[249] !== 1'b1)
       miss("credits after a core reset: the gap record is not marked overload");
+
+    // the first record of a channel synchronizes it even without a credit
+    expected = {};
+    expected.push_back(expect_record(2, first_unsynced, 2));
+    expected.push_back(expect_record(1, first_unsynced + 2, 0, 0));
+    scoreboard[0].check_list("first record without a credit", 5, mark, expected);
   endtask
 
   task automatic core_reset_in_traffic(realtime length = 14ns);
@@ -1788,7 +2281,15 @@ module arb_top_tb;
     int unmapped[$];
     int sizes[3] = '{0, 1, 3};
     logic [31:0] irq_patterns[4] = '{32'h08, 32'hF7, 32'h00, 32'hFF};
+    logic [31:0] decoder_spare[5] = '{32'h00C, 32'h028, 32'h0FC, 32'h300, 32'hFFC};
+    logic [31:0] arbiter_spare[4] = '{32'h030, 32'h0FC, 32'h100, 32'hFFC};
     int irq_wrong;
+
+    // the other polarity on every serial pair
+    phy_rx_p = 4'b1010;
+    phy_rx_n = 4'b0101;
+    phy_refclk_p = 1'b1;
+    phy_refclk_n = 1'b0;
 
     // top registers answer without wait states
     check_access("ID", TOP_ID, 32'h5741_5242, '1, 1'b0, 32'h1234_5678);
@@ -1819,7 +2320,7 @@ module arb_top_tb;
       check_access($sformatf("decoder %0d CHAN_EN high", d), base + DEC_CHAN_EN_HIGH, '1, '1, 1'b1, 32'h8000_0001);
       for (int offset = 'h10; offset <= 'h24; offset += 4)
         check_access($sformatf("decoder %0d counter %h", d, offset), base + offset, 0, '1, 1'b0, 32'hFFFF_FFFF);
-      for (int t = 0; t < 32; t += (d == 0 ? 1 : 31)) begin
+      for (int t = 0; t < 32; t++) begin
         check_access($sformatf("decoder %0d TEMPLATE %0d word 0", d, t), base + DEC_TEMPLATE + 8 * t, template0,
                      32'h3F3F_3F3F, 1'b1, 32'h3F01_2A15);
         check_access($sformatf("decoder %0d TEMPLATE %0d word 1", d, t), base + DEC_TEMPLATE + 8 * t + 4, template1,
@@ -1842,6 +2343,14 @@ module arb_top_tb;
       for (int offset = 'h10; offset <= 'h2C; offset += 4)
         check_access($sformatf("arbiter %0d counter %h", p, offset), base + offset, 0, '1, 1'b0, 32'hFFFF_FFFF);
     end
+
+    // offsets that no table lists read 0, ignore writes and answer OKAY
+    foreach (decoder_spare[i])
+      check_access($sformatf("decoder 2 offset %h", decoder_spare[i]), decoder_base(2) + decoder_spare[i], 0, '1, 1'b0,
+                   32'hFFFF_FFFF);
+    foreach (arbiter_spare[i])
+      check_access($sformatf("arbiter 1 offset %h", arbiter_spare[i]), arbiter_base(1) + arbiter_spare[i], 0, '1, 1'b0,
+                   32'hFFFF_FFFF);
 
     // word accesses only
     foreach (sizes[i]) begin
@@ -1995,6 +2504,8 @@ module arb_top_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("port=%d", port));
+    void'($value$plusargs("lead=%d", lead));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     scoreboard[0] = new(0);

@@ -73,7 +73,7 @@ package frame_model_pkg;
     // ethernet, ipv4, udp and sph around a payload that starts with the continuation bytes
     static function byte_queue build_frame(int udp_port, int unsigned sph_seq, int sph_count,
                                               int continuation, const ref byte_queue payload,
-                                              input header_faults_t faults);
+                                              input header_faults_t faults, input int pad_to = 60);
       byte_queue frame;
       int udp_length;
       int total_length;
@@ -117,7 +117,7 @@ package frame_model_pkg;
 
       foreach (payload[i])
         frame.push_back(payload[i]);
-      while (frame.size() < 60)
+      while (frame.size() < pad_to)
         frame.push_back(8'h00);
       fcs = crc32(frame, frame.size());
       for (int i = 0; i < 4; i++)

@@ -196,7 +196,8 @@ package record_check_pkg;
             miss($sformatf("gap record with stray fields %h", data));
           if (count == 0)
             miss($sformatf("gap record with count 0, %s", where(channel, seq)));
-          if (!synced[channel] && !(restore_valid[channel] && seq == restore_seq[channel]))
+          // a channel synchronized without a credit opens with its overload gap
+          if (!synced[channel] && !(restore_valid[channel] && seq == restore_seq[channel]) && !data[249])
             miss($sformatf("gap record on a channel not yet synchronized, %s", where(channel, seq)));
           check_order(channel, seq, "gap");
           if (data[249]) begin
@@ -404,7 +405,8 @@ package record_check_pkg;
 
     // whole messages, optionally opened by the rest of a split message and closed by a split
     function byte_queue make_frame(int port, int channel, int lengths[$], int split_length = 0,
-                                   int split_at = 0, header_faults_t faults = no_faults(), int salt = 0);
+                                   int split_at = 0, header_faults_t faults = no_faults(), int salt = 0,
+                                   int pad_to = 60);
       byte_queue payload;
       int unsigned seq;
       int continuation;
@@ -429,7 +431,7 @@ package record_check_pkg;
       end
       next_number[port][channel] = seq + lengths.size() + (split_length > 0 ? 1 : 0);
       return frame_builder::build_frame(UDP_PORT_BASE + channel, seq, lengths.size() + (split_length > 0 ? 1 : 0),
-                                        continuation, payload, faults);
+                                        continuation, payload, faults, pad_to);
     endfunction
 
     function byte_queue uniform_frame(int port, int channel, int count, int length = 16, int salt = 0);

@@ -75,8 +75,8 @@ module rx_phy (
         bytes = 3'd0;
         err = 1'b0;
 
-        // reset and loss of lock cut the frame in progress
-        if (!rst_n || lock_down[n]) begin
+        // reset, loss of lock and a serial pair that is not driven differentially cut the frame in progress
+        if (!rst_n || lock_down[n] || (rx_p[n] ^ rx_n[n]) !== 1'b1 || (refclk_p ^ refclk_n) !== 1'b1) begin
           locked = 1'b0;
           lock_count = 0;
           if (frame != null) begin

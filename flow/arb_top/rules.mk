@@ -104,7 +104,7 @@ route-arb_top: detail-route-arb_top
 	    --allow-empty 'fake.*|rx_phy' --out $(AT)/final.gds > $(AT)/6_final_gds.log)
 
 signoff-arb_top: route-arb_top
-	signoff run signoff/arb_top.toml --out $(AT)/signoff -j 6
+	signoff run signoff/arb_top.toml --record --out $(AT)/signoff -j 6
 
 # flat timing across both levels with extracted parasitics, SS then FF
 .PHONY: flat-timing

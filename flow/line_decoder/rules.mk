@@ -43,7 +43,7 @@ views-routed-line_decoder: route-line_decoder
 routed-views-line_decoder: views-routed-line_decoder
 
 signoff-line_decoder: route-line_decoder
-	signoff run signoff/line_decoder.toml --out $(LD)/signoff -j 4
+	signoff run signoff/line_decoder.toml --record --out $(LD)/signoff -j 4
 
 # the FF view check must refuse a slow view that is faster than the fast one
 check-route-cases: route-line_decoder
