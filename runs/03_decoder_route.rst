@@ -6,9 +6,10 @@ clock tree, global and detailed routing and the final stage, and its views
 were written from the routed database. Timing is at SS and FF in one session
 with 5% derates (10% on the SRAM arcs), the functional constraints and
 propagated clocks. The SRAM views are typical only, so every slack here is an
-estimate. This run started from the placement of the 53% outline. The outline
-is now drawn at 45% (the plan, Floorplan), and that placement has not been
-routed.
+estimate. This run started from the placement of the 53% outline. An outline drawn at
+45% was placed afterwards, but its clock tree stopped when hold repair reached
+its buffer limit, so the flow draws at 53% again and this run gives the
+decoder's layout.
 
 Stages
 ------

@@ -7,7 +7,8 @@ read_top_views SS
 read_db $results/5_1_grt.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-detailed_route -output_drc $results/5_2_route_drc.rpt \
+# at most 15 rounds, so that a route that does not converge stops with its count (the decoder took eight)
+detailed_route -output_drc $results/5_2_route_drc.rpt -droute_end_iter 15 \
   -drc_report_iter_step 10 -verbose 1
 save_stage 5_2_route
 
