@@ -116,10 +116,10 @@ DECODER_ODB ?= $(LD)/3_place.odb
 # the test command of the README, run by CI
 CI_OUT := $(BUILD)/ci
 SIGNOFF_JOBS ?= 8
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-function test-model early-top
-test: test-model test-function ci-flow early-line_decoder early-top
+test: test-model test-function ci-flow early-line_decoder early-top check-bad-cases check-known-misses
 
 test-model:
 	python3 -m pytest -q tests/test_model.py

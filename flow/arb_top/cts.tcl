@@ -2,6 +2,7 @@ source flow/common/openroad.tcl
 source flow/arb_top/views.tcl
 source flow/common/extract.tcl
 source flow/common/clock_tree.tcl
+source flow/common/scan_stitch.tcl
 fconfigure stdout -buffering line
 
 read_kit_corners {SS FF}
@@ -31,6 +32,20 @@ set clock_buffers [lmap size {12 8} {string cat BUFx$size _ASAP7_75t_ $primary_t
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
   -sink_clustering_enable -balance_levels -repair_clock_nets -no_insertion_delay
 hang_macro_clocks $detached
+
+# chains regrouped by leaf net: in location order 23,516 shift paths missed hold across the tree's skew,
+# more than hold repair could buffer (RSZ-0060)
+set chains [regroup_scan_chains [lrange [trace_scan_chains] 0 3]]
+set traced [lrange [trace_scan_chains] 0 3]
+check_scan_chains $traced
+foreach chain $chains record $traced {
+  if {[dict get $chain flops] ne [dict get $record flops]} {
+    utl::error FLW 44 "[dict get $record scan_out] does not follow its regrouped order"
+  }
+}
+set file [open $results/scan_chains.json w]
+puts -nonewline $file [scan_chains_json $level $traced]
+close $file
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {1000 200}

@@ -364,6 +364,80 @@ proc compare_scan_chains {level file} {
   puts "scan chains: as recorded in $file"
 }
 
+# Once the tree stands, each chain visits its flops leaf net by leaf net, in the order in which the
+# stitched chain first reached each leaf. A hop inside a leaf sees no skew, so hold repair is left
+# with the hops between leaves.
+proc regroup_scan_chains {chains} {
+  set block [ord::get_db_block]
+  set regrouped {}
+  foreach chain $chains {
+    set names [dict get $chain flops]
+    if {![llength $names]} {
+      lappend regrouped $chain
+      continue
+    }
+    set rank [dict create]
+    set groups [dict create]
+    foreach name $names {
+      set flop [$block findInst $name]
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if {![dict exists $rank $leaf]} {
+        dict set rank $leaf [dict size $rank]
+      }
+      dict lappend groups $leaf $flop
+    }
+    set order {}
+    foreach leaf [dict keys $rank] {
+      lappend order {*}[dict get $groups $leaf]
+    }
+
+    # the end may not change to a synchronizer's first stage
+    set last [lindex $order end]
+    if {[end_excluded [$last getName]]} {
+      for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+        if {![end_excluded [[lindex $order $index] getName]]} {
+          lset order end [lindex $order $index]
+          lset order $index $last
+          break
+        }
+      }
+    }
+
+    set first [$block findInst [lindex $names 0]]
+    set net [[$first findITerm SI] getNet]
+    # the buffer pin that the last flop drives, found back from scan_out through its buffers
+    set out_pin "NULL"
+    set path_net [[$block findBTerm [dict get $chain scan_out]] getNet]
+    for {set steps 0} {$steps < 100} {incr steps} {
+      set driver [first_output $path_net]
+      if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set pin [[$driver getInst] findITerm A]
+      set path_net [$pin getNet]
+      set source [first_output $path_net]
+      if {$source ne "NULL" && [[$source getInst] getName] eq [lindex $names end]} {
+        set out_pin $pin
+        break
+      }
+    }
+    if {$out_pin eq "NULL"} {
+      utl::error FLW 43 "[dict get $chain scan_out]: no buffer path back to its last flop"
+    }
+    foreach flop $order {
+      [$flop findITerm SI] disconnect
+    }
+    foreach flop $order {
+      [$flop findITerm SI] connect $net
+      set net [[$flop findITerm QN] getNet]
+    }
+    $out_pin disconnect
+    $out_pin connect $net
+    lappend regrouped [dict replace $chain flops [lmap flop $order {$flop getName}]]
+  }
+  return $regrouped
+}
+
 # with SCAN_CHECK_DB set, the chains of that database against the record SCAN_CHECK_RECORD
 if {[info exists ::env(SCAN_CHECK_DB)]} {
   source flow/common/openroad.tcl
