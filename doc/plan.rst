@@ -430,7 +430,9 @@ Floorplan
 ---------
 
 The outline is 464 x 232 um, about 2:1 with the long side east-west, as a
-first estimate to be derived again from the first synthesis. Two decoder rows
+first estimate to be derived again from the first synthesis. Derived again
+from the routed decoder's abstract (152.766 x 103.950 um) and a spine of
+64 um, it is 469.6 x 272.2 um. Two decoder rows
 of 100 um and a spine of 32 um between them give the height, 100 + 32 + 100 =
 232 um. The width follows from the 2:1 ratio.
 
@@ -594,6 +596,14 @@ M2 left to the cells. The signals use 47% of them, which leaves room for the
 arbiters' own wiring and the supply via stacks. A 16 um spine would need 94%
 of its tracks.
 
+The arbiters came out at about five times their estimate and spill beyond the
+spine into the west column, so the wiring between their parts also runs
+along the spine. At 32 um the first global route of the placed top overflowed
+38,379 times, nearly all where the spine meets the west column and the
+channel between the decoder columns, while M5 and M7 stayed under 8% used.
+The spine is therefore 64 um (2,333 M4 and M6 tracks), and the same global
+route then ended without overflow.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -721,6 +731,12 @@ chains between ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top connects
 them to the block ports. The asynchronous-reset flops of the reset
 synchronizers and the PHY macro are outside the chains.
 
+Chains are at most 1,600 flops. The decoder's four chains hold 1,691 or 1,692
+flops and the top's four about 5,112, so both levels miss this limit with the
+ports that the pin list gives them. Once the clock tree stands, the top's
+chains are regrouped so that each visits its flops leaf net by leaf net, which
+halves the shift paths that miss hold.
+
 Verification
 ------------
 
@@ -802,6 +818,14 @@ own scripts measure the rest.
      - a pattern through every chain
    * - four-state simulation (Icarus)
      - no control output unknown after reset
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 5b6484e, the sources from which both levels were
+taken to GDS. The measured outlines are 469.6 x 272.2 um for the die and
+152.766 x 103.950 um for the decoder. A later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 To be measured
 ~~~~~~~~~~~~~~

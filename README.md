@@ -9,51 +9,77 @@ two arbiters commit the first copy of each sequence number onto a credit link
 to the trigger engine. Configuration and PHY control sit behind an AHB-Lite
 slave. The specification is in doc/, starting at doc/index.rst.
 
-![arb_top after global placement](doc/images/arb_top_place.png)
+![arb_top after placement](doc/images/arb_top_place.png)
 
-The picture is `arb_top` after global placement and design repair: the PHY
-in the south-west corner with its keep-out (red), the four decoders in two
-rows, the spine with the arbiters and their register files between them, the
-lane FIFOs and AHB logic in the west column and the link stages in the east.
-The placed decoder is in doc/images/line_decoder_place.png.
+The picture is the placed `arb_top`: the PHY in the south-west corner with its
+keep-out (red), the four decoders in two rows, the 64 um spine with the
+arbiters and their register files between them, the lane FIFOs by the PHY in
+the west column and the link stages in the east. The placed decoder is in
+doc/images/line_decoder_place.png.
 
 ## Status
 
-Both levels are synthesized, the decoder is placed and meets timing there, and
-the top is floorplanned with its power grid and globally placed. Nothing is
-routed. The design is not signed off.
+The RTL is frozen at commit 5b6484e (the plan, RTL freeze). The decoder is
+routed to GDS and its whole sign-off run ends SIGNOFF OPEN: 25 checks pass, and
+slack and electrical stand in signoff/pending. The top is taken through scan,
+its clock tree, routing and GDS by the same flow; its state is given below.
+Nothing is signed off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| decoder setup at placement, SS, 5% OCV | WNS at least -0.047 ns | +0.011 ns, TNS 0 | `make place-line_decoder` (runs/decoder_timing.rst) |
-| decoder utilization | 53% | 53%, core 151.5 x 101.5 um | `make check-line_decoder` |
-| decoder cells | planned 26,000, ceiling 52,000 | 35,989 | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 84,383, missed | `make synth-arb_top` (runs/top_place.rst) |
-| top setup at placement | WNS at least -0.047 ns | -3.579 ns after design repair, missed | runs/top_place.rst |
-| SLVT share | at most 35% | decoder 13.1% | `make synth-line_decoder` |
+| decoder sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 of 27 judged checks pass | `make signoff-line_decoder` (runs/03_decoder_route.rst, runs/signoff.csv) |
+| decoder setup, routed, SS | 0 | -13 ps on 21 endpoints | decoder sign-off run |
+| decoder shift hold, routed | 0 | -37 ps on 9 endpoints (`scan_en` to `SE`) | decoder sign-off run |
+| decoder slew | 0.32 ns | 0.328 ns on 20 pins at FF | decoder sign-off run |
+| decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% | decoder sign-off run |
+| decoder utilization, routed | 53% +- 3 | 62.1%, missed | decoder sign-off run, `make check-utilization` |
+| decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
+| top cells of its own | planned 16,500, ceiling 33,000 | 85,206 synthesized, missed | `make synth-arb_top` |
+| top setup | WNS at least -0.047 ns | -2.23 ns placed, -2.64 ns at global route, missed | runs/06_top_pass.rst |
+| top global-route overflow | 0 | 0 with the 64 um spine (38,379 with 32 um) | runs/06_top_pass.rst |
+| scan chains | at most 1,600 flops | decoder 1,692, top 5,113, missed | scan stages, `make check-scan-line_decoder` |
+| SLVT share | at most 35% | decoder 10.1%, top 10.5% synthesized | `make check-slvt-line_decoder check-slvt-arb_top` |
 | static IR at the PHY supply pins, 50 mA, bare grid | at most 2% (12.6 mV) | VDD 9.61 mV, VSS 10.70 mV | `make ir-phy` (runs/top_pdn_phy_ir.rst) |
-| PHY clock-to-out in its views | 40 to 180 ps | 40 (FF) to 180 (SS) ps | `python3 scripts/check_phy_views.py` |
-| latency, first copy | at most 17 cycles | 13 | `make latency` (runs/latency_probe.rst) |
-| latency, first held record after its filler | at most 17 cycles | 17 | `make latency` (runs/latency_probe.rst) |
+| channels between partitions | at most 12 um | 11.826 um | `make check-channels` (runs/04_project_checks.rst) |
+| PHY clock-to-out in its views | 40 to 180 ps | 40 (FF) to 180 (SS) ps | `make check-phy-views` |
+| latency, first copy | at most 17 cycles | 13 | `make check-latency` |
+| latency, first held record after its filler | at most 17 cycles | 17 | `make check-latency` |
+| no unknown control output after reset | 0 | 0 of 18,992 edges | `make check-xprop` |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
-| testbench | every run passes | 8 of 8 | `signoff run signoff/arb_top.toml --only design,bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | top 21 of 30 and 12 of 20, decoder 25 of 30 (open) | `signoff run ... --only mutants` |
-| record link and AHB port budgets | 376 ps, 900 ps | written in the constraints, timed only at placement | constraints/arb_top.sdc |
+| testbench | every run passes | 11 of 11 | `signoff run signoff/arb_top.toml --only bench` |
+| coverage | 90% of lines and branches | top 96.8% and 95.7%, decoder 99.8% and 99.4% | `--only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, decoder 29 of 30 | `--only mutants` |
 
-Figures from placement rest on the typical-only SRAM views and are
-estimates. Misses stand in signoff/pending.
+Figures rest on the typical-only SRAM views and are estimates. Misses stand
+in signoff/pending.
 
 ## Open items
 
-The arbiter queues whole 256-bit records at its inputs and in its drained
-queue, which makes the top about 20,000 flops and 5 times its planned size.
-With that logic the top's placement misses timing by 3.6 ns before timing
-repair, which did not finish in 12 minutes, and six port buffers still fail
-legalization. Keeping only record headers in the arbiter, with the data left
-in the decoders' pending buffers, changes the plan and is the next step.
-
-Mutant survivors at both levels need better bench cases. The held-run latency
-meets 17 cycles with no margin.
+- The top misses its clock by more than 2 ns. The arbiters hold 256-bit
+  records in flops (about 6,300 flops each), which makes the top five times
+  its estimate and spreads each arbiter far beyond its spine section. The
+  worst paths run from the arbiter's decision (`replay`) through the select
+  stage into the enables of the 256-bit operation registers. The decision was
+  restructured without a stage (runs/05_decision_depth.rst); its equivalence
+  proof did not finish and stays open. Next steps are to derive `replay` from
+  the branch conditions alone and to keep only record headers in the arbiter.
+- Shift-path hold at the top: the chains are regrouped by clock leaf after the
+  tree, which halved the failing shift paths, but hold repair still leaves
+  misses on paths into clock-gated leaves.
+- A 65,536-byte frame is reported not ok, because the parser's 16-bit frame
+  length wraps. The specification sets no frame size limit. The case is kept
+  in tests/known_misses.txt and `make check-known-misses` requires it to go
+  on failing until it is fixed.
+- Weaknesses not covered by a failing test: a frame with no records reports
+  the previous frame's first number at the decoder's own ports (found by
+  reading the RTL); runts of 41 to 48 bytes are reported not ok where the
+  reference model counts a header error; arbitration cases 14 and 21 have no
+  directed bench case.
+- Mutant survivors under the bars: report ordering (top 5), the
+  configuration request handshake (top 13), queue reset (top 21), context
+  write-back (top 97) and the aligner's template lookup (decoder 6).
+- The held-run latency meets 17 cycles with no margin.
+- The platform has no fakeram layout, so the SRAMs are empty cells in the GDS.
 
 ## Building and testing
 
@@ -67,11 +93,15 @@ The test command, which CI runs:
     make test
 
 It runs the reference-model tests, the PHY view check, `signoff lock`,
-`signoff run --only lock,design,bench,mutants` at both levels, the decoder flow
-through placement with its floorplan check, and `signoff run --early` on the
-placed decoder and on the synthesized top.
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+decoder flow through placement with its floorplan check, `signoff run --early`
+on the placed decoder and on the synthesized top, every project check's bad
+input (`make check-bad-cases`) and the listed misses (`make check-known-misses`).
 
-Other targets: `make model` (Murphi models), `make latency`, `make trial-synth`,
-`make place-line_decoder`, `make ir-phy`, `make place-arb_top`.
+`make signoff` rebuilds both levels to GDS, runs `signoff run --record` on
+each, flat timing at SS and FF, and the project checks (`make signoff-checks`,
+flow/checks.mk). Other targets: `make model` (Murphi models), `make latency`,
+`make trial-synth`, `make route-line_decoder`, `make route-arb_top`,
+`make ir-phy`.
 
 build/ is a link to a folder outside the repository and starts empty in CI.
