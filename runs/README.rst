@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow, decoder rows first. Timing is at SS with 5% derates (10% on
 the SRAM arcs), ideal clocks and placement parasitics, so hold is not yet
 meaningful. Every figure rests on the typical-only SRAM views and is an estimate.
-Overflow is from ``global_route -allow_congestion`` on the placed database. No
-run has been routed in detail yet, so there is no DRC count.
+Overflow is from ``global_route`` on the placed or clock-tree database. DRC
+counts are the detailed router's. From the clock tree on, timing is with
+propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +111,57 @@ run has been routed in detail yet, so there is no DRC count.
      - none
      - 90,169 cells, 12,668 um2, 45%
      - top_place.rst
+
+   * - 6
+     - decoder scan to GDS, then ``signoff run signoff/line_decoder.toml --record``
+     - GDS, whole sign-off (OPEN)
+     - -0.013
+     - -0.065
+     - -0.037 (shift, SS)
+     - 0
+     - 0
+     - 45,059 cells, 62%
+     - 03_decoder_route.rst
+   * - 7
+     - decoder outline at 45%, clock tree
+     - clock tree stopped (``RSZ-0060``)
+     - not recorded
+     - not recorded
+     - -0.012
+     - not routed
+     - none
+     - 7,668 hold buffers
+     - 03_decoder_route.rst
+   * - top 5
+     - 32 um spine, bounded global route of the placement
+     - placement
+     - -2.300
+     - -10,049
+     - +0.035
+     - 38,379
+     - none
+     - 92,894 cells, 12,812 um2
+     - 06_top_pass.rst
+   * - top 6
+     - 64 um spine, frozen RTL, routed decoder views
+     - global route
+     - -2.645
+     - -8,631
+     - -0.141
+     - 0
+     - not routed
+     - 110,967 cells, 16,390 um2 after the tree
+     - 06_top_pass.rst
+   * - top 7
+     - chains in location order, clock tree
+     - hold repair stopped (``RSZ-0060``)
+     - -2.172
+     - -7,097
+     - -0.167
+     - not routed
+     - none
+     - 23,516 shift paths missing hold
+     - 06_top_pass.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.
