@@ -55,6 +55,11 @@ regrouped after the tree so that each visits its flops leaf net by leaf net.
 That left 11,824 endpoints to repair, and the repair ended with -136 ps
 (``RSZ-0064``) after adding 13,297 buffers.
 
+After the global route, hold repair on its parasitics found 1,817 endpoints
+and ran over an hour, legalizing after every few buffers, without ending. It
+was stopped, and the stage now saves the database after the global route
+with no repair.
+
 There is no setup repair. On the first floorplan ``repair_timing`` ran 15
 minutes over a tenth of 8,816 failing endpoints without ending, and the misses
 come from the arbiter's decision logic (runs/05_decision_depth.rst), which

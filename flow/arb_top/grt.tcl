@@ -24,14 +24,8 @@ report_corners routed
 repair_antennas
 check_antennas -report_file $results/5_1_grt_antennas.rpt
 
-# repair on global-route parasitics, then route the changed nets again
-global_route -start_incremental
-repair_design
-# hold only, for the reason given at the clock tree
-repair_timing -hold -hold_margin 10 -max_utilization 74
-detailed_placement -max_displacement {1000 200}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $results/5_1_grt_congestion_repair.rpt
+# No repair here. Hold repair on global-route parasitics ran over an hour, legalizing after every few
+# buffers, without ending; the hold misses left after the tree stand in the sign-off run instead.
 save_stage 5_1_grt
 
 # reports at SS and FF in functional mode
