@@ -144,7 +144,26 @@ Results
      -
      -
 
+Detailed routing
+----------------
+
+Detailed routing ran at twelve threads from the global route. Its first round
+took 28 minutes and ended with 25,293 violations (29.6 GB at its peak), and
+the router then stopped in post-processing::
+
+   Completing 100% with 25293 violations.
+   [INFO DRT-0180] Post processing.
+   [ERROR DRT-0206] checkConnectivity error.
+
+Its pin access had warned on 679 top-level ports, every one placed by the
+floorplan's pin spreader (``DRT-0422 No routing tracks pass through the center
+of Term``). The spreader put pin centers on multiples of 48 nm, while the M4
+and M5 tracks lie at 12 nm plus multiples of 48 nm, so every bus, link and test
+pin sat a quarter pitch off its track (``ahb_haddr[0]`` centered at x 4.272 um,
+the nearest M5 track at 4.284 um). The spreader now takes the offset and pitch
+from the layer's track grid. The top was not routed again in this record.
+
 The worst setup paths start in the arbiter's decision and end at the enables
 of the 256-bit operation and park registers, behind buffer trees that span the
-spine. Not done in this record: detailed routing, the final database, the GDS
-and the top's sign-off run, which follow in the runs table as they end.
+spine. Not done in this record: a clean detailed route, the final database, the GDS,
+flat timing and the top's sign-off run.

@@ -152,6 +152,16 @@ propagated clocks.
      - not routed
      - 110,967 cells, 16,390 um2 after the tree
      - 06_top_pass.rst
+   * - top 8
+     - detailed route of top 6
+     - stopped after the first round (``DRT-0206``), 679 pins off their tracks
+     - -2.645 (global route)
+     - -8,631
+     - -0.141
+     - 0
+     - 25,293 after round 1
+     - 110,967 cells
+     - 06_top_pass.rst
    * - top 7
      - chains in location order, clock tree
      - hold repair stopped (``RSZ-0060``)

@@ -246,9 +246,13 @@ proc ports_matching {patterns} {
 }
 proc spread_pins {names layer side from to} {
   global die_width die_height
-  set pitch [expr {$layer eq "M4" ? 0.048 : 0.048}]
+  # pin centers on the layer's tracks, or the router finds no access to them (DRT-0422, then DRT-0206)
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [expr {$side eq "north" ? [$grid getGridX] : [$grid getGridY]}]
+  set offset [ord::dbu_to_microns [lindex $tracks 0]]
+  set pitch [ord::dbu_to_microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
   set step [expr {floor(($to - $from) / [llength $names] / $pitch) * $pitch}]
-  set position [expr {round(($from + $step / 2) / $pitch) * $pitch}]
+  set position [expr {round(($from + $step / 2 - $offset) / $pitch) * $pitch + $offset}]
   foreach name $names {
     switch $side {
       north { place_pin -pin_name $name -layer $layer -location [list $position $die_height] -pin_size {0.024 0.192} }
