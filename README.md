@@ -21,8 +21,11 @@ doc/images/line_decoder_place.png.
 
 The RTL is frozen at commit 5b6484e (the plan, RTL freeze). The decoder is
 routed to GDS and its whole sign-off run ends SIGNOFF OPEN: 25 checks pass, and
-slack and electrical stand in signoff/pending. The top is taken through scan,
-its clock tree, routing and GDS by the same flow; its state is given below.
+slack and electrical stand in signoff/pending. The top has been through scan,
+its clock tree and global routing without overflow. Its first detailed route
+stopped after one round (25,293 violations, `DRT-0206`), because the floorplan
+had put 679 ports a quarter pitch off their tracks; that is mended in the
+floorplan but not yet routed, so the top has no GDS and no whole sign-off run.
 Nothing is signed off.
 
 | target (specification) | limit | measured | run |
@@ -37,6 +40,7 @@ Nothing is signed off.
 | top cells of its own | planned 16,500, ceiling 33,000 | 85,206 synthesized, missed | `make synth-arb_top` |
 | top setup | WNS at least -0.047 ns | -2.23 ns placed, -2.64 ns at global route, missed | runs/06_top_pass.rst |
 | top global-route overflow | 0 | 0 with the 64 um spine (38,379 with 32 um) | runs/06_top_pass.rst |
+| top detailed route | 0 violations | stopped after round 1 with 25,293 (pins off track) | runs/06_top_pass.rst |
 | scan chains | at most 1,600 flops | decoder 1,692, top 5,113, missed | scan stages, `make check-scan-line_decoder` |
 | SLVT share | at most 35% | decoder 10.1%, top 10.5% synthesized | `make check-slvt-line_decoder check-slvt-arb_top` |
 | static IR at the PHY supply pins, 50 mA, bare grid | at most 2% (12.6 mV) | VDD 9.61 mV, VSS 10.70 mV | `make ir-phy` (runs/top_pdn_phy_ir.rst) |
