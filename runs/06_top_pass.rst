@@ -161,7 +161,14 @@ of Term``). The spreader put pin centers on multiples of 48 nm, while the M4
 and M5 tracks lie at 12 nm plus multiples of 48 nm, so every bus, link and test
 pin sat a quarter pitch off its track (``ahb_haddr[0]`` centered at x 4.272 um,
 the nearest M5 track at 4.284 um). The spreader now takes the offset and pitch
-from the layer's track grid. The top was not routed again in this record.
+from the layer's track grid.
+
+With the pins on their tracks the top was taken again from the floorplan
+through the global route: WNS -2.366 ns after placement, -2.405 ns and hold
+-0.142 ns after the tree and its hold repair, no global-route overflow, and
+-2.912 ns SS, -1.598 ns FF at the global route. The detailed router's pin
+access then gave no ``DRT-0422`` warning. That detailed route was still in its
+first round when this record was written.
 
 The worst setup paths start in the arbiter's decision and end at the enables
 of the 256-bit operation and park registers, behind buffer trees that span the

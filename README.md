@@ -24,8 +24,9 @@ routed to GDS and its whole sign-off run ends SIGNOFF OPEN: 25 checks pass, and
 slack and electrical stand in signoff/pending. The top has been through scan,
 its clock tree and global routing without overflow. Its first detailed route
 stopped after one round (25,293 violations, `DRT-0206`), because the floorplan
-had put 679 ports a quarter pitch off their tracks; that is mended in the
-floorplan but not yet routed, so the top has no GDS and no whole sign-off run.
+had put 679 ports a quarter pitch off their tracks; with them mended, the
+router's pin access is clean, but that route had not ended, so the top has no
+GDS and no whole sign-off run.
 Nothing is signed off.
 
 | target (specification) | limit | measured | run |
