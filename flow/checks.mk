@@ -21,7 +21,7 @@ DECODER_INSERTION ?= $(LD)/clock_insertion.json
 
 SIGNOFF_CHECKS := check-latency check-scan-line_decoder check-scan-arb_top check-xprop check-slvt-line_decoder \
   check-slvt-arb_top check-utilization check-channels check-keepout-routed check-phy-ir check-phy-views check-clock-trees \
-  check-known-misses
+  check-known-misses check-decide-cosim
 
 .PHONY: signoff-checks check-bad-cases $(SIGNOFF_CHECKS)
 
@@ -137,7 +137,7 @@ define accept
 	@echo "$(1): control passed, $$(grep 'PASS' $(OUT)/cases/$(1).log | tail -1)"
 endef
 
-check-bad-cases:
+check-bad-cases: check-decide-cosim-bad
 	$(call reject,latency_held_run_over,$(PYTHON) tests/latency/check_latency.py tests/cases/latency_held_run_over.log)
 	$(call accept,scan_case,$(PYTHON) scripts/scan_shift.py --netlist tests/scan/scan_case.v \
 	  --chains tests/scan/scan_case_chains.json --out $(OUT)/cases/scan_case)
@@ -166,3 +166,16 @@ check-bad-cases:
 	$(call reject,known_misses_passing,KNOWN_MISSES_OUT=$(OUT)/cases/known_misses \
 	  KNOWN_MISSES_LIST=tests/cases/known_misses_passing.txt THREADS=$(CHECK_THREADS) scripts/known_misses.sh)
 	@echo "PASS check-bad-cases: every bad input rejected, every control passed"
+
+# the arbiter decision unit against its sources before the restructure, by random co-simulation
+.PHONY: check-decide-cosim check-decide-cosim-bad
+
+check-decide-cosim:
+	$(call timed,COSIM_OUT=$(OUT)/decide_cosim THREADS=$(CHECK_THREADS) tests/equivalence/decide_cosim/run_cosim.sh)
+
+# the mutant must be rejected by an output mismatch, not by a build that failed
+check-decide-cosim-bad:
+	$(call reject,decide_cosim_borrow,COSIM_OUT=$(OUT)/cases/decide_cosim_borrow THREADS=$(CHECK_THREADS) \
+	  tests/equivalence/decide_cosim/run_cosim.sh --mutant tests/cases/decide_cosim_borrow.sed)
+	@grep -q '^FAIL decide-cosim: outputs differ' $(OUT)/cases/decide_cosim_borrow.log || \
+	  { echo "FAIL check-decide-cosim-bad: decide_cosim_borrow was rejected without an output mismatch"; exit 1; }

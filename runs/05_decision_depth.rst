@@ -126,9 +126,12 @@ ran for 31 minutes on the unit alone without a result, and a second run on the
 final sources timed out after its 20-minute limit, still in ``equiv_induct``
 (6.6 GB). On the whole arbiter the induction used 22 GB before it was stopped,
 and ``equiv_simple`` took several seconds for each register bit. The proof has
-not been shown to fail on a wrong copy either. The bench and the latency probe are the only checks of the new unit. It was
-taken into the RTL anyway, because the top misses its clock by far more than
-the risk of an unproven restructure is worth, and the proof stays open.
+not been shown to fail on a wrong copy either. The unit was taken into the
+RTL anyway, because the top misses its clock by far more than the risk of an
+unproven restructure is worth, and the proof stays open. Besides the bench and
+the latency probe, the new unit is checked by a random co-simulation against
+the previous sources (below). That is a simulation and not a proof, so a
+difference in a state that its inputs never reach would not be seen.
 
 Four-state simulation
 ---------------------
@@ -142,3 +145,122 @@ in an ``always_comb`` block, and the bit selects on ``issued``, ``held_a`` and
 control outputs, the bench (``signoff run signoff/arb_top.toml --only bench``)
 passes 15 of 15 items in 44 s, and the latency probe still gives 13 and 17
 cycles.
+
+Co-simulation against the previous sources
+-------------------------------------------
+
+``make check-decide-cosim`` builds the restructured ``line_arbiter_decide``
+and the version before the restructure side by side in Verilator, single
+threaded. The previous sources are read from git at ``5b6484e^`` and renamed
+``line_arbiter_decide_previous`` at run time. Each unit has its own
+``fakeregfile_64x64`` model, written by its own write port, so read data
+returns one cycle after the read and a read of the word being written returns
+the old word. The harness and the C++ driver are in
+``tests/equivalence/decide_cosim``.
+
+Both units get the same inputs in every cycle from a fixed seed (1), shaped as
+the arbiter's queues give them:
+
+* Each line sends frames of 1 to 20 consecutive numbers of one channel, each
+  frame followed by its report. A live record or a report is held until it is
+  taken, and a report is offered only once the records ahead of it are taken.
+* Both lines follow one feed per channel at their own rates, with losses of
+  1 to 4 numbers, of 5 to 304 numbers and of a random distance. Some frames
+  start at an offset from E instead (0 to 6, -1, -2, -4, -5, -200, 254 to
+  258, 300, 511, 512, 1000, 2^31 - 1 to 2^31 + 1, -256, 5 to 304 or random).
+  Feeds start at random numbers, just below a multiple of 256, below 2^32
+  or below 2^31.
+* Half of the failed frames have their header number moved by 1 to 8 or to a
+  random number.
+* Drained records are the records that the previous unit's hold verdicts put
+  into a model of each decoder's window. They return seven cycles after their
+  run, one per cycle. A few drained records of numbers near E are added.
+* Notices are sent five cycles ahead of their records, and a few carry E or
+  a number just after it without a record.
+* The credit rate, ``line_up``, ``channel_wait`` (0 to 5,000), the channels in
+  use (1 to 64, now and then one that a single line carries) and the line
+  rates change every 500 to 20,500 cycles. Resets occur at random, each
+  followed by a new sweep.
+
+Every output is compared in every cycle, reset and sweep included, and
+``run_mask`` only while ``run_valid`` is high, as in the harness of the proof.
+The check fails on the first difference, on a build error, when fewer cycles
+are compared than asked for, when a branch of the table below is never taken,
+or when the takes and verdicts of the previous unit stop matching the driver's
+model of the queues and windows.
+
+Results of ``make check-decide-cosim CHECK_THREADS=2``: 10,000,000 cycles with
+every output equal, 19 resets, 17 s to build and 24 s to simulate. The counts
+are taken on the previous unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - cycles taken
+     - of them with a drain run
+   * - equal to E, live or drained
+     - 796,724
+     - 5,975
+   * - gap declared by a record
+     - 190,284
+     - 9,415
+   * - gap of 256 or more
+     - 26,269
+     -
+   * - held
+     - 67,637
+     - 138
+   * - notice
+     - 2,096
+     - 2,096
+   * - drained record ahead of E
+     - 46,769
+     -
+   * - failed frame
+     - 185,308
+     - 740
+   * - scan gap
+     - 49,003
+     - 13,246
+   * - first copy
+     - 1,396
+     -
+   * - squash
+     - 3,317,038
+     -
+   * - replacement
+     - 4,414
+     -
+   * - overload
+     - 70,252
+     -
+   * - withdraw
+     - 33,218
+     -
+   * - park
+     - 3,899
+     -
+
+Seeds 2, 3 and 4 (``--seed`` of the driver) also gave 10,000,000 equal
+cycles each.
+
+The bad case ``tests/cases/decide_cosim_borrow.sed`` is applied to a copy of
+the restructured unit by ``make check-decide-cosim-bad``. It turns the borrow
+of the low byte (``op_seq[7:0] < current.expected[7:0]``) into ``<=``, so a
+record exactly 256 beyond E counts as a short offset and its gap keeps marks
+that it must clear. The check stops at cycle 19,176 on ``state_write_data``
+and ``run_base``, and the target passes only on such a mismatch. Of eleven
+one-line edits of the restructured logic that were tried, seven were found,
+the last at cycle 251,231 (the run of a notice). The four that passed are
+equivalent to the original. Two change which of two equal limits is picked,
+one which of the record and an equal held offset is taken as nearest, and one
+drops the wide flag from the marks, which are all zero whenever the gap is wide.
+
+The check has these limits. A hold that extends a run in flight was reached in
+only 138 cycles. Drained records return at a fixed time, not at the time that
+``line_arbiter_commands`` and the decoders give. Registers without reset start
+at zero in both units, so unknown values are left to the four-state check.
+The inputs follow the previous unit, so the check finds differences between
+the two versions and not errors that both share. It runs on its own, outside
+``make signoff-checks`` and ``make check-bad-cases``.

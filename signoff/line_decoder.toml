@@ -1,10 +1,14 @@
 include = "signoff/line_decoder.limits.toml"
 design = "designs/line_decoder.json"
 
+# the flow's results; an ECO trial points this at its own folder
+[vars]
+results = "build/line_decoder"
+
 [files]
-synth = "build/line_decoder/synth.v"
-odb = "build/line_decoder/final.odb"
-gds = "build/line_decoder/final.gds"
+synth = "$results/synth.v"
+odb = "$results/final.odb"
+gds = "$results/final.gds"
 
 # modes
 [[mode]]

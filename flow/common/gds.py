@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--macros", default="", help="macro masters, their LEF read from the platform")
+    parser.add_argument("--lefs", default="", help="LEF files of macros outside the platform, such as hardened blocks")
     parser.add_argument("--layouts", default="", help="GDS files of macros, beside the platform's cells")
     parser.add_argument("--allow-empty", default="fakeram.*",
                         help="cells that have no layout, kept as empty black boxes")
@@ -31,8 +32,9 @@ def main():
 
     lefs, layouts = platform_files()
     lefs += [os.path.join(PLATFORM, "lef", f"{macro}.lef") for macro in args.macros.split()]
-    layouts += args.layouts.split()
-    for path in lefs + layouts + [args.def_file]:
+    lefs += [os.path.abspath(path) for path in args.lefs.split()]
+    blocks = args.layouts.split()
+    for path in lefs + layouts + blocks + [args.def_file]:
         if not os.path.isfile(path):
             print(f"ERROR missing {path}")
             return 1
@@ -58,6 +60,17 @@ def main():
     for path in layouts:
         print(f"reading {path}")
         layout.read(path)
+
+    # a hardened block's GDS holds the platform's cells again: those already read are kept, and only the
+    # block's own cells, still empty from the LEF view, are taken from it
+    for path in blocks:
+        print(f"reading {path}")
+        for cell in layout.each_cell():
+            if cell.cell_index() != top.cell_index() and cell.is_empty():
+                cell.ghost_cell = True
+        block_options = db.LoadLayoutOptions()
+        block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+        layout.read(path, block_options)
 
     streamed = db.Layout()
     streamed.dbu = layout.dbu
