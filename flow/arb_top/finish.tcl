@@ -3,6 +3,7 @@ source flow/arb_top/views.tcl
 fconfigure stdout -buffering line
 source flow/common/extract.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/clock_tree.tcl
 
 read_kit_corners {SS FF}
 read_top_views_corners {SS FF}
@@ -10,8 +11,14 @@ read_db $results/5_2_route.odb
 set_corner_slow
 set block [ord::get_db_block]
 
-# every gap in the rows filled, with plain fillers only, since decaps can break spacing to routed wires
-set fillers [lmap name {FILLER FILLERxp5} {string cat $name _ASAP7_75t_ $primary_tag}]
+# every gap in the rows filled, with plain fillers only, since decaps can break spacing to routed wires.
+# The placer wants fillers of each flavor, to match the implant of the cells beside a gap.
+set fillers {}
+foreach vt $vt_flavors {
+  foreach name {FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_[vt_tag $vt]
+  }
+}
 filler_placement $fillers
 check_placement -verbose
 
