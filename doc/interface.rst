@@ -52,7 +52,9 @@ side is timed against the clock in the table.
      - in
      -
      - ``clk_ahb``
-     - AHB-Lite slave inputs
+     - AHB-Lite slave inputs. Only ``ahb_haddr[15:0]`` and ``ahb_htrans[1]``
+       are decoded. Burst, protection and the sequential flag are ignored,
+       and every transfer is taken singly.
    * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
      - out
      -

@@ -83,6 +83,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched during layout, so the netlist shifts only with scan_en high"
 
+# ports that the design leaves unread or constant
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+  "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
+  "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave decodes a 64 KB window, and the bus decoder selects it by ahb_hsel from the upper address bits"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]",
+  "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "every transfer is taken singly whatever its burst, protection or sequential flag; a transfer is NONSEQ or SEQ, both of which have htrans[1] high"
+
+[[allow]]
+what = "constant_output"
+names = ["rec0_data[255]", "rec1_data[255]"]
+reason = "bit 255 is the top bit of the record kind, and the kinds run from 1 to 4"
+
 # crossings
 [[crossing]]
 scheme = "reset"
@@ -105,8 +124,15 @@ reason = "test_mode bypasses the reset synchronizers and the tester drives the r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["lock"]
+from = ["u_phy.lock"]
 reason = "phy lane lock is asynchronous to every clock and passes sync_bit in clk_core and clk_ahb"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lane_fifo*.storage*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a chain ends on a lane fifo word, and scan_out is read only in shift mode, where every flop is on the shift clock"
 
 # synthesis names the lane fifo pointer registers after the sync_bit input net they drive
 [[crossing]]

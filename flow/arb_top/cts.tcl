@@ -16,6 +16,8 @@ unset_dont_use [get_lib_cells */SDFH*]
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+set fanout_before [functional_fanout]
+
 # register files off the tree until it stands; the decoders stay on it as macro sinks
 set detached {}
 foreach iterm [macro_clock_iterms] {
@@ -64,6 +66,12 @@ repair_timing -hold -hold_margin 10 -max_utilization 72
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 stage_report hold_repair
+
+# the chains moved and buffers were added, but every flop must still reach the same functional loads
+set changed [compare_functional_fanout $fanout_before [functional_fanout]]
+if {[llength $changed]} {
+  utl::error FLW 45 "[llength $changed] flops reach other functional loads than before the tree: [lrange $changed 0 4]"
+}
 save_stage 4_2_cts
 
 # reports at SS and FF in functional mode

@@ -405,8 +405,11 @@ proc regroup_scan_chains {chains} {
 
     set first [$block findInst [lindex $names 0]]
     set net [[$first findITerm SI] getNet]
-    # the buffer pin that the last flop drives, found back from scan_out through its buffers
+    # The path from the last flop to scan_out is followed back through its buffers. A repair buffer on the
+    # flop's output can also drive functional loads, so the path is cut at the first net that has other
+    # loads, never behind it: moving such a buffer would hand the functional loads to the new last flop.
     set out_pin "NULL"
+    set cut_pin "NULL"
     set path_net [[$block findBTerm [dict get $chain scan_out]] getNet]
     for {set steps 0} {$steps < 100} {incr steps} {
       set driver [first_output $path_net]
@@ -415,9 +418,12 @@ proc regroup_scan_chains {chains} {
       }
       set pin [[$driver getInst] findITerm A]
       set path_net [$pin getNet]
+      if {$cut_pin eq "NULL" && [llength [$path_net getITerms]] > 2} {
+        set cut_pin $pin
+      }
       set source [first_output $path_net]
       if {$source ne "NULL" && [[$source getInst] getName] eq [lindex $names end]} {
-        set out_pin $pin
+        set out_pin [expr {$cut_pin eq "NULL" ? $pin : $cut_pin}]
         break
       }
     }
@@ -444,4 +450,53 @@ if {[info exists ::env(SCAN_CHECK_DB)]} {
   read_kit
   read_db $::env(SCAN_CHECK_DB)
   compare_scan_chains $::env(LEVEL) $::env(SCAN_CHECK_RECORD)
+}
+
+# the loads that each flop's output reaches through buffers, scan inputs and ports aside, so that a stage
+# that moves chains or adds buffers can show it left every functional connection as it was
+proc functional_fanout {} {
+  set fanout {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set nets [list [$output getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+          set next [[$load findITerm Y] getNet]
+          if {$next ne "NULL"} {
+            lappend nets $next
+          }
+        } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+          lappend loads "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    dict set fanout [$inst getName] [lsort $loads]
+  }
+  return $fanout
+}
+
+proc compare_functional_fanout {before after} {
+  set changed {}
+  dict for {name loads} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $loads} {
+      lappend changed $name
+    }
+  }
+  return $changed
 }
