@@ -12,6 +12,7 @@ SLVT_AT_NETLIST ?= $(AT)/final.v
 UTILIZATION_DB ?= $(LD)/final.odb
 CHANNELS_DB ?= $(AT)/final.odb
 KEEPOUT_DB ?= $(AT)/final.odb
+PHY_PINS_DEF ?= $(AT)/final.def
 PHY_IR_REPORT ?= $(AT)/ir_phy.rpt
 CLOCK_LD_DB ?= $(LD)/final.odb
 CLOCK_LD_SPEF ?= $(wildcard $(LD)/final.spef)
@@ -21,7 +22,7 @@ DECODER_INSERTION ?= $(LD)/clock_insertion.json
 
 SIGNOFF_CHECKS := check-latency check-scan-line_decoder check-scan-arb_top check-xprop check-slvt-line_decoder \
   check-slvt-arb_top check-utilization check-channels check-keepout-routed check-phy-ir check-phy-views check-clock-trees \
-  check-known-misses check-decide-cosim
+  check-known-misses check-decide-cosim check-phy-pins
 
 .PHONY: signoff-checks check-bad-cases $(SIGNOFF_CHECKS)
 
@@ -100,6 +101,11 @@ check-phy-ir:
 	$(call need,$(PHY_IR_REPORT))
 	$(call timed,$(PYTHON) scripts/check_phy_ir.py $(PHY_IR_REPORT))
 
+# the serial inputs join the phy by pin overlap with no wire, which extraction cannot show
+check-phy-pins:
+	$(call need,$(PHY_PINS_DEF) $(PHY_VIEWS)/rx_phy.lef)
+	$(call timed,$(PYTHON) scripts/check_phy_pins.py $(PHY_PINS_DEF) --lef $(PHY_VIEWS)/rx_phy.lef)
+
 check-phy-views:
 	$(call need,views/rx_phy.lef)
 	$(call timed,$(PYTHON) scripts/check_phy_views.py)
@@ -160,6 +166,8 @@ check-bad-cases: check-decide-cosim-bad
 	$(call reject,keepout_routed_wire,$(PYTHON) scripts/check_keepout.py flow/arb_top/targets.json \
 	  tests/cases/keepout_routed_wire.rpt)
 	$(call reject,phy_ir_over_limit,$(PYTHON) scripts/check_phy_ir.py tests/cases/phy_ir_over_limit.rpt)
+	$(call reject,phy_pins_port_moved,$(PYTHON) scripts/check_phy_pins.py tests/cases/phy_pins_port_moved.def \
+	  --lef views/rx_phy.lef)
 	$(call reject,phy_views_ss_200ps,$(PYTHON) scripts/check_phy_views.py --lib ss=tests/cases/rx_phy_ss_200ps.lib)
 	$(call reject,clock_tree_decoder_unclocked,$(PYTHON) scripts/check_clock_tree.py \
 	  tests/cases/clock_tree_decoder_unclocked.rpt)

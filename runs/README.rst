@@ -172,6 +172,46 @@ propagated clocks.
      - none
      - 23,516 shift paths missing hold
      - 06_top_pass.rst
+   * - top 9
+     - top from the floorplan with pins on their tracks, detailed route, finish
+     - final database and GDS, 0 router violations after 8 rounds
+     - -3.101 (SS, extracted)
+     - -9,326
+     - -0.146
+     - 0
+     - 0
+     - 111,065 cells before fill
+     - 08_top_route.rst
+   * - top 10
+     - ``signoff run signoff/arb_top.toml --record`` on top 9
+     - SIGNOFF FAIL, 16 checks pass
+     - -3.101
+     - -9,311
+     - -0.146 (func), -0.292 (shift)
+     - 0
+     - clean (drc, lvs, routing)
+     - 16,180 um2
+     - 08_top_route.rst
+   * - top 11
+     - clock tree stage again with the mended chain regrouping
+     - passes the functional fanout guard, not routed
+     - -2.405
+     - -7,071
+     - -0.142
+     - not routed
+     - none
+     - 111,065 cells
+     - 08_top_route.rst
+   * - 8
+     - decoder ECO on the routed decoder
+     - repair clears setup, hold and slew on the flow's timing, route not ended
+     - +0.001 (repair step)
+     - 0
+     - +0.009
+     - not measured
+     - not routed
+     - 8 buffers added
+     - 07_decoder_eco.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

@@ -107,6 +107,10 @@ def flavor_models(out, flavors):
                 # the kit guards its primitives with defines, so each copy may repeat them
                 if flavor != "R":
                     text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", text)
+                # Without delays a flop whose clock comes a few buffers or a clock mux later takes its
+                # neighbour's new value in the same edge, and the chain looks shorter. Flop and latch
+                # outputs therefore change 10 ps after their edge.
+                text = re.sub(r"\bbuf \((QN?), (int_fwire_IQN?)\);", r"buf #0.01 (\1, \2);", text)
                 file.write(text + "\n")
         files.append(path)
     return files

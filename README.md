@@ -9,42 +9,48 @@ two arbiters commit the first copy of each sequence number onto a credit link
 to the trigger engine. Configuration and PHY control sit behind an AHB-Lite
 slave. The specification is in doc/, starting at doc/index.rst.
 
-![arb_top after placement](doc/images/arb_top_place.png)
+![arb_top after routing](doc/images/arb_top_route.png)
 
-The picture is the placed `arb_top`: the PHY in the south-west corner with its
-keep-out (red), the four decoders in two rows, the 64 um spine with the
-arbiters and their register files between them, the lane FIFOs by the PHY in
-the west column and the link stages in the east. The placed decoder is in
-doc/images/line_decoder_place.png.
+The picture is the routed `arb_top` (M2 grey, M3 blue, M4 green, M5 orange,
+M6 red, M7 purple): the PHY in the south-west corner, the four decoders in two
+rows with their SRAMs, and the 64 um spine between them, which carries the
+arbiters' east-west wiring on M6. The routed decoder is in
+doc/images/line_decoder_route.png and the placed top in
+doc/images/arb_top_place.png.
 
 ## Status
 
-The RTL is frozen at commit 5b6484e (the plan, RTL freeze). The decoder is
-routed to GDS and its whole sign-off run ends SIGNOFF OPEN: 25 checks pass, and
-slack and electrical stand in signoff/pending. The top has been through scan,
-its clock tree and global routing without overflow. Its first detailed route
-stopped after one round (25,293 violations, `DRT-0206`), because the floorplan
-had put 679 ports a quarter pitch off their tracks; with them mended, the
-router's pin access is clean, but that route had not ended, so the top has no
-GDS and no whole sign-off run.
+The RTL is frozen at commit 5b6484e (the plan, RTL freeze). Both levels are
+routed to GDS and have been through a whole sign-off run. The decoder's ends
+SIGNOFF OPEN: 25 checks pass, and slack and electrical stand in
+signoff/pending. The top's ends SIGNOFF FAIL: 16 checks pass, among them drc,
+lvs, routing and grid, and every miss stands in signoff/pending
+(runs/08_top_route.rst). Its routed netlist carries a fault of the scan chain
+regrouping, which moved the functional loads of one record bit. The flow is
+mended and now stops on such a change, but the top has not been routed again.
 Nothing is signed off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | decoder sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 of 27 judged checks pass | `make signoff-line_decoder` (runs/03_decoder_route.rst, runs/signoff.csv) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 16 checks pass | `make signoff-arb_top` (runs/08_top_route.rst, runs/signoff.csv) |
 | decoder setup, routed, SS | 0 | -13 ps on 21 endpoints | decoder sign-off run |
 | decoder shift hold, routed | 0 | -37 ps on 9 endpoints (`scan_en` to `SE`) | decoder sign-off run |
 | decoder slew | 0.32 ns | 0.328 ns on 20 pins at FF | decoder sign-off run |
 | decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% | decoder sign-off run |
 | decoder utilization, routed | 53% +- 3 | 62.1%, missed | decoder sign-off run, `make check-utilization` |
 | decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 85,206 synthesized, missed | `make synth-arb_top` |
-| top setup | WNS at least -0.047 ns | -2.23 ns placed, -2.64 ns at global route, missed | runs/06_top_pass.rst |
-| top global-route overflow | 0 | 0 with the 64 um spine (38,379 with 32 um) | runs/06_top_pass.rst |
-| top detailed route | 0 violations | stopped after round 1 with 25,293 (pins off track) | runs/06_top_pass.rst |
+| top cells of its own | planned 16,500, ceiling 33,000 | 85,206 synthesized, 79,554 counted by sign-off, missed | `make synth-arb_top`, top sign-off run |
+| top setup, routed | 0 | -3.101 ns SS, -1.794 ns FF, missed | top sign-off run, `make flat-timing` |
+| top hold, routed | 0 | -0.146 ns func, -0.292 ns shift at SS, missed | top sign-off run |
+| top detailed route | 0 violations | 0 after 8 rounds (2 h 05 min, 12 threads) | runs/08_top_route.rst |
+| top DRC, LVS, routing | clean | clean, clean, clean | top sign-off run |
+| top equivalence with its synthesis | equal | 9 registers differ (chain regrouping fault) | top sign-off run |
 | scan chains | at most 1,600 flops | decoder 1,692, top 5,113, missed | scan stages, `make check-scan-line_decoder` |
-| SLVT share | at most 35% | decoder 10.1%, top 10.5% synthesized | `make check-slvt-line_decoder check-slvt-arb_top` |
-| static IR at the PHY supply pins, 50 mA, bare grid | at most 2% (12.6 mV) | VDD 9.61 mV, VSS 10.70 mV | `make ir-phy` (runs/top_pdn_phy_ir.rst) |
+| top scan shift | every chain shifts | 2 of 4 in the first run (zero-delay races), see runs/08_top_route.rst | `make check-scan-arb_top` |
+| SLVT share | at most 35% | decoder 10.6%, top 7.4% routed | `make check-slvt-line_decoder check-slvt-arb_top` |
+| static IR at the PHY supply pins, 50 mA, bare grid | at most 2% (12.6 mV) | VDD 9.62 mV, VSS 10.68 mV | `make check-phy-ir` (runs/top_pdn_phy_ir.rst) |
+| PLL keep-out on M1 to M7, routed | empty | empty | `make check-keepout-routed` |
 | channels between partitions | at most 12 um | 11.826 um | `make check-channels` (runs/04_project_checks.rst) |
 | PHY clock-to-out in its views | 40 to 180 ps | 40 (FF) to 180 (SS) ps | `make check-phy-views` |
 | latency, first copy | at most 17 cycles | 13 | `make check-latency` |
@@ -60,13 +66,23 @@ in signoff/pending.
 
 ## Open items
 
-- The top misses its clock by more than 2 ns. The arbiters hold 256-bit
+- The routed top carries a fault of the chain regrouping after the clock
+  tree, which handed the functional loads of bit 84 of line B in
+  `u_arbiter0` to another flop (equivalence, the gate-level bench, power and
+  IR fail on it). The regrouping is mended and the tree stage now stops if any
+  flop's functional fanout changes, but the top must be routed again from the
+  tree (runs/08_top_route.rst).
+- The top's netlist cannot be proved against the RTL: 737 registers of the
+  RTL have no partner, and synthesis left 716 registers unnamed.
+- The top misses its clock by more than 3 ns after routing. The arbiters hold 256-bit
   records in flops (about 6,300 flops each), which makes the top five times
   its estimate and spreads each arbiter far beyond its spine section. The
   worst paths run from the arbiter's decision (`replay`) through the select
   stage into the enables of the 256-bit operation registers. The decision was
   restructured without a stage (runs/05_decision_depth.rst); its equivalence
-  proof did not finish and stays open. Next steps are to derive `replay` from
+  proof did not finish and stays open, and a random co-simulation against
+  the previous sources (`make check-decide-cosim`, 10 million cycles) stands
+  in for it. Next steps are to derive `replay` from
   the branch conditions alone and to keep only record headers in the arbiter.
 - Shift-path hold at the top: the chains are regrouped by clock leaf after the
   tree, which halved the failing shift paths, but hold repair still leaves
@@ -84,6 +100,14 @@ in signoff/pending.
   configuration request handshake (top 13), queue reset (top 21), context
   write-back (top 97) and the aligner's template lookup (decoder 6).
 - The held-run latency meets 17 cycles with no margin.
+- The decoder's ECO (runs/07_decoder_eco.rst) clears its setup, shift hold
+  and slew misses on the flow's own timing, but its route step has not yet
+  ended clean, so the routed decoder still has those misses.
+- The decoders' registers are clocked 0.216 ns after the top's mean clock
+  arrival, since the top's tree takes their clock pins as plain sinks.
+- The serial PHY inputs carry no parasitics, since they meet the PHY's pins
+  by overlap at the die edge. Sign-off's parasitics check fails them, and
+  `make check-phy-pins` shows each overlap in its place.
 - The platform has no fakeram layout, so the SRAMs are empty cells in the GDS.
 
 ## Building and testing
@@ -101,7 +125,9 @@ It runs the reference-model tests, the PHY view check, `signoff lock`,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 decoder flow through placement with its floorplan check, `signoff run --early`
 on the placed decoder and on the synthesized top, every project check's bad
-input (`make check-bad-cases`) and the listed misses (`make check-known-misses`).
+input (`make check-bad-cases`), the listed misses (`make check-known-misses`)
+and the co-simulation of the arbiter's decision unit against its previous
+sources (`make check-decide-cosim`).
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on
 each, flat timing at SS and FF, and the project checks (`make signoff-checks`,
