@@ -48,9 +48,9 @@ Each step runs in its own session, in this order:
      - ``5_2_route.spef``
    * - ``repair``
      - SS and FF libraries, ``5_2_route.odb``, ``5_2_route.spef``
-     - ``5_3_eco_lent.odb``, ``5_3_eco_lent.txt``
+     - ``5_3_eco_repaired.odb`` (``5_3_eco_lent.odb`` in the first attempts)
    * - ``route``
-     - LEF only, ``5_3_eco_lent.odb``, ``5_3_eco_lent.txt``
+     - LEF only, ``5_3_eco_repaired.odb``
      - ``5_3_eco.odb``, ``5_3_eco_drc.rpt``
    * - ``report``
      - SS and FF libraries, ``5_3_eco.odb``
@@ -206,14 +206,46 @@ after four iterations, at a peak of 10.8 GB::
 The router then crashed while writing its access points back to the
 database, so nothing was saved. The likely cause is the lending itself, since
 the access points of pins on special nets are written back as well. The next
-attempt routes every net without lending, with about 11 GB free.
+attempts routed without lending (below).
+
+Routing every net again
+-----------------------
+
+Without lending, the route step started from the old wires and routed only
+changed nets for 47 minutes at four threads, then stopped at 70% of its third
+iteration with ``DRT-1231`` (``Pin u_normalizer.window_data[122]$_SDFF_PP0_/D
+does not have access point``), a net that the repair had not touched. The
+route step now removes every signal wire and routes the repaired placement
+again from a new global route. At twelve threads (08:52 to 09:25 UTC) that
+ended clean after eight iterations, at a peak of 17.8 GB::
+
+   [INFO DRT-0199]   Number of violations = 12257.
+   [INFO DRT-0199]   Number of violations = 1830.
+   [INFO DRT-0199]   Number of violations = 1109.
+   [INFO DRT-0199]   Number of violations = 42.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The new wires undo most of the repair. The report step, on a fresh
+extraction, reads::
+
+   eco: ss max worst -14.993 ps, total -165.037 ps
+   eco: ss min worst 6.924 ps, total 0.000 ps
+   eco: ff min worst -7.633 ps, total -12.622 ps
+   eco: 63 slew, 0 capacitance violations
+
+This is no better than the routed block (-13.0 ps, 12 and 20 slew pins), so
+the ECO stays out of the make flow and the routed decoder is unchanged. The
+finish and GDS of the ECO database were made, and its sign-off run was
+stopped unfinished. A repair that keeps the unchanged wires needs the
+``DRT-1231`` nets found and released before the route, as the closing notes
+of sign-off describe, or a second repair on the new wires.
 
 Open
 ----
 
-- No routed ECO database exists. The report step, ``6_final``, the GDS and
-  sign-off have not run on the ECO, and router violations, slack and slew
-  after routing are unknown. The stage is not in the make flow.
+- The routed ECO database misses setup by 15.0 ps at SS, hold by 7.6 ps at
+  FF and slew on 63 pins on the flow's timing, and has no sign-off run. The
+  stage is not in the make flow.
 - The first iterations showed 1,049 and 124 violations for about 330 nets
   routed again. Their cause is not known.
 - Returning lent nets was tested only without routing. On ``5_2_route.odb``,

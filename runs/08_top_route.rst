@@ -239,7 +239,7 @@ The project's own checks ran on the routed results with
      - PASS, 4 of 4
    * - ``check-scan-arb_top``
      - every chain shifts
-     - FAIL, 2 of 4 (3,290 s in Icarus), see below
+     - FAIL, 2 of 4 (3,290 s in Icarus), then PASS, 4 of 4, see below
 
 The decoder copies' registers are clocked 0.216 ns after the top's mean,
 because the top's tree takes their clock pins as plain sinks and the decoder
@@ -255,8 +255,8 @@ FIFO flops (2,649 and 113), whose clocks come through the clock muxes. The
 check now gives flop and latch outputs 10 ps.
 With that change the decoder's check still passes 4 of 4 chains (194 s), and
 every bad scan input is still rejected (``make check-bad-cases``). The top's
-check was started again with it at 08:10 UTC and had not ended when this
-record was written.
+check, run again with it on the same netlist, passed 4 of 4 chains (10,291
+shift cycles in 3,628 s).
 
 Not done
 --------

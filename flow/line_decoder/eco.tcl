@@ -19,34 +19,20 @@ if {$step eq "route"} {
   foreach lef [concat $cell_lefs [macro_lefs $macros]] {
     read_lef $lef
   }
-  read_db $results/5_3_eco_lent.odb
-  set block [ord::get_db_block]
+  read_db $results/5_3_eco_repaired.odb
   set_routing_layers -signal M2-M6 -clock M4-M6
+  set_global_routing_layer_adjustment M2-M6 0.25
 
+  # Started from the old wires, the router stopped 47 minutes in with DRT-1231 on a pin of a net that the
+  # repair had not touched. Every signal wire is therefore routed again from a new global route.
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file $results/5_3_eco_congestion_route.rpt
   detailed_route -output_drc $results/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
   set violations [drt::detailed_route_num_drvs]
-
-  # lent nets back, each with exactly the wire it had
-  set lent [open $results/5_3_eco_lent.txt]
-  set changed 0
-  set count 0
-  foreach line [split [string trim [read $lent]] \n] {
-    lassign $line name length
-    set net [$block findNet $name]
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {[$net getWire] eq "NULL" || [[$net getWire] length] != $length} {
-      incr changed
-    }
-    incr count
-  }
-  close $lent
-  if {$changed} {
-    utl::error FLW 70 "$changed lent nets came back from the router with other wiring"
-  }
-  puts "eco: $count lent nets given back"
   save_stage 5_3_eco
   puts "detailed route: $violations violations"
   exit
@@ -185,86 +171,4 @@ puts "eco: $rerouted nets to route, [expr {$cells_after - $cells_before}] cells 
 
 global_route -end_incremental -congestion_report_file $results/5_3_eco_congestion.rpt
 
-# Given the whole block, the router routes every net again. Every routed net is therefore lent to it as a
-# special net, its segments, vias and patches copied into special wiring, so that only the changed nets and
-# those with a shape near a new or moved cell are routed, and every other wire stays exactly as it was.
-proc lend_wire {net zones} {
-  set wire [$net getWire]
-  set tech [ord::get_db_tech]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [$piece cget -shape]
-      foreach zone $zones {
-        lassign $zone x1 y1 x2 y2
-        if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
-          odb::dbSWire_destroy $swire
-          return 0
-        }
-      }
-      if {[$shape isVia]} {
-        set point [$piece cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-
-  # the path iterator skips patches, which the router writes as a path of their own: layer, x, y, rect
-  set length [$wire length]
-  for {set index 0} {$index < $length} {incr index} {
-    if {([$wire getOpcode $index] & 31) != 14} {
-      continue
-    }
-    set start [expr {$index - 3}]
-    if {$start < 0 || [lmap offset {0 1 2} {expr {[$wire getOpcode [expr {$start + $offset}]] & 31}}] ne {0 4 5}} {
-      odb::dbSWire_destroy $swire
-      return 0
-    }
-    set layer [odb::dbTechLayer_getTechLayer $tech [$wire getData $start]]
-    set x [$wire getData [expr {$start + 1}]]
-    set y [$wire getData [expr {$start + 2}]]
-    lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] dx1 dy1 dx2 dy2
-    odb::dbSBox_create $swire $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
-  }
-  return 1
-}
-
-set margin [ord::microns_to_dbu 0.5]
-set zones {}
-foreach inst [$block getInsts] {
-  if {![dict exists $statuses [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend zones [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-}
-set lent [open $results/5_3_eco_lent.txt w]
-set count 0
-set released 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  if {[lend_wire $net $zones]} {
-    puts $lent "[$net getName] [[$net getWire] length]"
-    $net clearGuides
-    $net setSpecial
-    incr count
-  } else {
-    odb::dbWire_destroy [$net getWire]
-    incr released
-  }
-}
-close $lent
-puts "eco: $count nets lent to the router as special nets, $released more to route"
-write_db $results/5_3_eco_lent.odb
+write_db $results/5_3_eco_repaired.odb

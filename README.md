@@ -47,7 +47,7 @@ Nothing is signed off.
 | top DRC, LVS, routing | clean | clean, clean, clean | top sign-off run |
 | top equivalence with its synthesis | equal | 9 registers differ (chain regrouping fault) | top sign-off run |
 | scan chains | at most 1,600 flops | decoder 1,692, top 5,113, missed | scan stages, `make check-scan-line_decoder` |
-| top scan shift | every chain shifts | 2 of 4 in the first run (zero-delay races), see runs/08_top_route.rst | `make check-scan-arb_top` |
+| top scan shift | every chain shifts | 4 of 4 (2 of 4 before flop outputs had a delay in the simulation) | `make check-scan-arb_top` (runs/08_top_route.rst) |
 | SLVT share | at most 35% | decoder 10.6%, top 7.4% routed | `make check-slvt-line_decoder check-slvt-arb_top` |
 | static IR at the PHY supply pins, 50 mA, bare grid | at most 2% (12.6 mV) | VDD 9.62 mV, VSS 10.68 mV | `make check-phy-ir` (runs/top_pdn_phy_ir.rst) |
 | PLL keep-out on M1 to M7, routed | empty | empty | `make check-keepout-routed` |
@@ -101,8 +101,9 @@ in signoff/pending.
   write-back (top 97) and the aligner's template lookup (decoder 6).
 - The held-run latency meets 17 cycles with no margin.
 - The decoder's ECO (runs/07_decoder_eco.rst) clears its setup, shift hold
-  and slew misses on the flow's own timing, but its route step has not yet
-  ended clean, so the routed decoder still has those misses.
+  and slew misses on the flow's own timing, but routing it again from a new
+  global route brought them back (-15.0 ps setup, 63 slew pins), so the ECO
+  is not in the flow and the routed decoder still has those misses.
 - The decoders' registers are clocked 0.216 ns after the top's mean clock
   arrival, since the top's tree takes their clock pins as plain sinks.
 - The serial PHY inputs carry no parasitics, since they meet the PHY's pins
