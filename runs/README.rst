@@ -202,6 +202,16 @@ propagated clocks.
      - none
      - 111,065 cells
      - 08_top_route.rst
+   * - top 12
+     - global route of top 11 with a tie cell beside each load
+     - global route, 0 overflow, not routed
+     - -2.959
+     - -8,951
+     - -0.148
+     - 0
+     - not routed
+     - 1,061 slew pins over on global routes
+     - 09_top_tree_hold.rst
    * - 8
      - decoder ECO on the routed decoder
      - repair clears setup, hold and slew on the flow's timing, route not ended

@@ -73,7 +73,11 @@ in signoff/pending.
   flop's functional fanout changes, but the top must be routed again from the
   tree (runs/08_top_route.rst).
 - The top's netlist cannot be proved against the RTL: 737 registers of the
-  RTL have no partner, and synthesis left 716 registers unnamed.
+  RTL have no partner, and synthesis left 716 registers unnamed. Memory
+  inference folds 50 address registers into read ports and rebuilds them
+  under internal names; synthesis with `-nofsm -nordff` leaves no unnamed
+  flop (runs/09_top_tree_hold.rst) but is not in the flow until the top is
+  laid out again.
 - The top misses its clock by more than 3 ns after routing. The arbiters hold 256-bit
   records in flops (about 6,300 flops each), which makes the top five times
   its estimate and spreads each arbiter far beyond its spine section. The
@@ -84,9 +88,10 @@ in signoff/pending.
   the previous sources (`make check-decide-cosim`, 10 million cycles) stands
   in for it. Next steps are to derive `replay` from
   the branch conditions alone and to keep only record headers in the arbiter.
-- Shift-path hold at the top: the chains are regrouped by clock leaf after the
-  tree, which halved the failing shift paths, but hold repair still leaves
-  misses on paths into clock-gated leaves.
+- Hold at the top: the chains are regrouped by clock leaf after the tree,
+  which halved the failing shift paths, but hold repair still leaves misses
+  on paths into clock-gated leaves, which are clocked up to 150 ps after the
+  free ones (runs/09_top_tree_hold.rst).
 - A 65,536-byte frame is reported not ok, because the parser's 16-bit frame
   length wraps. The specification sets no frame size limit. The case is kept
   in tests/known_misses.txt and `make check-known-misses` requires it to go
