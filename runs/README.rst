@@ -212,6 +212,26 @@ propagated clocks.
      - not routed
      - 1,061 slew pins over on global routes
      - 09_top_tree_hold.rst
+   * - top 13
+     - detailed route of top 12, finish, GDS, whole sign-off run
+     - routed clean in 8 rounds (1 h 59 min, 12 threads), sign-off
+     - -3.199
+     - -9,396
+     - -0.144 (func), -0.292 (shift)
+     - 0
+     - clean (drc, lvs, routing)
+     - 16,187 um2
+     - 10_top_reroute.rst
+   * - top 14
+     - tree stage of top 11 with its hold repair called twice
+     - clock tree, not routed
+     - -2.405
+     - -7,071
+     - -0.003
+     - not routed
+     - none
+     - 114,427 cells
+     - 10_top_reroute.rst
    * - 8
      - decoder ECO on the routed decoder
      - repair clears setup, hold and slew on the flow's timing, route not ended

@@ -213,6 +213,7 @@ module arb_top_tb;
   traffic_source traffic;
   int seed = 1;
   int long_frame_pad;
+  bit runt_strict;
   int port = 0;
   int lead = 0;
 
@@ -1050,6 +1051,55 @@ module arb_top_tb;
     end
     scoreboard[port].overload_allowed = 1'b0;
 
+    // An overload gap is pending and line B is down when line A's next record, one beyond E, arrives as
+    // the credits return. The overload gap leaves first, then the declared gap, then the record.
+    sync_channel(port, 29);
+    sink_credits(port, 0, 1'b1);
+    wait_cycles(100);
+    if (credits_in_hand(port) > 0) begin
+      frame = traffic.uniform_frame(port, 28, credits_in_hand(port));
+      void'(traffic.queue_frame(lane_a, frame));
+      wait_port_idle(port);
+    end
+    if (credits_in_hand(port) != 0)
+      miss($sformatf("overload before a declared gap: %0d credits in hand, expected 0", credits_in_hand(port)));
+    scoreboard[port].overload_allowed = 1'b1;
+    mark = scoreboard[port].log.size();
+    e = traffic.next_number[port][29];
+    frame = traffic.uniform_frame(port, 29, 3);
+    void'(traffic.queue_frame(lane_a, frame));
+    void'(traffic.queue_frame(lane_b, frame));
+    wait_port_idle(port);
+    if (scoreboard[port].log.size() != mark)
+      miss($sformatf("overload before a declared gap: %0d records left without credits",
+                     scoreboard[port].log.size() - mark));
+    u_ahb.write32(arbiter_base(port) + ARB_LINE_CTRL, 32'h1);
+    void'(traffic.uniform_frame(port, 29, 1));
+    ahead = traffic.uniform_frame(port, 29, 1);
+    handle = traffic.queue_frame(lane_a, ahead);
+    while (handle.state == FRAME_QUEUED)
+      @(posedge clk_core);
+    sink_credits(port, 32, 1'b0);
+    wait_port_idle(port);
+    u_ahb.write32(arbiter_base(port) + ARB_LINE_CTRL, 32'h3);
+    scoreboard[port].overload_allowed = 1'b0;
+    expected = {};
+    expected.push_back(expect_record(2, e, 3));
+    expected.push_back(expect_record(2, e + 3, 1));
+    expected.push_back(expect_record(1, e + 4, 0, 0));
+    scoreboard[port].check_list("overload before a declared gap", 29, mark, expected);
+    if (scoreboard[port].log.size() >= mark + 3) begin
+      int position;
+      position = 0;
+      for (int i = mark; i < scoreboard[port].log.size(); i++)
+        if (scoreboard[port].log[i].data[245:240] == 29) begin
+          if (position < 2 && scoreboard[port].log[i].data[249] !== (position == 0))
+            miss($sformatf("overload before a declared gap: gap record %0d has overload bit %b", position,
+                           scoreboard[port].log[i].data[249]));
+          position++;
+        end
+    end
+
     // the channel wait expires on every channel, with line B silent on all of them
     u_ahb.write32(arbiter_base(port) + ARB_CHANNEL_WAIT, 200);
     begin
@@ -1310,6 +1360,50 @@ module arb_top_tb;
       u_ahb.read_check(TOP_LANE_DROPS + 4 * lane_lead, 0, '1, "LANE_DROPS after the burst");
     end
 
+    // A frame ending in a split message, then a frame of another channel whose context read falls on the
+    // first frame's write-back, then the frame that completes the split. The decoder takes the words of the
+    // first two frames back to back: clk_core stands still for two lane words to leave a backlog in the
+    // lane fifo, then advances one cycle for each word that the lane sends. Each line of the port takes
+    // the burst in turn and sends first, so that its own records commit and are compared.
+    for (int turn = 0; turn < 2; turn++) begin
+      byte_queue split;
+      byte_queue other;
+      byte_queue completion;
+      longint start_words;
+      int lane_burst;
+      int lane_copy;
+      lane_burst = turn == 0 ? lane_lead : lane_trail;
+      lane_copy = turn == 0 ? lane_trail : lane_lead;
+      split = traffic.make_frame(port, 14, '{16}, 40, 20);
+      other = traffic.make_frame(port, 15, '{16, 16});
+      completion = traffic.make_frame(port, 14, '{16});
+      start_words = words_sent[lane_burst];
+      void'(traffic.queue_frame(lane_burst, split));
+      void'(traffic.queue_frame(lane_burst, other));
+      void'(traffic.queue_frame(lane_burst, completion));
+      while (words_sent[lane_burst] < start_words + 2)
+        @(posedge clk_core);
+      core_clock_hold = 1'b1;
+      while (words_sent[lane_burst] < start_words + 4)
+        #100ps;
+      while (words_sent[lane_burst] < start_words + traffic.word_count(split) + 8) begin
+        longint sent;
+        sent = words_sent[lane_burst];
+        while (words_sent[lane_burst] == sent)
+          #100ps;
+        core_clock_hold = 1'b0;
+        @(posedge clk_core);
+        core_clock_hold = 1'b1;
+      end
+      core_clock_hold = 1'b0;
+      wait_port_idle(port);
+      void'(traffic.queue_frame(lane_copy, split));
+      void'(traffic.queue_frame(lane_copy, other));
+      void'(traffic.queue_frame(lane_copy, completion));
+      wait_port_idle(port);
+      u_ahb.read_check(TOP_LANE_DROPS + 4 * lane_burst, 0, '1, "LANE_DROPS after the back-to-back frames");
+    end
+
     // a frame padded to 65,535 bytes, whose last word is the last one that the word count can name;
     // +long_frame_pad=65532 gives the 65,536-byte frame that the decoder reports not ok
     long_frame_pad = 65531;
@@ -1327,44 +1421,54 @@ module arb_top_tb;
     for (int d = 0; d < 4; d++)
       check_decoder_counters(d, "decode");
 
-    // a frame that ends inside its sph counts exactly once, either as a header error or as a frame
-    // reported not ok, and the frame after it decodes as usual
-    for (int p = 0; p < 2; p++) begin
-      logic [31:0] earlier[4][3];
-      logic [31:0] later[4][3];
-      byte_queue runt;
-      phy_frame runt_frame;
-      for (int d = 2 * p; d < 2 * p + 2; d++) begin
-        read_register(decoder_base(d) + DEC_FRAMES, earlier[d][0]);
-        read_register(decoder_base(d) + DEC_HDR_ERRORS, earlier[d][1]);
-        read_register(decoder_base(d) + DEC_FCS_ERRORS, earlier[d][2]);
-      end
-      frame = traffic.uniform_frame(p, 12, 3);
-      for (int b = 0; b < 48; b++)
-        runt.push_back(frame[b]);
-      frame = traffic.uniform_frame(p, 12, 2);
-      for (int d = 2 * p; d < 2 * p + 2; d++) begin
-        runt_frame = new();
-        runt_frame.bytes = runt;
-        send_frame(d, runt_frame);
-        void'(traffic.queue_frame(d, frame));
-      end
-      wait_port_idle(p);
-      for (int d = 2 * p; d < 2 * p + 2; d++) begin
-        read_register(decoder_base(d) + DEC_FRAMES, later[d][0]);
-        read_register(decoder_base(d) + DEC_HDR_ERRORS, later[d][1]);
-        read_register(decoder_base(d) + DEC_FCS_ERRORS, later[d][2]);
-        if (later[d][0] - earlier[d][0] == 2 && later[d][1] == earlier[d][1] && later[d][2] - earlier[d][2] == 1) begin
-          model[d].frames++;
-          model[d].fcs_errors++;
-        end else if (later[d][0] - earlier[d][0] == 1 && later[d][1] - earlier[d][1] == 1 && later[d][2] == earlier[d][2]) begin
-          model[d].header_errors++;
-        end else begin
-          miss($sformatf("decoder %0d after a 48-byte frame and a good one: FRAMES +%0d, HDR_ERRORS +%0d, FCS_ERRORS +%0d",
-                         d, later[d][0] - earlier[d][0], later[d][1] - earlier[d][1], later[d][2] - earlier[d][2]));
+    // A frame that ends inside its headers or its sph carries no record, and the frame after it decodes as
+    // usual. The reference model drops a frame shorter than its sph and fcs (54 bytes) at the header checks.
+    // The run requires each such frame to count once, as a header error or as a frame reported not ok;
+    // +runt_strict requires the header error.
+    runt_strict = $test$plusargs("runt_strict");
+    for (int length = 34; length < 54; length++)
+      for (int p = 0; p < 2; p++) begin
+        logic [31:0] earlier[4][3];
+        logic [31:0] later[4][3];
+        byte_queue runt;
+        phy_frame runt_frame;
+        for (int d = 2 * p; d < 2 * p + 2; d++) begin
+          read_register(decoder_base(d) + DEC_FRAMES, earlier[d][0]);
+          read_register(decoder_base(d) + DEC_HDR_ERRORS, earlier[d][1]);
+          read_register(decoder_base(d) + DEC_FCS_ERRORS, earlier[d][2]);
+        end
+        frame = traffic.uniform_frame(p, 12, 3);
+        for (int b = 0; b < length; b++)
+          runt.push_back(frame[b]);
+        frame = traffic.uniform_frame(p, 12, 2);
+        for (int d = 2 * p; d < 2 * p + 2; d++) begin
+          runt_frame = new();
+          runt_frame.bytes = runt;
+          send_frame(d, runt_frame);
+          void'(traffic.queue_frame(d, frame));
+        end
+        wait_port_idle(p);
+        for (int d = 2 * p; d < 2 * p + 2; d++) begin
+          read_register(decoder_base(d) + DEC_FRAMES, later[d][0]);
+          read_register(decoder_base(d) + DEC_HDR_ERRORS, later[d][1]);
+          read_register(decoder_base(d) + DEC_FCS_ERRORS, later[d][2]);
+          if (later[d][0] - earlier[d][0] == 2 && later[d][1] == earlier[d][1]
+              && later[d][2] - earlier[d][2] == 1 && !runt_strict) begin
+            model[d].frames++;
+            model[d].fcs_errors++;
+          end else if (later[d][0] - earlier[d][0] == 1 && later[d][1] - earlier[d][1] == 1
+                       && later[d][2] == earlier[d][2]) begin
+            model[d].header_errors++;
+          end else begin
+            miss($sformatf("decoder %0d after a %0d-byte frame and a good one: FRAMES +%0d, HDR_ERRORS +%0d, FCS_ERRORS +%0d",
+                           d, length, later[d][0] - earlier[d][0], later[d][1] - earlier[d][1],
+                           later[d][2] - earlier[d][2]));
+            model[d].frames = later[d][0];
+            model[d].header_errors = later[d][1];
+            model[d].fcs_errors = later[d][2];
+          end
         end
       end
-    end
     scoreboard[0].check_complete("decode after short frames");
     scoreboard[1].check_complete("decode after short frames");
     for (int d = 0; d < 4; d++)
@@ -1384,6 +1488,7 @@ module arb_top_tb;
     int trail;
     int lane_lead;
     int lane_trail;
+    int restored;
     trail = 1 - lead;
     lane_lead = 2 * port + lead;
     lane_trail = 2 * port + trail;
@@ -1596,8 +1701,66 @@ module arb_top_tb;
     check_decoder_counters(lane_lead, "split begun in a failed frame");
     check_decoder_counters(lane_trail, "split begun in a failed frame");
 
+    // Held record behind a restored gap. The trailing line holds E + 1 and loses its first-beyond mark to
+    // a failed frame. A leading frame with a corrupted header number is dropped beyond the window, and
+    // while it is open the trailing line's E + 2 declares gap (E, 1) and starts the drain of E + 1. Where
+    // the frame fails during that drain, E is restored and E + 1 must keep a mark, so that the channel
+    // wait, with nobody sending E, releases E + 1 and E + 2. Each step sends E + 2 one word later.
+    u_ahb.write32(arbiter_base(port) + ARB_CHANNEL_WAIT, 300);
+    restored = 0;
+    for (int step = 0; step < 8; step++) begin
+      byte_queue held;
+      byte_queue later_bad;
+      byte_queue behind;
+      longint start_words;
+      int channel;
+      channel = 49 + step;
+      sync_channel(port, channel);
+      e = traffic.next_number[port][channel];
+      frame = traffic.make_frame(port, channel, '{16, 64});
+      bad = frame;
+      traffic.flip_bit(bad, 43, 4);
+      traffic.next_number[port][channel] = e + 1;
+      held = traffic.make_frame(port, channel, '{64});
+      behind = traffic.uniform_frame(port, channel, 1);
+      later_bad = traffic.uniform_frame(port, channel, 1);
+      traffic.flip_bit(later_bad, 50 + 5, 1);
+      void'(traffic.queue_frame(lane_trail, held));
+      wait_port_idle(port);
+      void'(traffic.queue_frame(lane_trail, later_bad));
+      wait_port_idle(port);
+      mark = scoreboard[port].log.size();
+      start_words = words_sent[lane_lead];
+      void'(traffic.queue_frame(lane_lead, bad));
+      while (words_sent[lane_lead] < start_words + 4 + step)
+        @(posedge clk_core);
+      void'(traffic.queue_frame(lane_trail, behind));
+      wait_port_idle(port, 1000);
+      if (find_record(port, channel, 1, e + 1, mark) < 0 || find_record(port, channel, 1, e + 2, mark) < 0)
+        miss($sformatf("held record behind a restored gap, step %0d: E + 1 or E + 2 never left", step));
+
+      // where the failure restored E, the gap is declared again and both held numbers leave drained
+      if (scoreboard[port].count_kind(channel, mark, 4) > 0) begin
+        expected = {};
+        expected.push_back(expect_record(2, e, 1));
+        expected.push_back(expect_record(4, e, 1, lead));
+        expected.push_back(expect_record(2, e, 1));
+        expected.push_back(expect_record(1, e + 1, 0, trail, 1));
+        expected.push_back(expect_record(1, e + 2, 0, trail, 1));
+        scoreboard[port].check_list($sformatf("held record behind a restored gap, step %0d", step), channel, mark,
+                                    expected);
+        restored++;
+      end
+    end
+    if (restored == 0)
+      miss("held record behind a restored gap: no step failed the frame while E + 1 was draining");
+    u_ahb.write32(arbiter_base(port) + ARB_CHANNEL_WAIT, 4096);
+
     // a failed report that waits for a credit stalls the arbiter while both lines keep sending
     run_stall(lane_lead, lane_trail);
+
+    // frame reports on either side of a frame without messages, released back to back after a stall
+    run_report_order(lane_lead, lane_trail);
 
     wait_lanes_idle(200);
     scoreboard[port].check_complete("failures");
@@ -1736,6 +1899,147 @@ module arb_top_tb;
     keepalive_on = 1'b0;
     wait_port_idle(port, 500);
     u_ahb.write32(arbiter_base(port) + ARB_LINE_TIMEOUT, 65536);
+  endtask
+
+  // While the arbiter stalls on a failed report that waits for a credit, the trailing line sends frames of
+  // three records, one record, no message and two records. When credits return, the records on either
+  // side of the empty frame leave the decoder back to back, and each report must still follow its own
+  // records, so that frames without messages keep both lines up at a short LINE_TIMEOUT. With
+  // +failing_behind the frame of two fails and must be withdrawn before the leading line's copies arrive.
+  // A pass makes thirteen reports on the trailing line, which moves the empty frame's report to another
+  // place of the decoder's report order in each of the four passes.
+  task automatic run_report_order(int lane_lead, int lane_trail);
+    int lead_line;
+    int trail_line;
+    int mark;
+    int spare;
+    bit failing_behind;
+    int unsigned first_cause;
+    int unsigned first_filling;
+    int unsigned first_ahead;
+    int unsigned first_behind;
+    byte_queue cause;
+    byte_queue cause_bad;
+    byte_queue filling;
+    byte_queue ahead;
+    byte_queue behind;
+    byte_queue behind_sent;
+    byte_queue frame;
+    phy_frame handle;
+    int no_lengths[$];
+    record_expect_t expected[$];
+    lead_line = lane_lead % 2;
+    trail_line = lane_trail % 2;
+    failing_behind = $test$plusargs("failing_behind");
+
+    for (int c = 44; c < 48; c++)
+      sync_channel(port, c);
+
+    for (int pass = 0; pass < 4; pass++) begin
+      string name;
+      name = $sformatf("report order, pass %0d", pass);
+
+      // spend the credits in hand down to one
+      sink_credits(port, 1, 1'b0);
+      wait_cycles(100);
+      spare = credits_in_hand(port) - 1;
+      if (spare > 0) begin
+        frame = traffic.uniform_frame(port, 48, spare);
+        void'(traffic.queue_frame(lane_lead, frame));
+      end
+      wait_port_idle(port);
+      sink_credits(port, 1, 1'b1);
+      if (credits_in_hand(port) != 1)
+        miss($sformatf("%s: %0d credits in hand, expected 1", name, credits_in_hand(port)));
+
+      first_cause = traffic.next_number[port][44];
+      cause = traffic.uniform_frame(port, 44, 1);
+      cause_bad = cause;
+      traffic.flip_bit(cause_bad, 50 + 10, 3);
+      first_filling = traffic.next_number[port][45];
+      filling = traffic.uniform_frame(port, 45, 3);
+      first_ahead = traffic.next_number[port][46];
+      ahead = traffic.uniform_frame(port, 46, 1);
+      first_behind = traffic.next_number[port][47];
+      behind = traffic.uniform_frame(port, 47, 2);
+      behind_sent = behind;
+      if (failing_behind)
+        traffic.flip_bit(behind_sent, behind.size() - 5, 1);
+
+      mark = scoreboard[port].log.size();
+      handle = traffic.queue_frame(lane_lead, cause_bad);
+      wait_frame_sent(handle);
+      void'(traffic.queue_frame(lane_trail, cause));
+      void'(traffic.queue_frame(lane_trail, filling));
+      void'(traffic.queue_frame(lane_trail, ahead));
+      void'(traffic.queue_frame(lane_trail, traffic.make_frame(port, 46, no_lengths)));
+      handle = traffic.queue_frame(lane_trail, behind_sent);
+      wait_frame_sent(handle);
+      wait_cycles(200);
+      if (scoreboard[port].log.size() != mark + 1)
+        miss($sformatf("%s: %0d records left without credits, expected 1", name,
+                       scoreboard[port].log.size() - mark));
+
+      // frames without messages on both lines every 200 cycles from the release on, at a LINE_TIMEOUT of 300
+      sink_credits(port, 32, 1'b0);
+      fork
+        for (int i = 0; i < 8; i++) begin
+          frame = traffic.make_frame(port, 46, no_lengths);
+          void'(traffic.queue_frame(lane_lead, frame));
+          void'(traffic.queue_frame(lane_trail, frame));
+          wait_cycles(200);
+        end
+        begin
+          logic [31:0] status;
+          int down;
+          longint stop;
+          wait_cycles(100);
+          u_ahb.write32(arbiter_base(port) + ARB_LINE_TIMEOUT, 300);
+          down = 0;
+          stop = cycle + 1300;
+          while (cycle < stop) begin
+            u_ahb.read32(arbiter_base(port) + ARB_LINE_STATUS, status);
+            if (status[1:0] != 2'b11)
+              down++;
+          end
+          if (down > 0)
+            miss($sformatf("%s: a line was down in %0d LINE_STATUS reads while both reported every 200 cycles",
+                           name, down));
+          u_ahb.write32(arbiter_base(port) + ARB_LINE_TIMEOUT, 65536);
+        end
+      join
+      wait_port_idle(port);
+
+      // the leading line's copies
+      void'(traffic.queue_frame(lane_lead, filling));
+      void'(traffic.queue_frame(lane_lead, ahead));
+      void'(traffic.queue_frame(lane_lead, behind));
+      wait_port_idle(port);
+
+      expected = {};
+      expected.push_back(expect_record(1, first_cause, 0, lead_line, 0));
+      expected.push_back(expect_record(4, first_cause, 1, lead_line));
+      expected.push_back(expect_record(3, first_cause, 0, trail_line));
+      scoreboard[port].check_list({name, ", stalling frame"}, 44, mark, expected);
+      expected = {};
+      for (int i = 0; i < 3; i++)
+        expected.push_back(expect_record(1, first_filling + i, 0, trail_line, 0));
+      scoreboard[port].check_list({name, ", frame ahead"}, 45, mark, expected);
+      expected = {};
+      expected.push_back(expect_record(1, first_ahead, 0, trail_line, 0));
+      scoreboard[port].check_list({name, ", frame before the empty one"}, 46, mark, expected);
+      expected = {};
+      for (int i = 0; i < 2; i++)
+        expected.push_back(expect_record(1, first_behind + i, 0, trail_line, 0));
+      if (failing_behind) begin
+        expected.push_back(expect_record(4, first_behind, 2, trail_line));
+        for (int i = 0; i < 2; i++)
+          expected.push_back(expect_record(3, first_behind + i, 0, lead_line));
+      end
+      scoreboard[port].check_list({name, ", frame after the empty one"}, 47, mark, expected);
+    end
+    check_decoder_counters(lane_lead, "report order");
+    check_decoder_counters(lane_trail, "report order");
   endtask
 
   // traffic that queues frames just ahead of the lanes, strict only while no reset is near

@@ -103,6 +103,9 @@ route-arb_top: detail-route-arb_top
 	    --lefs "$(PHY_VIEWS)/rx_phy.lef $(DECODER_VIEWS)/line_decoder.lef" --layouts $(LD)/final.gds \
 	    --allow-empty 'fake.*|rx_phy' --out $(AT)/final.gds > $(AT)/6_final_gds.log)
 
+doc/images/arb_top_route.png: route-arb_top
+	$(PYTHON) flow/common/layout_image.py $(AT)/final.gds $@ --width 1200
+
 signoff-arb_top: route-arb_top
 	signoff run signoff/arb_top.toml --record --out $(AT)/signoff -j 6
 
