@@ -168,9 +168,33 @@ failing endpoints and then ``RSZ-0064``. It gives the worst endpoint, a scan
 input of ``u_link_out0`` behind a clock gate, one ``BUFx2`` and never comes
 back to it. Setup is not what stops it. A second call of the same command
 reaches -3 ps at SS on placement parasitics, with setup unchanged at
--2.405 ns, for 3,362 more buffers (2.9% of the cells). That is the change for
-the next layout. It was not routed here, so the routed top keeps its hold
-misses.
+-2.405 ns, for 3,362 more buffers (2.9% of the cells).
+
+The tree stage now calls the repair twice. The stage with that change was run
+from the same scan database and taken through the global-route stage
+(19:14 to 19:25 UTC, six threads), where it is judged against top 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - setup WNS SS (ns)
+     - hold SS (ns)
+     - hold FF (ns)
+     - slew pins over
+   * - top 12, one hold repair call
+     - -2.959
+     - -0.148
+     - -0.104
+     - 1,061
+   * - top 15, two calls
+     - -2.917
+     - +0.007
+     - -0.011 (TNS -0.036 ns)
+     - 947
+
+It was not routed here, so the routed top of this record keeps its hold
+misses, and its figures come from the flow before this change.
 
 Not done
 --------

@@ -232,6 +232,16 @@ propagated clocks.
      - none
      - 114,427 cells
      - 10_top_reroute.rst
+   * - top 15
+     - global route of top 14, the flow's tree stage from now on
+     - global route, 0 overflow, not routed
+     - -2.917
+     - -8,889
+     - +0.007 (FF -0.011)
+     - 0
+     - not routed
+     - 947 slew pins over on global routes
+     - 10_top_reroute.rst
    * - 8
      - decoder ECO on the routed decoder
      - repair clears setup, hold and slew on the flow's timing, route not ended

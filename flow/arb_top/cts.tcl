@@ -62,6 +62,11 @@ report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -forma
 
 # No setup repair here. On the first floorplan it ran 15 minutes over a tenth of 8,816 failing endpoints
 # without ending, and the misses come from the arbiter's decision logic, which sizing cannot recover.
+# one call makes a single pass over the failing endpoints and leaves about 140 ps behind the gated
+# branches (RSZ-0064), so it is called twice; a third call adds nothing
+repair_timing -hold -hold_margin 10 -max_utilization 72
+detailed_placement -max_displacement {1000 200}
+stage_report hold_repair_first
 repair_timing -hold -hold_margin 10 -max_utilization 72
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose

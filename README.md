@@ -85,10 +85,12 @@ in signoff/pending.
   the previous sources (`make check-decide-cosim`, 10 million cycles) stands
   in for it. Next steps are to derive `replay` from
   the branch conditions alone and to keep only record headers in the arbiter.
-- Hold at the top: paths into clock-gated leaves, which are clocked up to
-  150 ps after the free ones, keep misses because the tree stage's hold repair
-  makes a single pass. A second call reaches -3 ps at SS on placement
-  parasitics (runs/10_top_reroute.rst), which waits for the next layout.
+- Hold at the top: the routed top keeps misses on paths into clock-gated
+  leaves, which are clocked up to 150 ps after the free ones, because its
+  tree stage's hold repair made a single pass. The tree stage now calls it
+  twice and reaches +7 ps at SS and -11 ps at FF on global routes
+  (runs/10_top_reroute.rst, top 15), but the top has not been routed with it,
+  so the routed figures come from the flow before that change.
 - A 65,536-byte frame is reported not ok, because the parser's 16-bit frame
   length wraps. The specification sets no frame size limit. The case is kept
   in tests/known_misses.txt and `make check-known-misses` requires it to go
