@@ -714,6 +714,18 @@ checked on the bare grid with 50 mA injected, at floorplan time.
 The PHY's Liberty view states no power, so its current comes from the limits.
 Standard-cell power is taken from the activity of the sustained workload.
 
+The sign-off workload puts 8.4 mW on each register file, not the 2.5 mW of the
+table, about 12 mA from M4 rails 8.36 um long. The core grid's M5 stripes
+(10.8 um pitch) let one stripe per net cross the macro, and that stripe and its
+two M5-to-M6 vias gave 8.3% drop on the first routed top with a workload
+(runs/10_top_reroute.rst). Each register file therefore has its own grid over
+its outline: M5 straps at 1.08 um pitch on its rails, M6 straps at 2.7 um
+pitch, and M7 straps at 4.0 um pitch up to the core's M8 straps. On the bare
+grid with only the two register files drawing their sign-off power, the drop
+falls from 8.2% to 0.9% on VDD and from 7.6% to 0.8% on VSS
+(runs/11_top_register_file_grid.rst). The straps stay inside the macro's
+outline, so they take no placement sites.
+
 Threshold voltages
 ------------------
 

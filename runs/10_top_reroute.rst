@@ -134,7 +134,8 @@ The mean drop is 1.2 mV, and the cells next to the register file sit about
 supply pins on M4, and the power grid joins them only where a core M5 stripe
 crosses. At a pitch of 10.8 um one M5 stripe of 0.12 um per net falls on the
 macro, with 18 M4 to M5 vias and two M5 to M6 vias inside its outline, read
-from the routed database. The 2.5 mW of each register file goes through that
+from the routed database. The 8.4 mW that the sign-off workload gives each
+register file (the plan's table estimated 2.5 mW) goes through that
 one strap. The register-file grid needs its own M5 straps at a fine pitch and
 more M5 to M6 vias, which waits for the next layout.
 

@@ -242,6 +242,16 @@ propagated clocks.
      - not routed
      - 947 slew pins over on global routes
      - 10_top_reroute.rst
+   * - top 16
+     - top 15 from the power grid on, with the register files' own M5, M6 and M7 straps
+     - global route, 0 overflow
+     - -2.898
+     - -8,889
+     - +0.007 (FF -0.023)
+     - 0
+     - not routed
+     - 967 slew pins over on global routes
+     - 11_top_register_file_grid.rst
    * - 8
      - decoder ECO on the routed decoder
      - repair clears setup, hold and slew on the flow's timing, route not ended

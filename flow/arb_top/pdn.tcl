@@ -37,9 +37,17 @@ add_pdn_connect -grid decoders -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name phy -macro -cells rx_phy -voltage_domains CORE
 add_pdn_connect -grid phy -layers {M8 M9} -cut_pitch 0.114
 
-# register files: their M4 rails meet the M5 straps
+# register files: each draws about 12 mA from its M4 rails, too much for the one core M5 stripe per net
+# that would cross its 8.36 um width. Its own grid lays fine M5 straps over the rails, M6 straps over those,
+# and M7 straps up to the core M8 straps, so the current rises beside the macro instead of along one M5 stripe.
 define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.4 -pitch 4.0 -offset 0.6
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid register_files -layers {M7 M8}
 
 pdngen
 
