@@ -105,3 +105,94 @@ runs/10 (103,725 of the names match, 73.2 mW), gives 1.59% (11.1 mV) on VDD
 and 1.77% (12.4 mV) on VSS, both now worst at the PHY's own supply pins; the
 register files fall to 6.4 and 6.6 mV. Run the same way on the tree database
 of top 15 it gives 8.25%, against the sign-off run's 8.30%.
+
+Detailed route, finish and sign-off
+-----------------------------------
+
+The global route of top 16 was routed by the flow's route stage at twelve
+threads: clean after seven rounds (35,424, 4,711, 2,874, 112, 1, 1 and 0
+violations) in 2 h 08 min (21:36 to 23:48 UTC), at a peak of 32.6 GB. The
+finish took 9 minutes and the GDS half a minute. Then
+``signoff run signoff/arb_top.toml --record --out build/arb_top/signoff -j 10``
+ran whole from 23:58 UTC for 80 minutes, with flat timing and the project's
+checks beside it::
+
+   SIGNOFF FAIL arb_top (not signed off): 22 passed; failed: ir;
+     open: size, parasitics, slack, clocks, electrical, levels
+
+IR now passes, and fails only because its pending row is still listed
+(``nothing fails under the pending row``); the row is removed. Every other
+miss stands under its pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - top 13 (runs/10_top_reroute.rst)
+     - this route
+   * - IR drop, VDD / VSS, with the workload
+     - 8.30% / 7.68% at a register file
+     - 1.66% (11.6 mV) / 1.77% (12.4 mV), pass
+   * - setup WNS SS / FF, func (ns)
+     - -3.199 / -1.895
+     - -3.100 / -1.779
+   * - failing setup endpoints at SS, func
+     - 6,975
+     - 6,983
+   * - hold SS, func (ns, endpoints)
+     - -0.144 (247)
+     - -0.011 (16)
+   * - hold SS, shift (ns, endpoints)
+     - -0.292 (437)
+     - -0.291 (197)
+   * - hold FF, func (ns)
+     - -0.102
+     - -0.010
+   * - removal SS, shift (ns)
+     - -0.083
+     - -0.078
+   * - slew pins over at SS, worst
+     - 2,355, 1.354 ns
+     - 2,333, 1.481 ns
+   * - port skew at SS (ns), clock slew at TT (ps)
+     - 0.108, 81.4
+     - 0.112, 83.0
+   * - power (estimate)
+     - 73.2 mW
+     - 73.4 mW
+
+The func hold misses left are AHB write-data inputs into ``u_cfg_bridge``
+(``ahb_hwdata[8]`` worst) at SS and arbiter queue paths at FF; the shift hold
+worst is a scan path into a lane FIFO's storage. The worst slew is on the
+enables of clock gate ``_143904_`` and its clone, whose driver ``_079728_``
+carries 78.8 fF against 46.1 fF; no repair runs after routing.
+
+Flat timing of both levels from the same database (``scripts/flat_timing.tcl``
+in sta, each corner in its own session)::
+
+   corner SS
+   worst max slack -3099.484 ps, total -10188300.662 ps, failing endpoints 10326
+   worst min slack -23.072 ps, total -161.843 ps, failing endpoints 17
+   corner FF
+   worst max slack -1779.236 ps, total -3763647.570 ps, failing endpoints 8199
+   worst min slack -35.407 ps, total -821.218 ps, failing endpoints 192
+
+Its worst FF hold is at the output ports ``rec1_ready`` and ``rec1_valid``
+(-35.4 ps), where the sign-off run's output hold check passes; why the two
+differ was not read. The project's own checks on the same database::
+
+   PASS scan arb_top: 4 of 4 chains shift the pattern, 64 bits beyond each chain's length   (3,887 s)
+   PASS phy_pins: 10 of 10 serial inputs overlap their PHY pin with no other load
+   PASS slvt arb_top: SLVT share 7.2% of 107249 cells, limit 35%
+   PASS keepout: 0 cells, rows and shapes inside the keep-outs, limit 0
+
+The routed picture in the README was drawn again from this GDS.
+
+Not done
+--------
+
+- No repair runs after routing, so the slew misses and the last hold misses
+  stay; the clock-gate enable net above is the first to mend, at the tree
+  stage with ``repair_design`` after the hold repair.
+- Top size and setup are unchanged by this layout; they need the arbiters to
+  keep only record headers, which changes the plan.

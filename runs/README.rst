@@ -252,6 +252,16 @@ propagated clocks.
      - not routed
      - 967 slew pins over on global routes
      - 11_top_register_file_grid.rst
+   * - top 17
+     - detailed route of top 16, finish, GDS, whole sign-off run
+     - routed clean in 7 rounds (2 h 08 min, 12 threads), sign-off
+     - -3.100
+     - -9,248
+     - -0.011 (func), -0.291 (shift)
+     - 0
+     - clean (drc, lvs, routing)
+     - 16,432 um2, IR 1.77%
+     - 11_top_register_file_grid.rst
    * - 8
      - decoder ECO on the routed decoder
      - repair clears setup, hold and slew on the flow's timing, route not ended

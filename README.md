@@ -23,19 +23,18 @@ doc/images/arb_top_place.png.
 The RTL is frozen at commit 5b6484e (the plan, RTL freeze). Both levels are
 routed to GDS and have been through a whole sign-off run. The decoder's ends
 SIGNOFF OPEN: 25 checks pass, and slack and electrical stand in
-signoff/pending. The top was routed again from the mended clock tree and ends
-SIGNOFF FAIL with 18 checks passed, among them drc, lvs, routing, grid,
-equivalence with synthesis, the rtl proof, the gate-level bench and power
-(runs/10_top_reroute.rst). Those four fail only because their pending rows,
-written for the first route's chain regrouping fault, were still listed in
-that run, and the rows are now removed. The IR check, judged for the first
-time, misses at the register files. Every other miss stands in
-signoff/pending. Nothing is signed off.
+signoff/pending. The top was laid out again from its power grid on, with a
+grid of its own over each register file and the tree stage's two hold repair
+calls, and ends SIGNOFF FAIL with 22 checks passed, among them drc, lvs,
+routing, grid, equivalence with synthesis, the rtl proof, the gate-level bench
+and power (runs/11_top_register_file_grid.rst). IR now passes (1.77%) and
+fails only because its pending row was still listed in that run; the row is
+removed. Every other miss stands in signoff/pending. Nothing is signed off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | decoder sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 of 27 judged checks pass | `make signoff-line_decoder` (runs/03_decoder_route.rst, runs/signoff.csv) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass | `make signoff-arb_top` (runs/10_top_reroute.rst, runs/signoff.csv) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass | `make signoff-arb_top` (runs/11_top_register_file_grid.rst, runs/signoff.csv) |
 | decoder setup, routed, SS | 0 | -13 ps on 21 endpoints | decoder sign-off run |
 | decoder shift hold, routed | 0 | -37 ps on 9 endpoints (`scan_en` to `SE`) | decoder sign-off run |
 | decoder slew | 0.32 ns | 0.328 ns on 20 pins at FF | decoder sign-off run |
@@ -43,17 +42,17 @@ signoff/pending. Nothing is signed off.
 | decoder utilization, routed | 53% +- 3 | 62.1%, missed | decoder sign-off run, `make check-utilization` |
 | decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
 | top cells of its own | planned 16,500, ceiling 33,000 | 85,206 synthesized, 79,554 counted by sign-off, missed | `make synth-arb_top`, top sign-off run |
-| top setup, routed | 0 | -3.199 ns SS, -1.895 ns FF, missed | top sign-off run, `make flat-timing` |
-| top hold, routed | 0 | -0.144 ns func, -0.292 ns shift at SS, missed | top sign-off run |
-| top detailed route | 0 violations | 0 after 8 rounds (1 h 59 min, 12 threads) | runs/10_top_reroute.rst |
+| top setup, routed | 0 | -3.100 ns SS, -1.779 ns FF, missed | top sign-off run, `make flat-timing` |
+| top hold, routed | 0 | -0.011 ns func, -0.291 ns shift at SS, missed | top sign-off run |
+| top detailed route | 0 violations | 0 after 7 rounds (2 h 08 min, 12 threads) | runs/11_top_register_file_grid.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean | top sign-off run |
 | top equivalence with its synthesis, rtl proof | equal | equal, proved | top sign-off run |
 | top gate-level bench | every run passes | passes | top sign-off run |
-| top static IR, with the workload | at most 2% | VDD 8.3%, VSS 7.7% at a register file, missed | top sign-off run |
-| top power, workload | none set | 73.2 mW (estimate) | top sign-off run |
+| top static IR, with the workload | at most 2% | VDD 1.66%, VSS 1.77% (estimate) | top sign-off run |
+| top power, workload | none set | 73.4 mW (estimate) | top sign-off run |
 | scan chains | at most 1,600 flops | decoder 1,692, top 5,113, missed | scan stages, `make check-scan-line_decoder` |
-| top scan shift | every chain shifts | 4 of 4 | `make check-scan-arb_top` (runs/10_top_reroute.rst) |
-| SLVT share | at most 35% | decoder 10.6%, top 7.4% routed | `make check-slvt-line_decoder check-slvt-arb_top` |
+| top scan shift | every chain shifts | 4 of 4 | `make check-scan-arb_top` (runs/11_top_register_file_grid.rst) |
+| SLVT share | at most 35% | decoder 10.6%, top 7.2% routed | `make check-slvt-line_decoder check-slvt-arb_top` |
 | static IR at the PHY supply pins, 50 mA, bare grid | at most 2% (12.6 mV) | VDD 9.62 mV, VSS 10.68 mV | `make check-phy-ir` (runs/top_pdn_phy_ir.rst) |
 | PLL keep-out on M1 to M7, routed | empty | empty | `make check-keepout-routed` |
 | channels between partitions | at most 12 um | 11.826 um | `make check-channels` (runs/04_project_checks.rst) |
@@ -71,10 +70,6 @@ in signoff/pending.
 
 ## Open items
 
-- Static IR at the top misses at the two channel-state register files
-  (58.1 mV, 8.3%, on VDD). Their M4 supply pins meet one narrow core M5
-  stripe each, with two vias up to M6 inside the macro. The register-file
-  grid needs its own fine-pitch M5 straps (runs/10_top_reroute.rst).
 - The top misses its clock by more than 3 ns after routing. The arbiters hold 256-bit
   records in flops (about 6,300 flops each), which makes the top five times
   its estimate and spreads each arbiter far beyond its spine section. The
@@ -85,12 +80,11 @@ in signoff/pending.
   the previous sources (`make check-decide-cosim`, 10 million cycles) stands
   in for it. Next steps are to derive `replay` from
   the branch conditions alone and to keep only record headers in the arbiter.
-- Hold at the top: the routed top keeps misses on paths into clock-gated
-  leaves, which are clocked up to 150 ps after the free ones, because its
-  tree stage's hold repair made a single pass. The tree stage now calls it
-  twice and reaches +7 ps at SS and -11 ps at FF on global routes
-  (runs/10_top_reroute.rst, top 15), but the top has not been routed with it,
-  so the routed figures come from the flow before that change.
+- Hold at the top: with the tree stage's two hold repair calls the routed
+  top misses by 11 ps at SS in func (16 AHB write-data inputs) and by 291 ps
+  in shift (197 scan paths, worst into a lane FIFO). No repair runs after
+  routing; nor does one for slew, whose worst pins are the enables of one
+  clock gate and its clone (runs/11_top_register_file_grid.rst).
 - A 65,536-byte frame is reported not ok, because the parser's 16-bit frame
   length wraps. The specification sets no frame size limit. The case is kept
   in tests/known_misses.txt and `make check-known-misses` requires it to go
