@@ -119,7 +119,7 @@ SIGNOFF_JOBS ?= 8
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-function test-model early-top
-test: test-model test-function ci-flow early-line_decoder early-top check-bad-cases check-known-misses check-decide-cosim
+test: test-model test-function ci-flow early-line_decoder early-top check-bad-cases check-known-misses check-decide-cosim check-arb-cosim
 
 test-model:
 	python3 -m pytest -q tests/test_model.py

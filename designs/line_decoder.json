@@ -41,6 +41,7 @@
       "rtl/line_arbiter_fifo.sv",
       "rtl/line_arbiter_queue.sv",
       "rtl/line_arbiter_registers.sv",
+      "rtl/line_arbiter_store.sv",
       "rtl/line_arbiter.sv",
       "rtl/lane_fifo.sv",
       "rtl/lane_pipe.sv",

@@ -22,7 +22,7 @@ DECODER_INSERTION ?= $(LD)/clock_insertion.json
 
 SIGNOFF_CHECKS := check-latency check-scan-line_decoder check-scan-arb_top check-xprop check-slvt-line_decoder \
   check-slvt-arb_top check-utilization check-channels check-keepout-routed check-phy-ir check-phy-views check-clock-trees \
-  check-known-misses check-decide-cosim check-phy-pins
+  check-known-misses check-decide-cosim check-arb-cosim check-phy-pins
 
 .PHONY: signoff-checks check-bad-cases $(SIGNOFF_CHECKS)
 
@@ -143,7 +143,7 @@ define accept
 	@echo "$(1): control passed, $$(grep 'PASS' $(OUT)/cases/$(1).log | tail -1)"
 endef
 
-check-bad-cases: check-decide-cosim-bad
+check-bad-cases: check-decide-cosim-bad check-arb-cosim-bad
 	$(call reject,latency_held_run_over,$(PYTHON) tests/latency/check_latency.py tests/cases/latency_held_run_over.log)
 	$(call accept,scan_case,$(PYTHON) scripts/scan_shift.py --netlist tests/scan/scan_case.v \
 	  --chains tests/scan/scan_case_chains.json --out $(OUT)/cases/scan_case)
@@ -187,3 +187,16 @@ check-decide-cosim-bad:
 	  tests/equivalence/decide_cosim/run_cosim.sh --mutant tests/cases/decide_cosim_borrow.sed)
 	@grep -q '^FAIL decide-cosim: outputs differ' $(OUT)/cases/decide_cosim_borrow.log || \
 	  { echo "FAIL check-decide-cosim-bad: decide_cosim_borrow was rejected without an output mismatch"; exit 1; }
+
+# the whole arbiter against its sources before the record payloads moved into a store, by random
+# co-simulation with decoder models that keep the port protocol
+.PHONY: check-arb-cosim check-arb-cosim-bad
+
+check-arb-cosim:
+	$(call timed,COSIM_OUT=$(OUT)/arb_cosim THREADS=$(CHECK_THREADS) tests/equivalence/arb_cosim/run_cosim.sh)
+
+check-arb-cosim-bad:
+	$(call reject,arb_cosim_queue_tag,COSIM_OUT=$(OUT)/cases/arb_cosim_queue_tag THREADS=$(CHECK_THREADS) \
+	  tests/equivalence/arb_cosim/run_cosim.sh --mutant tests/cases/arb_cosim_queue_tag.sed)
+	@grep -q '^FAIL arb-cosim: outputs differ' $(OUT)/cases/arb_cosim_queue_tag.log || \
+	  { echo "FAIL check-arb-cosim-bad: arb_cosim_queue_tag was rejected without an output mismatch"; exit 1; }

@@ -84,19 +84,20 @@ module arb_top (
   );
 
   // reset synchronizers
-  logic rst_core_sync_n;
-  logic rst_phy_sync_n;
+  logic [16:0] rst_core_sync_n;
+  logic [3:0] rst_phy_sync_n;
   logic rst_ahb_core_n;
   logic rst_core_ahb_n;
 
-  reset_sync u_reset_sync_core (
+  // core reset copies: lane fifos 0-3, lane pipes 4-7, decoders 8-11, arbiters 12-13, links 14-15, bridge 16
+  reset_sync #(.COPIES(17)) u_reset_sync_core (
     .clk(clk_core),
     .rst_async_n(rst_core_n),
     .test_mode(test_mode),
     .rst_sync_n(rst_core_sync_n)
   );
 
-  reset_sync u_reset_sync_phy (
+  reset_sync #(.COPIES(4)) u_reset_sync_phy (
     .clk(clk_core),
     .rst_async_n(rst_phy_n),
     .test_mode(test_mode),
@@ -171,8 +172,8 @@ module arb_top (
     .rst_phy_n(rst_phy_n),
     .rst_core_n(rst_core_n),
     .test_mode(test_mode),
-    .rst_core_sync_n(rst_core_sync_n),
-    .rst_phy_sync_n(rst_phy_sync_n),
+    .rst_core_sync_n(rst_core_sync_n[0]),
+    .rst_phy_sync_n(rst_phy_sync_n[0]),
     .rx_valid(rx_valid[0]),
     .rx_sof(rx_sof[0]),
     .rx_eof(rx_eof[0]),
@@ -197,8 +198,8 @@ module arb_top (
     .rst_phy_n(rst_phy_n),
     .rst_core_n(rst_core_n),
     .test_mode(test_mode),
-    .rst_core_sync_n(rst_core_sync_n),
-    .rst_phy_sync_n(rst_phy_sync_n),
+    .rst_core_sync_n(rst_core_sync_n[1]),
+    .rst_phy_sync_n(rst_phy_sync_n[1]),
     .rx_valid(rx_valid[1]),
     .rx_sof(rx_sof[1]),
     .rx_eof(rx_eof[1]),
@@ -223,8 +224,8 @@ module arb_top (
     .rst_phy_n(rst_phy_n),
     .rst_core_n(rst_core_n),
     .test_mode(test_mode),
-    .rst_core_sync_n(rst_core_sync_n),
-    .rst_phy_sync_n(rst_phy_sync_n),
+    .rst_core_sync_n(rst_core_sync_n[2]),
+    .rst_phy_sync_n(rst_phy_sync_n[2]),
     .rx_valid(rx_valid[2]),
     .rx_sof(rx_sof[2]),
     .rx_eof(rx_eof[2]),
@@ -249,8 +250,8 @@ module arb_top (
     .rst_phy_n(rst_phy_n),
     .rst_core_n(rst_core_n),
     .test_mode(test_mode),
-    .rst_core_sync_n(rst_core_sync_n),
-    .rst_phy_sync_n(rst_phy_sync_n),
+    .rst_core_sync_n(rst_core_sync_n[3]),
+    .rst_phy_sync_n(rst_phy_sync_n[3]),
     .rx_valid(rx_valid[3]),
     .rx_sof(rx_sof[3]),
     .rx_eof(rx_eof[3]),
@@ -281,7 +282,7 @@ module arb_top (
   for (genvar n = 0; n < 4; n++) begin : g_lane_pipe
     lane_pipe u_lane_pipe (
       .clk_core(clk_core),
-      .rst_n(rst_core_sync_n),
+      .rst_n(rst_core_sync_n[4 + n]),
       .in_valid(fifo_valid[n]),
       .in_sof(fifo_sof[n]),
       .in_eof(fifo_eof[n]),
@@ -327,7 +328,7 @@ module arb_top (
 
   line_decoder u_decoder_a0 (
     .clk_core(clk_core),
-    .rst_n(rst_core_sync_n),
+    .rst_n(rst_core_sync_n[8]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
@@ -367,7 +368,7 @@ module arb_top (
 
   line_decoder u_decoder_b0 (
     .clk_core(clk_core),
-    .rst_n(rst_core_sync_n),
+    .rst_n(rst_core_sync_n[9]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
@@ -407,7 +408,7 @@ module arb_top (
 
   line_decoder u_decoder_a1 (
     .clk_core(clk_core),
-    .rst_n(rst_core_sync_n),
+    .rst_n(rst_core_sync_n[10]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
@@ -447,7 +448,7 @@ module arb_top (
 
   line_decoder u_decoder_b1 (
     .clk_core(clk_core),
-    .rst_n(rst_core_sync_n),
+    .rst_n(rst_core_sync_n[11]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[19:16]),
@@ -495,7 +496,7 @@ module arb_top (
 
   line_arbiter u_arbiter0 (
     .clk_core(clk_core),
-    .rst_n(rst_core_sync_n),
+    .rst_n(rst_core_sync_n[12]),
     .a_notice_valid(notice_valid[0]),
     .a_notice_channel(notice_channel[0]),
     .a_notice_seq(notice_seq[0]),
@@ -547,7 +548,7 @@ module arb_top (
 
   line_arbiter u_arbiter1 (
     .clk_core(clk_core),
-    .rst_n(rst_core_sync_n),
+    .rst_n(rst_core_sync_n[13]),
     .a_notice_valid(notice_valid[2]),
     .a_notice_channel(notice_channel[2]),
     .a_notice_seq(notice_seq[2]),
@@ -599,7 +600,7 @@ module arb_top (
 
   link_out u_link_out0 (
     .clk_core(clk_core),
-    .rst_n(rst_core_sync_n),
+    .rst_n(rst_core_sync_n[14]),
     .link_valid(link_valid[0]),
     .link_data(link_data[0]),
     .link_ready(link_ready[0]),
@@ -612,7 +613,7 @@ module arb_top (
 
   link_out u_link_out1 (
     .clk_core(clk_core),
-    .rst_n(rst_core_sync_n),
+    .rst_n(rst_core_sync_n[15]),
     .link_valid(link_valid[1]),
     .link_data(link_data[1]),
     .link_ready(link_ready[1]),
@@ -691,7 +692,7 @@ module arb_top (
     .response_error(response_error),
     .response_rdata(response_rdata),
     .clk_core(clk_core),
-    .rst_core_sync_n(rst_core_sync_n),
+    .rst_core_sync_n(rst_core_sync_n[16]),
     .rst_ahb_core_n(rst_ahb_core_n),
     .target_ready({link_ready, lane_ready}),
     .cfg_valid(cfg_valid),

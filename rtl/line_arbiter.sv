@@ -1,4 +1,6 @@
-module line_arbiter (
+module line_arbiter
+  import walhalla_pkg::*;
+(
   input  logic clk_core,
   input  logic rst_n,
 
@@ -120,7 +122,8 @@ module line_arbiter (
   logic [1:0] rec_ready;
   logic [1:0] live_valid;
   logic [1:0] live_tag [2];
-  logic [255:0] live_data [2];
+  logic [5:0] live_channel [2];
+  logic [31:0] live_seq [2];
   logic [1:0] live_take;
   logic [1:0] report_valid;
   logic [1:0] report_ok;
@@ -138,7 +141,8 @@ module line_arbiter (
       .rec_valid(rec_valid[l]),
       .rec_drained(rec_drained[l]),
       .rec_tag(rec_tag[l]),
-      .rec_data(rec_data[l]),
+      .rec_channel(rec_data[l][REC_CHANNEL_HI:REC_CHANNEL_LO]),
+      .rec_seq(rec_data[l][REC_SEQ_HI:REC_SEQ_LO]),
       .frame_valid(frame_valid[l]),
       .frame_ok(frame_ok[l]),
       .frame_channel(frame_channel[l]),
@@ -147,7 +151,8 @@ module line_arbiter (
       .rec_ready(rec_ready[l]),
       .live_valid(live_valid[l]),
       .live_tag(live_tag[l]),
-      .live_data(live_data[l]),
+      .live_channel(live_channel[l]),
+      .live_seq(live_seq[l]),
       .live_take(live_take[l]),
       .report_valid(report_valid[l]),
       .report_ok(report_ok[l]),
@@ -161,6 +166,38 @@ module line_arbiter (
   assign drained_valid = rec_valid & rec_drained;
   assign a_rec_ready = rec_ready[0];
   assign b_rec_ready = rec_ready[1];
+
+  // record payloads
+
+  logic [5:0] drained_channel [2];
+  logic [31:0] drained_seq [2];
+  logic [2:0] drained_slot;
+  logic payload_drained;
+  logic payload_line;
+  logic [1:0] payload_tag;
+  logic [2:0] payload_slot;
+  logic [255:0] payload;
+
+  for (genvar l = 0; l < 2; l++) begin : g_headers
+    assign drained_channel[l] = rec_data[l][REC_CHANNEL_HI:REC_CHANNEL_LO];
+    assign drained_seq[l] = rec_data[l][REC_SEQ_HI:REC_SEQ_LO];
+  end
+
+  line_arbiter_store u_store (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .live_write(rec_valid & ~rec_drained),
+    .live_tag(rec_tag),
+    .drained_write(drained_valid != 2'b00),
+    .drained_line(!drained_valid[0]),
+    .write_data(rec_data),
+    .drained_slot(drained_slot),
+    .read_drained(payload_drained),
+    .read_line(payload_line),
+    .read_tag(payload_tag),
+    .read_slot(payload_slot),
+    .read_data(payload)
+  );
 
   // channel state
 
@@ -204,7 +241,8 @@ module line_arbiter (
     .rst_n(rst_n),
     .live_valid(live_valid),
     .live_tag(live_tag),
-    .live_data(live_data),
+    .live_channel(live_channel),
+    .live_seq(live_seq),
     .live_take(live_take),
     .report_valid(report_valid),
     .report_ok(report_ok),
@@ -213,7 +251,9 @@ module line_arbiter (
     .report_count(report_count),
     .report_take(report_take),
     .drained_valid(drained_valid),
-    .drained_data(rec_data),
+    .drained_channel(drained_channel),
+    .drained_seq(drained_seq),
+    .drained_slot(drained_slot),
     .notice_valid(notice_valid),
     .notice_channel(notice_channel),
     .notice_seq(notice_seq),
@@ -227,6 +267,11 @@ module line_arbiter (
     .state_write_address(state_write_address),
     .state_write_data(state_write_data),
     .swept(swept),
+    .payload_drained(payload_drained),
+    .payload_line(payload_line),
+    .payload_tag(payload_tag),
+    .payload_slot(payload_slot),
+    .payload(payload),
     .link_valid(link_valid),
     .link_data(link_data),
     .verdict_valid(verdict_valid),

@@ -6,7 +6,8 @@ module line_arbiter_decide
 
   input  logic [1:0] live_valid,
   input  logic [1:0] live_tag [2],
-  input  logic [255:0] live_data [2],
+  input  logic [5:0] live_channel [2],
+  input  logic [31:0] live_seq [2],
   output logic [1:0] live_take,
 
   input  logic [1:0] report_valid,
@@ -17,7 +18,9 @@ module line_arbiter_decide
   output logic [1:0] report_take,
 
   input  logic [1:0] drained_valid,
-  input  logic [255:0] drained_data [2],
+  input  logic [5:0] drained_channel [2],
+  input  logic [31:0] drained_seq [2],
+  input  logic [2:0] drained_slot,
 
   input  logic [1:0] notice_valid,
   input  logic [5:0] notice_channel [2],
@@ -35,6 +38,11 @@ module line_arbiter_decide
   output logic [63:0] state_write_data,
 
   output logic swept,
+  output logic payload_drained,
+  output logic payload_line,
+  output logic [1:0] payload_tag,
+  output logic [2:0] payload_slot,
+  input  logic [255:0] payload,
   output logic link_valid,
   output logic [255:0] link_data,
 
@@ -98,7 +106,7 @@ module line_arbiter_decide
 
   logic drained_queue_push;
   logic drained_queue_pop;
-  logic [256:0] drained_queue_head;
+  logic [41:0] drained_queue_head;
   logic drained_queue_not_empty;
   logic drained_direct_line;
   logic drained_direct_valid;
@@ -106,11 +114,12 @@ module line_arbiter_decide
   assign drained_direct_valid = drained_valid[0] || drained_valid[1];
   assign drained_direct_line = !drained_valid[0];
 
-  line_arbiter_fifo #(.WIDTH(257), .DEPTH(4)) u_drained (
+  // the queue keeps headers only, the payload waits in the drained store at drained_slot
+  line_arbiter_fifo #(.WIDTH(42), .DEPTH(4)) u_drained (
     .clk(clk),
     .rst_n(rst_n),
     .push(drained_queue_push),
-    .push_data({drained_direct_line, drained_data[drained_direct_line]}),
+    .push_data({drained_direct_line, drained_slot, drained_channel[drained_direct_line], drained_seq[drained_direct_line]}),
     .pop(drained_queue_pop),
     .head(drained_queue_head),
     .not_empty(drained_queue_not_empty)
@@ -126,21 +135,28 @@ module line_arbiter_decide
   logic [1:0] scan_gone;
   logic [1:0] scan_expired;
 
+  // the scanned channel's entries, read a cycle ahead (see channel tables)
+  logic scan_overload_set;
+  logic [1:0] scan_silent;
+  logic [1:0] scan_passed;
+  logic scan_age_full;
+
   assign tick = {tick_count, 1'b0} >= {1'b0, channel_wait};
-  assign scan_gone = ~line_up | silent[scan_channel];
-  assign scan_expired = age[scan_channel] == 2'd3 ? ~passed[scan_channel] : 2'b00;
+  assign scan_gone = ~line_up | scan_silent;
+  assign scan_expired = scan_age_full ? ~scan_passed : 2'b00;
   assign event_candidate =
-      (overload[scan_channel] != 8'd0 && credit_available)
-   || (passed[scan_channel] == 2'b11)
-   || (passed[scan_channel] == 2'b01 && (scan_gone[1] || scan_expired[1]))
-   || (passed[scan_channel] == 2'b10 && (scan_gone[0] || scan_expired[0]));
+      (scan_overload_set && credit_available)
+   || (scan_passed == 2'b11)
+   || (scan_passed == 2'b01 && (scan_gone[1] || scan_expired[1]))
+   || (scan_passed == 2'b10 && (scan_gone[0] || scan_expired[0]));
 
   // parked live records, two per line
 
   logic [1:0] park_count [2];
   logic [1:0] park_ready;
   logic [1:0] park_tag [2][2];
-  logic [255:0] park_data [2][2];
+  logic [5:0] park_channel [2][2];
+  logic [31:0] park_seq [2][2];
   logic [1:0] park_take;
   logic [1:0] park_woken;
   logic [1:0] live_open;
@@ -176,7 +192,7 @@ module line_arbiter_decide
   logic [5:0] op_channel;
   logic [31:0] op_seq;
   logic [1:0] op_tag;
-  logic [255:0] op_data;
+  logic [2:0] op_slot;
   logic op_ok;
   logic [31:0] op_first;
   logic [7:0] op_count;
@@ -184,7 +200,7 @@ module line_arbiter_decide
   // a line waits while it has parked records, and its report also waits for the record in decision
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      park_woken[l] = decide_kind != OP_NONE && op_channel == park_data[l][0][REC_CHANNEL_HI:REC_CHANNEL_LO]
+      park_woken[l] = decide_kind != OP_NONE && op_channel == park_channel[l][0]
                       && !(op_kind == OP_PARKED && op_line == l[0]);
       park_take[l] = park_count[l] != 2'd0 && (park_ready[l] || park_woken[l]);
       live_open[l] = live_valid[l] && park_count[l] == 2'd0;
@@ -193,47 +209,67 @@ module line_arbiter_decide
     end
   end
 
+  // The choice is made without replay, which comes late from the decision and only gates it at the end.
+  op_kind_t choice_kind;
+  logic choice_line;
+  logic [5:0] choice_channel;
+  logic [1:0] choice_live_take;
+  logic [1:0] choice_report_take;
+  logic choice_drained_pop;
+
   always_comb begin
-    select_kind = OP_NONE;
-    select_line = 1'b0;
-    select_channel = 6'd0;
-    live_take = 2'b00;
-    report_take = 2'b00;
-    drained_queue_pop = 1'b0;
-    if (swept && !replay) begin
+    choice_kind = OP_NONE;
+    choice_line = 1'b0;
+    choice_channel = 6'd0;
+    choice_live_take = 2'b00;
+    choice_report_take = 2'b00;
+    choice_drained_pop = 1'b0;
+    if (swept) begin
       if (drained_queue_not_empty) begin
-        select_kind = OP_DRAINED;
-        select_line = drained_queue_head[256];
-        select_channel = drained_queue_head[REC_CHANNEL_HI:REC_CHANNEL_LO];
-        drained_queue_pop = 1'b1;
+        choice_kind = OP_DRAINED;
+        choice_line = drained_queue_head[41];
+        choice_channel = drained_queue_head[37:32];
+        choice_drained_pop = 1'b1;
       end else if (drained_direct_valid) begin
-        select_kind = OP_DRAINED;
-        select_line = drained_direct_line;
-        select_channel = drained_data[drained_direct_line][REC_CHANNEL_HI:REC_CHANNEL_LO];
+        choice_kind = OP_DRAINED;
+        choice_line = drained_direct_line;
+        choice_channel = drained_channel[drained_direct_line];
       end else if (park_take != 2'b00) begin
-        select_kind = OP_PARKED;
-        select_line = !park_take[0];
-        select_channel = park_data[select_line][0][REC_CHANNEL_HI:REC_CHANNEL_LO];
+        choice_kind = OP_PARKED;
+        choice_line = !park_take[0];
+        choice_channel = park_channel[choice_line][0];
       end else if (event_candidate) begin
-        select_kind = OP_EVENT;
-        select_channel = scan_channel;
+        choice_kind = OP_EVENT;
+        choice_channel = scan_channel;
       end else if (report_open != 2'b00) begin
-        select_kind = OP_REPORT;
-        select_line = !report_open[0];
-        select_channel = report_channel[select_line];
-        report_take[select_line] = 1'b1;
+        choice_kind = OP_REPORT;
+        choice_line = !report_open[0];
+        choice_channel = report_channel[choice_line];
+        choice_report_take[choice_line] = 1'b1;
       end else if (live_open != 2'b00) begin
-        select_kind = OP_LIVE;
-        select_line = !live_open[0];
-        select_channel = live_data[select_line][REC_CHANNEL_HI:REC_CHANNEL_LO];
-        live_take[select_line] = 1'b1;
+        choice_kind = OP_LIVE;
+        choice_line = !live_open[0];
+        choice_channel = live_channel[choice_line];
+        choice_live_take[choice_line] = 1'b1;
       end else if (notice_open != 2'b00) begin
-        select_kind = OP_NOTICE;
-        select_line = !notice_open[0];
-        select_channel = open_channel[select_line];
+        choice_kind = OP_NOTICE;
+        choice_line = !notice_open[0];
+        choice_channel = open_channel[choice_line];
       end
     end
   end
+
+  always_comb begin
+    select_kind = choice_kind;
+    if (replay)
+      select_kind = OP_NONE;
+  end
+
+  assign select_line = choice_line;
+  assign select_channel = choice_channel;
+  assign live_take = replay ? 2'b00 : choice_live_take;
+  assign report_take = replay ? 2'b00 : choice_report_take;
+  assign drained_queue_pop = !replay && choice_drained_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -275,12 +311,11 @@ module line_arbiter_decide
   assign op_load = !replay && select_kind != OP_NONE;
 
   always_comb begin
-    case (select_kind)
+    case (choice_kind)
       OP_DRAINED:
-        select_seq = drained_queue_not_empty ? drained_queue_head[REC_SEQ_HI:REC_SEQ_LO]
-                                             : drained_data[drained_direct_line][REC_SEQ_HI:REC_SEQ_LO];
-      OP_LIVE: select_seq = live_data[select_line][REC_SEQ_HI:REC_SEQ_LO];
-      OP_PARKED: select_seq = park_data[select_line][0][REC_SEQ_HI:REC_SEQ_LO];
+        select_seq = drained_queue_not_empty ? drained_queue_head[31:0] : drained_seq[drained_direct_line];
+      OP_LIVE: select_seq = live_seq[select_line];
+      OP_PARKED: select_seq = park_seq[select_line][0];
       OP_NOTICE: select_seq = open_seq[select_line];
       default: select_seq = op_seq;
     endcase
@@ -302,16 +337,14 @@ module line_arbiter_decide
       op_line <= select_line;
       op_channel <= select_channel;
       op_seq <= select_seq;
-      case (select_kind)
+      case (choice_kind)
         OP_DRAINED: begin
-          op_data <= drained_queue_not_empty ? drained_queue_head[255:0] : drained_data[drained_direct_line];
+          op_slot <= drained_queue_not_empty ? drained_queue_head[40:38] : drained_slot;
         end
         OP_LIVE: begin
-          op_data <= live_data[select_line];
           op_tag <= live_tag[select_line];
         end
         OP_PARKED: begin
-          op_data <= park_data[select_line][0];
           op_tag <= park_tag[select_line][0];
         end
         OP_REPORT: begin
@@ -324,6 +357,13 @@ module line_arbiter_decide
       endcase
     end
   end
+
+  // payload of the record in decision, read from the stores
+
+  assign payload_drained = op_kind == OP_DRAINED;
+  assign payload_line = op_line;
+  assign payload_tag = op_tag;
+  assign payload_slot = op_slot;
 
   // decision stage
 
@@ -387,6 +427,8 @@ module line_arbiter_decide
   logic [7:0] mark_y;
   logic [1:0] gone;
   logic [7:0] op_overload;
+  logic [1:0] op_silent;
+  logic op_age_full;
   logic [31:0] gap_length;
   logic [2:0] lowest_held;
 
@@ -395,12 +437,27 @@ module line_arbiter_decide
   assign is_before = offset[31] && op_seq[30:0] != current.expected[30:0];
   assign x_line = op_line;
   assign y_line = !op_line;
+
+  // The per-line frame and replacement registers take their own copy of the operation's line, so that
+  // their wide selects and enables do not load op_line. The reset keeps it apart from op_line.
+  logic frame_line_copy;
+  logic frame_x;
+  logic frame_y;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      frame_line_copy <= 1'b0;
+    else if (op_load)
+      frame_line_copy <= select_line;
+  end
+
+  assign frame_x = frame_line_copy;
+  assign frame_y = !frame_line_copy;
   assign held_x = x_line ? current.held_b : current.held_a;
   assign held_any = current.held_a | current.held_b;
   assign mark_x = x_line ? current.mark_b : current.mark_a;
   assign mark_y = x_line ? current.mark_a : current.mark_b;
-  assign gone = ~line_up | silent[op_channel];
-  assign op_overload = overload[op_channel];
+  assign gone = ~line_up | op_silent;
 
   always_comb begin
     lowest_held = 3'd7;
@@ -504,6 +561,10 @@ module line_arbiter_decide
   logic write;
   logic emit;
   logic [255:0] record;
+  logic [255:0] built_record;
+  logic record_from_payload;
+  logic [3:0] record_kind;
+  logic record_marks_drained;
   logic [7:0] next_overload;
   logic overload_write;
   logic [1:0] silent_set;
@@ -566,7 +627,10 @@ module line_arbiter_decide
     next_state = current;
     write = 1'b0;
     emit = 1'b0;
-    record = '0;
+    built_record = '0;
+    record_from_payload = 1'b0;
+    record_kind = KIND_MESSAGE;
+    record_marks_drained = 1'b0;
     replay = 1'b0;
     next_overload = op_overload;
     overload_write = 1'b0;
@@ -602,12 +666,12 @@ module line_arbiter_decide
       OP_LIVE, OP_DRAINED, OP_PARKED: begin
         if (live_op) begin
           silent_clear = 1'b1;
-          frame_open = !frame_active[x_line];
+          frame_open = !frame_active[frame_x];
         end
         if (live_op && !current.sync) begin
           if (op_overload != 8'd0 && credit_available) begin
             emit = 1'b1;
-            record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
+            built_record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
             next_overload = 8'd0;
             overload_write = 1'b1;
             replay = 1'b1;
@@ -625,9 +689,7 @@ module line_arbiter_decide
             verdict_valid[x_line] = 1'b1;
             if (credit_available) begin
               emit = 1'b1;
-              record = op_data;
-              record[REC_KIND_HI:REC_KIND_LO] = KIND_MESSAGE;
-              record[REC_LINE] = x_line;
+              record_from_payload = 1'b1;
               frame_commit = 1'b1;
               event_count[0] = 1'b1;
             end else begin
@@ -641,7 +703,7 @@ module line_arbiter_decide
         end else if (is_equal && (live_op || held_x[0])) begin
           if (op_overload != 8'd0 && credit_available) begin
             emit = 1'b1;
-            record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
+            built_record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
             next_overload = 8'd0;
             overload_write = 1'b1;
             replay = 1'b1;
@@ -654,10 +716,8 @@ module line_arbiter_decide
             verdict_valid[x_line] = live_op;
             if (credit_available) begin
               emit = 1'b1;
-              record = op_data;
-              record[REC_KIND_HI:REC_KIND_LO] = KIND_MESSAGE;
-              record[REC_LINE] = x_line;
-              record[REC_DRAINED] = op_kind == OP_DRAINED;
+              record_from_payload = 1'b1;
+              record_marks_drained = 1'b1;
               frame_commit = 1'b1;
               event_count[0] = 1'b1;
             end else begin
@@ -675,13 +735,12 @@ module line_arbiter_decide
           end
         end else if (is_before || is_equal) begin
           verdict_valid[x_line] = 1'b1;
-          if (replace_valid[y_line] && replace_channel[y_line] == op_channel
-              && (op_seq - replace_low[y_line]) <= (replace_high[y_line] - replace_low[y_line])
+          if (replace_valid[frame_y] && replace_channel[frame_y] == op_channel
+              && (op_seq - replace_low[frame_y]) <= (replace_high[frame_y] - replace_low[frame_y])
               && credit_available) begin
             emit = 1'b1;
-            record = op_data;
-            record[REC_KIND_HI:REC_KIND_LO] = KIND_REPLACEMENT;
-            record[REC_LINE] = x_line;
+            record_from_payload = 1'b1;
+            record_kind = KIND_REPLACEMENT;
             other_output = 1'b1;
             event_count[6] = 1'b1;
           end else begin
@@ -693,13 +752,13 @@ module line_arbiter_decide
           replay = 1'b1;
           if (op_overload != 8'd0 && credit_available) begin
             emit = 1'b1;
-            record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
+            built_record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
             next_overload = 8'd0;
             overload_write = 1'b1;
             event_count[4] = 1'b1;
           end else if (credit_available) begin
             emit = 1'b1;
-            record = gap_record(op_channel, current.expected, gap_length, 1'b0);
+            built_record = gap_record(op_channel, current.expected, gap_length, 1'b0);
             next_state = advance(current, beyond_expected, beyond_wide, beyond_amount);
             write = 1'b1;
             run_request = 1'b1;
@@ -760,16 +819,16 @@ module line_arbiter_decide
         if (op_overload != 8'd0) begin
           if (credit_available) begin
             emit = 1'b1;
-            record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
+            built_record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
             next_overload = 8'd0;
             overload_write = 1'b1;
             other_output = 1'b1;
             event_count[4] = 1'b1;
           end
         end else if (current.sync) begin
-          if (current.mark_a != 8'd0 && current.mark_b == 8'd0 && age[op_channel] == 2'd3)
+          if (current.mark_a != 8'd0 && current.mark_b == 8'd0 && op_age_full)
             silent_set[1] = 1'b1;
-          if (current.mark_b != 8'd0 && current.mark_a == 8'd0 && age[op_channel] == 2'd3)
+          if (current.mark_b != 8'd0 && current.mark_a == 8'd0 && op_age_full)
             silent_set[0] = 1'b1;
           if (!held_any[0]
               && ((current.mark_a != 8'd0 && (current.mark_b != 8'd0 || gone[1] || silent_set[1]))
@@ -782,7 +841,7 @@ module line_arbiter_decide
             other_output = 1'b1;
             if (credit_available) begin
               emit = 1'b1;
-              record = gap_record(op_channel, current.expected, gap_length, 1'b0);
+              built_record = gap_record(op_channel, current.expected, gap_length, 1'b0);
               scan_gap = 1'b1;
               event_count[4] = 1'b1;
             end else if ({1'b0, op_overload} + {1'b0, nearest} <= 9'd255) begin
@@ -799,18 +858,18 @@ module line_arbiter_decide
       end
 
       OP_REPORT: begin
-        if (op_ok || !frame_active[x_line] || frame_channel[x_line] != op_channel || !current.sync) begin
+        if (op_ok || !frame_active[frame_x] || frame_channel[frame_x] != op_channel || !current.sync) begin
           frame_close = 1'b1;
         end else if (op_overload != 8'd0) begin
           replay = 1'b1;
           if (credit_available) begin
             emit = 1'b1;
-            record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
+            built_record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
             next_overload = 8'd0;
             overload_write = 1'b1;
             event_count[4] = 1'b1;
           end
-        end else if (!credit_available && (frame_committed[x_line] || frame_saved_valid[x_line])) begin
+        end else if (!credit_available && (frame_committed[frame_x] || frame_saved_valid[frame_x])) begin
           replay = 1'b1;
         end else begin
           frame_close = 1'b1;
@@ -830,20 +889,20 @@ module line_arbiter_decide
             next_state.mark_b = '0;
           else
             next_state.mark_a = '0;
-          withdraw_replaceable = !frame_gapped[x_line];
-          replace_top = frame_high[x_line];
-          if (frame_synced[x_line]) begin
+          withdraw_replaceable = !frame_gapped[frame_x];
+          replace_top = frame_high[frame_x];
+          if (frame_synced[frame_x]) begin
             next_state.sync = 1'b0;
             next_state.held_a = '0;
             next_state.held_b = '0;
             next_state.mark_a = '0;
             next_state.mark_b = '0;
-            withdraw_low = frame_low[x_line];
+            withdraw_low = frame_low[frame_x];
             withdraw_high = current.expected - 32'd1;
             withdraw_replaceable = 1'b0;
-          end else if (frame_saved_valid[x_line]) begin
-            gap_length = current.expected - frame_saved[x_line];
-            next_state.expected = frame_saved[x_line];
+          end else if (frame_saved_valid[frame_x]) begin
+            gap_length = current.expected - frame_saved[frame_x];
+            next_state.expected = frame_saved[frame_x];
             next_state.held_a = gap_length >= 32'd5 ? 5'd0 : next_state.held_a << gap_length[2:0];
             next_state.held_b = gap_length >= 32'd5 ? 5'd0 : next_state.held_b << gap_length[2:0];
             if (next_state.mark_a != 8'd0)
@@ -860,30 +919,29 @@ module line_arbiter_decide
               next_state.mark_a = lowest_restored_a;
             if (next_state.mark_b == 8'd0)
               next_state.mark_b = lowest_restored_b;
-            withdraw_low = frame_committed[x_line] ? smaller(frame_low[x_line], frame_saved[x_line]) : frame_saved[x_line];
+            withdraw_low = frame_committed[frame_x] ? smaller(frame_low[frame_x], frame_saved[frame_x]) : frame_saved[frame_x];
             withdraw_high = current.expected - 32'd1;
-            withdraw_replaceable = withdraw_replaceable && frame_committed[x_line]
-                                   && frame_low[x_line] != frame_saved[x_line]
-                                   && smaller(frame_low[x_line], frame_saved[x_line]) == frame_low[x_line];
-            replace_top = frame_saved[x_line] - 32'd1;
+            withdraw_replaceable = withdraw_replaceable && frame_committed[frame_x]
+                                   && frame_low[frame_x] != frame_saved[frame_x]
+                                   && smaller(frame_low[frame_x], frame_saved[frame_x]) == frame_low[frame_x];
+            replace_top = frame_saved[frame_x] - 32'd1;
           end else begin
-            withdraw_low = frame_low[x_line];
-            withdraw_high = frame_high[x_line];
+            withdraw_low = frame_low[frame_x];
+            withdraw_high = frame_high[frame_x];
             if ((op_first - withdraw_low) < 32'h8000_0000)
               withdraw_low = op_first;
             if ((withdraw_high - (op_first + {24'd0, op_count} - 32'd1)) < 32'h8000_0000)
               withdraw_high = op_first + {24'd0, op_count} - 32'd1;
             replace_top = withdraw_high;
           end
-          if (frame_committed[x_line] || frame_saved_valid[x_line]) begin
+          if (frame_committed[frame_x] || frame_saved_valid[frame_x]) begin
             if ((withdraw_high - withdraw_low) < 32'h8000_0000) begin
               emit = 1'b1;
-              record = '0;
-              record[REC_KIND_HI:REC_KIND_LO] = KIND_WITHDRAW;
-              record[REC_LINE] = x_line;
-              record[REC_CHANNEL_HI:REC_CHANNEL_LO] = op_channel;
-              record[REC_SEQ_HI:REC_SEQ_LO] = withdraw_low;
-              record[REC_COUNT_HI:REC_COUNT_LO] = withdraw_high - withdraw_low + 32'd1;
+              built_record[REC_KIND_HI:REC_KIND_LO] = KIND_WITHDRAW;
+              built_record[REC_LINE] = x_line;
+              built_record[REC_CHANNEL_HI:REC_CHANNEL_LO] = op_channel;
+              built_record[REC_SEQ_HI:REC_SEQ_LO] = withdraw_low;
+              built_record[REC_COUNT_HI:REC_COUNT_LO] = withdraw_high - withdraw_low + 32'd1;
               event_count[7] = 1'b1;
             end else begin
               withdraw_replaceable = 1'b0;
@@ -911,6 +969,19 @@ module line_arbiter_decide
     run_channel = op_channel;
     run_base = next_state.expected[1:0];
     run_line_b = ~next_state.held_a;
+  end
+
+  // A sent record is either a payload with its kind and line set, or built from the header alone. The
+  // payload bits thus see a single select, not the branches of the decision.
+  always_comb begin
+    record = built_record;
+    if (record_from_payload) begin
+      record = payload;
+      record[REC_KIND_HI:REC_KIND_LO] = record_kind;
+      record[REC_LINE] = x_line;
+      if (record_marks_drained)
+        record[REC_DRAINED] = op_kind == OP_DRAINED;
+    end
   end
 
   // first drain of a notice run, known from the notice alone
@@ -971,10 +1042,12 @@ module line_arbiter_decide
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       if (park_pop && op_line == l[0]) begin
-        park_data[l][0] <= park_data[l][1];
+        park_channel[l][0] <= park_channel[l][1];
+        park_seq[l][0] <= park_seq[l][1];
         park_tag[l][0] <= park_tag[l][1];
       end else if (park_push && op_line == l[0]) begin
-        park_data[l][park_count[l][0]] <= op_data;
+        park_channel[l][park_count[l][0]] <= op_channel;
+        park_seq[l][park_count[l][0]] <= op_seq;
         park_tag[l][park_count[l][0]] <= op_tag;
       end
     end
@@ -995,15 +1068,141 @@ module line_arbiter_decide
     end
   end
 
+  // Bits that only a payload carries are loaded in every cycle and cleared at the output for a built
+  // record, so the late emit enables only the header. link_out takes link_data only with link_valid.
+  localparam logic [255:0] PAYLOAD_ONLY = {7'd0, 3'b111, 38'd0, 16'hFFFF, 32'd0, {160{1'b1}}};
+
+  logic [255:0] link_header;
+  logic [255:0] link_payload;
+  logic link_from_payload;
+
   always_ff @(posedge clk) begin
-    if (emit)
-      link_data <= record;
+    if (emit) begin
+      link_header <= record;
+      link_from_payload <= record_from_payload;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    link_payload <= payload;
+  end
+
+  assign link_data = (link_header & ~PAYLOAD_ONLY) | (link_payload & PAYLOAD_ONLY & {256{link_from_payload}});
 
   // channel tables
 
+  // The operation's overload count, silent bits and age are read in the select stage, with a bypass from
+  // the decision, so the 64-entry selects stay out of the decision.
+  logic table_write;
+  logic [7:0] select_overload;
+  logic [1:0] select_silent;
+  logic [1:0] select_passed;
+  logic [1:0] select_age;
+  logic [1:0] next_silent;
   logic [1:0] new_passed;
+  logic age_clear;
+
+  assign table_write = swept && op_kind != OP_NONE;
+  assign select_overload = overload[select_channel];
+  assign select_silent = silent[select_channel];
+  assign select_passed = passed[select_channel];
+  assign select_age = age[select_channel];
+
+  always_comb begin
+    next_silent = op_silent;
+    if (silent_clear)
+      next_silent[x_line] = 1'b0;
+    if (silent_set != 2'b00)
+      next_silent = op_silent | silent_set;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_overload <= 8'd0;
+      op_silent <= 2'b00;
+    end else if (op_load) begin
+      if (table_write && overload_write && select_channel == op_channel)
+        op_overload <= next_overload;
+      else
+        op_overload <= select_overload;
+      if (table_write && (silent_clear || silent_set != 2'b00) && select_channel == op_channel)
+        op_silent <= next_silent;
+      else
+        op_silent <= select_silent;
+    end else begin
+      if (table_write && overload_write)
+        op_overload <= next_overload;
+      if (table_write && (silent_clear || silent_set != 2'b00))
+        op_silent <= next_silent;
+    end
+  end
+
+  // The tables are written through their own copy of the operation's channel, so that their 64-entry
+  // decode does not load op_channel. Synthesis keeps registers named *_copy, and the reset keeps this one
+  // from being merged with op_channel, which has none.
+  logic [5:0] table_channel_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      table_channel_copy <= 6'd0;
+    else if (op_load)
+      table_channel_copy <= select_channel;
+  end
+
   assign new_passed = {next_state.mark_b != 8'd0, next_state.mark_a != 8'd0};
+  assign age_clear = (next_state.sync ? new_passed : 2'b00) != passed[table_channel_copy];
+
+  // age of an event's channel as it will be after this edge
+  always_ff @(posedge clk) begin
+    if (op_load)
+      op_age_full <= !(table_write && write && age_clear && select_channel == op_channel)
+                     && (select_age == 2'd3
+                         || (tick && (select_passed == 2'b01 || select_passed == 2'b10) && select_age == 2'd2));
+  end
+
+  // The next scanned channel is read a cycle ahead, with this cycle's table write and age tick applied,
+  // so the event check that starts the select stage reads registers only.
+  logic [5:0] ahead_channel;
+  logic ahead_hit;
+  logic [1:0] ahead_passed;
+  logic [1:0] ahead_age;
+  logic [1:0] ahead_age_next;
+
+  assign ahead_channel = scan_channel + 6'd1;
+  assign ahead_hit = table_write && table_channel_copy == ahead_channel;
+  assign ahead_passed = passed[ahead_channel];
+  assign ahead_age = age[ahead_channel];
+
+  always_comb begin
+    ahead_age_next = ahead_age;
+    if (tick && (ahead_passed == 2'b01 || ahead_passed == 2'b10) && ahead_age != 2'd3)
+      ahead_age_next = ahead_age + 2'd1;
+    if (ahead_hit && write && age_clear)
+      ahead_age_next = 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_overload_set <= 1'b0;
+      scan_silent <= 2'b00;
+      scan_passed <= 2'b00;
+      scan_age_full <= 1'b0;
+    end else begin
+      if (ahead_hit && overload_write)
+        scan_overload_set <= next_overload != 8'd0;
+      else
+        scan_overload_set <= overload[ahead_channel] != 8'd0;
+      if (ahead_hit && (silent_clear || silent_set != 2'b00))
+        scan_silent <= next_silent;
+      else
+        scan_silent <= silent[ahead_channel];
+      if (ahead_hit && write)
+        scan_passed <= next_state.sync ? new_passed : 2'b00;
+      else
+        scan_passed <= ahead_passed;
+      scan_age_full <= ahead_age_next == 2'd3;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1024,15 +1223,13 @@ module line_arbiter_decide
       end
       if (swept && op_kind != OP_NONE) begin
         if (overload_write)
-          overload[op_channel] <= next_overload;
-        if (silent_clear)
-          silent[op_channel][x_line] <= 1'b0;
-        if (silent_set != 2'b00)
-          silent[op_channel] <= silent[op_channel] | silent_set;
+          overload[table_channel_copy] <= next_overload;
+        if (silent_clear || silent_set != 2'b00)
+          silent[table_channel_copy] <= next_silent;
         if (write) begin
-          passed[op_channel] <= next_state.sync ? new_passed : 2'b00;
-          if ((next_state.sync ? new_passed : 2'b00) != passed[op_channel])
-            age[op_channel] <= 2'd0;
+          passed[table_channel_copy] <= next_state.sync ? new_passed : 2'b00;
+          if (age_clear)
+            age[table_channel_copy] <= 2'd0;
         end
       end
     end
@@ -1051,23 +1248,23 @@ module line_arbiter_decide
       replace_valid <= 2'b00;
     end else if (op_kind != OP_NONE && !replay) begin
       if (frame_open) begin
-        frame_active[x_line] <= 1'b1;
-        frame_channel[x_line] <= op_channel;
-        frame_committed[x_line] <= 1'b0;
-        frame_saved_valid[x_line] <= 1'b0;
-        frame_synced[x_line] <= 1'b0;
-        frame_gapped[x_line] <= 1'b0;
-        frame_beyond[x_line] <= record_beyond;
-      end else if (record_beyond && frame_active[x_line] && frame_channel[x_line] == op_channel) begin
-        frame_beyond[x_line] <= 1'b1;
+        frame_active[frame_x] <= 1'b1;
+        frame_channel[frame_x] <= op_channel;
+        frame_committed[frame_x] <= 1'b0;
+        frame_saved_valid[frame_x] <= 1'b0;
+        frame_synced[frame_x] <= 1'b0;
+        frame_gapped[frame_x] <= 1'b0;
+        frame_beyond[frame_x] <= record_beyond;
+      end else if (record_beyond && frame_active[frame_x] && frame_channel[frame_x] == op_channel) begin
+        frame_beyond[frame_x] <= 1'b1;
       end
-      if (frame_commit && (frame_open || (frame_active[x_line] && frame_channel[x_line] == op_channel))) begin
-        frame_committed[x_line] <= 1'b1;
-        if (frame_open || !frame_committed[x_line])
-          frame_low[x_line] <= op_seq;
-        frame_high[x_line] <= op_seq;
+      if (frame_commit && (frame_open || (frame_active[frame_x] && frame_channel[frame_x] == op_channel))) begin
+        frame_committed[frame_x] <= 1'b1;
+        if (frame_open || !frame_committed[frame_x])
+          frame_low[frame_x] <= op_seq;
+        frame_high[frame_x] <= op_seq;
         if (!current.sync)
-          frame_synced[x_line] <= 1'b1;
+          frame_synced[frame_x] <= 1'b1;
       end
       for (int l = 0; l < 2; l++) begin
         if (frame_active[l] && frame_channel[l] == op_channel) begin
@@ -1085,45 +1282,45 @@ module line_arbiter_decide
         end
       end
       if (frame_close) begin
-        frame_active[x_line] <= 1'b0;
-        frame_committed[x_line] <= 1'b0;
-        frame_saved_valid[x_line] <= 1'b0;
-        frame_synced[x_line] <= 1'b0;
-        frame_gapped[x_line] <= 1'b0;
-        frame_beyond[x_line] <= 1'b0;
+        frame_active[frame_x] <= 1'b0;
+        frame_committed[frame_x] <= 1'b0;
+        frame_saved_valid[frame_x] <= 1'b0;
+        frame_synced[frame_x] <= 1'b0;
+        frame_gapped[frame_x] <= 1'b0;
+        frame_beyond[frame_x] <= 1'b0;
       end
       if (frame_fail && record[REC_KIND_HI:REC_KIND_LO] == KIND_WITHDRAW && emit) begin
-        replace_valid[x_line] <= withdraw_replaceable;
-        replace_channel[x_line] <= op_channel;
-        replace_low[x_line] <= withdraw_low;
-        replace_high[x_line] <= replace_top;
+        replace_valid[frame_x] <= withdraw_replaceable;
+        replace_channel[frame_x] <= op_channel;
+        replace_low[frame_x] <= withdraw_low;
+        replace_high[frame_x] <= replace_top;
       end
     end else if (op_kind != OP_NONE && gap_by_record) begin
-      if ((frame_active[x_line] || frame_open) && !frame_saved_valid[x_line]) begin
-        frame_saved_valid[x_line] <= 1'b1;
-        frame_saved[x_line] <= current.expected;
+      if ((frame_active[frame_x] || frame_open) && !frame_saved_valid[frame_x]) begin
+        frame_saved_valid[frame_x] <= 1'b1;
+        frame_saved[frame_x] <= current.expected;
       end
       if (frame_open) begin
-        frame_active[x_line] <= 1'b1;
-        frame_channel[x_line] <= op_channel;
-        frame_committed[x_line] <= 1'b0;
-        frame_synced[x_line] <= 1'b0;
-        frame_gapped[x_line] <= 1'b0;
+        frame_active[frame_x] <= 1'b1;
+        frame_channel[frame_x] <= op_channel;
+        frame_committed[frame_x] <= 1'b0;
+        frame_synced[frame_x] <= 1'b0;
+        frame_gapped[frame_x] <= 1'b0;
       end
-      if (frame_active[x_line] || frame_open)
-        frame_beyond[x_line] <= 1'b1;
+      if (frame_active[frame_x] || frame_open)
+        frame_beyond[frame_x] <= 1'b1;
 
       // the twin's open frame stood beyond E too, so its failure can undo this gap
-      if (frame_active[y_line] && frame_channel[y_line] == op_channel) begin
-        if (frame_beyond[y_line] && mark_y != 8'd0) begin
-          if (!frame_saved_valid[y_line]) begin
-            frame_saved_valid[y_line] <= 1'b1;
-            frame_saved[y_line] <= current.expected;
+      if (frame_active[frame_y] && frame_channel[frame_y] == op_channel) begin
+        if (frame_beyond[frame_y] && mark_y != 8'd0) begin
+          if (!frame_saved_valid[frame_y]) begin
+            frame_saved_valid[frame_y] <= 1'b1;
+            frame_saved[frame_y] <= current.expected;
           end
         end else begin
-          frame_saved_valid[y_line] <= 1'b0;
-          frame_synced[y_line] <= 1'b0;
-          frame_gapped[y_line] <= 1'b1;
+          frame_saved_valid[frame_y] <= 1'b0;
+          frame_synced[frame_y] <= 1'b0;
+          frame_gapped[frame_y] <= 1'b1;
         end
       end
     end else if (op_kind != OP_NONE && emit) begin

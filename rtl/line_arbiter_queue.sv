@@ -6,7 +6,8 @@ module line_arbiter_queue (
   input  logic rec_valid,
   input  logic rec_drained,
   input  logic [1:0] rec_tag,
-  input  logic [255:0] rec_data,
+  input  logic [5:0] rec_channel,
+  input  logic [31:0] rec_seq,
   input  logic frame_valid,
   input  logic frame_ok,
   input  logic [5:0] frame_channel,
@@ -16,7 +17,8 @@ module line_arbiter_queue (
 
   output logic live_valid,
   output logic [1:0] live_tag,
-  output logic [255:0] live_data,
+  output logic [5:0] live_channel,
+  output logic [31:0] live_seq,
   input  logic live_take,
 
   output logic report_valid,
@@ -32,7 +34,7 @@ module line_arbiter_queue (
   logic live_arrival;
   logic queue_push;
   logic queue_pop;
-  logic [257:0] queue_head;
+  logic [39:0] queue_head;
   logic queue_not_empty;
   logic [2:0] queue_count;
   logic [2:0] records_ahead;
@@ -44,8 +46,9 @@ module line_arbiter_queue (
 
   // a direct take bypasses the queue only while it is empty
   assign live_valid = queue_not_empty || live_arrival;
-  assign live_tag = queue_not_empty ? queue_head[257:256] : rec_tag;
-  assign live_data = queue_not_empty ? queue_head[255:0] : rec_data;
+  assign live_tag = queue_not_empty ? queue_head[39:38] : rec_tag;
+  assign live_channel = queue_not_empty ? queue_head[37:32] : rec_channel;
+  assign live_seq = queue_not_empty ? queue_head[31:0] : rec_seq;
   assign queue_pop = live_take && queue_not_empty;
 
   always_ff @(posedge clk) begin
@@ -58,11 +61,12 @@ module line_arbiter_queue (
   end
   assign queue_push = live_arrival && !(live_take && !queue_not_empty);
 
-  line_arbiter_fifo #(.WIDTH(258), .DEPTH(DEPTH)) u_records (
+  // headers only, the payload waits in the live store under its tag
+  line_arbiter_fifo #(.WIDTH(40), .DEPTH(DEPTH)) u_records (
     .clk(clk),
     .rst_n(rst_n),
     .push(queue_push),
-    .push_data({rec_tag, rec_data}),
+    .push_data({rec_tag, rec_channel, rec_seq}),
     .pop(queue_pop),
     .head(queue_head),
     .not_empty(queue_not_empty)

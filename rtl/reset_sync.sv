@@ -1,14 +1,16 @@
-module reset_sync (
+module reset_sync #(
+  parameter int COPIES = 1
+) (
   input  logic clk,
   input  logic rst_async_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic [COPIES-1:0] rst_sync_n
 );
 
   logic async_stage1;
   logic async_stage2;
   logic hold_stage1;
-  logic hold_stage2;
+  logic [COPIES-1:0] reset_copy;
 
   // the only asynchronous-reset flops of the design
   always_ff @(posedge clk or negedge rst_async_n) begin
@@ -24,9 +26,16 @@ module reset_sync (
   // assertion also reaches synchronous-reset registers on a clock edge
   always_ff @(posedge clk) begin
     hold_stage1 <= async_stage2;
-    hold_stage2 <= hold_stage1;
   end
 
-  assign rst_sync_n = test_mode ? rst_async_n : hold_stage2;
+  // The last stage is repeated for each unit, so that each copy is placed beside the registers it resets
+  // and the reset gets a whole cycle to cross the die. Synthesis is told to keep the copies apart.
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
+    always_ff @(posedge clk) begin
+      reset_copy[k] <= hold_stage1;
+    end
+  end
+
+  assign rst_sync_n = test_mode ? {COPIES{rst_async_n}} : reset_copy;
 
 endmodule

@@ -49,6 +49,11 @@ foreach module $::env(BLACKBOXES) {
   }
 }
 
+# registers named *_copy repeat another on purpose (a reset synchronizer's last stage beside each unit,
+# a channel register for the arbiter's tables) and would otherwise be merged back into one
+yosys proc
+setattr -set keep 1 w:*_copy %ci1:+\$dff\[Q\] w:*_copy %d
+
 # generic synthesis
 synth -top $top -flatten -noabc -run :fine
 synth -top $top -flatten -noabc -run fine:check

@@ -5,6 +5,8 @@ set -uo pipefail
 cd "$(dirname "$0")/../../.."
 out=${COSIM_OUT:-build/decide_cosim}
 previous=${COSIM_PREVIOUS:-5b6484e^}
+# the decision unit of the restructured decision; later changes are compared by the arbiter harness
+revision=${COSIM_REVISED:-5b6484e}
 jobs=${THREADS:-1}
 here=tests/equivalence/decide_cosim
 
@@ -36,13 +38,15 @@ sed 's/\bline_arbiter_decide\b/line_arbiter_decide_previous/' "$out/src/line_arb
 grep -q '^module line_arbiter_decide_previous$' "$out/src/line_arbiter_decide_previous.sv" \
   || fail "no module line_arbiter_decide in the previous sources"
 
-revised=rtl/line_arbiter_decide.sv
+git show "$revision:rtl/line_arbiter_decide.sv" > "$out/src/line_arbiter_decide.sv" \
+  || fail "git cannot show rtl/line_arbiter_decide.sv at $revision"
+revised=$out/src/line_arbiter_decide.sv
 if [ -n "$mutant" ]; then
   [ -f "$mutant" ] || fail "no mutant script $mutant"
-  sed -f "$mutant" rtl/line_arbiter_decide.sv > "$out/src/line_arbiter_decide.sv" || fail "the mutant script failed"
-  cmp -s rtl/line_arbiter_decide.sv "$out/src/line_arbiter_decide.sv" && fail "the mutant script $mutant changed nothing"
-  diff rtl/line_arbiter_decide.sv "$out/src/line_arbiter_decide.sv"
-  revised=$out/src/line_arbiter_decide.sv
+  sed -f "$mutant" "$out/src/line_arbiter_decide.sv" > "$out/src/line_arbiter_decide_mutant.sv" || fail "the mutant script failed"
+  cmp -s "$out/src/line_arbiter_decide.sv" "$out/src/line_arbiter_decide_mutant.sv" && fail "the mutant script $mutant changed nothing"
+  diff "$out/src/line_arbiter_decide.sv" "$out/src/line_arbiter_decide_mutant.sv"
+  revised=$out/src/line_arbiter_decide_mutant.sv
 fi
 
 start=$(date +%s)

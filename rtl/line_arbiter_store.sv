@@ -1,0 +1,52 @@
+module line_arbiter_store (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [1:0] live_write,
+  input  logic [1:0] live_tag [2],
+  input  logic drained_write,
+  input  logic drained_line,
+  input  logic [255:0] write_data [2],
+  output logic [2:0] drained_slot,
+
+  input  logic read_drained,
+  input  logic read_line,
+  input  logic [1:0] read_tag,
+  input  logic [2:0] read_slot,
+  output logic [255:0] read_data
+);
+
+  localparam int DRAINED_SLOTS = 6;
+
+  // live records by line and tag
+  logic [255:0] live [2][4];
+
+  // A tag is reused only after the record's verdict has left, so its payload stays until its decision.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (live_write[l])
+        live[l][live_tag[l]] <= write_data[l];
+    end
+  end
+
+  // drained records in arrival order
+  logic [255:0] drained [DRAINED_SLOTS];
+
+  // Six slots cover the record in decision, four queued behind it and one arriving, since the drained
+  // queue never holds more than four.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drained_slot <= 3'd0;
+    else if (drained_write)
+      drained_slot <= drained_slot == 3'(DRAINED_SLOTS - 1) ? 3'd0 : drained_slot + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (drained_write)
+      drained[drained_slot] <= write_data[drained_line];
+  end
+
+  // read for the record in decision
+  assign read_data = read_drained ? drained[read_slot] : live[read_line][read_tag];
+
+endmodule
