@@ -84,8 +84,11 @@ hand.
 Input queues and rec_ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each line has a queue of four live records (record and tag) and a queue of
-two frame reports. A frame report stores the number of that line's live
+Each line has a queue of four live records and a queue of two frame reports.
+The queues, the park entries and the select and decide stages carry only a
+record's header (tag, channel and number). Its 256-bit payload is written from
+the input register into a record store (see Record store) and read once, in
+the decide stage, for the record that is sent. A frame report stores the number of that line's live
 records that are still ahead of it and is selected only when that number is
 0, so it is decided after the records of its frame. Drained records that are
 not selected at once wait in a shared queue of four.
@@ -307,6 +310,34 @@ selected first, so a full window (four held numbers behind the filler) leaves
 one record per cycle without a bubble. A record held after its run started
 waits for its hold verdict and can leave one cycle late.
 
+Record store
+~~~~~~~~~~~~
+
+``line_arbiter_store`` holds the payloads of the records in the arbiter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - entries
+     - written
+     - read
+   * - live store
+     - 4 per line, by ``rec_tag``
+     - live record in the input register
+     - live or parked record in the decide stage, by line and tag
+   * - drained store
+     - 6, in arrival order
+     - drained record in the input register
+     - drained record in the decide stage, by the slot in its header
+
+A live record's tag is taken until its verdict leaves, so its entry is not
+written again before its decision. The drained store needs six slots because
+the record in decision can have four drained records queued behind it and
+one more in the input register. The decision's select for a sent record is
+one signal that picks the payload or a record built from the header (a gap or
+a withdrawal), so the wide payload select stays out of the branches.
+
 Parked records
 ~~~~~~~~~~~~~~
 
@@ -316,7 +347,7 @@ of its predecessors if it were held. A line that leads its twin by less than
 one record after a filler would then send its records at the rate at which
 they arrive, each one a window round trip behind its live arrival. Such a
 record is parked in the arbiter instead. Each line has two park entries
-(record and tag). The parked record gets no verdict until it is decided again, so its
+(tag, channel and number). The parked record gets no verdict until it is decided again, so its
 pending entry in the decoder stays taken.
 
 While a line has a parked record, its live records and frame reports are not

@@ -140,7 +140,10 @@ Every register outside the reset synchronizers uses a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. A ``reset_sync`` is two
 asynchronous-reset flops followed by two plain flops in the destination clock.
 The plain flops make assertion reach the synchronous-reset registers on a
-clock edge, not beside running logic. The asynchronous-reset flops are kept
+clock edge, not beside running logic. The second plain flop is repeated for
+each unit that the reset clears (17 copies of ``rst_core_n`` and 4 of
+``rst_phy_n`` at the top), so that each copy is placed beside its registers
+and the reset has a whole cycle to cross the die. The asynchronous-reset flops are kept
 out of the chains, and the synchronizer is bypassed while ``test_mode`` is 1.
 
 A crossing is reset as a unit. Each lane FIFO and the configuration bridge
@@ -836,10 +839,18 @@ own scripts measure the rest.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 5b6484e, the sources from which both levels were
+The RTL was frozen at commit 5b6484e, the sources from which both levels were
 taken to GDS. The measured outlines are 469.6 x 272.2 um for the die and
 152.766 x 103.950 um for the decoder. A later RTL change needs a reason from a
 report, a review finding or a failing test.
+
+The top's placed timing (-2.37 ns) is such a reason. The arbiter's record
+payloads moved into a record store, its overload and silent tables are read in
+the select stage, and the reset synchronizers repeat their last stage for
+each unit. The decoder is unchanged. For inputs that keep the decoders' port
+protocol, the arbiter's outputs are the same cycle for cycle as at the freeze,
+which a random co-simulation of the whole arbiter against its earlier sources
+checks (``make check-arb-cosim``, 40 million cycles).
 
 To be measured
 ~~~~~~~~~~~~~~

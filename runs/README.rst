@@ -262,6 +262,26 @@ propagated clocks.
      - clean (drc, lvs, routing)
      - 16,432 um2, IR 1.77%
      - 11_top_register_file_grid.rst
+   * - top 18
+     - ``make synth-arb_top``, then floorplan to placement, with the arbiter's record store and early selects and the repeated reset stages
+     - placement
+     - -1.425
+     - -3,604
+     - +0.036
+     - not measured
+     - not routed
+     - 12,430 um2
+     - 12_arbiter_timing.rst
+   * - top 19
+     - top 18 through scan, tree and global route
+     - global route, 0 overflow
+     - -1.711
+     - -4,117
+     - +0.002 (FF -0.012)
+     - 0
+     - not routed
+     - 591 slew pins over on global routes
+     - 12_arbiter_timing.rst
    * - 8
      - decoder ECO on the routed decoder
      - repair clears setup, hold and slew on the flow's timing, route not ended

@@ -20,7 +20,15 @@ doc/images/arb_top_place.png.
 
 ## Status
 
-The RTL is frozen at commit 5b6484e (the plan, RTL freeze). Both levels are
+The RTL was frozen at commit 5b6484e (the plan, RTL freeze). Since then the
+arbiter and the reset synchronizers have changed for the top's timing
+(runs/12_arbiter_timing.rst): record payloads sit in a record store, the
+select stage no longer waits for `replay`, table reads moved out of the
+decision, and each unit gets its own copy of the last reset stage. The
+arbiter's outputs match the frozen arbiter in a random co-simulation of 40
+million cycles. With these changes the top has been laid out again through
+global route, not yet routed. The routed and sign-off figures below are those
+of the frozen RTL. Both levels are
 routed to GDS and have been through a whole sign-off run. The decoder's ends
 SIGNOFF OPEN: 25 checks pass, and slack and electrical stand in
 signoff/pending. The top was laid out again from its power grid on, with a
@@ -41,8 +49,10 @@ removed. Every other miss stands in signoff/pending. Nothing is signed off.
 | decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% | decoder sign-off run |
 | decoder utilization, routed | 53% +- 3 | 62.1%, missed | decoder sign-off run, `make check-utilization` |
 | decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 85,206 synthesized, 79,554 counted by sign-off, missed | `make synth-arb_top`, top sign-off run |
-| top setup, routed | 0 | -3.100 ns SS, -1.779 ns FF, missed | top sign-off run, `make flat-timing` |
+| top cells of its own | planned 16,500, ceiling 33,000 | 82,667 synthesized (frozen RTL 85,206), 79,554 counted by the frozen RTL's sign-off, missed | `make synth-arb_top`, top sign-off run |
+| top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | top sign-off run, `make flat-timing` |
+| top setup, placed, SS | at least -0.047 ns | -1.425 ns (was -2.366 ns), missed | placement stage (top 18), runs/12_arbiter_timing.rst |
+| top setup, global route | 0 | -1.711 ns SS, -0.550 ns FF (was -2.898 ns, -1.581 ns), missed | global route stage (top 19), runs/12_arbiter_timing.rst |
 | top hold, routed | 0 | -0.011 ns func, -0.291 ns shift at SS, missed | top sign-off run |
 | top detailed route | 0 violations | 0 after 7 rounds (2 h 08 min, 12 threads) | runs/11_top_register_file_grid.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean | top sign-off run |
@@ -62,24 +72,37 @@ removed. Every other miss stands in signoff/pending. Nothing is signed off.
 | no unknown control output after reset | 0 | 0 of 18,992 edges | `make check-xprop` |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
 | testbench | every run passes | 11 of 11, 15 items | `signoff run signoff/arb_top.toml --only bench` |
-| coverage | 90% of lines and branches | top 97.4% and 96.5%, decoder 99.8% and 99.4% | `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, decoder 29 of 30 | `--only mutants` |
+| coverage | 90% of lines and branches | top 97.5% and 96.7% (changed arbiter), decoder 99.8% and 99.4% | `--only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20 (changed arbiter), decoder 29 of 30 | `--only mutants` |
 
 Figures rest on the typical-only SRAM views and are estimates. Misses stand
 in signoff/pending.
 
 ## Open items
 
-- The top misses its clock by more than 3 ns after routing. The arbiters hold 256-bit
-  records in flops (about 6,300 flops each), which makes the top five times
-  its estimate and spreads each arbiter far beyond its spine section. The
-  worst paths run from the arbiter's decision (`replay`) through the select
-  stage into the enables of the 256-bit operation registers. The decision was
-  restructured without a stage (runs/05_decision_depth.rst); its equivalence
-  proof did not finish and stays open, and a random co-simulation against
-  the previous sources (`make check-decide-cosim`, 10 million cycles) stands
-  in for it. Next steps are to derive `replay` from
-  the branch conditions alone and to keep only record headers in the arbiter.
+- The top misses its clock by 3.1 ns after routing (frozen RTL) and by
+  1.43 ns after placement and 1.71 ns after global route with the changed
+  arbiter. The worst placed path is
+  now the decision itself, from the bypass register through the offset
+  compare and the branches to `replay` and the load enables of the operation
+  registers. The next step is a skid register that repeats an operation from
+  a held copy, so that `replay` no longer enables the operation registers
+  (runs/12_arbiter_timing.rst). The record store saves few flops, so the
+  top's cell count stays about 2.5 times its ceiling. The changed arbiter is
+  checked against the frozen one by a random co-simulation
+  (`make check-arb-cosim`, 40 million cycles), and the earlier decision
+  restructure by `make check-decide-cosim`. Neither is a proof.
+- The co-simulation found that the arbiter loses a drained record when a
+  repeated decision waits for a credit while five drains are still in flight.
+  The fifth overwrites an entry of the drained queue of four (Walhalla-ARB
+  arbitration, Input queues and rec_ready). Both the frozen and the changed
+  arbiter have this limit. The harness resets both units when it occurs,
+  and no bench case covers it yet.
+- The interface states that a drained record reaches the decoder's pins
+  exactly four cycles after its drain command is at the pins. The
+  arbitration section's own cycle counts (first drain command at n + 2,
+  first held record on the link at n + 10) and the decoder RTL give five.
+  The co-simulation passes with either. The text has not been corrected.
 - Hold at the top: with the tree stage's two hold repair calls the routed
   top misses by 11 ps at SS in func (16 AHB write-data inputs) and by 291 ps
   in shift (197 scan paths, worst into a lane FIFO). No repair runs after
@@ -107,18 +130,20 @@ in signoff/pending.
   show it: the arbiter acts on a failed report only for the line's open
   frame, which a frame without records never opens, and a good report only
   restarts the line's timeout.
-- Mutant survivors under the bars: the configuration request handshake
-  (top 13), queue reset (top 21), context write-back (top 97) and the
-  aligner's template lookup (decoder 6). With each of them the link records
-  of every run are the same, cycle for cycle, as without it. Top 13 repeats
-  a request that the bridge has already taken, and the bridge ignores the
-  second response. Top 21 raises `rec_ready` a cycle early, but the
-  decoder's four pending entries already bound the live records in the
-  arbiter. Top 97 changes bits 32:0 of the pending write-back image, which
-  are written or read through before the next frame can change them.
-  Decoder 6 changes the template choice only in the cycle of the context
-  lookup, in which the normalizer takes no byte. Report ordering (top 5) is
-  now caught by the report-order case of the failures runs.
+- Mutant survivors under the bars. The top's draw changes with its sources,
+  so after the arbiter changes the top's survivors are queue reset (top 21),
+  context write-back (top 96), the failed-frame branch as seen by the event
+  counters (top 107) and the decoder's report channel register (top 109);
+  the decoder's own run keeps the aligner's template lookup (decoder 6).
+  Top 21 raises `rec_ready` a cycle early, but the decoder's four pending
+  entries already bound the live records in the arbiter. Top 96 changes bits
+  32:0 of the pending write-back image, which are written or read through
+  before the next frame can change them. Top 107 changes only the logic of
+  the arbiter's event counter for a good frame report, which the bench does
+  not check. Top 109 loads the decoder's report channel register in every
+  cycle; why no run sees it has not been read. Decoder 6 changes the template choice only in the cycle
+  of the context lookup, in which the normalizer takes no byte. Top 107 needs
+  a bench case that reads the event counters; none has been written yet.
 - The held-run latency meets 17 cycles with no margin.
 - The decoder's ECO (runs/07_decoder_eco.rst) clears its setup, shift hold
   and slew misses on the flow's own timing, but routing it again from a new
@@ -147,8 +172,9 @@ It runs the reference-model tests, the PHY view check, `signoff lock`,
 decoder flow through placement with its floorplan check, `signoff run --early`
 on the placed decoder and on the synthesized top, every project check's bad
 input (`make check-bad-cases`), the listed misses (`make check-known-misses`)
-and the co-simulation of the arbiter's decision unit against its previous
-sources (`make check-decide-cosim`).
+the co-simulation of the arbiter's decision unit against its previous
+sources (`make check-decide-cosim`) and that of the whole arbiter against the
+frozen arbiter (`make check-arb-cosim`).
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on
 each, flat timing at SS and FF, and the project checks (`make signoff-checks`,
