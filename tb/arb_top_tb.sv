@@ -381,6 +381,12 @@ module arb_top_tb;
     value = data;
   endtask
 
+  // COMMITS to WITHDRAWS, in register order
+  task automatic arbiter_counters(int port, output int values[8]);
+    for (int i = 0; i < 8; i++)
+      arbiter_counter(port, ARB_COMMITS + 32'(4 * i), values[i]);
+  endtask
+
   task automatic run_workload();
     int channels[4] = '{0, 5, 17, 63};
     int packets = 300;
@@ -1755,6 +1761,84 @@ module arb_top_tb;
     if (restored == 0)
       miss("held record behind a restored gap: no step failed the frame while E + 1 was draining");
     u_ahb.write32(arbiter_base(port) + ARB_CHANNEL_WAIT, 4096);
+
+    // Overload gap ahead of a frame report. The leading line's frame of four commits two records with the
+    // last two credits and puts two into the overload gap, and its report is decided before credits return.
+    // A failed report sends the overload gap itself and then withdraws the two commits, while after a good
+    // report the channel scan sends it. Either way the counters must count the same overload gap, and only
+    // the failed frame counts a withdraw.
+    begin
+      string counter_names[8] = '{"COMMITS", "SQUASHES", "HOLDS", "DROPS", "GAPS", "OVERLOADS", "REPLACEMENTS",
+                                  "WITHDRAWS"};
+      int gap_rise[2];
+      for (int variant = 0; variant < 2; variant++) begin
+        string name;
+        int channel;
+        int spare;
+        int counts_before[8];
+        int counts_after[8];
+        int rise[8];
+        bit failed;
+        failed = variant == 1;
+        channel = 57 + variant;
+        name = failed ? "overload gap before a failed report" : "overload gap before a good report";
+        sync_channel(port, channel);
+
+        // spend the credits in hand down to two
+        sink_credits(port, 2, 1'b0);
+        wait_cycles(100);
+        spare = credits_in_hand(port) - 2;
+        if (spare > 0) begin
+          frame = traffic.uniform_frame(port, channel, spare);
+          void'(traffic.queue_frame(lane_lead, frame));
+          void'(traffic.queue_frame(lane_trail, frame));
+          wait_port_idle(port);
+        end
+        sink_credits(port, 2, 1'b1);
+        if (credits_in_hand(port) != 2)
+          miss($sformatf("%s: %0d credits in hand, expected 2", name, credits_in_hand(port)));
+
+        arbiter_counters(port, counts_before);
+        scoreboard[port].overload_allowed = 1'b1;
+        mark = scoreboard[port].log.size();
+        e = traffic.next_number[port][channel];
+        frame = traffic.uniform_frame(port, channel, 4);
+        bad = frame;
+        if (failed)
+          traffic.flip_bit(bad, bad.size() - 5, 1);
+        void'(traffic.queue_frame(lane_lead, bad));
+        wait_port_idle(port, 200);
+        if (scoreboard[port].log.size() != mark + 2)
+          miss($sformatf("%s: %0d records left with two credits", name, scoreboard[port].log.size() - mark));
+        sink_credits(port, 32, 1'b0);
+        wait_port_idle(port);
+        scoreboard[port].overload_allowed = 1'b0;
+        arbiter_counters(port, counts_after);
+
+        expected = {};
+        expected.push_back(expect_record(1, e, 0, lead, 0));
+        expected.push_back(expect_record(1, e + 1, 0, lead, 0));
+        expected.push_back(expect_record(2, e + 2, 2));
+        if (failed)
+          expected.push_back(expect_record(4, e, 2, lead));
+        scoreboard[port].check_list(name, channel, mark, expected);
+        for (int i = mark; i < scoreboard[port].log.size(); i++)
+          if (scoreboard[port].log[i].data[245:240] == channel && scoreboard[port].log[i].data[255:252] == 2
+              && scoreboard[port].log[i].data[249] !== 1'b1)
+            miss($sformatf("%s: the gap record has no overload bit", name));
+
+        // GAPS is only compared between the two passes, as an overload gap record need not count as a gap
+        rise = '{2, 0, 0, 0, 0, 2, 0, int'(failed)};
+        for (int i = 0; i < 8; i++)
+          if (i != 4 && counts_after[i] - counts_before[i] != rise[i])
+            miss($sformatf("%s: %s rose by %0d, expected %0d", name, counter_names[i],
+                           counts_after[i] - counts_before[i], rise[i]));
+        gap_rise[variant] = counts_after[4] - counts_before[4];
+      end
+      if (gap_rise[1] != gap_rise[0])
+        miss($sformatf("overload gap before a frame report: GAPS rose by %0d after a failed report, %0d after a good one",
+                       gap_rise[1], gap_rise[0]));
+    end
 
     // a failed report that waits for a credit stalls the arbiter while both lines keep sending
     run_stall(lane_lead, lane_trail);
