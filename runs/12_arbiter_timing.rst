@@ -158,7 +158,10 @@ Checks on E
   15 of 15 items after every step. With coverage and mutants
   (``--only lock,design,bench,coverage,mutants -j 4``, 720 s for the mutants):
   lines 97.5%, branches 96.7%, mutants 29 of 30 and 17 of 20 in control.
-  The survivors are listed in the README.
+  One survivor, the gap count of a failed report's overload gap, is caught
+  by a failures case added afterwards that reads the arbiter's counters
+  (same command, -j 3: lines 97.9%, branches 97.0%, mutants 29 of 30 and 18
+  of 20). The survivors are listed in the README.
 * Arbiter co-simulation against its sources at eb22b39
   (``make check-arb-cosim``, 40 million cycles): every output equal. The
   co-simulation compares ``link_data`` only with ``link_valid``, the only

@@ -72,8 +72,8 @@ removed. Every other miss stands in signoff/pending. Nothing is signed off.
 | no unknown control output after reset | 0 | 0 of 18,992 edges | `make check-xprop` |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
 | testbench | every run passes | 11 of 11, 15 items | `signoff run signoff/arb_top.toml --only bench` |
-| coverage | 90% of lines and branches | top 97.5% and 96.7% (changed arbiter), decoder 99.8% and 99.4% | `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20 (changed arbiter), decoder 29 of 30 | `--only mutants` |
+| coverage | 90% of lines and branches | top 97.9% and 97.0% (changed arbiter), decoder 99.8% and 99.4% | `--only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (changed arbiter), decoder 29 of 30 | `--only mutants` |
 
 Figures rest on the typical-only SRAM views and are estimates. Misses stand
 in signoff/pending.
@@ -98,6 +98,18 @@ in signoff/pending.
   arbitration, Input queues and rec_ready). Both the frozen and the changed
   arbiter have this limit. The harness resets both units when it occurs,
   and no bench case covers it yet.
+- A bench case in which the trailing line sends its copies after a failed
+  frame whose report first sent a pending overload gap sees those copies
+  squashed, not sent as replacements, so two numbers are neither delivered
+  nor reported in a gap. The reference model sends them as replacements.
+  The arbiter marks every open frame of the channel as gapped when a
+  repeated decision sends a record, which here includes the failing frame's
+  own overload gap. Whether an overload gap counts as a declared gap
+  (Walhalla-ARB arbitration, Failed frames) is not settled in
+  the specification, and the case is not in the bench.
+- Reading the RTL suggests that `OVERLOADS` counts one for a whole gap folded
+  into an overload count, where the arbitration section's verification case
+  13 counts numbers. Not simulated.
 - The interface states that a drained record reaches the decoder's pins
   exactly four cycles after its drain command is at the pins. The
   arbitration section's own cycle counts (first drain command at n + 2,
@@ -132,18 +144,17 @@ in signoff/pending.
   restarts the line's timeout.
 - Mutant survivors under the bars. The top's draw changes with its sources,
   so after the arbiter changes the top's survivors are queue reset (top 21),
-  context write-back (top 96), the failed-frame branch as seen by the event
-  counters (top 107) and the decoder's report channel register (top 109);
-  the decoder's own run keeps the aligner's template lookup (decoder 6).
+  context write-back (top 96) and the decoder's report channel register
+  (top 109); the decoder's own run keeps the aligner's template lookup
+  (decoder 6). The gap count of a failed report's overload gap (top 107)
+  survived the first run of the new draw and is now caught by a failures
+  case that reads the arbiter's counters.
   Top 21 raises `rec_ready` a cycle early, but the decoder's four pending
   entries already bound the live records in the arbiter. Top 96 changes bits
   32:0 of the pending write-back image, which are written or read through
-  before the next frame can change them. Top 107 changes only the logic of
-  the arbiter's event counter for a good frame report, which the bench does
-  not check. Top 109 loads the decoder's report channel register in every
+  before the next frame can change them. Top 109 loads the decoder's report channel register in every
   cycle; why no run sees it has not been read. Decoder 6 changes the template choice only in the cycle
-  of the context lookup, in which the normalizer takes no byte. Top 107 needs
-  a bench case that reads the event counters; none has been written yet.
+  of the context lookup, in which the normalizer takes no byte.
 - The held-run latency meets 17 cycles with no margin.
 - The decoder's ECO (runs/07_decoder_eco.rst) clears its setup, shift hold
   and slew misses on the flow's own timing, but routing it again from a new
