@@ -143,8 +143,42 @@ are written.
      - 9.62, 10.68
      - 9.62, 10.68
 
-The top was not routed again before this record was written, so its routed
-and sign-off figures are still those of runs/11 and the frozen RTL.
+Route
+-----
+
+Top 19 was routed with the committed route and finish stages at 11 threads
+(04:51 to 07:23 UTC, "top 20"): clean after 8 rounds, 2 h 22 min of detailed
+routing, peak 32.9 GB. ``scripts/flat_timing.tcl`` on the finished netlist and
+parasitics, with the routed decoder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ns)
+     - failing endpoints
+     - hold, func (ns)
+   * - SS, frozen RTL (runs/11)
+     - -3.099
+     - not noted
+     - -0.023
+   * - SS, top 20
+     - -1.772
+     - 5,473
+     - -0.041 (8 endpoints)
+   * - FF, frozen RTL (runs/11)
+     - -1.779
+     - not noted
+     - -0.035
+   * - FF, top 20
+     - -0.605
+     - 3,754
+     - -0.044 (158 endpoints)
+
+``make check-phy-pins``, ``check-slvt-arb_top`` (5.8%) and
+``check-keepout-routed`` pass on it. No sign-off run, scan shift simulation
+or IR run was made on top 20, so the top's sign-off figures are still those
+of runs/11 and the frozen RTL.
 
 Synthesis merges identical flops, so the repeated reset stages and the table
 channel copy would have been folded back into one flop. The synthesis script

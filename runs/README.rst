@@ -282,6 +282,16 @@ propagated clocks.
      - not routed
      - 591 slew pins over on global routes
      - 12_arbiter_timing.rst
+   * - top 20
+     - detailed route and finish of top 19, flat timing
+     - routed clean in 8 rounds (2 h 22 min, 11 threads)
+     - -1.772
+     - -4,130
+     - -0.041 (FF -0.044)
+     - 0
+     - clean (detailed router)
+     - no sign-off run
+     - 12_arbiter_timing.rst
    * - 8
      - decoder ECO on the routed decoder
      - repair clears setup, hold and slew on the flow's timing, route not ended

@@ -26,9 +26,9 @@ arbiter and the reset synchronizers have changed for the top's timing
 select stage no longer waits for `replay`, table reads moved out of the
 decision, and each unit gets its own copy of the last reset stage. The
 arbiter's outputs match the frozen arbiter in a random co-simulation of 40
-million cycles. With these changes the top has been laid out again through
-global route, not yet routed. The routed and sign-off figures below are those
-of the frozen RTL. Both levels are
+million cycles. With these changes the top has been laid out and routed
+again (clean), and timed flat, but not yet through a sign-off run, so the
+sign-off figures below are those of the frozen RTL. Both levels are
 routed to GDS and have been through a whole sign-off run. The decoder's ends
 SIGNOFF OPEN: 25 checks pass, and slack and electrical stand in
 signoff/pending. The top was laid out again from its power grid on, with a
@@ -51,10 +51,12 @@ removed. Every other miss stands in signoff/pending. Nothing is signed off.
 | decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
 | top cells of its own | planned 16,500, ceiling 33,000 | 82,667 synthesized (frozen RTL 85,206), 79,554 counted by the frozen RTL's sign-off, missed | `make synth-arb_top`, top sign-off run |
 | top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | top sign-off run, `make flat-timing` |
+| top setup, routed (changed arbiter) | 0 | -1.772 ns SS (5,473 endpoints), -0.605 ns FF, missed | flat timing of top 20, runs/12_arbiter_timing.rst |
+| top hold, routed (changed arbiter), func | 0 | -0.041 ns SS, -0.044 ns FF, missed | flat timing of top 20 |
 | top setup, placed, SS | at least -0.047 ns | -1.425 ns (was -2.366 ns), missed | placement stage (top 18), runs/12_arbiter_timing.rst |
 | top setup, global route | 0 | -1.711 ns SS, -0.550 ns FF (was -2.898 ns, -1.581 ns), missed | global route stage (top 19), runs/12_arbiter_timing.rst |
-| top hold, routed | 0 | -0.011 ns func, -0.291 ns shift at SS, missed | top sign-off run |
-| top detailed route | 0 violations | 0 after 7 rounds (2 h 08 min, 12 threads) | runs/11_top_register_file_grid.rst |
+| top hold, routed (frozen RTL) | 0 | -0.011 ns func, -0.291 ns shift at SS, missed | top sign-off run |
+| top detailed route | 0 violations | 0 after 8 rounds (2 h 22 min, 11 threads), changed arbiter | runs/12_arbiter_timing.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean | top sign-off run |
 | top equivalence with its synthesis, rtl proof | equal | equal, proved | top sign-off run |
 | top gate-level bench | every run passes | passes | top sign-off run |
@@ -62,7 +64,7 @@ removed. Every other miss stands in signoff/pending. Nothing is signed off.
 | top power, workload | none set | 73.4 mW (estimate) | top sign-off run |
 | scan chains | at most 1,600 flops | decoder 1,692, top 5,113, missed | scan stages, `make check-scan-line_decoder` |
 | top scan shift | every chain shifts | 4 of 4 | `make check-scan-arb_top` (runs/11_top_register_file_grid.rst) |
-| SLVT share | at most 35% | decoder 10.6%, top 7.2% routed | `make check-slvt-line_decoder check-slvt-arb_top` |
+| SLVT share | at most 35% | decoder 10.6%, top 5.8% routed (changed arbiter) | `make check-slvt-line_decoder check-slvt-arb_top` |
 | static IR at the PHY supply pins, 50 mA, bare grid | at most 2% (12.6 mV) | VDD 9.62 mV, VSS 10.68 mV | `make check-phy-ir` (runs/top_pdn_phy_ir.rst) |
 | PLL keep-out on M1 to M7, routed | empty | empty | `make check-keepout-routed` |
 | channels between partitions | at most 12 um | 11.826 um | `make check-channels` (runs/04_project_checks.rst) |
@@ -80,9 +82,8 @@ in signoff/pending.
 
 ## Open items
 
-- The top misses its clock by 3.1 ns after routing (frozen RTL) and by
-  1.43 ns after placement and 1.71 ns after global route with the changed
-  arbiter. The worst placed path is
+- The top misses its clock by 3.1 ns after routing with the frozen RTL and
+  by 1.77 ns after routing with the changed arbiter (1.43 ns placed). The worst placed path is
   now the decision itself, from the bypass register through the offset
   compare and the branches to `replay` and the load enables of the operation
   registers. The next step is a skid register that repeats an operation from
