@@ -176,9 +176,15 @@ parasitics, with the routed decoder:
      - -0.044 (158 endpoints)
 
 ``make check-phy-pins``, ``check-slvt-arb_top`` (5.8%) and
-``check-keepout-routed`` pass on it. No sign-off run, scan shift simulation
-or IR run was made on top 20, so the top's sign-off figures are still those
-of runs/11 and the frozen RTL.
+``check-keepout-routed`` pass on it. Only the sign-off slack check was run on top 20
+(``signoff run signoff/arb_top.toml --only slack -j 6``, 07:36 to 08:00 UTC):
+func setup -1.772 ns at SS (5,368 endpoints), -1.015 ns at TT, -0.605 ns at
+FF; func hold -0.011 ns at SS (6 endpoints, AHB write data as before); worst
+over both modes -2.601 ns setup and -0.294 ns hold, which lie in shift mode
+and were not read; and one new miss, output hold in shift at FF, -0.005 ns
+at ``rec1_ready``. No whole sign-off run, scan shift simulation or IR run was
+made on top 20, so the other sign-off figures are still those of runs/11 and
+the frozen RTL.
 
 Synthesis merges identical flops, so the repeated reset stages and the table
 channel copy would have been folded back into one flop. The synthesis script

@@ -51,7 +51,7 @@ removed. Every other miss stands in signoff/pending. Nothing is signed off.
 | decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
 | top cells of its own | planned 16,500, ceiling 33,000 | 82,667 synthesized (frozen RTL 85,206), 79,554 counted by the frozen RTL's sign-off, missed | `make synth-arb_top`, top sign-off run |
 | top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | top sign-off run, `make flat-timing` |
-| top setup, routed (changed arbiter) | 0 | -1.772 ns SS (5,473 endpoints), -0.605 ns FF, missed | flat timing of top 20, runs/12_arbiter_timing.rst |
+| top setup, routed (changed arbiter) | 0 | -1.772 ns SS, -0.605 ns FF in func (5,368 endpoints at SS), missed | sign-off slack check and flat timing of top 20, runs/12_arbiter_timing.rst |
 | top hold, routed (changed arbiter), func | 0 | -0.041 ns SS, -0.044 ns FF, missed | flat timing of top 20 |
 | top setup, placed, SS | at least -0.047 ns | -1.425 ns (was -2.366 ns), missed | placement stage (top 18), runs/12_arbiter_timing.rst |
 | top setup, global route | 0 | -1.711 ns SS, -0.550 ns FF (was -2.898 ns, -1.581 ns), missed | global route stage (top 19), runs/12_arbiter_timing.rst |
