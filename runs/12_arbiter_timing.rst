@@ -182,9 +182,24 @@ func setup -1.772 ns at SS (5,368 endpoints), -1.015 ns at TT, -0.605 ns at
 FF; func hold -0.011 ns at SS (6 endpoints, AHB write data as before); worst
 over both modes -2.601 ns setup and -0.294 ns hold, which lie in shift mode
 and were not read; and one new miss, output hold in shift at FF, -0.005 ns
-at ``rec1_ready``. No whole sign-off run, scan shift simulation or IR run was
-made on top 20, so the other sign-off figures are still those of runs/11 and
-the frozen RTL.
+at ``rec1_ready``.
+
+Whole sign-off run on top 20 (``signoff run signoff/arb_top.toml --record -j
+8``, 08:35 to 09:56 UTC, 4,874 s): SIGNOFF OPEN, 23 checks pass and none
+fail. Passed among them: bench (15 items), coverage (97.9% lines, 97.0%
+branches), mutants (29 of 30, 18 of 20), gatesim (22 items), equiv, rtl,
+structure, crossings, placement, macros, grid, routing, drc, lvs, corners,
+power (74.3 mW at TT on the workload, estimate), ir (VDD 1.66%, VSS 1.77%,
+estimate), sdc, constrained and exceptions. Open, each under its pending
+row: size (77,090 cells counted), parasitics (the ten serial PHY inputs,
+'tool:' row), slack (func setup -1.772 ns SS, -1.015 ns TT, -0.605 ns FF;
+shift setup -2.601 ns SS on scan_en into SE; func hold -0.011 ns SS, -0.014
+ns FF; shift hold -0.294 ns SS; recovery -0.337 ns; shift removal -0.099 ns;
+scan_out output setup -0.496 ns; shift output hold -0.005 ns), clocks (port
+skew 0.169 ns at SS on all 520 port registers; clock slew 100.4 ps at TT on
+13 pins), electrical (1,321 pins at SS over the slew limit, worst 0.497 ns)
+and levels. ``make check-scan-arb_top`` on top 20 (08:41 to 09:39 UTC): 4 of
+4 chains shift, 3,453 s.
 
 Synthesis merges identical flops, so the repeated reset stages and the table
 channel copy would have been folded back into one flop. The synthesis script

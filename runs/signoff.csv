@@ -1,19 +1,19 @@
 name,figure,value
 arb_top,bench_cycles,13979
 arb_top,bench_drain_records_per_kcycle,1000
-arb_top,cell_area_um2,16432.1
+arb_top,cell_area_um2,16415.7
 arb_top,core_area_um2,127802
 arb_top,die_area_um2,127802
-arb_top,excepted_endpoints,1070
+arb_top,excepted_endpoints,1018
 arb_top,exceptions,16
-arb_top,hold_slack_ns,-0.291076
+arb_top,hold_slack_ns,-0.293758
 arb_top,max_delays_ns,0.941
 arb_top,period_ns,0.941
-arb_top,power_mw,73.4132
-arb_top,setup_slack_ns,-3.09948
-arb_top,synth_cells,85206
-arb_top,timed_endpoints,106734
-arb_top,wire_length_um,989695
+arb_top,power_mw,74.3314
+arb_top,setup_slack_ns,-2.60079
+arb_top,synth_cells,82667
+arb_top,timed_endpoints,105566
+arb_top,wire_length_um,942368
 line_decoder,bench_cycles,13979
 line_decoder,bench_drain_records_per_kcycle,1000
 line_decoder,cell_area_um2,6017.98

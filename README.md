@@ -26,44 +26,40 @@ arbiter and the reset synchronizers have changed for the top's timing
 select stage no longer waits for `replay`, table reads moved out of the
 decision, and each unit gets its own copy of the last reset stage. The
 arbiter's outputs match the frozen arbiter in a random co-simulation of 40
-million cycles. With these changes the top has been laid out and routed
-again (clean), and timed flat, but not yet through a sign-off run, so the
-sign-off figures below are those of the frozen RTL. Both levels are
-routed to GDS and have been through a whole sign-off run. The decoder's ends
-SIGNOFF OPEN: 25 checks pass, and slack and electrical stand in
-signoff/pending. The top was laid out again from its power grid on, with a
-grid of its own over each register file and the tree stage's two hold repair
-calls, and ends SIGNOFF FAIL with 22 checks passed, among them drc, lvs,
-routing, grid, equivalence with synthesis, the rtl proof, the gate-level bench
-and power (runs/11_top_register_file_grid.rst). IR now passes (1.77%) and
-fails only because its pending row was still listed in that run; the row is
-removed. Every other miss stands in signoff/pending. Nothing is signed off.
+million cycles. Both levels are routed to GDS and have been through a whole
+sign-off run. The decoder ends SIGNOFF OPEN: 25 checks pass, and slack and
+electrical stand in signoff/pending. The top with the changed arbiter ("top
+20") ends SIGNOFF OPEN with 23 checks passed and none failed (09:56 UTC run
+of `signoff run signoff/arb_top.toml --record`, 4,874 s at 8 jobs), among them
+drc, lvs, routing, grid, ir, power, equivalence with synthesis, the rtl
+proof, the gate-level bench, coverage and mutants; size, parasitics, slack,
+clocks, electrical and levels stay open in signoff/pending. Nothing is
+signed off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | decoder sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 of 27 judged checks pass | `make signoff-line_decoder` (runs/03_decoder_route.rst, runs/signoff.csv) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass | `make signoff-arb_top` (runs/11_top_register_file_grid.rst, runs/signoff.csv) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass, none fail (top 20) | `make signoff-arb_top` (runs/12_arbiter_timing.rst, runs/signoff.csv) |
 | decoder setup, routed, SS | 0 | -13 ps on 21 endpoints | decoder sign-off run |
 | decoder shift hold, routed | 0 | -37 ps on 9 endpoints (`scan_en` to `SE`) | decoder sign-off run |
 | decoder slew | 0.32 ns | 0.328 ns on 20 pins at FF | decoder sign-off run |
 | decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% | decoder sign-off run |
 | decoder utilization, routed | 53% +- 3 | 62.1%, missed | decoder sign-off run, `make check-utilization` |
 | decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 82,667 synthesized (frozen RTL 85,206), 79,554 counted by the frozen RTL's sign-off, missed | `make synth-arb_top`, top sign-off run |
+| top cells of its own | planned 16,500, ceiling 33,000 | 82,667 synthesized (frozen RTL 85,206), 77,090 counted by the top 20 sign-off run, missed | `make synth-arb_top`, top sign-off run |
 | top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | top sign-off run, `make flat-timing` |
-| top setup, routed (changed arbiter) | 0 | -1.772 ns SS, -0.605 ns FF in func (5,368 endpoints at SS), missed | sign-off slack check and flat timing of top 20, runs/12_arbiter_timing.rst |
-| top hold, routed (changed arbiter), func | 0 | -0.041 ns SS, -0.044 ns FF, missed | flat timing of top 20 |
+| top setup, routed (changed arbiter) | 0 | -1.772 ns SS, -1.015 ns TT, -0.605 ns FF in func (5,368 endpoints at SS), missed | top 20 sign-off run, runs/12_arbiter_timing.rst |
+| top hold, routed (changed arbiter) | 0 | func -0.011 ns SS, -0.014 ns FF; shift -0.294 ns SS, missed | top 20 sign-off run |
 | top setup, placed, SS | at least -0.047 ns | -1.425 ns (was -2.366 ns), missed | placement stage (top 18), runs/12_arbiter_timing.rst |
 | top setup, global route | 0 | -1.711 ns SS, -0.550 ns FF (was -2.898 ns, -1.581 ns), missed | global route stage (top 19), runs/12_arbiter_timing.rst |
-| top hold, routed (frozen RTL) | 0 | -0.011 ns func, -0.291 ns shift at SS, missed | top sign-off run |
 | top detailed route | 0 violations | 0 after 8 rounds (2 h 22 min, 11 threads), changed arbiter | runs/12_arbiter_timing.rst |
-| top DRC, LVS, routing | clean | clean, clean, clean | top sign-off run |
-| top equivalence with its synthesis, rtl proof | equal | equal, proved | top sign-off run |
-| top gate-level bench | every run passes | passes | top sign-off run |
-| top static IR, with the workload | at most 2% | VDD 1.66%, VSS 1.77% (estimate) | top sign-off run |
-| top power, workload | none set | 73.4 mW (estimate) | top sign-off run |
+| top DRC, LVS, routing | clean | clean, clean, clean (top 20) | top sign-off run |
+| top equivalence with its synthesis, rtl proof | equal | equal, proved (top 20) | top sign-off run |
+| top gate-level bench | every run passes | passes, 22 items (top 20) | top sign-off run |
+| top static IR, with the workload | at most 2% | VDD 1.66%, VSS 1.77% (estimate, top 20) | top sign-off run |
+| top power, workload | none set | 74.3 mW at TT (estimate, top 20) | top sign-off run |
 | scan chains | at most 1,600 flops | decoder 1,692, top 5,113, missed | scan stages, `make check-scan-line_decoder` |
-| top scan shift | every chain shifts | 4 of 4 | `make check-scan-arb_top` (runs/11_top_register_file_grid.rst) |
+| top scan shift | every chain shifts | 4 of 4 (top 20, 3,453 s) | `make check-scan-arb_top` |
 | SLVT share | at most 35% | decoder 10.6%, top 5.8% routed (changed arbiter) | `make check-slvt-line_decoder check-slvt-arb_top` |
 | static IR at the PHY supply pins, 50 mA, bare grid | at most 2% (12.6 mV) | VDD 9.62 mV, VSS 10.68 mV | `make check-phy-ir` (runs/top_pdn_phy_ir.rst) |
 | PLL keep-out on M1 to M7, routed | empty | empty | `make check-keepout-routed` |
