@@ -393,8 +393,9 @@ are taken. Live records wait for ``rec_ready``. A decoder whose output queue
 is full drops the newest live record and counts it in ``DROPS``.
 
 A drain command reads ``win_addr`` and presents the record with
-``rec_drained`` high exactly four cycles after the command is at the pins,
-ahead of any live record. The arbiter takes a drained record in the cycle it
+``rec_drained`` high exactly five cycles after the command is at the pins
+(the pin register, the command stage, the window read, the read register and
+the record register), ahead of any live record. The arbiter takes a drained record in the cycle it
 appears, whatever ``rec_ready`` is. Commands come at most one per cycle, so
 the window never sees a read and a write together. The decoder executes them
 in the order they arrive.

@@ -852,6 +852,13 @@ protocol, the arbiter's outputs are the same cycle for cycle as at the freeze,
 which a random co-simulation of the whole arbiter against its earlier sources
 checks (``make check-arb-cosim``, 40 million cycles).
 
+The placed timing after setup repair (-0.56 ns) is the reason for a second
+change: the record store's read select is repeated in one register for each
+32-bit slice of the payload, so that no register drives the 256-bit
+multiplexer, and the sums beside the operation's number hold with it instead
+of being made again behind the late load enable. The same co-simulation
+passes on it.
+
 To be measured
 ~~~~~~~~~~~~~~
 

@@ -169,13 +169,16 @@ module line_arbiter
 
   // record payloads
 
+  localparam int PAYLOAD_COPIES = 8;
+
   logic [5:0] drained_channel [2];
   logic [31:0] drained_seq [2];
   logic [2:0] drained_slot;
-  logic payload_drained;
-  logic payload_line;
-  logic [1:0] payload_tag;
-  logic [2:0] payload_slot;
+  // the store's read select comes in one copy for each 32-bit slice of the payload
+  logic [PAYLOAD_COPIES-1:0] payload_drained;
+  logic [PAYLOAD_COPIES-1:0] payload_line;
+  logic [2*PAYLOAD_COPIES-1:0] payload_tag;
+  logic [3*PAYLOAD_COPIES-1:0] payload_slot;
   logic [255:0] payload;
 
   for (genvar l = 0; l < 2; l++) begin : g_headers
@@ -183,7 +186,7 @@ module line_arbiter
     assign drained_seq[l] = rec_data[l][REC_SEQ_HI:REC_SEQ_LO];
   end
 
-  line_arbiter_store u_store (
+  line_arbiter_store #(.COPIES(PAYLOAD_COPIES)) u_store (
     .clk(clk_core),
     .rst_n(rst_n),
     .live_write(rec_valid & ~rec_drained),
@@ -236,7 +239,7 @@ module line_arbiter
   logic [7:0] early_address;
   logic [7:0] event_count;
 
-  line_arbiter_decide u_decide (
+  line_arbiter_decide #(.PAYLOAD_COPIES(PAYLOAD_COPIES)) u_decide (
     .clk(clk_core),
     .rst_n(rst_n),
     .live_valid(live_valid),

@@ -1,6 +1,8 @@
 module line_arbiter_decide
   import walhalla_pkg::*;
-(
+#(
+  parameter int PAYLOAD_COPIES = 8
+) (
   input  logic clk,
   input  logic rst_n,
 
@@ -38,10 +40,10 @@ module line_arbiter_decide
   output logic [63:0] state_write_data,
 
   output logic swept,
-  output logic payload_drained,
-  output logic payload_line,
-  output logic [1:0] payload_tag,
-  output logic [2:0] payload_slot,
+  output logic [PAYLOAD_COPIES-1:0] payload_drained,
+  output logic [PAYLOAD_COPIES-1:0] payload_line,
+  output logic [2*PAYLOAD_COPIES-1:0] payload_tag,
+  output logic [3*PAYLOAD_COPIES-1:0] payload_slot,
   input  logic [255:0] payload,
   output logic link_valid,
   output logic [255:0] link_data,
@@ -192,7 +194,6 @@ module line_arbiter_decide
   logic [5:0] op_channel;
   logic [31:0] op_seq;
   logic [1:0] op_tag;
-  logic [2:0] op_slot;
   logic op_ok;
   logic [31:0] op_first;
   logic [7:0] op_count;
@@ -321,14 +322,12 @@ module line_arbiter_decide
     endcase
   end
 
-  // sums of the number alone are registered beside it, so the decision needs no incrementer
+  // Sums of the number alone are registered beside it, so the decision needs no incrementer. They load with
+  // op_seq and hold with it, so the sums are made from the select stage's number before the late load enable.
   always_ff @(posedge clk) begin
     if (op_load) begin
       op_seq_next <= select_seq + 32'd1;
       op_upper_back <= select_seq[31:8] - 24'd1;
-    end else begin
-      op_seq_next <= op_seq + 32'd1;
-      op_upper_back <= op_seq[31:8] - 24'd1;
     end
   end
 
@@ -338,9 +337,6 @@ module line_arbiter_decide
       op_channel <= select_channel;
       op_seq <= select_seq;
       case (choice_kind)
-        OP_DRAINED: begin
-          op_slot <= drained_queue_not_empty ? drained_queue_head[40:38] : drained_slot;
-        end
         OP_LIVE: begin
           op_tag <= live_tag[select_line];
         end
@@ -360,10 +356,45 @@ module line_arbiter_decide
 
   // payload of the record in decision, read from the stores
 
-  assign payload_drained = op_kind == OP_DRAINED;
-  assign payload_line = op_line;
-  assign payload_tag = op_tag;
-  assign payload_slot = op_slot;
+  // The store's read select repeats op_kind == OP_DRAINED, op_line, op_tag and op_slot in one copy for each
+  // slice of the payload, each loaded as the register it repeats. Synthesis keeps registers named *_copy.
+  logic [PAYLOAD_COPIES-1:0] payload_drained_copy;
+  logic [PAYLOAD_COPIES-1:0] payload_line_copy;
+  logic [2*PAYLOAD_COPIES-1:0] payload_tag_copy;
+  logic [3*PAYLOAD_COPIES-1:0] payload_slot_copy;
+
+  for (genvar k = 0; k < PAYLOAD_COPIES; k++) begin : g_payload_select
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        payload_drained_copy[k] <= 1'b0;
+      else if (!replay)
+        payload_drained_copy[k] <= select_kind == OP_DRAINED;
+    end
+
+    always_ff @(posedge clk) begin
+      if (op_load) begin
+        payload_line_copy[k] <= select_line;
+        case (choice_kind)
+          OP_DRAINED: begin
+            payload_slot_copy[3*k +: 3] <= drained_queue_not_empty ? drained_queue_head[40:38] : drained_slot;
+          end
+          OP_LIVE: begin
+            payload_tag_copy[2*k +: 2] <= live_tag[select_line];
+          end
+          OP_PARKED: begin
+            payload_tag_copy[2*k +: 2] <= park_tag[select_line][0];
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  assign payload_drained = payload_drained_copy;
+  assign payload_line = payload_line_copy;
+  assign payload_tag = payload_tag_copy;
+  assign payload_slot = payload_slot_copy;
 
   // decision stage
 

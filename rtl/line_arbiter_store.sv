@@ -1,4 +1,6 @@
-module line_arbiter_store (
+module line_arbiter_store #(
+  parameter int COPIES = 8
+) (
   input  logic clk,
   input  logic rst_n,
 
@@ -9,10 +11,10 @@ module line_arbiter_store (
   input  logic [255:0] write_data [2],
   output logic [2:0] drained_slot,
 
-  input  logic read_drained,
-  input  logic read_line,
-  input  logic [1:0] read_tag,
-  input  logic [2:0] read_slot,
+  input  logic [COPIES-1:0] read_drained,
+  input  logic [COPIES-1:0] read_line,
+  input  logic [2*COPIES-1:0] read_tag,
+  input  logic [3*COPIES-1:0] read_slot,
   output logic [255:0] read_data
 );
 
@@ -46,7 +48,17 @@ module line_arbiter_store (
       drained[drained_slot] <= write_data[drained_line];
   end
 
-  // read for the record in decision
-  assign read_data = read_drained ? drained[read_slot] : live[read_line][read_tag];
+  // Read for the record in decision: each slice of the payload is selected by its own copy of the read select,
+  // so that no register drives the whole 256-bit multiplexer.
+  localparam int SLICE = 256 / COPIES;
+
+  for (genvar k = 0; k < COPIES; k++) begin : g_read
+    logic [255:0] drained_word;
+    logic [255:0] live_word;
+
+    assign drained_word = drained[read_slot[3*k +: 3]];
+    assign live_word = live[read_line[k]][read_tag[2*k +: 2]];
+    assign read_data[SLICE*k +: SLICE] = read_drained[k] ? drained_word[SLICE*k +: SLICE] : live_word[SLICE*k +: SLICE];
+  end
 
 endmodule

@@ -60,8 +60,12 @@ report_clock_skew -digits 3
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 > $results/4_2_cts_tree_hold.rpt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end -digits 3 >> $results/4_2_cts_tree_hold.rpt
 
-# No setup repair here. On the first floorplan it ran 15 minutes over a tenth of 8,816 failing endpoints
-# without ending, and the misses come from the arbiter's decision logic, which sizing cannot recover.
+# Setup repair on the propagated clocks, before hold repair. Gate clones and pin swaps are left out, since the
+# fanout check below takes a cloned gate or a swapped input pin for a changed functional load (FLW-0045 named
+# 13 flops after a repair with pin swaps).
+repair_timing -setup -max_utilization 72 -skip_gate_cloning -skip_pin_swap
+detailed_placement -max_displacement {1000 200}
+stage_report setup_repair
 # one call makes a single pass over the failing endpoints and leaves about 140 ps behind the gated
 # branches (RSZ-0064), so it is called twice; a third call adds nothing
 repair_timing -hold -hold_margin 10 -max_utilization 72

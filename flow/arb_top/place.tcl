@@ -12,8 +12,12 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# no repair_timing: bounded to 1,000 path repairs it still ran over 12 minutes on 86,000 cells without an end,
-# so the placement is reported as repair_design leaves it
+# Setup repair by sizing, threshold voltage, pin swaps, buffers and gate clones. On the first placements
+# (WNS -3.6 ns) it ran over 12 minutes without an end; with the arbiter's record store and early selects it
+# ends in about 6 minutes and takes the placed WNS from -1.43 to -0.56 ns (runs/13_setup_repair.rst).
+estimate_parasitics -placement
+repair_timing -setup -max_utilization 72
+stage_report setup_repair
 
 # repair buffers on long nets stand over the decoders, up to 50 um from the nearest row
 set_placement_padding -global -left 0 -right 0

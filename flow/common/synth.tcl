@@ -56,7 +56,13 @@ setattr -set keep 1 w:*_copy %ci1:+\$dff\[Q\] w:*_copy %d
 
 # generic synthesis
 synth -top $top -flatten -noabc -run :fine
-synth -top $top -flatten -noabc -run fine:check
+# A level may map its adders and comparators to a parallel-prefix carry tree (CARRY_MAP names one of
+# yosys's choices, for example kogge-stone); without it the generic map leaves ripple carries.
+set extra_map {}
+if {[info exists ::env(CARRY_MAP)] && $::env(CARRY_MAP) ne ""} {
+  set extra_map [list -extra-map +/choices/$::env(CARRY_MAP).v]
+}
+synth -top $top -flatten -noabc -run fine:check {*}$extra_map
 opt_clean -purge
 
 # keep register names

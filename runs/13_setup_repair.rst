@@ -1,0 +1,173 @@
+Setup repair, payload select copies and a parallel-prefix carry map
+===================================================================
+
+After runs/12 the placed top missed setup by 1.425 ns at SS. The flow ran no
+setup repair at the top: the placement stage's note said that a bounded
+``repair_timing`` had run over 12 minutes on the first placements (WNS
+-3.6 ns) without an end, and the tree stage's note said the misses came from
+the decision logic, which sizing could not recover. This record gives the
+trial that showed otherwise, the changes made after it and the placed timing
+of each. Every figure rests on the typical-only SRAM and register-file views
+and is an estimate.
+
+Trial on the placed top 18
+--------------------------
+
+``repair_timing -setup -max_utilization 72`` on top 18's placed database
+(the committed RTL of runs/12), with placement parasitics at SS, then
+detailed placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - threads, time
+     - WNS, TNS after repair (ns)
+     - after legalization (ns)
+     - moves
+   * - ``-repair_tns 0``
+     - 4, 5 min
+     - -0.560, -1,831
+     - -0.575, -1,850
+     - 2,685 resized (2,035 to another threshold voltage), 453 buffers, 37
+       clones, 229 pin swaps
+   * - all endpoints (default)
+     - 2, 6.5 min
+     - -0.556, -1,828
+     - not noted
+     - 2,819 resized (2,111 threshold voltage), 506 buffers, 40 clones, 250
+       pin swaps
+
+The repair ends in minutes now that the record store and the early selects
+(runs/12) took the worst buffer trees out, so the placement stage runs it on
+all endpoints. The tree stage runs it too, after the tree and before hold
+repair, without gate clones and pin swaps: the stage's fanout check
+(FLW-0045) takes a cloned gate or a swapped input pin for a changed
+functional load, and stopped a first run on 13 flops when pin swaps were
+allowed.
+
+Paths left after the trial
+--------------------------
+
+Read on the repaired trial database (``report_checks -fields {net fanout}``):
+
+* the decision's outputs, all within 0.1 ns of one another: the table
+  writes (overload 1,024 endpoints, age 256, passed 256), the register
+  file's write data, the counters, ``link_data``, the credit count and the
+  run queue. The decision starts at the register file's read data (240 ps
+  clock to output at SS), runs the 32-bit offset compare through a carry
+  chain and ends at about 1.46 ns;
+* ``link_payload`` (279 endpoints) behind the record store's read select: one
+  register of the decision, ``op_kind == OP_DRAINED``, drove about 700 loads
+  through a string of 17 buffers, 1.16 ns before the 14-to-1 multiplexer;
+* the select stage: a queue's ``rec_valid`` through the choice to the select
+  channel's 64-entry table reads (``op_silent``, ``op_overload``).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - synthesized cells, flops
+     - placed WNS (ns)
+     - placed TNS (ns)
+     - failing endpoints
+     - cells, area after placement
+   * - top 18 (runs/12)
+     - committed RTL, no setup repair
+     - 82,667, 20,301
+     - -1.425
+     - -3,604
+     - 5,151
+     - not noted, 12,430 um2
+   * - top 21
+     - setup repair in the placement stage; the record store's read select
+       repeated in 8 registers, one for each 32-bit slice of the payload;
+       ``op_seq_next`` and ``op_upper_back`` hold with ``op_seq`` instead of
+       taking its sum again, so their sums come before the late load enable
+     - 83,155, 20,457
+     - -0.555
+     - -1,727
+     - 4,717
+     - 90,692, 12,555 um2
+   * - top 22
+     - top 21 with the top's adders and comparators mapped to a Kogge-Stone
+       carry tree (``CARRY_MAP=kogge-stone`` for the top's synthesis only)
+     - 87,251, 20,457
+     - -0.455
+     - -1,388
+     - 4,841
+     - 95,368, 12,995 um2
+
+Both were taken from synthesis through placement with the stage scripts at 4
+or 5 threads (top 21: 08:51 to 09:06 UTC, top 22: 09:15 to 09:32 UTC). Timing
+is the placement stage's own report (SS, ideal clocks, placement parasitics).
+
+On top 21 the worst placed endpoints were the lane FIFOs' drop counters
+(-0.555 ns): ``drop_count + drop_delta`` came out of synthesis as a ripple
+carry of 32 NOR and inverter stages. The synthesis script's ABC step maps for
+delay but does not restructure a carry chain, so the top's synthesis now
+maps adders and comparators with yosys's Kogge-Stone choice. The decoder's
+synthesis is unchanged (the option is set for the top alone). The carry map
+takes 4,096 cells (5%) and 440 um2 (3.5%) more; the top's size is missed
+either way (signoff/pending).
+
+Endpoint families of top 22 at placement
+----------------------------------------
+
+Failing endpoints grouped by register (``report_checks -format end`` on the
+placed database, SS, func), worst first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst slack (ns)
+   * - arbiter age table
+     - 256
+     - -0.455
+   * - register file write data
+     - 126
+     - -0.448
+   * - lane FIFO drop counters
+     - 104
+     - -0.447
+   * - arbiter overload table
+     - 1,024
+     - -0.445
+   * - ``link_data``, run queue, ``op_overload``, window commands
+     - 190
+     - -0.445 to -0.440
+   * - arbiter event counters
+     - 403
+     - -0.440
+   * - clock gate enables
+     - 506
+     - -0.440
+   * - arbiter passed table
+     - 256
+     - -0.439
+   * - decoder ``scan_in`` pins from the top's ``scan_in`` ports
+     - 8
+     - -0.434
+
+The arbiter families are the decision's outputs, as on the trial database.
+The drop counters start at a lane FIFO's reset copy, whose repair buffers
+take 0.45 ns before the increment, so the carry map alone did not take them
+out. The decoder ``scan_in`` pins are reached from the top's ``scan_in``
+ports over a 570 ps wire in func mode, which placement leaves unbuffered.
+``link_payload`` no longer fails.
+
+Tree and global route
+---------------------
+
+TREE_GRT
+
+What remains
+------------
+
+WHAT_REMAINS

@@ -36,6 +36,14 @@ proof, the gate-level bench, coverage and mutants; size, parasitics, slack,
 clocks, electrical and levels stay open in signoff/pending. Nothing is
 signed off.
 
+After top 20 the arbiter changed once more (the record store's read select
+repeated for each 32-bit slice; `op_seq_next` held with `op_seq`), the
+top's synthesis maps adders to a Kogge-Stone carry tree, and the flow
+repairs setup at placement and after the tree (runs/13_setup_repair.rst).
+This "top 22" is placed at -0.455 ns (top 20: -1.425 ns). It has not been
+routed yet, so the routed and sign-off figures below are those of top 20,
+whose RTL is that of commit a8da55f.
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | decoder sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 of 27 judged checks pass | `make signoff-line_decoder` (runs/03_decoder_route.rst, runs/signoff.csv) |
@@ -46,11 +54,11 @@ signed off.
 | decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% | decoder sign-off run |
 | decoder utilization, routed | 53% +- 3 | 62.1%, missed | decoder sign-off run, `make check-utilization` |
 | decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 82,667 synthesized (frozen RTL 85,206), 77,090 counted by the top 20 sign-off run, missed | `make synth-arb_top`, top sign-off run |
+| top cells of its own | planned 16,500, ceiling 33,000 | 87,251 synthesized (top 22; top 20 82,667, frozen RTL 85,206), 77,090 counted by the top 20 sign-off run, missed | `make synth-arb_top`, top sign-off run |
 | top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | top sign-off run, `make flat-timing` |
 | top setup, routed (changed arbiter) | 0 | -1.772 ns SS, -1.015 ns TT, -0.605 ns FF in func (5,368 endpoints at SS), missed | top 20 sign-off run, runs/12_arbiter_timing.rst |
 | top hold, routed (changed arbiter) | 0 | func -0.011 ns SS, -0.014 ns FF; shift -0.294 ns SS, missed | top 20 sign-off run |
-| top setup, placed, SS | at least -0.047 ns | -1.425 ns (was -2.366 ns), missed | placement stage (top 18), runs/12_arbiter_timing.rst |
+| top setup, placed, SS | at least -0.047 ns | -0.455 ns (top 22; top 18 -1.425 ns, frozen RTL -2.366 ns), missed | placement stage (top 22), runs/13_setup_repair.rst |
 | top setup, global route | 0 | -1.711 ns SS, -0.550 ns FF (was -2.898 ns, -1.581 ns), missed | global route stage (top 19), runs/12_arbiter_timing.rst |
 | top detailed route | 0 violations | 0 after 8 rounds (2 h 22 min, 11 threads), changed arbiter | runs/12_arbiter_timing.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean (top 20) | top sign-off run |
@@ -78,17 +86,21 @@ in signoff/pending.
 
 ## Open items
 
-- The top misses its clock by 3.1 ns after routing with the frozen RTL and
-  by 1.77 ns after routing with the changed arbiter (1.43 ns placed). The worst placed path is
-  now the decision itself, from the bypass register through the offset
-  compare and the branches to `replay` and the load enables of the operation
-  registers. The next step is a skid register that repeats an operation from
-  a held copy, so that `replay` no longer enables the operation registers
-  (runs/12_arbiter_timing.rst). The record store saves few flops, so the
-  top's cell count stays about 2.5 times its ceiling. The changed arbiter is
-  checked against the frozen one by a random co-simulation
-  (`make check-arb-cosim`, 40 million cycles), and the earlier decision
-  restructure by `make check-decide-cosim`. Neither is a proof.
+- The top misses its clock by 1.77 ns after routing with the changed arbiter
+  of top 20 (3.1 ns with the frozen RTL). The flow now repairs setup at
+  placement and after the tree, the record store's read select is repeated
+  for each 32-bit slice, and the top's adders map to a Kogge-Stone carry
+  tree; top 22 is at -0.455 ns placed (runs/13_setup_repair.rst). What is
+  left is the arbiter's decision itself: from the register file's read data
+  (240 ps) through the offset compare and the branches to the table writes,
+  the register file's write data and the counters, all within 0.1 ns of one
+  another. Closing it needs the decision split over two cycles, while the
+  specification asks for the compare and update to close in one cycle with a
+  bypass (Walhalla-ARB arbitration, Pipeline). The record
+  store saves few flops, so the top's cell count stays about 2.5 times its
+  ceiling. The changed arbiter is checked against the frozen one by a random
+  co-simulation (`make check-arb-cosim`, 40 million cycles), and the earlier
+  decision restructure by `make check-decide-cosim`. Neither is a proof.
 - The co-simulation found that the arbiter loses a drained record when a
   repeated decision waits for a credit while five drains are still in flight.
   The fifth overwrites an entry of the drained queue of four (Walhalla-ARB
@@ -107,11 +119,10 @@ in signoff/pending.
 - Reading the RTL suggests that `OVERLOADS` counts one for a whole gap folded
   into an overload count, where the arbitration section's verification case
   13 counts numbers. Not simulated.
-- The interface states that a drained record reaches the decoder's pins
-  exactly four cycles after its drain command is at the pins. The
-  arbitration section's own cycle counts (first drain command at n + 2,
-  first held record on the link at n + 10) and the decoder RTL give five.
-  The co-simulation passes with either. The text has not been corrected.
+- The interface stated that a drained record reaches the decoder's pins
+  four cycles after its drain command; the decoder RTL (pin register, command
+  stage, window read, read register, record register) and the arbitration
+  section's cycle counts give five, and the interface now says five.
 - Hold at the top: with the tree stage's two hold repair calls the routed
   top misses by 11 ps at SS in func (16 AHB write-data inputs) and by 291 ps
   in shift (197 scan paths, worst into a lane FIFO). No repair runs after
