@@ -165,9 +165,73 @@ ports over a 570 ps wire in func mode, which placement leaves unbuffered.
 Tree and global route
 ---------------------
 
-TREE_GRT
+Top 22 was taken on through scan, the tree and global route with the stage
+scripts at 6 threads (09:35 to 10:13 UTC). The first tree stage on top 21,
+with pin swaps allowed, stopped at FLW-0045 (13 flops, among them
+``bypass_valid`` and ``park_count``); the same repair without pin swaps and
+gate clones, run on top 21's scan database with the fanout check around it,
+changed no flop's functional loads, and the tree stage then passed on top 22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 19 (runs/12)
+     - top 22
+   * - WNS after the tree, before repair (ns)
+     - -1.524
+     - -0.656
+   * - WNS after setup repair in the tree stage (ns)
+     - no setup repair
+     - -0.492
+   * - hold after the tree stage's hold repair, SS (ns)
+     - +0.010
+     - +0.009
+   * - cells after the tree stage
+     - 115,429
+     - 119,375
+   * - global route, setup SS, FF (ns)
+     - -1.711, -0.550
+     - -0.611, -0.263
+   * - global route, TNS at SS (ns)
+     - -4,117
+     - -1,648
+   * - global route, hold SS, FF (ns)
+     - +0.002, -0.012
+     - +0.011, -0.016
+   * - global route overflow
+     - 0
+     - 0
+   * - slew pins over on global routes
+     - 591
+     - 539
+
+The scan stage reports -0.936 ns with ``scan_en`` and ``test_mode`` left
+free, on a path from ``rst_core_n`` through the test-mode reset bypass; in
+func mode (both at 0) the scan database of top 21 was at -0.618 ns.
+
+Checks on the RTL of top 22: ``signoff run signoff/arb_top.toml --only
+lock,design,bench,coverage,mutants -j 4`` (09:57 to 10:15 UTC): bench 15 of
+15, lines 97.9%, branches 97.0%, mutants 29 of 30 and 18 of 20 (survivors as
+before: the queue's reset, decoder 96 and 109); ``make check-arb-cosim``
+against eb22b39, 40 million cycles: every output equal; ``make
+check-latency``: 13 and 17 cycles; ``make check-xprop``: 0 unknown.
 
 What remains
 ------------
 
-WHAT_REMAINS
+Setup repair and the two RTL changes leave the decision as the whole miss:
+its outputs end within 0.1 ns of one another, so no single family sets the
+WNS. The decision starts at the register file's read data (240 ps clock to
+output at SS in the typical-only view) and runs the 32-bit offset compare,
+the branch conditions and the next state before the writes; about 1.2 ns of
+logic against 0.87 ns left after the register file's own setup. Closing it
+needs the decision split over two cycles while keeping back-to-back commits
+on one channel, which the arbitration section's one-cycle compare and update
+with a bypass (Walhalla-ARB arbitration, Pipeline) does not allow as
+written. Not tried here.
+
+Smaller items seen on the way and not changed: the lane FIFOs' drop counters
+take their enable from a reset copy through 0.45 ns of buffers; the decoder
+``scan_in`` pins are reached over an unbuffered 570 ps wire in func mode; and
+the top's size grows by the carry map's 4,096 cells.

@@ -290,8 +290,28 @@ propagated clocks.
      - -0.041 (FF -0.044)
      - 0
      - clean (detailed router)
-     - no sign-off run
+     - sign-off run: SIGNOFF OPEN, 23 checks pass, none fail
      - 12_arbiter_timing.rst
+   * - top 21
+     - ``make synth-arb_top``, then floorplan to placement, with setup repair at placement, the record store's read select per slice and ``op_seq_next`` held
+     - placement
+     - -0.555
+     - -1,727
+     - +0.038
+     - not measured
+     - not routed
+     - 12,555 um2
+     - 13_setup_repair.rst
+   * - top 22
+     - top 21 with the Kogge-Stone carry map, through scan, tree (with setup repair) and global route
+     - placement; global route, 0 overflow
+     - -0.455 placed; -0.611 (FF -0.263) global route
+     - -1,388 placed; -1,648 global route
+     - +0.011 (FF -0.016)
+     - 0
+     - not routed
+     - 12,995 um2 placed; 539 slew pins over on global routes
+     - 13_setup_repair.rst
    * - 8
      - decoder ECO on the routed decoder
      - repair clears setup, hold and slew on the flow's timing, route not ended

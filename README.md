@@ -59,7 +59,7 @@ whose RTL is that of commit a8da55f.
 | top setup, routed (changed arbiter) | 0 | -1.772 ns SS, -1.015 ns TT, -0.605 ns FF in func (5,368 endpoints at SS), missed | top 20 sign-off run, runs/12_arbiter_timing.rst |
 | top hold, routed (changed arbiter) | 0 | func -0.011 ns SS, -0.014 ns FF; shift -0.294 ns SS, missed | top 20 sign-off run |
 | top setup, placed, SS | at least -0.047 ns | -0.455 ns (top 22; top 18 -1.425 ns, frozen RTL -2.366 ns), missed | placement stage (top 22), runs/13_setup_repair.rst |
-| top setup, global route | 0 | -1.711 ns SS, -0.550 ns FF (was -2.898 ns, -1.581 ns), missed | global route stage (top 19), runs/12_arbiter_timing.rst |
+| top setup, global route | 0 | -0.611 ns SS, -0.263 ns FF (top 22; top 19 -1.711 ns, -0.550 ns), missed | global route stage (top 22), runs/13_setup_repair.rst |
 | top detailed route | 0 violations | 0 after 8 rounds (2 h 22 min, 11 threads), changed arbiter | runs/12_arbiter_timing.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean (top 20) | top sign-off run |
 | top equivalence with its synthesis, rtl proof | equal | equal, proved (top 20) | top sign-off run |
@@ -78,8 +78,8 @@ whose RTL is that of commit a8da55f.
 | no unknown control output after reset | 0 | 0 of 18,992 edges | `make check-xprop` |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
 | testbench | every run passes | 11 of 11, 15 items | `signoff run signoff/arb_top.toml --only bench` |
-| coverage | 90% of lines and branches | top 97.9% and 97.0% (changed arbiter), decoder 99.8% and 99.4% | `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (changed arbiter), decoder 29 of 30 | `--only mutants` |
+| coverage | 90% of lines and branches | top 97.9% and 97.0% (top 22 RTL), decoder 99.8% and 99.4% | `--only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (top 22 RTL), decoder 29 of 30 | `--only mutants` |
 
 Figures rest on the typical-only SRAM views and are estimates. Misses stand
 in signoff/pending.
