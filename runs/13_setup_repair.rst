@@ -111,7 +111,9 @@ On top 21 the worst placed endpoints were the lane FIFOs' drop counters
 carry of 32 NOR and inverter stages. The synthesis script's ABC step maps for
 delay but does not restructure a carry chain, so the top's synthesis now
 maps adders and comparators with yosys's Kogge-Stone choice. The decoder's
-synthesis is unchanged (the option is set for the top alone). The carry map
+synthesis is unchanged (the option is set for the top alone): synthesized
+again with the changed script, its netlist is byte-identical to the routed
+decoder's (``make synth-line_decoder`` into a scratch folder, 11:03 UTC). The carry map
 takes 4,096 cells (5%) and 440 um2 (3.5%) more; the top's size is missed
 either way (signoff/pending).
 
