@@ -102,7 +102,15 @@ Changes
      - 4,841
      - 95,368, 12,995 um2
 
-Both were taken from synthesis through placement with the stage scripts at 4
+   * - top 23 (not kept)
+     - top 21 with yosys's Han-Carlson carry map instead
+     - 84,517, 20,457
+     - -0.458
+     - -1,425
+     - 4,584
+     - 91,989, 12,681 um2
+
+Top 21 and 22 were taken from synthesis through placement with the stage scripts at 4
 or 5 threads (top 21: 08:51 to 09:06 UTC, top 22: 09:15 to 09:32 UTC). Timing
 is the placement stage's own report (SS, ideal clocks, placement parasitics).
 
@@ -115,7 +123,12 @@ synthesis is unchanged (the option is set for the top alone): synthesized
 again with the changed script, its netlist is byte-identical to the routed
 decoder's (``make synth-line_decoder`` into a scratch folder, 11:03 UTC). The carry map
 takes 4,096 cells (5%) and 440 um2 (3.5%) more; the top's size is missed
-either way (signoff/pending).
+either way (signoff/pending). A third placement with the Han-Carlson map
+(top 23, 11:28 to 11:48 UTC at 3 threads, beside top 22's detailed route)
+reached the same WNS (-0.458 ns) for a third of the cells (1,362 more than
+top 21). Top 22 was already in detailed routing, so the flow keeps
+Kogge-Stone until the top is laid out again; Han-Carlson is then the better
+choice.
 
 Endpoint families of top 22 at placement
 ----------------------------------------
