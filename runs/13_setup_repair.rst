@@ -232,6 +232,65 @@ before: the queue's reset, decoder 96 and 109); ``make check-arb-cosim``
 against eb22b39, 40 million cycles: every output equal; ``make
 check-latency``: 13 and 17 cycles; ``make check-xprop``: 0 unknown.
 
+Route
+-----
+
+Top 22 was routed with the committed route and finish stages at 11 threads
+(10:17 to 13:04 UTC, "top 22" routed): clean after 7 rounds (36,020, 4,752,
+2,870, 92, 16, 6, 0 violations), 2 h 33 min of detailed routing, peak 33.9
+GB. A fresh-clone CI run of the project's tests ran beside it at 4 jobs.
+``scripts/flat_timing.tcl`` on the finished netlist and parasitics, with the
+routed decoder (13:04 to 13:07 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ns)
+     - failing endpoints
+     - hold (ns)
+   * - SS, top 20 (runs/12)
+     - -1.772
+     - 5,473
+     - -0.041
+   * - SS, top 22
+     - -0.589
+     - 5,092
+     - -0.019 (2 endpoints)
+   * - FF, top 20 (runs/12)
+     - -0.605
+     - 3,754
+     - -0.044
+   * - FF, top 22
+     - -0.329 (the bus reset's recovery path; the worst register path is
+       -0.187 in the finish stage's own report)
+     - 659
+     - -0.028 (173 endpoints)
+
+``make check-phy-pins`` (10 of 10), ``check-slvt-arb_top`` (11.8% of 112,197
+cells) and ``check-keepout-routed`` (0 cells) pass on it. The finish stage's
+electrical report lists 1,939 pins over the slew limit (worst 0.511 ns against
+0.32 ns), since no repair runs after routing. The routed picture in the
+README is redrawn from its GDS.
+
+Whole sign-off run on top 22 (``signoff run signoff/arb_top.toml --record
+-j 13``, from 13:07 UTC, 5,523 s): SIGNOFF FAIL with 23 checks passed; the only failure is the slack check's note that a pending row no longer fails. Passed among
+them: bench (15 items), coverage, mutants, gatesim (22 items), equiv,
+structure, crossings, placement, grid, drc, lvs, power (74.9 mW at TT on
+the workload, estimate), ir (VDD 1.59%, VSS 1.77%, estimate), corners,
+macros, exceptions, constrained, sdc and routing. Open under their pending
+rows: size (81,832 cells counted), parasitics (the ten serial PHY inputs,
+'tool:' row), electrical (1,463 pins at SS over the slew limit, worst 0.511
+ns), clocks (port skew 0.101 ns at SS on 266 of 521 port registers, was all
+520 on top 20; 10 clock pins over 60 ps at TT, worst 132.3 ps) and slack:
+func setup -0.589 ns SS, -0.228 ns TT, -0.134 ns FF (at FF the worst path is
+a top ``scan_in`` port into a decoder's ``scan_in`` pin); func hold -0.003
+ns TT, -0.016 ns FF (140 endpoints); shift setup -3.260 ns SS on scan_en into SE (top 20: -2.601 ns), shift hold -0.307 ns SS (239 endpoints), shift removal -0.093 ns; bus reset recovery -0.348
+ns; scan_out output setup -0.431 ns. The pending row for the shift-mode
+output hold at ``rec1_ready`` failed the run as no longer needed (nothing
+fails under it on top 22) and is removed. ``make check-scan-arb_top`` on top
+22 (13:07 to 14:06 UTC): 4 of 4 chains shift, 3,551 s.
+
 What remains
 ------------
 

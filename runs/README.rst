@@ -312,6 +312,16 @@ propagated clocks.
      - not routed
      - 12,995 um2 placed; 539 slew pins over on global routes
      - 13_setup_repair.rst
+   * - top 22 routed
+     - detailed route and finish of top 22, flat timing, whole sign-off run
+     - routed clean in 7 rounds (2 h 33 min, 11 threads)
+     - -0.589 (FF -0.134 sign-off)
+     - -1,607
+     - +0.006 (FF -0.016)
+     - 0
+     - clean (detailed router, sign-off drc)
+     - 16,835 um2, IR 1.77%; sign-off run: 23 checks pass, FAIL on a pending row that no longer fails (removed)
+     - 13_setup_repair.rst
    * - 8
      - decoder ECO on the routed decoder
      - repair clears setup, hold and slew on the flow's timing, route not ended

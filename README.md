@@ -40,35 +40,41 @@ After top 20 the arbiter changed once more (the record store's read select
 repeated for each 32-bit slice; `op_seq_next` held with `op_seq`), the
 top's synthesis maps adders to a Kogge-Stone carry tree, and the flow
 repairs setup at placement and after the tree (runs/13_setup_repair.rst).
-This "top 22" is placed at -0.455 ns (top 20: -1.425 ns). It has not been
-routed yet, so the routed and sign-off figures below are those of top 20,
-whose RTL is that of commit a8da55f.
+This "top 22" is placed at -0.455 ns (top 20: -1.425 ns), routed clean in
+7 rounds and timed flat at -0.589 ns SS and -0.329 ns FF (top 20: -1.772 ns,
+-0.605 ns). Its whole sign-off run (14:43 UTC, 5,523 s
+at 13 jobs) passes 23 checks, among them drc, lvs, routing, equivalence, the
+rtl proof, the gate-level bench, ir and power, and ends SIGNOFF FAIL only
+because the pending row of a shift-mode output hold that now passes was still
+listed; the row is removed, which leaves size, parasitics, slack, clocks,
+electrical and levels open (runs/13_setup_repair.rst). The routed and
+sign-off figures below are those of top 22 unless marked.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | decoder sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 of 27 judged checks pass | `make signoff-line_decoder` (runs/03_decoder_route.rst, runs/signoff.csv) |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass, none fail (top 20) | `make signoff-arb_top` (runs/12_arbiter_timing.rst, runs/signoff.csv) |
+| top sign-off | SIGNOFF PASS | top 22: SIGNOFF FAIL, 23 checks pass; the one failure is a pending row that no longer fails (shift output hold), now removed; top 20: SIGNOFF OPEN, 23 checks pass, none fail | `make signoff-arb_top` (runs/13_setup_repair.rst, runs/signoff.csv) |
 | decoder setup, routed, SS | 0 | -13 ps on 21 endpoints | decoder sign-off run |
 | decoder shift hold, routed | 0 | -37 ps on 9 endpoints (`scan_en` to `SE`) | decoder sign-off run |
 | decoder slew | 0.32 ns | 0.328 ns on 20 pins at FF | decoder sign-off run |
 | decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% | decoder sign-off run |
 | decoder utilization, routed | 53% +- 3 | 62.1%, missed | decoder sign-off run, `make check-utilization` |
 | decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 87,251 synthesized (top 22; top 20 82,667, frozen RTL 85,206), 77,090 counted by the top 20 sign-off run, missed | `make synth-arb_top`, top sign-off run |
-| top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | top sign-off run, `make flat-timing` |
-| top setup, routed (changed arbiter) | 0 | -1.772 ns SS, -1.015 ns TT, -0.605 ns FF in func (5,368 endpoints at SS), missed | top 20 sign-off run, runs/12_arbiter_timing.rst |
-| top hold, routed (changed arbiter) | 0 | func -0.011 ns SS, -0.014 ns FF; shift -0.294 ns SS, missed | top 20 sign-off run |
+| top cells of its own | planned 16,500, ceiling 33,000 | 87,251 synthesized and 81,832 counted by the sign-off run (top 22); top 20 82,667 and 77,090; frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
+| top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | runs/11_top_register_file_grid.rst |
+| top setup, routed | 0 | top 22: -0.589 ns SS, -0.228 ns TT, -0.134 ns FF in func (5,037 endpoints at SS); top 20: -1.772 ns SS; missed | top sign-off run, `make flat-timing`, runs/13_setup_repair.rst |
+| top hold, routed | 0 | top 22: func +0.006 ns SS, -0.016 ns FF (140 endpoints); shift -0.307 ns SS; missed | top sign-off run |
 | top setup, placed, SS | at least -0.047 ns | -0.455 ns (top 22; top 18 -1.425 ns, frozen RTL -2.366 ns), missed | placement stage (top 22), runs/13_setup_repair.rst |
 | top setup, global route | 0 | -0.611 ns SS, -0.263 ns FF (top 22; top 19 -1.711 ns, -0.550 ns), missed | global route stage (top 22), runs/13_setup_repair.rst |
-| top detailed route | 0 violations | 0 after 8 rounds (2 h 22 min, 11 threads), changed arbiter | runs/12_arbiter_timing.rst |
-| top DRC, LVS, routing | clean | clean, clean, clean (top 20) | top sign-off run |
-| top equivalence with its synthesis, rtl proof | equal | equal, proved (top 20) | top sign-off run |
-| top gate-level bench | every run passes | passes, 22 items (top 20) | top sign-off run |
-| top static IR, with the workload | at most 2% | VDD 1.66%, VSS 1.77% (estimate, top 20) | top sign-off run |
-| top power, workload | none set | 74.3 mW at TT (estimate, top 20) | top sign-off run |
+| top detailed route | 0 violations | 0 after 7 rounds (2 h 33 min, 11 threads), top 22 | runs/13_setup_repair.rst |
+| top DRC, LVS, routing | clean | clean, clean, clean (top 22) | top sign-off run |
+| top equivalence with its synthesis, rtl proof | equal | equal, proved (top 22) | top sign-off run |
+| top gate-level bench | every run passes | passes, 22 items (top 22) | top sign-off run |
+| top static IR, with the workload | at most 2% | VDD 1.59%, VSS 1.77% (estimate, top 22) | top sign-off run |
+| top power, workload | none set | 74.9 mW at TT (estimate, top 22) | top sign-off run |
 | scan chains | at most 1,600 flops | decoder 1,692, top 5,113, missed | scan stages, `make check-scan-line_decoder` |
-| top scan shift | every chain shifts | 4 of 4 (top 20, 3,453 s) | `make check-scan-arb_top` |
-| SLVT share | at most 35% | decoder 10.6%, top 5.8% routed (changed arbiter) | `make check-slvt-line_decoder check-slvt-arb_top` |
+| top scan shift | every chain shifts | 4 of 4 (top 22, 3,551 s) | `make check-scan-arb_top` |
+| SLVT share | at most 35% | decoder 10.6%, top 11.8% routed (top 22) | `make check-slvt-line_decoder check-slvt-arb_top` |
 | static IR at the PHY supply pins, 50 mA, bare grid | at most 2% (12.6 mV) | VDD 9.62 mV, VSS 10.68 mV | `make check-phy-ir` (runs/top_pdn_phy_ir.rst) |
 | PLL keep-out on M1 to M7, routed | empty | empty | `make check-keepout-routed` |
 | channels between partitions | at most 12 um | 11.826 um | `make check-channels` (runs/04_project_checks.rst) |
@@ -86,11 +92,13 @@ in signoff/pending.
 
 ## Open items
 
-- The top misses its clock by 1.77 ns after routing with the changed arbiter
-  of top 20 (3.1 ns with the frozen RTL). The flow now repairs setup at
-  placement and after the tree, the record store's read select is repeated
-  for each 32-bit slice, and the top's adders map to a Kogge-Stone carry
-  tree; top 22 is at -0.455 ns placed (runs/13_setup_repair.rst). What is
+- The top misses its clock by 0.589 ns after routing (top 22; top 20 1.77
+  ns, frozen RTL 3.1 ns). The flow now repairs setup at placement and after
+  the tree, the record store's read select is repeated for each 32-bit
+  slice, and the top's adders map to a Kogge-Stone carry tree; top 22 is at
+  -0.455 ns placed (runs/13_setup_repair.rst). A Han-Carlson map placed as
+  well for a third of the extra cells and is the better choice at the next
+  layout. Shift-mode setup on scan_en into the SE pins grew to -3.26 ns. What is
   left is the arbiter's decision itself: from the register file's read data
   (240 ps) through the offset compare and the branches to the table writes,
   the register file's write data and the counters, all within 0.1 ns of one
