@@ -42,8 +42,8 @@ top's synthesis maps adders to a Kogge-Stone carry tree, and the flow
 repairs setup at placement and after the tree (runs/13_setup_repair.rst).
 This "top 22" is placed at -0.455 ns (top 20: -1.425 ns), routed clean in
 7 rounds and timed flat at -0.589 ns SS and -0.329 ns FF (top 20: -1.772 ns,
--0.605 ns). Its whole sign-off run (14:43 UTC, 5,523 s
-at 13 jobs) passes 23 checks, among them drc, lvs, routing, equivalence, the
+-0.605 ns). Its whole sign-off run (13:07 to 14:43 UTC,
+5,523 s at 13 jobs) passes 23 checks, among them drc, lvs, routing, equivalence, the
 rtl proof, the gate-level bench, ir and power, and ends SIGNOFF FAIL only
 because the pending row of a shift-mode output hold that now passes was still
 listed; the row is removed, which leaves size, parasitics, slack, clocks,
