@@ -78,7 +78,7 @@ doc/images/arb_top_place.png: place-arb_top
 AT_TOP_VIEWS := $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl $(PHY_VIEWS)/rx_phy.lef $(DECODER_VIEWS)/line_decoder.lef
 AT_CORNER_SCRIPTS := $(AT_TOP_VIEWS) flow/common/extract.tcl $(DECODER_VIEWS)/line_decoder_ss.lib $(DECODER_VIEWS)/line_decoder_ff.lib
 
-.PHONY: scan-arb_top cts-arb_top grt-arb_top detail-route-arb_top route-arb_top signoff-arb_top
+.PHONY: scan-arb_top cts-arb_top grt-arb_top detail-route-arb_top eco-arb_top route-arb_top signoff-arb_top
 
 scan-arb_top: place-arb_top
 	$(call stage,$(AT)/4_1_scan.stamp,$(AT)/3_place.odb $(arb_top_SDC) $(AT_TOP_VIEWS) flow/common/scan_stitch.tcl flow/arb_top/scan.tcl,\
@@ -96,8 +96,20 @@ detail-route-arb_top: grt-arb_top
 	$(call stage,$(AT)/5_2_route.stamp,$(AT)/5_1_grt.odb $(AT_TOP_VIEWS) flow/arb_top/route.tcl,\
 	  $(AT_OPENROAD) -log $(AT)/5_2_route.log flow/arb_top/route.tcl > /dev/null)
 
-route-arb_top: detail-route-arb_top
-	$(call stage,$(AT)/6_final.stamp,$(AT)/5_2_route.odb $(AT)/scan_chains.json $(arb_top_SDC) $(AT_CORNER_SCRIPTS) \
+# repair on the routed database (functional constraints, then the scan paths' hold in the shift
+# constraints), a new detailed route along the kept guides, then threshold swaps on the new wires
+AT_ECO_STEPS := extract func shift route report polish
+
+eco-arb_top: detail-route-arb_top
+	$(call stage,$(AT)/5_4_polish.stamp,$(AT)/5_2_route.odb $(arb_top_SDC) constraints/arb_top_shift.sdc \
+	  $(AT_CORNER_SCRIPTS) flow/common/eco.tcl flow/arb_top/eco.tcl,\
+	  for step in $(AT_ECO_STEPS); do \
+	    ECO_STEP=$$step SHIFT_SDC=constraints/arb_top_shift.sdc \
+	      $(AT_OPENROAD) -log $(AT)/5_3_eco_$$step.log flow/arb_top/eco.tcl > /dev/null || exit 1; \
+	  done)
+
+route-arb_top: eco-arb_top
+	$(call stage,$(AT)/6_final.stamp,$(AT)/5_4_polish.odb $(AT)/scan_chains.json $(arb_top_SDC) $(AT_CORNER_SCRIPTS) \
 	  flow/common/scan_stitch.tcl flow/arb_top/finish.tcl flow/common/gds.py $(LD)/final.gds,\
 	  $(AT_OPENROAD) -log $(AT)/6_final.log flow/arb_top/finish.tcl > /dev/null && \
 	  $(PYTHON) flow/common/gds.py --def $(AT)/final.def --top arb_top --macros "$(arb_top_MACROS)" \

@@ -1,4 +1,4 @@
-.PHONY: scan-line_decoder cts-line_decoder grt-line_decoder detail-route-line_decoder route-line_decoder
+.PHONY: scan-line_decoder cts-line_decoder grt-line_decoder detail-route-line_decoder eco-line_decoder route-line_decoder
 .PHONY: views-routed-line_decoder routed-views-line_decoder signoff-line_decoder check-route-cases
 
 LD_ROUTE_OPENROAD = LEVEL=line_decoder RESULTS=$(LD) SDC=$(line_decoder_SDC) MACROS="$(line_decoder_MACROS)" \
@@ -23,9 +23,20 @@ detail-route-line_decoder: grt-line_decoder
 	$(call stage,$(LD)/5_2_route.stamp,$(LD)/5_1_grt.odb $(line_decoder_SDC) $(LD_CORNER_SCRIPTS) flow/line_decoder/route.tcl,\
 	  $(LD_ROUTE_OPENROAD) -log $(LD)/5_2_route.log flow/line_decoder/route.tcl > /dev/null)
 
+# repair on the routed database, a new detailed route along the kept guides, then threshold swaps on
+# the new wires; each step a session of its own
+LD_ECO_STEPS := extract repair route report polish
+
+eco-line_decoder: detail-route-line_decoder
+	$(call stage,$(LD)/5_4_polish.stamp,$(LD)/5_2_route.odb $(line_decoder_SDC) $(LD_CORNER_SCRIPTS) \
+	  flow/common/eco.tcl flow/line_decoder/eco.tcl,\
+	  for step in $(LD_ECO_STEPS); do \
+	    ECO_STEP=$$step $(LD_ROUTE_OPENROAD) -log $(LD)/5_3_eco_$$step.log flow/line_decoder/eco.tcl > /dev/null || exit 1; \
+	  done)
+
 # database, DEF, netlist, SPEF, then the GDS streamed from the DEF
-route-line_decoder: detail-route-line_decoder
-	$(call stage,$(LD)/6_final.stamp,$(LD)/5_2_route.odb $(LD)/scan_chains.json $(line_decoder_SDC) $(LD_CORNER_SCRIPTS) \
+route-line_decoder: eco-line_decoder
+	$(call stage,$(LD)/6_final.stamp,$(LD)/5_4_polish.odb $(LD)/scan_chains.json $(line_decoder_SDC) $(LD_CORNER_SCRIPTS) \
 	  flow/common/clock_tree.tcl flow/common/scan_stitch.tcl flow/line_decoder/finish.tcl flow/common/gds.py,\
 	  $(LD_ROUTE_OPENROAD) -log $(LD)/6_final.log flow/line_decoder/finish.tcl > /dev/null && \
 	  $(PYTHON) flow/common/gds.py --def $(LD)/final.def --top line_decoder --macros "$(line_decoder_MACROS)" \
@@ -41,6 +52,9 @@ views-routed-line_decoder: route-line_decoder
 	  done)
 
 routed-views-line_decoder: views-routed-line_decoder
+
+doc/images/line_decoder_route.png: route-line_decoder
+	$(PYTHON) flow/common/layout_image.py $(LD)/final.gds $@ --width 1000
 
 signoff-line_decoder: route-line_decoder
 	signoff run signoff/line_decoder.toml --record --out $(LD)/signoff -j 4

@@ -27,13 +27,15 @@ select stage no longer waits for `replay`, table reads moved out of the
 decision, and each unit gets its own copy of the last reset stage. The
 arbiter's outputs match the frozen arbiter in a random co-simulation of 40
 million cycles. Both levels are routed to GDS and have been through a whole
-sign-off run. The decoder ends SIGNOFF OPEN: 25 checks pass, and slack and
-electrical stand in signoff/pending. The top with the changed arbiter ("top
+sign-off run. The decoder, with the ECO stage after routing
+(runs/14_eco.rst), is signed off: SIGNOFF PASS with 27 checks passed
+(16:49 to 17:05 UTC on 2026-12-25, `signoff run signoff/line_decoder.toml
+--record -j 6`). The top with the changed arbiter ("top
 20") ends SIGNOFF OPEN with 23 checks passed and none failed (09:56 UTC run
 of `signoff run signoff/arb_top.toml --record`, 4,874 s at 8 jobs), among them
 drc, lvs, routing, grid, ir, power, equivalence with synthesis, the rtl
 proof, the gate-level bench, coverage and mutants; size, parasitics, slack,
-clocks, electrical and levels stay open in signoff/pending. Nothing is
+clocks, electrical and levels stay open in signoff/pending. The top is not
 signed off.
 
 After top 20 the arbiter changed once more (the record store's read select
@@ -52,12 +54,12 @@ sign-off figures below are those of top 22 unless marked.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| decoder sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 of 27 judged checks pass | `make signoff-line_decoder` (runs/03_decoder_route.rst, runs/signoff.csv) |
+| decoder sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (with the ECO stage) | `make signoff-line_decoder` (runs/14_eco.rst, runs/signoff.csv) |
 | top sign-off | SIGNOFF PASS | top 22: SIGNOFF FAIL, 23 checks pass; the one failure is a pending row that no longer fails (shift output hold), now removed; top 20: SIGNOFF OPEN, 23 checks pass, none fail | `make signoff-arb_top` (runs/13_setup_repair.rst, runs/signoff.csv) |
-| decoder setup, routed, SS | 0 | -13 ps on 21 endpoints | decoder sign-off run |
-| decoder shift hold, routed | 0 | -37 ps on 9 endpoints (`scan_en` to `SE`) | decoder sign-off run |
-| decoder slew | 0.32 ns | 0.328 ns on 20 pins at FF | decoder sign-off run |
-| decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% | decoder sign-off run |
+| decoder setup, routed, SS | 0 | +5.6 ps (before the ECO -13 ps on 21 endpoints) | decoder sign-off run |
+| decoder hold, routed, all modes | 0 | +9.4 ps at FF (before the ECO -37 ps in shift, `scan_en` to `SE`) | decoder sign-off run |
+| decoder slew | 0.32 ns | 0 pins over, worst 0.306 ns at FF (before the ECO 20 pins, 0.328 ns) | decoder sign-off run |
+| decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% (estimate) | decoder sign-off run |
 | decoder utilization, routed | 53% +- 3 | 62.1%, missed | decoder sign-off run, `make check-utilization` |
 | decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
 | top cells of its own | planned 16,500, ceiling 33,000 | 87,251 synthesized and 81,832 counted by the sign-off run (top 22); top 20 82,667 and 77,090; frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
@@ -172,10 +174,11 @@ in signoff/pending.
   cycle; why no run sees it has not been read. Decoder 6 changes the template choice only in the cycle
   of the context lookup, in which the normalizer takes no byte.
 - The held-run latency meets 17 cycles with no margin.
-- The decoder's ECO (runs/07_decoder_eco.rst) clears its setup, shift hold
-  and slew misses on the flow's own timing, but routing it again from a new
-  global route brought them back (-15.0 ps setup, 63 slew pins), so the ECO
-  is not in the flow and the routed decoder still has those misses.
+- The decoder's ECO stage routes the repaired placement again along the
+  routed database's guides (runs/14_eco.rst); a first ECO that took a new
+  global route lost its repair (runs/07_decoder_eco.rst). Sign-off read the
+  flow's +2.3 ps setup as -1.0 ps, so the stage's threshold swaps aim at
+  8 ps; the decoder passes with +5.6 ps of setup and +9.4 ps of hold.
 - The decoders' registers are clocked 0.216 ns after the top's mean clock
   arrival, since the top's tree takes their clock pins as plain sinks.
 - The serial PHY inputs carry no parasitics, since they meet the PHY's pins
