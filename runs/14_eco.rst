@@ -133,3 +133,8 @@ The decoder's timing views were written again from the ECO database, one
 session a corner; its abstract LEF is unchanged. The project's own decoder
 rows for utilization (62.1% against 53% +- 3) and chain length (1,692 flops
 against 1,600) are not sign-off checks and stay open in signoff/pending.
+
+The footprint check of the polish step was seen to fail on a bad input: with
+``ECO_CASE_RESIZE=hold10000`` the step makes that BUFx2 a BUFx4 before the
+comparison and stops with ``FLW-0073`` (``make check-route-cases``; run by
+hand on the ECO database above, 17:16 UTC).

@@ -332,6 +332,17 @@ propagated clocks.
      - not routed
      - 8 buffers added
      - 07_decoder_eco.rst
+   * - 9
+     - ``eco-line_decoder`` steps on the routed decoder, route along the kept
+       guides, then ``route-line_decoder`` finish and views
+     - ECO routed, SIGNOFF PASS
+     - +0.0056 (sign-off), +0.0081 (flow)
+     - 0
+     - +0.0094 (sign-off)
+     - kept guides
+     - 0 after 5 rounds
+     - 6,080 um2, 831 cells added
+     - 14_eco.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

@@ -151,6 +151,13 @@ proc eco_threshold_swaps {swaps_file {margin 8}} {
       puts "polish: $gate to [$faster getName]"
     }
   }
+  # a bad input for the check below: ECO_CASE_RESIZE names a cell to be given another footprint
+  if {[info exists ::env(ECO_CASE_RESIZE)]} {
+    set inst [$block findInst $::env(ECO_CASE_RESIZE)]
+    set master [$inst getMaster]
+    set other [[ord::get_db] findMaster [string map {BUFx2_ BUFx4_ INVx1_ INVx2_ NAND2x1_ NAND2x2_} [$master getName]]]
+    $inst swapMaster $other
+  }
   set places_after [cell_places]
   if {[dict size $places_after] != [dict size $places_before]} {
     utl::error FLW 72 "the threshold swaps added or removed cells"

@@ -59,14 +59,23 @@ doc/images/line_decoder_route.png: route-line_decoder
 signoff-line_decoder: route-line_decoder
 	signoff run signoff/line_decoder.toml --record --out $(LD)/signoff -j 4
 
-# the FF view check must refuse a slow view that is faster than the fast one
+# the FF view check must refuse a slow view that is faster than the fast one; the ECO's threshold
+# swap step must refuse a cell that changed its footprint (a BUFx2 made a BUFx4 on the ECO database)
+ECO_CASE_CELL ?= hold10000
 check-route-cases: route-line_decoder
-	@mkdir -p $(LD)/cases
+	@mkdir -p $(LD)/cases/eco
+	@ln -sf $(abspath $(LD))/5_3_eco.odb $(abspath $(LD))/5_3_eco.spef $(LD)/cases/eco/
 	@if CORNER=FF VIEWS=$(LD)/cases SLOW_CLOCK_TO_OUTPUT=tests/cases/views_clock_to_output_ss_fast.txt \
 	    $(LD_ROUTE_OPENROAD) -log $(LD)/cases/views_FF.log flow/line_decoder/views.tcl > /dev/null; then \
 	  echo "views.tcl passed an SS clock-to-output below the FF one"; exit 1; \
 	else \
 	  grep 'FLW-0060' $(LD)/cases/views_FF.log; \
+	fi
+	@if ECO_STEP=polish ECO_CASE_RESIZE=$(ECO_CASE_CELL) RESULTS=$(LD)/cases/eco \
+	    $(LD_ROUTE_OPENROAD) -log $(LD)/cases/eco_polish.log flow/line_decoder/eco.tcl > /dev/null; then \
+	  echo "the threshold swap step passed a cell that changed its footprint"; exit 1; \
+	else \
+	  grep 'FLW-0073' $(LD)/cases/eco_polish.log; \
 	fi
 	@if SCAN_CHECK_DB=$(LD)/final.odb SCAN_CHECK_RECORD=tests/cases/scan_chains_wrong_order.json \
 	    $(LD_ROUTE_OPENROAD) -log $(LD)/cases/scan_chains.log flow/common/scan_stitch.tcl > /dev/null; then \
