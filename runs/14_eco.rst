@@ -138,3 +138,84 @@ The footprint check of the polish step was seen to fail on a bad input: with
 ``ECO_CASE_RESIZE=hold10000`` the step makes that BUFx2 a BUFx4 before the
 comparison and stops with ``FLW-0073`` (``make check-route-cases``; run by
 hand on the ECO database above, 17:16 UTC).
+
+Top
+---
+
+The stage ran on top 22's routed database (runs/13_setup_repair.rst) on
+2026-12-25, outside make with the stage's commands, one session a step. The
+``func`` step read the decoder's timing views of runs/03 and the ``shift``
+step those of the decoder ECO before its clock gate swaps; the later steps,
+finish and sign-off read those of the signed-off decoder. The largest
+clock-to-output table entries of the runs/03 views differ from the final ones
+by up to 23 ps at SS and 13 ps at FF, so make, which runs the steps after the
+decoder, would repair against slightly different views.
+
+Repair in the functional constraints (``func``, 16:00 to 16:15 UTC, 4
+threads). ``scan_en`` is free with the shift mode's minimum delay, and
+``test_mode`` is held at 0: a first session with ``test_mode`` free timed the
+lane and bus registers on ``clk_core`` through the clock muxes, and setup
+repair took on paths of the test mode's capture at the mission clock (-0.925
+ns into ``ahb_hrdata``); it also stopped in its first buffer removal with
+``GRT-0703``, so buffer removal is now skipped::
+
+   routed: ss max worst -589.382 ps ... ff min worst -16.341 ps
+   routed: 1939 slew, 0 capacitance violations
+   design: 44 slew, 0 capacitance violations          (247 buffers, 45 resized)
+   setup:  ss max worst -527.595 ps                    (157 buffers, 747 resized, 527 to another threshold)
+   hold:   ss min worst 21.503 ps, ff min worst 10.000 ps
+   eco: 2946 nets to route, 1302 cells added
+
+The scan enable and the shift mode (``shift``, 16:31 to 16:35 UTC). The
+routed top drove ``scan_en``'s 21,061 loads through a chain of BUFx24 in
+series that the scan stage's ``repair_design`` had strung along the net (the
+sign-off run of top 22 shows 50 of them on one path, 7 ns from the port to
+the last ``SE`` pin; shift setup -3.260 ns, slew 0.511 ns). The step removes
+the 357 buffers behind the port and builds a tree: the loads split in halves
+across the longer side of their box down to 24 a group, a BUFx4f at each
+group's centre, then the buffers grouped 12 at a time under BUFx12f (1,024,
+128, 16 and 2 buffers in four levels), then ``repair_design``. The tree
+brings ``scan_en`` about 7 ns sooner, and hold from the port (minimum delay 0
+at the mean clock arrival) then needs delay at the root: BUFx2 in series
+between the port and the tree, one at a time until hold from the port held
+15 ps at SS and FF (6 buffers: -30.6, -12.3, +6.0, then +24.2 ps at SS).
+Hold repair in the shift constraints then took the scan inputs (``SI``),
+scan enables and reset pins (49 endpoints within 10 ps); 158 other endpoints
+within 10 ps, functional paths of the capture, were left to the functional
+repair, since this mode's 10 ns clock does not guard their setup::
+
+   shift_routed:     ss max worst -2905.483 ps, ss min worst -306.921 ps
+   scan_enable_tree: ss max worst 2140.894 ps
+   shift_hold:       ss min worst 24.078 ps, ff min worst 10.000 ps
+   eco: 1595 nets to route, 1201 cells added
+
+Detailed route (``route``, 16:37 to 18:49 UTC, 11 threads, peak 34.9 GB):
+114,866 nets along their guides, 0 connected nets without one; 37,206,
+4,741, then 0 violations after seven rounds (top 22's first route: 2 h 33
+min, also seven rounds).
+
+Report on a fresh extraction (``report``), ``scan_en`` free and ``test_mode``
+at 0::
+
+   eco: ss max worst -558.332 ps, ss min worst 11.491 ps
+   eco: ff max worst -185.489 ps, ff min worst 0.824 ps
+   eco: 36 slew, 0 capacitance violations
+   Design area 84828 um^2 66% utilization.
+
+Threshold swaps (``polish``, 18:52 to 19:05 UTC): ``vt_swap`` took setup
+from -0.558 to -0.540 ns with 1,789 swaps, then the step's own check stopped
+it (``FLW-0073``: ``_082612_``, an INVx2 in SLVT, changed its footprint or
+place). Why is not read. The top's flow now keeps the routed ECO database
+as it is (step ``keep``), and the figures here are without the swaps.
+
+A look with OpenSTA at the finished top before sign-off (the top's netlist
+and SPEF with the decoder's and PHY's views, one mode and corner a session;
+not a sign-off figure) showed: hold in func +11.5 ps at SS and +0.8 ps at
+FF; hold in shift -198 ps at SS on functional paths from each lane FIFO's
+``read_acknowledge`` into its synchronizer's first stage (among the 158 left
+to the functional repair, where those paths cross clocks and are not timed);
+removal in shift -7 ps at FF from ``rst_phy_n``; recovery in func still
+-0.347 ns from ``rst_ahb_n``; the decoders' ``scan_out`` to the top's ports
+still -0.433 ns; and slew over the limit on 33 to 38 pins, worst 1.0 ns at
+the inputs of the tree's two top buffers, since the root delay buffers were
+added after ``repair_design`` and a BUFx2 drives the net across the die.

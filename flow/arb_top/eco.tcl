@@ -10,6 +10,7 @@ fconfigure stdout -buffering line
 #   shift    scan_en tree, hold of the scan paths in the shift constraints -> 5_3_eco_repaired.odb
 #   route    every signal net routed again along its guide -> 5_3_eco.odb
 #   report   extraction and reports of 5_3_eco.odb -> 5_3_eco.spef
+#   keep     5_3_eco.odb written as 5_4_polish.odb (the flow's step; polish stopped at the top, see below)
 #   polish   threshold swaps on 5_3_eco.odb, wires unchanged -> 5_4_polish.odb
 set step $::env(ECO_STEP)
 
@@ -323,6 +324,21 @@ if {$step eq "polish"} {
   report_corners routed
   eco_threshold_swaps $results/5_4_polish_swaps.txt
   report_corners swapped
+  write_db $results/5_4_polish.odb
+  exit
+}
+
+# The top's threshold swaps (polish) stopped with FLW-0073 at _082612_, an INVx2 in SLVT that the swap
+# step gave another footprint or place, after 1,789 swaps had taken setup from -0.558 to -0.540 ns; the
+# cause is not read yet. Until it is, the top's flow keeps the routed ECO database as it is.
+if {$step eq "keep"} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs [macro_lefs $macros]] {
+    read_lef $lef
+  }
+  read_lef $::env(PHY_VIEWS)/rx_phy.lef
+  read_lef $::env(DECODER_VIEWS)/line_decoder.lef
+  read_db $results/5_3_eco.odb
   write_db $results/5_4_polish.odb
   exit
 }

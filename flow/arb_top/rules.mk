@@ -97,8 +97,9 @@ detail-route-arb_top: grt-arb_top
 	  $(AT_OPENROAD) -log $(AT)/5_2_route.log flow/arb_top/route.tcl > /dev/null)
 
 # repair on the routed database (functional constraints, then the scan paths' hold in the shift
-# constraints), a new detailed route along the kept guides, then threshold swaps on the new wires
-AT_ECO_STEPS := extract func shift route report polish
+# constraints) and a new detailed route along the kept guides; the threshold swaps stopped on their own
+# check at the top (flow/arb_top/eco.tcl), so the routed ECO database is kept as it is
+AT_ECO_STEPS := extract func shift route report keep
 
 eco-arb_top: detail-route-arb_top
 	$(call stage,$(AT)/5_4_polish.stamp,$(AT)/5_2_route.odb $(arb_top_SDC) constraints/arb_top_shift.sdc \
