@@ -219,3 +219,88 @@ removal in shift -7 ps at FF from ``rst_phy_n``; recovery in func still
 still -0.433 ns; and slew over the limit on 33 to 38 pins, worst 1.0 ns at
 the inputs of the tree's two top buffers, since the root delay buffers were
 added after ``repair_design`` and a BUFx2 drives the net across the die.
+
+Sign-off of the ECO top (``signoff run signoff/arb_top.toml --record -j
+12``, 19:26 to 20:56 UTC, 5,290 s for its slowest check, rtl): **SIGNOFF
+OPEN**, 23 checks passed, none failed. Excerpt::
+
+   OPEN  electrical   7 of 13 items passed, 2245 s
+         fail slew/func/SS: 33 pins over; worst scan_en_tree_3_1/A 1.016 ns (at most 0.32)
+   OPEN  slack        32 of 45 items passed, 2250 s
+         fail setup/func/SS: -0.55833 ns, _148894_/QN to u_arbiter1.u_decide.age[57][1]$_SDFFE_PP0P_/D; 4945 of 42197 endpoints miss
+         fail setup/func/FF: -0.15157 ns, scan_in[16] to u_decoder_b1/scan_in[0]
+         fail hold/shift/SS: -0.19797 ns, u_lane_fifo3.read_acknowledge$_DFF_P_/QN to u_lane_fifo3.u_sync_acknowledge.first_stage$_DFF_P_/D; 120 of 62963 endpoints miss
+         fail removal/shift/FF: -0.00684 ns, rst_phy_n to u_lane_fifo0.u_reset_sync_phy.async_stage2$_DFF_PN0_/RESETN
+   OPEN  clocks       8 of 13 items passed, 3152 s
+   PASS  rtl          6 of 6 items passed, 5290 s
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail line_decoder: no run of its own has judged this GDS
+   SIGNOFF OPEN arb_top (not signed off): 23 passed; open: size, parasitics, slack, clocks,
+     electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off run)
+     - top 22
+     - ECO top
+   * - func setup, SS / TT / FF
+     - -0.589 / -0.228 / -0.134 ns
+     - -0.558 / -0.228 / -0.152 ns
+   * - shift setup, SS
+     - -3.260 ns (7,158 endpoints)
+     - passes
+   * - func hold, worst
+     - -0.016 ns at FF (140 endpoints)
+     - passes at every corner
+   * - shift hold, SS
+     - -0.307 ns (239 endpoints, scan inputs)
+     - -0.198 ns (120 endpoints, capture paths into synchronizers)
+   * - shift removal
+     - -0.093 ns at SS (18 endpoints)
+     - -0.007 ns at FF (10 endpoints)
+   * - recovery, ``scan_out`` output setup
+     - -0.348, -0.431 ns
+     - -0.347, -0.433 ns
+   * - slew pins over 0.32 ns, SS
+     - 1,463 (worst 0.511 ns)
+     - 33 (worst 1.016 ns)
+   * - clock slew, port skew
+     - 132.3 ps, 0.101 ns
+     - 131.5 ps, 0.101 ns
+   * - power at TT, IR VDD / VSS (estimates)
+     - 74.9 mW, 1.59 / 1.77%
+     - 75.1 mW, 1.59 / 1.77%
+   * - cell area, wire length
+     - not noted
+     - 17,026 um2, 964,910 um
+
+The failing item of levels needed the decoder's run to be named: the top's
+configuration now gives ``report`` under the decoder's ``[[macro]]``, and
+``signoff run signoff/arb_top.toml --only levels`` then passed (21:01 UTC).
+The other project checks on the ECO top: ``check-scan-arb_top`` 4 of 4 chains
+(3,721 s), ``check-scan-line_decoder`` 4 of 4 (285 s), SLVT 11.9% at the top
+and 10.5% in the decoder, routed keep-out empty, PHY pins in place, clock
+trees reported (cross-level spread 0.394 ns); the decoder's utilization is
+62.54% (limit 53 +- 3%, missed). Flat timing with both netlists
+(``scripts/flat_timing.tcl``, 20:00 UTC): SS setup -0.558 ns, hold -0.013 ns
+(1 endpoint); FF setup -0.350 ns (``scan_in[16]`` into decoder b1), hold
+-0.025 ns (22 endpoints inside the decoders, which flat timing reads a few
+ps worse than the decoder's own run).
+
+Open
+----
+
+- The top's threshold swaps stopped on ``FLW-0073`` at ``_082612_``; the
+  cause is not read, so the top's flow keeps the routed ECO database (step
+  ``keep``).
+- Shift hold into the lane FIFOs' synchronizers (-0.198 ns): the shift-mode
+  repair leaves functional endpoints alone, since it cannot see their
+  mission-mode setup; a repair with both modes loaded, or delay on these
+  capture paths checked against the mission mode, is not written.
+- The ``scan_en`` tree's root delay was added after ``repair_design``; the
+  net from the last root buffer to the tree's top buffers crosses the die
+  undriven (1.0 ns slew). Adding the root delay before ``repair_design`` or
+  placing the root buffers at the tree's centre would remove it.
+- make would run the top's repair steps against the signed-off decoder's
+  views, which differ slightly from those these steps read here.

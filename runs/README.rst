@@ -343,6 +343,17 @@ propagated clocks.
      - 0 after 5 rounds
      - 6,080 um2, 831 cells added
      - 14_eco.rst
+   * - top ECO
+     - ``eco-arb_top`` steps on top 22's routed database (polish replaced by
+       ``keep``), finish, sign-off
+     - ECO routed, SIGNOFF OPEN (23 pass)
+     - -0.558 (sign-off, SS)
+     - -1,512 (sign-off, SS)
+     - -0.198 (shift, SS); func passes
+     - kept guides
+     - 0 after 7 rounds
+     - 17,026 um2, 66%; 2,503 cells added
+     - 14_eco.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

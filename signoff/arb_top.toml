@@ -30,6 +30,8 @@ model = ["tb/rx_phy_model.sv"]
 name = "line_decoder"
 lef = "$decoder_views/line_decoder.lef"
 gds = "build/line_decoder/final.gds"
+# the decoder's own sign-off run (make signoff-line_decoder writes it here), which levels needs to say PASS
+report = "build/line_decoder/signoff/report.json"
 lib = { slow = "$decoder_views/line_decoder_ss.lib", typical = "$decoder_views/line_decoder_tt.lib", fast = "$decoder_views/line_decoder_ff.lib" }
 
 [[macro]]

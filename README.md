@@ -49,13 +49,28 @@ This "top 22" is placed at -0.455 ns (top 20: -1.425 ns), routed clean in
 rtl proof, the gate-level bench, ir and power, and ends SIGNOFF FAIL only
 because the pending row of a shift-mode output hold that now passes was still
 listed; the row is removed, which leaves size, parasitics, slack, clocks,
-electrical and levels open (runs/13_setup_repair.rst). The routed and
-sign-off figures below are those of top 22 unless marked.
+electrical and levels open (runs/13_setup_repair.rst).
+
+Top 22 then went through the new ECO stage after routing (runs/14_eco.rst):
+repair in the functional constraints with `scan_en` free, a buffer tree for
+`scan_en` in place of the serial chain that the scan stage had strung (7 ns
+from the port to the last `SE` pin), hold repair of the scan paths in the
+shift constraints, and a new detailed route of every net along the kept
+guides (clean after 7 rounds, 2 h 12 min). Its whole sign-off run (19:26 to
+20:56 UTC, `signoff run signoff/arb_top.toml --record -j 12`) gives
+SIGNOFF OPEN with 23 checks passed and none failed; open are size,
+parasitics ('tool:'), slack, clocks, electrical and levels. Levels was
+open only because the top's configuration did not name the decoder's own
+run; with it named (`report` under the decoder's `[[macro]]`), `signoff run
+--only levels` passes (21:01 UTC); no whole run has been made since. Shift
+setup (was -3.260 ns) and func hold (was -0.016 ns at FF) now pass; slew misses fell from 1,463 pins to 33 and setup from
+-0.589 to -0.558 ns at SS. The routed and sign-off figures below are those of
+this "ECO top" unless marked.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | decoder sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (with the ECO stage) | `make signoff-line_decoder` (runs/14_eco.rst, runs/signoff.csv) |
-| top sign-off | SIGNOFF PASS | top 22: SIGNOFF FAIL, 23 checks pass; the one failure is a pending row that no longer fails (shift output hold), now removed; top 20: SIGNOFF OPEN, 23 checks pass, none fail | `make signoff-arb_top` (runs/13_setup_repair.rst, runs/signoff.csv) |
+| top sign-off | SIGNOFF PASS | ECO top: SIGNOFF OPEN, 23 checks pass, none fail, levels passes once the decoder's run is named (`--only levels`); top 22: SIGNOFF FAIL, 23 checks pass, only on a pending row that no longer failed; top 20: SIGNOFF OPEN, 23 pass | `make signoff-arb_top` (runs/14_eco.rst, runs/signoff.csv) |
 | decoder setup, routed, SS | 0 | +5.6 ps (before the ECO -13 ps on 21 endpoints) | decoder sign-off run |
 | decoder hold, routed, all modes | 0 | +9.4 ps at FF (before the ECO -37 ps in shift, `scan_en` to `SE`) | decoder sign-off run |
 | decoder slew | 0.32 ns | 0 pins over, worst 0.306 ns at FF (before the ECO 20 pins, 0.328 ns) | decoder sign-off run |
@@ -64,19 +79,21 @@ sign-off figures below are those of top 22 unless marked.
 | decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
 | top cells of its own | planned 16,500, ceiling 33,000 | 87,251 synthesized and 81,832 counted by the sign-off run (top 22); top 20 82,667 and 77,090; frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
 | top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | runs/11_top_register_file_grid.rst |
-| top setup, routed | 0 | top 22: -0.589 ns SS, -0.228 ns TT, -0.134 ns FF in func (5,037 endpoints at SS); top 20: -1.772 ns SS; missed | top sign-off run, `make flat-timing`, runs/13_setup_repair.rst |
-| top hold, routed | 0 | top 22: func +0.006 ns SS, -0.016 ns FF (140 endpoints); shift -0.307 ns SS; missed | top sign-off run |
+| top setup, routed | 0 | ECO top: -0.558 ns SS, -0.228 ns TT, -0.152 ns FF in func (4,945 endpoints at SS), shift passes; top 22: -0.589 ns SS, shift -3.260 ns; missed | top sign-off run, runs/14_eco.rst |
+| top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; top 22: func -0.016 ns FF, shift -0.307 ns SS; missed | top sign-off run |
+| top slew | 0.32 ns | ECO top: 33 pins over at SS, worst 1.016 ns at the `scan_en` tree's top buffers; top 22: 1,463 pins, 0.511 ns; missed | top sign-off run |
+| top flat timing, both netlists, SS and FF | 0 | ECO top: setup -0.558 / -0.350 ns, hold -0.013 / -0.025 ns (1 and 22 endpoints, inside the decoders) | `make flat-timing` (20:00 UTC run) |
 | top setup, placed, SS | at least -0.047 ns | -0.455 ns (top 22; top 18 -1.425 ns, frozen RTL -2.366 ns), missed | placement stage (top 22), runs/13_setup_repair.rst |
 | top setup, global route | 0 | -0.611 ns SS, -0.263 ns FF (top 22; top 19 -1.711 ns, -0.550 ns), missed | global route stage (top 22), runs/13_setup_repair.rst |
-| top detailed route | 0 violations | 0 after 7 rounds (2 h 33 min, 11 threads), top 22 | runs/13_setup_repair.rst |
-| top DRC, LVS, routing | clean | clean, clean, clean (top 22) | top sign-off run |
-| top equivalence with its synthesis, rtl proof | equal | equal, proved (top 22) | top sign-off run |
-| top gate-level bench | every run passes | passes, 22 items (top 22) | top sign-off run |
-| top static IR, with the workload | at most 2% | VDD 1.59%, VSS 1.77% (estimate, top 22) | top sign-off run |
-| top power, workload | none set | 74.9 mW at TT (estimate, top 22) | top sign-off run |
+| top detailed route | 0 violations | 0 after 7 rounds (ECO route along the kept guides, 2 h 12 min, 11 threads; top 22 2 h 33 min) | runs/14_eco.rst |
+| top DRC, LVS, routing | clean | clean, clean, clean (ECO top) | top sign-off run |
+| top equivalence with its synthesis, rtl proof | equal | equal, proved (ECO top) | top sign-off run |
+| top gate-level bench | every run passes | passes, 22 items (ECO top) | top sign-off run |
+| top static IR, with the workload | at most 2% | VDD 1.59%, VSS 1.77% (estimate, ECO top) | top sign-off run |
+| top power, workload | none set | 75.1 mW at TT (estimate, ECO top) | top sign-off run |
 | scan chains | at most 1,600 flops | decoder 1,692, top 5,113, missed | scan stages, `make check-scan-line_decoder` |
-| top scan shift | every chain shifts | 4 of 4 (top 22, 3,551 s) | `make check-scan-arb_top` |
-| SLVT share | at most 35% | decoder 10.6%, top 11.8% routed (top 22) | `make check-slvt-line_decoder check-slvt-arb_top` |
+| top scan shift | every chain shifts | 4 of 4 (ECO top, 3,721 s) | `make check-scan-arb_top` |
+| SLVT share | at most 35% | decoder 10.5%, top 11.9% routed (ECO) | `make check-slvt-line_decoder check-slvt-arb_top` |
 | static IR at the PHY supply pins, 50 mA, bare grid | at most 2% (12.6 mV) | VDD 9.62 mV, VSS 10.68 mV | `make check-phy-ir` (runs/top_pdn_phy_ir.rst) |
 | PLL keep-out on M1 to M7, routed | empty | empty | `make check-keepout-routed` |
 | channels between partitions | at most 12 um | 11.826 um | `make check-channels` (runs/04_project_checks.rst) |
@@ -100,7 +117,7 @@ in signoff/pending.
   slice, and the top's adders map to a Kogge-Stone carry tree; top 22 is at
   -0.455 ns placed (runs/13_setup_repair.rst). A Han-Carlson map placed as
   well for a third of the extra cells and is the better choice at the next
-  layout. Shift-mode setup on scan_en into the SE pins grew to -3.26 ns. What is
+  layout. The ECO stage took setup to -0.558 ns (runs/14_eco.rst). What is
   left is the arbiter's decision itself: from the register file's read data
   (240 ps) through the offset compare and the branches to the table writes,
   the register file's write data and the counters, all within 0.1 ns of one
@@ -133,11 +150,15 @@ in signoff/pending.
   four cycles after its drain command; the decoder RTL (pin register, command
   stage, window read, read register, record register) and the arbitration
   section's cycle counts give five, and the interface now says five.
-- Hold at the top: with the tree stage's two hold repair calls the routed
-  top misses by 11 ps at SS in func (16 AHB write-data inputs) and by 291 ps
-  in shift (197 scan paths, worst into a lane FIFO). No repair runs after
-  routing; nor does one for slew, whose worst pins are the enables of one
-  clock gate and its clone (runs/11_top_register_file_grid.rst).
+- Hold and slew at the top after the ECO stage (runs/14_eco.rst): func hold
+  passes; shift hold misses by 0.198 ns at SS on 120 capture paths from each
+  lane FIFO's `read_acknowledge` into its synchronizer's first stage, which
+  the ECO's shift-mode repair left out because that mode's 10 ns clock does
+  not guard their setup in the mission mode; 33 pins miss the slew limit,
+  worst at the `scan_en` tree's top buffers, whose root delay was added after
+  `repair_design`. The top's threshold swap step stopped on its own
+  footprint check (`FLW-0073` at `_082612_`) for a reason not yet read, so
+  the top keeps its routed ECO database without swaps.
 - A 65,536-byte frame is reported not ok, because the parser's 16-bit frame
   length wraps. The specification sets no frame size limit. The case is kept
   in tests/known_misses.txt and `make check-known-misses` requires it to go
