@@ -346,12 +346,21 @@ module lane_fifo (
     drop_previous <= drop_seen;
   end
 
+  // a drop is counted a cycle later, from a register, to keep the reset and the compare out of the sum
+  logic [1:0] drop_add;
+
   always_ff @(posedge clk_core) begin
-    if (!rst_core_sync_n) begin
+    if (!rst_core_sync_n)
+      drop_add <= 2'd0;
+    else
+      drop_add <= new_drop ? drop_delta : 2'd0;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n)
       drop_count <= 32'd0;
-    end else if (new_drop) begin
-      drop_count <= drop_count + {30'd0, drop_delta};
-    end
+    else
+      drop_count <= drop_count + {30'd0, drop_add};
   end
 
   always_ff @(posedge clk_core) begin

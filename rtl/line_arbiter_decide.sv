@@ -197,6 +197,7 @@ module line_arbiter_decide
   logic op_ok;
   logic [31:0] op_first;
   logic [7:0] op_count;
+  logic [31:0] op_last;
 
   // a line waits while it has parked records, and its report also waits for the record in decision
   always_comb begin
@@ -322,13 +323,17 @@ module line_arbiter_decide
     endcase
   end
 
-  // Sums of the number alone are registered beside it, so the decision needs no incrementer. They load with
-  // op_seq and hold with it, so the sums are made from the select stage's number before the late load enable.
-  always_ff @(posedge clk) begin
-    if (op_load) begin
-      op_seq_next <= select_seq + 32'd1;
-      op_upper_back <= select_seq[31:8] - 24'd1;
-    end
+  // Sums of the number alone are made in the decision from op_seq, beside the register file's read, and
+  // not after the select stage's late choice.
+  assign op_seq_next = op_seq + 32'd1;
+  assign op_upper_back = op_seq[31:8] - 24'd1;
+
+  // the last number of each line's report, before the choice
+  logic [31:0] report_last [2];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++)
+      report_last[l] = report_first[l] + {24'd0, report_count[l]} - 32'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -347,6 +352,7 @@ module line_arbiter_decide
           op_ok <= report_ok[select_line];
           op_first <= report_first[select_line];
           op_count <= report_count[select_line];
+          op_last <= report_last[select_line];
         end
         default: begin
         end
@@ -398,11 +404,17 @@ module line_arbiter_decide
 
   // decision stage
 
-  logic bypass_valid;
+  // one bypass select per byte, so that no buffer tree stands before the decision (synthesis keeps *_copy)
+  logic [7:0] bypass_valid_copy;
   channel_state_t last_write;
   channel_state_t current;
+  logic [63:0] current_bits;
 
-  assign current = bypass_valid ? last_write : state_read_data;
+  for (genvar k = 0; k < 8; k++) begin : g_current
+    assign current_bits[8*k +: 8] = bypass_valid_copy[k] ? last_write[8*k +: 8] : state_read_data[8*k +: 8];
+  end
+
+  assign current = current_bits;
 
   // Icarus takes no variable bit select of a struct member
   logic [4:0] current_issued;
@@ -443,10 +455,6 @@ module line_arbiter_decide
     return run;
   endfunction
 
-  function automatic logic [7:0] saturate_mark(input logic [31:0] offset);
-    return offset >= 32'd255 ? 8'd255 : offset[7:0];
-  endfunction
-
   logic [31:0] offset;
   logic is_before;
   logic is_equal;
@@ -465,7 +473,6 @@ module line_arbiter_decide
 
   assign offset = op_seq - current.expected;
   assign is_equal = op_seq == current.expected;
-  assign is_before = offset[31] && op_seq[30:0] != current.expected[30:0];
   assign x_line = op_line;
   assign y_line = !op_line;
 
@@ -508,9 +515,7 @@ module line_arbiter_decide
   logic offset_short;
   logic offset_first;
   logic [31:0] beyond_length;
-  logic [31:0] beyond_expected;
   logic beyond_wide;
-  logic [7:0] beyond_amount;
 
   // every mark and held record lies within 255 of E, so the nearest is found with 8-bit compares side by side
   assign limit_x = mark_x != 8'd0 ? mark_x : 8'd255;
@@ -524,34 +529,212 @@ module line_arbiter_decide
   assign pick_y = !pick_x && limit_y <= limit_held;
   assign nearest = pick_x ? limit_x : pick_y ? limit_y : limit_held;
 
-  // E plus a gap of at most 255, as an 8-bit sum for each candidate and one shared increment of the upper bits
+  // E plus a gap of at most 255, as an 8-bit sum for each candidate and one shared increment of the upper
+  // bits. A sum's carry grows with its addend, so the nearest's carry is the AND of the three carries and
+  // the pick selects only the lower byte.
   logic [23:0] expected_upper_next;
+  logic [8:0] sum_mark_a;
+  logic [8:0] sum_mark_b;
+  logic [8:0] sum_far;
   logic [8:0] sum_x;
   logic [8:0] sum_y;
   logic [8:0] sum_held;
   logic [8:0] sum_nearest;
 
-  assign expected_upper_next = current.expected[31:8] + 24'd1;
-  assign sum_x = {1'b0, current.expected[7:0]} + {1'b0, limit_x};
-  assign sum_y = {1'b0, current.expected[7:0]} + {1'b0, limit_y};
-  assign sum_held = {1'b0, current.expected[7:0]} + {1'b0, limit_held};
-  assign sum_nearest = pick_x ? sum_x : pick_y ? sum_y : sum_held;
+  // parallel-prefix sums, since synthesis left these carries as ripple chains
+  function automatic logic [8:0] add8c(input logic [7:0] a, input logic [7:0] b, input logic carry_in);
+    logic [7:0] generate_bits;
+    logic [7:0] propagate_bits;
+    logic [7:0] carry;
+    generate_bits = (a & b) | ({7'd0, carry_in} & (a | b));
+    propagate_bits = a | b;
+    for (int d = 1; d < 8; d = d * 2) begin
+      for (int i = 7; i >= d; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - d]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - d];
+      end
+    end
+    carry = {generate_bits[6:0], carry_in};
+    return {generate_bits[7], a ^ b ^ carry};
+  endfunction
+
+  function automatic logic [8:0] add8(input logic [7:0] a, input logic [7:0] b);
+    return add8c(a, b, 1'b0);
+  endfunction
+
+  // a <= b, as the carry of b - a
+  function automatic logic at_most8(input logic [7:0] a, input logic [7:0] b);
+    logic [8:0] difference;
+    difference = add8c(b, ~a, 1'b1);
+    return difference[8];
+  endfunction
+
+  function automatic logic [23:0] increment24(input logic [23:0] a);
+    logic [23:0] ones;
+    ones = a;
+    for (int d = 1; d < 24; d = d * 2) begin
+      for (int i = 23; i >= d; i--)
+        ones[i] = ones[i] & ones[i - d];
+    end
+    return a ^ {ones[22:0], 1'b1};
+  endfunction
+
+  assign expected_upper_next = increment24(current.expected[31:8]);
+  assign sum_mark_a = add8(current.expected[7:0], current.mark_a);
+  assign sum_mark_b = add8(current.expected[7:0], current.mark_b);
+  assign sum_far = add8(current.expected[7:0], 8'd255);
+  assign sum_x = (x_line ? current.mark_b != 8'd0 : current.mark_a != 8'd0) ? (x_line ? sum_mark_b : sum_mark_a) : sum_far;
+  assign sum_y = (x_line ? current.mark_a != 8'd0 : current.mark_b != 8'd0) ? (x_line ? sum_mark_a : sum_mark_b) : sum_far;
+
+  always_comb begin
+    sum_held = sum_far;
+    for (int j = 4; j >= 1; j--) begin
+      if (held_any[j])
+        sum_held = add8(current.expected[7:0], 8'(j));
+    end
+  end
+
+  assign sum_nearest[8] = sum_x[8] && sum_y[8] && sum_held[8];
+  assign sum_nearest[7:0] = pick_x ? sum_x[7:0] : pick_y ? sum_y[7:0] : sum_held[7:0];
   assign expected_nearest = {sum_nearest[8] ? expected_upper_next : current.expected[31:8], sum_nearest[7:0]};
 
-  // offset[31:8] is zero when the upper bits of the number, less the borrow of the lower byte, equal those of E
+  // offset[31:8] is zero when the upper bits of the number, less the borrow of the lower byte, equal those of
+  // E. The lower byte has its own 8-bit difference, so that short offsets do not wait for the upper bits.
   logic offset_borrow;
+  logic [8:0] offset_low_sum;
+  logic [7:0] offset_low;
+  logic offset_small;
 
-  assign offset_borrow = op_seq[7:0] < current.expected[7:0];
-  assign offset_short = offset_borrow ? op_upper_back == current.expected[31:8] : op_seq[31:8] == current.expected[31:8];
+  assign offset_low_sum = add8c(op_seq[7:0], ~current.expected[7:0], 1'b1);
+  assign offset_low = offset_low_sum[7:0];
+  assign offset_borrow = !offset_low_sum[8];
+
+  // Both upper compares are kept as nets, or synthesis moves the borrow's select in front of the compare.
+  (* keep *) logic upper_equal;
+  (* keep *) logic upper_back_equal;
+
+  assign upper_equal = op_seq[31:8] == current.expected[31:8];
+  assign upper_back_equal = op_upper_back == current.expected[31:8];
+  assign offset_short = offset_borrow ? upper_back_equal : upper_equal;
+
+  // offset[31] from both upper differences, selected by the borrow as above
+  logic [23:0] seq_upper_difference;
+  logic [23:0] seq_upper_back_difference;
+  (* keep *) logic upper_negative;
+  (* keep *) logic upper_back_negative;
+  logic offset_negative;
+
+  assign seq_upper_difference = op_seq[31:8] - current.expected[31:8];
+  assign seq_upper_back_difference = op_upper_back - current.expected[31:8];
+  assign upper_negative = seq_upper_difference[23];
+  assign upper_back_negative = seq_upper_back_difference[23];
+  assign offset_negative = offset_borrow ? upper_back_negative : upper_negative;
+  assign is_before = offset_negative && op_seq[30:0] != current.expected[30:0];
 
   // the record itself is the nearest when no mark or held record comes first, and E + offset is its own number
+  (* keep *) logic within_a;
+  (* keep *) logic within_b;
+  logic within_held;
+
+  assign within_a = current.mark_a == 8'd0 || at_most8(offset_low, current.mark_a);
+  assign within_b = current.mark_b == 8'd0 || at_most8(offset_low, current.mark_b);
+
+  always_comb begin
+    within_held = 1'b1;
+    for (int j = 4; j >= 1; j--) begin
+      if (held_any[j])
+        within_held = offset_low <= 8'(j);
+    end
+  end
+
   assign offset_first = (mark_x == 8'd0 && mark_y == 8'd0 && lowest_held == 3'd7)
-                     || (offset_short && offset[7:0] <= limit_x && offset[7:0] <= limit_y
-                         && offset[7:0] <= limit_held);
+                     || (offset_short && within_a && within_b && within_held);
+
+  // offset < 5
+  assign offset_small = offset_short && offset_low < 8'd5;
   assign beyond_length = offset_first ? offset : {24'd0, nearest};
-  assign beyond_expected = offset_first ? op_seq : expected_nearest;
   assign beyond_wide = offset_first && !offset_short;
-  assign beyond_amount = offset_first ? offset[7:0] : nearest;
+
+  // states after a step to each limit and to the record itself
+  channel_state_t state_x;
+  channel_state_t state_y;
+  channel_state_t state_held;
+  channel_state_t state_offset;
+
+  // The marks after a step are made from the state word alone, not from the limit. A step to one line's
+  // mark clears it and takes it from the other line's mark, and a step to a held record takes 1 to 4.
+  logic [8:0] mark_a_less_b;
+  logic [8:0] mark_b_less_a;
+  logic [7:0] mark_a_less_held;
+  logic [7:0] mark_b_less_held;
+
+  assign mark_a_less_b = add8c(current.mark_a, ~current.mark_b, 1'b1);
+  assign mark_b_less_a = add8c(current.mark_b, ~current.mark_a, 1'b1);
+
+  // mark_down() by the other line's mark, with difference = mark - limit_mark and its carry
+  function automatic logic [7:0] mark_less(input logic [7:0] mark, input logic [7:0] limit_mark,
+                                           input logic [8:0] difference);
+    return (limit_mark != 8'd0 && mark != 8'd255 && difference[8] && difference[7:0] != 8'd0) ? difference[7:0]
+                                                                                             : 8'd0;
+  endfunction
+
+  always_comb begin
+    mark_a_less_held = 8'd0;
+    mark_b_less_held = 8'd0;
+    for (int j = 4; j >= 1; j--) begin
+      if (held_any[j]) begin
+        mark_a_less_held = mark_down(current.mark_a, 1'b0, 8'(j));
+        mark_b_less_held = mark_down(current.mark_b, 1'b0, 8'(j));
+      end
+    end
+  end
+
+  always_comb begin
+    state_x = advance(current, expected_nearest, 1'b0, limit_x);
+    state_y = advance(current, expected_nearest, 1'b0, limit_y);
+    state_held = advance(current, expected_nearest, 1'b0, limit_held);
+    if (x_line) begin
+      state_x.mark_b = 8'd0;
+      state_x.mark_a = mark_less(current.mark_a, current.mark_b, mark_a_less_b);
+      state_y.mark_a = 8'd0;
+      state_y.mark_b = mark_less(current.mark_b, current.mark_a, mark_b_less_a);
+    end else begin
+      state_x.mark_a = 8'd0;
+      state_x.mark_b = mark_less(current.mark_b, current.mark_a, mark_b_less_a);
+      state_y.mark_b = 8'd0;
+      state_y.mark_a = mark_less(current.mark_a, current.mark_b, mark_a_less_b);
+    end
+    state_held.mark_a = mark_a_less_held;
+    state_held.mark_b = mark_b_less_held;
+  end
+
+  assign state_offset = advance(current, op_seq, !offset_short, offset_low);
+
+  // overload counts after each branch
+  logic [7:0] overload_room;
+  logic near_fits;
+  logic beyond_fits;
+
+  assign overload_room = ~op_overload;
+
+  logic [7:0] overload_step;
+  logic [7:0] overload_x;
+  logic [7:0] overload_y;
+  logic [7:0] overload_held;
+  logic [7:0] overload_near;
+  logic [7:0] overload_offset;
+  logic [7:0] overload_beyond;
+
+  assign overload_step = op_overload + 8'd1;
+  assign overload_x = 8'(add8(op_overload, limit_x));
+  assign overload_y = 8'(add8(op_overload, limit_y));
+  assign overload_held = 8'(add8(op_overload, limit_held));
+  assign overload_near = pick_x ? overload_x : pick_y ? overload_y : overload_held;
+  assign overload_offset = 8'(add8(op_overload, offset_low));
+  assign overload_beyond = offset_first ? overload_offset : overload_near;
+  assign near_fits = pick_x ? at_most8(limit_x, overload_room)
+                   : pick_y ? at_most8(limit_y, overload_room) : at_most8(limit_held, overload_room);
+  assign beyond_fits = offset_first ? at_most8(offset_low, overload_room) : near_fits;
 
   // drain runs of each branch, found side by side rather than after the new state
   logic [4:0] run_after_step;
@@ -559,13 +742,21 @@ module line_arbiter_decide
   logic [4:0] run_after_event;
   logic [4:0] run_after_hold;
   logic [4:0] run_after_notice;
+  logic [4:0] run_after_x;
+  logic [4:0] run_after_y;
+  logic [4:0] run_after_held;
+  logic [4:0] run_after_offset;
 
   assign run_after_step = held_run(held_any >> 1, 3'd0) & ~(current.issued >> 1);
-  assign run_after_beyond = held_run(shift_down(held_any, beyond_wide, beyond_amount), 3'd0)
-                          & ~shift_down(current.issued, beyond_wide, beyond_amount);
-  assign run_after_event = held_run(shift_down(held_any, 1'b0, nearest), 3'd0)
-                         & ~shift_down(current.issued, 1'b0, nearest);
-  assign run_after_hold = held_run(held_any | (5'd1 << offset[2:0]), offset[2:0]) & ~current.issued;
+  assign run_after_x = held_run(shift_down(held_any, 1'b0, limit_x), 3'd0) & ~shift_down(current.issued, 1'b0, limit_x);
+  assign run_after_y = held_run(shift_down(held_any, 1'b0, limit_y), 3'd0) & ~shift_down(current.issued, 1'b0, limit_y);
+  assign run_after_held = held_run(shift_down(held_any, 1'b0, limit_held), 3'd0)
+                        & ~shift_down(current.issued, 1'b0, limit_held);
+  assign run_after_offset = held_run(shift_down(held_any, !offset_short, offset_low), 3'd0)
+                          & ~shift_down(current.issued, !offset_short, offset_low);
+  assign run_after_event = pick_x ? run_after_x : pick_y ? run_after_y : run_after_held;
+  assign run_after_beyond = offset_first ? run_after_offset : run_after_event;
+  assign run_after_hold = held_run(held_any | (5'd1 << offset_low[2:0]), offset_low[2:0]) & ~current.issued;
   assign run_after_notice = held_run(held_any, 3'd1) & ~current.issued;
 
   // per-line frame state and replacement ranges
@@ -609,7 +800,8 @@ module line_arbiter_decide
   logic frame_open;
   logic frame_fail;
   logic [31:0] withdraw_low;
-  logic [31:0] withdraw_high;
+  logic [31:0] withdraw_count;
+  logic withdraw_ok;
   logic withdraw_replaceable;
   logic [31:0] replace_top;
   logic other_output;
@@ -632,9 +824,9 @@ module line_arbiter_decide
   assign live_op = op_kind == OP_LIVE || op_kind == OP_PARKED;
 
   always_comb begin
-    in_flight = offset >= 32'd1 && offset <= 32'd4;
+    in_flight = offset_short && offset_low >= 8'd1 && offset_low <= 8'd4;
     for (int j = 0; j < 4; j++) begin
-      if (32'(j) < offset && !(held_any[j] && current_issued[j]))
+      if (8'(j) < offset_low && !(held_any[j] && current_issued[j]))
         in_flight = 1'b0;
     end
   end
@@ -654,8 +846,240 @@ module line_arbiter_decide
     return (b - a) < 32'h8000_0000 ? a : b;
   endfunction
 
+  // Withdrawn range of a failed frame. The report's last number is registered with it, and a range that
+  // ends at E - 1 counts E less its first number, so that no sum follows another.
+
+  // (count - 1) < 2**31
+  function automatic logic withdraw_fits(input logic [31:0] count);
+    return count != 32'd0 && (!count[31] || count[30:0] == 31'd0);
+  endfunction
+
+  logic [31:0] saved_low_choice;
+  logic [31:0] synced_count;
+  logic [31:0] saved_count;
+  logic [31:0] span_low;
+  logic [31:0] span_high;
+  logic [31:0] span_width;
+  logic [31:0] span_count;
+
+  assign saved_low_choice = frame_committed[frame_x] ? smaller(frame_low[frame_x], frame_saved[frame_x])
+                                                     : frame_saved[frame_x];
+  assign synced_count = current.expected - frame_low[frame_x];
+  assign saved_count = current.expected - saved_low_choice;
+  assign span_low = (op_first - frame_low[frame_x]) < 32'h8000_0000 ? op_first : frame_low[frame_x];
+  assign span_high = (frame_high[frame_x] - op_last) < 32'h8000_0000 ? op_last : frame_high[frame_x];
+  assign span_width = span_high - span_low;
+  assign span_count = span_width + 32'd1;
+
+  // The decision names its new state as a one-hot source among candidates made beside it, so that the
+  // word sees one AND-OR select after the branches instead of a string of them.
+  localparam int SOURCES = 10;
+  localparam logic [SOURCES-1:0] SOURCE_CURRENT = 10'b00_0000_0001;
+  localparam logic [SOURCES-1:0] SOURCE_SYNC = 10'b00_0000_0010;
+  localparam logic [SOURCES-1:0] SOURCE_STEP = 10'b00_0000_0100;
+  localparam logic [SOURCES-1:0] SOURCE_DRAINED = 10'b00_0000_1000;
+  localparam logic [SOURCES-1:0] SOURCE_OFFSET = 10'b00_0001_0000;
+  localparam logic [SOURCES-1:0] SOURCE_HOLD = 10'b00_0010_0000;
+  localparam logic [SOURCES-1:0] SOURCE_X = 10'b00_0100_0000;
+  localparam logic [SOURCES-1:0] SOURCE_REPORT = 10'b00_1000_0000;
+  localparam logic [SOURCES-1:0] SOURCE_Y = 10'b01_0000_0000;
+  localparam logic [SOURCES-1:0] SOURCE_HELD = 10'b10_0000_0000;
+
+  // sources of a step to the nearest limit and of a gap beyond E
+  logic [SOURCES-1:0] near_source;
+  logic [SOURCES-1:0] beyond_source;
+
+  assign near_source = pick_x ? SOURCE_X : pick_y ? SOURCE_Y : SOURCE_HELD;
+  assign beyond_source = offset_first ? SOURCE_OFFSET : near_source;
+
+  logic [SOURCES-1:0] state_source;
+  channel_state_t sync_state;
+  channel_state_t step_state;
+  channel_state_t drained_state;
+  channel_state_t hold_state;
+  channel_state_t report_state;
+  logic hold_fits;
+
+  // a live record of a channel out of synchronization starts it at its own number
   always_comb begin
-    next_state = current;
+    sync_state = '0;
+    sync_state.sync = 1'b1;
+    sync_state.expected = op_seq_next;
+  end
+
+  assign step_state = advance(current, op_seq_next, 1'b0, 8'd1);
+
+  // a drained record that is not E clears its issued bit
+  always_comb begin
+    drained_state = current;
+    drained_state.issued = current.issued & ~(5'd1 << offset_low[2:0]);
+  end
+
+  // a record beyond E marks its line's first beyond and, within the window, its held bit
+  assign hold_fits = offset_small && !held_x[offset_low[2:0]] && !(offset_short && offset_low == 8'd4 && held_x[0]);
+
+  always_comb begin
+    hold_state = current;
+    if (mark_x == 8'd0) begin
+      if (x_line)
+        hold_state.mark_b = (!offset_short || offset_low == 8'd255) ? 8'd255 : offset_low;
+      else
+        hold_state.mark_a = (!offset_short || offset_low == 8'd255) ? 8'd255 : offset_low;
+    end
+    if (hold_fits) begin
+      if (x_line)
+        hold_state.held_b = current.held_b | (5'd1 << offset_low[2:0]);
+      else
+        hold_state.held_a = current.held_a | (5'd1 << offset_low[2:0]);
+    end
+  end
+
+  // State after a failed frame. E's differences from the report's first number and from the saved E
+  // matter only when small, so each is a lower byte and two upper compares (all zero or all one).
+  function automatic logic [1:0] upper_difference(input logic [23:0] upper, input logic [23:0] other,
+                                                  input logic borrow);
+    logic [23:0] other_next;
+    logic [23:0] other_back;
+    other_next = other + 24'd1;
+    other_back = other - 24'd1;
+    // {difference is zero, difference is all ones}
+    return borrow ? {upper == other_next, upper == other} : {upper == other, upper == other_back};
+  endfunction
+
+  // saturated mark plus such a difference
+  function automatic logic [7:0] saturate_sum(input logic [7:0] mark, input logic [7:0] low, input logic [1:0] upper);
+    logic [8:0] sum;
+    sum = {1'b0, mark} + {1'b0, low};
+    if (upper[1])
+      return sum >= 9'd255 ? 8'd255 : sum[7:0];
+    else if (upper[0])
+      return sum[8] ? sum[7:0] : 8'd255;
+    else
+      return 8'd255;
+  endfunction
+
+  logic [31:0] saved_expected;
+  logic [7:0] first_low;
+  logic [1:0] first_upper;
+  logic [7:0] saved_low;
+  logic [1:0] saved_upper;
+  logic [4:0] in_report;
+
+  assign saved_expected = frame_saved[frame_x];
+  assign first_low = current.expected[7:0] - op_first[7:0];
+  assign first_upper = upper_difference(current.expected[31:8], op_first[31:8], current.expected[7:0] < op_first[7:0]);
+  assign saved_low = current.expected[7:0] - saved_expected[7:0];
+  assign saved_upper = upper_difference(current.expected[31:8], saved_expected[31:8],
+                                        current.expected[7:0] < saved_expected[7:0]);
+
+  // E + j lies in the report's numbers
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      logic [8:0] sum;
+      sum = {1'b0, first_low} + 9'(j);
+      in_report[j] = (first_upper[1] ? !sum[8] : first_upper[0] && sum[8]) && sum[7:0] < op_count;
+    end
+  end
+
+  always_comb begin
+    report_state = current;
+    lowest_restored_a = 8'd0;
+    lowest_restored_b = 8'd0;
+    for (int j = 0; j < 5; j++) begin
+      if (in_report[j]) begin
+        if (x_line)
+          report_state.held_b = report_state.held_b & ~(5'd1 << j);
+        else
+          report_state.held_a = report_state.held_a & ~(5'd1 << j);
+      end
+    end
+    report_state.issued = '0;
+    if (x_line)
+      report_state.mark_b = '0;
+    else
+      report_state.mark_a = '0;
+    if (frame_synced[frame_x]) begin
+      report_state.sync = 1'b0;
+      report_state.held_a = '0;
+      report_state.held_b = '0;
+      report_state.mark_a = '0;
+      report_state.mark_b = '0;
+    end else if (frame_saved_valid[frame_x]) begin
+      report_state.expected = frame_saved[frame_x];
+      report_state.held_a = !(saved_upper[1] && saved_low <= 8'd4) ? 5'd0 : report_state.held_a << saved_low[2:0];
+      report_state.held_b = !(saved_upper[1] && saved_low <= 8'd4) ? 5'd0 : report_state.held_b << saved_low[2:0];
+      if (report_state.mark_a != 8'd0)
+        report_state.mark_a = saturate_sum(report_state.mark_a, saved_low, saved_upper);
+      if (report_state.mark_b != 8'd0)
+        report_state.mark_b = saturate_sum(report_state.mark_b, saved_low, saved_upper);
+      for (int j = 4; j >= 1; j--) begin
+        if (report_state.mark_a == 8'd0 && (report_state.held_a & (5'd1 << j)) != 5'd0)
+          lowest_restored_a = 8'(j);
+        if (report_state.mark_b == 8'd0 && (report_state.held_b & (5'd1 << j)) != 5'd0)
+          lowest_restored_b = 8'(j);
+      end
+      if (report_state.mark_a == 8'd0)
+        report_state.mark_a = lowest_restored_a;
+      if (report_state.mark_b == 8'd0)
+        report_state.mark_b = lowest_restored_b;
+    end
+  end
+
+  // the synchronized flag of the chosen candidate, for the run request
+  logic chosen_sync;
+
+  assign chosen_sync = state_source[1] || (state_source[7] ? report_state.sync : current.sync);
+
+  // Each candidate takes the issued bits of its own drain run, so that nothing follows the select. Only
+  // a notice asks for a run on the unchanged word, and only a hold next to an issued run on the hold word.
+  logic notice_run;
+  logic hold_run;
+  logic [4:0] report_run_mask;
+  channel_state_t current_ran;
+  channel_state_t step_ran;
+  channel_state_t offset_ran;
+  channel_state_t x_ran;
+  channel_state_t y_ran;
+  channel_state_t held_ran;
+  channel_state_t hold_ran;
+  channel_state_t report_ran;
+
+  assign notice_run = decide_kind == OP_NOTICE && current.sync && is_equal && !held_any[0] && held_any[1]
+                      && !current.issued[1];
+  assign hold_run = hold_fits && current_issued[offset_low[2:0] - 3'd1];
+  assign report_run_mask = held_run(report_state.held_a | report_state.held_b, 3'd0) & ~report_state.issued;
+
+  function automatic channel_state_t with_run(input channel_state_t state, input logic request, input logic [4:0] mask);
+    channel_state_t result;
+    result = state;
+    if (request && state.sync)
+      result.issued = state.issued | mask;
+    return result;
+  endfunction
+
+  // the sweep decides nothing, so clearing the unchanged word gives its zero write data
+  assign current_ran = swept ? with_run(current, notice_run, run_after_notice) : '0;
+  assign step_ran = with_run(step_state, 1'b1, run_after_step);
+  assign offset_ran = with_run(state_offset, 1'b1, run_after_offset);
+  assign x_ran = with_run(state_x, 1'b1, run_after_x);
+  assign y_ran = with_run(state_y, 1'b1, run_after_y);
+  assign held_ran = with_run(state_held, 1'b1, run_after_held);
+  assign hold_ran = with_run(hold_state, hold_run, run_after_hold);
+  assign report_ran = with_run(report_state, 1'b1, report_run_mask);
+
+  assign next_state = ({64{state_source[0]}} & current_ran)
+                    | ({64{state_source[1]}} & sync_state)
+                    | ({64{state_source[2]}} & step_ran)
+                    | ({64{state_source[3]}} & drained_state)
+                    | ({64{state_source[4]}} & offset_ran)
+                    | ({64{state_source[5]}} & hold_ran)
+                    | ({64{state_source[6]}} & x_ran)
+                    | ({64{state_source[7]}} & report_ran)
+                    | ({64{state_source[8]}} & y_ran)
+                    | ({64{state_source[9]}} & held_ran);
+
+  always_comb begin
+    state_source = SOURCE_CURRENT;
     write = 1'b0;
     emit = 1'b0;
     built_record = '0;
@@ -677,7 +1101,8 @@ module line_arbiter_decide
     frame_open = 1'b0;
     frame_fail = 1'b0;
     withdraw_low = '0;
-    withdraw_high = '0;
+    withdraw_count = '0;
+    withdraw_ok = 1'b0;
     withdraw_replaceable = 1'b0;
     replace_top = '0;
     other_output = 1'b0;
@@ -687,8 +1112,6 @@ module line_arbiter_decide
     verdict_address = {op_channel, op_seq[1:0]};
     event_count = 8'd0;
     gap_length = 32'd0;
-    lowest_restored_a = 8'd0;
-    lowest_restored_b = 8'd0;
     park_push = behind;
     park_keep = 1'b0;
     early_valid = 1'b0;
@@ -708,14 +1131,7 @@ module line_arbiter_decide
             replay = 1'b1;
             event_count[4] = 1'b1;
           end else begin
-            next_state = current;
-            next_state.sync = 1'b1;
-            next_state.expected = op_seq_next;
-            next_state.held_a = '0;
-            next_state.held_b = '0;
-            next_state.mark_a = '0;
-            next_state.mark_b = '0;
-            next_state.issued = '0;
+            state_source = SOURCE_SYNC;
             write = 1'b1;
             verdict_valid[x_line] = 1'b1;
             if (credit_available) begin
@@ -740,7 +1156,7 @@ module line_arbiter_decide
             replay = 1'b1;
             event_count[4] = 1'b1;
           end else if (credit_available || op_overload != 8'd255) begin
-            next_state = advance(current, op_seq_next, 1'b0, 8'd1);
+            state_source = SOURCE_STEP;
             write = 1'b1;
             run_request = 1'b1;
             run_mask = run_after_step;
@@ -752,7 +1168,7 @@ module line_arbiter_decide
               frame_commit = 1'b1;
               event_count[0] = 1'b1;
             end else begin
-              next_overload = op_overload + 8'd1;
+              next_overload = overload_step;
               overload_write = 1'b1;
               event_count[5] = 1'b1;
             end
@@ -760,8 +1176,8 @@ module line_arbiter_decide
             replay = 1'b1;
           end
         end else if (op_kind == OP_DRAINED) begin
-          if (!is_before && !is_equal && offset < 32'd5) begin
-            next_state.issued = next_state.issued & ~(5'd1 << offset[2:0]);
+          if (!is_before && !is_equal && offset_small) begin
+            state_source = SOURCE_DRAINED;
             write = 1'b1;
           end
         end else if (is_before || is_equal) begin
@@ -790,16 +1206,16 @@ module line_arbiter_decide
           end else if (credit_available) begin
             emit = 1'b1;
             built_record = gap_record(op_channel, current.expected, gap_length, 1'b0);
-            next_state = advance(current, beyond_expected, beyond_wide, beyond_amount);
+            state_source = beyond_source;
             write = 1'b1;
             run_request = 1'b1;
             run_mask = run_after_beyond;
             gap_by_record = 1'b1;
             event_count[4] = 1'b1;
-          end else if (!beyond_wide && {1'b0, op_overload} + {1'b0, beyond_amount} <= 9'd255) begin
-            next_overload = op_overload + gap_length[7:0];
+          end else if (!beyond_wide && beyond_fits) begin
+            next_overload = overload_beyond;
             overload_write = 1'b1;
-            next_state = advance(current, beyond_expected, beyond_wide, beyond_amount);
+            state_source = beyond_source;
             write = 1'b1;
             run_request = 1'b1;
             run_mask = run_after_beyond;
@@ -814,19 +1230,10 @@ module line_arbiter_decide
           record_beyond = 1'b1;
           verdict_valid[x_line] = 1'b1;
           write = 1'b1;
-          if (mark_x == 8'd0) begin
-            if (x_line)
-              next_state.mark_b = saturate_mark(offset);
-            else
-              next_state.mark_a = saturate_mark(offset);
-          end
-          if (offset < 32'd5 && !held_x[offset[2:0]] && !(offset == 32'd4 && held_x[0])) begin
+          state_source = SOURCE_HOLD;
+          if (hold_fits) begin
             verdict_op = WIN_HOLD;
-            if (x_line)
-              next_state.held_b = next_state.held_b | (5'd1 << offset[2:0]);
-            else
-              next_state.held_a = next_state.held_a | (5'd1 << offset[2:0]);
-            if (current_issued[offset[2:0] - 3'd1]) begin
+            if (hold_run) begin
               run_request = 1'b1;
               run_mask = run_after_hold;
             end
@@ -838,7 +1245,7 @@ module line_arbiter_decide
       end
 
       OP_NOTICE: begin
-        if (current.sync && is_equal && !held_any[0] && held_any[1] && !current.issued[1]) begin
+        if (notice_run) begin
           write = 1'b1;
           run_request = 1'b1;
           run_mask = run_after_notice;
@@ -865,7 +1272,7 @@ module line_arbiter_decide
               && ((current.mark_a != 8'd0 && (current.mark_b != 8'd0 || gone[1] || silent_set[1]))
                || (current.mark_b != 8'd0 && (gone[0] || silent_set[0])))) begin
             gap_length = {24'd0, nearest};
-            next_state = advance(current, expected_nearest, 1'b0, nearest);
+            state_source = near_source;
             write = 1'b1;
             run_request = 1'b1;
             run_mask = run_after_event;
@@ -875,12 +1282,12 @@ module line_arbiter_decide
               built_record = gap_record(op_channel, current.expected, gap_length, 1'b0);
               scan_gap = 1'b1;
               event_count[4] = 1'b1;
-            end else if ({1'b0, op_overload} + {1'b0, nearest} <= 9'd255) begin
-              next_overload = op_overload + nearest;
+            end else if (near_fits) begin
+              next_overload = overload_near;
               overload_write = 1'b1;
               event_count[5] = 1'b1;
             end else begin
-              next_state = current;
+              state_source = SOURCE_CURRENT;
               write = 1'b0;
               run_request = 1'b0;
             end
@@ -907,72 +1314,36 @@ module line_arbiter_decide
           frame_fail = 1'b1;
           write = 1'b1;
           run_request = 1'b1;
-          for (int j = 0; j < 5; j++) begin
-            if ((current.expected + 32'(j) - op_first) < {24'd0, op_count}) begin
-              if (x_line)
-                next_state.held_b = next_state.held_b & ~(5'd1 << j);
-              else
-                next_state.held_a = next_state.held_a & ~(5'd1 << j);
-            end
-          end
-          next_state.issued = '0;
-          if (x_line)
-            next_state.mark_b = '0;
-          else
-            next_state.mark_a = '0;
+          state_source = SOURCE_REPORT;
           withdraw_replaceable = !frame_gapped[frame_x];
           replace_top = frame_high[frame_x];
           if (frame_synced[frame_x]) begin
-            next_state.sync = 1'b0;
-            next_state.held_a = '0;
-            next_state.held_b = '0;
-            next_state.mark_a = '0;
-            next_state.mark_b = '0;
             withdraw_low = frame_low[frame_x];
-            withdraw_high = current.expected - 32'd1;
+            withdraw_count = synced_count;
+            withdraw_ok = withdraw_fits(synced_count);
             withdraw_replaceable = 1'b0;
           end else if (frame_saved_valid[frame_x]) begin
-            gap_length = current.expected - frame_saved[frame_x];
-            next_state.expected = frame_saved[frame_x];
-            next_state.held_a = gap_length >= 32'd5 ? 5'd0 : next_state.held_a << gap_length[2:0];
-            next_state.held_b = gap_length >= 32'd5 ? 5'd0 : next_state.held_b << gap_length[2:0];
-            if (next_state.mark_a != 8'd0)
-              next_state.mark_a = saturate_mark({24'd0, next_state.mark_a} + gap_length);
-            if (next_state.mark_b != 8'd0)
-              next_state.mark_b = saturate_mark({24'd0, next_state.mark_b} + gap_length);
-            for (int j = 4; j >= 1; j--) begin
-              if (next_state.mark_a == 8'd0 && (next_state.held_a & (5'd1 << j)) != 5'd0)
-                lowest_restored_a = 8'(j);
-              if (next_state.mark_b == 8'd0 && (next_state.held_b & (5'd1 << j)) != 5'd0)
-                lowest_restored_b = 8'(j);
-            end
-            if (next_state.mark_a == 8'd0)
-              next_state.mark_a = lowest_restored_a;
-            if (next_state.mark_b == 8'd0)
-              next_state.mark_b = lowest_restored_b;
-            withdraw_low = frame_committed[frame_x] ? smaller(frame_low[frame_x], frame_saved[frame_x]) : frame_saved[frame_x];
-            withdraw_high = current.expected - 32'd1;
+            withdraw_low = saved_low_choice;
+            withdraw_count = saved_count;
+            withdraw_ok = withdraw_fits(saved_count);
             withdraw_replaceable = withdraw_replaceable && frame_committed[frame_x]
                                    && frame_low[frame_x] != frame_saved[frame_x]
                                    && smaller(frame_low[frame_x], frame_saved[frame_x]) == frame_low[frame_x];
             replace_top = frame_saved[frame_x] - 32'd1;
           end else begin
-            withdraw_low = frame_low[frame_x];
-            withdraw_high = frame_high[frame_x];
-            if ((op_first - withdraw_low) < 32'h8000_0000)
-              withdraw_low = op_first;
-            if ((withdraw_high - (op_first + {24'd0, op_count} - 32'd1)) < 32'h8000_0000)
-              withdraw_high = op_first + {24'd0, op_count} - 32'd1;
-            replace_top = withdraw_high;
+            withdraw_low = span_low;
+            withdraw_count = span_count;
+            withdraw_ok = !span_width[31];
+            replace_top = span_high;
           end
           if (frame_committed[frame_x] || frame_saved_valid[frame_x]) begin
-            if ((withdraw_high - withdraw_low) < 32'h8000_0000) begin
+            if (withdraw_ok) begin
               emit = 1'b1;
               built_record[REC_KIND_HI:REC_KIND_LO] = KIND_WITHDRAW;
               built_record[REC_LINE] = x_line;
               built_record[REC_CHANNEL_HI:REC_CHANNEL_LO] = op_channel;
               built_record[REC_SEQ_HI:REC_SEQ_LO] = withdraw_low;
-              built_record[REC_COUNT_HI:REC_COUNT_LO] = withdraw_high - withdraw_low + 32'd1;
+              built_record[REC_COUNT_HI:REC_COUNT_LO] = withdraw_count;
               event_count[7] = 1'b1;
             end else begin
               withdraw_replaceable = 1'b0;
@@ -991,12 +1362,12 @@ module line_arbiter_decide
 
     // drain commands for the held run
     if (decide_kind == OP_REPORT)
-      run_mask = held_run(next_state.held_a | next_state.held_b, 3'd0) & ~next_state.issued;
-    run_valid = 1'b0;
-    if (run_request && next_state.sync && run_mask != 5'd0) begin
-      run_valid = 1'b1;
-      next_state.issued = next_state.issued | run_mask;
-    end
+      run_mask = report_run_mask;
+  end
+
+  // the run request of the chosen source, for the command unit
+  always_comb begin
+    run_valid = run_request && chosen_sync && run_mask != 5'd0;
     run_channel = op_channel;
     run_base = next_state.expected[1:0];
     run_line_b = ~next_state.held_a;
@@ -1025,7 +1396,7 @@ module line_arbiter_decide
     if (!swept) begin
       state_write_enable = 1'b1;
       state_write_address = sweep_address[5:0];
-      state_write_data = '0;
+      state_write_data = next_state;
     end else begin
       state_write_enable = write;
       state_write_address = op_channel;
@@ -1036,9 +1407,9 @@ module line_arbiter_decide
   // the channel match of the bypass is known one cycle early, from the operation being selected
   always_ff @(posedge clk) begin
     if (!rst_n)
-      bypass_valid <= 1'b0;
+      bypass_valid_copy <= 8'd0;
     else
-      bypass_valid <= swept && write && (!op_load || select_channel == op_channel);
+      bypass_valid_copy <= {8{swept && write && (!op_load || select_channel == op_channel)}};
   end
 
   always_ff @(posedge clk) begin
@@ -1130,14 +1501,42 @@ module line_arbiter_decide
   logic [1:0] select_passed;
   logic [1:0] select_age;
   logic [1:0] next_silent;
-  logic [1:0] new_passed;
   logic age_clear;
 
   assign table_write = swept && op_kind != OP_NONE;
-  assign select_overload = overload[select_channel];
-  assign select_silent = silent[select_channel];
-  assign select_passed = passed[select_channel];
-  assign select_age = age[select_channel];
+
+  // A decision's table write waits a cycle in a pending register, so that its late values load a few
+  // flops instead of the 64 entries. Every read takes the pending write into account, and the entries
+  // take it with the next age tick, so the tables read as if written at once.
+  logic pending_overload_write;
+  logic pending_silent_write;
+  logic pending_passed_write;
+  logic pending_age_clear;
+  logic [5:0] pending_channel;
+  logic [7:0] pending_overload;
+  logic [1:0] pending_silent;
+  logic [1:0] pending_passed;
+
+  function automatic logic [7:0] overload_at(input logic [5:0] channel);
+    return pending_overload_write && pending_channel == channel ? pending_overload : overload[channel];
+  endfunction
+
+  function automatic logic [1:0] silent_at(input logic [5:0] channel);
+    return pending_silent_write && pending_channel == channel ? pending_silent : silent[channel];
+  endfunction
+
+  function automatic logic [1:0] passed_at(input logic [5:0] channel);
+    return pending_passed_write && pending_channel == channel ? pending_passed : passed[channel];
+  endfunction
+
+  function automatic logic [1:0] age_at(input logic [5:0] channel);
+    return pending_age_clear && pending_channel == channel ? 2'd0 : age[channel];
+  endfunction
+
+  assign select_overload = overload_at(select_channel);
+  assign select_silent = silent_at(select_channel);
+  assign select_passed = passed_at(select_channel);
+  assign select_age = age_at(select_channel);
 
   always_comb begin
     next_silent = op_silent;
@@ -1180,8 +1579,25 @@ module line_arbiter_decide
       table_channel_copy <= select_channel;
   end
 
-  assign new_passed = {next_state.mark_b != 8'd0, next_state.mark_a != 8'd0};
-  assign age_clear = (next_state.sync ? new_passed : 2'b00) != passed[table_channel_copy];
+  // The passed bits of the new state are found for each candidate state and picked with the state's own
+  // source; the issued bits added after the pick do not change them.
+  function automatic logic [1:0] passed_of(input channel_state_t state);
+    return state.sync ? {state.mark_b != 8'd0, state.mark_a != 8'd0} : 2'b00;
+  endfunction
+
+  logic [1:0] synced_passed;
+
+  assign synced_passed = ({2{state_source[0]}} & passed_of(current))
+                       | ({2{state_source[1]}} & passed_of(sync_state))
+                       | ({2{state_source[2]}} & passed_of(step_state))
+                       | ({2{state_source[3]}} & passed_of(drained_state))
+                       | ({2{state_source[4]}} & passed_of(state_offset))
+                       | ({2{state_source[5]}} & passed_of(hold_state))
+                       | ({2{state_source[6]}} & passed_of(state_x))
+                       | ({2{state_source[7]}} & passed_of(report_state))
+                       | ({2{state_source[8]}} & passed_of(state_y))
+                       | ({2{state_source[9]}} & passed_of(state_held));
+  assign age_clear = synced_passed != passed_at(table_channel_copy);
 
   // age of an event's channel as it will be after this edge
   always_ff @(posedge clk) begin
@@ -1201,8 +1617,8 @@ module line_arbiter_decide
 
   assign ahead_channel = scan_channel + 6'd1;
   assign ahead_hit = table_write && table_channel_copy == ahead_channel;
-  assign ahead_passed = passed[ahead_channel];
-  assign ahead_age = age[ahead_channel];
+  assign ahead_passed = passed_at(ahead_channel);
+  assign ahead_age = age_at(ahead_channel);
 
   always_comb begin
     ahead_age_next = ahead_age;
@@ -1222,17 +1638,38 @@ module line_arbiter_decide
       if (ahead_hit && overload_write)
         scan_overload_set <= next_overload != 8'd0;
       else
-        scan_overload_set <= overload[ahead_channel] != 8'd0;
+        scan_overload_set <= overload_at(ahead_channel) != 8'd0;
       if (ahead_hit && (silent_clear || silent_set != 2'b00))
         scan_silent <= next_silent;
       else
-        scan_silent <= silent[ahead_channel];
+        scan_silent <= silent_at(ahead_channel);
       if (ahead_hit && write)
-        scan_passed <= next_state.sync ? new_passed : 2'b00;
+        scan_passed <= synced_passed;
       else
         scan_passed <= ahead_passed;
       scan_age_full <= ahead_age_next == 2'd3;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_overload_write <= 1'b0;
+      pending_silent_write <= 1'b0;
+      pending_passed_write <= 1'b0;
+      pending_age_clear <= 1'b0;
+    end else begin
+      pending_overload_write <= table_write && overload_write;
+      pending_silent_write <= table_write && (silent_clear || silent_set != 2'b00);
+      pending_passed_write <= table_write && write;
+      pending_age_clear <= table_write && write && age_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_channel <= table_channel_copy;
+    pending_overload <= next_overload;
+    pending_silent <= next_silent;
+    pending_passed <= synced_passed;
   end
 
   always_ff @(posedge clk) begin
@@ -1249,19 +1686,13 @@ module line_arbiter_decide
       scan_channel <= scan_channel + 6'd1;
       tick_count <= tick ? 32'd0 : tick_count + 32'd1;
       for (int c = 0; c < 64; c++) begin
-        if (tick && (passed[c] == 2'b01 || passed[c] == 2'b10) && age[c] != 2'd3)
-          age[c] <= age[c] + 2'd1;
-      end
-      if (swept && op_kind != OP_NONE) begin
-        if (overload_write)
-          overload[table_channel_copy] <= next_overload;
-        if (silent_clear || silent_set != 2'b00)
-          silent[table_channel_copy] <= next_silent;
-        if (write) begin
-          passed[table_channel_copy] <= next_state.sync ? new_passed : 2'b00;
-          if (age_clear)
-            age[table_channel_copy] <= 2'd0;
-        end
+        overload[c] <= overload_at(6'(c));
+        silent[c] <= silent_at(6'(c));
+        passed[c] <= passed_at(6'(c));
+        if (tick && (passed_at(6'(c)) == 2'b01 || passed_at(6'(c)) == 2'b10) && age_at(6'(c)) != 2'd3)
+          age[c] <= age_at(6'(c)) + 2'd1;
+        else
+          age[c] <= age_at(6'(c));
       end
     end
   end

@@ -41,13 +41,19 @@ module line_arbiter_registers (
 
   // event counters
 
+  // An event is added a cycle later from a register, to keep the decision's late event bits off the
+  // increment. A read adds the registered event, so it returns the same count as an immediate add.
+  logic [7:0] event_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      event_seen <= '0;
       for (int i = 0; i < 8; i++)
         counter[i] <= '0;
     end else begin
+      event_seen <= event_count;
       for (int i = 0; i < 8; i++)
-        if (event_count[i])
+        if (event_seen[i])
           counter[i] <= counter[i] + 32'd1;
     end
   end
@@ -79,7 +85,8 @@ module line_arbiter_registers (
           10'd1: cfg_rdata <= line_timeout;
           10'd2: cfg_rdata <= channel_wait;
           10'd3: cfg_rdata <= {30'd0, line_up};
-          10'd4, 10'd5, 10'd6, 10'd7, 10'd8, 10'd9, 10'd10, 10'd11: cfg_rdata <= counter[3'(cfg_addr - 10'd4)];
+          10'd4, 10'd5, 10'd6, 10'd7, 10'd8, 10'd9, 10'd10, 10'd11:
+            cfg_rdata <= counter[3'(cfg_addr - 10'd4)] + {31'd0, event_seen[3'(cfg_addr - 10'd4)]};
           default: cfg_rdata <= '0;
         endcase
       end

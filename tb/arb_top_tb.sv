@@ -522,6 +522,7 @@ module arb_top_tb;
     int drops;
     longint sent_cycle;
     longint gap_cycle;
+    int later_spacing;
     phy_frame handle;
     logic [31:0] status;
     int lane_a;
@@ -672,6 +673,10 @@ module arb_top_tb;
       expected.push_back(expect_record(1, e + i, 0, 1, 0));
     scoreboard[port].check_list("beyond the window", channel, mark, expected);
 
+    // A 16-byte message spans two lane words, so line A's records of one frame reach the arbiter at most
+    // this many cycles apart, and a record that nothing holds up leaves as it arrives.
+    later_spacing = (2 * rx_period_ps + int'(period_ns * 1000.0) - 1) / int'(period_ns * 1000.0);
+
     // a held run drained while line A's next numbers arrive, at several offsets
     for (int offset = 0; offset < 10; offset++) begin
       mark = scoreboard[port].log.size();
@@ -691,6 +696,22 @@ module arb_top_tb;
       for (int i = 0; i < 9; i++)
         expected.push_back(expect_record(1, e + i));
       scoreboard[port].check_list($sformatf("drain in flight, offset %0d", offset), channel, mark, expected);
+
+      // B's good report is decided while the run drains and must not slow line A's later records
+      for (int i = mark; i < scoreboard[port].log.size(); i++) begin
+        logic [255:0] data;
+        longint spacing;
+        data = scoreboard[port].log[i].data;
+        if (data[245:240] != channel || data[255:252] != 1 || data[251] || data[250]
+            || data[239:208] - (e + 6) > 2)
+          continue;
+        if (find_record(port, channel, 1, data[239:208] - 1, mark) < 0)
+          continue;
+        spacing = scoreboard[port].log[i].cycle - find_record(port, channel, 1, data[239:208] - 1, mark);
+        if (spacing > later_spacing)
+          miss($sformatf("drain in flight, offset %0d: number %0d left %0d cycles after number %0d, more than the %0d cycles of two lane words",
+                         offset, data[239:208], spacing, data[239:208] - 1, later_spacing));
+      end
     end
 
     // drained records of other lengths and contents

@@ -1,0 +1,13 @@
+# The decision unit alone at SS: inputs come from registers (60 ps) except the register file's read data,
+# which leaves the macro 240 ps after the clock in its typical-only view; the write port's setup is 50 ps.
+# READ_DELAY_PS replaces the 240 ps, to see the decision with its read data from a register.
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty 28 [get_clocks clk]
+set data_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
+set_input_delay 60 -clock clk $data_inputs
+set_input_delay $::env(READ_DELAY_PS) -clock clk [get_ports state_read_data*]
+set_output_delay 25 -clock clk [all_outputs]
+set_output_delay 50 -clock clk [get_ports state_write_*]
+set_load 2 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L $data_inputs
+set_case_analysis 0 [get_ports scan_en]

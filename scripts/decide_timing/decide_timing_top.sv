@@ -1,0 +1,61 @@
+// The arbiter's decision unit alone, for a quick timing probe of its logic (scripts/decide_timing/run.sh).
+// The scan_en port is here only because the project's synthesis gives every clock gate a test enable.
+module decide_timing_top
+  import walhalla_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic [1:0] live_valid,
+  input  logic [1:0] live_tag [2],
+  input  logic [5:0] live_channel [2],
+  input  logic [31:0] live_seq [2],
+  output logic [1:0] live_take,
+  input  logic [1:0] report_valid,
+  input  logic [1:0] report_ok,
+  input  logic [5:0] report_channel [2],
+  input  logic [31:0] report_first [2],
+  input  logic [7:0] report_count [2],
+  output logic [1:0] report_take,
+  input  logic [1:0] drained_valid,
+  input  logic [5:0] drained_channel [2],
+  input  logic [31:0] drained_seq [2],
+  input  logic [2:0] drained_slot,
+  input  logic [1:0] notice_valid,
+  input  logic [5:0] notice_channel [2],
+  input  logic [31:0] notice_seq [2],
+  input  logic [1:0] line_up,
+  input  logic [31:0] channel_wait,
+  input  logic link_credit,
+  output logic state_read_enable,
+  output logic [5:0] state_read_address,
+  input  logic [63:0] state_read_data,
+  output logic state_write_enable,
+  output logic [5:0] state_write_address,
+  output logic [63:0] state_write_data,
+  output logic swept,
+  output logic [7:0] payload_drained,
+  output logic [7:0] payload_line,
+  output logic [15:0] payload_tag,
+  output logic [23:0] payload_slot,
+  input  logic [255:0] payload,
+  output logic link_valid,
+  output logic [255:0] link_data,
+  output logic [1:0] verdict_valid,
+  output logic [1:0] verdict_op,
+  output logic [1:0] verdict_tag,
+  output logic [7:0] verdict_address,
+  output logic run_valid,
+  output logic [5:0] run_channel,
+  output logic [1:0] run_base,
+  output logic [4:0] run_mask,
+  output logic [4:0] run_line_b,
+  output logic early_valid,
+  output logic early_line,
+  output logic [7:0] early_address,
+  output logic [7:0] event_count
+);
+
+  line_arbiter_decide u_decide (.*);
+
+endmodule
