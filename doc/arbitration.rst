@@ -165,6 +165,11 @@ registered channel number:
      - 64 x 2
      - channel wait age, in ticks of ``CHANNEL_WAIT`` / 2 cycles
 
+A decision's table write is held for one cycle in a pending entry and reaches
+the table with the next age tick. Every read of a table takes the pending
+entry in place of the one it replaces, so the tables read as if written in
+the decision's cycle.
+
 Each line also has one frame state and one replacement range:
 
 .. list-table::

@@ -354,6 +354,106 @@ propagated clocks.
      - 0 after 7 rounds
      - 17,026 um2, 66%; 2,503 cells added
      - 14_eco.rst
+   * - top 24
+     - decision state candidates, bypass copies, drop counter; synthesis to placement
+     - placement
+     - -0.429
+     - -1,259
+     - +0.037
+     - not measured
+     - not routed
+     - 85,700 cells synthesized
+     - 15_decision_logic.rst
+   * - top 25
+     - top 24 with the one-hot state source and narrowed failed-frame arithmetic
+     - placement
+     - -0.358
+     - -1,013
+     - +0.039
+     - not measured
+     - not routed
+     - 84,079 cells synthesized
+     - 15_decision_logic.rst
+   * - top 26
+     - top 25 with the upper compares kept as nets
+     - placement
+     - -0.358
+     - -999
+     - +0.038
+     - not measured
+     - not routed
+     - 83,404 cells synthesized
+     - 15_decision_logic.rst
+   * - top 27
+     - top 26 without its last two changes
+     - placement
+     - -0.516
+     - -1,270
+     - +0.037
+     - not measured
+     - not routed
+     - 83,864 cells synthesized
+     - 15_decision_logic.rst
+   * - top 28
+     - top 26 with the Han-Carlson carry map
+     - placement
+     - -0.397
+     - -1,138
+     - +0.039
+     - not measured
+     - not routed
+     - 82,460 cells synthesized
+     - 15_decision_logic.rst
+   * - top 29
+     - top 26 with the withdrawal range and registered events (twice, 6 and 8 threads)
+     - placement
+     - -0.521
+     - -1,268
+     - +0.038
+     - not measured
+     - not routed
+     - 85,606 cells synthesized
+     - 15_decision_logic.rst
+   * - top 30
+     - top 29 with the Han-Carlson carry map
+     - placement
+     - -0.380
+     - -970
+     - +0.038
+     - not measured
+     - not routed
+     - 84,056 cells synthesized
+     - 15_decision_logic.rst
+   * - top 31
+     - top 29 with the pending table writes
+     - placement
+     - -0.364
+     - -479
+     - +0.038
+     - not measured
+     - not routed
+     - 85,738 cells synthesized
+     - 15_decision_logic.rst
+   * - top 32
+     - top 31, Han-Carlson, second repair pass at placement
+     - placement; scan, tree and global route, 0 overflow
+     - -0.398 placed; -0.404 (FF -0.224) global route
+     - -442 placed; -603 global route
+     - +0.038 placed; -0.064 (FF -0.047) global route
+     - 0
+     - not routed
+     - 84,036 cells synthesized
+     - 15_decision_logic.rst
+   * - top 33
+     - top 32 with the sums of ``op_seq`` in the decision (committed sources and flow)
+     - placement
+     - -0.358
+     - -440
+     - +0.038
+     - not measured
+     - not routed
+     - 85,148 cells synthesized
+     - 15_decision_logic.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

@@ -19,6 +19,10 @@ estimate_parasitics -placement
 repair_timing -setup -max_utilization 72
 stage_report setup_repair
 
+# a second pass from the first one's netlist takes about a fifth more off the TNS
+repair_timing -setup -max_utilization 72
+stage_report setup_repair_again
+
 # repair buffers on long nets stand over the decoders, up to 50 um from the nearest row
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {1000 200}

@@ -23,7 +23,7 @@ export PHY_VIEWS DECODER_VIEWS
 synth-arb_top:
 	$(call stage,$(AT)/synth.stamp,$(arb_top_RTL) $(SYNTH_SCRIPTS),\
 	  TOP=arb_top RESULTS=$(AT) RTL="$(arb_top_RTL)" MACROS="$(arb_top_MACROS) $(line_decoder_MACROS)" PARAMETERS="" \
-	  CARRY_MAP=kogge-stone \
+	  CARRY_MAP=han-carlson \
 	  BLACKBOXES="$(arb_top_BLACKBOXES)" PERIOD_PS=$(arb_top_PERIOD_PS) \
 	  $(YOSYS) -q -l $(AT)/synth.log -c flow/common/synth.tcl > /dev/null && \
 	  perl -0pi -e 's/line_decoder #\x28\n.*?\n  \x29 (u_decoder_\w+) \x28/line_decoder $$1 \x28/gs' $(AT)/synth.v && \

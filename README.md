@@ -67,6 +67,21 @@ setup (was -3.260 ns) and func hold (was -0.016 ns at FF) now pass; slew misses 
 -0.589 to -0.558 ns at SS. The routed and sign-off figures below are those of
 this "ECO top" unless marked.
 
+Since the ECO top, the arbiter's decision has been rewritten for speed
+(runs/15_decision_logic.rst): the new state word is one AND-OR select among
+candidates made beside the decision, a failed frame's arithmetic is narrowed
+to bytes and compares, the tables take a decision's write a cycle later from
+a pending entry, the event counters and the lane FIFOs' drop counters add a
+registered event, and the top's synthesis uses the Han-Carlson carry map. The
+arbiter's outputs equal those of f8de8d4 in every cycle of the co-simulation
+(three seeds of 20 million cycles). With the placement stage's second repair
+pass, the top places at -0.358 ns (TNS -440 ns, top 33) against
+-0.455 ns (TNS -1,388 ns) for top 22, with 85,148 cells synthesized. The worst
+placed path is now a `scan_in` port's unbuffered wire to a decoder; the
+arbiter's worst is -0.337 ns. These sources have not
+been routed, so the routed and sign-off figures below still come from
+f8de8d4.
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | decoder sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (with the ECO stage) | `make signoff-line_decoder` (runs/14_eco.rst, runs/signoff.csv) |
@@ -77,14 +92,14 @@ this "ECO top" unless marked.
 | decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% (estimate) | decoder sign-off run |
 | decoder utilization, routed | 53% +- 3 | 62.1%, missed | decoder sign-off run, `make check-utilization` |
 | decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 87,251 synthesized and 81,832 counted by the sign-off run (top 22); top 20 82,667 and 77,090; frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
+| top cells of its own | planned 16,500, ceiling 33,000 | 85,148 synthesized (top 33); 87,251 synthesized and 81,832 counted by the sign-off run (top 22); frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
 | top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | runs/11_top_register_file_grid.rst |
 | top setup, routed | 0 | ECO top: -0.558 ns SS, -0.228 ns TT, -0.152 ns FF in func (4,945 endpoints at SS), shift passes; top 22: -0.589 ns SS, shift -3.260 ns; missed | top sign-off run, runs/14_eco.rst |
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; top 22: func -0.016 ns FF, shift -0.307 ns SS; missed | top sign-off run |
 | top slew | 0.32 ns | ECO top: 33 pins over at SS, worst 1.016 ns at the `scan_en` tree's top buffers; top 22: 1,463 pins, 0.511 ns; missed | top sign-off run |
 | top flat timing, both netlists, SS and FF | 0 | ECO top: setup -0.558 / -0.350 ns, hold -0.013 / -0.025 ns (1 and 22 endpoints, inside the decoders) | `make flat-timing` (20:00 UTC run) |
-| top setup, placed, SS | at least -0.047 ns | -0.455 ns (top 22; top 18 -1.425 ns, frozen RTL -2.366 ns), missed | placement stage (top 22), runs/13_setup_repair.rst |
-| top setup, global route | 0 | -0.611 ns SS, -0.263 ns FF (top 22; top 19 -1.711 ns, -0.550 ns), missed | global route stage (top 22), runs/13_setup_repair.rst |
+| top setup, placed, SS | at least -0.047 ns | -0.358 ns (top 33, on a `scan_in` port wire; the arbiter -0.337 ns; top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 33), runs/15_decision_logic.rst |
+| top setup, global route | 0 | -0.404 ns SS, -0.224 ns FF (top 32; top 22 -0.611 ns, -0.263 ns), missed | global route stage (top 32), runs/15_decision_logic.rst |
 | top detailed route | 0 violations | 0 after 7 rounds (ECO route along the kept guides, 2 h 12 min, 11 threads; top 22 2 h 33 min) | runs/14_eco.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean (ECO top) | top sign-off run |
 | top equivalence with its synthesis, rtl proof | equal | equal, proved (ECO top) | top sign-off run |
@@ -103,27 +118,27 @@ this "ECO top" unless marked.
 | no unknown control output after reset | 0 | 0 of 18,992 edges | `make check-xprop` |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
 | testbench | every run passes | 11 of 11, 15 items | `signoff run signoff/arb_top.toml --only bench` |
-| coverage | 90% of lines and branches | top 97.9% and 97.0% (top 22 RTL), decoder 99.8% and 99.4% | `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (top 22 RTL), decoder 29 of 30 | `--only mutants` |
+| coverage | 90% of lines and branches | top 98.1% and 97.6% (top 33 RTL), decoder 99.8% and 99.4% | `--only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (top 33 RTL), decoder 29 of 30 | `--only mutants` |
 
 Figures rest on the typical-only SRAM views and are estimates. Misses stand
 in signoff/pending.
 
 ## Open items
 
-- The top misses its clock by 0.589 ns after routing (top 22; top 20 1.77
-  ns, frozen RTL 3.1 ns). The flow now repairs setup at placement and after
-  the tree, the record store's read select is repeated for each 32-bit
-  slice, and the top's adders map to a Kogge-Stone carry tree; top 22 is at
-  -0.455 ns placed (runs/13_setup_repair.rst). A Han-Carlson map placed as
-  well for a third of the extra cells and is the better choice at the next
-  layout. The ECO stage took setup to -0.558 ns (runs/14_eco.rst). What is
-  left is the arbiter's decision itself: from the register file's read data
-  (240 ps) through the offset compare and the branches to the table writes,
-  the register file's write data and the counters, all within 0.1 ns of one
-  another. Closing it needs the decision split over two cycles, while the
-  specification asks for the compare and update to close in one cycle with a
-  bypass (Walhalla-ARB arbitration, Pipeline). The record
+- The top misses its clock by 0.558 ns after routing (ECO top, built from
+  f8de8d4). The rewritten decision places at -0.358 ns (top 33,
+  runs/15_decision_logic.rst), still short of -0.047 ns. What is left is
+  the decision's own path from the register file's read data, whose clock to
+  output takes 240 ps, to its outputs. The decision unit alone, timed with
+  no wires, misses by about 200 ps with the read data at 240 ps and by
+  about 40 ps with it from a register (70 ps). The next step is to issue the
+  read a cycle earlier and register its data, with a bypass of the two
+  decisions that it misses. That keeps the one-cycle compare and update
+  with bypass (Walhalla-ARB arbitration, Pipeline) but adds a cycle between
+  selection and decision (first copy 13 to 14 cycles, limit 17) and changes
+  the pipeline that the Murphi model checks. Placement alone moves the
+  figure by up to 0.16 ns between close versions of the RTL. The record
   store saves few flops, so the top's cell count stays about 2.5 times its
   ceiling. The changed arbiter is checked against the frozen one by a random
   co-simulation (`make check-arb-cosim`, 40 million cycles), and the earlier
@@ -182,16 +197,20 @@ in signoff/pending.
   frame, which a frame without records never opens, and a good report only
   restarts the line's timeout.
 - Mutant survivors under the bars. The top's draw changes with its sources,
-  so after the arbiter changes the top's survivors are queue reset (top 21),
-  context write-back (top 96) and the decoder's report channel register
-  (top 109); the decoder's own run keeps the aligner's template lookup
-  (decoder 6). The gap count of a failed report's overload gap (top 107)
-  survived the first run of the new draw and is now caught by a failures
-  case that reads the arbiter's counters.
-  Top 21 raises `rec_ready` a cycle early, but the decoder's four pending
+  so after the arbiter changes the top's survivors are queue reset (top 22
+  on the rewritten decision, top 21 before), context write-back (top 96) and
+  the decoder's report channel register (top 108, top 109 before); the
+  decoder's own run keeps the aligner's template lookup (decoder 6). The gap
+  count of a failed report's overload gap (top 107) survived the first run
+  of an earlier draw and is now caught by a failures case that reads the
+  arbiter's counters. A drain run sent on a frame report (`run_valid`
+  without its request term) survived the first run on the rewritten
+  decision and is now caught by a spacing check in the drain-in-flight
+  cases (runs/15_decision_logic.rst).
+  The queue reset survivor raises `rec_ready` a cycle early, but the decoder's four pending
   entries already bound the live records in the arbiter. Top 96 changes bits
   32:0 of the pending write-back image, which are written or read through
-  before the next frame can change them. Top 109 loads the decoder's report channel register in every
+  before the next frame can change them. The report channel survivor loads the decoder's report channel register in every
   cycle; why no run sees it has not been read. Decoder 6 changes the template choice only in the cycle
   of the context lookup, in which the normalizer takes no byte.
 - The held-run latency meets 17 cycles with no margin.
@@ -231,6 +250,7 @@ frozen arbiter (`make check-arb-cosim`).
 each, flat timing at SS and FF, and the project checks (`make signoff-checks`,
 flow/checks.mk). Other targets: `make model` (Murphi models), `make latency`,
 `make trial-synth`, `make route-line_decoder`, `make route-arb_top`,
-`make ir-phy`.
+`make ir-phy`, and `make decide-timing`, which times the arbiter's decision
+unit alone.
 
 build/ is a link to a folder outside the repository and starts empty in CI.
