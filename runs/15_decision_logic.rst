@@ -73,7 +73,7 @@ The placement stage now runs ``repair_timing`` twice, and the top's
 synthesis maps adders with yosys's Han-Carlson carry tree instead of
 Kogge-Stone. A second pass on top 29's placed database, before legalization,
 took the WNS from -0.521 to -0.485 ns and the TNS from -1,268 to -1,012 ns.
-Han-Carlson takes 1,500 to 1,700 fewer cells than Kogge-Stone on the same
+Han-Carlson takes 900 to 1,700 fewer cells than Kogge-Stone on the same
 sources, and its two trials before top 32 placed within the spread of the
 Kogge-Stone ones.
 
