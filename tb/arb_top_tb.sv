@@ -1078,6 +1078,99 @@ module arb_top_tb;
     end
     scoreboard[port].overload_allowed = 1'b0;
 
+    // Two drain runs come back behind a commit into a full overload count. Line B holds four numbers on
+    // one channel and line A four on another, and both notices start their runs early. With no credit in
+    // hand the first channel's count has room for its filler and for room drained records, so the next
+    // drained record replays while 7 - room drained records of both runs are still on their way, and
+    // each of them must wait for the credits. Each pass takes two channels of its own, so that a record
+    // lost in one pass cannot stall the next.
+    for (int room = 0; room < 4; room++) begin
+      string name;
+      int full_channel;
+      int other_channel;
+      int unsigned first_full;
+      int unsigned first_other;
+      int position;
+      byte_queue full_filler;
+      byte_queue full_ahead;
+      byte_queue other_filler;
+      byte_queue other_ahead;
+      name = $sformatf("drains behind a full overload count, room %0d", room);
+      full_channel = 30 + 2 * room;
+      other_channel = 31 + 2 * room;
+      sync_channel(port, full_channel);
+      sync_channel(port, other_channel);
+
+      // spend the credits in hand
+      sink_credits(port, 0, 1'b0);
+      wait_cycles(100);
+      if (credits_in_hand(port) > 0) begin
+        frame = traffic.uniform_frame(port, 28, credits_in_hand(port));
+        void'(traffic.queue_frame(lane_a, frame));
+        wait_port_idle(port);
+      end
+      sink_credits(port, 0, 1'b1);
+      if (credits_in_hand(port) != 0)
+        miss($sformatf("%s: %0d credits in hand, expected 0", name, credits_in_hand(port)));
+      scoreboard[port].overload_allowed = 1'b1;
+      mark = scoreboard[port].log.size();
+
+      // fill the count and hold both runs
+      first_full = traffic.next_number[port][full_channel];
+      for (int left = 254 - room; left > 0; left -= 64) begin
+        frame = traffic.uniform_frame(port, full_channel, left < 64 ? left : 64);
+        void'(traffic.queue_frame(lane_b, frame));
+      end
+      full_filler = traffic.uniform_frame(port, full_channel, 1);
+      full_ahead = traffic.uniform_frame(port, full_channel, 4);
+      first_other = traffic.next_number[port][other_channel];
+      other_filler = traffic.uniform_frame(port, other_channel, 1);
+      other_ahead = traffic.uniform_frame(port, other_channel, 4);
+      void'(traffic.queue_frame(lane_b, full_ahead));
+      void'(traffic.queue_frame(lane_a, other_ahead));
+      wait_port_idle(port);
+
+      // Line B's filler comes one lane word after line A's, so that it reaches the arbiter behind the first
+      // drained record and waits out the replay.
+      void'(traffic.queue_frame(lane_a, full_filler));
+      void'(traffic.queue_frame(lane_b, other_filler, 1));
+      wait_port_idle(port, 200);
+      if (scoreboard[port].log.size() != mark)
+        miss($sformatf("%s: %0d records left without credits", name, scoreboard[port].log.size() - mark));
+      sink_credits(port, 32, 1'b0);
+      wait_port_idle(port);
+      scoreboard[port].overload_allowed = 1'b0;
+
+      // the twins come late and are squashed
+      void'(traffic.queue_frame(lane_a, full_ahead));
+      void'(traffic.queue_frame(lane_b, other_ahead));
+      wait_port_idle(port);
+
+      // checks
+      expected = {};
+      expected.push_back(expect_record(2, first_full, 255));
+      for (int i = 255; i < 259 - room; i++)
+        expected.push_back(expect_record(1, first_full + i, 0, 1, 1));
+      scoreboard[port].check_list({name, ", full channel"}, full_channel, mark, expected);
+
+      // The other filler is decided without a credit, into an overload gap of one, only if it comes in
+      // before the first drained record. Otherwise it waits behind the replay and commits once credits return.
+      position = mark;
+      while (position < scoreboard[port].log.size() && scoreboard[port].log[position].data[245:240] != other_channel)
+        position++;
+      expected = {};
+      if (position < scoreboard[port].log.size() && scoreboard[port].log[position].data[255:252] == 2)
+        expected.push_back(expect_record(2, first_other, 1));
+      else
+        expected.push_back(expect_record(1, first_other, 0, 1, 0));
+      for (int i = 1; i < 5; i++)
+        expected.push_back(expect_record(1, first_other + i, 0, 0, 1));
+      scoreboard[port].check_list({name, ", other run"}, other_channel, mark, expected);
+      for (int i = mark; i < scoreboard[port].log.size(); i++)
+        if (scoreboard[port].log[i].data[255:252] == 2 && scoreboard[port].log[i].data[249] !== 1'b1)
+          miss($sformatf("%s: a gap record without the overload bit", name));
+    end
+
     // An overload gap is pending and line B is down when line A's next record, one beyond E, arrives as
     // the credits return. The overload gap leaves first, then the declared gap, then the record.
     sync_channel(port, 29);
