@@ -91,7 +91,7 @@ the input register into a record store (see Record store) and read once, in
 the decide stage, for the record that is sent. A frame report stores the number of that line's live
 records that are still ahead of it and is selected only when that number is
 0, so it is decided after the records of its frame. Drained records that are
-not selected at once wait in a shared queue of four.
+not selected at once wait in a shared queue of eight.
 
 ``rec_ready`` is registered. Because a record may leave the decoder in any
 cycle in which the decoder's registered copy of ``rec_ready`` is high, up to
@@ -287,6 +287,16 @@ is empty and no hold verdict for its slot is queued. It then leaves the
 output register in the cycle after the notice's decision, together with the
 push of the rest of the run.
 
+A drained record comes back seven cycles after its drain command is chosen,
+and a decision that repeats while it waits for a credit takes none of them
+(see Replay), so every drained record in flight can end up in the drained
+queue. A drain command is therefore chosen only while the drain commands of
+the last seven cycles and the records in the drained queue number at most
+seven. Otherwise the drain waits, and the verdicts of its decoder wait behind
+it so that drains still go ahead of verdicts. A run of drains without a
+stall keeps seven in flight and an empty queue, so it still leaves one record
+per cycle.
+
 After every decision the arbiter takes the run of held numbers from E upward
 (held A or held B) and issues a drain for each number of the run whose issued
 bit is clear, then sets those bits. A drained record is decided like any
@@ -332,16 +342,16 @@ Record store
      - live record in the input register
      - live or parked record in the decide stage, by line and tag
    * - drained store
-     - 6, in arrival order
+     - 9, in arrival order
      - drained record in the input register
      - drained record in the decide stage, by the slot in its header
 
 A live record's tag is taken until its verdict leaves, so its entry is not
-written again before its decision. The drained store needs six slots because
-the record in decision can have four drained records queued behind it and
-one more in the input register. The decision's select for a sent record is
-one signal that picks the payload or a record built from the header (a gap or
-a withdrawal), so the wide payload select stays out of the branches.
+written again before its decision. The drained store needs nine slots because
+the record in decision can have eight drained records queued behind it. The
+decision's select for a sent record is one signal that picks the payload or a
+record built from the header (a gap or a withdrawal), so the wide payload
+select stays out of the branches.
 
 Parked records
 ~~~~~~~~~~~~~~
@@ -581,7 +591,8 @@ and a held expected number always has its drain issued. With those, a
 decision, a gap event or a drain is always enabled once lines deliver or the
 channel wait expires. The pipeline model has no frame reports, credits,
 overload, line events or channel wait, gives each line a separate input
-register for drained records, and uses window depth 2. Its bubble check
+register for drained records and no drained queue, so a drain that waits for
+room in the queue is not in it, and uses window depth 2. Its bubble check
 applies to drained records whose commands left in consecutive cycles. It
 sends the first drain of every run in the cycle after the decision, where the
 RTL does so only for a run that a notice starts, and it has no parked

@@ -859,6 +859,16 @@ multiplexer, and the sums beside the operation's number hold with it instead
 of being made again behind the late load enable. The same co-simulation
 passes on it.
 
+A failing testbench case is the reason for a third change. Drained records
+that come back while a commit into a full overload count repeats overran the
+drained queue of four, which lost one and sent another twice. The queue now
+holds eight, the drained store nine, and a drain command waits while the
+commands still in flight and the queued records could overfill the queue
+(Walhalla-ARB arbitration, Window commands and drains). Where a drain waits,
+the arbiter parts from its earlier sources, so the co-simulation resets both
+units there, as it already did where the earlier queue overran, and compares
+every other cycle.
+
 To be measured
 ~~~~~~~~~~~~~~
 

@@ -173,12 +173,13 @@ module line_arbiter
 
   logic [5:0] drained_channel [2];
   logic [31:0] drained_seq [2];
-  logic [2:0] drained_slot;
+  logic [3:0] drained_slot;
+  logic [3:0] drained_fill;
   // the store's read select comes in one copy for each 32-bit slice of the payload
   logic [PAYLOAD_COPIES-1:0] payload_drained;
   logic [PAYLOAD_COPIES-1:0] payload_line;
   logic [2*PAYLOAD_COPIES-1:0] payload_tag;
-  logic [3*PAYLOAD_COPIES-1:0] payload_slot;
+  logic [4*PAYLOAD_COPIES-1:0] payload_slot;
   logic [255:0] payload;
 
   for (genvar l = 0; l < 2; l++) begin : g_headers
@@ -257,6 +258,7 @@ module line_arbiter
     .drained_channel(drained_channel),
     .drained_seq(drained_seq),
     .drained_slot(drained_slot),
+    .drained_fill(drained_fill),
     .notice_valid(notice_valid),
     .notice_channel(notice_channel),
     .notice_seq(notice_seq),
@@ -314,6 +316,7 @@ module line_arbiter
     .early_valid(early_valid),
     .early_line(early_line),
     .early_address(early_address),
+    .drained_fill(drained_fill),
     .win_valid(win_valid),
     .win_op(win_op),
     .win_tag(win_tag),

@@ -17,6 +17,7 @@ module line_arbiter_commands
   input  logic early_valid,
   input  logic early_line,
   input  logic [7:0] early_address,
+  input  logic [3:0] drained_fill,
 
   output logic [1:0] win_valid,
   output logic [1:0] win_op [2],
@@ -38,7 +39,8 @@ module line_arbiter_commands
       .push_data({verdict_op, verdict_tag, verdict_address}),
       .pop(verdict_pop[l]),
       .head(verdict_head[l]),
-      .not_empty(verdict_not_empty[l])
+      .not_empty(verdict_not_empty[l]),
+      .fill()
     );
   end
 
@@ -89,6 +91,7 @@ module line_arbiter_commands
   logic [7:0] drain_address;
 
   // the first drain of a notice run skips an empty run queue
+  logic drain_room;
   logic early_blocked;
   logic early_drain;
   logic [4:0] push_mask;
@@ -101,7 +104,7 @@ module line_arbiter_commands
     end
   end
 
-  assign early_drain = early_valid && !run_not_empty && !early_blocked;
+  assign early_drain = early_valid && !run_not_empty && !early_blocked && drain_room;
   assign push_mask = early_drain ? run_mask & 5'b11101 : run_mask;
 
   line_arbiter_fifo #(.WIDTH(18), .DEPTH(4)) u_runs (
@@ -111,7 +114,8 @@ module line_arbiter_commands
     .push_data({run_channel, run_base, push_mask, run_line_b}),
     .pop(run_pop),
     .head(run_head),
-    .not_empty(run_not_empty)
+    .not_empty(run_not_empty),
+    .fill()
   );
 
   assign run_pending = run_started ? run_left : run_head[9:5];
@@ -135,10 +139,34 @@ module line_arbiter_commands
     end
   end
 
-  assign drain_valid = run_not_empty && run_pending != 5'd0 && !drain_blocked;
+  logic drain_ready;
+
+  assign drain_ready = run_not_empty && run_pending != 5'd0 && !drain_blocked;
+  assign drain_valid = drain_ready && drain_room;
   assign drain_line = run_head[5'(run_offset)];
   assign drain_address = {run_head[17:12], run_head[11:10] + run_offset[1:0]};
   assign run_pop = drain_valid && (run_pending & ~(5'd1 << run_offset)) == 5'd0;
+
+  // Drained records come back seven cycles after their command leaves this stage, and a decision that
+  // waits for a credit takes none of them, so they all land in the drained queue of eight. A drain is sent
+  // only while the commands of the last seven cycles and the queued records leave room for it.
+  logic [6:0] drain_flight;
+  logic [3:0] drain_load;
+
+  always_comb begin
+    drain_load = drained_fill;
+    for (int i = 0; i < 7; i++)
+      drain_load = drain_load + {3'd0, drain_flight[i]};
+  end
+
+  assign drain_room = drain_load < 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drain_flight <= '0;
+    else
+      drain_flight <= {drain_flight[5:0], drain_valid || early_drain};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,14 +180,14 @@ module line_arbiter_commands
     end
   end
 
-  // command output registers, drains ahead of verdicts
+  // command output registers, drains ahead of verdicts, also while a drain waits for room
 
   logic [1:0] drain_here;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       drain_here[l] = (drain_valid && drain_line == l[0]) || (early_drain && early_line == l[0]);
-      verdict_pop[l] = verdict_not_empty[l] && !drain_here[l];
+      verdict_pop[l] = verdict_not_empty[l] && !drain_here[l] && !(drain_ready && !drain_room && drain_line == l[0]);
     end
   end
 

@@ -22,7 +22,8 @@ module line_arbiter_decide
   input  logic [1:0] drained_valid,
   input  logic [5:0] drained_channel [2],
   input  logic [31:0] drained_seq [2],
-  input  logic [2:0] drained_slot,
+  input  logic [3:0] drained_slot,
+  output logic [3:0] drained_fill,
 
   input  logic [1:0] notice_valid,
   input  logic [5:0] notice_channel [2],
@@ -43,7 +44,7 @@ module line_arbiter_decide
   output logic [PAYLOAD_COPIES-1:0] payload_drained,
   output logic [PAYLOAD_COPIES-1:0] payload_line,
   output logic [2*PAYLOAD_COPIES-1:0] payload_tag,
-  output logic [3*PAYLOAD_COPIES-1:0] payload_slot,
+  output logic [4*PAYLOAD_COPIES-1:0] payload_slot,
   input  logic [255:0] payload,
   output logic link_valid,
   output logic [255:0] link_data,
@@ -108,7 +109,7 @@ module line_arbiter_decide
 
   logic drained_queue_push;
   logic drained_queue_pop;
-  logic [41:0] drained_queue_head;
+  logic [42:0] drained_queue_head;
   logic drained_queue_not_empty;
   logic drained_direct_line;
   logic drained_direct_valid;
@@ -116,15 +117,17 @@ module line_arbiter_decide
   assign drained_direct_valid = drained_valid[0] || drained_valid[1];
   assign drained_direct_line = !drained_valid[0];
 
-  // the queue keeps headers only, the payload waits in the drained store at drained_slot
-  line_arbiter_fifo #(.WIDTH(42), .DEPTH(4)) u_drained (
+  // The queue keeps headers only, the payload waits in the drained store at drained_slot. The drain
+  // commands wait while those in flight and the queue's entries could overfill it (see line_arbiter_commands).
+  line_arbiter_fifo #(.WIDTH(43), .DEPTH(8)) u_drained (
     .clk(clk),
     .rst_n(rst_n),
     .push(drained_queue_push),
     .push_data({drained_direct_line, drained_slot, drained_channel[drained_direct_line], drained_seq[drained_direct_line]}),
     .pop(drained_queue_pop),
     .head(drained_queue_head),
-    .not_empty(drained_queue_not_empty)
+    .not_empty(drained_queue_not_empty),
+    .fill(drained_fill)
   );
 
   // event scan
@@ -229,7 +232,7 @@ module line_arbiter_decide
     if (swept) begin
       if (drained_queue_not_empty) begin
         choice_kind = OP_DRAINED;
-        choice_line = drained_queue_head[41];
+        choice_line = drained_queue_head[42];
         choice_channel = drained_queue_head[37:32];
         choice_drained_pop = 1'b1;
       end else if (drained_direct_valid) begin
@@ -367,7 +370,7 @@ module line_arbiter_decide
   logic [PAYLOAD_COPIES-1:0] payload_drained_copy;
   logic [PAYLOAD_COPIES-1:0] payload_line_copy;
   logic [2*PAYLOAD_COPIES-1:0] payload_tag_copy;
-  logic [3*PAYLOAD_COPIES-1:0] payload_slot_copy;
+  logic [4*PAYLOAD_COPIES-1:0] payload_slot_copy;
 
   for (genvar k = 0; k < PAYLOAD_COPIES; k++) begin : g_payload_select
     always_ff @(posedge clk) begin
@@ -382,7 +385,7 @@ module line_arbiter_decide
         payload_line_copy[k] <= select_line;
         case (choice_kind)
           OP_DRAINED: begin
-            payload_slot_copy[3*k +: 3] <= drained_queue_not_empty ? drained_queue_head[40:38] : drained_slot;
+            payload_slot_copy[4*k +: 4] <= drained_queue_not_empty ? drained_queue_head[41:38] : drained_slot;
           end
           OP_LIVE: begin
             payload_tag_copy[2*k +: 2] <= live_tag[select_line];

@@ -8,7 +8,8 @@ module line_arbiter_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
   output logic [WIDTH-1:0] head,
-  output logic not_empty
+  output logic not_empty,
+  output logic [$clog2(DEPTH):0] fill
 );
 
   localparam int POINTER = $clog2(DEPTH);
@@ -20,6 +21,7 @@ module line_arbiter_fifo #(
 
   assign head = storage[read_pointer];
   assign not_empty = count != 0;
+  assign fill = count;
 
   always_ff @(posedge clk) begin
     if (push)
@@ -42,5 +44,14 @@ module line_arbiter_fifo #(
         count <= count - 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && push && !pop && count == ($clog2(DEPTH) + 1)'(DEPTH))
+      $error("%m: push into a full queue of %0d", DEPTH);
+    if (rst_n && pop && count == 0)
+      $error("%m: pop from an empty queue");
+  end
+`endif
 
 endmodule

@@ -69,7 +69,8 @@ module line_arbiter_queue (
     .push_data({rec_tag, rec_channel, rec_seq}),
     .pop(queue_pop),
     .head(queue_head),
-    .not_empty(queue_not_empty)
+    .not_empty(queue_not_empty),
+    .fill()
   );
 
   // rec_ready covers the records already allowed onto the wires

@@ -9,16 +9,16 @@ module line_arbiter_store #(
   input  logic drained_write,
   input  logic drained_line,
   input  logic [255:0] write_data [2],
-  output logic [2:0] drained_slot,
+  output logic [3:0] drained_slot,
 
   input  logic [COPIES-1:0] read_drained,
   input  logic [COPIES-1:0] read_line,
   input  logic [2*COPIES-1:0] read_tag,
-  input  logic [3*COPIES-1:0] read_slot,
+  input  logic [4*COPIES-1:0] read_slot,
   output logic [255:0] read_data
 );
 
-  localparam int DRAINED_SLOTS = 6;
+  localparam int DRAINED_SLOTS = 9;
 
   // live records by line and tag
   logic [255:0] live [2][4];
@@ -34,13 +34,13 @@ module line_arbiter_store #(
   // drained records in arrival order
   logic [255:0] drained [DRAINED_SLOTS];
 
-  // Six slots cover the record in decision, four queued behind it and one arriving, since the drained
-  // queue never holds more than four.
+  // Nine slots cover the record in decision and the eight drained records that the drain commands in
+  // flight and the drained queue can hold together.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      drained_slot <= 3'd0;
+      drained_slot <= 4'd0;
     else if (drained_write)
-      drained_slot <= drained_slot == 3'(DRAINED_SLOTS - 1) ? 3'd0 : drained_slot + 3'd1;
+      drained_slot <= drained_slot == 4'(DRAINED_SLOTS - 1) ? 4'd0 : drained_slot + 4'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -56,7 +56,7 @@ module line_arbiter_store #(
     logic [255:0] drained_word;
     logic [255:0] live_word;
 
-    assign drained_word = drained[read_slot[3*k +: 3]];
+    assign drained_word = drained[read_slot[4*k +: 4]];
     assign live_word = live[read_line[k]][read_tag[2*k +: 2]];
     assign read_data[SLICE*k +: SLICE] = read_drained[k] ? drained_word[SLICE*k +: SLICE] : live_word[SLICE*k +: SLICE];
   end

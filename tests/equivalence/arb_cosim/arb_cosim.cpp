@@ -708,6 +708,9 @@ int main(int argc, char **argv) {
   uint64_t compared = 0;
   uint64_t reset_count = 0;
   uint64_t drained_overruns = 0;
+  uint64_t drains_held = 0;
+  uint64_t skipped = 0;
+  uint64_t skip_until = 0;
   uint64_t reset_until = 4;
 
   for (uint64_t now = 0; now < cycles; now++) {
@@ -724,6 +727,22 @@ int main(int argc, char **argv) {
     top->rst_n = in_reset ? 0 : 1;
     stimulus.apply(top.get(), now, in_reset);
     top->eval();
+
+    // The revised unit holds back a drain while its drained queue could overfill, which the reference does
+    // not, so the outputs part there. Both units are reset and the cycles up to the end of the reset skipped.
+    if (top->drain_held && !in_reset && now >= skip_until) {
+      if (drains_held++ < 3)
+        std::printf("HELD cycle %llu: a drain waits for room in the drained queue, both units reset\n",
+                    static_cast<unsigned long long>(now));
+      reset_until = now + 2 + resets.below(3);
+      skip_until = reset_until + 1;
+    }
+    if (now < skip_until && now > 0) {
+      skipped++;
+      top->clk = 1;
+      top->eval();
+      continue;
+    }
 
     uint32_t differ = top->differ;
     if (differ != 0) {
@@ -782,6 +801,8 @@ int main(int argc, char **argv) {
               drain_latency);
   std::printf("OVERRUNS drained queue of the reference %llu, each followed by a reset\n",
               static_cast<unsigned long long>(drained_overruns));
+  std::printf("HELD drains held back by the revised unit %llu, each followed by a reset, %llu cycles skipped\n",
+              static_cast<unsigned long long>(drains_held), static_cast<unsigned long long>(skipped));
   for (int i = 0; i < CASE_COUNT; i++)
     std::printf("CASE %s %llu\n", case_names[i], static_cast<unsigned long long>(stimulus.cases(static_cast<Case>(i))));
   std::printf("MODEL out_of_step %llu drains_of_empty_slots %llu\n",
@@ -789,7 +810,7 @@ int main(int argc, char **argv) {
               static_cast<unsigned long long>(stimulus.empty_drains()));
 
   bool failed = false;
-  if (compared == 0 || compared != cycles) {
+  if (compared == 0 || compared + skipped != cycles) {
     std::printf("FAIL arb-cosim: %llu of %llu cycles compared\n", static_cast<unsigned long long>(compared),
                 static_cast<unsigned long long>(cycles));
     failed = true;

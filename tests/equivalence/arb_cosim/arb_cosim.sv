@@ -41,7 +41,8 @@ module arb_cosim (
   output logic [15:0] differ,
   output logic [15:0] probe,
   output logic [2:0] drained_queued,
-  output logic [3:0] fault
+  output logic [3:0] fault,
+  output logic drain_held
 );
 
   // revised unit
@@ -165,6 +166,12 @@ module arb_cosim (
   };
 
   assign drained_queued = u_previous.u_decide.u_drained.count;
+
+  // a drain that the revised unit holds back for want of room in its drained queue
+  assign drain_held = !u_revised.u_commands.drain_room
+                      && (u_revised.u_commands.drain_ready
+                          || (u_revised.u_commands.early_valid && !u_revised.u_commands.run_not_empty
+                              && !u_revised.u_commands.early_blocked));
 
   // reference overruns in driver order
 

@@ -143,12 +143,12 @@ in signoff/pending.
   ceiling. The changed arbiter is checked against the frozen one by a random
   co-simulation (`make check-arb-cosim`, 40 million cycles), and the earlier
   decision restructure by `make check-decide-cosim`. Neither is a proof.
-- The co-simulation found that the arbiter loses a drained record when a
-  repeated decision waits for a credit while five drains are still in flight.
-  The fifth overwrites an entry of the drained queue of four (Walhalla-ARB
-  arbitration, Input queues and rec_ready). Both the frozen and the changed
-  arbiter have this limit. The harness resets both units when it occurs,
-  and no bench case covers it yet.
+- Fixed: drained records that came back while a decision repeated for want
+  of a credit overran the drained queue of four. The bench's arbitration runs
+  (drains behind a full overload count) lost one of five and sent another
+  twice with six or seven. The queue holds eight and the drain commands wait
+  for room (Walhalla-ARB arbitration, Window commands and drains), and
+  every arbiter queue stops the simulation on a push into a full queue.
 - A bench case in which the trailing line sends its copies after a failed
   frame whose report first sent a pending overload gap sees those copies
   squashed, not sent as replacements, so two numbers are neither delivered
