@@ -84,13 +84,17 @@ hand.
 Input queues and rec_ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each line has a queue of four live records and a queue of two frame reports.
-The queues, the park entries and the select and decide stages carry only a
+Each line has a queue of four live records and a queue of four frame reports,
+since the decoder can release four reports back to back after a stall. The
+queues, the park entries and the select and decide stages carry only a
 record's header (tag, channel and number). Its 256-bit payload is written from
 the input register into a record store (see Record store) and read once, in
-the decide stage, for the record that is sent. A frame report stores the number of that line's live
-records that are still ahead of it and is selected only when that number is
-0, so it is decided after the records of its frame. Drained records that are
+the decide stage, for the record that is sent. A frame report stores the
+number of that line's live records that arrived before it and are still
+undecided, and is selected only when that number is 0, so it is decided after
+the records of its frame. A live record that arrives with a report or after
+it belongs to a later frame, so while the line's oldest report has no record
+ahead of it, no live record of the line is selected. Drained records that are
 not selected at once wait in a shared queue of eight.
 
 ``rec_ready`` is registered. Because a record may leave the decoder in any

@@ -401,7 +401,9 @@ the window never sees a read and a write together. The decoder executes them
 in the order they arrive.
 
 After the last record of a frame that passed its header checks, the decoder
-makes one frame report, never before that record is at the pins. A frame
+makes one frame report, at the earliest in the cycle after that record is at
+the pins, so a live record at the pins together with a report belongs to a
+later frame. A frame
 with no record reports a count of 0 and its SPH number as the first. The
 report's first number and count are those of the records the frame actually
 sent. A frame that ends short of its IPv4 total length plus 18 bytes is

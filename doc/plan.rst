@@ -869,6 +869,14 @@ the arbiter parts from its earlier sources, so the co-simulation resets both
 units there, as it already did where the earlier queue overran, and compares
 every other cycle.
 
+Another failing testbench case is the reason for a fourth change. A live
+record at the pins beside a frame report belongs to the next frame, but was
+decided ahead of the report, and three reports in three cycles overran the
+two report entries. Live records now wait while the line's oldest report has
+no record ahead of it, and each line keeps four report entries. The
+co-simulation applies the same fix to the earlier sources before it compares
+them.
+
 To be measured
 ~~~~~~~~~~~~~~
 

@@ -47,10 +47,12 @@ module line_arbiter_fifo #(
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && push && !pop && count == ($clog2(DEPTH) + 1)'(DEPTH))
-      $error("%m: push into a full queue of %0d", DEPTH);
-    if (rst_n && pop && count == 0)
-      $error("%m: pop from an empty queue");
+    if (rst_n) begin
+      assert (!(push && !pop && count == ($clog2(DEPTH) + 1)'(DEPTH)))
+        else $error("%m: push into a full queue of %0d", DEPTH);
+      assert (!(pop && count == 0))
+        else $error("%m: pop from an empty queue");
+    end
   end
 `endif
 

@@ -44,8 +44,10 @@ module line_arbiter_queue (
 
   assign live_arrival = rec_valid && !rec_drained;
 
-  // a direct take bypasses the queue only while it is empty
-  assign live_valid = queue_not_empty || live_arrival;
+  // A direct take bypasses the queue only while it is empty. A report comes at the earliest in the cycle
+  // after its frame's last record, so a record beside it belongs to a later frame and waits with the
+  // queued records until the report is taken.
+  assign live_valid = !report_valid && (queue_not_empty || (live_arrival && !frame_valid));
   assign live_tag = queue_not_empty ? queue_head[39:38] : rec_tag;
   assign live_channel = queue_not_empty ? queue_head[37:32] : rec_channel;
   assign live_seq = queue_not_empty ? queue_head[31:0] : rec_seq;
@@ -88,15 +90,18 @@ module line_arbiter_queue (
     end
   end
 
-  // frame reports wait behind the records that arrived before them
-  logic [1:0] report_pending;
-  logic [2:0] report_ahead [2];
-  logic [47:0] report_fields [2];
-  logic report_ok_bits [2];
-  logic report_write;
-  logic report_read;
+  // Frame reports wait behind the records that arrived before them. The decoder releases up to four
+  // reports back to back after a stall, so four entries are kept.
+  localparam int REPORTS = 4;
 
-  assign records_ahead = queue_count + {2'd0, live_arrival} - {2'd0, live_take};
+  logic [REPORTS-1:0] report_pending;
+  logic [2:0] report_ahead [REPORTS];
+  logic [47:0] report_fields [REPORTS];
+  logic report_ok_bits [REPORTS];
+  logic [1:0] report_write;
+  logic [1:0] report_read;
+
+  assign records_ahead = queue_count - {2'd0, live_take && queue_not_empty};
   assign report_valid = report_pending[report_read] && report_ahead[report_read] == 3'd0;
   assign report_ok = report_ok_bits[report_read];
   assign report_channel = report_fields[report_read][45:40];
@@ -105,24 +110,24 @@ module line_arbiter_queue (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      report_pending <= 2'b00;
-      report_write <= 1'b0;
-      report_read <= 1'b0;
-      report_ahead[0] <= 3'd0;
-      report_ahead[1] <= 3'd0;
+      report_pending <= '0;
+      report_write <= 2'd0;
+      report_read <= 2'd0;
+      for (int i = 0; i < REPORTS; i++)
+        report_ahead[i] <= 3'd0;
     end else begin
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < REPORTS; i++) begin
         if (report_pending[i] && live_take && report_ahead[i] != 3'd0)
           report_ahead[i] <= report_ahead[i] - 3'd1;
       end
       if (report_take) begin
         report_pending[report_read] <= 1'b0;
-        report_read <= !report_read;
+        report_read <= report_read + 2'd1;
       end
       if (frame_valid) begin
         report_pending[report_write] <= 1'b1;
         report_ahead[report_write] <= records_ahead;
-        report_write <= !report_write;
+        report_write <= report_write + 2'd1;
       end
     end
   end
@@ -133,5 +138,13 @@ module line_arbiter_queue (
       report_fields[report_write] <= {2'b00, frame_channel, frame_first, frame_count};
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!(frame_valid && report_pending[report_write] && !(report_take && report_read == report_write)))
+        else $error("%m: frame report into a full set of %0d report entries", REPORTS);
+  end
+`endif
 
 endmodule

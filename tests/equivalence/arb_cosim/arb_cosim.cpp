@@ -557,9 +557,9 @@ class Stimulus {
       line.stream.pop_front();
       record_sent = true;
 
-      // report after its last record
+      // report in the cycle after its last record at the earliest, as the decoder sends it
       if (!line.stream.empty() && line.stream.front().report) {
-        uint32_t delay = random_.pick(std::vector<uint32_t>{0, 1, 1, 1, 2});
+        uint32_t delay = random_.pick(std::vector<uint32_t>{1, 1, 1, 2, 3});
         line.stream.front().ready = std::max(line.stream.front().ready, now + delay);
       }
     }

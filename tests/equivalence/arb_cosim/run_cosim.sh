@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: tests/equivalence/arb_cosim/run_cosim.sh [--mutant SED_SCRIPT [--mutant-file FILE]] [--cycles N] [--seed N] [--drain-latency N]
+# COSIM_PREVIOUS names the previous sources, COSIM_PREVIOUS_FIXES a sed script of later fixes for them (none for none)
 set -uo pipefail
 
 cd "$(dirname "$0")/../../.."
@@ -54,6 +55,21 @@ for module in $modules; do
   grep -q "^module ${module}_previous\\b" "$out"/src/previous/*.sv || fail "module $module was not renamed"
 done
 grep -q "^module line_arbiter_previous\\b" "$out"/src/previous/*.sv || fail "no module line_arbiter in the previous sources"
+
+# Functional fixes made since the previous sources go into them too, so that only the change under test
+# parts the two units. Each line of the script must change the previous queue.
+fixes=${COSIM_PREVIOUS_FIXES:-$here/previous_fixes.sed}
+if [ "$fixes" != none ]; then
+  [ -f "$fixes" ] || fail "no fix script $fixes"
+  queue=$out/src/previous/line_arbiter_queue.sv
+  [ -f "$queue" ] || fail "no line_arbiter_queue.sv in the previous sources"
+  while IFS= read -r line; do
+    case $line in '#'*|'') continue ;; esac
+    before=$(md5sum < "$queue")
+    sed -i "$line" "$queue" || fail "the fix '$line' failed on the previous queue"
+    [ "$(md5sum < "$queue")" != "$before" ] || fail "the fix '$line' changed nothing in the previous queue"
+  done < "$fixes"
+fi
 
 # revised sources, copied so that edits in flight do not reach the build
 revised_files=$(ls rtl/line_arbiter*.sv rtl/rf_channel_state.sv 2> /dev/null)

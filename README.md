@@ -183,14 +183,19 @@ in signoff/pending.
   of 34 to 39 bytes count as header errors. The bench runs accept either
   count for each length, and `+runt_strict` holds the decoder to the model.
   The strict case is kept in tests/known_misses.txt.
-- Three frame reports of one line that reach the arbiter in three
-  consecutive cycles, while live records of that line hold the report
-  selection, overrun its two report entries (Walhalla-ARB arbitration, Input
-  queues and rec_ready). The decoder sends its reports back to back when the
-  records ahead of them leave together after a stall, and a failing frame
-  among them is never withdrawn. The case with the failing frame
-  (`+test=failures +failing_behind`) is kept in tests/known_misses.txt; the
-  failures runs take the same case with that frame good.
+- Fixed: a failing frame whose report followed a frame without records, both
+  released back to back after a stall, was never withdrawn
+  (`+test=failures +failing_behind`). Two causes were found. Three reports in
+  three cycles overran the arbiter's two report entries, and a live record of
+  the next frame at the pins beside a report was decided ahead of it, so the
+  good report closed the next frame and the failed one found no open frame.
+  The arbiter keeps four report entries, and live records wait while the
+  line's oldest report has no record ahead of it (Walhalla-ARB arbitration,
+  Input queues and rec_ready). The interface now says that a report comes at
+  the earliest in the cycle after its frame's last record, which is what the
+  decoder does. The co-simulation carries the same two-line fix into the
+  earlier arbiter's queue (tests/equivalence/arb_cosim/previous_fixes.sed),
+  and its decoder models no longer send a report beside its own last record.
 - A frame with no records reports the previous frame's first number at the
   decoder's own ports (found by reading the RTL). The block's ports cannot
   show it: the arbiter acts on a failed report only for the line's open
