@@ -1171,6 +1171,113 @@ module arb_top_tb;
           miss($sformatf("%s: a gap record without the overload bit", name));
     end
 
+    // a commit into one full overload count replays while the fillers of three held runs queue up behind
+    // it; one credit lets it go, and the first filler then takes a second count to 255, so that its run's
+    // first drained record replays with eleven drains still due, three more than the drained queue takes
+    begin
+      string name;
+      int stall_channel;
+      int run_channel[3];
+      int run_line[3];
+      int unsigned first_stall;
+      int unsigned first_full;
+      int unsigned first_run[3];
+      byte_queue stall;
+      byte_queue run_filler[3];
+      byte_queue run_ahead[3];
+      name = "eleven drains behind a full overload count";
+      stall_channel = 38;
+      run_channel = '{39, 40, 41};
+      run_line = '{1, 1, 0};
+      sync_channel(port, stall_channel);
+      foreach (run_channel[r])
+        sync_channel(port, run_channel[r]);
+
+      // spend the credits in hand
+      sink_credits(port, 0, 1'b0);
+      wait_cycles(100);
+      if (credits_in_hand(port) > 0) begin
+        frame = traffic.uniform_frame(port, 28, credits_in_hand(port));
+        void'(traffic.queue_frame(lane_a, frame));
+        wait_port_idle(port);
+      end
+      sink_credits(port, 0, 1'b1);
+      if (credits_in_hand(port) != 0)
+        miss($sformatf("%s: %0d credits in hand, expected 0", name, credits_in_hand(port)));
+      scoreboard[port].overload_allowed = 1'b1;
+      mark = scoreboard[port].log.size();
+
+      // fill both counts
+      first_stall = traffic.next_number[port][stall_channel];
+      first_full = traffic.next_number[port][run_channel[0]];
+      for (int left = 255; left > 0; left -= 64) begin
+        frame = traffic.uniform_frame(port, stall_channel, left < 64 ? left : 64);
+        void'(traffic.queue_frame(lane_a, frame));
+      end
+      for (int left = 254; left > 0; left -= 64) begin
+        frame = traffic.uniform_frame(port, run_channel[0], left < 64 ? left : 64);
+        void'(traffic.queue_frame(lane_b, frame));
+      end
+      wait_port_idle(port);
+
+      // hold the runs
+      foreach (run_channel[r]) begin
+        first_run[r] = traffic.next_number[port][run_channel[r]];
+        run_filler[r] = traffic.uniform_frame(port, run_channel[r], 1);
+        run_ahead[r] = traffic.uniform_frame(port, run_channel[r], 4);
+        void'(traffic.queue_frame(run_line[r] ? lane_b : lane_a, run_ahead[r]));
+      end
+      wait_port_idle(port);
+
+      // the stall, then the fillers once it replays
+      stall = traffic.uniform_frame(port, stall_channel, 1);
+      handle = traffic.queue_frame(lane_b, stall);
+      wait_frame_sent(handle);
+      wait_cycles(40);
+      foreach (run_channel[r])
+        void'(traffic.queue_frame(run_line[r] ? lane_a : lane_b, run_filler[r]));
+      wait_port_idle(port, 200);
+      if (scoreboard[port].log.size() != mark)
+        miss($sformatf("%s: %0d records left without credits", name, scoreboard[port].log.size() - mark));
+
+      // one credit, taken by the stall's overload gap
+      sink_credits(port, 1, 1'b0);
+      while (credits_in_hand(port) == 0)
+        @(posedge clk_core);
+      sink_credits(port, 0, 1'b1);
+      wait_cycles(200);
+      if (scoreboard[port].log.size() != mark + 1)
+        miss($sformatf("%s: %0d records left on one credit, expected 1", name, scoreboard[port].log.size() - mark));
+      sink_credits(port, 32, 1'b0);
+      wait_port_idle(port);
+      scoreboard[port].overload_allowed = 1'b0;
+
+      // the twins come late and are squashed
+      foreach (run_channel[r])
+        void'(traffic.queue_frame(run_line[r] ? lane_a : lane_b, run_ahead[r]));
+      wait_port_idle(port);
+
+      // checks
+      expected = {};
+      expected.push_back(expect_record(2, first_stall, 255));
+      expected.push_back(expect_record(2, first_stall + 255, 1));
+      scoreboard[port].check_list({name, ", stalled channel"}, stall_channel, mark, expected);
+      foreach (run_channel[r]) begin
+        expected = {};
+        if (r == 0)
+          expected.push_back(expect_record(2, first_full, 255));
+        else
+          expected.push_back(expect_record(2, first_run[r], 1));
+        for (int i = 1; i < 5; i++)
+          expected.push_back(expect_record(1, first_run[r] + i, 0, run_line[r], 1));
+        scoreboard[port].check_list($sformatf("%s, run on channel %0d", name, run_channel[r]), run_channel[r],
+                                    mark, expected);
+      end
+      for (int i = mark; i < scoreboard[port].log.size(); i++)
+        if (scoreboard[port].log[i].data[255:252] == 2 && scoreboard[port].log[i].data[249] !== 1'b1)
+          miss($sformatf("%s: a gap record without the overload bit", name));
+    end
+
     // An overload gap is pending and line B is down when line A's next record, one beyond E, arrives as
     // the credits return. The overload gap leaves first, then the declared gap, then the record.
     sync_channel(port, 29);
