@@ -29,6 +29,11 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
+# slew
+# the specification's limit of 0.32 ns on every pin: the decoder and register file views carry no limit on
+# their inputs, so without it the resizer left a 500 um port wire into a decoder at 1.6 ns
+set_max_transition 320 [current_design]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk_core clk_ahb rst_core_n rst_ahb_n rst_phy_n test_mode scan_en scan_in[*]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rec0_credit rec1_credit}]

@@ -454,6 +454,56 @@ propagated clocks.
      - not routed
      - 85,148 cells synthesized
      - 15_decision_logic.rst
+   * - top 34
+     - top 33 with the slew limit on every pin
+     - placement
+     - -0.318
+     - -393
+     - +0.038
+     - not measured
+     - not routed
+     - 85,148 cells synthesized
+     - 16_queues_and_placement.rst
+   * - top 35
+     - drained queue of eight, slew limit, wire-driven placement
+     - placement
+     - -0.565
+     - -613
+     - +0.037
+     - not measured
+     - not routed
+     - 89,922 cells synthesized
+     - 16_queues_and_placement.rst
+   * - top 36
+     - top 35 with timing-driven global placement
+     - placement
+     - -0.275
+     - -329
+     - +0.038
+     - not measured
+     - not routed
+     - 89,922 cells synthesized
+     - 16_queues_and_placement.rst
+   * - top 37
+     - report order, slew limit, wire-driven placement
+     - placement
+     - -0.657
+     - -625
+     - +0.038
+     - not measured
+     - not routed
+     - 91,762 cells synthesized
+     - 16_queues_and_placement.rst
+   * - top 38
+     - top 37 with timing-driven global placement (committed sources and flow)
+     - placement
+     - -0.329
+     - -407
+     - +0.038
+     - not measured
+     - not routed
+     - 91,762 cells synthesized
+     - 16_queues_and_placement.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

@@ -26,13 +26,15 @@ buffer_ports
 unset_dont_touch $analog_nets
 stage_report synthesis
 
-# timing-driven mode buffered its virtual netlist 55,000 times and inflated the top logic by 180%,
-# which spread the cells away from their pins, so the placement is wire-driven and repair follows
+# Timing-driven mode kept the buffers of its virtual repair (55,000 of them, the top logic inflated by
+# 180%) and spread the cells away from their pins, so the virtual changes are dropped after each timing
+# pass and only the net weights stay. The decision's outputs then stay near their registers (placed WNS
+# -0.66 -> -0.33 ns on the same netlist).
 # each arbiter synthesizes to about 4,500 um2, 5,400 with the padding; at 0.6 that needs 9,000 um2 against the
 # 4,550 um2 of its spine section, so about half of it goes into the east column, the channels and the spine west
 # of the decoders. The spine's through signals already take half of its M4 and M6 tracks, which argues against
 # packing it tighter.
-global_placement -density 0.6 -pad_left 1 -pad_right 1
+global_placement -density 0.6 -pad_left 1 -pad_right 1 -timing_driven -keep_resize_below_overflow 0
 stage_report global_placement
 
 repair_design
