@@ -381,6 +381,14 @@ module arb_top_tb;
     value = data;
   endtask
 
+  task automatic check_counter_rise(int port, logic [31:0] offset, string counter, int old_value, int rise,
+                                    string name);
+    int value;
+    arbiter_counter(port, offset, value);
+    if (value - old_value != rise)
+      miss($sformatf("%s: %s rose by %0d, expected %0d", name, counter, value - old_value, rise));
+  endtask
+
   // COMMITS to WITHDRAWS, in register order
   task automatic arbiter_counters(int port, output int values[8]);
     for (int i = 0; i < 8; i++)
@@ -1327,6 +1335,71 @@ module arb_top_tb;
         end
     end
 
+    // A gap declared without a credit goes into the overload count like the commits around it. Line B is
+    // down and line A skips E + 1, after committing E or with E lost as well. Only the declared gap counts
+    // in GAPS, also once the overload gap record has left.
+    for (int variant = 0; variant < 2; variant++) begin
+      string name;
+      int gaps_before;
+      int overloads_before;
+      int overload_commits;
+      channel = 42 + variant;
+      overload_commits = variant == 0 ? 2 : 1;
+      name = variant == 0 ? "gap without a credit after a commit" : "gap without a credit from E";
+      sync_channel(port, channel);
+
+      // spend the credits in hand
+      sink_credits(port, 0, 1'b1);
+      wait_cycles(100);
+      if (credits_in_hand(port) > 0) begin
+        frame = traffic.uniform_frame(port, 28, credits_in_hand(port));
+        void'(traffic.queue_frame(lane_a, frame));
+        wait_port_idle(port);
+      end
+      if (credits_in_hand(port) != 0)
+        miss($sformatf("%s: %0d credits in hand, expected 0", name, credits_in_hand(port)));
+
+      u_ahb.write32(arbiter_base(port) + ARB_LINE_CTRL, 32'h1);
+      arbiter_counter(port, ARB_GAPS, gaps_before);
+      arbiter_counter(port, ARB_OVERLOADS, overloads_before);
+      scoreboard[port].overload_allowed = 1'b1;
+      mark = scoreboard[port].log.size();
+      e = traffic.next_number[port][channel];
+      ahead = traffic.uniform_frame(port, channel, 1);
+      if (variant == 0)
+        void'(traffic.queue_frame(lane_a, ahead));
+      void'(traffic.uniform_frame(port, channel, 1));
+      later = traffic.uniform_frame(port, channel, 1);
+      void'(traffic.queue_frame(lane_a, later));
+      wait_port_idle(port);
+      if (scoreboard[port].log.size() != mark)
+        miss($sformatf("%s: %0d records left without credits", name, scoreboard[port].log.size() - mark));
+      check_counter_rise(port, ARB_GAPS, "GAPS", gaps_before, 1, {name, ", no credit yet"});
+      check_counter_rise(port, ARB_OVERLOADS, "OVERLOADS", overloads_before, overload_commits,
+                         {name, ", no credit yet"});
+
+      // credits return as line B comes back and both lines send E + 3
+      sink_credits(port, 32, 1'b0);
+      u_ahb.write32(arbiter_base(port) + ARB_LINE_CTRL, 32'h3);
+      frame = traffic.uniform_frame(port, channel, 1);
+      void'(traffic.queue_frame(lane_a, frame));
+      void'(traffic.queue_frame(lane_b, frame));
+      wait_port_idle(port);
+      scoreboard[port].overload_allowed = 1'b0;
+      check_counter_rise(port, ARB_GAPS, "GAPS", gaps_before, 1, {name, ", credits back"});
+      check_counter_rise(port, ARB_OVERLOADS, "OVERLOADS", overloads_before, overload_commits,
+                         {name, ", credits back"});
+
+      expected = {};
+      expected.push_back(expect_record(2, e, 3));
+      expected.push_back(expect_record(1, e + 3));
+      scoreboard[port].check_list(name, channel, mark, expected);
+      for (int i = mark; i < scoreboard[port].log.size(); i++)
+        if (scoreboard[port].log[i].data[245:240] == channel && scoreboard[port].log[i].data[255:252] == 2
+            && scoreboard[port].log[i].data[249] !== 1'b1)
+          miss($sformatf("%s: the gap record has no overload bit", name));
+    end
+
     // the channel wait expires on every channel, with line B silent on all of them
     u_ahb.write32(arbiter_base(port) + ARB_CHANNEL_WAIT, 200);
     begin
@@ -1987,7 +2060,7 @@ module arb_top_tb;
     // last two credits and puts two into the overload gap, and its report is decided before credits return.
     // A failed report sends the overload gap itself and then withdraws the two commits, while after a good
     // report the channel scan sends it. Either way the counters must count the same overload gap, and only
-    // the failed frame counts a withdraw.
+    // the failed frame counts a withdraw. No gap is declared, and the overload gap record is not one.
     begin
       string counter_names[8] = '{"COMMITS", "SQUASHES", "HOLDS", "DROPS", "GAPS", "OVERLOADS", "REPLACEMENTS",
                                   "WITHDRAWS"};
@@ -2048,10 +2121,9 @@ module arb_top_tb;
               && scoreboard[port].log[i].data[249] !== 1'b1)
             miss($sformatf("%s: the gap record has no overload bit", name));
 
-        // GAPS is only compared between the two passes, as an overload gap record need not count as a gap
         rise = '{2, 0, 0, 0, 0, 2, 0, int'(failed)};
         for (int i = 0; i < 8; i++)
-          if (i != 4 && counts_after[i] - counts_before[i] != rise[i])
+          if (counts_after[i] - counts_before[i] != rise[i])
             miss($sformatf("%s: %s rose by %0d, expected %0d", name, counter_names[i],
                            counts_after[i] - counts_before[i], rise[i]));
         gap_rise[variant] = counts_after[4] - counts_before[4];
