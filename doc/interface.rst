@@ -669,3 +669,29 @@ Arbiter registers
      - RO
      - 0
      - event counters, 32 bits, wrapping
+
+Each arbiter event counts once per event, as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - counts
+   * - ``COMMITS``
+     - numbers sent as message records, with a credit in hand
+   * - ``SQUASHES``
+     - copies of numbers already sent or declared, discarded
+   * - ``HOLDS``
+     - live records held in a window
+   * - ``DROPS``
+     - live records beyond the window, left to the twin line
+   * - ``GAPS``
+     - gaps declared, whether sent at once or taken into the channel's
+       overload count; an overload gap record is not a declared gap
+   * - ``OVERLOADS``
+     - numbers that commit without a credit in hand and go into the
+       channel's overload count
+   * - ``REPLACEMENTS``
+     - replacement records sent
+   * - ``WITHDRAWS``
+     - withdraw records made for failed frames

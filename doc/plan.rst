@@ -877,6 +877,13 @@ no record ahead of it, and each line keeps four report entries. The
 co-simulation applies the same fix to the earlier sources before it compares
 them.
 
+The event counters are the reason for a fifth change. The arbiter counted an
+overload gap record in ``GAPS`` and a gap declared without a credit in
+``OVERLOADS``, where the reference model counts the declared gap in ``GAPS``
+and only numbers that commit without a credit in ``OVERLOADS``. The interface
+now defines every counter, and the co-simulation applies the change to the
+earlier decision as well.
+
 To be measured
 ~~~~~~~~~~~~~~
 

@@ -1132,7 +1132,6 @@ module line_arbiter_decide
             next_overload = 8'd0;
             overload_write = 1'b1;
             replay = 1'b1;
-            event_count[4] = 1'b1;
           end else begin
             state_source = SOURCE_SYNC;
             write = 1'b1;
@@ -1157,7 +1156,6 @@ module line_arbiter_decide
             next_overload = 8'd0;
             overload_write = 1'b1;
             replay = 1'b1;
-            event_count[4] = 1'b1;
           end else if (credit_available || op_overload != 8'd255) begin
             state_source = SOURCE_STEP;
             write = 1'b1;
@@ -1205,7 +1203,6 @@ module line_arbiter_decide
             built_record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
             next_overload = 8'd0;
             overload_write = 1'b1;
-            event_count[4] = 1'b1;
           end else if (credit_available) begin
             emit = 1'b1;
             built_record = gap_record(op_channel, current.expected, gap_length, 1'b0);
@@ -1222,7 +1219,7 @@ module line_arbiter_decide
             write = 1'b1;
             run_request = 1'b1;
             run_mask = run_after_beyond;
-            event_count[5] = 1'b1;
+            event_count[4] = 1'b1;
           end
         end else if (live_op && in_flight && (op_kind == OP_PARKED || park_count[x_line] == 2'd0)) begin
           // every number before it is on its way back from a window, so it waits here for them
@@ -1264,7 +1261,6 @@ module line_arbiter_decide
             next_overload = 8'd0;
             overload_write = 1'b1;
             other_output = 1'b1;
-            event_count[4] = 1'b1;
           end
         end else if (current.sync) begin
           if (current.mark_a != 8'd0 && current.mark_b == 8'd0 && op_age_full)
@@ -1288,7 +1284,7 @@ module line_arbiter_decide
             end else if (near_fits) begin
               next_overload = overload_near;
               overload_write = 1'b1;
-              event_count[5] = 1'b1;
+              event_count[4] = 1'b1;
             end else begin
               state_source = SOURCE_CURRENT;
               write = 1'b0;
@@ -1308,7 +1304,6 @@ module line_arbiter_decide
             built_record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
             next_overload = 8'd0;
             overload_write = 1'b1;
-            event_count[4] = 1'b1;
           end
         end else if (!credit_available && (frame_committed[frame_x] || frame_saved_valid[frame_x])) begin
           replay = 1'b1;

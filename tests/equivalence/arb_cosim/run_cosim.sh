@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: tests/equivalence/arb_cosim/run_cosim.sh [--mutant SED_SCRIPT [--mutant-file FILE]] [--cycles N] [--seed N] [--drain-latency N]
-# COSIM_PREVIOUS names the previous sources, COSIM_PREVIOUS_FIXES a sed script of later fixes for them (none for none)
+# COSIM_PREVIOUS names the previous sources, COSIM_PREVIOUS_FIXES a folder of sed scripts with later fixes for them (none for none)
 set -uo pipefail
 
 cd "$(dirname "$0")/../../.."
@@ -57,18 +57,21 @@ done
 grep -q "^module line_arbiter_previous\\b" "$out"/src/previous/*.sv || fail "no module line_arbiter in the previous sources"
 
 # Functional fixes made since the previous sources go into them too, so that only the change under test
-# parts the two units. Each line of the script must change the previous queue.
-fixes=${COSIM_PREVIOUS_FIXES:-$here/previous_fixes.sed}
+# parts the two units. previous_fixes/NAME.sed edits the previous NAME.sv, and each of its lines must change it.
+fixes=${COSIM_PREVIOUS_FIXES:-$here/previous_fixes}
 if [ "$fixes" != none ]; then
-  [ -f "$fixes" ] || fail "no fix script $fixes"
-  queue=$out/src/previous/line_arbiter_queue.sv
-  [ -f "$queue" ] || fail "no line_arbiter_queue.sv in the previous sources"
-  while IFS= read -r line; do
-    case $line in '#'*|'') continue ;; esac
-    before=$(md5sum < "$queue")
-    sed -i "$line" "$queue" || fail "the fix '$line' failed on the previous queue"
-    [ "$(md5sum < "$queue")" != "$before" ] || fail "the fix '$line' changed nothing in the previous queue"
-  done < "$fixes"
+  [ -d "$fixes" ] || fail "no fix folder $fixes"
+  scripts=$(ls "$fixes"/*.sed 2> /dev/null) || fail "no fix script in $fixes"
+  for script in $scripts; do
+    target=$out/src/previous/$(basename "$script" .sed).sv
+    [ -f "$target" ] || fail "no $(basename "$target") in the previous sources for $script"
+    while IFS= read -r line; do
+      case $line in '#'*|'') continue ;; esac
+      before=$(md5sum < "$target")
+      sed -i "$line" "$target" || fail "the fix '$line' failed on $(basename "$target")"
+      [ "$(md5sum < "$target")" != "$before" ] || fail "the fix '$line' changed nothing in $(basename "$target")"
+    done < "$script"
+  done
 fi
 
 # revised sources, copied so that edits in flight do not reach the build

@@ -158,9 +158,13 @@ in signoff/pending.
   own overload gap. Whether an overload gap counts as a declared gap
   (Walhalla-ARB arbitration, Failed frames) is not settled in
   the specification, and the case is not in the bench.
-- Reading the RTL suggests that `OVERLOADS` counts one for a whole gap folded
-  into an overload count, where the arbitration section's verification case
-  13 counts numbers. Not simulated.
+- Fixed: the arbiter counted an overload gap record in `GAPS` and a gap
+  declared without a credit as one `OVERLOADS` event. The interface now
+  defines each event counter (Walhalla-ARB interface, Arbiter registers), as
+  the reference model counts them: `GAPS` counts declared gaps, whether sent
+  or taken into the overload count, and `OVERLOADS` counts the numbers that
+  commit without a credit. The co-simulation applies the same change to the
+  earlier decision before it compares counter reads.
 - The interface stated that a drained record reaches the decoder's pins
   four cycles after its drain command; the decoder RTL (pin register, command
   stage, window read, read register, record register) and the arbitration
@@ -194,7 +198,7 @@ in signoff/pending.
   Input queues and rec_ready). The interface now says that a report comes at
   the earliest in the cycle after its frame's last record, which is what the
   decoder does. The co-simulation carries the same two-line fix into the
-  earlier arbiter's queue (tests/equivalence/arb_cosim/previous_fixes.sed),
+  earlier arbiter's queue (tests/equivalence/arb_cosim/previous_fixes/),
   and its decoder models no longer send a report beside its own last record.
 - A frame with no records reports the previous frame's first number at the
   decoder's own ports (found by reading the RTL). The block's ports cannot
