@@ -2133,6 +2133,9 @@ module arb_top_tb;
                        gap_rise[1], gap_rise[0]));
     end
 
+    // failed frames reported behind records still queued in their decoder
+    run_reports_behind_records(lane_lead, lane_trail);
+
     // a failed report that waits for a credit stalls the arbiter while both lines keep sending
     run_stall(lane_lead, lane_trail);
 
@@ -2417,6 +2420,136 @@ module arb_top_tb;
     end
     check_decoder_counters(lane_lead, "report order");
     check_decoder_counters(lane_trail, "report order");
+  endtask
+
+  // the trailing line's first four records fill the arbiter's live queue during the stall, so the failing
+  // frame behind them is reported while its records, and in the last two passes one of an earlier frame,
+  // still wait in the decoder's output queue
+  task automatic run_reports_behind_records(int lane_lead, int lane_trail);
+    int earlier_counts[4] = '{0, 0, 1, 1};
+    int failing_counts[4] = '{2, 4, 1, 3};
+    int lead_line;
+    int trail_line;
+    int mark;
+    int spare;
+    int unsigned first_cause;
+    int unsigned first_filling;
+    int unsigned first_earlier;
+    int unsigned first_failing;
+    int unsigned first_later;
+    byte_queue cause;
+    byte_queue cause_bad;
+    byte_queue filling;
+    byte_queue earlier;
+    byte_queue failing;
+    byte_queue failing_bad;
+    byte_queue later;
+    byte_queue later_bad;
+    byte_queue frame;
+    phy_frame handle;
+    record_expect_t expected[$];
+    lead_line = lane_lead % 2;
+    trail_line = lane_trail % 2;
+
+    for (int c = 59; c < 63; c++)
+      sync_channel(port, c);
+
+    for (int pass = 0; pass < 4; pass++) begin
+      string name;
+      int earlier_count;
+      int failing_count;
+      earlier_count = earlier_counts[pass];
+      failing_count = failing_counts[pass];
+      name = $sformatf("report behind %0d queued records, pass %0d", earlier_count + failing_count, pass);
+
+      // spend the credits in hand down to one
+      sink_credits(port, 1, 1'b0);
+      wait_cycles(100);
+      spare = credits_in_hand(port) - 1;
+      if (spare > 0) begin
+        frame = traffic.uniform_frame(port, 63, spare);
+        void'(traffic.queue_frame(lane_lead, frame));
+      end
+      wait_port_idle(port);
+      sink_credits(port, 1, 1'b1);
+      if (credits_in_hand(port) != 1)
+        miss($sformatf("%s: %0d credits in hand, expected 1", name, credits_in_hand(port)));
+
+      first_cause = traffic.next_number[port][59];
+      cause = traffic.uniform_frame(port, 59, 1);
+      cause_bad = cause;
+      traffic.flip_bit(cause_bad, 50 + 10, 3);
+      first_filling = traffic.next_number[port][60];
+      filling = traffic.uniform_frame(port, 60, 3);
+      first_earlier = traffic.next_number[port][61];
+      if (earlier_count > 0)
+        earlier = traffic.uniform_frame(port, 61, earlier_count);
+      first_failing = traffic.next_number[port][62];
+      failing = traffic.uniform_frame(port, 62, failing_count);
+      failing_bad = failing;
+      traffic.flip_bit(failing_bad, failing.size() - 5, 1);
+
+      // stall
+      mark = scoreboard[port].log.size();
+      handle = traffic.queue_frame(lane_lead, cause_bad);
+      wait_frame_sent(handle);
+      void'(traffic.queue_frame(lane_trail, cause));
+      void'(traffic.queue_frame(lane_trail, filling));
+      if (earlier_count > 0)
+        void'(traffic.queue_frame(lane_trail, earlier));
+      handle = traffic.queue_frame(lane_trail, failing_bad);
+      wait_frame_sent(handle);
+      wait_cycles(200);
+      if (scoreboard[port].log.size() != mark + 1)
+        miss($sformatf("%s: %0d records left without credits, expected 1", name,
+                       scoreboard[port].log.size() - mark));
+
+      sink_credits(port, 32, 1'b0);
+      wait_port_idle(port);
+
+      // the leading line's copies
+      void'(traffic.queue_frame(lane_lead, filling));
+      if (earlier_count > 0)
+        void'(traffic.queue_frame(lane_lead, earlier));
+      void'(traffic.queue_frame(lane_lead, failing));
+      wait_port_idle(port);
+
+      // a later failing frame of the same decoder
+      first_later = traffic.next_number[port][62];
+      later = traffic.uniform_frame(port, 62, 1);
+      later_bad = later;
+      traffic.flip_bit(later_bad, later.size() - 5, 1);
+      void'(traffic.queue_frame(lane_trail, later_bad));
+      wait_port_idle(port);
+      void'(traffic.queue_frame(lane_lead, later));
+      wait_port_idle(port);
+
+      expected = {};
+      expected.push_back(expect_record(1, first_cause, 0, lead_line, 0));
+      expected.push_back(expect_record(4, first_cause, 1, lead_line));
+      expected.push_back(expect_record(3, first_cause, 0, trail_line));
+      scoreboard[port].check_list({name, ", stalling frame"}, 59, mark, expected);
+      expected = {};
+      for (int i = 0; i < 3; i++)
+        expected.push_back(expect_record(1, first_filling + i, 0, trail_line, 0));
+      scoreboard[port].check_list({name, ", frame filling the arbiter"}, 60, mark, expected);
+      expected = {};
+      for (int i = 0; i < earlier_count; i++)
+        expected.push_back(expect_record(1, first_earlier + i, 0, trail_line, 0));
+      scoreboard[port].check_list({name, ", frame before the failing one"}, 61, mark, expected);
+      expected = {};
+      for (int i = 0; i < failing_count; i++)
+        expected.push_back(expect_record(1, first_failing + i, 0, trail_line, 0));
+      expected.push_back(expect_record(4, first_failing, failing_count, trail_line));
+      for (int i = 0; i < failing_count; i++)
+        expected.push_back(expect_record(3, first_failing + i, 0, lead_line));
+      expected.push_back(expect_record(1, first_later, 0, trail_line, 0));
+      expected.push_back(expect_record(4, first_later, 1, trail_line));
+      expected.push_back(expect_record(3, first_later, 0, lead_line));
+      scoreboard[port].check_list({name, ", failing frame and a later one"}, 62, mark, expected);
+    end
+    check_decoder_counters(lane_lead, "reports behind queued records");
+    check_decoder_counters(lane_trail, "reports behind queued records");
   endtask
 
   // traffic that queues frames just ahead of the lanes, strict only while no reset is near
