@@ -1,11 +1,11 @@
 Arbiter queues, slew limit and timing-driven placement
 ======================================================
 
-Two testbench cases that failed on the arbiter changed its queues, and two
-flow changes moved the placed top. Every figure rests on the typical-only
-SRAM and register-file views and is an estimate. Trials ran with the
-committed stage scripts through placement at 5 or 8 threads, SS, func, ideal
-clocks.
+Testbench cases that failed on the arbiter changed its queues and two of its
+event counters, and two flow changes moved the placed top. Every figure
+rests on the typical-only SRAM and register-file views and is an estimate.
+Trials ran with the committed stage scripts through placement at 4 or 5
+threads, SS, func, ideal clocks.
 
 Queues
 ------
@@ -40,6 +40,19 @@ cycles), and applies the report-order fix to the earlier queue before it
 compares. It passed for seeds 1, 4, 7 and 11 at drain latencies 4 to 6
 (20 million cycles each, against f8de8d4) and for 40 million cycles against
 the frozen arbiter.
+
+Event counters
+--------------
+
+The arbiter counted an overload gap record in ``GAPS`` and a gap declared
+without a credit as one ``OVERLOADS`` event, where the reference model counts
+the declared gap in ``GAPS`` and only numbers that commit without a credit in
+``OVERLOADS``. The interface now defines every counter. The bench reads both
+counters around a gap declared without a credit (``+test=arbitration``) and
+exactly around an overload gap record (``+test=failures``), and four runs
+failed on df45471 (for example ``GAPS rose by 0, expected 1``). The
+co-simulation applies the same change to the earlier decision; without it
+the two units part at a counter read in cycle 37,911.
 
 Slew limit
 ----------
@@ -110,20 +123,33 @@ weights stay and the netlist is not inflated as in the first top runs.
      - 2,665
      - 91,762
    * - top 38
-     - as top 37 (committed sources and flow)
+     - as top 37
      - timing-driven
      - -0.329
      - -407
      - 2,602
      - 91,762
+   * - top 39
+     - 8f22d07 (event counters, committed sources and flow)
+     - timing-driven
+     - -0.314
+     - -366
+     - 2,153
+     - 91,465
 
-Top 38's worst paths start at the register file's read data and end in the
-decision's outputs, as before.
+The worst paths of tops 38 and 39 start at the register file's read data and
+end in the decision's outputs, as before. Top 38 went on through scan, the
+clock tree and global route (8 threads, 04:47 to 05:47 UTC) with no
+overflow: setup -0.407 ns at SS (TNS -597 ns) and -0.216 ns at FF, against
+-0.404 and -0.224 ns for top 32. Hold at that stage misses by 0.125 ns at SS
+and 0.094 ns at FF on scan paths into the link output registers, whose gated
+clock branch is about 200 ps later than the launching one; the ECO stage's
+shift-mode repair takes such paths.
 
 Not done
 --------
 
-The queues cost 6,600 cells (85,148 to 91,762), mostly the three added
-drained slots of 256 bits in each arbiter, so the cell count moves further
-from its ceiling. The Murphi pipeline model has no drained queue and no
+The queues cost about 6,600 cells (85,148 to 91,762), mostly the three
+added drained slots of 256 bits in each arbiter, so the cell count moves
+further from its ceiling. Neither top 38 nor top 39 was routed. The Murphi pipeline model has no drained queue and no
 credits, so the drain wait is not in it.

@@ -495,7 +495,7 @@ propagated clocks.
      - 91,762 cells synthesized
      - 16_queues_and_placement.rst
    * - top 38
-     - top 37 with timing-driven global placement (committed sources and flow)
+     - top 37 with timing-driven global placement
      - placement
      - -0.329
      - -407
@@ -503,6 +503,26 @@ propagated clocks.
      - not measured
      - not routed
      - 91,762 cells synthesized
+     - 16_queues_and_placement.rst
+   * - top 38 global route
+     - top 38 through scan, clock tree and global route
+     - global route
+     - -0.407 (FF -0.216)
+     - -597
+     - -0.125 (FF -0.094)
+     - 0
+     - not routed
+     - 91,762 cells synthesized
+     - 16_queues_and_placement.rst
+   * - top 39
+     - event counters (committed sources and flow)
+     - placement
+     - -0.314
+     - -366
+     - +0.038
+     - not measured
+     - not routed
+     - 91,465 cells synthesized
      - 16_queues_and_placement.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and

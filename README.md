@@ -15,8 +15,9 @@ The picture is the routed `arb_top` (M2 grey, M3 blue, M4 green, M5 orange,
 M6 red, M7 purple), drawn from its GDS by `make doc/images/arb_top_route.png`: the PHY in the south-west corner, the four decoders in two
 rows with their SRAMs, and the 64 um spine between them, which carries the
 arbiters' east-west wiring on M6. The routed decoder is in
-doc/images/line_decoder_route.png and the placed top in
-doc/images/arb_top_place.png.
+doc/images/line_decoder_route.png and the placed top of the committed
+sources in doc/images/arb_top_place.png (top 39, drawn from its DEF by
+`make doc/images/arb_top_place.png`).
 
 ## Status
 
@@ -72,15 +73,20 @@ Since the ECO top, the arbiter's decision has been rewritten for speed
 candidates made beside the decision, a failed frame's arithmetic is narrowed
 to bytes and compares, the tables take a decision's write a cycle later from
 a pending entry, the event counters and the lane FIFOs' drop counters add a
-registered event, and the top's synthesis uses the Han-Carlson carry map. The
-arbiter's outputs equal those of f8de8d4 in every cycle of the co-simulation
-(three seeds of 20 million cycles). With the placement stage's second repair
-pass, the top places at -0.358 ns (TNS -440 ns, top 33) against
--0.455 ns (TNS -1,388 ns) for top 22, with 85,148 cells synthesized. The worst
-placed path is now a `scan_in` port's unbuffered wire to a decoder; the
-arbiter's worst is -0.337 ns. These sources have not
-been routed, so the routed and sign-off figures below still come from
-f8de8d4.
+registered event, and the top's synthesis uses the Han-Carlson carry map.
+Three arbiter defects found by the bench were then fixed
+(runs/16_queues_and_placement.rst): the drained queue overran when a
+decision waited for a credit, a record beside a frame report was decided
+ahead of it, and two event counters counted overload gaps differently from
+the reference model. The top's func constraints now set the slew limit on
+every pin, and its global placement is timing-driven. The committed sources
+place at -0.314 ns (TNS -366 ns, top 39) with 91,465 cells synthesized,
+against -0.358 ns and 85,148 cells for top 33 and -0.455 ns for top 22, and
+reach -0.407 ns at SS and -0.216 ns at FF after global route (top 38, the
+sources before the counter change). The
+arbiter's outputs equal those of f8de8d4, with the same fixes applied to it,
+in every compared cycle of the co-simulation. These sources have not been
+routed, so the routed and sign-off figures below still come from f8de8d4.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -92,14 +98,14 @@ f8de8d4.
 | decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% (estimate) | decoder sign-off run |
 | decoder utilization, routed | 53% +- 3 | 62.1%, missed | decoder sign-off run, `make check-utilization` |
 | decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 85,148 synthesized (top 33); 87,251 synthesized and 81,832 counted by the sign-off run (top 22); frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
+| top cells of its own | planned 16,500, ceiling 33,000 | 91,465 synthesized (top 39, with the larger drained and report queues; 85,148 for top 33); 87,251 synthesized and 81,832 counted by the sign-off run (top 22); frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
 | top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | runs/11_top_register_file_grid.rst |
 | top setup, routed | 0 | ECO top: -0.558 ns SS, -0.228 ns TT, -0.152 ns FF in func (4,945 endpoints at SS), shift passes; top 22: -0.589 ns SS, shift -3.260 ns; missed | top sign-off run, runs/14_eco.rst |
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; top 22: func -0.016 ns FF, shift -0.307 ns SS; missed | top sign-off run |
 | top slew | 0.32 ns | ECO top: 33 pins over at SS, worst 1.016 ns at the `scan_en` tree's top buffers; top 22: 1,463 pins, 0.511 ns; missed | top sign-off run |
 | top flat timing, both netlists, SS and FF | 0 | ECO top: setup -0.558 / -0.350 ns, hold -0.013 / -0.025 ns (1 and 22 endpoints, inside the decoders) | `make flat-timing` (20:00 UTC run) |
-| top setup, placed, SS | at least -0.047 ns | -0.358 ns (top 33, on a `scan_in` port wire; the arbiter -0.337 ns; top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 33), runs/15_decision_logic.rst |
-| top setup, global route | 0 | -0.404 ns SS, -0.224 ns FF (top 32; top 22 -0.611 ns, -0.263 ns), missed | global route stage (top 32), runs/15_decision_logic.rst |
+| top setup, placed, SS | at least -0.047 ns | -0.314 ns (top 39, TNS -366 ns; top 33 -0.358 ns, top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 39), runs/16_queues_and_placement.rst |
+| top setup, global route | 0 | -0.407 ns SS, -0.216 ns FF (top 38; top 32 -0.404 ns, -0.224 ns; top 22 -0.611 ns, -0.263 ns), missed | global route stage (top 38), runs/16_queues_and_placement.rst |
 | top detailed route | 0 violations | 0 after 7 rounds (ECO route along the kept guides, 2 h 12 min, 11 threads; top 22 2 h 33 min) | runs/14_eco.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean (ECO top) | top sign-off run |
 | top equivalence with its synthesis, rtl proof | equal | equal, proved (ECO top) | top sign-off run |
@@ -127,8 +133,8 @@ in signoff/pending.
 ## Open items
 
 - The top misses its clock by 0.558 ns after routing (ECO top, built from
-  f8de8d4). The rewritten decision places at -0.358 ns (top 33,
-  runs/15_decision_logic.rst), still short of -0.047 ns. What is left is
+  f8de8d4). The committed sources place at -0.314 ns (top 39,
+  runs/16_queues_and_placement.rst), still short of -0.047 ns. What is left is
   the decision's own path from the register file's read data, whose clock to
   output takes 240 ps, to its outputs. The decision unit alone, timed with
   no wires, misses by about 200 ps with the read data at 240 ps and by
@@ -137,9 +143,11 @@ in signoff/pending.
   decisions that it misses. That keeps the one-cycle compare and update
   with bypass (Walhalla-ARB arbitration, Pipeline) but adds a cycle between
   selection and decision (first copy 13 to 14 cycles, limit 17) and changes
-  the pipeline that the Murphi model checks. Placement alone moves the
-  figure by up to 0.16 ns between close versions of the RTL. The record
-  store saves few flops, so the top's cell count stays about 2.5 times its
+  the pipeline that the Murphi model checks. Wire-driven placement moved the
+  figure by up to 0.3 ns between close versions of the RTL; the
+  timing-driven placement now in the flow gave -0.275 to -0.329 ns on the
+  three versions tried. The record store saves few flops and the larger
+  queues add some, so the top's cell count (91,465) stays far above its
   ceiling. The changed arbiter is checked against the frozen one by a random
   co-simulation (`make check-arb-cosim`, 40 million cycles), and the earlier
   decision restructure by `make check-decide-cosim`. Neither is a proof.
