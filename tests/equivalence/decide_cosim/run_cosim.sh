@@ -41,6 +41,11 @@ grep -q '^module line_arbiter_decide_previous$' "$out/src/line_arbiter_decide_pr
 git show "$revision:rtl/line_arbiter_decide.sv" > "$out/src/line_arbiter_decide.sv" \
   || fail "git cannot show rtl/line_arbiter_decide.sv at $revision"
 revised=$out/src/line_arbiter_decide.sv
+
+# the queue as the two decision units had it, whose stimulus may overrun it
+git show "$revision:rtl/line_arbiter_fifo.sv" > "$out/src/line_arbiter_fifo.sv" \
+  || fail "git cannot show rtl/line_arbiter_fifo.sv at $revision"
+
 if [ -n "$mutant" ]; then
   [ -f "$mutant" ] || fail "no mutant script $mutant"
   sed -f "$mutant" "$out/src/line_arbiter_decide.sv" > "$out/src/line_arbiter_decide_mutant.sv" || fail "the mutant script failed"
@@ -52,7 +57,7 @@ fi
 start=$(date +%s)
 if ! verilator --cc --exe --build -j "$jobs" --threads 1 -O3 --x-assign 0 --x-initial 0 \
     -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O2 --Mdir "$out/obj" --top-module decide_cosim -o decide_cosim \
-    rtl/walhalla_pkg.sv rtl/line_arbiter_fifo.sv "$revised" "$out/src/line_arbiter_decide_previous.sv" \
+    rtl/walhalla_pkg.sv "$out/src/line_arbiter_fifo.sv" "$revised" "$out/src/line_arbiter_decide_previous.sv" \
     views/fakeregfile_64x64.v "$here/decide_cosim.sv" "$here/decide_cosim.cpp" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   fail "verilator could not build the harness, see $out/build.log"
