@@ -32,7 +32,13 @@ decided ahead of it, so the good report closed the next frame and the failed
 report found none open. The decoder sends a report in the cycle after its
 frame's last record at the earliest. Live records now wait while the line's
 oldest report has no record ahead of it, and each line keeps four report
-entries. Both cases pass, and both come off the known misses.
+entries. The drain cases pass, and the report case came off the known
+misses. It went back on once the case let the records on either side of the
+empty frame leave the decoder in consecutive cycles (needed to reach every
+report entry of every decoder): the decoder then sends the empty frame's
+report a cycle after the next frame's first record whenever an earlier
+report leaves in between, which the arbiter cannot tell from a record ahead
+of the report. That is a decoder fault and is not fixed here.
 
 The co-simulation against the earlier sources resets both units where the
 revised arbiter holds back a drain (1 to 8 times in 20 to 40 million

@@ -2142,6 +2142,9 @@ module arb_top_tb;
     // frame reports on either side of a frame without messages, released back to back after a stall
     run_report_order(lane_lead, lane_trail);
 
+    // the same with the lines' roles swapped
+    run_report_order(lane_trail, lane_lead);
+
     wait_lanes_idle(200);
     scoreboard[port].check_complete("failures");
     check_arbiter_counters(port, "failures");
@@ -2282,12 +2285,14 @@ module arb_top_tb;
   endtask
 
   // While the arbiter stalls on a failed report that waits for a credit, the trailing line sends frames of
-  // three records, one record, no message and two records. When credits return, the records on either
-  // side of the empty frame leave the decoder back to back, and each report must still follow its own
-  // records, so that frames without messages keep both lines up at a short LINE_TIMEOUT. With
-  // +failing_behind the frame of two fails and must be withdrawn before the leading line's copies arrive.
-  // A pass makes thirteen reports on the trailing line, which moves the empty frame's report to another
-  // place of the decoder's report order in each of the four passes.
+  // four records, one record, no message and two records, and its copy of the stalling frame after the
+  // release. The frame of four fills the arbiter's live queue and is decided with no report between its
+  // records, so the records on either side of the empty frame leave the decoder back to back, the second
+  // as the report before the empty frame's goes. Each report must still follow its own records, so that
+  // frames without messages keep both lines up at a short LINE_TIMEOUT. With +failing_behind the frame of
+  // two fails and must be withdrawn before the leading line's copies arrive. A pass makes thirteen reports
+  // on the trailing line, which moves the empty frame's report to another place of the decoder's report
+  // order in each of the four passes.
   task automatic run_report_order(int lane_lead, int lane_trail);
     int lead_line;
     int trail_line;
@@ -2317,7 +2322,7 @@ module arb_top_tb;
 
     for (int pass = 0; pass < 4; pass++) begin
       string name;
-      name = $sformatf("report order, pass %0d", pass);
+      name = $sformatf("report order, line %s trailing, pass %0d", trail_line ? "B" : "A", pass);
 
       // spend the credits in hand down to one
       sink_credits(port, 1, 1'b0);
@@ -2337,7 +2342,7 @@ module arb_top_tb;
       cause_bad = cause;
       traffic.flip_bit(cause_bad, 50 + 10, 3);
       first_filling = traffic.next_number[port][45];
-      filling = traffic.uniform_frame(port, 45, 3);
+      filling = traffic.uniform_frame(port, 45, 4);
       first_ahead = traffic.next_number[port][46];
       ahead = traffic.uniform_frame(port, 46, 1);
       first_behind = traffic.next_number[port][47];
@@ -2349,7 +2354,6 @@ module arb_top_tb;
       mark = scoreboard[port].log.size();
       handle = traffic.queue_frame(lane_lead, cause_bad);
       wait_frame_sent(handle);
-      void'(traffic.queue_frame(lane_trail, cause));
       void'(traffic.queue_frame(lane_trail, filling));
       void'(traffic.queue_frame(lane_trail, ahead));
       void'(traffic.queue_frame(lane_trail, traffic.make_frame(port, 46, no_lengths)));
@@ -2390,7 +2394,8 @@ module arb_top_tb;
       join
       wait_port_idle(port);
 
-      // the leading line's copies
+      // the twins
+      void'(traffic.queue_frame(lane_trail, cause));
       void'(traffic.queue_frame(lane_lead, filling));
       void'(traffic.queue_frame(lane_lead, ahead));
       void'(traffic.queue_frame(lane_lead, behind));
@@ -2402,7 +2407,7 @@ module arb_top_tb;
       expected.push_back(expect_record(3, first_cause, 0, trail_line));
       scoreboard[port].check_list({name, ", stalling frame"}, 44, mark, expected);
       expected = {};
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < 4; i++)
         expected.push_back(expect_record(1, first_filling + i, 0, trail_line, 0));
       scoreboard[port].check_list({name, ", frame ahead"}, 45, mark, expected);
       expected = {};

@@ -195,18 +195,25 @@ in signoff/pending.
   of 34 to 39 bytes count as header errors. The bench runs accept either
   count for each length, and `+runt_strict` holds the decoder to the model.
   The strict case is kept in tests/known_misses.txt.
-- Fixed: a failing frame whose report followed a frame without records, both
-  released back to back after a stall, was never withdrawn
-  (`+test=failures +failing_behind`). Two causes were found. Three reports in
-  three cycles overran the arbiter's two report entries, and a live record of
-  the next frame at the pins beside a report was decided ahead of it, so the
-  good report closed the next frame and the failed one found no open frame.
-  The arbiter keeps four report entries, and live records wait while the
-  line's oldest report has no record ahead of it (Walhalla-ARB arbitration,
-  Input queues and rec_ready). The interface now says that a report comes at
-  the earliest in the cycle after its frame's last record, which is what the
-  decoder does. The co-simulation carries the same two-line fix into the
-  earlier arbiter's queue (tests/equivalence/arb_cosim/previous_fixes/),
+- A failing frame whose report follows a frame without records, both
+  released back to back after a stall, is not fully withdrawn
+  (`+test=failures +failing_behind`, listed in tests/known_misses.txt on both
+  ports). Two arbiter causes were fixed: three reports in three cycles overran
+  its two report entries, and a live record of the next frame beside a report
+  was decided ahead of it. The arbiter keeps four report entries, and live
+  records wait while the line's oldest report has no record ahead of it
+  (Walhalla-ARB arbitration, Input queues and rec_ready). The interface now
+  says that a report comes at the earliest in the cycle after its frame's
+  last record, and that a record beside a report belongs to a later frame.
+  The case now lets the records on either side of the empty frame leave the
+  decoder in consecutive cycles, and a decoder cause shows: when an earlier
+  report leaves in the same cycle, the empty frame's report reaches the pins
+  a cycle after the next frame's first record, so the arbiter counts that
+  record ahead of it and the failing frame is withdrawn from its second
+  number only. The decoder's pending buffer must hold a record back while a
+  second report with no record ahead waits; the decoder is signed off and
+  not changed here. The co-simulation carries the arbiter's two-line fix into
+  the earlier arbiter's queue (tests/equivalence/arb_cosim/previous_fixes/),
   and its decoder models no longer send a report beside its own last record.
 - A frame with no records reports the previous frame's first number at the
   decoder's own ports (found by reading the RTL). The block's ports cannot
