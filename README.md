@@ -78,7 +78,8 @@ Three arbiter defects found by the bench were then fixed
 (runs/16_queues_and_placement.rst): the drained queue overran when a
 decision waited for a credit, a record beside a frame report was decided
 ahead of it, and two event counters counted overload gaps differently from
-the reference model. The top's func constraints now set the slew limit on
+the reference model. A decoder fault in the order of frame reports found on
+the way is listed, not fixed (Open items). The top's func constraints now set the slew limit on
 every pin, and its global placement is timing-driven. The committed sources
 place at -0.314 ns (TNS -366 ns, top 39) with 91,465 cells synthesized,
 against -0.358 ns and 85,148 cells for top 33 and -0.455 ns for top 22, and
@@ -123,9 +124,9 @@ routed, so the routed and sign-off figures below still come from f8de8d4.
 | latency, first held record after its filler | at most 17 cycles | 17 | `make check-latency` |
 | no unknown control output after reset | 0 | 0 of 18,992 edges | `make check-xprop` |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
-| testbench | every run passes | 11 of 11, 15 items | `signoff run signoff/arb_top.toml --only bench` |
-| coverage | 90% of lines and branches | top 98.1% and 97.6% (top 33 RTL), decoder 99.8% and 99.4% | `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (top 33 RTL), decoder 29 of 30 | `--only mutants` |
+| testbench | every run passes | 11 of 11, 15 items (CI run of 95e60a5) | `signoff run signoff/arb_top.toml --only bench` |
+| coverage | 90% of lines and branches | top 98.3% and 97.6% (CI run of 95e60a5), decoder 99.8% and 99.4% | `--only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 17 of 20 (CI run of 95e60a5), decoder 29 of 30 | `--only mutants` |
 
 Figures rest on the typical-only SRAM views and are estimates. Misses stand
 in signoff/pending.
@@ -220,23 +221,25 @@ in signoff/pending.
   show it: the arbiter acts on a failed report only for the line's open
   frame, which a frame without records never opens, and a good report only
   restarts the line's timeout.
-- Mutant survivors under the bars. The top's draw changes with its sources,
-  so after the arbiter changes the top's survivors are queue reset (top 22
-  on the rewritten decision, top 21 before), context write-back (top 96) and
-  the decoder's report channel register (top 108, top 109 before); the
-  decoder's own run keeps the aligner's template lookup (decoder 6). The gap
-  count of a failed report's overload gap (top 107) survived the first run
-  of an earlier draw and is now caught by a failures case that reads the
-  arbiter's counters. A drain run sent on a frame report (`run_valid`
-  without its request term) survived the first run on the rewritten
-  decision and is now caught by a spacing check in the drain-in-flight
-  cases (runs/15_decision_logic.rst).
-  The queue reset survivor raises `rec_ready` a cycle early, but the decoder's four pending
-  entries already bound the live records in the arbiter. Top 96 changes bits
-  32:0 of the pending write-back image, which are written or read through
-  before the next frame can change them. The report channel survivor loads the decoder's report channel register in every
-  cycle; why no run sees it has not been read. Decoder 6 changes the template choice only in the cycle
-  of the context lookup, in which the normalizer takes no byte.
+- Mutant survivors under the bars. The top's draw changes with its sources.
+  On the committed sources (CI run of 95e60a5) the top catches 30 of 30 and
+  17 of 20 in control. The survivors are the reset value of a report entry's
+  count (top 90), which no run can see because an entry's count is written
+  whenever the entry is filled and read only while it is filled; context
+  write-back (top 97); and the decoder's report channel register (top 109).
+  The decoder's own run keeps the aligner's template lookup (decoder 6).
+  Earlier draws left survivors that now have tests: the drains in flight
+  counted for one cycle too few (caught by the drain wait case), the
+  decoder's count of records ahead of a report entry (caught by the
+  report-order runs with each line trailing), the gap count of a failed
+  report's overload gap, and a drain run sent on a frame report
+  (runs/15_decision_logic.rst, runs/16_queues_and_placement.rst). Top 97
+  changes bits 32:0 of the pending write-back image, which are written or
+  read through before the next frame can change them. The report channel
+  survivor loads the decoder's report channel register in every cycle; why
+  no run sees it has not been read. Decoder 6 changes the template choice
+  only in the cycle of the context lookup, in which the normalizer takes no
+  byte.
 - The held-run latency meets 17 cycles with no margin.
 - The decoder's ECO stage routes the repaired placement again along the
   routed database's guides (runs/14_eco.rst); a first ECO that took a new
