@@ -63,6 +63,7 @@ module decoder_pending_buffer #(
   logic [1:0] report_head;
   logic [1:0] report_tail;
   logic report_fire;
+  logic report_second_ready;
 
   // output queue, slots reserved at the notice
   assign queue_space = reserved < COUNT_BITS'(QUEUE_DEPTH);
@@ -79,7 +80,9 @@ module decoder_pending_buffer #(
     end
   end
 
-  assign pop = ~drain_valid & (filled != '0) & ready & free_exists;
+  // A record waits while a second report has no record ahead of it: the head report leaves this cycle and the
+  // second one in a later cycle, and both belong before every queued record.
+  assign pop = ~drain_valid & (filled != '0) & ready & free_exists & ~report_second_ready;
   assign record_sent = pop;
 
   always_ff @(posedge clk_core) begin
@@ -152,6 +155,7 @@ module decoder_pending_buffer #(
 
   // frame reports follow the last record of their frame
   assign report_fire = report_entry_valid[report_head] & (report_entry_ahead[report_head] == '0);
+  assign report_second_ready = report_entry_valid[report_head + 2'd1] & (report_entry_ahead[report_head + 2'd1] == '0);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
