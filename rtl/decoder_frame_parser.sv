@@ -37,9 +37,9 @@ module decoder_frame_parser (
 );
 
   logic in_frame;
-  logic [12:0] word_count;
-  logic [12:0] word_index;
-  logic [12:0] next_index;
+  logic [13:0] word_count;
+  logic [13:0] word_index;
+  logic [13:0] next_index;
   logic next_at_four;
   logic next_at_five;
   logic next_at_six;
@@ -48,7 +48,7 @@ module decoder_frame_parser (
   logic at_five;
   logic at_six;
   logic at_last;
-  logic [15:0] payload_end;
+  logic [16:0] payload_end;
   logic abort;
   logic header_cut;
   logic [7:0] byte_value [8];
@@ -65,10 +65,10 @@ module decoder_frame_parser (
   logic [15:0] destination_port;
   logic [15:0] udp_length;
   logic [15:0] port_offset;
-  logic [12:0] last_payload_word;
+  logic [13:0] last_payload_word;
   logic [2:0] end_position;
   logic error_seen;
-  logic [15:0] frame_length;
+  logic [17:0] frame_length;
 
   logic [17:0] checksum_part;
   logic checksum_part_valid;
@@ -86,10 +86,10 @@ module decoder_frame_parser (
   // word position
   assign abort = word_valid & word_sof & in_frame;
   assign frame_word = word_valid & (word_sof | in_frame);
-  assign word_index = word_sof ? 13'd0 : word_count;
+  assign word_index = word_sof ? 14'd0 : word_count;
   assign frame_end = (frame_word & word_eof) | abort;
 
-  assign next_index = (word_index == 13'h1FFF) ? word_index : word_index + 13'd1;
+  assign next_index = (word_index == 14'h3FFF) ? word_index : word_index + 14'd1;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -102,11 +102,11 @@ module decoder_frame_parser (
   end
 
   // position flags of the next word are prepared a cycle ahead, to keep the walker's loop short
-  assign payload_end = udp_length + 16'd33;
-  assign next_at_four = next_index == 13'd4;
-  assign next_at_five = next_index == 13'd5;
-  assign next_at_six = next_index == 13'd6;
-  assign next_at_last = next_index == ((word_index == 13'd4) ? payload_end[15:3] : last_payload_word);
+  assign payload_end = {1'b0, udp_length} + 17'd33;
+  assign next_at_four = next_index == 14'd4;
+  assign next_at_five = next_index == 14'd5;
+  assign next_at_six = next_index == 14'd6;
+  assign next_at_last = next_index == ((word_index == 14'd4) ? payload_end[16:3] : last_payload_word);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -122,7 +122,7 @@ module decoder_frame_parser (
     end
   end
 
-  assign pre_read = in_frame & (word_count <= 13'd4);
+  assign pre_read = in_frame & (word_count <= 14'd4);
 
   // header fields
   assign destination_port = {byte_value[4], byte_value[5]};
@@ -130,25 +130,25 @@ module decoder_frame_parser (
   assign port_offset = destination_port - port_base;
 
   always_ff @(posedge clk_core) begin
-    if (frame_word && word_index == 13'd1) begin
+    if (frame_word && word_index == 14'd1) begin
       ethertype_ok <= {byte_value[4], byte_value[5]} == 16'h0800;
       version_ok <= byte_value[6] == 8'h45;
     end
 
-    if (frame_word && word_index == 13'd2) begin
+    if (frame_word && word_index == 14'd2) begin
       total_length <= {byte_value[0], byte_value[1]};
       total_ok <= {byte_value[0], byte_value[1]} >= 16'd36;
       protocol_ok <= byte_value[7] == 8'd17;
     end
 
-    if (frame_word && word_index == 13'd4) begin
+    if (frame_word && word_index == 14'd4) begin
       udp_ok <= udp_length == total_length - 16'd20;
       channel_ok <= port_offset[15:6] == 10'd0 && channel_enable[port_offset[5:0]];
       channel <= port_offset[5:0];
       {last_payload_word, end_position} <= payload_end;
     end
 
-    if (frame_word && word_index == 13'd5) begin
+    if (frame_word && word_index == 14'd5) begin
       sph_sequence <= {byte_value[2], byte_value[3], byte_value[4], byte_value[5]};
       continuation_length <= byte_value[7];
     end
@@ -182,16 +182,16 @@ module decoder_frame_parser (
     if (!rst_n) begin
       checksum_part_valid <= 1'b0;
     end else begin
-      checksum_part_valid <= frame_word & ~word_sof & (word_index >= 13'd1) & (word_index <= 13'd4);
+      checksum_part_valid <= frame_word & ~word_sof & (word_index >= 14'd1) & (word_index <= 14'd4);
     end
   end
 
   always_ff @(posedge clk_core) begin
-    checksum_part_first <= word_index == 13'd1;
-    checksum_part_last <= word_index == 13'd4;
+    checksum_part_first <= word_index == 14'd1;
+    checksum_part_last <= word_index == 14'd4;
     case (word_index)
-      13'd1: checksum_part <= {2'd0, byte_value[6], byte_value[7]};
-      13'd4: checksum_part <= {2'd0, byte_value[0], byte_value[1]};
+      14'd1: checksum_part <= {2'd0, byte_value[6], byte_value[7]};
+      14'd4: checksum_part <= {2'd0, byte_value[0], byte_value[1]};
       default: checksum_part <= {2'd0, byte_value[0], byte_value[1]} + {2'd0, byte_value[2], byte_value[3]}
                               + {2'd0, byte_value[4], byte_value[5]} + {2'd0, byte_value[6], byte_value[7]};
     endcase
@@ -227,7 +227,7 @@ module decoder_frame_parser (
                        & (checksum_fold == 17'h0FFFF);
 
   // header result, once for each frame
-  assign header_cut = (frame_word & word_eof & ~abort & (word_index <= 13'd3)) | (abort & (word_count <= 13'd4));
+  assign header_cut = (frame_word & word_eof & ~abort & (word_index <= 14'd3)) | (abort & (word_count <= 14'd4));
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -244,7 +244,7 @@ module decoder_frame_parser (
   end
 
   // frame end
-  assign frame_length = {word_index, 3'd0} + ((word_bytes == 3'd0) ? 16'd8 : {13'd0, word_bytes});
+  assign frame_length = {1'b0, word_index, 3'd0} + ((word_bytes == 3'd0) ? 18'd8 : {15'd0, word_bytes});
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -261,7 +261,7 @@ module decoder_frame_parser (
   always_ff @(posedge clk_core) begin
     if (frame_end) begin
       end_error <= abort | error_seen | word_err;
-      end_length_ok <= ~abort & (total_length + 16'd18 <= frame_length);
+      end_length_ok <= ~abort & ({2'd0, total_length} + 18'd18 <= frame_length);
     end
   end
 
