@@ -2139,11 +2139,12 @@ module arb_top_tb;
     // a failed report that waits for a credit stalls the arbiter while both lines keep sending
     run_stall(lane_lead, lane_trail);
 
-    // frame reports on either side of a frame without messages, released back to back after a stall
-    run_report_order(lane_lead, lane_trail);
-
-    // the same with the lines' roles swapped
-    run_report_order(lane_trail, lane_lead);
+    // frame reports on either side of a frame without messages, released back to back after a stall, first
+    // with a good frame behind the empty one, then with a failing one; +failing_behind runs only the second
+    for (int failing = int'($test$plusargs("failing_behind")); failing < 2; failing++) begin
+      run_report_order(lane_lead, lane_trail, failing == 1);
+      run_report_order(lane_trail, lane_lead, failing == 1);
+    end
 
     wait_lanes_idle(200);
     scoreboard[port].check_complete("failures");
@@ -2289,16 +2290,16 @@ module arb_top_tb;
   // release. The frame of four fills the arbiter's live queue and is decided with no report between its
   // records, so the records on either side of the empty frame leave the decoder back to back, the second
   // as the report before the empty frame's goes. Each report must still follow its own records, so that
-  // frames without messages keep both lines up at a short LINE_TIMEOUT. With +failing_behind the frame of
+  // frames without messages keep both lines up at a short LINE_TIMEOUT. With failing_behind the frame of
   // two fails and must be withdrawn before the leading line's copies arrive. A pass makes thirteen reports
   // on the trailing line, which moves the empty frame's report to another place of the decoder's report
   // order in each of the four passes.
-  task automatic run_report_order(int lane_lead, int lane_trail);
+  task automatic run_report_order(int lane_lead, int lane_trail, bit failing_behind);
     int lead_line;
     int trail_line;
     int mark;
     int spare;
-    bit failing_behind;
+    string variant;
     int unsigned first_cause;
     int unsigned first_filling;
     int unsigned first_ahead;
@@ -2315,14 +2316,14 @@ module arb_top_tb;
     record_expect_t expected[$];
     lead_line = lane_lead % 2;
     trail_line = lane_trail % 2;
-    failing_behind = $test$plusargs("failing_behind");
+    variant = failing_behind ? "report order, failing behind" : "report order";
 
     for (int c = 44; c < 48; c++)
       sync_channel(port, c);
 
     for (int pass = 0; pass < 4; pass++) begin
       string name;
-      name = $sformatf("report order, line %s trailing, pass %0d", trail_line ? "B" : "A", pass);
+      name = $sformatf("%s, line %s trailing, pass %0d", variant, trail_line ? "B" : "A", pass);
 
       // spend the credits in hand down to one
       sink_credits(port, 1, 1'b0);
@@ -2423,8 +2424,8 @@ module arb_top_tb;
       end
       scoreboard[port].check_list({name, ", frame after the empty one"}, 47, mark, expected);
     end
-    check_decoder_counters(lane_lead, "report order");
-    check_decoder_counters(lane_trail, "report order");
+    check_decoder_counters(lane_lead, variant);
+    check_decoder_counters(lane_trail, variant);
   endtask
 
   // the trailing line's first four records fill the arbiter's live queue during the stall, so the failing
