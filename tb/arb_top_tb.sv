@@ -1446,6 +1446,8 @@ module arb_top_tb;
     int offsets[6];
     header_faults_t faults;
     phy_frame long_frame;
+    int long_frame_pads[$];
+    int full_lengths[$];
     longint start_words;
     int sizes[3] = '{16, 40, 64};
     int split_port;
@@ -1704,13 +1706,25 @@ module arb_top_tb;
       u_ahb.read_check(TOP_LANE_DROPS + 4 * lane_burst, 0, '1, "LANE_DROPS after the back-to-back frames");
     end
 
-    // a frame padded to 65,535 bytes, whose last word is the last one that the word count can name;
-    // +long_frame_pad=65532 gives the 65,536-byte frame that the decoder reports not ok
-    long_frame_pad = 65531;
-    void'($value$plusargs("long_frame_pad=%d", long_frame_pad));
-    frame = traffic.make_frame(port, 13, '{64, 64, 16}, 0, 0, no_faults(), 0, long_frame_pad);
+    // Frames of 65,535 and 65,536 bytes, on either side of a 16-bit frame length, then one of IPv4 total
+    // length 65,535 (65,553 bytes) filled with messages, so that its payload also ends past byte 65,535.
+    // +long_frame_pad=N sends one frame padded to N bytes ahead of its FCS in place of the first two.
+    long_frame_pads = '{65531, 65532};
+    if ($value$plusargs("long_frame_pad=%d", long_frame_pad))
+      long_frame_pads = '{long_frame_pad};
+    foreach (long_frame_pads[i]) begin
+      frame = traffic.make_frame(port, 13, '{64, 64, 16}, 0, 0, no_faults(), 0, long_frame_pads[i]);
+      void'(traffic.queue_frame(lane_lead, frame));
+      void'(traffic.queue_frame(lane_trail, frame, i == 0 ? lag : 0));
+    end
+
+    // 65,499 payload bytes
+    for (int i = 0; i < 1023; i++)
+      full_lengths.push_back(64);
+    full_lengths.push_back(27);
+    frame = traffic.make_frame(port, 13, full_lengths);
     void'(traffic.queue_frame(lane_lead, frame));
-    void'(traffic.queue_frame(lane_trail, frame, lag));
+    void'(traffic.queue_frame(lane_trail, frame));
     frame = traffic.make_frame(port, 13, '{16, 16});
     void'(traffic.queue_frame(lane_lead, frame));
     void'(traffic.queue_frame(lane_trail, frame));
