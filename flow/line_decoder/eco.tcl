@@ -49,7 +49,8 @@ if {$step eq "repair"} {
   report_corners incremental
   repair_design -slew_margin 10 -max_utilization 74
   report_corners design
-  repair_timing -setup -setup_margin 10 -max_utilization 74
+  # buffer removal reconnects nets whose routes the incremental global route cannot follow (GRT-0703)
+  repair_timing -setup -setup_margin 10 -max_utilization 74 -skip_buffer_removal
   report_corners setup
   repair_timing -hold -hold_margin 12 -max_utilization 76
   report_corners hold
