@@ -139,11 +139,10 @@ early-top: synth-arb_top views-line_decoder
 latency:
 	scripts/latency_probe.sh
 
-# the arbiter's decision unit alone at SS, with the register file's read data at 240 ps and from a register
+# the arbiter's decision unit alone at SS, with the register file's falling-edge read
 .PHONY: decide-timing
 decide-timing:
 	scripts/decide_timing/run.sh $(BUILD)/decide_timing/read_240 240
-	scripts/decide_timing/run.sh $(BUILD)/decide_timing/read_70 70
 
 # every level to GDS, both sign-off runs (recorded in runs/signoff.csv), flat timing and the project checks
 .PHONY: signoff

@@ -41,13 +41,23 @@ register. A record passes four stages.
 
 The select stage takes a record straight from the input register when its
 queue is empty, so a first copy with no contention leaves the arbiter two
-cycles after its input register. The register file read is issued in the
-select cycle and its data appears in the decide cycle. The decide stage
-writes the updated word at the end of the cycle and keeps a copy in a bypass
-register. The next decision on the same channel uses the bypass copy instead
-of the read data, because the read was issued in the cycle of the write and
-returns the old word. A record that follows another on the same channel in
-the next cycle therefore sees the advanced expected number and commits.
+cycles after its input register. The register file is read at the falling
+edge of the select cycle, and the word is registered at the next rising edge,
+so the decide stage starts from a register and not from the macro's
+clock-to-output. The read address is therefore the select stage's choice
+alone, which must settle within half a cycle. The decide stage writes the
+updated word at the end of the cycle and keeps a copy in a bypass register.
+The next decision on the same channel uses the bypass copy instead of the
+read data, because its read was taken before that write. A record that
+follows another on the same channel in the next cycle therefore sees the
+advanced expected number and commits. When a decision writes nothing, the next
+decision on its channel uses a register that keeps the word it decided from.
+The read address can therefore leave out a parked record that the decision
+wakes, which is always on the channel in decision, and it is chosen from the
+queues and registers alone. The read word, the bypass copy and the kept word
+are each registered three times, one copy for the new state words, one for the
+compares and one for the sums, so that each copy drives a third of the
+decision's loads.
 
 Selection
 ~~~~~~~~~
@@ -75,9 +85,11 @@ Replay
 Some decisions must send two records: a gap record and then the record that
 follows the gap, or an overload gap record and then a commit. Such a decision
 sends the first record, writes the state, and repeats the same operation in
-the next cycle. During the repeat the select stage holds its choice, takes
-nothing from the queues and reads the register file again at the repeated
-channel. Replay is the only stall of the pipeline. It also repeats a failed
+the next cycle. During the repeat the select stage holds its choice and takes
+nothing from the queues. The repeat decides from the bypass copy when the
+first decision wrote the state, and otherwise from a register that keeps the
+word the first decision used, because the read in the repeat cycle is taken
+before replay is known. Replay is the only stall of the pipeline. It also repeats a failed
 frame report, or a commit into a full overload count, until a credit is in
 hand.
 
@@ -209,8 +221,8 @@ replacement leaves on the channel, when an overload gap leaves, or when a
 number of the channel goes into the overload gap. After that the frame can
 no longer be undone exactly, and its failure withdraws only its own commits.
 
-The register file model reads on the rising edge of ``rclk`` when ``ren_in``
-is high and writes the bits set in ``wmask_in`` on the rising edge of
+The register file model reads on the rising edge of ``rclk`` (the falling
+edge of ``clk_core``) when ``ren_in`` is high and writes the bits set in ``wmask_in`` on the rising edge of
 ``wclk`` when ``wen_in`` is high. A read of the address being written returns
 the old word. The arbiter writes with every mask bit set.
 

@@ -102,7 +102,12 @@ Clocks and modes
      - every scan flop
 
 The functional clocks are asynchronous to one another. Setup uncertainty is
-28 ps and hold uncertainty 8 ps in every mode. A ``clock_mux`` at the root of
+28 ps and hold uncertainty 8 ps in every mode. Every register and macro port
+takes the rising edge, except the register files' read ports, which an
+inverter in ``rf_channel_state`` clocks on the falling edge of ``clk_core``
+(Walhalla-ARB arbitration, Pipeline). Their address then has half a cycle from
+the select stage's registers, and their data half a cycle to the decision's
+registers. A ``clock_mux`` at the root of
 ``clk_ahb`` and of each ``clk_rx`` selects ``clk_core`` while ``test_mode`` is
 1, so that every chain shifts on one clock and no chain needs a lockup latch.
 

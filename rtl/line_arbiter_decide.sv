@@ -202,6 +202,9 @@ module line_arbiter_decide
   logic [7:0] op_count;
   logic [31:0] op_last;
 
+  // a live or parked record of each line in decision, kept with op_kind and op_line
+  logic [1:0] op_record_line;
+
   // a line waits while it has parked records, and its report also waits for the record in decision
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -209,8 +212,7 @@ module line_arbiter_decide
                       && !(op_kind == OP_PARKED && op_line == l[0]);
       park_take[l] = park_count[l] != 2'd0 && (park_ready[l] || park_woken[l]);
       live_open[l] = live_valid[l] && park_count[l] == 2'd0;
-      report_open[l] = report_valid[l] && park_count[l] == 2'd0
-                       && !((op_kind == OP_LIVE || op_kind == OP_PARKED) && op_line == l[0]);
+      report_open[l] = report_valid[l] && park_count[l] == 2'd0 && !op_record_line[l];
     end
   end
 
@@ -297,14 +299,53 @@ module line_arbiter_decide
   // a drained record that is not taken at once waits in the drained queue
   assign drained_queue_push = drained_direct_valid && !(select_kind == OP_DRAINED && !drained_queue_not_empty);
 
-  assign state_read_enable = swept && (replay || select_kind != OP_NONE);
-  assign state_read_address = replay ? op_channel : select_channel;
+  // The register file is read at the falling edge, so its address comes from a shorter choice. An operation on
+  // the channel in decision, a replay or a parked record that the decision wakes, decides from the bypass or
+  // from the held word, so a woken record is left out here.
+  logic [1:0] read_park;
+  logic [6:0] read_class;
+  logic [6:0] read_first;
+  logic [5:0] read_candidate [7];
+  logic read_any;
+  logic [5:0] read_channel;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++)
+      read_park[l] = park_count[l] != 2'd0 && park_ready[l];
+    read_class = {notice_open != 2'b00, live_open != 2'b00, report_open != 2'b00, event_candidate,
+                  read_park != 2'b00, drained_direct_valid, drained_queue_not_empty};
+    read_candidate[0] = drained_queue_head[37:32];
+    read_candidate[1] = drained_valid[0] ? drained_channel[0] : drained_channel[1];
+    read_candidate[2] = read_park[0] ? park_channel[0][0] : park_channel[1][0];
+    read_candidate[3] = scan_channel;
+    read_candidate[4] = report_open[0] ? report_channel[0] : report_channel[1];
+    read_candidate[5] = live_open[0] ? live_channel[0] : live_channel[1];
+    read_candidate[6] = notice_open[0] ? open_channel[0] : open_channel[1];
+    for (int c = 0; c < 7; c++)
+      read_first[c] = read_class[c] && (read_class & 7'((8'd1 << c) - 8'd1)) == 7'd0;
+    read_any = read_class != '0;
+    read_channel = 6'd0;
+    for (int c = 0; c < 7; c++)
+      read_channel = read_channel | ({6{read_first[c]}} & read_candidate[c]);
+  end
+
+  assign state_read_enable = swept && read_any;
+  assign state_read_address = read_channel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_kind <= OP_NONE;
     end else if (!replay) begin
       op_kind <= select_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_record_line <= 2'b00;
+    end else if (!replay) begin
+      for (int l = 0; l < 2; l++)
+        op_record_line[l] <= (select_kind == OP_LIVE || select_kind == OP_PARKED) && select_line == l[0];
     end
   end
 
@@ -407,17 +448,32 @@ module line_arbiter_decide
 
   // decision stage
 
-  // one bypass select per byte, so that no buffer tree stands before the decision (synthesis keeps *_copy)
-  logic [7:0] bypass_valid_copy;
-  channel_state_t last_write;
-  channel_state_t current;
-  logic [63:0] current_bits;
+  // one bypass select per byte and copy, so that no buffer tree stands before the decision (synthesis keeps *_copy)
+  // The word is kept in three copies, for the new state words, for the decision's compares and for its sums, so
+  // that each copy drives a third of the loads. Each copy has its own read, bypass and held registers.
+  localparam int WORD_COPIES = 3;
 
-  for (genvar k = 0; k < 8; k++) begin : g_current
-    assign current_bits[8*k +: 8] = bypass_valid_copy[k] ? last_write[8*k +: 8] : state_read_data[8*k +: 8];
+  logic [8*WORD_COPIES-1:0] bypass_valid_copy;
+  logic [8*WORD_COPIES-1:0] hold_valid_copy;
+  logic [64*WORD_COPIES-1:0] read_word_copy;
+  logic [64*WORD_COPIES-1:0] last_write_copy;
+  logic [64*WORD_COPIES-1:0] held_word_copy;
+  logic [64*WORD_COPIES-1:0] current_bits;
+  channel_state_t current;
+  channel_state_t current_control;
+  channel_state_t current_sums;
+
+  for (genvar c = 0; c < WORD_COPIES; c++) begin : g_current
+    for (genvar k = 0; k < 8; k++) begin : g_byte
+      assign current_bits[64*c + 8*k +: 8] = bypass_valid_copy[8*c + k] ? last_write_copy[64*c + 8*k +: 8]
+                                           : hold_valid_copy[8*c + k] ? held_word_copy[64*c + 8*k +: 8]
+                                           : read_word_copy[64*c + 8*k +: 8];
+    end
   end
 
-  assign current = current_bits;
+  assign current = current_bits[63:0];
+  assign current_control = current_bits[127:64];
+  assign current_sums = current_bits[191:128];
 
   // Icarus takes no variable bit select of a struct member
   logic [4:0] current_issued;
@@ -474,8 +530,8 @@ module line_arbiter_decide
   logic [31:0] gap_length;
   logic [2:0] lowest_held;
 
-  assign offset = op_seq - current.expected;
-  assign is_equal = op_seq == current.expected;
+  assign offset = op_seq - current_control.expected;
+  assign is_equal = op_seq == current_control.expected;
   assign x_line = op_line;
   assign y_line = !op_line;
 
@@ -494,10 +550,10 @@ module line_arbiter_decide
 
   assign frame_x = frame_line_copy;
   assign frame_y = !frame_line_copy;
-  assign held_x = x_line ? current.held_b : current.held_a;
-  assign held_any = current.held_a | current.held_b;
-  assign mark_x = x_line ? current.mark_b : current.mark_a;
-  assign mark_y = x_line ? current.mark_a : current.mark_b;
+  assign held_x = x_line ? current_control.held_b : current_control.held_a;
+  assign held_any = current_control.held_a | current_control.held_b;
+  assign mark_x = x_line ? current_control.mark_b : current_control.mark_a;
+  assign mark_y = x_line ? current_control.mark_a : current_control.mark_b;
   assign gone = ~line_up | op_silent;
 
   always_comb begin
@@ -582,24 +638,24 @@ module line_arbiter_decide
     return a ^ {ones[22:0], 1'b1};
   endfunction
 
-  assign expected_upper_next = increment24(current.expected[31:8]);
-  assign sum_mark_a = add8(current.expected[7:0], current.mark_a);
-  assign sum_mark_b = add8(current.expected[7:0], current.mark_b);
-  assign sum_far = add8(current.expected[7:0], 8'd255);
-  assign sum_x = (x_line ? current.mark_b != 8'd0 : current.mark_a != 8'd0) ? (x_line ? sum_mark_b : sum_mark_a) : sum_far;
-  assign sum_y = (x_line ? current.mark_a != 8'd0 : current.mark_b != 8'd0) ? (x_line ? sum_mark_a : sum_mark_b) : sum_far;
+  assign expected_upper_next = increment24(current_sums.expected[31:8]);
+  assign sum_mark_a = add8(current_sums.expected[7:0], current_sums.mark_a);
+  assign sum_mark_b = add8(current_sums.expected[7:0], current_sums.mark_b);
+  assign sum_far = add8(current_sums.expected[7:0], 8'd255);
+  assign sum_x = (x_line ? current_sums.mark_b != 8'd0 : current_sums.mark_a != 8'd0) ? (x_line ? sum_mark_b : sum_mark_a) : sum_far;
+  assign sum_y = (x_line ? current_sums.mark_a != 8'd0 : current_sums.mark_b != 8'd0) ? (x_line ? sum_mark_a : sum_mark_b) : sum_far;
 
   always_comb begin
     sum_held = sum_far;
     for (int j = 4; j >= 1; j--) begin
       if (held_any[j])
-        sum_held = add8(current.expected[7:0], 8'(j));
+        sum_held = add8(current_sums.expected[7:0], 8'(j));
     end
   end
 
   assign sum_nearest[8] = sum_x[8] && sum_y[8] && sum_held[8];
   assign sum_nearest[7:0] = pick_x ? sum_x[7:0] : pick_y ? sum_y[7:0] : sum_held[7:0];
-  assign expected_nearest = {sum_nearest[8] ? expected_upper_next : current.expected[31:8], sum_nearest[7:0]};
+  assign expected_nearest = {sum_nearest[8] ? expected_upper_next : current_sums.expected[31:8], sum_nearest[7:0]};
 
   // offset[31:8] is zero when the upper bits of the number, less the borrow of the lower byte, equal those of
   // E. The lower byte has its own 8-bit difference, so that short offsets do not wait for the upper bits.
@@ -608,7 +664,7 @@ module line_arbiter_decide
   logic [7:0] offset_low;
   logic offset_small;
 
-  assign offset_low_sum = add8c(op_seq[7:0], ~current.expected[7:0], 1'b1);
+  assign offset_low_sum = add8c(op_seq[7:0], ~current_control.expected[7:0], 1'b1);
   assign offset_low = offset_low_sum[7:0];
   assign offset_borrow = !offset_low_sum[8];
 
@@ -616,8 +672,8 @@ module line_arbiter_decide
   (* keep *) logic upper_equal;
   (* keep *) logic upper_back_equal;
 
-  assign upper_equal = op_seq[31:8] == current.expected[31:8];
-  assign upper_back_equal = op_upper_back == current.expected[31:8];
+  assign upper_equal = op_seq[31:8] == current_control.expected[31:8];
+  assign upper_back_equal = op_upper_back == current_control.expected[31:8];
   assign offset_short = offset_borrow ? upper_back_equal : upper_equal;
 
   // offset[31] from both upper differences, selected by the borrow as above
@@ -627,20 +683,20 @@ module line_arbiter_decide
   (* keep *) logic upper_back_negative;
   logic offset_negative;
 
-  assign seq_upper_difference = op_seq[31:8] - current.expected[31:8];
-  assign seq_upper_back_difference = op_upper_back - current.expected[31:8];
+  assign seq_upper_difference = op_seq[31:8] - current_control.expected[31:8];
+  assign seq_upper_back_difference = op_upper_back - current_control.expected[31:8];
   assign upper_negative = seq_upper_difference[23];
   assign upper_back_negative = seq_upper_back_difference[23];
   assign offset_negative = offset_borrow ? upper_back_negative : upper_negative;
-  assign is_before = offset_negative && op_seq[30:0] != current.expected[30:0];
+  assign is_before = offset_negative && op_seq[30:0] != current_control.expected[30:0];
 
   // the record itself is the nearest when no mark or held record comes first, and E + offset is its own number
   (* keep *) logic within_a;
   (* keep *) logic within_b;
   logic within_held;
 
-  assign within_a = current.mark_a == 8'd0 || at_most8(offset_low, current.mark_a);
-  assign within_b = current.mark_b == 8'd0 || at_most8(offset_low, current.mark_b);
+  assign within_a = current_control.mark_a == 8'd0 || at_most8(offset_low, current_control.mark_a);
+  assign within_b = current_control.mark_b == 8'd0 || at_most8(offset_low, current_control.mark_b);
 
   always_comb begin
     within_held = 1'b1;
@@ -671,8 +727,8 @@ module line_arbiter_decide
   logic [7:0] mark_a_less_held;
   logic [7:0] mark_b_less_held;
 
-  assign mark_a_less_b = add8c(current.mark_a, ~current.mark_b, 1'b1);
-  assign mark_b_less_a = add8c(current.mark_b, ~current.mark_a, 1'b1);
+  assign mark_a_less_b = add8c(current_sums.mark_a, ~current_sums.mark_b, 1'b1);
+  assign mark_b_less_a = add8c(current_sums.mark_b, ~current_sums.mark_a, 1'b1);
 
   // mark_down() by the other line's mark, with difference = mark - limit_mark and its carry
   function automatic logic [7:0] mark_less(input logic [7:0] mark, input logic [7:0] limit_mark,
@@ -686,8 +742,8 @@ module line_arbiter_decide
     mark_b_less_held = 8'd0;
     for (int j = 4; j >= 1; j--) begin
       if (held_any[j]) begin
-        mark_a_less_held = mark_down(current.mark_a, 1'b0, 8'(j));
-        mark_b_less_held = mark_down(current.mark_b, 1'b0, 8'(j));
+        mark_a_less_held = mark_down(current_sums.mark_a, 1'b0, 8'(j));
+        mark_b_less_held = mark_down(current_sums.mark_b, 1'b0, 8'(j));
       end
     end
   end
@@ -867,8 +923,8 @@ module line_arbiter_decide
 
   assign saved_low_choice = frame_committed[frame_x] ? smaller(frame_low[frame_x], frame_saved[frame_x])
                                                      : frame_saved[frame_x];
-  assign synced_count = current.expected - frame_low[frame_x];
-  assign saved_count = current.expected - saved_low_choice;
+  assign synced_count = current_sums.expected - frame_low[frame_x];
+  assign saved_count = current_sums.expected - saved_low_choice;
   assign span_low = (op_first - frame_low[frame_x]) < 32'h8000_0000 ? op_first : frame_low[frame_x];
   assign span_high = (frame_high[frame_x] - op_last) < 32'h8000_0000 ? op_last : frame_high[frame_x];
   assign span_width = span_high - span_low;
@@ -969,11 +1025,11 @@ module line_arbiter_decide
   logic [4:0] in_report;
 
   assign saved_expected = frame_saved[frame_x];
-  assign first_low = current.expected[7:0] - op_first[7:0];
-  assign first_upper = upper_difference(current.expected[31:8], op_first[31:8], current.expected[7:0] < op_first[7:0]);
-  assign saved_low = current.expected[7:0] - saved_expected[7:0];
-  assign saved_upper = upper_difference(current.expected[31:8], saved_expected[31:8],
-                                        current.expected[7:0] < saved_expected[7:0]);
+  assign first_low = current_sums.expected[7:0] - op_first[7:0];
+  assign first_upper = upper_difference(current_sums.expected[31:8], op_first[31:8], current_sums.expected[7:0] < op_first[7:0]);
+  assign saved_low = current_sums.expected[7:0] - saved_expected[7:0];
+  assign saved_upper = upper_difference(current_sums.expected[31:8], saved_expected[31:8],
+                                        current_sums.expected[7:0] < saved_expected[7:0]);
 
   // E + j lies in the report's numbers
   always_comb begin
@@ -1047,8 +1103,8 @@ module line_arbiter_decide
   channel_state_t hold_ran;
   channel_state_t report_ran;
 
-  assign notice_run = decide_kind == OP_NOTICE && current.sync && is_equal && !held_any[0] && held_any[1]
-                      && !current.issued[1];
+  assign notice_run = decide_kind == OP_NOTICE && current_control.sync && is_equal && !held_any[0] && held_any[1]
+                      && !current_control.issued[1];
   assign hold_run = hold_fits && current_issued[offset_low[2:0] - 3'd1];
   assign report_run_mask = held_run(report_state.held_a | report_state.held_b, 3'd0) & ~report_state.issued;
 
@@ -1125,7 +1181,7 @@ module line_arbiter_decide
           silent_clear = 1'b1;
           frame_open = !frame_active[frame_x];
         end
-        if (live_op && !current.sync) begin
+        if (live_op && !current_control.sync) begin
           if (op_overload != 8'd0 && credit_available) begin
             emit = 1'b1;
             built_record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
@@ -1147,7 +1203,7 @@ module line_arbiter_decide
               event_count[5] = 1'b1;
             end
           end
-        end else if (!current.sync) begin
+        end else if (!current_control.sync) begin
           // drained record of a channel that lost its synchronization
         end else if (is_equal && (live_op || held_x[0])) begin
           if (op_overload != 8'd0 && credit_available) begin
@@ -1262,14 +1318,14 @@ module line_arbiter_decide
             overload_write = 1'b1;
             other_output = 1'b1;
           end
-        end else if (current.sync) begin
-          if (current.mark_a != 8'd0 && current.mark_b == 8'd0 && op_age_full)
+        end else if (current_control.sync) begin
+          if (current_control.mark_a != 8'd0 && current_control.mark_b == 8'd0 && op_age_full)
             silent_set[1] = 1'b1;
-          if (current.mark_b != 8'd0 && current.mark_a == 8'd0 && op_age_full)
+          if (current_control.mark_b != 8'd0 && current_control.mark_a == 8'd0 && op_age_full)
             silent_set[0] = 1'b1;
           if (!held_any[0]
-              && ((current.mark_a != 8'd0 && (current.mark_b != 8'd0 || gone[1] || silent_set[1]))
-               || (current.mark_b != 8'd0 && (gone[0] || silent_set[0])))) begin
+              && ((current_control.mark_a != 8'd0 && (current_control.mark_b != 8'd0 || gone[1] || silent_set[1]))
+               || (current_control.mark_b != 8'd0 && (gone[0] || silent_set[0])))) begin
             gap_length = {24'd0, nearest};
             state_source = near_source;
             write = 1'b1;
@@ -1295,7 +1351,7 @@ module line_arbiter_decide
       end
 
       OP_REPORT: begin
-        if (op_ok || !frame_active[frame_x] || frame_channel[frame_x] != op_channel || !current.sync) begin
+        if (op_ok || !frame_active[frame_x] || frame_channel[frame_x] != op_channel || !current_control.sync) begin
           frame_close = 1'b1;
         end else if (op_overload != 8'd0) begin
           replay = 1'b1;
@@ -1405,13 +1461,24 @@ module line_arbiter_decide
   // the channel match of the bypass is known one cycle early, from the operation being selected
   always_ff @(posedge clk) begin
     if (!rst_n)
-      bypass_valid_copy <= 8'd0;
+      bypass_valid_copy <= '0;
     else
-      bypass_valid_copy <= {8{swept && write && (!op_load || select_channel == op_channel)}};
+      bypass_valid_copy <= {8*WORD_COPIES{swept && write && (!op_load || select_channel == op_channel)}};
+  end
+
+  // The next operation on the same channel without a table write decides from the word this one used. With no
+  // operation in decision the word may be older than the table, after a reset for one, so the read is used.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hold_valid_copy <= '0;
+    else
+      hold_valid_copy <= {8*WORD_COPIES{swept && !write && op_kind != OP_NONE && (!op_load || select_channel == op_channel)}};
   end
 
   always_ff @(posedge clk) begin
-    last_write <= next_state;
+    read_word_copy <= {WORD_COPIES{state_read_data}};
+    last_write_copy <= {WORD_COPIES{next_state}};
+    held_word_copy <= current_bits;
   end
 
   // parked records
@@ -1723,12 +1790,12 @@ module line_arbiter_decide
         if (frame_open || !frame_committed[frame_x])
           frame_low[frame_x] <= op_seq;
         frame_high[frame_x] <= op_seq;
-        if (!current.sync)
+        if (!current_control.sync)
           frame_synced[frame_x] <= 1'b1;
       end
       for (int l = 0; l < 2; l++) begin
         if (frame_active[l] && frame_channel[l] == op_channel) begin
-          if (scan_gap && frame_beyond[l] && (l == 0 ? current.mark_a : current.mark_b) != 8'd0) begin
+          if (scan_gap && frame_beyond[l] && (l == 0 ? current_control.mark_a : current_control.mark_b) != 8'd0) begin
             if (!frame_saved_valid[l]) begin
               frame_saved_valid[l] <= 1'b1;
               frame_saved[l] <= current.expected;

@@ -8,8 +8,14 @@ module rf_channel_state (
   input  logic [63:0] write_data
 );
 
+  logic read_clock;
+
+  // The read is taken at the falling edge, half a cycle after its address, and the decision registers its data
+  // at the next rising edge, so that it starts from a register and not from the macro's clock-to-output.
+  assign read_clock = ~clk;
+
   fakeregfile_64x64 u_macro (
-    .rclk(clk),
+    .rclk(read_clock),
     .wclk(clk),
     .ren_in(read_enable),
     .raddr_in(read_address),

@@ -21,10 +21,16 @@ set fanout_before [functional_fanout]
 # register files off the tree until it stands; the decoders stay on it as macro sinks
 set detached {}
 foreach iterm [macro_clock_iterms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_64x64"} {
-    lappend detached [list $iterm [$iterm getNet]]
-    $iterm disconnect
+  if {[[[$iterm getInst] getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
   }
+  # the read clock's inverter stands in for the read clock pin, so that it hangs on the register tree
+  set driver [first_driver [$iterm getNet]]
+  if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+    set iterm [buffer_input_iterm [$driver getInst]]
+  }
+  lappend detached [list $iterm [$iterm getNet]]
+  $iterm disconnect
 }
 puts "clock tree: [llength $detached] register file clock pins held off"
 
