@@ -131,9 +131,7 @@ proc eco_clear_wires {} {
 proc eco_threshold_swaps {swaps_file {margin 8}} {
   set places_before [cell_places]
   set masters_before [cell_masters]
-  unset_dont_use [get_lib_cells */ICG*]
-  repair_timing -setup -setup_margin $margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -skip_size_down -match_cell_footprint
+  swap_paths_to_slvt $margin
   # the resizer leaves clock gates alone, since they drive clock nets: a clock gate whose enable still
   # misses the margin takes the SLVT flavor of its footprint
   set block [ord::get_db_block]
@@ -177,6 +175,39 @@ proc eco_threshold_swaps {swaps_file {margin 8}} {
   }
   close $out
   puts "polish: $swapped cells changed threshold"
+}
+
+# The resizer's own threshold swap crashed on its first swap of a routed decoder (GlobalRouter::addDirtyNet),
+# so each cell on a path under the margin takes the SLVT flavor of its footprint, worst paths first, until
+# no path under the margin has a cell left to swap.
+proc swap_paths_to_slvt {margin} {
+  set block [ord::get_db_block]
+  set total 0
+  while 1 {
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max $margin] {
+      foreach point [get_property $path_end points] {
+        if {![regsub {/[^/]+$} [get_full_name [get_property $point pin]] {} inst_name]} {
+          continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set faster [[ord::get_db] findMaster [footprint [$inst getMaster]]_ASAP7_75t_SL]
+        if {$faster ne "NULL" && [$faster getName] ne [[$inst getMaster] getName]} {
+          $inst swapMaster $faster
+          incr swapped
+        }
+      }
+    }
+    incr total $swapped
+    if {!$swapped} {
+      break
+    }
+  }
+  puts "polish: $total cells on paths under $margin ps to SLVT"
 }
 
 # endpoints whose slack on one side (max or min) is under the limit (in ps, the libraries' unit), read
