@@ -46,8 +46,16 @@ module line_arbiter_fifo #(
   end
 
 `ifndef SYNTHESIS
+  // checked only once the unit has seen its reset, since the registers start random in a gate-level run
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == ($clog2(DEPTH) + 1)'(DEPTH)))
         else $error("%m: push into a full queue of %0d", DEPTH);
       assert (!(pop && count == 0))

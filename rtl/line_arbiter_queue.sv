@@ -140,8 +140,16 @@ module line_arbiter_queue (
   end
 
 `ifndef SYNTHESIS
+  // checked only once the unit has seen its reset, since the registers start random in a gate-level run
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen)
       assert (!(frame_valid && report_pending[report_write] && !(report_take && report_read == report_write)))
         else $error("%m: frame report into a full set of %0d report entries", REPORTS);
   end
