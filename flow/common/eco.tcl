@@ -149,6 +149,7 @@ proc eco_threshold_swaps {swaps_file {margin 8}} {
       puts "polish: $gate to [$faster getName]"
     }
   }
+  delay_gate_clocks $margin
   # a bad input for the check below: ECO_CASE_RESIZE names a cell to be given another footprint
   if {[info exists ::env(ECO_CASE_RESIZE)]} {
     set inst [$block findInst $::env(ECO_CASE_RESIZE)]
@@ -208,6 +209,45 @@ proc swap_paths_to_slvt {margin} {
     }
   }
   puts "polish: $total cells on paths under $margin ps to SLVT"
+}
+
+# A clock gate whose enable still misses the margin, all its cells SLVT, takes its clock a little later: the
+# tree buffer that drives its clock pin takes the RVT flavor, which is kept only if neither the worst setup
+# nor the worst hold slack gets worse. On the routed decoder the reset paths into clock gate enables ended
+# there, 0.8 ps over in this session and 0.08 ps under in sign-off.
+proc delay_gate_clocks {margin} {
+  set block [ord::get_db_block]
+  foreach name [endpoints_under max $margin] {
+    if {![regexp {^(.+)/ENA$} $name -> gate]} {
+      continue
+    }
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set driver "NULL"
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set master [$driver getMaster]
+    set slower [[ord::get_db] findMaster [footprint $master]_ASAP7_75t_R]
+    if {$slower eq "NULL" || [$slower getName] eq [$master getName]} {
+      continue
+    }
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    $driver swapMaster $slower
+    if {[sta::worst_slack_cmd max] < $setup || [sta::worst_slack_cmd min] < $hold} {
+      $driver swapMaster $master
+    } else {
+      puts "polish: [$driver getName], the clock of $gate, to [$slower getName]"
+    }
+  }
 }
 
 # endpoints whose slack on one side (max or min) is under the limit (in ps, the libraries' unit), read
