@@ -18,6 +18,38 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set fanout_before [functional_fanout]
 
+# Synthesis merges the register files' read clock inverters into one, whose output would run between the two
+# files. Each read clock pin gets an inverter of its own beside it, and the merged one goes once unloaded.
+set block [ord::get_db_block]
+set read_inverters 0
+foreach iterm [macro_clock_iterms] {
+  if {[[[$iterm getInst] getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  set driver [first_driver [$iterm getNet]]
+  if {$driver eq "NULL" || ![string match INV* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set merged [$driver getInst]
+  set merged_net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set inverter [odb::dbInst_create $block [$merged getMaster] read_clock_inverter_$read_inverters]
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  set net [odb::dbNet_create $block read_clock_$read_inverters]
+  $net setSigType CLOCK
+  [buffer_input_iterm $inverter] connect [[buffer_input_iterm $merged] getNet]
+  [first_output_of $inverter] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  if {[llength [$merged_net getITerms]] == 1} {
+    odb::dbInst_destroy $merged
+    odb::dbNet_destroy $merged_net
+  }
+  incr read_inverters
+}
+puts "clock tree: $read_inverters read clock inverters beside their register files"
+
 # register files off the tree until it stands; the decoders stay on it as macro sinks
 set detached {}
 foreach iterm [macro_clock_iterms] {
