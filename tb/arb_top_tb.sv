@@ -3105,6 +3105,131 @@ module arb_top_tb;
       u_ahb.write32(address, reset_value);
   endtask
 
+  // A CHAN_BANK access is a read-modify-write of context word 0 on the single port of the context, which a
+  // frame reads from its fifth word on. The access is placed at offsets from the launch of the first word of
+  // a frame on lane 0, in steps of a fifth of a core cycle, so that its request reaches the decoder in every
+  // cycle from a word ahead of the frame to the frame's twelfth word. This is done once on the frame's
+  // channel and once on a channel that holds a split message. The templates of both banks are equal until
+  // the end, so that records show the context and the readback shows the bank.
+  task automatic bank_write_phases();
+    int channels[2] = '{30, 31};
+    real first_offset_ps = -7000.0;
+    real last_offset_ps = 27000.0;
+    real step_ps = 188.0;
+    real ahb_first_ps;
+    real ahb_period_ps;
+    real rx_first_ps;
+    byte_queue frame;
+    int offsets[6];
+
+    // clock edges to aim at
+    @(posedge clk_ahb);
+    ahb_first_ps = $realtime * 1000.0;
+    @(posedge clk_ahb);
+    ahb_period_ps = $realtime * 1000.0 - ahb_first_ps;
+    rx_first_ps = 1.0 + rx_phase_ps[0];
+
+    // counters as they stand, after frames that the lanes cut or left out
+    for (int d = 0; d < 2; d++) begin
+      logic [31:0] value;
+      read_register(decoder_base(d) + DEC_FRAMES, value);
+      model[d].frames = value;
+      read_register(decoder_base(d) + DEC_HDR_ERRORS, value);
+      model[d].header_errors = value;
+      read_register(decoder_base(d) + DEC_FCS_ERRORS, value);
+      model[d].fcs_errors = value;
+      read_register(decoder_base(d) + DEC_RECORDS, value);
+      model[d].records = value;
+      read_register(decoder_base(d) + DEC_SPLIT_LOST, value);
+      model[d].split_lost = value;
+    end
+
+    // a split message held on both channels
+    foreach (channels[i]) begin
+      frame = traffic.make_frame(0, channels[i], '{16}, 40, 20);
+      void'(traffic.queue_frame(0, frame));
+      void'(traffic.queue_frame(1, frame));
+    end
+    wait_port_idle(0, 40);
+
+    foreach (channels[target])
+      for (int step = 0; first_offset_ps + step * step_ps <= last_offset_ps; step++) begin
+        real offset_ps;
+        real now_ps;
+        real rx_edge_ps;
+        real ahb_edge_ps;
+        real best_error_ps;
+        longint first_edge;
+        bit value;
+
+        // the rx edge that launches the frame and the ahb edge that drives the address phase
+        offset_ps = first_offset_ps + step * step_ps;
+        frame = traffic.make_frame(0, channels[0], '{16}, 40, 20);
+        now_ps = $realtime * 1000.0;
+        first_edge = longint'($floor((now_ps - rx_first_ps) / rx_period_ps)) + 1;
+        best_error_ps = 1.0e9;
+        for (longint k = first_edge; k < first_edge + 80; k++) begin
+          real rx_ps;
+          real ahb_ps;
+          real error_ps;
+          rx_ps = rx_first_ps + k * rx_period_ps;
+          ahb_ps = ahb_first_ps + ahb_period_ps * $floor((rx_ps + offset_ps - ahb_first_ps) / ahb_period_ps + 0.5);
+          error_ps = ahb_ps - rx_ps - offset_ps;
+          if (error_ps < 0.0)
+            error_ps = -error_ps;
+          if (rx_ps - 1000.0 > now_ps + 100.0 && ahb_ps - 1000.0 > now_ps + 100.0 && error_ps < best_error_ps) begin
+            best_error_ps = error_ps;
+            rx_edge_ps = rx_ps;
+            ahb_edge_ps = ahb_ps;
+          end
+        end
+
+        value = !model[0].bank[channels[target]];
+        fork
+          begin
+            #((rx_edge_ps - 1000.0 - now_ps) * 1ps);
+            void'(traffic.queue_frame(0, frame));
+            void'(traffic.queue_frame(1, frame));
+          end
+          begin
+            #((ahb_edge_ps - 1000.0 - now_ps) * 1ps);
+            u_ahb.write32(decoder_base(0) + DEC_CHAN_BANK + 4 * channels[target], 32'(value));
+          end
+        join
+        model[0].bank[channels[target]] = value;
+        u_ahb.read_check(decoder_base(0) + DEC_CHAN_BANK + 4 * channels[target], 32'(value), 32'h1,
+                         $sformatf("CHAN_BANK %0d written %0.2f ns after a frame start on channel %0d",
+                                   channels[target], (ahb_edge_ps - rx_edge_ps) / 1000.0, channels[0]));
+        wait_port_idle(0, 20);
+      end
+
+    // split messages closed
+    foreach (channels[i]) begin
+      frame = traffic.make_frame(0, channels[i], '{16});
+      void'(traffic.queue_frame(0, frame));
+      void'(traffic.queue_frame(1, frame));
+    end
+    wait_port_idle(0, 40);
+
+    // the bank in the context picks the template
+    for (int t = 16; t < 32; t++) begin
+      for (int k = 0; k < 6; k++)
+        offsets[k] = (9 * t + 5 * k + 3) % 64;
+      set_template(0, t, offsets);
+      set_template(1, t, offsets);
+    end
+    foreach (channels[i]) begin
+      set_bank(1, channels[i], model[0].bank[channels[i]]);
+      frame = traffic.make_frame(0, channels[i], '{16, 16, 16, 16});
+      void'(traffic.queue_frame(0, frame));
+      void'(traffic.queue_frame(1, frame));
+    end
+    wait_port_idle(0);
+    scoreboard[0].check_complete("bank writes");
+    check_decoder_counters(0, "bank writes");
+    check_decoder_counters(1, "bank writes");
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     logic [31:0] template0;
@@ -3321,6 +3446,8 @@ module arb_top_tb;
     test_mode = 1'b0;
     wait_cycles(400);
     u_ahb.write32(TOP_IRQ_STATUS, 32'hFF);
+
+    bank_write_phases();
 
     // traffic still runs after it all
     for (int port = 0; port < 2; port++) begin
