@@ -88,6 +88,11 @@ The decision probe (``make decide-timing``, the decision unit alone with no
 wires) gives -76 ps with the read data 240 ps after the falling edge, where the
 rising-edge read gave -227 ps.
 
+Through the tree stage (scan, the clock tree with each register file's read
+clock inverter hung on the register tree, repair) top 42 reads -0.392 ns at SS
+with hold at +0.010 ns, where top 38 read -0.433 ns at the same stage. Its
+global route had not ended when this record was written.
+
 What is left
 ------------
 

@@ -343,6 +343,18 @@ propagated clocks.
      - 0 after 5 rounds
      - 6,080 um2, 831 cells added
      - 14_eco.rst
+   * - 10
+     - decoder laid out again from synthesis (report-order and frame-length
+       fixes), ECO with the flow's own threshold swaps and delayed clock gate
+       clocks, finish and views
+     - ECO routed, SIGNOFF PASS
+     - +0.0067 (sign-off), +0.0076 (flow); routed -0.0059
+     - 0
+     - +0.0088 (sign-off)
+     - kept guides
+     - 0
+     - 6,012 um2, 888 cells added
+     - 18_decoder_relayout.rst
    * - top ECO
      - ``eco-arb_top`` steps on top 22's routed database (polish replaced by
        ``keep``), finish, sign-off
@@ -524,6 +536,36 @@ propagated clocks.
      - not routed
      - 91,465 cells synthesized
      - 16_queues_and_placement.rst
+   * - top 40
+     - register file read on the falling edge, one registered word
+     - placement
+     - -0.328
+     - -262
+     - +0.038
+     - not measured
+     - not routed
+     - 91,678 cells synthesized
+     - 17_falling_edge_read.rst
+   * - top 41
+     - top 40 with the read address from a flat choice
+     - placement
+     - -0.275
+     - -282
+     - +0.039
+     - not measured
+     - not routed
+     - 92,199 cells synthesized
+     - 17_falling_edge_read.rst
+   * - top 42
+     - top 41 with the word in three copies (committed sources and flow)
+     - placement
+     - -0.255
+     - -268
+     - +0.038
+     - not measured
+     - not routed
+     - 94,297 cells synthesized
+     - 17_falling_edge_read.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

@@ -16,7 +16,7 @@ M6 red, M7 purple), drawn from its GDS by `make doc/images/arb_top_route.png`: t
 rows with their SRAMs, and the 64 um spine between them, which carries the
 arbiters' east-west wiring on M6. The routed decoder is in
 doc/images/line_decoder_route.png and the placed top of the committed
-sources in doc/images/arb_top_place.png (top 39, drawn from its DEF by
+sources in doc/images/arb_top_place.png (top 42, drawn from its DEF by
 `make doc/images/arb_top_place.png`).
 
 ## Status
@@ -86,26 +86,42 @@ against -0.358 ns and 85,148 cells for top 33 and -0.455 ns for top 22, and
 reach -0.407 ns at SS and -0.216 ns at FF after global route (top 38, the
 sources before the counter change). The
 arbiter's outputs equal those of f8de8d4, with the same fixes applied to it,
-in every compared cycle of the co-simulation. These sources have not been
-routed, so the routed and sign-off figures below still come from f8de8d4.
+in every compared cycle of the co-simulation.
+
+Two decoder faults were then fixed, and the decoder was laid out again from
+synthesis: its pending buffer sent an empty frame's report after the next
+frame's first record when two reports were ready, and its frame parser
+wrapped on frames of 65,536 bytes or more (Open items, runs/18_decoder_relayout.rst). The new decoder
+is signed off: SIGNOFF PASS with 27 checks passed (11:19 to 11:32 UTC,
+`signoff run signoff/line_decoder.toml --record -j 8`), after two changes
+to the ECO stage's threshold swaps: the flow's own loop takes the place of
+the resizer's, which crashed, and a clock gate whose enable still misses
+the margin takes its clock from a slower tree buffer. The arbiter now reads its register file on the falling
+edge of the select cycle and registers the word in three copies
+(runs/17_falling_edge_read.rst). The committed sources place at -0.255 ns
+(TNS -268 ns, top 42) with 94,297 cells synthesized. Through the tree stage
+top 42 reads -0.392 ns at SS; its global route had not ended when this was
+written. These
+sources have not been routed, so the routed and sign-off figures of the top
+below still come from f8de8d4 and the earlier decoder.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| decoder sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (with the ECO stage) | `make signoff-line_decoder` (runs/14_eco.rst, runs/signoff.csv) |
+| decoder sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (sources of 5d50c96, laid out again; 11:19 to 11:32 UTC on 2026-12-26) | `signoff run signoff/line_decoder.toml --record -j 8` (runs/18_decoder_relayout.rst, runs/signoff.csv) |
 | top sign-off | SIGNOFF PASS | ECO top: SIGNOFF OPEN, 23 checks pass, none fail, levels passes once the decoder's run is named (`--only levels`); top 22: SIGNOFF FAIL, 23 checks pass, only on a pending row that no longer failed; top 20: SIGNOFF OPEN, 23 pass | `make signoff-arb_top` (runs/14_eco.rst, runs/signoff.csv) |
-| decoder setup, routed, SS | 0 | +5.6 ps (before the ECO -13 ps on 21 endpoints) | decoder sign-off run |
-| decoder hold, routed, all modes | 0 | +9.4 ps at FF (before the ECO -37 ps in shift, `scan_en` to `SE`) | decoder sign-off run |
-| decoder slew | 0.32 ns | 0 pins over, worst 0.306 ns at FF (before the ECO 20 pins, 0.328 ns) | decoder sign-off run |
+| decoder setup, routed, SS | 0 | +6.7 ps (routed -5.9 ps on the flow's timing; a first sign-off of the ECO database read -0.08 ps) | decoder sign-off run |
+| decoder hold, routed, all modes | 0 | +8.8 ps at FF | decoder sign-off run |
+| decoder slew | 0.32 ns | 0 pins over, worst 0.314 ns at FF | decoder sign-off run |
 | decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% (estimate) | decoder sign-off run |
-| decoder utilization, routed | 53% +- 3 | 62.1%, missed | decoder sign-off run, `make check-utilization` |
-| decoder cells | planned 26,000, ceiling 52,000 | 35,411 synthesized | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 91,465 synthesized (top 39, with the larger drained and report queues; 85,148 for top 33); 87,251 synthesized and 81,832 counted by the sign-off run (top 22); frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
+| decoder utilization, routed | 53% +- 3 | 62.10%, missed | `scripts/check_utilization.py` on the new routed decoder |
+| decoder cells | planned 26,000, ceiling 52,000 | 35,408 synthesized | `make synth-line_decoder` |
+| top cells of its own | planned 16,500, ceiling 33,000 | 94,297 synthesized (top 42, the register file word in three copies; 91,465 for top 39, 85,148 for top 33); 87,251 synthesized and 81,832 counted by the sign-off run (top 22); frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
 | top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | runs/11_top_register_file_grid.rst |
 | top setup, routed | 0 | ECO top: -0.558 ns SS, -0.228 ns TT, -0.152 ns FF in func (4,945 endpoints at SS), shift passes; top 22: -0.589 ns SS, shift -3.260 ns; missed | top sign-off run, runs/14_eco.rst |
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; top 22: func -0.016 ns FF, shift -0.307 ns SS; missed | top sign-off run |
 | top slew | 0.32 ns | ECO top: 33 pins over at SS, worst 1.016 ns at the `scan_en` tree's top buffers; top 22: 1,463 pins, 0.511 ns; missed | top sign-off run |
 | top flat timing, both netlists, SS and FF | 0 | ECO top: setup -0.558 / -0.350 ns, hold -0.013 / -0.025 ns (1 and 22 endpoints, inside the decoders) | `make flat-timing` (20:00 UTC run) |
-| top setup, placed, SS | at least -0.047 ns | -0.314 ns (top 39, TNS -366 ns; top 33 -0.358 ns, top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 39), runs/16_queues_and_placement.rst |
+| top setup, placed, SS | at least -0.047 ns | -0.255 ns (top 42, TNS -268 ns; top 39 -0.314 ns, top 33 -0.358 ns, top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 42), runs/17_falling_edge_read.rst |
 | top setup, global route | 0 | -0.407 ns SS, -0.216 ns FF (top 38; top 32 -0.404 ns, -0.224 ns; top 22 -0.611 ns, -0.263 ns), missed | global route stage (top 38), runs/16_queues_and_placement.rst |
 | top detailed route | 0 violations | 0 after 7 rounds (ECO route along the kept guides, 2 h 12 min, 11 threads; top 22 2 h 33 min) | runs/14_eco.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean (ECO top) | top sign-off run |
@@ -124,9 +140,9 @@ routed, so the routed and sign-off figures below still come from f8de8d4.
 | latency, first held record after its filler | at most 17 cycles | 17 | `make check-latency` |
 | no unknown control output after reset | 0 | 0 of 18,992 edges | `make check-xprop` |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
-| testbench | every run passes | 11 of 11, 15 items (CI run of 95e60a5) | `signoff run signoff/arb_top.toml --only bench` |
-| coverage | 90% of lines and branches | top 98.3% and 97.6% (CI run of 95e60a5), decoder 99.8% and 99.4% | `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 17 of 20 (CI run of 95e60a5), decoder 29 of 30 | `--only mutants` |
+| testbench | every run passes | 11 of 11, 15 items (58a34ae, `--only bench,coverage,mutants` at 10:07 UTC) | `signoff run signoff/arb_top.toml --only bench` |
+| coverage | 90% of lines and branches | top 98.4% and 97.6% (58a34ae), decoder 99.8% and 99.2% (decoder sign-off run) | `--only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20 (58a34ae), decoder 29 of 30 and 18 of 20 (decoder sign-off run) | `--only mutants` |
 
 Figures rest on the typical-only SRAM views and are estimates. Misses stand
 in signoff/pending.
@@ -134,24 +150,25 @@ in signoff/pending.
 ## Open items
 
 - The top misses its clock by 0.558 ns after routing (ECO top, built from
-  f8de8d4). The committed sources place at -0.314 ns (top 39,
-  runs/16_queues_and_placement.rst), still short of -0.047 ns. What is left is
-  the decision's own path from the register file's read data, whose clock to
-  output takes 240 ps, to its outputs. The decision unit alone, timed with
-  no wires, misses by about 200 ps with the read data at 240 ps and by
-  about 40 ps with it from a register (70 ps). The next step is to issue the
-  read a cycle earlier and register its data, with a bypass of the two
-  decisions that it misses. That keeps the one-cycle compare and update
-  with bypass (Walhalla-ARB arbitration, Pipeline) but adds a cycle between
-  selection and decision (first copy 13 to 14 cycles, limit 17) and changes
-  the pipeline that the Murphi model checks. Wire-driven placement moved the
-  figure by up to 0.3 ns between close versions of the RTL; the
-  timing-driven placement now in the flow gave -0.275 to -0.329 ns on the
-  three versions tried. The record store saves few flops and the larger
-  queues add some, so the top's cell count (91,465) stays far above its
-  ceiling. The changed arbiter is checked against the frozen one by a random
-  co-simulation (`make check-arb-cosim`, 40 million cycles), and the earlier
-  decision restructure by `make check-decide-cosim`. Neither is a proof.
+  f8de8d4). The committed sources place at -0.255 ns (top 42,
+  runs/17_falling_edge_read.rst), still short of -0.047 ns. The register file
+  is now read on the falling edge of the select cycle and its word registered
+  in three copies, which took the decision's start from the macro's 240 ps
+  clock-to-output to a register. That moved the placed top from -0.314 ns
+  (top 39) to -0.255 ns, less than the probe promised, because the registered
+  word still feeds each third of the decision through a buffer tree. What is
+  left is spread over the decision's outputs (link data, credit count,
+  overload count, table writes, window commands) with no single path
+  standing out, and the register file's read address, which now has half a
+  cycle, misses by 0.221 ns. Closing it needs the decision itself shortened
+  by about 0.2 ns, or split over two cycles, which the arbitration section's
+  one-cycle compare and update (Walhalla-ARB arbitration, Pipeline) does not
+  allow as written. The copies add about 1,150 flops, so the top's cell
+  count (94,297 synthesized) moves further from its ceiling. The changed
+  arbiter is checked against earlier sources by random co-simulation
+  (`make check-arb-cosim` against the frozen arbiter, 40 million cycles, and
+  runs against 5d02a61) and the earlier decision restructure by
+  `make check-decide-cosim`. Neither is a proof.
 - Fixed: drained records that came back while a decision repeated for want
   of a credit overran the drained queue of four. The bench's arbitration runs
   (drains behind a full overload count) lost one of five and sent another
@@ -187,65 +204,77 @@ in signoff/pending.
   `repair_design`. The top's threshold swap step stopped on its own
   footprint check (`FLW-0073` at `_082612_`) for a reason not yet read, so
   the top keeps its routed ECO database without swaps.
-- A 65,536-byte frame is reported not ok, because the parser's 16-bit frame
-  length wraps. The specification sets no frame size limit. The case is kept
-  in tests/known_misses.txt and `make check-known-misses` requires it to go
-  on failing until it is fixed.
+- Fixed: a frame of 65,536 bytes or more was reported not ok, because the
+  parser's 16-bit frame length wrapped, and a UDP length above 65,502 wrapped
+  its payload end. The parser counts in 14-bit words and 18-bit bytes, and
+  the decode runs send frames of 65,535, 65,536 and 65,553 bytes (the
+  largest IPv4 datagram). With the earlier parser each decode run fails
+  with 15 misses.
 - Frames of 40 to 53 bytes, too short to hold their SPH and FCS, are reported
   not ok, where the reference model drops them at the header checks; frames
   of 34 to 39 bytes count as header errors. The bench runs accept either
   count for each length, and `+runt_strict` holds the decoder to the model.
   The strict case is kept in tests/known_misses.txt.
-- A failing frame whose report follows a frame without records, both
-  released back to back after a stall, is not fully withdrawn
-  (`+test=failures +failing_behind`, listed in tests/known_misses.txt on both
-  ports). Two arbiter causes were fixed: three reports in three cycles overran
-  its two report entries, and a live record of the next frame beside a report
+- Fixed: a failing frame whose report followed a frame without records,
+  both released back to back after a stall, was not fully withdrawn. Two
+  arbiter causes were fixed first: three reports in three cycles overran its
+  two report entries, and a live record of the next frame beside a report
   was decided ahead of it. The arbiter keeps four report entries, and live
   records wait while the line's oldest report has no record ahead of it
-  (Walhalla-ARB arbitration, Input queues and rec_ready). The interface now
-  says that a report comes at the earliest in the cycle after its frame's
-  last record, and that a record beside a report belongs to a later frame.
-  The case now lets the records on either side of the empty frame leave the
-  decoder in consecutive cycles, and a decoder cause shows: when an earlier
-  report leaves in the same cycle, the empty frame's report reaches the pins
-  a cycle after the next frame's first record, so the arbiter counts that
-  record ahead of it and the failing frame is withdrawn from its second
-  number only. The decoder's pending buffer must hold a record back while a
-  second report with no record ahead waits; the decoder is signed off and
-  not changed here. The co-simulation carries the arbiter's two-line fix into
-  the earlier arbiter's queue (tests/equivalence/arb_cosim/previous_fixes/),
-  and its decoder models no longer send a report beside its own last record.
+  (Walhalla-ARB arbitration, Input queues and rec_ready). The decoder cause
+  was that its pending buffer sent the empty frame's report a cycle after the
+  next frame's first record whenever an earlier report left in between. A
+  queued record now waits while a second report has no record ahead of it.
+  The failures runs on both ports now include these passes, and with the
+  decoder's earlier pop each fails with 24 misses. The co-simulation carries
+  the arbiter's two-line fix into the earlier arbiter's queue
+  (tests/equivalence/arb_cosim/previous_fixes/), and its decoder models never
+  send a report beside its own last record.
 - A frame with no records reports the previous frame's first number at the
   decoder's own ports (found by reading the RTL). The block's ports cannot
   show it: the arbiter acts on a failed report only for the line's open
   frame, which a frame without records never opens, and a good report only
   restarts the line's timeout.
 - Mutant survivors under the bars. The top's draw changes with its sources.
-  On the committed sources (CI run of 95e60a5) the top catches 30 of 30 and
-  17 of 20 in control. The survivors are the reset value of a report entry's
-  count (top 90), which no run can see because an entry's count is written
-  whenever the entry is filled and read only while it is filled; context
-  write-back (top 97); and the decoder's report channel register (top 109).
-  The decoder's own run keeps the aligner's template lookup (decoder 6).
-  Earlier draws left survivors that now have tests: the drains in flight
-  counted for one cycle too few (caught by the drain wait case), the
-  decoder's count of records ahead of a report entry (caught by the
-  report-order runs with each line trailing), the gap count of a failed
+  On 58a34ae the top catches 29 of 30 and 17 of 20 in control. The new
+  survivor (top 5) forces the test of a report entry's count of records
+  ahead, in the decoder's pending buffer, so that every entry counts down on
+  each record sent. By reasoning it cannot be seen at the ports: an entry
+  whose count is already 0 is either the head, which leaves in that cycle,
+  or a second ready report, and while a second report is ready no record is
+  sent. No test was written for it. The others are the reset value of a
+  report entry's count in the arbiter (top 90), which no run can see because
+  an entry's count is written whenever the entry is filled and read only
+  while it is filled; context write-back (top 96); and the decoder's report
+  channel register (top 108). The decoder's own run (sign-off at 11:19 UTC)
+  keeps the aligner's template lookup, and two survivors that held the
+  parser's early context-read flag low; a configuration write to a channel's
+  bank is now swept across the start of a frame in `+test=registers`, and a
+  copy with that flag tied low fails it with 15 misses. Earlier draws left
+  survivors that now have tests: the
+  drains in flight counted for one cycle too few (caught by the drain wait
+  case), the decoder's count of records ahead of a report entry (caught by
+  the report-order runs with each line trailing), the gap count of a failed
   report's overload gap, and a drain run sent on a frame report
-  (runs/15_decision_logic.rst, runs/16_queues_and_placement.rst). Top 97
+  (runs/15_decision_logic.rst, runs/16_queues_and_placement.rst). Top 96
   changes bits 32:0 of the pending write-back image, which are written or
   read through before the next frame can change them. The report channel
   survivor loads the decoder's report channel register in every cycle; why
-  no run sees it has not been read. Decoder 6 changes the template choice
-  only in the cycle of the context lookup, in which the normalizer takes no
-  byte.
+  no run sees it has not been read. The aligner survivor changes the
+  template choice only in the cycle of the context lookup, in which the
+  normalizer takes no byte.
 - The held-run latency meets 17 cycles with no margin.
 - The decoder's ECO stage routes the repaired placement again along the
   routed database's guides (runs/14_eco.rst); a first ECO that took a new
-  global route lost its repair (runs/07_decoder_eco.rst). Sign-off read the
-  flow's +2.3 ps setup as -1.0 ps, so the stage's threshold swaps aim at
-  8 ps; the decoder passes with +5.6 ps of setup and +9.4 ps of hold.
+  global route lost its repair (runs/07_decoder_eco.rst). Sign-off reads
+  the reset paths into clock gate enables about 1 to 3 ps worse than the
+  flow, so the stage's threshold swaps aim at 8 ps. On the new decoder the
+  repair reached only -9.3 ps (it may not remove buffers, which stopped it
+  with GRT-0703), the route -5.9 ps, and the last ps came from delaying two
+  clock gates' clocks by a threshold swap of their tree buffers; the decoder
+  passes with +6.7 ps of setup and +8.8 ps of hold. A repair that made the
+  reset paths SLVT before sizing came back from routing worse (-8.8 ps),
+  and is not in the flow.
 - The decoders' registers are clocked 0.216 ns after the top's mean clock
   arrival, since the top's tree takes their clock pins as plain sinks.
 - The serial PHY inputs carry no parasitics, since they meet the PHY's pins
