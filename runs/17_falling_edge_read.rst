@@ -91,7 +91,10 @@ rising-edge read gave -227 ps.
 Through the tree stage (scan, the clock tree with each register file's read
 clock inverter hung on the register tree, repair) top 42 reads -0.392 ns at SS
 with hold at +0.010 ns, where top 38 read -0.433 ns at the same stage. Its
-global route had not ended when this record was written.
+global route did not clear its overflow in 50 extra iterations, turned off
+the tree's non-default rules on two clock nets and started again, and was
+stopped after 1 h 50 min. The cause was not read. Top 38 had routed globally
+with no overflow.
 
 What is left
 ------------

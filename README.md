@@ -100,8 +100,9 @@ the margin takes its clock from a slower tree buffer. The arbiter now reads its 
 edge of the select cycle and registers the word in three copies
 (runs/17_falling_edge_read.rst). The committed sources place at -0.255 ns
 (TNS -268 ns, top 42) with 94,297 cells synthesized. Through the tree stage
-top 42 reads -0.392 ns at SS; its global route had not ended when this was
-written. These
+top 42 reads -0.392 ns at SS, but its global route did not clear its
+overflow in 50 extra iterations and was stopped after 1 h 50 min (cause not
+read; top 38 routed globally with none). These
 sources have not been routed, so the routed and sign-off figures of the top
 below still come from f8de8d4 and the earlier decoder.
 
@@ -140,9 +141,9 @@ below still come from f8de8d4 and the earlier decoder.
 | latency, first held record after its filler | at most 17 cycles | 17 | `make check-latency` |
 | no unknown control output after reset | 0 | 0 of 18,992 edges | `make check-xprop` |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
-| testbench | every run passes | 11 of 11, 15 items (58a34ae, `--only bench,coverage,mutants` at 10:07 UTC) | `signoff run signoff/arb_top.toml --only bench` |
-| coverage | 90% of lines and branches | top 98.4% and 97.6% (58a34ae), decoder 99.8% and 99.2% (decoder sign-off run) | `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20 (58a34ae), decoder 29 of 30 and 18 of 20 (decoder sign-off run) | `--only mutants` |
+| testbench | every run passes | 11 of 11, 15 items (CI run of 819f651) | `signoff run signoff/arb_top.toml --only bench` |
+| coverage | 90% of lines and branches | top 98.4% and 97.6%, decoder 99.8% and 99.2% (CI run of 819f651) | `--only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20, decoder 29 of 30 and 20 of 20 (CI run of 819f651) | `--only mutants` |
 
 Figures rest on the typical-only SRAM views and are estimates. Misses stand
 in signoff/pending.
@@ -160,7 +161,9 @@ in signoff/pending.
   left is spread over the decision's outputs (link data, credit count,
   overload count, table writes, window commands) with no single path
   standing out, and the register file's read address, which now has half a
-  cycle, misses by 0.221 ns. Closing it needs the decision itself shortened
+  cycle, misses by 0.221 ns. Top 42's global route did not clear its
+  overflow, which top 38 did not have; that has to be read before these
+  sources are routed. Closing it needs the decision itself shortened
   by about 0.2 ns, or split over two cycles, which the arbitration section's
   one-cycle compare and update (Walhalla-ARB arbitration, Pipeline) does not
   allow as written. The copies add about 1,150 flops, so the top's cell
@@ -236,7 +239,8 @@ in signoff/pending.
   frame, which a frame without records never opens, and a good report only
   restarts the line's timeout.
 - Mutant survivors under the bars. The top's draw changes with its sources.
-  On 58a34ae the top catches 29 of 30 and 17 of 20 in control. The new
+  In the CI run of 819f651 the top catches 29 of 30 and 17 of 20 in
+  control, and the decoder 29 of 30 and 20 of 20. The new
   survivor (top 5) forces the test of a report entry's count of records
   ahead, in the decoder's pending buffer, so that every entry counts down on
   each record sent. By reasoning it cannot be seen at the ports: an entry
@@ -246,11 +250,12 @@ in signoff/pending.
   report entry's count in the arbiter (top 90), which no run can see because
   an entry's count is written whenever the entry is filled and read only
   while it is filled; context write-back (top 96); and the decoder's report
-  channel register (top 108). The decoder's own run (sign-off at 11:19 UTC)
-  keeps the aligner's template lookup, and two survivors that held the
-  parser's early context-read flag low; a configuration write to a channel's
-  bank is now swept across the start of a frame in `+test=registers`, and a
-  copy with that flag tied low fails it with 15 misses. Earlier draws left
+  channel register (top 108). The decoder's own run keeps the aligner's
+  template lookup. Its sign-off run at 11:19 UTC also left two survivors that
+  held the parser's early context-read flag low; a configuration write to a
+  channel's bank is now swept across the start of a frame in
+  `+test=registers`, a copy with that flag tied low fails it with 15 misses,
+  and the CI run catches every control mutant of the decoder. Earlier draws left
   survivors that now have tests: the
   drains in flight counted for one cycle too few (caught by the drain wait
   case), the decoder's count of records ahead of a report entry (caught by
