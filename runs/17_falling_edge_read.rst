@@ -93,8 +93,18 @@ clock inverter hung on the register tree, repair) top 42 reads -0.392 ns at SS
 with hold at +0.010 ns, where top 38 read -0.433 ns at the same stage. Its
 global route did not clear its overflow in 50 extra iterations, turned off
 the tree's non-default rules on two clock nets and started again, and was
-stopped after 1 h 50 min. The cause was not read. Top 38 had routed globally
-with no overflow.
+stopped after 1 h 50 min. Top 38 had routed globally with no overflow. A
+global route of the same database that allows congestion (three congestion
+iterations, 2 minutes) ends with 83 overflowed edges, one or two tracks each
+on M2, M4, M5 and M6, all within x 100 to 120 um and y 100 to 163 um, beside
+``u_arbiter0``'s register file::
+
+   M2   1511843   502070   33.21%   1 / 0 / 25
+   M4   1591651   504604   31.70%   2 / 0 / 21
+   M6   1035506   222745   21.51%   2 / 0 / 35
+   Total                  21.67%   5 / 1 / 83
+
+Why the cells crowd there has not been read.
 
 What is left
 ------------

@@ -101,8 +101,9 @@ edge of the select cycle and registers the word in three copies
 (runs/17_falling_edge_read.rst). The committed sources place at -0.255 ns
 (TNS -268 ns, top 42) with 94,297 cells synthesized. Through the tree stage
 top 42 reads -0.392 ns at SS, but its global route did not clear its
-overflow in 50 extra iterations and was stopped after 1 h 50 min (cause not
-read; top 38 routed globally with none). These
+overflow in 50 extra iterations and was stopped after 1 h 50 min (top 38
+routed globally with none). A short global route of the same database left
+83 overflowed edges, all beside `u_arbiter0`'s register file. These
 sources have not been routed, so the routed and sign-off figures of the top
 below still come from f8de8d4 and the earlier decoder.
 
@@ -162,8 +163,10 @@ in signoff/pending.
   overload count, table writes, window commands) with no single path
   standing out, and the register file's read address, which now has half a
   cycle, misses by 0.221 ns. Top 42's global route did not clear its
-  overflow, which top 38 did not have; that has to be read before these
-  sources are routed. Closing it needs the decision itself shortened
+  overflow, which top 38 did not have. The overflow lies beside `u_arbiter0`'s
+  register file, where the word's copies and the read address logic meet
+  its pins; why it crowds there has not been read. Closing it needs the
+  decision itself shortened
   by about 0.2 ns, or split over two cycles, which the arbitration section's
   one-cycle compare and update (Walhalla-ARB arbitration, Pipeline) does not
   allow as written. The copies add about 1,150 flops, so the top's cell
