@@ -834,8 +834,8 @@ module line_arbiter_decide
   logic [31:0] replace_low [2];
   logic [31:0] replace_high [2];
 
+  // credit_available is credit_count != 0, kept as a register of its own (see the credit counts)
   logic [7:0] credit_count;
-  assign credit_available = credit_count != 8'd0;
 
   // decision outputs
   channel_state_t next_state;
@@ -1458,21 +1458,32 @@ module line_arbiter_decide
     end
   end
 
-  // the channel match of the bypass is known one cycle early, from the operation being selected
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      bypass_valid_copy <= '0;
-    else
-      bypass_valid_copy <= {8*WORD_COPIES{swept && write && (!op_load || select_channel == op_channel)}};
-  end
+  // The channel match of the bypass is known one cycle early, from the operation being selected. Each select
+  // bit is its own one-bit register: synthesis shrinks a wide register whose bits all load one value to a
+  // single flop (a sign extension to it), which put a buffer tree between one flop and all 192 selects.
+  logic bypass_next;
+  logic hold_next;
+
+  assign bypass_next = swept && write && (!op_load || select_channel == op_channel);
 
   // The next operation on the same channel without a table write decides from the word this one used. With no
   // operation in decision the word may be older than the table, after a reset for one, so the read is used.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      hold_valid_copy <= '0;
-    else
-      hold_valid_copy <= {8*WORD_COPIES{swept && !write && op_kind != OP_NONE && (!op_load || select_channel == op_channel)}};
+  assign hold_next = swept && !write && op_kind != OP_NONE && (!op_load || select_channel == op_channel);
+
+  for (genvar k = 0; k < 8*WORD_COPIES; k++) begin : g_word_select
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        bypass_valid_copy[k] <= 1'b0;
+      else
+        bypass_valid_copy[k] <= bypass_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        hold_valid_copy[k] <= 1'b0;
+      else
+        hold_valid_copy[k] <= hold_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1522,21 +1533,30 @@ module line_arbiter_decide
 
   // link output register and credits
 
+  // Both counts are made from the register before the late emit picks one, so no adder follows it. Whether
+  // a credit is left is registered beside the count, so the event check and the read address start from
+  // a flop and not from an 8-bit compare.
+  logic [7:0] credit_kept;
+  logic [7:0] credit_sent;
+
+  assign credit_kept = (link_credit && credit_count != 8'd255) ? credit_count + 8'd1 : credit_count;
+  assign credit_sent = link_credit ? credit_count : credit_count - 8'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_valid <= 1'b0;
       credit_count <= '0;
+      credit_available <= 1'b0;
     end else begin
       link_valid <= emit;
-      if (link_credit && !emit && credit_count != 8'd255)
-        credit_count <= credit_count + 8'd1;
-      else if (emit && !link_credit)
-        credit_count <= credit_count - 8'd1;
+      credit_count <= emit ? credit_sent : credit_kept;
+      credit_available <= emit ? credit_sent != 8'd0 : credit_kept != 8'd0;
     end
   end
 
   // Bits that only a payload carries are loaded in every cycle and cleared at the output for a built
-  // record, so the late emit enables only the header. link_out takes link_data only with link_valid.
+  // record. The header is loaded in every cycle too, so the late emit enables none of the 256 bits:
+  // link_out takes link_data only with link_valid.
   localparam logic [255:0] PAYLOAD_ONLY = {7'd0, 3'b111, 38'd0, 16'hFFFF, 32'd0, {160{1'b1}}};
 
   logic [255:0] link_header;
@@ -1544,10 +1564,8 @@ module line_arbiter_decide
   logic link_from_payload;
 
   always_ff @(posedge clk) begin
-    if (emit) begin
-      link_header <= record;
-      link_from_payload <= record_from_payload;
-    end
+    link_header <= record;
+    link_from_payload <= record_from_payload;
   end
 
   always_ff @(posedge clk) begin
