@@ -98,12 +98,13 @@ module line_arbiter_decide
       sweep_address <= sweep_address + 7'd1;
   end
 
-  // channel tables in flops
+  // Channel tables in flops. They and the other small arrays below are packed, so that synthesis reads
+  // them through the registers named here and does not add an address register of its own to each.
 
-  logic [1:0] silent [64];
-  logic [7:0] overload [64];
-  logic [1:0] passed [64];
-  logic [1:0] age [64];
+  logic [63:0][1:0] silent;
+  logic [63:0][7:0] overload;
+  logic [63:0][1:0] passed;
+  logic [63:0][1:0] age;
 
   // drained records
 
@@ -136,6 +137,8 @@ module line_arbiter_decide
   logic [31:0] tick_count;
   logic tick;
   logic credit_available;
+  logic credit_decide_copy;
+  logic credit_scan_copy;
   logic event_candidate;
   logic [1:0] scan_gone;
   logic [1:0] scan_expired;
@@ -150,18 +153,18 @@ module line_arbiter_decide
   assign scan_gone = ~line_up | scan_silent;
   assign scan_expired = scan_age_full ? ~scan_passed : 2'b00;
   assign event_candidate =
-      (scan_overload_set && credit_available)
+      (scan_overload_set && credit_scan_copy)
    || (scan_passed == 2'b11)
    || (scan_passed == 2'b01 && (scan_gone[1] || scan_expired[1]))
    || (scan_passed == 2'b10 && (scan_gone[0] || scan_expired[0]));
 
   // parked live records, two per line
 
-  logic [1:0] park_count [2];
+  logic [1:0][1:0] park_count;
   logic [1:0] park_ready;
-  logic [1:0] park_tag [2][2];
-  logic [5:0] park_channel [2][2];
-  logic [31:0] park_seq [2][2];
+  logic [1:0][1:0][1:0] park_tag;
+  logic [1:0][1:0][5:0] park_channel;
+  logic [1:0][1:0][31:0] park_seq;
   logic [1:0] park_take;
   logic [1:0] park_woken;
   logic [1:0] live_open;
@@ -170,8 +173,8 @@ module line_arbiter_decide
   // notices, each kept until it is selected or a newer one of its line arrives
 
   logic [1:0] notice_kept;
-  logic [5:0] kept_channel [2];
-  logic [31:0] kept_seq [2];
+  logic [1:0][5:0] kept_channel;
+  logic [1:0][31:0] kept_seq;
   logic [1:0] notice_open;
   logic [5:0] open_channel [2];
   logic [31:0] open_seq [2];
@@ -524,6 +527,7 @@ module line_arbiter_decide
   logic [7:0] mark_x;
   logic [7:0] mark_y;
   logic [1:0] gone;
+  // the operation's overload count, silent bits and age, read from the tables in the decide stage
   logic [7:0] op_overload;
   logic [1:0] op_silent;
   logic op_age_full;
@@ -535,25 +539,58 @@ module line_arbiter_decide
   assign x_line = op_line;
   assign y_line = !op_line;
 
-  // The per-line frame and replacement registers take their own copy of the operation's line, so that
-  // their wide selects and enables do not load op_line. The reset keeps it apart from op_line.
-  logic frame_line_copy;
-  logic frame_x;
-  logic frame_y;
+  // The line also has a copy for the compares that pick line X's held bits and marks, one for the sums and
+  // one for the 64-bit state candidates, so that op_line drives none of those selects. Each is a one-bit
+  // register of its own; the reset keeps them apart from op_line.
+  logic line_compare_copy;
+  logic line_sums_copy;
+  logic line_state_copy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      frame_line_copy <= 1'b0;
-    else if (op_load)
-      frame_line_copy <= select_line;
+    if (!rst_n) begin
+      line_compare_copy <= 1'b0;
+      line_sums_copy <= 1'b0;
+      line_state_copy <= 1'b0;
+    end else if (op_load) begin
+      line_compare_copy <= select_line;
+      line_sums_copy <= select_line;
+      line_state_copy <= select_line;
+    end
   end
 
-  assign frame_x = frame_line_copy;
-  assign frame_y = !frame_line_copy;
-  assign held_x = x_line ? current_control.held_b : current_control.held_a;
+  // The per-line frame and replacement registers take their own copies of the operation's line, so that
+  // their wide selects and enables do not load op_line: one for the flags, the channels and every write,
+  // and one each for reading the low, high and saved numbers and the replacement range. Each is a one-bit
+  // register of its own; the reset keeps them apart from op_line.
+  localparam int FRAME_LINE_COPIES = 5;
+
+  logic [FRAME_LINE_COPIES-1:0] frame_line_copy;
+  logic frame_x;
+  logic frame_y;
+  logic frame_x_low;
+  logic frame_x_high;
+  logic frame_x_saved;
+  logic frame_y_replace;
+
+  for (genvar k = 0; k < FRAME_LINE_COPIES; k++) begin : g_frame_line
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        frame_line_copy[k] <= 1'b0;
+      else if (op_load)
+        frame_line_copy[k] <= select_line;
+    end
+  end
+
+  assign frame_x = frame_line_copy[0];
+  assign frame_y = !frame_line_copy[0];
+  assign frame_x_low = frame_line_copy[1];
+  assign frame_x_high = frame_line_copy[2];
+  assign frame_x_saved = frame_line_copy[3];
+  assign frame_y_replace = !frame_line_copy[4];
+  assign held_x = line_compare_copy ? current_control.held_b : current_control.held_a;
   assign held_any = current_control.held_a | current_control.held_b;
-  assign mark_x = x_line ? current_control.mark_b : current_control.mark_a;
-  assign mark_y = x_line ? current_control.mark_a : current_control.mark_b;
+  assign mark_x = line_compare_copy ? current_control.mark_b : current_control.mark_a;
+  assign mark_y = line_compare_copy ? current_control.mark_a : current_control.mark_b;
   assign gone = ~line_up | op_silent;
 
   always_comb begin
@@ -642,8 +679,10 @@ module line_arbiter_decide
   assign sum_mark_a = add8(current_sums.expected[7:0], current_sums.mark_a);
   assign sum_mark_b = add8(current_sums.expected[7:0], current_sums.mark_b);
   assign sum_far = add8(current_sums.expected[7:0], 8'd255);
-  assign sum_x = (x_line ? current_sums.mark_b != 8'd0 : current_sums.mark_a != 8'd0) ? (x_line ? sum_mark_b : sum_mark_a) : sum_far;
-  assign sum_y = (x_line ? current_sums.mark_a != 8'd0 : current_sums.mark_b != 8'd0) ? (x_line ? sum_mark_a : sum_mark_b) : sum_far;
+  assign sum_x = (line_sums_copy ? current_sums.mark_b != 8'd0 : current_sums.mark_a != 8'd0)
+               ? (line_sums_copy ? sum_mark_b : sum_mark_a) : sum_far;
+  assign sum_y = (line_sums_copy ? current_sums.mark_a != 8'd0 : current_sums.mark_b != 8'd0)
+               ? (line_sums_copy ? sum_mark_a : sum_mark_b) : sum_far;
 
   always_comb begin
     sum_held = sum_far;
@@ -752,7 +791,7 @@ module line_arbiter_decide
     state_x = advance(current, expected_nearest, 1'b0, limit_x);
     state_y = advance(current, expected_nearest, 1'b0, limit_y);
     state_held = advance(current, expected_nearest, 1'b0, limit_held);
-    if (x_line) begin
+    if (line_state_copy) begin
       state_x.mark_b = 8'd0;
       state_x.mark_a = mark_less(current.mark_a, current.mark_b, mark_a_less_b);
       state_y.mark_a = 8'd0;
@@ -818,24 +857,27 @@ module line_arbiter_decide
   assign run_after_hold = held_run(held_any | (5'd1 << offset_low[2:0]), offset_low[2:0]) & ~current.issued;
   assign run_after_notice = held_run(held_any, 3'd1) & ~current.issued;
 
-  // per-line frame state and replacement ranges
+  // Per-line frame state and replacement ranges. The arrays are packed, so that synthesis reads them through
+  // the copies of the line above and does not make an address register of its own for each.
   logic [1:0] frame_active;
-  logic [5:0] frame_channel [2];
+  logic [1:0][5:0] frame_channel;
   logic [1:0] frame_committed;
-  logic [31:0] frame_low [2];
-  logic [31:0] frame_high [2];
+  logic [1:0][31:0] frame_low;
+  logic [1:0][31:0] frame_high;
   logic [1:0] frame_saved_valid;
-  logic [31:0] frame_saved [2];
+  logic [1:0][31:0] frame_saved;
   logic [1:0] frame_synced;
   logic [1:0] frame_gapped;
   logic [1:0] frame_beyond;
   logic [1:0] replace_valid;
-  logic [5:0] replace_channel [2];
-  logic [31:0] replace_low [2];
-  logic [31:0] replace_high [2];
+  logic [1:0][5:0] replace_channel;
+  logic [1:0][31:0] replace_low;
+  logic [1:0][31:0] replace_high;
 
   // credit_available is credit_count != 0, kept as a register of its own (see the credit counts)
   logic [7:0] credit_count;
+
+  assign credit_available = credit_decide_copy;
 
   // decision outputs
   channel_state_t next_state;
@@ -901,33 +943,50 @@ module line_arbiter_decide
     return result;
   endfunction
 
-  function automatic logic [31:0] smaller(input logic [31:0] a, input logic [31:0] b);
-    return (b - a) < 32'h8000_0000 ? a : b;
-  endfunction
-
   // Withdrawn range of a failed frame. The report's last number is registered with it, and a range that
-  // ends at E - 1 counts E less its first number, so that no sum follows another.
+  // ends at E - 1 counts E less its first number, so that no sum follows another. The smaller of two numbers
+  // a and b is a when b - a < 2**31.
 
-  // (count - 1) < 2**31
-  function automatic logic withdraw_fits(input logic [31:0] count);
-    return count != 32'd0 && (!count[31] || count[30:0] == 31'd0);
-  endfunction
+  // The operation's line's low, high and saved numbers, each read through its own copy of the line
+  logic [31:0] low_x;
+  logic [31:0] high_x;
+  logic [31:0] saved_x;
 
+  assign low_x = frame_low[frame_x_low];
+  assign high_x = frame_high[frame_x_high];
+  assign saved_x = frame_saved[frame_x_saved];
+
+  // Every count, and every count less one (its width), is a single sum of registers and E, made side by side;
+  // the compares that pick among them read registers only. A count fits when its width is below 2**31.
+  logic low_first;
+  logic first_later;
+  logic last_earlier;
   logic [31:0] saved_low_choice;
   logic [31:0] synced_count;
+  logic [31:0] synced_width;
   logic [31:0] saved_count;
+  logic [31:0] saved_width;
+  logic [31:0] low_span_width;
   logic [31:0] span_low;
   logic [31:0] span_high;
   logic [31:0] span_width;
   logic [31:0] span_count;
 
-  assign saved_low_choice = frame_committed[frame_x] ? smaller(frame_low[frame_x], frame_saved[frame_x])
-                                                     : frame_saved[frame_x];
-  assign synced_count = current_sums.expected - frame_low[frame_x];
-  assign saved_count = current_sums.expected - saved_low_choice;
-  assign span_low = (op_first - frame_low[frame_x]) < 32'h8000_0000 ? op_first : frame_low[frame_x];
-  assign span_high = (frame_high[frame_x] - op_last) < 32'h8000_0000 ? op_last : frame_high[frame_x];
-  assign span_width = span_high - span_low;
+  // smaller(low, saved) is low
+  assign low_first = (saved_x - low_x) < 32'h8000_0000;
+  // the span starts at the report's first number and ends at its last
+  assign first_later = (op_first - low_x) < 32'h8000_0000;
+  assign last_earlier = (high_x - op_last) < 32'h8000_0000;
+
+  assign saved_low_choice = (frame_committed[frame_x] && low_first) ? low_x : saved_x;
+  assign synced_count = current_sums.expected - low_x;
+  assign synced_width = current_sums.expected + ~low_x;
+  assign saved_count = (frame_committed[frame_x] && low_first) ? synced_count : current_sums.expected - saved_x;
+  assign saved_width = (frame_committed[frame_x] && low_first) ? synced_width : current_sums.expected + ~saved_x;
+  assign span_low = first_later ? op_first : low_x;
+  assign span_high = last_earlier ? op_last : high_x;
+  assign low_span_width = (last_earlier ? op_last : high_x) - low_x;
+  assign span_width = first_later ? (last_earlier ? op_last - op_first : high_x - op_first) : low_span_width;
   assign span_count = span_width + 32'd1;
 
   // The decision names its new state as a one-hot source among candidates made beside it, so that the
@@ -980,13 +1039,13 @@ module line_arbiter_decide
   always_comb begin
     hold_state = current;
     if (mark_x == 8'd0) begin
-      if (x_line)
+      if (line_state_copy)
         hold_state.mark_b = (!offset_short || offset_low == 8'd255) ? 8'd255 : offset_low;
       else
         hold_state.mark_a = (!offset_short || offset_low == 8'd255) ? 8'd255 : offset_low;
     end
     if (hold_fits) begin
-      if (x_line)
+      if (line_state_copy)
         hold_state.held_b = current.held_b | (5'd1 << offset_low[2:0]);
       else
         hold_state.held_a = current.held_a | (5'd1 << offset_low[2:0]);
@@ -1024,7 +1083,7 @@ module line_arbiter_decide
   logic [1:0] saved_upper;
   logic [4:0] in_report;
 
-  assign saved_expected = frame_saved[frame_x];
+  assign saved_expected = saved_x;
   assign first_low = current_sums.expected[7:0] - op_first[7:0];
   assign first_upper = upper_difference(current_sums.expected[31:8], op_first[31:8], current_sums.expected[7:0] < op_first[7:0]);
   assign saved_low = current_sums.expected[7:0] - saved_expected[7:0];
@@ -1046,14 +1105,14 @@ module line_arbiter_decide
     lowest_restored_b = 8'd0;
     for (int j = 0; j < 5; j++) begin
       if (in_report[j]) begin
-        if (x_line)
+        if (line_state_copy)
           report_state.held_b = report_state.held_b & ~(5'd1 << j);
         else
           report_state.held_a = report_state.held_a & ~(5'd1 << j);
       end
     end
     report_state.issued = '0;
-    if (x_line)
+    if (line_state_copy)
       report_state.mark_b = '0;
     else
       report_state.mark_a = '0;
@@ -1064,7 +1123,7 @@ module line_arbiter_decide
       report_state.mark_a = '0;
       report_state.mark_b = '0;
     end else if (frame_saved_valid[frame_x]) begin
-      report_state.expected = frame_saved[frame_x];
+      report_state.expected = saved_x;
       report_state.held_a = !(saved_upper[1] && saved_low <= 8'd4) ? 5'd0 : report_state.held_a << saved_low[2:0];
       report_state.held_b = !(saved_upper[1] && saved_low <= 8'd4) ? 5'd0 : report_state.held_b << saved_low[2:0];
       if (report_state.mark_a != 8'd0)
@@ -1239,8 +1298,8 @@ module line_arbiter_decide
           end
         end else if (is_before || is_equal) begin
           verdict_valid[x_line] = 1'b1;
-          if (replace_valid[frame_y] && replace_channel[frame_y] == op_channel
-              && (op_seq - replace_low[frame_y]) <= (replace_high[frame_y] - replace_low[frame_y])
+          if (replace_valid[frame_y] && replace_channel[frame_y_replace] == op_channel
+              && (op_seq - replace_low[frame_y_replace]) <= (replace_high[frame_y_replace] - replace_low[frame_y_replace])
               && credit_available) begin
             emit = 1'b1;
             record_from_payload = 1'b1;
@@ -1370,20 +1429,18 @@ module line_arbiter_decide
           run_request = 1'b1;
           state_source = SOURCE_REPORT;
           withdraw_replaceable = !frame_gapped[frame_x];
-          replace_top = frame_high[frame_x];
+          replace_top = high_x;
           if (frame_synced[frame_x]) begin
-            withdraw_low = frame_low[frame_x];
+            withdraw_low = low_x;
             withdraw_count = synced_count;
-            withdraw_ok = withdraw_fits(synced_count);
+            withdraw_ok = !synced_width[31];
             withdraw_replaceable = 1'b0;
           end else if (frame_saved_valid[frame_x]) begin
             withdraw_low = saved_low_choice;
             withdraw_count = saved_count;
-            withdraw_ok = withdraw_fits(saved_count);
-            withdraw_replaceable = withdraw_replaceable && frame_committed[frame_x]
-                                   && frame_low[frame_x] != frame_saved[frame_x]
-                                   && smaller(frame_low[frame_x], frame_saved[frame_x]) == frame_low[frame_x];
-            replace_top = frame_saved[frame_x] - 32'd1;
+            withdraw_ok = !saved_width[31];
+            withdraw_replaceable = withdraw_replaceable && frame_committed[frame_x] && low_x != saved_x && low_first;
+            replace_top = saved_x - 32'd1;
           end else begin
             withdraw_low = span_low;
             withdraw_count = span_count;
@@ -1535,7 +1592,7 @@ module line_arbiter_decide
 
   // Both counts are made from the register before the late emit picks one, so no adder follows it. Whether
   // a credit is left is registered beside the count, so the event check and the read address start from
-  // a flop and not from an 8-bit compare.
+  // a flop and not from an 8-bit compare. The decision and the event check each have a copy of their own.
   logic [7:0] credit_kept;
   logic [7:0] credit_sent;
 
@@ -1546,11 +1603,13 @@ module line_arbiter_decide
     if (!rst_n) begin
       link_valid <= 1'b0;
       credit_count <= '0;
-      credit_available <= 1'b0;
+      credit_decide_copy <= 1'b0;
+      credit_scan_copy <= 1'b0;
     end else begin
       link_valid <= emit;
       credit_count <= emit ? credit_sent : credit_kept;
-      credit_available <= emit ? credit_sent != 8'd0 : credit_kept != 8'd0;
+      credit_decide_copy <= emit ? credit_sent != 8'd0 : credit_kept != 8'd0;
+      credit_scan_copy <= emit ? credit_sent != 8'd0 : credit_kept != 8'd0;
     end
   end
 
@@ -1576,13 +1635,10 @@ module line_arbiter_decide
 
   // channel tables
 
-  // The operation's overload count, silent bits and age are read in the select stage, with a bypass from
-  // the decision, so the 64-entry selects stay out of the decision.
+  // The operation's overload count, silent bits and age are read in the decide stage, through registered
+  // copies of its channel, one for each table. Read in the select stage, the late channel choice had to
+  // drive the 64-entry selects of all four tables.
   logic table_write;
-  logic [7:0] select_overload;
-  logic [1:0] select_silent;
-  logic [1:0] select_passed;
-  logic [1:0] select_age;
   logic [1:0] next_silent;
   logic age_clear;
 
@@ -1616,10 +1672,34 @@ module line_arbiter_decide
     return pending_age_clear && pending_channel == channel ? 2'd0 : age[channel];
   endfunction
 
-  assign select_overload = overload_at(select_channel);
-  assign select_silent = silent_at(select_channel);
-  assign select_passed = passed_at(select_channel);
-  assign select_age = age_at(select_channel);
+  // The tables are read and written through copies of the operation's channel, so that their 64-entry
+  // selects do not load op_channel. Synthesis keeps registers named *_copy, and the reset keeps each one
+  // from being merged with op_channel, which has none.
+  logic [5:0] table_channel_copy;
+  logic [5:0] overload_channel_copy;
+  logic [5:0] silent_channel_copy;
+  logic [5:0] age_channel_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_channel_copy <= 6'd0;
+      overload_channel_copy <= 6'd0;
+      silent_channel_copy <= 6'd0;
+      age_channel_copy <= 6'd0;
+    end else if (op_load) begin
+      table_channel_copy <= select_channel;
+      overload_channel_copy <= select_channel;
+      silent_channel_copy <= select_channel;
+      age_channel_copy <= select_channel;
+    end
+  end
+
+  // Reads take the pending write (see above), so a decision sees what the decision before it wrote, on
+  // its channel or in a replay of itself. The age is the one after the edge that loaded the operation,
+  // since the entries take each tick at that edge; only an event uses it, and an event never replays.
+  assign op_overload = overload_at(overload_channel_copy);
+  assign op_silent = silent_at(silent_channel_copy);
+  assign op_age_full = age_at(age_channel_copy) == 2'd3;
 
   always_comb begin
     next_silent = op_silent;
@@ -1627,39 +1707,6 @@ module line_arbiter_decide
       next_silent[x_line] = 1'b0;
     if (silent_set != 2'b00)
       next_silent = op_silent | silent_set;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      op_overload <= 8'd0;
-      op_silent <= 2'b00;
-    end else if (op_load) begin
-      if (table_write && overload_write && select_channel == op_channel)
-        op_overload <= next_overload;
-      else
-        op_overload <= select_overload;
-      if (table_write && (silent_clear || silent_set != 2'b00) && select_channel == op_channel)
-        op_silent <= next_silent;
-      else
-        op_silent <= select_silent;
-    end else begin
-      if (table_write && overload_write)
-        op_overload <= next_overload;
-      if (table_write && (silent_clear || silent_set != 2'b00))
-        op_silent <= next_silent;
-    end
-  end
-
-  // The tables are written through their own copy of the operation's channel, so that their 64-entry
-  // decode does not load op_channel. Synthesis keeps registers named *_copy, and the reset keeps this one
-  // from being merged with op_channel, which has none.
-  logic [5:0] table_channel_copy;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      table_channel_copy <= 6'd0;
-    else if (op_load)
-      table_channel_copy <= select_channel;
   end
 
   // The passed bits of the new state are found for each candidate state and picked with the state's own
@@ -1681,14 +1728,6 @@ module line_arbiter_decide
                        | ({2{state_source[8]}} & passed_of(state_y))
                        | ({2{state_source[9]}} & passed_of(state_held));
   assign age_clear = synced_passed != passed_at(table_channel_copy);
-
-  // age of an event's channel as it will be after this edge
-  always_ff @(posedge clk) begin
-    if (op_load)
-      op_age_full <= !(table_write && write && age_clear && select_channel == op_channel)
-                     && (select_age == 2'd3
-                         || (tick && (select_passed == 2'b01 || select_passed == 2'b10) && select_age == 2'd2));
-  end
 
   // The next scanned channel is read a cycle ahead, with this cycle's table write and age tick applied,
   // so the event check that starts the select stage reads registers only.
