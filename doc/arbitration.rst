@@ -45,8 +45,14 @@ cycles after its input register. The register file is read at the falling
 edge of the select cycle, and the word is registered at the next rising edge,
 so the decide stage starts from a register and not from the macro's
 clock-to-output. The read address is therefore the select stage's choice
-alone, which must settle within half a cycle. The decide stage writes the
-updated word at the end of the cycle and keeps a copy in a bypass register.
+alone, which must settle within half a cycle. The decide stage hands the
+updated word to the register file at the end of the cycle and keeps a copy in a
+bypass register. ``rf_channel_state`` holds the write for one cycle in a
+register of its own (enable, address and word) and writes the macro from it, so
+the decision's late word loads that register and not the macro's pins. A read
+taken while a write of the same address is still waiting returns the waiting
+word in place of the macro's, so at the end of each cycle the file reads as if
+every write had landed at the edge it was handed over.
 The next decision on the same channel uses the bypass copy instead of the
 read data, because its read was taken before that write. A record that
 follows another on the same channel in the next cycle therefore sees the
@@ -57,7 +63,8 @@ wakes, which is always on the channel in decision, and it is chosen from the
 queues and registers alone. The read word, the bypass copy and the kept word
 are each registered three times, one copy for the new state words, one for the
 compares and one for the sums, so that each copy drives a third of the
-decision's loads.
+decision's loads. The choice among them is made by 24 one-bit select registers
+for the bypass copy and 24 for the kept word, one for each byte of each copy.
 
 Selection
 ~~~~~~~~~
@@ -107,7 +114,11 @@ undecided, and is selected only when that number is 0, so it is decided after
 the records of its frame. A live record that arrives with a report or after
 it belongs to a later frame, so while the line's oldest report has no record
 ahead of it, no live record of the line is selected. Drained records that are
-not selected at once wait in a shared queue of eight.
+not selected at once wait in a shared queue of eight. Every queue of the
+arbiter (records, drained records, verdicts and drain runs) keeps its head
+entry in a register of its own, loaded at each edge with the entry that will
+then be first, so its users read the head from a flop and not through the
+entries' select.
 
 ``rec_ready`` is registered. Because a record may leave the decoder in any
 cycle in which the decoder's registered copy of ``rec_ready`` is high, up to
@@ -160,7 +171,8 @@ lies in expected to expected + 4. Its window slot is the number modulo 4
 slot. Bit 0 is set only while the held expected number is being drained.
 
 What does not fit the word is kept in flops, read in the decide cycle by the
-registered channel number:
+registered channel number (one registered copy of it for each table, so that
+no single register drives all four 64-entry selects):
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +196,10 @@ registered channel number:
 A decision's table write is held for one cycle in a pending entry and reaches
 the table with the next age tick. Every read of a table takes the pending
 entry in place of the one it replaces, so the tables read as if written in
-the decision's cycle.
+the decision's cycle. A decision therefore reads what the decision before it
+wrote, on its own channel or in a replay of itself. The age that an event
+decision reads is the one after the edge that loaded it, since the entries
+take each age tick at that edge.
 
 Each line also has one frame state and one replacement range:
 
@@ -224,7 +239,8 @@ no longer be undone exactly, and its failure withdraws only its own commits.
 The register file model reads on the rising edge of ``rclk`` (the falling
 edge of ``clk_core``) when ``ren_in`` is high and writes the bits set in ``wmask_in`` on the rising edge of
 ``wclk`` when ``wen_in`` is high. A read of the address being written returns
-the old word. The arbiter writes with every mask bit set.
+the old word. The arbiter writes with every mask bit set, one cycle after the
+decision that made the word (see Pipeline).
 
 Decisions
 ---------
