@@ -98,8 +98,9 @@ module line_arbiter_decide
       sweep_address <= sweep_address + 7'd1;
   end
 
-  // Channel tables in flops. They and the other small arrays below are packed, so that synthesis reads
-  // them through the registers named here and does not add an address register of its own to each.
+  // Channel tables in flops. They, the kept notices and the frame arrays are packed, so that synthesis reads
+  // them through the registers named here and does not add an address register of its own to each. The
+  // park entries stay unpacked, since Icarus takes no variable index into a packed array of three dimensions.
 
   logic [63:0][1:0] silent;
   logic [63:0][7:0] overload;
@@ -160,11 +161,11 @@ module line_arbiter_decide
 
   // parked live records, two per line
 
-  logic [1:0][1:0] park_count;
+  logic [1:0] park_count [2];
   logic [1:0] park_ready;
-  logic [1:0][1:0][1:0] park_tag;
-  logic [1:0][1:0][5:0] park_channel;
-  logic [1:0][1:0][31:0] park_seq;
+  logic [1:0] park_tag [2][2];
+  logic [5:0] park_channel [2][2];
+  logic [31:0] park_seq [2][2];
   logic [1:0] park_take;
   logic [1:0] park_woken;
   logic [1:0] live_open;
@@ -383,6 +384,11 @@ module line_arbiter_decide
       report_last[l] = report_first[l] + {24'd0, report_count[l]} - 32'd1;
   end
 
+  // the first parked tag of the chosen line, one select for op_tag and every payload copy
+  logic [1:0] select_park_tag;
+
+  assign select_park_tag = park_tag[select_line][0];
+
   always_ff @(posedge clk) begin
     if (op_load) begin
       op_line <= select_line;
@@ -393,7 +399,7 @@ module line_arbiter_decide
           op_tag <= live_tag[select_line];
         end
         OP_PARKED: begin
-          op_tag <= park_tag[select_line][0];
+          op_tag <= select_park_tag;
         end
         OP_REPORT: begin
           op_ok <= report_ok[select_line];
@@ -435,7 +441,7 @@ module line_arbiter_decide
             payload_tag_copy[2*k +: 2] <= live_tag[select_line];
           end
           OP_PARKED: begin
-            payload_tag_copy[2*k +: 2] <= park_tag[select_line][0];
+            payload_tag_copy[2*k +: 2] <= select_park_tag;
           end
           default: begin
           end
