@@ -18,28 +18,14 @@ module line_arbiter_fifo #(
   logic [POINTER-1:0] read_pointer;
   logic [POINTER-1:0] write_pointer;
   logic [POINTER:0] count;
-  logic [WIDTH-1:0] head_word;
-  logic [POINTER-1:0] read_next;
 
-  assign read_next = read_pointer + 1'b1;
-  assign head = head_word;
+  assign head = storage[read_pointer];
   assign not_empty = count != 0;
   assign fill = count;
 
   always_ff @(posedge clk) begin
     if (push)
       storage[write_pointer] <= push_data;
-  end
-
-  // The head is a register of its own that always holds the entry at the read pointer, so the users read it
-  // from a flop and not through the entries' select. It takes the entry that is at the read pointer after the
-  // edge: the one being written, or the next one on a pop. Its first write after a reset comes with the first
-  // push, before which the queue is empty.
-  always_ff @(posedge clk) begin
-    if (push && write_pointer == (pop ? read_next : read_pointer))
-      head_word <= push_data;
-    else if (pop)
-      head_word <= storage[read_next];
   end
 
   always_ff @(posedge clk) begin

@@ -107,8 +107,7 @@ module arb_cosim (
 
   // outputs in driver order
 
-  // link_data counts only with link_valid, the only cycles in which link_out takes it, and the window command
-  // fields only with win_valid, the only cycles in which the decoder acts on them
+  // link_data counts only with link_valid, the only cycles in which link_out takes it
   assign differ = {
     cfg_rdata_new != cfg_rdata_old,
     cfg_rvalid_new != cfg_rvalid_old,
@@ -116,14 +115,14 @@ module arb_cosim (
     link_ready_new != link_ready_old,
     link_valid_old && link_data_new != link_data_old,
     link_valid_new != link_valid_old,
-    win_valid_old[1] && win_addr_new[1] != win_addr_old[1],
-    win_valid_old[1] && win_tag_new[1] != win_tag_old[1],
-    win_valid_old[1] && win_op_new[1] != win_op_old[1],
+    win_addr_new[1] != win_addr_old[1],
+    win_tag_new[1] != win_tag_old[1],
+    win_op_new[1] != win_op_old[1],
     win_valid_new[1] != win_valid_old[1],
     rec_ready_new[1] != rec_ready_old[1],
-    win_valid_old[0] && win_addr_new[0] != win_addr_old[0],
-    win_valid_old[0] && win_tag_new[0] != win_tag_old[0],
-    win_valid_old[0] && win_op_new[0] != win_op_old[0],
+    win_addr_new[0] != win_addr_old[0],
+    win_tag_new[0] != win_tag_old[0],
+    win_op_new[0] != win_op_old[0],
     win_valid_new[0] != win_valid_old[0],
     rec_ready_new[0] != rec_ready_old[0]
   };
