@@ -1490,8 +1490,8 @@ module line_arbiter_decide
     run_line_b = ~next_state.held_a;
   end
 
-  // A sent record is either a payload with its kind and line set, or built from the header alone. The
-  // payload bits thus see a single select, not the branches of the decision.
+  // A sent record is either a payload with its kind and line set, or built from the header alone (see the
+  // link output registers, which make the same choice after their flops; this one names the withdraw).
   always_comb begin
     record = built_record;
     if (record_from_payload) begin
@@ -1619,31 +1619,53 @@ module line_arbiter_decide
     end
   end
 
-  // Bits that only a payload carries are loaded in every cycle and cleared at the output for a built
-  // record. The header is loaded in every cycle too, so the late emit enables none of the 256 bits:
-  // link_out takes link_data only with link_valid.
+  // The sent record is registered in its parts, loaded in every cycle: the payload, the built header and
+  // the decision's choice between them with the kind, line and drained bit that a payload record takes. The
+  // choice is made after the registers, in the cycle in which link_out takes the record, so the late
+  // decision loads a few flops and not 77 header bits. Bits that only a payload carries are cleared for a
+  // built record. link_out takes link_data only with link_valid.
   localparam logic [255:0] PAYLOAD_ONLY = {7'd0, 3'b111, 38'd0, 16'hFFFF, 32'd0, {160{1'b1}}};
 
-  logic [255:0] link_header;
+  logic [255:0] link_built;
   logic [255:0] link_payload;
   logic link_from_payload;
+  logic [3:0] link_kind;
+  logic link_line;
+  logic link_marks_drained;
+  logic link_drained;
+  logic [255:0] link_record;
 
   always_ff @(posedge clk) begin
-    link_header <= record;
+    link_built <= built_record;
     link_from_payload <= record_from_payload;
+    link_kind <= record_kind;
+    link_line <= x_line;
+    link_marks_drained <= record_marks_drained;
+    link_drained <= op_kind == OP_DRAINED;
   end
 
   always_ff @(posedge clk) begin
     link_payload <= payload;
   end
 
-  assign link_data = (link_header & ~PAYLOAD_ONLY) | (link_payload & PAYLOAD_ONLY & {256{link_from_payload}});
+  always_comb begin
+    link_record = link_built & ~PAYLOAD_ONLY;
+    if (link_from_payload) begin
+      link_record = link_payload;
+      link_record[REC_KIND_HI:REC_KIND_LO] = link_kind;
+      link_record[REC_LINE] = link_line;
+      if (link_marks_drained)
+        link_record[REC_DRAINED] = link_drained;
+    end
+  end
+
+  assign link_data = link_record;
 
   // channel tables
 
-  // The operation's overload count, silent bits and age are read in the decide stage, through registered
-  // copies of its channel, one for each table. Read in the select stage, the late channel choice had to
-  // drive the 64-entry selects of all four tables.
+  // The operation's overload count, silent bits and age are read in the decide stage, through a registered
+  // one-hot copy of its channel. Read in the select stage, the late channel choice had to drive the 64-entry
+  // selects of all four tables.
   logic table_write;
   logic [1:0] next_silent;
   logic age_clear;
@@ -1678,34 +1700,56 @@ module line_arbiter_decide
     return pending_age_clear && pending_channel == channel ? 2'd0 : age[channel];
   endfunction
 
-  // The tables are read and written through copies of the operation's channel, so that their 64-entry
-  // selects do not load op_channel. Synthesis keeps registers named *_copy, and the reset keeps each one
-  // from being merged with op_channel, which has none.
+  // The tables are written through a copy of the operation's channel, so that their 64-entry decode does not
+  // load op_channel, and read through a one-hot copy of it, one register for each entry: each drives only its
+  // own entry's bits, where a binary select drove 256 leaves of the overload table's tree from one bit.
+  // Synthesis keeps registers named *_copy, and the reset keeps the channel copy from being merged with
+  // op_channel, which has none.
   logic [5:0] table_channel_copy;
-  logic [5:0] overload_channel_copy;
-  logic [5:0] silent_channel_copy;
-  logic [5:0] age_channel_copy;
+  logic [63:0] table_entry_copy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       table_channel_copy <= 6'd0;
-      overload_channel_copy <= 6'd0;
-      silent_channel_copy <= 6'd0;
-      age_channel_copy <= 6'd0;
-    end else if (op_load) begin
+    else if (op_load)
       table_channel_copy <= select_channel;
-      overload_channel_copy <= select_channel;
-      silent_channel_copy <= select_channel;
-      age_channel_copy <= select_channel;
+  end
+
+  for (genvar c = 0; c < 64; c++) begin : g_table_entry
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        table_entry_copy[c] <= c == 0;
+      else if (op_load)
+        table_entry_copy[c] <= select_channel == 6'(c);
+    end
+  end
+
+  logic [7:0] entry_overload;
+  logic [1:0] entry_silent;
+  logic [1:0] entry_passed;
+  logic [1:0] entry_age;
+  logic entry_pending;
+
+  always_comb begin
+    entry_overload = '0;
+    entry_silent = '0;
+    entry_passed = '0;
+    entry_age = '0;
+    for (int c = 0; c < 64; c++) begin
+      entry_overload = entry_overload | ({8{table_entry_copy[c]}} & overload[c]);
+      entry_silent = entry_silent | ({2{table_entry_copy[c]}} & silent[c]);
+      entry_passed = entry_passed | ({2{table_entry_copy[c]}} & passed[c]);
+      entry_age = entry_age | ({2{table_entry_copy[c]}} & age[c]);
     end
   end
 
   // Reads take the pending write (see above), so a decision sees what the decision before it wrote, on
   // its channel or in a replay of itself. The age is the one after the edge that loaded the operation,
   // since the entries take each tick at that edge; only an event uses it, and an event never replays.
-  assign op_overload = overload_at(overload_channel_copy);
-  assign op_silent = silent_at(silent_channel_copy);
-  assign op_age_full = age_at(age_channel_copy) == 2'd3;
+  assign entry_pending = pending_channel == table_channel_copy;
+  assign op_overload = pending_overload_write && entry_pending ? pending_overload : entry_overload;
+  assign op_silent = pending_silent_write && entry_pending ? pending_silent : entry_silent;
+  assign op_age_full = !(pending_age_clear && entry_pending) && entry_age == 2'd3;
 
   always_comb begin
     next_silent = op_silent;
@@ -1733,7 +1777,7 @@ module line_arbiter_decide
                        | ({2{state_source[7]}} & passed_of(report_state))
                        | ({2{state_source[8]}} & passed_of(state_y))
                        | ({2{state_source[9]}} & passed_of(state_held));
-  assign age_clear = synced_passed != passed_at(table_channel_copy);
+  assign age_clear = synced_passed != (pending_passed_write && entry_pending ? pending_passed : entry_passed);
 
   // The next scanned channel is read a cycle ahead, with this cycle's table write and age tick applied,
   // so the event check that starts the select stage reads registers only.
