@@ -64,6 +64,8 @@ module line_arbiter
   logic [255:0] rec_data [2];
   logic [1:0] rec_tag [2];
   logic [1:0] rec_drained;
+  logic [1:0] store_live_write;
+  logic [1:0] store_drained_write;
   logic [1:0] frame_valid;
   logic [1:0] frame_ok;
   logic [5:0] frame_channel [2];
@@ -114,6 +116,15 @@ module line_arbiter
     request_write <= cfg_write;
     request_address <= cfg_addr;
     request_data <= cfg_wdata;
+  end
+
+  // The record store's write enables are registered from the ports on their own, so that the store's
+  // enables do not load rec_valid and rec_drained, which start the select stage and the register file's
+  // read address. They have no reset: a write that the store takes during a reset is overwritten by its
+  // record's own arrival before any decision reads it.
+  always_ff @(posedge clk_core) begin
+    store_live_write <= {b_rec_valid && !b_rec_drained, a_rec_valid && !a_rec_drained};
+    store_drained_write <= {b_rec_valid && b_rec_drained, a_rec_valid && a_rec_drained};
   end
 
   // line queues
@@ -190,10 +201,10 @@ module line_arbiter
   line_arbiter_store #(.COPIES(PAYLOAD_COPIES)) u_store (
     .clk(clk_core),
     .rst_n(rst_n),
-    .live_write(rec_valid & ~rec_drained),
+    .live_write(store_live_write),
     .live_tag(rec_tag),
-    .drained_write(drained_valid != 2'b00),
-    .drained_line(!drained_valid[0]),
+    .drained_write(store_drained_write != 2'b00),
+    .drained_line(!store_drained_write[0]),
     .write_data(rec_data),
     .drained_slot(drained_slot),
     .read_drained(payload_drained),
