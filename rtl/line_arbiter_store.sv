@@ -20,22 +20,19 @@ module line_arbiter_store #(
 
   localparam int DRAINED_SLOTS = 9;
 
-  // Live records by line and tag. The entries are packed arrays, one per line, so that synthesis reads them
-  // through the copies of the read select and does not put an unnamed address register of its own on each
-  // slice's read.
-  logic [3:0][255:0] live_a;
-  logic [3:0][255:0] live_b;
+  // live records by line and tag
+  logic [255:0] live [2][4];
 
   // A tag is reused only after the record's verdict has left, so its payload stays until its decision.
   always_ff @(posedge clk) begin
-    if (live_write[0])
-      live_a[live_tag[0]] <= write_data[0];
-    if (live_write[1])
-      live_b[live_tag[1]] <= write_data[1];
+    for (int l = 0; l < 2; l++) begin
+      if (live_write[l])
+        live[l][live_tag[l]] <= write_data[l];
+    end
   end
 
-  // drained records in arrival order, packed like the live records
-  logic [DRAINED_SLOTS-1:0][255:0] drained;
+  // drained records in arrival order
+  logic [255:0] drained [DRAINED_SLOTS];
 
   // Nine slots cover the record in decision and the eight drained records that the drain commands in
   // flight and the drained queue can hold together.
@@ -60,7 +57,7 @@ module line_arbiter_store #(
     logic [255:0] live_word;
 
     assign drained_word = drained[read_slot[4*k +: 4]];
-    assign live_word = read_line[k] ? live_b[read_tag[2*k +: 2]] : live_a[read_tag[2*k +: 2]];
+    assign live_word = live[read_line[k]][read_tag[2*k +: 2]];
     assign read_data[SLICE*k +: SLICE] = read_drained[k] ? drained_word[SLICE*k +: SLICE] : live_word[SLICE*k +: SLICE];
   end
 
