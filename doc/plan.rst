@@ -612,6 +612,12 @@ channel between the decoder columns, while M5 and M7 stayed under 8% used.
 The spine is therefore 64 um (2,333 M4 and M6 tracks), and the same global
 route then ended without overflow.
 
+Each register file stands halfway along its arbiter's section of the spine,
+centred in its height, pins facing east. At the west end of the first section,
+where every east-bound wire enters the spine, the macro takes M2 and M4 over
+28 of the 64 um, and the first global route of the tree database of top 42
+kept 83 edges over by one or two tracks beside it (runs/17_falling_edge_read.rst).
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -632,12 +638,16 @@ Pins
      - AHB-Lite slave (``ahb_*``), ``clk_ahb``, ``rst_ahb_n``
      - 116
    * - east
-     - ``rec0_*``, ``rec1_*``
-     - 518
+     - ``rec0_*`` north of the spine's middle, ``rec1_*`` south of it, and
+       between them the chains of the east decoders: ``scan_in[15:12]`` and
+       ``scan_out[15:12]`` (``u_decoder_a1``) just north of the middle,
+       ``scan_in[19:16]`` and ``scan_out[19:16]`` (``u_decoder_b1``) just
+       south of it
+     - 534
    * - west
      - ``clk_core`` at the spine, ``rst_core_n``, ``rst_phy_n``,
-       ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
-     - 45
+       ``test_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - 29
    * - south, under the PHY
      - ``phy_rx_p[3:0]``, ``phy_rx_n[3:0]``, ``phy_refclk_p``,
        ``phy_refclk_n``

@@ -136,13 +136,20 @@ foreach name $decoder_names {
   }
 }
 
-# register files in the spine at the west end of their arbiter, where fewer signals pass,
-# pins facing east toward the arbiter logic; 2.16 um keeps them on the row and M4 track grid
+# Register files in the spine, halfway along their arbiter's section, pins facing east. At the west end of
+# the first section, where every east-bound wire enters the spine, the first global route of top 42 kept
+# 83 edges over by one or two tracks beside the macro, which blocks M2 and M4 over 28 um of the spine.
+# RF_PLACE=west puts them back at the west end, for comparison. 2.16 um keeps them on the row and M4 track grid.
 set macro_grid 2.16
+set rf_place [expr {[info exists ::env(RF_PLACE)] ? $::env(RF_PLACE) : "middle"}]
 set rf_y [expr {round(($spine_y + ($spine_height - $rf_height) / 2) / $macro_grid) * $macro_grid}]
 foreach name $register_files {
   set column [string index [lindex [split $name ./] 0] end]
-  set x [expr {ceil(([lindex $column_x $column] + 2.0) / $macro_grid) * $macro_grid}]
+  switch $rf_place {
+    west { set x [expr {ceil(([lindex $column_x $column] + 2.0) / $macro_grid) * $macro_grid}] }
+    middle { set x [expr {round(([lindex $column_x $column] + ($decoder_width - $rf_width) / 2) / $macro_grid) * $macro_grid}] }
+    default { utl::error FLW 34 "RF_PLACE is west or middle, not $rf_place" }
+  }
   place_macro -macro_name $name -location [list $x $rf_y] -orientation MY -exact
 }
 
@@ -265,10 +272,23 @@ proc spread_pins {names layer side from to} {
 }
 set bus_ports [ports_matching {clk_ahb rst_ahb_n ahb_*}]
 spread_pins $bus_ports M5 north 2.0 [expr {[lindex $column_x 0] - 2.0}]
-spread_pins [ports_matching {rec0_*}] M4 east [expr {$spine_y + $spine_height / 2}] [expr {$die_height - 2.0}]
-spread_pins [ports_matching {rec1_*}] M4 east 2.0 [expr {$spine_y + $spine_height / 2}]
-spread_pins clk_core M4 west [expr {$spine_y + $spine_height / 2 - 1}] [expr {$spine_y + $spine_height / 2 + 1}]
-set test_ports [ports_matching {rst_core_n rst_phy_n test_mode scan_en scan_in* scan_out*}]
+# The chains of the decoders in the east column (a1 on scan_in and scan_out 15:12, b1 on 19:16) leave on
+# the east edge beside the spine, each decoder's on its own side of it. From the west edge, b1's scan_out
+# took 366 ps of wire across the die in top 49 and missed its budget by 0.198 ns.
+set spine_middle [expr {$spine_y + $spine_height / 2}]
+set east_scan_a [ports_matching {scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set east_scan_b [ports_matching {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+spread_pins [ports_matching {rec0_*}] M4 east [expr {$spine_middle + 10.0}] [expr {$die_height - 2.0}]
+spread_pins $east_scan_a M4 east [expr {$spine_middle + 1.0}] [expr {$spine_middle + 9.0}]
+spread_pins $east_scan_b M4 east [expr {$spine_middle - 9.0}] [expr {$spine_middle - 1.0}]
+spread_pins [ports_matching {rec1_*}] M4 east 2.0 [expr {$spine_middle - 10.0}]
+spread_pins clk_core M4 west [expr {$spine_middle - 1}] [expr {$spine_middle + 1}]
+set test_ports {}
+foreach port [ports_matching {rst_core_n rst_phy_n test_mode scan_en scan_in* scan_out*}] {
+  if {$port ni $east_scan_a && $port ni $east_scan_b} {
+    lappend test_ports $port
+  }
+}
 # above the spine, clear of the lane fifos at the phy
 spread_pins $test_ports M4 west [expr {$spine_y + $spine_height + 2.0}] [expr {$die_height - 26.0}]
 
