@@ -114,11 +114,7 @@ undecided, and is selected only when that number is 0, so it is decided after
 the records of its frame. A live record that arrives with a report or after
 it belongs to a later frame, so while the line's oldest report has no record
 ahead of it, no live record of the line is selected. Drained records that are
-not selected at once wait in a shared queue of eight. The record queue of
-each line and the drained queue also keep the channel of their head entry in
-a register of its own, loaded at each edge with the channel of the entry that
-will then be first, so that the select stage and the register file's read
-address start from a flop.
+not selected at once wait in a shared queue of eight.
 
 ``rec_ready`` is registered. Because a record may leave the decoder in any
 cycle in which the decoder's registered copy of ``rec_ready`` is high, up to

@@ -39,7 +39,6 @@ module line_arbiter_commands
       .push_data({verdict_op, verdict_tag, verdict_address}),
       .pop(verdict_pop[l]),
       .head(verdict_head[l]),
-      .next_head(),
       .not_empty(verdict_not_empty[l]),
       .fill()
     );
@@ -115,7 +114,6 @@ module line_arbiter_commands
     .push_data({run_channel, run_base, push_mask, run_line_b}),
     .pop(run_pop),
     .head(run_head),
-    .next_head(),
     .not_empty(run_not_empty),
     .fill()
   );

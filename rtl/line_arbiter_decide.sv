@@ -112,8 +112,6 @@ module line_arbiter_decide
   logic drained_queue_push;
   logic drained_queue_pop;
   logic [42:0] drained_queue_head;
-  logic [42:0] drained_queue_next;
-  logic [5:0] drained_head_channel;
   logic drained_queue_not_empty;
   logic drained_direct_line;
   logic drained_direct_valid;
@@ -130,17 +128,9 @@ module line_arbiter_decide
     .push_data({drained_direct_line, drained_slot, drained_channel[drained_direct_line], drained_seq[drained_direct_line]}),
     .pop(drained_queue_pop),
     .head(drained_queue_head),
-    .next_head(drained_queue_next),
     .not_empty(drained_queue_not_empty),
     .fill(drained_fill)
   );
-
-  // The head's channel is also kept in a register of its own, so that the register file's half-cycle read
-  // address starts from a flop and not from the queue's entry select. It equals drained_queue_head[37:32]
-  // whenever the queue holds an entry, and is used only then.
-  always_ff @(posedge clk) begin
-    drained_head_channel <= drained_queue_next[37:32];
-  end
 
   // event scan
 
@@ -249,7 +239,7 @@ module line_arbiter_decide
       if (drained_queue_not_empty) begin
         choice_kind = OP_DRAINED;
         choice_line = drained_queue_head[42];
-        choice_channel = drained_head_channel;
+        choice_channel = drained_queue_head[37:32];
         choice_drained_pop = 1'b1;
       end else if (drained_direct_valid) begin
         choice_kind = OP_DRAINED;
@@ -328,7 +318,7 @@ module line_arbiter_decide
       read_park[l] = park_count[l] != 2'd0 && park_ready[l];
     read_class = {notice_open != 2'b00, live_open != 2'b00, report_open != 2'b00, event_candidate,
                   read_park != 2'b00, drained_direct_valid, drained_queue_not_empty};
-    read_candidate[0] = drained_head_channel;
+    read_candidate[0] = drained_queue_head[37:32];
     read_candidate[1] = drained_valid[0] ? drained_channel[0] : drained_channel[1];
     read_candidate[2] = read_park[0] ? park_channel[0][0] : park_channel[1][0];
     read_candidate[3] = scan_channel;

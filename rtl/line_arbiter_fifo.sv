@@ -8,7 +8,6 @@ module line_arbiter_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
   output logic [WIDTH-1:0] head,
-  output logic [WIDTH-1:0] next_head,
   output logic not_empty,
   output logic [$clog2(DEPTH):0] fill
 );
@@ -21,14 +20,6 @@ module line_arbiter_fifo #(
   logic [POINTER:0] count;
 
   assign head = storage[read_pointer];
-
-  // The entry at the read pointer after this edge, for a user that keeps a register of part of the head: the
-  // entry being written, or the one after the head on a pop. The late pop makes only the last select.
-  logic [POINTER-1:0] read_next;
-
-  assign read_next = read_pointer + 1'b1;
-  assign next_head = pop ? (push && write_pointer == read_next ? push_data : storage[read_next])
-                         : (push && write_pointer == read_pointer ? push_data : storage[read_pointer]);
   assign not_empty = count != 0;
   assign fill = count;
 

@@ -35,8 +35,6 @@ module line_arbiter_queue (
   logic queue_push;
   logic queue_pop;
   logic [39:0] queue_head;
-  logic [39:0] queue_next;
-  logic [5:0] queue_head_channel;
   logic queue_not_empty;
   logic [2:0] queue_count;
   logic [2:0] records_ahead;
@@ -51,7 +49,7 @@ module line_arbiter_queue (
   // queued records until the report is taken.
   assign live_valid = !report_valid && (queue_not_empty || (live_arrival && !frame_valid));
   assign live_tag = queue_not_empty ? queue_head[39:38] : rec_tag;
-  assign live_channel = queue_not_empty ? queue_head_channel : rec_channel;
+  assign live_channel = queue_not_empty ? queue_head[37:32] : rec_channel;
   assign live_seq = queue_not_empty ? queue_head[31:0] : rec_seq;
   assign queue_pop = live_take && queue_not_empty;
 
@@ -73,17 +71,9 @@ module line_arbiter_queue (
     .push_data({rec_tag, rec_channel, rec_seq}),
     .pop(queue_pop),
     .head(queue_head),
-    .next_head(queue_next),
     .not_empty(queue_not_empty),
     .fill()
   );
-
-  // The head's channel is also kept in a register of its own, so that the arbiter's choice and its register
-  // file's half-cycle read address start from a flop and not from the queue's entry select. It equals
-  // queue_head[37:32] whenever the queue holds an entry, and is used only then.
-  always_ff @(posedge clk) begin
-    queue_head_channel <= queue_next[37:32];
-  end
 
   // rec_ready covers the records already allowed onto the wires
   assign promised = {1'b0, queue_count} + {3'd0, live_arrival} + {3'd0, ready_delayed} + {3'd0, ready_delayed_twice} + 4'd1;
