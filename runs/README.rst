@@ -566,6 +566,106 @@ propagated clocks.
      - not routed
      - 94,297 cells synthesized
      - 17_falling_edge_read.rst
+   * - top 43
+     - top 42 with one flop for each word-select bit and the register files halfway along the spine
+     - placement
+     - -0.253
+     - -319
+     - +0.039
+     - not measured
+     - not routed
+     - 94,401 cells synthesized
+     - 19_decision_fanout.rst
+   * - top 44
+     - 92f37d8: link header loaded every cycle, credit counts before ``emit``
+     - placement
+     - -0.222
+     - -188
+     - +0.038
+     - not measured
+     - not routed
+     - 95,172 cells synthesized
+     - 19_decision_fanout.rst
+   * - top 45
+     - 258fcf4: register file write registered
+     - placement
+     - -0.243
+     - -142
+     - +0.022
+     - not measured
+     - not routed
+     - 95,671 cells synthesized
+     - 19_decision_fanout.rst
+   * - top 46
+     - tables read in the decide stage, binary channel copies
+     - placement
+     - -0.238
+     - -235
+     - +0.020
+     - not measured
+     - not routed
+     - 95,739 cells synthesized
+     - 19_decision_fanout.rst
+   * - top 47
+     - withdrawn counts side by side, frame line copies, packed arrays
+     - placement
+     - -0.199
+     - -178
+     - +0.016
+     - not measured
+     - not routed
+     - 100,324 cells synthesized
+     - 19_decision_fanout.rst
+   * - top 48
+     - 5b8c0ae: queue head registers, line and credit copies
+     - placement
+     - -0.240
+     - -384
+     - +0.029
+     - not measured
+     - not routed
+     - 101,351 cells synthesized
+     - 19_decision_fanout.rst
+   * - top 49
+     - c3e4e83: head registers out, one-hot table read, record chosen after the link registers
+     - placement
+     - -0.199
+     - -55
+     - +0.023
+     - not measured
+     - not routed
+     - 99,509 cells synthesized
+     - 19_decision_fanout.rst
+   * - top 50
+     - 788b7ea: top 49 with the east decoders' scan ports on the east edge (committed sources and flow)
+     - placement
+     - -0.135
+     - -5.8
+     - +0.019
+     - not measured
+     - not routed
+     - 99,509 cells synthesized
+     - 19_decision_fanout.rst
+   * - top 51
+     - f91fe55: top 50 with the record store packed (taken back)
+     - placement
+     - -0.200
+     - -150
+     - +0.033
+     - not measured
+     - not routed
+     - 100,317 cells synthesized
+     - 19_decision_fanout.rst
+   * - top 52
+     - 6012e39: top 50 with the queues' head channel registers (taken back)
+     - placement
+     - -0.241
+     - -106
+     - +0.025
+     - not measured
+     - not routed
+     - 100,269 cells synthesized
+     - 19_decision_fanout.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

@@ -16,8 +16,8 @@ M6 red, M7 purple), drawn from its GDS by `make doc/images/arb_top_route.png`: t
 rows with their SRAMs, and the 64 um spine between them, which carries the
 arbiters' east-west wiring on M6. The routed decoder is in
 doc/images/line_decoder_route.png and the placed top of the committed
-sources in doc/images/arb_top_place.png (top 42, drawn from its DEF by
-`make doc/images/arb_top_place.png`).
+sources in doc/images/arb_top_place.png (top 50, drawn from its DEF by
+flow/arb_top/place_image.py, the script of `make doc/images/arb_top_place.png`).
 
 ## Status
 
@@ -107,6 +107,24 @@ routed globally with none). A short global route of the same database left
 sources have not been routed, so the routed and sign-off figures of the top
 below still come from f8de8d4 and the earlier decoder.
 
+The placed top's misses were then read path by path (runs/19_decision_fanout.rst):
+most of the decision's failing paths spent 180 to 330 ps in the buffer tree
+of their start register before the first gate, which the decision probe,
+with no wires, does not see. Synthesis had shrunk the 24 word-select
+registers to one flop, made unnamed address registers for the arbiter's small
+arrays, and the tables' channel, op_line, the credit flag and the frame line
+each drove a few hundred selects. The decision now keeps one-bit select
+registers, copies of the line, credit and frame registers, reads its tables
+in the decide stage through a one-hot copy of the channel, chooses the sent
+record after the link registers, and makes a failed frame's counts as single
+sums side by side; the register file's write waits a cycle in a register,
+and the record store's write enables are registers of their own. The
+register files stand halfway along their arbiter's spine section, and the
+east decoders' scan ports are on the east edge. The committed sources
+(those of 788b7ea) place at -0.135 ns, total -5.8 ns over 428 endpoints (top 50),
+with 99,509 cells synthesized. The arbiter's outputs equal those of ed55bb7
+in the co-simulation (seeds 1 and 11, 20 million cycles each).
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | decoder sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (sources of 5d50c96, laid out again; 11:19 to 11:32 UTC on 2026-12-26) | `signoff run signoff/line_decoder.toml --record -j 8` (runs/18_decoder_relayout.rst, runs/signoff.csv) |
@@ -117,13 +135,13 @@ below still come from f8de8d4 and the earlier decoder.
 | decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% (estimate) | decoder sign-off run |
 | decoder utilization, routed | 53% +- 3 | 62.10%, missed | `scripts/check_utilization.py` on the new routed decoder |
 | decoder cells | planned 26,000, ceiling 52,000 | 35,408 synthesized | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 94,297 synthesized (top 42, the register file word in three copies; 91,465 for top 39, 85,148 for top 33); 87,251 synthesized and 81,832 counted by the sign-off run (top 22); frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
+| top cells of its own | planned 16,500, ceiling 33,000 | 99,509 synthesized (top 50; 94,297 for top 42, 91,465 for top 39, 85,148 for top 33); 87,251 synthesized and 81,832 counted by the sign-off run (top 22); frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
 | top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | runs/11_top_register_file_grid.rst |
 | top setup, routed | 0 | ECO top: -0.558 ns SS, -0.228 ns TT, -0.152 ns FF in func (4,945 endpoints at SS), shift passes; top 22: -0.589 ns SS, shift -3.260 ns; missed | top sign-off run, runs/14_eco.rst |
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; top 22: func -0.016 ns FF, shift -0.307 ns SS; missed | top sign-off run |
 | top slew | 0.32 ns | ECO top: 33 pins over at SS, worst 1.016 ns at the `scan_en` tree's top buffers; top 22: 1,463 pins, 0.511 ns; missed | top sign-off run |
 | top flat timing, both netlists, SS and FF | 0 | ECO top: setup -0.558 / -0.350 ns, hold -0.013 / -0.025 ns (1 and 22 endpoints, inside the decoders) | `make flat-timing` (20:00 UTC run) |
-| top setup, placed, SS | at least -0.047 ns | -0.255 ns (top 42, TNS -268 ns; top 39 -0.314 ns, top 33 -0.358 ns, top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 42), runs/17_falling_edge_read.rst |
+| top setup, placed, SS | at least -0.047 ns | -0.135 ns (top 50, TNS -5.8 ns over 428 endpoints; top 42 -0.255 ns, top 39 -0.314 ns, top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 50), runs/19_decision_fanout.rst |
 | top setup, global route | 0 | -0.407 ns SS, -0.216 ns FF (top 38; top 32 -0.404 ns, -0.224 ns; top 22 -0.611 ns, -0.263 ns), missed | global route stage (top 38), runs/16_queues_and_placement.rst |
 | top detailed route | 0 violations | 0 after 7 rounds (ECO route along the kept guides, 2 h 12 min, 11 threads; top 22 2 h 33 min) | runs/14_eco.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean (ECO top) | top sign-off run |
@@ -142,9 +160,9 @@ below still come from f8de8d4 and the earlier decoder.
 | latency, first held record after its filler | at most 17 cycles | 17 | `make check-latency` |
 | no unknown control output after reset | 0 | 0 of 18,992 edges | `make check-xprop` |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
-| testbench | every run passes | 11 of 11, 15 items (CI run of 819f651) | `signoff run signoff/arb_top.toml --only bench` |
-| coverage | 90% of lines and branches | top 98.4% and 97.6%, decoder 99.8% and 99.2% (CI run of 819f651) | `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20, decoder 29 of 30 and 20 of 20 (CI run of 819f651) | `--only mutants` |
+| testbench | every run passes | 11 of 11, 15 items (top run of 16:02 UTC on c3e4e83's sources; CI run of 819f651) | `signoff run signoff/arb_top.toml --only bench` |
+| coverage | 90% of lines and branches | top passes (16:02 UTC run); top 98.4% and 97.6%, decoder 99.8% and 99.2% (CI run of 819f651) | `--only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20 (16:02 UTC run, 980 s); decoder 29 of 30 and 20 of 20 (CI run of 819f651) | `--only mutants` |
 
 Figures rest on the typical-only SRAM views and are estimates. Misses stand
 in signoff/pending.
@@ -152,29 +170,32 @@ in signoff/pending.
 ## Open items
 
 - The top misses its clock by 0.558 ns after routing (ECO top, built from
-  f8de8d4). The committed sources place at -0.255 ns (top 42,
-  runs/17_falling_edge_read.rst), still short of -0.047 ns. The register file
-  is now read on the falling edge of the select cycle and its word registered
-  in three copies, which took the decision's start from the macro's 240 ps
-  clock-to-output to a register. That moved the placed top from -0.314 ns
-  (top 39) to -0.255 ns, less than the probe promised, because the registered
-  word still feeds each third of the decision through a buffer tree. What is
-  left is spread over the decision's outputs (link data, credit count,
-  overload count, table writes, window commands) with no single path
-  standing out, and the register file's read address, which now has half a
-  cycle, misses by 0.221 ns. Top 42's global route did not clear its
-  overflow, which top 38 did not have. The overflow lies beside `u_arbiter0`'s
-  register file, where the word's copies and the read address logic meet
-  its pins; why it crowds there has not been read. Closing it needs the
-  decision itself shortened
-  by about 0.2 ns, or split over two cycles, which the arbitration section's
-  one-cycle compare and update (Walhalla-ARB arbitration, Pipeline) does not
-  allow as written. The copies add about 1,150 flops, so the top's cell
-  count (94,297 synthesized) moves further from its ceiling. The changed
-  arbiter is checked against earlier sources by random co-simulation
-  (`make check-arb-cosim` against the frozen arbiter, 40 million cycles, and
-  runs against 5d02a61) and the earlier decision restructure by
-  `make check-decide-cosim`. Neither is a proof.
+  f8de8d4). The committed sources place at -0.135 ns (top 50,
+  runs/19_decision_fanout.rst), still short of -0.047 ns, with a total of
+  -5.8 ns over 428 endpoints (top 42: -0.255 ns, -268 ns over 2,125). What is
+  left: the register file's read address, which has half a cycle, misses by
+  0.135 ns and its enable by 0.094 ns, from an unnamed address register of
+  the drained queue through the flat read choice; `rst_ahb_n` into the bus
+  reset synchronizer misses by 0.082 ns, since the port's 900 ps input budget
+  leaves 41 ps under the crossing's 941 ps bound (the recovery row in
+  signoff/pending); the end of `emit` (credit flag and count -0.085 ns,
+  `link_valid` -0.052 ns, the link header -0.046 ns). Between runs of
+  similar sources the worst endpoint of a family moved by up to 60 ps, so a
+  figure of one placement is not a bound. Three changes were taken back because
+  their placements got worse: a head register in every arbiter queue (top
+  48, -0.240 ns and -384 ns, since the late pops then chose between 40-bit
+  words), packed record store entries (top 51, -0.200 ns) and a register for
+  the channel of the queues' head entry (top 52, -0.241 ns, whose read
+  address still began at an unnamed register). The one-cycle
+  compare and update (Walhalla-ARB arbitration, Pipeline) is kept. The
+  changes add about 5,000 cells, so the top's cell count (99,509
+  synthesized) moves further from its ceiling. Whether the register files'
+  new place clears top 42's global-route overflow is being measured on the
+  tree database of top 49 and 50. The changed arbiter is checked against
+  earlier sources by random co-simulation (`make check-arb-cosim` against
+  the frozen arbiter, 40 million cycles, and runs against ed55bb7) and the
+  earlier decision restructure by `make check-decide-cosim`. Neither is a
+  proof.
 - Fixed: drained records that came back while a decision repeated for want
   of a credit overran the drained queue of four. The bench's arbitration runs
   (drains behind a full overload count) lost one of five and sent another
@@ -253,7 +274,8 @@ in signoff/pending.
   report entry's count in the arbiter (top 90), which no run can see because
   an entry's count is written whenever the entry is filled and read only
   while it is filled; context write-back (top 96); and the decoder's report
-  channel register (top 108). The decoder's own run keeps the aligner's
+  channel register (top 108; 106 in the top's run of 16:02 UTC on c3e4e83's
+  sources, which left the same four survivors). The decoder's own run keeps the aligner's
   template lookup. Its sign-off run at 11:19 UTC also left two survivors that
   held the parser's early context-read flag low; a configuration write to a
   channel's bank is now swept across the start of a frame in
