@@ -613,10 +613,13 @@ The spine is therefore 64 um (2,333 M4 and M6 tracks), and the same global
 route then ended without overflow.
 
 Each register file stands halfway along its arbiter's section of the spine,
-centred in its height, pins facing east. At the west end of the first section,
-where every east-bound wire enters the spine, the macro takes M2 and M4 over
-28 of the 64 um, and the first global route of the tree database of top 42
-kept 83 edges over by one or two tracks beside it (runs/17_falling_edge_read.rst).
+centred in its height, pins facing east. The macro takes M2 and M4 over 28 of
+the 64 um, and the east-west wiring of the spine overflows over it wherever it
+stands: a global route of the placed top with a 0.45 layer adjustment gives
+1,481 overflowed edges with the files at the west end of their sections, most
+at the mouth of the first section, and 1,664 with them halfway, most at the
+two files (runs/19_decision_fanout.rst). Halfway is kept because the top
+placed best there; the overflow is open.
 
 Routing layers
 ~~~~~~~~~~~~~~

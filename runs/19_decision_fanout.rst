@@ -154,6 +154,50 @@ chains now leave on the east edge beside the spine's middle, between
 ``rec0_*`` and ``rec1_*`` (top 50). The other scan ports stay on the west
 edge.
 
+Register file position
+----------------------
+
+The register files moved from the west end of their arbiter's section of the
+spine to its middle (top 43 on), because top 42's tree database had kept 83
+overflowed edges beside the first file, at the mouth of the spine. The macro
+blocks M2 and M4 over 28 of the spine's 64 um, so east-west wires over it have
+M6 alone. A global route of the placed database with a 0.45 layer adjustment
+(three congestion iterations, overflow allowed, 1 to 3 minutes) shows where
+the overflow goes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - register files
+     - overflowed edges
+     - regions at the mouth of the first section (x 100 to 130 um)
+     - regions at the files' middle places (x 170 to 200 and 335 to 365 um)
+   * - top 42
+     - west ends
+     - 1,407
+     - 894 of 972
+     - 1
+   * - top 50
+     - middle
+     - 1,664
+     - 37 of 1,143
+     - 1,018
+   * - top 53
+     - west ends (top 50's sources, ``RF_PLACE=west``)
+     - 1,481
+     - 896 of 925
+     - 4
+
+The overflow follows the macro, so the middle place does not clear it. Top 53
+placed at -0.233 ns, total -6.9 ns over 328 endpoints, its worst endpoints
+being five ``rec0_data`` outputs whose registers stood away from the east
+edge; top 50 placed at -0.135 ns. The middle place is kept for that, and the
+overflow is open. Through the tree stage top 50 read -0.436 ns at SS before
+its setup repair (hold -0.206 ns before hold repair); the stage was still in
+its setup repair after about 80 minutes when this record was written, and
+its global route has not been run.
+
 What is left in top 50
 ----------------------
 

@@ -666,6 +666,16 @@ propagated clocks.
      - not routed
      - 100,269 cells synthesized
      - 19_decision_fanout.rst
+   * - top 53
+     - top 50's sources and flow with ``RF_PLACE=west``
+     - placement
+     - -0.233
+     - -6.9
+     - +0.032
+     - 1,481 edges with a 0.45 layer adjustment (top 50: 1,664; top 42: 1,407)
+     - not routed
+     - 99,509 cells synthesized
+     - 19_decision_fanout.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

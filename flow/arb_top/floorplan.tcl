@@ -136,10 +136,12 @@ foreach name $decoder_names {
   }
 }
 
-# Register files in the spine, halfway along their arbiter's section, pins facing east. At the west end of
-# the first section, where every east-bound wire enters the spine, the first global route of top 42 kept
-# 83 edges over by one or two tracks beside the macro, which blocks M2 and M4 over 28 um of the spine.
-# RF_PLACE=west puts them back at the west end, for comparison. 2.16 um keeps them on the row and M4 track grid.
+# Register files in the spine, halfway along their arbiter's section, pins facing east; RF_PLACE=west puts
+# them at the west end of the section. The macro blocks M2 and M4 over 28 um of the spine, and a global
+# route of the placed top with a 0.45 layer adjustment overflows over it wherever it stands: 1,481 edges
+# with the files at the west end (top 53, 896 regions at the mouth of the first section) and 1,664
+# halfway (top 50, 1,018 regions at the two files). Halfway is kept because top 50 placed best there.
+# 2.16 um keeps them on the row and M4 track grid.
 set macro_grid 2.16
 set rf_place [expr {[info exists ::env(RF_PLACE)] ? $::env(RF_PLACE) : "middle"}]
 set rf_y [expr {round(($spine_y + ($spine_height - $rf_height) / 2) / $macro_grid) * $macro_grid}]

@@ -189,9 +189,13 @@ in signoff/pending.
   address still began at an unnamed register). The one-cycle
   compare and update (Walhalla-ARB arbitration, Pipeline) is kept. The
   changes add about 5,000 cells, so the top's cell count (99,509
-  synthesized) moves further from its ceiling. Whether the register files'
-  new place clears top 42's global-route overflow is being measured on the
-  tree database of top 49 and 50. The changed arbiter is checked against
+  synthesized) moves further from its ceiling. The register files' new place,
+  halfway along their spine sections, does not clear the global-route
+  overflow of top 42: the overflow follows the macro, which leaves only M6
+  for east-west wires over 28 um of the spine (1,664 edges for top 50 and
+  1,481 with the files at the west ends, in a global route of the placed
+  top with a 0.45 layer adjustment). The middle place is kept because top 50
+  placed best there (top 53, the west ends: -0.233 ns). The changed arbiter is checked against
   earlier sources by random co-simulation (`make check-arb-cosim` against
   the frozen arbiter, 40 million cycles, and runs against ed55bb7) and the
   earlier decision restructure by `make check-decide-cosim`. Neither is a
