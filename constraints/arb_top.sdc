@@ -72,6 +72,10 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 # rst_core_n and rst_phy_n are asserted at any time and released through a reset synchronizer in every domain, so only their wire to the synchronizers is bounded
 set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_core_n rst_phy_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_phy_n}]
+# rst_ahb_n also clears the core side through its own reset synchronizer in clk_core, to which it is asynchronous.
+# Its input delay already counts the 900 ps bus budget, so the same 941 ps bound on its wire to that synchronizer
+# reads 900 + 941 ps from the clk_ahb edge. Its hold check there goes with the other clk_ahb to clk_core paths below.
+set_max_delay -ignore_clock_latency 1841 -from [get_ports rst_ahb_n] -to [get_clocks clk_core]
 
 # phy lock
 # lock is asynchronous to every clock and passes a two-flop synchronizer in clk_core and in clk_ahb

@@ -139,7 +139,10 @@ asserted asynchronously and released through a ``reset_sync`` in each clock
 domain that they clear. ``rst_ahb_n`` comes from the AHB fabric, is asserted
 and released in step with ``clk_ahb``, and is used directly as a synchronous
 reset and timed as a ``clk_ahb`` input, so a transfer in the first cycle after
-it is released is taken.
+it is released is taken. It also clears the core side through a ``reset_sync``
+in ``clk_core``, to which it is asynchronous; there, as for the other two
+resets, only its wire to the synchronizer is bounded, by one core period after
+its 900 ps ``clk_ahb`` input budget.
 
 Every register outside the reset synchronizers uses a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. A ``reset_sync`` is two
