@@ -45,7 +45,13 @@ cycles after its input register. The register file is read at the falling
 edge of the select cycle, and the word is registered at the next rising edge,
 so the decide stage starts from a register and not from the macro's
 clock-to-output. The read address is therefore the select stage's choice
-alone, which must settle within half a cycle. The decide stage hands the
+alone, which must settle within half a cycle. Each queue's readiness of its
+oldest frame report, which both opens the report and holds the line's live
+records back, is a register of its own for that reason: its next value is made
+for each pair of take values beside the report entries, and the takes, which
+come late from the decision, pick one at the end; an assertion in the queue
+compares it with the head entry in every simulated cycle. The decide stage
+hands the
 updated word to the register file at the end of the cycle and keeps a copy in a
 bypass register. ``rf_channel_state`` holds the write for one cycle in a
 register of its own (enable, address and word) and writes the macro from it, so
@@ -512,7 +518,10 @@ held number. While the flag is set, the leading line's later gaps are
 declared at once. The flag is cleared when the silent line next delivers a
 record on the channel. The scan also raises an event for a channel with both
 lines beyond E, or with one line beyond E and the other down, and for a
-channel with an overload gap while a credit is in hand.
+channel with an overload gap while a credit is in hand. The scan reads
+whether each line is down from an inverted copy of the line status register,
+kept for it alone, since the event takes part in the register file's
+half-cycle read address.
 
 Failed frames
 -------------

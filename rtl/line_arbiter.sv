@@ -236,6 +236,7 @@ module line_arbiter
   // decision
 
   logic [1:0] line_up;
+  logic [1:0] line_down_scan;
   logic [31:0] channel_wait;
   logic [1:0] verdict_valid;
   logic [1:0] verdict_op;
@@ -274,6 +275,7 @@ module line_arbiter
     .notice_channel(notice_channel),
     .notice_seq(notice_seq),
     .line_up(line_up),
+    .line_down_scan(line_down_scan),
     .channel_wait(channel_wait),
     .link_credit(credit),
     .state_read_enable(state_read_enable),
@@ -374,6 +376,7 @@ module line_arbiter
     .frame_seen(frame_valid),
     .event_count(event_count),
     .line_up(line_up),
+    .line_down_scan(line_down_scan),
     .channel_wait(channel_wait)
   );
 

@@ -30,6 +30,8 @@ module line_arbiter_decide
   input  logic [31:0] notice_seq [2],
 
   input  logic [1:0] line_up,
+  // the inverse of line_up, from a copy of its own for the channel scan
+  input  logic [1:0] line_down_scan,
   input  logic [31:0] channel_wait,
   input  logic link_credit,
 
@@ -151,7 +153,7 @@ module line_arbiter_decide
   logic scan_age_full;
 
   assign tick = {tick_count, 1'b0} >= {1'b0, channel_wait};
-  assign scan_gone = ~line_up | scan_silent;
+  assign scan_gone = line_down_scan | scan_silent;
   assign scan_expired = scan_age_full ? ~scan_passed : 2'b00;
   assign event_candidate =
       (scan_overload_set && credit_scan_copy)

@@ -102,7 +102,43 @@ module line_arbiter_queue (
   logic [1:0] report_read;
 
   assign records_ahead = queue_count - {2'd0, live_take && queue_not_empty};
-  assign report_valid = report_pending[report_read] && report_ahead[report_read] == 3'd0;
+
+  // The head report's readiness is a register of its own, since it opens or closes the line's live records
+  // and heads the register file's read address, which has half a cycle. Its next value is made beside the
+  // entries for each pair of take values, and the takes, which come late from the decision, pick one at the
+  // end. It equals report_pending[report_read] && report_ahead[report_read] == 0 in every cycle.
+  logic report_ready;
+  logic [3:0] ready_after;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      logic took_report;
+      logic took_live;
+      logic [1:0] head;
+      logic head_written;
+      logic [2:0] head_ahead;
+      took_report = t[1];
+      took_live = t[0];
+      head = report_read + {1'b0, took_report};
+      head_written = frame_valid && report_write == head;
+      if (head_written)
+        head_ahead = queue_count - {2'd0, took_live && queue_not_empty};
+      else if (report_pending[head] && took_live && report_ahead[head] != 3'd0)
+        head_ahead = report_ahead[head] - 3'd1;
+      else
+        head_ahead = report_ahead[head];
+      ready_after[t] = (report_pending[head] || head_written) && head_ahead == 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      report_ready <= 1'b0;
+    else
+      report_ready <= ready_after[{report_take, live_take}];
+  end
+
+  assign report_valid = report_ready;
   assign report_ok = report_ok_bits[report_read];
   assign report_channel = report_fields[report_read][45:40];
   assign report_first = report_fields[report_read][39:8];
@@ -152,6 +188,12 @@ module line_arbiter_queue (
     if (rst_n && reset_seen)
       assert (!(frame_valid && report_pending[report_write] && !(report_take && report_read == report_write)))
         else $error("%m: frame report into a full set of %0d report entries", REPORTS);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen)
+      assert (report_ready == (report_pending[report_read] && report_ahead[report_read] == 3'd0))
+        else $error("%m: report_ready differs from the head entry");
   end
 `endif
 

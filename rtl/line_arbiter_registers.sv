@@ -13,6 +13,7 @@ module line_arbiter_registers (
   input  logic [1:0] frame_seen,
   input  logic [7:0] event_count,
   output logic [1:0] line_up,
+  output logic [1:0] line_down_scan,
   output logic [31:0] channel_wait
 );
 
@@ -23,11 +24,16 @@ module line_arbiter_registers (
 
   // line state
 
+  // The decision's channel scan reads the lines' state from an inverted copy of its own, so that line_up's
+  // wire does not reach across to it. Loaded from the inverse, synthesis keeps it apart from line_up.
+  logic [1:0] line_down_scan_copy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet[0] <= '0;
       quiet[1] <= '0;
       line_up <= 2'b00;
+      line_down_scan_copy <= 2'b11;
     end else begin
       for (int l = 0; l < 2; l++) begin
         if (frame_seen[l])
@@ -35,9 +41,12 @@ module line_arbiter_registers (
         else if (quiet[l] != 32'hFFFF_FFFF)
           quiet[l] <= quiet[l] + 32'd1;
         line_up[l] <= line_enable[l] && lock[l] && quiet[l] < line_timeout;
+        line_down_scan_copy[l] <= !(line_enable[l] && lock[l] && quiet[l] < line_timeout);
       end
     end
   end
+
+  assign line_down_scan = line_down_scan_copy;
 
   // event counters
 
@@ -92,5 +101,21 @@ module line_arbiter_registers (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // checked once the unit has seen its reset, since the registers start random in a two-state run
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen)
+      assert (line_down_scan_copy == ~line_up)
+        else $error("%m: line_down_scan_copy differs from the inverse of line_up");
+  end
+`endif
 
 endmodule

@@ -26,6 +26,7 @@ module decide_timing_top
   input  logic [5:0] notice_channel [2],
   input  logic [31:0] notice_seq [2],
   input  logic [1:0] line_up,
+  input  logic [1:0] line_down_scan,
   input  logic [31:0] channel_wait,
   input  logic link_credit,
   output logic state_read_enable,
