@@ -637,7 +637,7 @@ propagated clocks.
      - 99,509 cells synthesized
      - 19_decision_fanout.rst
    * - top 50
-     - 788b7ea: top 49 with the east decoders' scan ports on the east edge (committed sources and flow)
+     - 788b7ea: top 49 with the east decoders' scan ports on the east edge
      - placement
      - -0.135
      - -5.8
@@ -676,6 +676,76 @@ propagated clocks.
      - not routed
      - 99,509 cells synthesized
      - 19_decision_fanout.rst
+   * - top 54
+     - top 50 with the oldest report's readiness registered and the operation line's low, high and saved numbers in registers of their own, ``rst_ahb_n``'s bound counted after its budget (taken back)
+     - placement
+     - -0.153
+     - -114
+     - +0.027
+     - not measured
+     - not routed
+     - 101,344 cells synthesized
+     - 20_report_readiness.rst
+   * - top 55
+     - top 54 with the numbers read through one line copy for each byte in place of the registers, and an inverted line-status copy for the channel scan (taken back)
+     - placement
+     - -0.151
+     - -110
+     - +0.027
+     - not measured
+     - not routed
+     - 96,927 cells synthesized
+     - 20_report_readiness.rst
+   * - top 56
+     - top 55 with the byte selects written as conditionals (taken back)
+     - placement
+     - -0.139
+     - -102
+     - +0.024
+     - not measured
+     - not routed
+     - 96,613 cells synthesized
+     - 20_report_readiness.rst
+   * - top 57
+     - 2f2bbbf (top 50's sources) with ``rst_ahb_n``'s bound counted after its budget
+     - placement
+     - -0.135
+     - -6.8
+     - +0.019
+     - not measured
+     - not routed
+     - 99,509 cells synthesized
+     - 20_report_readiness.rst
+   * - top 58
+     - top 56 with synthesis's ``dnsize`` left out (not kept)
+     - placement
+     - -0.123
+     - -98
+     - +0.023
+     - not measured
+     - not routed
+     - 96,613 cells synthesized
+     - 20_report_readiness.rst
+   * - top 59
+     - top 57 with synthesis's ``dnsize`` left out (not kept)
+     - placement
+     - -0.161
+     - -83
+     - +0.025
+     - not measured
+     - not routed
+     - 99,509 cells synthesized
+     - 20_report_readiness.rst
+   * - top 60
+     - top 57 with the oldest report's readiness registered and the inverted line-status copy for the channel scan (committed sources and flow)
+     - placement
+     - -0.105
+     - -11.6
+     - +0.020
+     - not measured
+     - not routed
+     - 99,300 cells synthesized
+     - 20_report_readiness.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

@@ -16,7 +16,7 @@ M6 red, M7 purple), drawn from its GDS by `make doc/images/arb_top_route.png`: t
 rows with their SRAMs, and the 64 um spine between them, which carries the
 arbiters' east-west wiring on M6. The routed decoder is in
 doc/images/line_decoder_route.png and the placed top of the committed
-sources in doc/images/arb_top_place.png (top 50, drawn from its DEF by
+sources in doc/images/arb_top_place.png (top 60, drawn from its DEF by
 flow/arb_top/place_image.py, the script of `make doc/images/arb_top_place.png`).
 
 ## Status
@@ -125,6 +125,23 @@ east decoders' scan ports are on the east edge. The committed sources
 with 99,509 cells synthesized. The arbiter's outputs equal those of ed55bb7
 in the co-simulation (seeds 1 and 11, 20 million cycles each).
 
+Next, the register file's read address and `rst_ahb_n` were taken on
+(runs/20_report_readiness.rst). Each queue's readiness of its oldest frame
+report is now a register, whose next value is chosen by the decision's late
+takes at the end. The channel scan reads the line status from a copy of its
+own. `rst_ahb_n`'s bound into the core side's reset synchronizer now counts
+after its 900 ps bus budget. The committed sources place at -0.105 ns, total
+-11.6 ns over 792 endpoints (top 60), with 99,300 cells synthesized. The read
+address now misses by 0.045 ns (top 50: 0.135 ns), and the `rst_ahb_n` path
+no longer fails.
+
+Two other changes placed at a total of about -100 ns and were taken back:
+registers for the operation line's low, high and saved numbers (top 54), and
+a line copy for each byte of them (tops 55 and 56). Netlists from one
+synthesis to the next differ by up to 0.1 ns on paths that a change does not
+touch, so one placement is not a bound. The arbiter's outputs again equal
+those of ed55bb7 (seeds 1 and 11, 20 million cycles each).
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | decoder sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (sources of 5d50c96, laid out again; 11:19 to 11:32 UTC on 2026-12-26) | `signoff run signoff/line_decoder.toml --record -j 8` (runs/18_decoder_relayout.rst, runs/signoff.csv) |
@@ -135,13 +152,13 @@ in the co-simulation (seeds 1 and 11, 20 million cycles each).
 | decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% (estimate) | decoder sign-off run |
 | decoder utilization, routed | 53% +- 3 | 62.10%, missed | `scripts/check_utilization.py` on the new routed decoder |
 | decoder cells | planned 26,000, ceiling 52,000 | 35,408 synthesized | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 99,509 synthesized (top 50; 94,297 for top 42, 91,465 for top 39, 85,148 for top 33); 87,251 synthesized and 81,832 counted by the sign-off run (top 22); frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
+| top cells of its own | planned 16,500, ceiling 33,000 | 99,300 synthesized (top 60; 99,509 for top 50, 94,297 for top 42, 91,465 for top 39, 85,148 for top 33); 87,251 synthesized and 81,832 counted by the sign-off run (top 22); frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
 | top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | runs/11_top_register_file_grid.rst |
 | top setup, routed | 0 | ECO top: -0.558 ns SS, -0.228 ns TT, -0.152 ns FF in func (4,945 endpoints at SS), shift passes; top 22: -0.589 ns SS, shift -3.260 ns; missed | top sign-off run, runs/14_eco.rst |
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; top 22: func -0.016 ns FF, shift -0.307 ns SS; missed | top sign-off run |
 | top slew | 0.32 ns | ECO top: 33 pins over at SS, worst 1.016 ns at the `scan_en` tree's top buffers; top 22: 1,463 pins, 0.511 ns; missed | top sign-off run |
 | top flat timing, both netlists, SS and FF | 0 | ECO top: setup -0.558 / -0.350 ns, hold -0.013 / -0.025 ns (1 and 22 endpoints, inside the decoders) | `make flat-timing` (20:00 UTC run) |
-| top setup, placed, SS | at least -0.047 ns | -0.135 ns (top 50, TNS -5.8 ns over 428 endpoints; top 42 -0.255 ns, top 39 -0.314 ns, top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 50), runs/19_decision_fanout.rst |
+| top setup, placed, SS | at least -0.047 ns | -0.105 ns (top 60, TNS -11.6 ns over 792 endpoints; top 50 -0.135 ns, top 42 -0.255 ns, top 39 -0.314 ns, top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 60), runs/20_report_readiness.rst |
 | top setup, global route | 0 | -0.407 ns SS, -0.216 ns FF (top 38; top 32 -0.404 ns, -0.224 ns; top 22 -0.611 ns, -0.263 ns), missed | global route stage (top 38), runs/16_queues_and_placement.rst |
 | top detailed route | 0 violations | 0 after 7 rounds (ECO route along the kept guides, 2 h 12 min, 11 threads; top 22 2 h 33 min) | runs/14_eco.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean (ECO top) | top sign-off run |
@@ -160,9 +177,9 @@ in the co-simulation (seeds 1 and 11, 20 million cycles each).
 | latency, first held record after its filler | at most 17 cycles | 17 | `make check-latency` |
 | no unknown control output after reset | 0 | 0 of 18,992 edges | `make check-xprop` |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
-| testbench | every run passes | 11 of 11, 15 items (top run of 16:02 UTC on c3e4e83's sources; CI run of 819f651) | `signoff run signoff/arb_top.toml --only bench` |
-| coverage | 90% of lines and branches | top passes (16:02 UTC run); top 98.4% and 97.6%, decoder 99.8% and 99.2% (CI run of 819f651) | `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20 (16:02 UTC run, 980 s); decoder 29 of 30 and 20 of 20 (CI run of 819f651) | `--only mutants` |
+| testbench | every run passes | 11 of 11, 15 items (top run of 22:17 UTC on 8fd98e8's sources; CI run of 819f651) | `signoff run signoff/arb_top.toml --only bench` |
+| coverage | 90% of lines and branches | top passes (22:17 UTC run); top 98.4% and 97.6%, decoder 99.8% and 99.2% (CI run of 819f651) | `--only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20 (22:17 UTC run, 1,001 s); decoder 29 of 30 and 20 of 20 (CI run of 819f651) | `--only mutants` |
 
 Figures rest on the typical-only SRAM views and are estimates. Misses stand
 in signoff/pending.
@@ -170,27 +187,25 @@ in signoff/pending.
 ## Open items
 
 - The top misses its clock by 0.558 ns after routing (ECO top, built from
-  f8de8d4). The committed sources place at -0.135 ns (top 50,
-  runs/19_decision_fanout.rst), still short of -0.047 ns, with a total of
-  -5.8 ns over 428 endpoints (top 42: -0.255 ns, -268 ns over 2,125). What is
-  left: the register file's read address, which has half a cycle, misses by
-  0.135 ns and its enable by 0.094 ns, from an unnamed address register of
-  the drained queue through the flat read choice; `rst_ahb_n` into the bus
-  reset synchronizer misses by 0.082 ns, since the port's 900 ps input budget
-  leaves 41 ps under the crossing's 941 ps bound (the recovery row in
-  signoff/pending); the end of `emit` (credit flag and count -0.085 ns,
-  `link_valid` -0.052 ns, the link header -0.046 ns). Between runs of
-  similar sources the worst endpoint of a family moved by up to 60 ps, so a
-  figure of one placement is not a bound. Three changes were taken back because
-  their placements got worse: a head register in every arbiter queue (top
-  48, -0.240 ns and -384 ns, since the late pops then chose between 40-bit
-  words), packed record store entries (top 51, -0.200 ns) and a register for
-  the channel of the queues' head entry (top 52, -0.241 ns, whose read
-  address still began at an unnamed register). The one-cycle
-  compare and update (Walhalla-ARB arbitration, Pipeline) is kept. The
-  changes add about 5,000 cells, so the top's cell count (99,509
-  synthesized) moves further from its ceiling. The register files' new place,
-  halfway along their spine sections, does not clear the global-route
+  f8de8d4). The committed sources place at -0.105 ns (top 60,
+  runs/20_report_readiness.rst), still short of -0.047 ns, with a total of
+  -11.6 ns over 792 endpoints (top 50: -0.135 ns, -5.8 ns over 428). What is
+  left: the credit flags at the end of `emit`, -0.105 ns, 225 ps after
+  `emit` settles; the drained store's fill count, -0.055 ns; the register
+  file's read address, -0.045 ns (top 50: -0.135 ns); every other family
+  misses by 0.046 ns or less. Between netlists of nearly the same sources a
+  family's worst endpoint moved by up to 0.1 ns on paths that the change did
+  not touch, so a figure of one placement is not a bound. Five changes were
+  taken back because their placements got worse: a head register in every
+  arbiter queue (top 48, -0.240 ns and -384 ns, since the late pops then
+  chose between 40-bit words), packed record store entries (top 51,
+  -0.200 ns), a register for the channel of the queues' head entry (top 52,
+  -0.241 ns), registers for the operation line's low, high and saved numbers
+  (top 54, -0.153 ns and -114 ns) and a line copy for each byte of those
+  numbers (tops 55 and 56, about -100 ns of TNS). The one-cycle compare and
+  update (Walhalla-ARB arbitration, Pipeline) is kept. The top's cell count
+  (99,300 synthesized) stays far above its ceiling. The register files'
+  place, halfway along their spine sections, does not clear the global-route
   overflow of top 42: the overflow follows the macro, which leaves only M6
   for east-west wires over 28 um of the spine (1,664 edges for top 50 and
   1,481 with the files at the west ends, in a global route of the placed
