@@ -86,6 +86,13 @@ Changes
      - -11.6
      - 792
      - 99,300
+   * - top 61
+     - top 60 with each credit flag chosen after its flops by a register of
+       the inverted ``emit``
+     - -0.099
+     - -11.5
+     - 692
+     - 100,416
 
 Landed:
 
@@ -138,6 +145,18 @@ Taken back:
   became a family of their own at -0.111 ns.
 - **The byte selects** (tops 55 and 56). The start of the numbers' paths
   fell from 166 to 68 ps, yet both placements ended near -100 ns of TNS.
+- **Credit flags chosen after their flops** (top 61, not committed). Each
+  flag became a select, after the flops, between a registered "credit left
+  after a sent record", a registered "credit left without one" and a
+  register of the inverted ``emit``. An assertion held the flags equal to
+  ``credit_count != 0``; swapping the select's inputs stopped every bench
+  run at it. The co-simulation against ed55bb7 passed for seeds 1 and 11,
+  and the four-state check too. The credit family left the failing list,
+  but the read address fell to -0.099 ns: its path now began at
+  ``scan_overload_set`` and crossed a 27 fF wire to the event flag's gate,
+  beside the scan's new flops. With -0.099 against -0.105 ns, and -11.5
+  against -11.6 ns, the change is within the spread of one netlist to the
+  next, so it was not kept.
 
 The netlist's share
 -------------------

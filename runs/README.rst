@@ -746,6 +746,16 @@ propagated clocks.
      - not routed
      - 99,300 cells synthesized
      - 20_report_readiness.rst
+   * - top 61
+     - top 60 with each credit flag chosen after its flops by a register of the inverted ``emit`` (not kept)
+     - placement
+     - -0.099
+     - -11.5
+     - +0.022
+     - not measured
+     - not routed
+     - 100,416 cells synthesized
+     - 20_report_readiness.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

@@ -193,7 +193,9 @@ in signoff/pending.
   left: the credit flags at the end of `emit`, -0.105 ns, 225 ps after
   `emit` settles; the drained store's fill count, -0.055 ns; the register
   file's read address, -0.045 ns (top 50: -0.135 ns); every other family
-  misses by 0.046 ns or less. Between netlists of nearly the same sources a
+  misses by 0.046 ns or less. Choosing the credit flags after their flops
+  (top 61, -0.099 ns) moved the worst path to the read address and was not
+  kept. Between netlists of nearly the same sources a
   family's worst endpoint moved by up to 0.1 ns on paths that the change did
   not touch, so a figure of one placement is not a bound. Five changes were
   taken back because their placements got worse: a head register in every
