@@ -107,7 +107,8 @@ Landed:
   channel scan reads whether each line is down from a copy of its own. In
   top 54 the read address's worst path began at ``line_up`` and crossed a
   28 fF wire (96 ps at one gate) into the event flag. The copy loads the
-  inverse of ``line_up``'s next value, so synthesis cannot merge the two. An
+  inverse of ``line_up``'s next value, and the two stay separate flops in
+  top 60's netlist. An
   assertion holds it equal to ``~line_up`` after reset; a copy reset to
   ``2'b00`` stopped every bench run at it.
 - **``rst_ahb_n`` into the core side's synchronizer**: ``set_max_delay
@@ -153,8 +154,8 @@ Taken back:
   run at it. The co-simulation against ed55bb7 passed for seeds 1 and 11,
   and the four-state check too. The credit family left the failing list,
   but the read address fell to -0.099 ns: its path now began at
-  ``scan_overload_set`` and crossed a 27 fF wire to the event flag's gate,
-  beside the scan's new flops. With -0.099 against -0.105 ns, and -11.5
+  ``scan_overload_set`` and crossed a 27 fF wire (96 ps at the next gate)
+  into the event flag. With -0.099 against -0.105 ns, and -11.5
   against -11.6 ns, the change is within the spread of one netlist to the
   next, so it was not kept.
 
