@@ -737,7 +737,7 @@ propagated clocks.
      - 99,509 cells synthesized
      - 20_report_readiness.rst
    * - top 60
-     - top 57 with the oldest report's readiness registered and the inverted line-status copy for the channel scan (committed sources and flow)
+     - top 57 with the oldest report's readiness registered and the inverted line-status copy for the channel scan (committed sources, flow of record 20)
      - placement
      - -0.105
      - -11.6
@@ -756,6 +756,116 @@ propagated clocks.
      - not routed
      - 100,416 cells synthesized
      - 20_report_readiness.rst
+   * - top 62
+     - top 60's global placement, first repair pass with ``-phases "WNS TNS"`` (stopped after 30 minutes at -0.158 ns, inside the pass)
+     - repair, stopped
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - 99,300 cells synthesized
+     - 21_credits_and_net_weights.rst
+   * - top 63
+     - top 60's global placement with a third repair pass
+     - placement
+     - -0.104
+     - -1.5
+     - +0.020
+     - not measured
+     - not routed
+     - 99,300 cells synthesized
+     - 21_credits_and_net_weights.rst
+   * - top 64
+     - top 60's netlist, net weights set again at four overflows, up to 5
+     - placement
+     - -0.096
+     - -4.7
+     - +0.022
+     - not measured
+     - not routed
+     - 99,300 cells synthesized
+     - 21_credits_and_net_weights.rst
+   * - top 65
+     - top 60 with whether a withdrawn range fits made for both lines and chosen at the end (not kept)
+     - placement
+     - -0.300
+     - -245
+     - +0.027
+     - not measured
+     - not routed
+     - 100,156 cells synthesized
+     - 21_credits_and_net_weights.rst
+   * - top 66
+     - top 64's global placement with a third repair pass (committed flow)
+     - placement
+     - -0.096
+     - -1.8
+     - +0.022
+     - not measured
+     - not routed
+     - 99,300 cells synthesized
+     - 21_credits_and_net_weights.rst
+   * - top 67
+     - top 64 with each arbiter's credit flops as a placement cluster (stopped)
+     - global placement
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - 99,300 cells synthesized
+     - 21_credits_and_net_weights.rst
+   * - top 68
+     - top 65 with the replacement range check made for both lines, committed flow (not kept)
+     - placement
+     - -0.165
+     - -54.6
+     - +0.018
+     - not measured
+     - not routed
+     - 102,779 cells synthesized
+     - 21_credits_and_net_weights.rst
+   * - top 69
+     - top 68 with both results and the credit compares kept as nets (not kept)
+     - placement
+     - -0.125
+     - -3.8
+     - +0.022
+     - not measured
+     - not routed
+     - 106,090 cells synthesized
+     - 21_credits_and_net_weights.rst
+   * - top 70
+     - top 69 with the credit count taking a sent record a cycle late (not kept)
+     - placement
+     - -0.125
+     - -14.1
+     - +0.022
+     - not measured
+     - not routed
+     - 103,927 cells synthesized
+     - 21_credits_and_net_weights.rst
+   * - top 71
+     - top 60's sources through the flow of top 66, from synthesis (committed sources and flow)
+     - placement
+     - -0.096
+     - -1.8
+     - +0.022
+     - not measured
+     - not routed
+     - 99,300 cells synthesized
+     - 21_credits_and_net_weights.rst
+   * - top 72
+     - top 60 with the credit compares kept as nets (not kept)
+     - placement
+     - -0.095
+     - -1.4
+     - +0.024
+     - not measured
+     - not routed
+     - 100,003 cells synthesized
+     - 21_credits_and_net_weights.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

@@ -34,7 +34,11 @@ stage_report synthesis
 # 4,550 um2 of its spine section, so about half of it goes into the east column, the channels and the spine west
 # of the decoders. The spine's through signals already take half of its M4 and M6 tracks, which argues against
 # packing it tighter.
-global_placement -density 0.6 -pad_left 1 -pad_right 1 -timing_driven -keep_resize_below_overflow 0
+# The net weights are set again at four overflows instead of the two by default, with the most critical
+# nets weighted up to five times instead of 1.9. On top 60's netlist this took the placed TNS from -11.6 to
+# -4.7 ns and the WNS from -0.105 to -0.096 ns (runs/21_credits_and_net_weights.rst).
+global_placement -density 0.6 -pad_left 1 -pad_right 1 -timing_driven -keep_resize_below_overflow 0 \
+  -timing_driven_net_reweight_overflow {64 49 35 20} -timing_driven_net_weight_max 5
 stage_report global_placement
 
 repair_design

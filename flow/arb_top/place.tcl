@@ -19,9 +19,12 @@ estimate_parasitics -placement
 repair_timing -setup -max_utilization 72
 stage_report setup_repair
 
-# a second pass from the first one's netlist takes about a fifth more off the TNS
+# Each pass starts from the one before. On top 60's netlist the second took the TNS from -138.6 to -10.3 ns
+# and the third to -1.0 ns (741 to 58 failing endpoints), in about 11 minutes more.
 repair_timing -setup -max_utilization 72
 stage_report setup_repair_again
+repair_timing -setup -max_utilization 72
+stage_report setup_repair_third
 
 # repair buffers on long nets stand over the decoders, up to 50 um from the nearest row
 set_placement_padding -global -left 0 -right 0

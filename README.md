@@ -16,7 +16,7 @@ M6 red, M7 purple), drawn from its GDS by `make doc/images/arb_top_route.png`: t
 rows with their SRAMs, and the 64 um spine between them, which carries the
 arbiters' east-west wiring on M6. The routed decoder is in
 doc/images/line_decoder_route.png and the placed top of the committed
-sources in doc/images/arb_top_place.png (top 60, drawn from its DEF by
+sources in doc/images/arb_top_place.png (top 71, drawn from its DEF by
 flow/arb_top/place_image.py, the script of `make doc/images/arb_top_place.png`).
 
 ## Status
@@ -142,6 +142,19 @@ synthesis to the next differ by up to 0.1 ns on paths that a change does not
 touch, so one placement is not a bound. The arbiter's outputs again equal
 those of ed55bb7 (seeds 1 and 11, 20 million cycles each).
 
+Then `u_arbiter0`'s credit flags were taken on
+(runs/21_credits_and_net_weights.rst). Their count and final select were
+placed 130 um east of the decision whose late `emit` they take, beside the
+registered credit return. Timing-driven global placement now sets its net
+weights at four overflows, up to five times a plain net's, and setup repair
+makes a third pass. With the same sources, these took the placed TNS from
+-11.6 to -1.8 ns over 129 endpoints and the WNS from -0.105 to -0.096 ns
+(top 71). Five source changes for the credit flags and the end of `emit`
+(tops 65, 68, 69, 70 and 72) were not kept. In tops 69 and 70 the credit
+flags came within 0.005 ns, but the built link header then missed by
+0.125 ns, and a kept compare alone (top 72) left the flags' select beside
+the count.
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | decoder sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (sources of 5d50c96, laid out again; 11:19 to 11:32 UTC on 2026-12-26) | `signoff run signoff/line_decoder.toml --record -j 8` (runs/18_decoder_relayout.rst, runs/signoff.csv) |
@@ -158,7 +171,7 @@ those of ed55bb7 (seeds 1 and 11, 20 million cycles each).
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; top 22: func -0.016 ns FF, shift -0.307 ns SS; missed | top sign-off run |
 | top slew | 0.32 ns | ECO top: 33 pins over at SS, worst 1.016 ns at the `scan_en` tree's top buffers; top 22: 1,463 pins, 0.511 ns; missed | top sign-off run |
 | top flat timing, both netlists, SS and FF | 0 | ECO top: setup -0.558 / -0.350 ns, hold -0.013 / -0.025 ns (1 and 22 endpoints, inside the decoders) | `make flat-timing` (20:00 UTC run) |
-| top setup, placed, SS | at least -0.047 ns | -0.105 ns (top 60, TNS -11.6 ns over 792 endpoints; top 50 -0.135 ns, top 42 -0.255 ns, top 39 -0.314 ns, top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 60), runs/20_report_readiness.rst |
+| top setup, placed, SS | at least -0.047 ns | -0.096 ns (top 71, TNS -1.8 ns over 129 endpoints; top 60 -0.105 ns, top 50 -0.135 ns, top 42 -0.255 ns, top 39 -0.314 ns, top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 71), runs/21_credits_and_net_weights.rst |
 | top setup, global route | 0 | -0.407 ns SS, -0.216 ns FF (top 38; top 32 -0.404 ns, -0.224 ns; top 22 -0.611 ns, -0.263 ns), missed | global route stage (top 38), runs/16_queues_and_placement.rst |
 | top detailed route | 0 violations | 0 after 7 rounds (ECO route along the kept guides, 2 h 12 min, 11 threads; top 22 2 h 33 min) | runs/14_eco.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean (ECO top) | top sign-off run |
@@ -187,15 +200,14 @@ in signoff/pending.
 ## Open items
 
 - The top misses its clock by 0.558 ns after routing (ECO top, built from
-  f8de8d4). The committed sources place at -0.105 ns (top 60,
-  runs/20_report_readiness.rst), still short of -0.047 ns, with a total of
-  -11.6 ns over 792 endpoints (top 50: -0.135 ns, -5.8 ns over 428). What is
-  left: the credit flags at the end of `emit`, -0.105 ns, 225 ps after
-  `emit` settles; the drained store's fill count, -0.055 ns; the register
-  file's read address, -0.045 ns (top 50: -0.135 ns); every other family
-  misses by 0.046 ns or less. Choosing the credit flags after their flops
-  (top 61, -0.099 ns) moved the worst path to the read address and was not
-  kept. Between netlists of nearly the same sources a
+  f8de8d4). The committed sources and flow place at -0.096 ns (top 71,
+  runs/21_credits_and_net_weights.rst), still short of -0.047 ns, with a
+  total of -1.8 ns over 129 endpoints (top 60: -0.105 ns, -11.6 ns over
+  792). What is left: `u_arbiter0`'s credit flags, -0.086 ns, and its credit
+  count, -0.070 ns, whose logic is placed 130 um east of the decision; the
+  register file's read address, -0.048 ns; every other family misses by
+  0.034 ns or less. Choosing the credit flags after their flops (top 61,
+  -0.099 ns) moved the worst path to the read address and was not kept. Between netlists of nearly the same sources a
   family's worst endpoint moved by up to 0.1 ns on paths that the change did
   not touch, so a figure of one placement is not a bound. Five changes were
   taken back because their placements got worse: a head register in every
