@@ -102,7 +102,8 @@ Changes
   cluster, global placement put all ten flops at x 242.8, so the flags
   joined the count in the east. It was stopped after global placement.
 
-Top 66's worst families:
+Top 66's worst families of registers and macro pins (its WNS, -0.096 ns,
+is the output port ``scan_out[10]``, see below):
 
 .. list-table::
    :header-rows: 1
@@ -220,9 +221,9 @@ in tops 65 to 70. A flow change is judged on one netlist (tops 62 to 67),
 where the flow repeats exactly. A source change is judged on what its
 target family did, and on the whole only with that caveat.
 
-Top 71, the committed sources and flow, repeated top 66 exactly: -0.096 ns,
--1.8 ns over 129 endpoints, hold +0.022 ns. Top 72's worst families, for
-comparison:
+Top 71, top 60's sources through the flow of top 66, repeated top 66
+exactly: -0.096 ns, -1.8 ns over 129 endpoints, hold +0.022 ns. Top 72's
+worst families of registers and macro pins, for comparison:
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +243,59 @@ comparison:
    * - every other family
      - -0.018 to 0
 
-What is left is the place of ``u_arbiter0``'s credit logic, which no change
-of the sources above has fixed in every netlist.
+Moving the credit logic
+-----------------------
+
+No change of the sources above kept ``u_arbiter0``'s credit select beside
+the flags in every netlist, so the global placement script now places it.
+After global placement, and before the repair, it collects in each arbiter
+the credit count's eight flops, the two flags, and every gate that both
+depends on the count and feeds the count or a flag (within ten gates), and
+moves them to the center of the flags' loads. Detailed placement then
+legalizes them there. The count's wire back from the credit return becomes
+long, but it has 0.28 ns or more to spare. Top 73 is top 71's netlist with
+this step::
+
+   [INFO FLW-0041] u_arbiter0: 75 credit cells moved beside 19 flag loads at 99.9 125.6 um
+   [INFO FLW-0041] u_arbiter1: 79 credit cells moved beside 21 flag loads at 414.6 131.0 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint or family
+     - top 71 (ns)
+     - top 73 (ns)
+   * - ``scan_out[10]``, output port
+     - -0.096
+     - -0.096
+   * - ``credit_available`` and ``credit_scan_copy`` of ``u_arbiter0``
+     - -0.086
+     - +0.010
+   * - ``u_arbiter0.u_decide.credit_count``
+     - -0.070
+     - -0.007
+   * - ``u_arbiter0.u_commands.u_runs.count``
+     - -0.034
+     - -0.040
+   * - ``u_arbiter0`` read address
+     - -0.048
+     - -0.036
+   * - TNS, failing endpoints
+     - -1.8 ns, 129
+     - -1.2 ns, 169
+   * - hold
+     - +0.022
+     - +0.028
+
+The step is in the committed flow. The WNS did not move, because the worst
+endpoint of both runs is the output port ``scan_out[10]`` in func mode: the
+path from a decoder's ``scan_out`` pin to the port has 348 ps after the
+port's 60% budget and takes 444 ps. It was hidden behind the credit flags in
+the family counts, which read register and macro pins only. In top 73 the
+next endpoints are five more ``scan_out`` ports (-0.077 to -0.033 ns), the
+run queue's count (-0.040 ns) and the read address (-0.036 ns).
+
+What is left: the func-mode budget of the ``scan_out`` ports, and the run
+queue's count and the read address of ``u_arbiter0`` by up to 0.040 ns.
 
 The committed sources are those of record 20, so their checks there stand.

@@ -847,7 +847,7 @@ propagated clocks.
      - 103,927 cells synthesized
      - 21_credits_and_net_weights.rst
    * - top 71
-     - top 60's sources through the flow of top 66, from synthesis (committed sources and flow)
+     - top 60's sources through the flow of top 66, from synthesis
      - placement
      - -0.096
      - -1.8
@@ -865,6 +865,16 @@ propagated clocks.
      - not measured
      - not routed
      - 100,003 cells synthesized
+     - 21_credits_and_net_weights.rst
+   * - top 73
+     - top 71 with each arbiter's credit logic moved beside its flags' loads after global placement (committed sources and flow)
+     - placement
+     - -0.096
+     - -1.2
+     - +0.028
+     - not measured
+     - not routed
+     - 99,300 cells synthesized
      - 21_credits_and_net_weights.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and

@@ -41,6 +41,114 @@ global_placement -density 0.6 -pad_left 1 -pad_right 1 -timing_driven -keep_resi
   -timing_driven_net_reweight_overflow {64 49 35 20} -timing_driven_net_weight_max 5
 stage_report global_placement
 
+# Each arbiter's credit count and flags, with the logic from the count to them, are moved beside the
+# flags' loads before the repair. Wire length alone leaves that logic anywhere between the credit return
+# and the decision: in top 60 it stood 130 um east of the decision whose late emit it takes, and the
+# flags missed by 0.086 ns with the weights above (runs/21_credits_and_net_weights.rst).
+set block [ord::get_db_block]
+foreach arbiter {u_arbiter0 u_arbiter1} {
+  set counts {}
+  set flags {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "$arbiter.u_decide.credit_count*" $name]} {
+      lappend counts $inst
+    } elseif {[string match "$arbiter.u_decide.credit_available*" $name] || [string match "$arbiter.u_decide.credit_scan_copy*" $name]} {
+      lappend flags $inst
+    }
+  }
+  if {[llength $counts] != 8 || [llength $flags] != 2} {
+    utl::error FLW 40 "$arbiter: [llength $counts] credit count and [llength $flags] credit flag registers, not 8 and 2"
+  }
+
+  # logic fed by the count, up to ten gates on
+  array unset after
+  set nets {}
+  foreach inst $counts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  for {set level 0} {$level < 10 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match DFF* [[$inst getMaster] getName]] || [info exists after($inst)]} {
+          continue
+        }
+        set after($inst) 1
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+
+  # logic feeding the count and the flags, up to ten gates back, that the count feeds
+  array unset before
+  set nets {}
+  foreach inst [concat $counts $flags] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set moved [concat $counts $flags]
+  for {set level 0} {$level < 10 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![info exists after($inst)] || [info exists before($inst)]} {
+          continue
+        }
+        set before($inst) 1
+        lappend moved $inst
+        foreach in [$inst getITerms] {
+          if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+            lappend next [$in getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+
+  # center of the flags' loads
+  set x 0
+  set y 0
+  set loads 0
+  foreach inst $flags {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set box [[$load getInst] getBBox]
+          set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+          incr loads
+        }
+      }
+    }
+  }
+  set x [expr {$x / $loads}]
+  set y [expr {$y / $loads}]
+  foreach inst $moved {
+    $inst setLocation $x $y
+  }
+  utl::info FLW 41 [format "%s: %d credit cells moved beside %d flag loads at %.1f %.1f um" $arbiter [llength $moved] \
+    $loads [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 repair_design
 stage_report repair_design
 save_stage 3_1_global

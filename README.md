@@ -16,7 +16,7 @@ M6 red, M7 purple), drawn from its GDS by `make doc/images/arb_top_route.png`: t
 rows with their SRAMs, and the 64 um spine between them, which carries the
 arbiters' east-west wiring on M6. The routed decoder is in
 doc/images/line_decoder_route.png and the placed top of the committed
-sources in doc/images/arb_top_place.png (top 71, drawn from its DEF by
+sources in doc/images/arb_top_place.png (top 73, drawn from its DEF by
 flow/arb_top/place_image.py, the script of `make doc/images/arb_top_place.png`).
 
 ## Status
@@ -153,7 +153,11 @@ makes a third pass. With the same sources, these took the placed TNS from
 (tops 65, 68, 69, 70 and 72) were not kept. In tops 69 and 70 the credit
 flags came within 0.005 ns, but the built link header then missed by
 0.125 ns, and a kept compare alone (top 72) left the flags' select beside
-the count.
+the count. The global placement script now moves each arbiter's credit
+logic beside its flags' loads, and the flags meet with +0.010 ns (top 73).
+The worst endpoint is then the output port `scan_out[10]` in func mode, at
+-0.096 ns, which was also top 71's worst. The committed sources and flow
+place at -0.096 ns, with a total of -1.2 ns over 169 endpoints (top 73).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -171,7 +175,7 @@ the count.
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; top 22: func -0.016 ns FF, shift -0.307 ns SS; missed | top sign-off run |
 | top slew | 0.32 ns | ECO top: 33 pins over at SS, worst 1.016 ns at the `scan_en` tree's top buffers; top 22: 1,463 pins, 0.511 ns; missed | top sign-off run |
 | top flat timing, both netlists, SS and FF | 0 | ECO top: setup -0.558 / -0.350 ns, hold -0.013 / -0.025 ns (1 and 22 endpoints, inside the decoders) | `make flat-timing` (20:00 UTC run) |
-| top setup, placed, SS | at least -0.047 ns | -0.096 ns (top 71, TNS -1.8 ns over 129 endpoints; top 60 -0.105 ns, top 50 -0.135 ns, top 42 -0.255 ns, top 39 -0.314 ns, top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 71), runs/21_credits_and_net_weights.rst |
+| top setup, placed, SS | at least -0.047 ns | -0.096 ns at `scan_out[10]` (top 73, TNS -1.2 ns over 169 endpoints; top 71 -0.096 ns, -1.8 ns; top 60 -0.105 ns, top 50 -0.135 ns, top 42 -0.255 ns, top 39 -0.314 ns, top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 73), runs/21_credits_and_net_weights.rst |
 | top setup, global route | 0 | -0.407 ns SS, -0.216 ns FF (top 38; top 32 -0.404 ns, -0.224 ns; top 22 -0.611 ns, -0.263 ns), missed | global route stage (top 38), runs/16_queues_and_placement.rst |
 | top detailed route | 0 violations | 0 after 7 rounds (ECO route along the kept guides, 2 h 12 min, 11 threads; top 22 2 h 33 min) | runs/14_eco.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean (ECO top) | top sign-off run |
@@ -200,13 +204,14 @@ in signoff/pending.
 ## Open items
 
 - The top misses its clock by 0.558 ns after routing (ECO top, built from
-  f8de8d4). The committed sources and flow place at -0.096 ns (top 71,
+  f8de8d4). The committed sources and flow place at -0.096 ns (top 73,
   runs/21_credits_and_net_weights.rst), still short of -0.047 ns, with a
-  total of -1.8 ns over 129 endpoints (top 60: -0.105 ns, -11.6 ns over
-  792). What is left: `u_arbiter0`'s credit flags, -0.086 ns, and its credit
-  count, -0.070 ns, whose logic is placed 130 um east of the decision; the
-  register file's read address, -0.048 ns; every other family misses by
-  0.034 ns or less. Choosing the credit flags after their flops (top 61,
+  total of -1.2 ns over 169 endpoints (top 60: -0.105 ns, -11.6 ns over
+  792). What is left: the output ports `scan_out[10]`, `[8]` and `[9]` in
+  func mode (-0.096, -0.077 and -0.057 ns), whose paths from the decoders'
+  `scan_out` pins have 348 ps after the ports' 60% budget; the run queue's
+  count of `u_arbiter0`, -0.040 ns; the register file's read address,
+  -0.036 ns. Choosing the credit flags after their flops (top 61,
   -0.099 ns) moved the worst path to the read address and was not kept. Between netlists of nearly the same sources a
   family's worst endpoint moved by up to 0.1 ns on paths that the change did
   not touch, so a figure of one placement is not a bound. Five changes were
