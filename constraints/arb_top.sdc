@@ -50,12 +50,14 @@ set_output_delay {*}$outside -max 376 $record_outputs
 set_output_delay {*}$outside -min 0 $record_outputs
 
 # scan ports, clk_core
-# idle in this mode, they keep the decoder's port budget (60% of the period outside) so that no path through them is left unbounded
+# idle in this mode, they keep the record links' budget (40% of the period outside) so that no path through them is left unbounded.
+# The decoder gives the top 60% of the period outside its own scan pins, and the top spends part of that on the wire from
+# a decoder's pin to its port on the west face, so the port cannot also give 60% to the chip.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 565 $scan_inputs
+set_input_delay {*}$outside -max 376 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 565 $scan_outputs
+set_output_delay {*}$outside -max 376 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # ahb slave, clk_ahb

@@ -83,6 +83,12 @@ The chip must meet the block's port budgets.
    * - ``ahb_*``
      - ``clk_ahb``
      - 900 ps for input and output delay
+   * - ``scan_in``, ``scan_out``, functional use
+     - ``clk_core``
+     - 376 ps for input and output delay; the ports are idle
+   * - every port, ``test_mode`` and ``scan_en`` set
+     - shift clock, 10 ns
+     - 6 ns for input and output delay
 
 Budgets count from the mean clock arrival at the block's port registers, and
 the minimum delays are 0. The block is timed with a BUFx2 driving each input

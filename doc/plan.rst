@@ -682,6 +682,23 @@ minimum input and output delays are 0.
      - ``clk_ahb``
      - 900 ps
      - 2,000 - 900 - 28 = 1,072 ps
+   * - ``scan_in``, ``scan_out``, in mode ``func``
+     - ``clk_core``
+     - 376 ps
+     - 941 - 376 - 28 = 537 ps
+   * - every port, in mode ``shift``
+     - shift clock
+     - 6 ns
+     - 10 - 6 - 0.028 = 3.97 ns
+
+The scan ports carry no data in mode ``func``. They keep the record links'
+budget there so that no path through them is left unbounded. Each decoder
+gives the top 60% of the period outside its own scan pins (below), and the
+top spends part of that on the wire from a decoder's ``scan_out`` pin to its
+port on the west face, so the top's scan ports cannot also give the chip 60%.
+In the placed top, decoder b0's ``scan_out[2]`` pin lies 239 um east and
+137 um south of the port ``scan_out[10]`` that it drives, and that wire took
+262 ps at SS (top 73).
 
 The decoder has one set of budgets for all four placements. Its ports are
 registered next to the pins, so inside it a port path is only a clock-to-out

@@ -52,11 +52,13 @@ input_ns = [0.0, 0.9]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# the scan ports, idle in the functional mode: the record links' 40% outside, since the top's wire from a decoder's
+# scan pin to its west-face port takes part of the 60% that the decoder leaves outside its own pin
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.565]
-output_ns = [0.0, 0.565]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
