@@ -876,6 +876,16 @@ propagated clocks.
      - not routed
      - 99,300 cells synthesized
      - 21_credits_and_net_weights.rst
+   * - top 74
+     - top 73's sources and flow with the scan ports' func-mode budget at 40% outside (committed sources, constraints and flow)
+     - placement
+     - -0.042
+     - -0.7
+     - +0.022
+     - not measured
+     - not routed
+     - 99,300 cells synthesized
+     - 22_scan_port_budget.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

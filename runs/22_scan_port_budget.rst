@@ -1,0 +1,140 @@
+Scan port budget in the functional mode
+========================================
+
+In top 73 the worst placed endpoint was the output port ``scan_out[10]`` in
+func mode, at -0.096 ns, followed by five more ``scan_out`` ports. This
+record reads those paths, states the budget that the top's scan ports now
+take in func mode, and gives the placement made with it. All figures are
+from placement (4 threads, SS, func, ideal clocks, placement parasitics) and
+rest on the typical-only SRAM and register-file views, so they are
+estimates.
+
+Reading the path
+----------------
+
+The worst path of top 73, from its placement report::
+
+   Startpoint: u_decoder_b0 (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: scan_out[10] (output port clocked by clk_core)
+        0.0    0.0 ^ u_decoder_b0/clk_core (line_decoder)
+      181.6  181.6 v u_decoder_b0/scan_out[2] (line_decoder)
+       32.3  213.9 v wire76533/Y (BUFx16f_ASAP7_75t_SL)
+       54.3  268.2 v wire76532/Y (BUFx16f_ASAP7_75t_SL)
+       61.5  329.7 v wire76531/Y (BUFx16f_ASAP7_75t_SL)
+      113.5  443.2 v output627/Y (BUFx6f_ASAP7_75t_SL)
+        0.3  443.5 v scan_out[10] (out)
+                     443.5   data arrival time
+                     348.0   required (941 - 565 output delay - 28 uncertainty)
+
+The decoder's view gives 181.6 ps from its clock pin to its ``scan_out[2]``
+pin, well inside the 348 ps that the decoder keeps for itself. The rest,
+262 ps, is the top's wire: decoder b0's pin lies 239 um east and 137 um
+south of the port on the west face, and the repair already drove it with
+three 16x buffers.
+
+The func constraints gave the idle scan ports the decoder's own budget, 60%
+of the period outside (565 ps), "so that no path through them is left
+unbounded". That budget is what the decoder leaves the top outside its
+pins, and the top's wire from a decoder's pin to its port is part of it. A
+top port with the same 60% outside leaves nothing for that wire, so the
+budget did not fit the two levels together. The scan ports carry no data in
+func mode; their budget there is the project's own (Walhalla-ARB plan,
+Port budgets), and in shift mode they keep 6 ns of the 10 ns shift clock.
+
+Change
+------
+
+The top's scan ports take the record links' budget in func mode, 40% of the
+period outside (376 ps), in constraints/arb_top.sdc and in the port entry of
+signoff/arb_top.toml. The decoder's budgets, and the shift mode's, do not
+change. The paths stay bounded: an output port path now has
+941 - 376 - 28 = 537 ps from the clock edge.
+
+Timed on top 73's placed database with the new constraints (the placement
+itself made with the old ones), the worst endpoint is ``u_arbiter0``'s run
+queue count at -0.040 ns, then the register file's read address at
+-0.036 ns; no scan port fails.
+
+``signoff run signoff/arb_top.toml --early`` on top 74's global placement
+with the new constraints passes its sdc (21 items), constrained (19) and
+exceptions (3) checks (06:31 to 06:35 UTC).
+
+Top 74
+------
+
+Top 74 is the committed sources and flow of this record from synthesis (the
+netlist of tops 71 and 73, 99,300 cells), placed with the new constraints.
+
+Its placement log, stage by stage::
+
+   stage setup_repair: wns -0.072 ns tns -63.1 ns hold 0.029 ns failing 1790 ... cells 104912
+   stage setup_repair_again: wns -0.042 ns tns -0.4 ns hold 0.022 ns failing 34 ... cells 105972
+   stage setup_repair_third: wns -0.041 ns tns -0.3 ns hold 0.022 ns failing 23 ... cells 105992
+   stage detailed_placement: wns -0.042 ns tns -0.7 ns hold 0.022 ns failing 144 ... cells 105992
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - top 73 (ns)
+     - top 74 (ns)
+   * - worst, WNS
+     - -0.096 (``scan_out[10]``)
+     - -0.042 (``u_arbiter0`` read address bit 5)
+   * - ``scan_out`` ports
+     - -0.096 to -0.033
+     - pass
+   * - ``u_arbiter0`` read address
+     - -0.036
+     - -0.042
+   * - ``u_arbiter0.u_commands.u_runs``
+     - -0.040 (count)
+     - -0.015 (storage)
+   * - TNS, failing endpoints
+     - -1.2 ns, 169
+     - -0.7 ns, 144
+   * - hold
+     - +0.028
+     - +0.022
+
+With the scan ports' paths bounded within their new budget, the first
+repair pass no longer spends its effort on them: it ends at -0.072 ns
+against -0.150 ns in top 73. The worst path is now the read address of
+``u_arbiter0``'s register file, a half-cycle path into the falling-edge
+read: 78 ps from the select register, 114 ps of buffers to reach its
+loads, and seven gates of the address select, arriving at 434 ps against
+392.5 ps required. ``u_arbiter1``'s read address misses by 0.5 ps, and the
+worst ``scan_out`` port passes with +17.9 ps.
+
+The top's placed setup, -0.042 ns, is within the specification's 5% of the
+period (at least -0.047 ns). It is one placement: between netlists of
+nearly the same sources a family's worst endpoint has moved by up to
+0.1 ns (record 20). The decoder's placement of its signed-off layout
+(record 18) has +0.019 ns with no failing endpoint.
+
+These figures are before the scan stage, which swaps in the scan flops and
+stitches the chains after placement (the netlist is scan-ready, and the
+sign-off configuration lists the scan ports as inserted at layout).
+
+After the scan stage
+--------------------
+
+The scan stage of the flow of this record (8 threads, 2 minutes) swaps
+24,139 flops and stitches four chains of 6,034 and 6,035 flops. Timed in
+func mode on its database, with the same placement parasitics, the worst
+endpoints are::
+
+   scan_out[3] (output)                                   537.000  606.670  -69.670
+   u_arbiter1.u_commands.u_runs.storage[3][11]$_DFFE_PP_/D  873.248  927.793  -54.545
+   u_arbiter1.u_decide.bypass_valid_copy[18]$_DFF_P_/D      889.639  940.066  -50.427
+
+``scan_out[3]`` is the end of the top's fourth chain. Its stripe is the
+easternmost of four, west to east, as the decoder has them for its south
+face, and the chain ends on ``rec1_data[94]`` near the east edge, 439 um east and
+175 um south of its port on the west face; four 16x buffers and the port buffer take 530 ps
+along it. The
+arbiter endpoints lose about 40 ps to the scan flop's longer setup and to
+the chain hop on each flop's output. The stage does not repair setup; the
+clock tree stage after it does.
+
+The committed sources are those of record 20, so their checks there stand.

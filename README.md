@@ -16,7 +16,7 @@ M6 red, M7 purple), drawn from its GDS by `make doc/images/arb_top_route.png`: t
 rows with their SRAMs, and the 64 um spine between them, which carries the
 arbiters' east-west wiring on M6. The routed decoder is in
 doc/images/line_decoder_route.png and the placed top of the committed
-sources in doc/images/arb_top_place.png (top 73, drawn from its DEF by
+sources in doc/images/arb_top_place.png (top 74, drawn from its DEF by
 flow/arb_top/place_image.py, the script of `make doc/images/arb_top_place.png`).
 
 ## Status
@@ -159,6 +159,21 @@ The worst endpoint is then the output port `scan_out[10]` in func mode, at
 -0.096 ns, which was also top 71's worst. The committed sources and flow
 place at -0.096 ns, with a total of -1.2 ns over 169 endpoints (top 73).
 
+That port's path was then read (runs/22_scan_port_budget.rst): 182 ps from
+the decoder's clock pin to its `scan_out` pin, then 262 ps of top wire to
+the port on the west face. The func constraints had given the idle scan
+ports the decoder's own 60% budget outside, which leaves nothing for the
+top's wire that the decoder's budget already counts. They now take the
+record links' 40% (376 ps), in the constraints and in the port entry of the
+sign-off configuration; the decoder's budgets and the shift mode's do not
+change. The committed sources and flow place at -0.042 ns, with a total of
+-0.7 ns over 144 endpoints (top 74), within the specification's 5% of the
+period. The worst endpoint is `u_arbiter0`'s register file read address.
+With the scan flops swapped in and the chains stitched (the scan stage,
+before the clock tree and its repair), the same database reads -0.070 ns in
+func mode, at `scan_out[3]`, the end of the top's fourth chain on a record
+link register at the east edge.
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | decoder sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (sources of 5d50c96, laid out again; 11:19 to 11:32 UTC on 2026-12-26) | `signoff run signoff/line_decoder.toml --record -j 8` (runs/18_decoder_relayout.rst, runs/signoff.csv) |
@@ -175,7 +190,7 @@ place at -0.096 ns, with a total of -1.2 ns over 169 endpoints (top 73).
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; top 22: func -0.016 ns FF, shift -0.307 ns SS; missed | top sign-off run |
 | top slew | 0.32 ns | ECO top: 33 pins over at SS, worst 1.016 ns at the `scan_en` tree's top buffers; top 22: 1,463 pins, 0.511 ns; missed | top sign-off run |
 | top flat timing, both netlists, SS and FF | 0 | ECO top: setup -0.558 / -0.350 ns, hold -0.013 / -0.025 ns (1 and 22 endpoints, inside the decoders) | `make flat-timing` (20:00 UTC run) |
-| top setup, placed, SS | at least -0.047 ns | -0.096 ns at `scan_out[10]` (top 73, TNS -1.2 ns over 169 endpoints; top 71 -0.096 ns, -1.8 ns; top 60 -0.105 ns, top 50 -0.135 ns, top 42 -0.255 ns, top 39 -0.314 ns, top 22 -0.455 ns, frozen RTL -2.366 ns), missed | placement stage (top 73), runs/21_credits_and_net_weights.rst |
+| top setup, placed, SS | at least -0.047 ns | -0.042 ns at `u_arbiter0`'s read address (top 74, TNS -0.7 ns over 144 endpoints), met; after the scan stage -0.070 ns at `scan_out[3]`, missed; top 73 -0.096 ns at `scan_out[10]` under the earlier scan port budget (TNS -1.2 ns over 169 endpoints; top 71 -0.096 ns, -1.8 ns; top 60 -0.105 ns, top 50 -0.135 ns, top 42 -0.255 ns, top 39 -0.314 ns, top 22 -0.455 ns, frozen RTL -2.366 ns) | placement and scan stages (top 74), runs/22_scan_port_budget.rst |
 | top setup, global route | 0 | -0.407 ns SS, -0.216 ns FF (top 38; top 32 -0.404 ns, -0.224 ns; top 22 -0.611 ns, -0.263 ns), missed | global route stage (top 38), runs/16_queues_and_placement.rst |
 | top detailed route | 0 violations | 0 after 7 rounds (ECO route along the kept guides, 2 h 12 min, 11 threads; top 22 2 h 33 min) | runs/14_eco.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean (ECO top) | top sign-off run |
