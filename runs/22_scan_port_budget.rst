@@ -134,7 +134,34 @@ face, and the chain ends on ``rec1_data[94]`` near the east edge, 439 um east an
 175 um south of its port on the west face; four 16x buffers and the port buffer take 530 ps
 along it. The
 arbiter endpoints lose about 40 ps to the scan flop's longer setup and to
-the chain hop on each flop's output. The stage does not repair setup; the
-clock tree stage after it does.
+the chain hop on each flop's output. The stage did not repair setup; the
+clock tree stage after it does, with propagated clocks.
+
+Chains that end at the west face, and a repair after the swap
+-------------------------------------------------------------
+
+Two changes to the top's scan stage follow:
+
+- The top's chains are ordered in stripes from south to north, equal in
+  flops. Each runs east along the south half of its stripe and back west
+  along the north half, so both its ends lie at the west edge, the face of
+  its ports. The decoder keeps its own order, for its south face.
+- After the swap, the stitch and the buffering of ``scan_en``, setup is
+  repaired once in the func constraints with ``scan_en`` free, as at
+  placement.
+
+The new order alone (the stage without the repair, run on top 74's placed
+database) moves ``scan_out[3]`` to pass, but the chain hops then land on
+other flops of the arbiters' late paths: the worst func endpoint became
+``u_arbiter0``'s run queue storage at -0.140 ns, whose start flop drives
+20 fF (154 ps) through its hop. With the repair added, the stage (4
+threads, 27 minutes, of which about 25 are the repair) reports::
+
+   scan chains: lengths 6034 6035 6035 6035, inversions 6034 6035 6035 6035
+   stage scan: wns -0.014 ns tns -0.1 ns hold 0.026 ns failing 18 slew 166 cap 0 cells 106551 area 16749 um2
+
+Timed in func mode with ``scan_en`` low on that database, the worst
+endpoint is ``u_arbiter0``'s read address at -0.014 ns, and ``scan_out[0]``
+to ``[3]`` pass with +283 to +379 ps.
 
 The committed sources are those of record 20, so their checks there stand.

@@ -886,6 +886,26 @@ propagated clocks.
      - not routed
      - 99,300 cells synthesized
      - 22_scan_port_budget.rst
+   * - top 74, scan
+     - scan stage on top 74's placement: chains in stripes from west to east, no setup repair (flow of ddf1b09)
+     - scan
+     - -0.070 (func, ``scan_en`` low)
+     - not read
+     - not read
+     - not measured
+     - not routed
+     - 106,327 cells placed
+     - 22_scan_port_budget.rst
+   * - top 74, scan again
+     - scan stage on top 74's placement: chains in stripes from south to north, setup repair after the swap (committed flow)
+     - scan
+     - -0.014 (func, ``scan_en`` low; -0.014 with ``scan_en`` free)
+     - -0.1 (``scan_en`` free)
+     - +0.026
+     - not measured
+     - not routed
+     - 106,551 cells placed, 16,749 um2
+     - 22_scan_port_budget.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

@@ -169,10 +169,13 @@ sign-off configuration; the decoder's budgets and the shift mode's do not
 change. The committed sources and flow place at -0.042 ns, with a total of
 -0.7 ns over 144 endpoints (top 74), within the specification's 5% of the
 period. The worst endpoint is `u_arbiter0`'s register file read address.
-With the scan flops swapped in and the chains stitched (the scan stage,
-before the clock tree and its repair), the same database reads -0.070 ns in
-func mode, at `scan_out[3]`, the end of the top's fourth chain on a record
-link register at the east edge.
+With the scan flops swapped in and the chains stitched, the scan stage's
+database read -0.070 ns in func mode at `scan_out[3]`, the end of the top's
+fourth chain on a record link register near the east edge. The top's chains
+now run in stripes from south to north, east and back west, so that both
+ends of each lie at the west face of its ports, and the scan stage repairs
+setup once after the swap, as placement does. The scan stage then reads
+-0.014 ns in func mode, at the same read address.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -190,7 +193,7 @@ link register at the east edge.
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; top 22: func -0.016 ns FF, shift -0.307 ns SS; missed | top sign-off run |
 | top slew | 0.32 ns | ECO top: 33 pins over at SS, worst 1.016 ns at the `scan_en` tree's top buffers; top 22: 1,463 pins, 0.511 ns; missed | top sign-off run |
 | top flat timing, both netlists, SS and FF | 0 | ECO top: setup -0.558 / -0.350 ns, hold -0.013 / -0.025 ns (1 and 22 endpoints, inside the decoders) | `make flat-timing` (20:00 UTC run) |
-| top setup, placed, SS | at least -0.047 ns | -0.042 ns at `u_arbiter0`'s read address (top 74, TNS -0.7 ns over 144 endpoints), met; after the scan stage -0.070 ns at `scan_out[3]`, missed; top 73 -0.096 ns at `scan_out[10]` under the earlier scan port budget (TNS -1.2 ns over 169 endpoints; top 71 -0.096 ns, -1.8 ns; top 60 -0.105 ns, top 50 -0.135 ns, top 42 -0.255 ns, top 39 -0.314 ns, top 22 -0.455 ns, frozen RTL -2.366 ns) | placement and scan stages (top 74), runs/22_scan_port_budget.rst |
+| top setup, placed, SS | at least -0.047 ns | -0.042 ns at `u_arbiter0`'s read address (top 74, TNS -0.7 ns over 144 endpoints), met; with the scan flops swapped in, the chains stitched and setup repaired (scan stage) -0.014 ns at the same read address in func mode (TNS -0.1 ns over 18 endpoints with `scan_en` free), met; the earlier scan stage, without the repair and with chains in stripes from west to east, -0.070 ns at `scan_out[3]`; top 73 -0.096 ns at `scan_out[10]` under the earlier scan port budget (TNS -1.2 ns over 169 endpoints; top 71 -0.096 ns, -1.8 ns; top 60 -0.105 ns, top 50 -0.135 ns, top 42 -0.255 ns, top 39 -0.314 ns, top 22 -0.455 ns, frozen RTL -2.366 ns) | placement and scan stages (top 74), runs/22_scan_port_budget.rst |
 | top setup, global route | 0 | -0.407 ns SS, -0.216 ns FF (top 38; top 32 -0.404 ns, -0.224 ns; top 22 -0.611 ns, -0.263 ns), missed | global route stage (top 38), runs/16_queues_and_placement.rst |
 | top detailed route | 0 violations | 0 after 7 rounds (ECO route along the kept guides, 2 h 12 min, 11 threads; top 22 2 h 33 min) | runs/14_eco.rst |
 | top DRC, LVS, routing | clean | clean, clean, clean (ECO top) | top sign-off run |
