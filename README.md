@@ -222,14 +222,11 @@ in signoff/pending.
 ## Open items
 
 - The top misses its clock by 0.558 ns after routing (ECO top, built from
-  f8de8d4). The committed sources and flow place at -0.096 ns (top 73,
-  runs/21_credits_and_net_weights.rst), still short of -0.047 ns, with a
-  total of -1.2 ns over 169 endpoints (top 60: -0.105 ns, -11.6 ns over
-  792). What is left: the output ports `scan_out[10]`, `[8]` and `[9]` in
-  func mode (-0.096, -0.077 and -0.057 ns), whose paths from the decoders'
-  `scan_out` pins have 348 ps after the ports' 60% budget; the run queue's
-  count of `u_arbiter0`, -0.040 ns; the register file's read address,
-  -0.036 ns. Choosing the credit flags after their flops (top 61,
+  f8de8d4). The committed sources and flow place at -0.042 ns (top 74,
+  runs/22_scan_port_budget.rst), within the 5% target, and read -0.014 ns
+  after the scan stage; neither has been through the clock tree and
+  routing yet. Both misses are at `u_arbiter0`'s register file read
+  address, a half-cycle path into the falling-edge read. Choosing the credit flags after their flops (top 61,
   -0.099 ns) moved the worst path to the read address and was not kept. Between netlists of nearly the same sources a
   family's worst endpoint moved by up to 0.1 ns on paths that the change did
   not touch, so a figure of one placement is not a bound. Five changes were
