@@ -164,4 +164,23 @@ Timed in func mode with ``scan_en`` low on that database, the worst
 endpoint is ``u_arbiter0``'s read address at -0.014 ns, and ``scan_out[0]``
 to ``[3]`` pass with +283 to +379 ps.
 
+Global route probe
+------------------
+
+A global route of that scan-stage database, before the clock tree, with
+the flow's layer adjustment of 0.25 on M2 to M7 and congestion allowed
+(4 threads, 2 min 16 s), ran five extra iterations and ended with no
+overflow::
+
+   M2   1510765   454670   30.10%   0 / 0 / 0
+   M4   1591808   403268   25.33%   0 / 0 / 0
+   M6   1035846   187063   18.06%   0 / 0 / 0
+   Total          1631939  18.46%   0 / 0 / 0
+
+Top 42's database after its clock tree, in a global route with three
+congestion iterations, had kept 83 overflowed edges beside ``u_arbiter0``'s
+register file (record 17).
+This probe has no clock tree yet, so it does not show that the flow's own
+global route of these sources will end without overflow.
+
 The committed sources are those of record 20, so their checks there stand.
