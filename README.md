@@ -244,7 +244,10 @@ in signoff/pending.
   for east-west wires over 28 um of the spine (1,664 edges for top 50 and
   1,481 with the files at the west ends, in a global route of the placed
   top with a 0.45 layer adjustment). The middle place is kept because top 50
-  placed best there (top 53, the west ends: -0.233 ns). The changed arbiter is checked against
+  placed best there (top 53, the west ends: -0.233 ns). A global route of
+  top 74's scan-stage database, before its clock tree, at the flow's 0.25
+  adjustment ended with no overflow (runs/22_scan_port_budget.rst); the
+  flow's own global route after the tree has not been run on these sources. The changed arbiter is checked against
   earlier sources by random co-simulation (`make check-arb-cosim` against
   the frozen arbiter, 40 million cycles, and runs against ed55bb7) and the
   earlier decision restructure by `make check-decide-cosim`. Neither is a
