@@ -164,6 +164,29 @@ Timed in func mode with ``scan_en`` low on that database, the worst
 endpoint is ``u_arbiter0``'s read address at -0.014 ns, and ``scan_out[0]``
 to ``[3]`` pass with +283 to +379 ps.
 
+Clock tree stage
+----------------
+
+The flow's clock tree stage on that scan-stage database (8 threads, 07:49
+to 09:28 UTC, most of it in setup repair) reports, with
+propagated clocks::
+
+   stage tree: wns -0.201 ns tns -168.4 ns hold -0.198 ns failing 2386 ... cells 112423
+   stage setup_repair: wns -0.156 ns tns -110.4 ns hold -0.198 ns failing 2125 ... cells 112727
+   stage hold_repair_first: wns -0.156 ns tns -109.6 ns hold -0.160 ns failing 2115 ... cells 127055
+   stage hold_repair: wns -0.156 ns tns -107.6 ns hold 0.009 ns failing 2093 ... cells 133580
+
+Top 42 read -0.392 ns at the same stage, and top 22 -0.492 ns. The worst
+clk_core paths of the stage's report end on clock gate enables: from
+``u_arbiter0.u_decide.offset_ran[8]`` into the enable of a gate whose clock
+pin is reached 175 ps before the launching flop's (379 against 554 ps), so
+the enable has that much less than a period. In the path delay group,
+``scan_in[0]`` misses by 0.120 ns into the scan input of a lane FIFO word
+clocked by ``clk_rx0``, the first flop of chain 0: the bound of one core
+period from ``clk_core`` to the receive clocks also counts the port's input
+delay, which after the tree counts from a reference register's clock
+arrival (593 ps) plus the 376 ps budget. Hold repair added 20,853 cells. These are open.
+
 Global route probe
 ------------------
 

@@ -906,6 +906,16 @@ propagated clocks.
      - not routed
      - 106,551 cells placed, 16,749 um2
      - 22_scan_port_budget.rst
+   * - top 74, tree
+     - clock tree stage on top 74's scan stage (committed flow)
+     - clock tree, setup and hold repair
+     - -0.156
+     - -107.6
+     - +0.009
+     - none before the tree (global route probe of the scan stage)
+     - not routed
+     - 133,580 cells placed, 19,376 um2
+     - 22_scan_port_budget.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.
