@@ -175,7 +175,10 @@ fourth chain on a record link register near the east edge. The top's chains
 now run in stripes from south to north, east and back west, so that both
 ends of each lie at the west face of its ports, and the scan stage repairs
 setup once after the swap, as placement does. The scan stage then reads
--0.014 ns in func mode, at the same read address.
+-0.014 ns in func mode, at the same read address. Through the clock tree
+stage, with propagated clocks and hold repaired to +0.009 ns, top 74 reads
+-0.156 ns (top 42: -0.392 ns), worst at clock gate enables whose gates are
+clocked 175 ps ahead of their launching flops.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
