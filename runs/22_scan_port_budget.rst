@@ -206,4 +206,22 @@ register file (record 17).
 This probe has no clock tree yet, so it does not show that the flow's own
 global route of these sources will end without overflow.
 
+After the clock tree it does not. The flow's global route stage on the
+tree stage's database (8 threads, from 09:32 UTC) had run 10 of its 50
+extra iterations after 17 minutes and was stopped, as top 42's had been
+after 1 h 50 min. The same probe on that database with three congestion
+iterations (4 threads, 2 min 17 s) ends with 201 overflowed edges::
+
+   M2   1510918   511630   33.86%   2 / 0 / 33
+   M3   2106452   596832   28.33%   0 / 2 / 4
+   M4   1591808   500560   31.45%   2 / 0 / 59
+   M6   1035846   212450   20.51%   2 / 0 / 104
+   Total          1950758  22.07%   6 / 3 / 201
+
+Of its 182 congested regions, 143 lie within x 180 to 200 um and y 100 to
+180 um, over and beside ``u_arbiter0``'s register file (placed at x 181.4,
+y 121.0), and 38 within x 340 to 360 um beside ``u_arbiter1``'s (x 347.8).
+The tree adds 3,788 clock nets and hold repair 20,853 cells, and the
+overflow again follows the macros. It is open.
+
 The committed sources are those of record 20, so their checks there stand.

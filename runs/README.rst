@@ -912,7 +912,7 @@ propagated clocks.
      - -0.156
      - -107.6
      - +0.009
-     - none before the tree (global route probe of the scan stage)
+     - none before the tree; 201 edges after it (global route probes); the flow's global route stopped after 10 of 50 extra iterations
      - not routed
      - 133,580 cells placed, 19,376 um2
      - 22_scan_port_budget.rst

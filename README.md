@@ -249,8 +249,10 @@ in signoff/pending.
   top with a 0.45 layer adjustment). The middle place is kept because top 50
   placed best there (top 53, the west ends: -0.233 ns). A global route of
   top 74's scan-stage database, before its clock tree, at the flow's 0.25
-  adjustment ended with no overflow (runs/22_scan_port_budget.rst); the
-  flow's own global route after the tree has not been run on these sources. The changed arbiter is checked against
+  adjustment ended with no overflow, but after the tree the flow's global
+  route did not converge and was stopped, and a short global route leaves
+  201 overflowed edges, 143 of the 182 regions beside `u_arbiter0`'s
+  register file (runs/22_scan_port_budget.rst). The changed arbiter is checked against
   earlier sources by random co-simulation (`make check-arb-cosim` against
   the frozen arbiter, 40 million cycles, and runs against ed55bb7) and the
   earlier decision restructure by `make check-decide-cosim`. Neither is a
