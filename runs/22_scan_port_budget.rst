@@ -221,7 +221,8 @@ iterations (4 threads, 2 min 17 s) ends with 201 overflowed edges::
 Of its 182 congested regions, 143 lie within x 180 to 200 um and y 100 to
 180 um, over and beside ``u_arbiter0``'s register file (placed at x 181.4,
 y 121.0), and 38 within x 340 to 360 um beside ``u_arbiter1``'s (x 347.8).
-The tree adds 3,788 clock nets and hold repair 20,853 cells, and the
-overflow again follows the macros. It is open.
+The global route now carries the tree's 3,788 clock nets and the 20,853
+cells of hold repair, and the overflow again follows the macros. It is
+open.
 
 The committed sources are those of record 20, so their checks there stand.
