@@ -4,15 +4,16 @@ Scan port budget in the functional mode
 In top 73 the worst placed endpoint was the output port ``scan_out[10]`` in
 func mode, at -0.096 ns, followed by five more ``scan_out`` ports. This
 record reads those paths, states the budget that the top's scan ports now
-take in func mode, and gives the placement made with it. All figures are
-from placement (4 threads, SS, func, ideal clocks, placement parasitics) and
-rest on the typical-only SRAM and register-file views, so they are
-estimates.
+take in func mode, and follows the placement made with it through the scan
+and clock tree stages. Figures are at SS in func mode with placement
+parasitics, with ideal clocks up to the scan stage and propagated clocks
+from the tree on. They rest on the typical-only SRAM and register-file
+views, so they are estimates.
 
 Reading the path
 ----------------
 
-The worst path of top 73, from its placement report::
+The worst path of top 73, timed again on its placed database::
 
    Startpoint: u_decoder_b0 (rising edge-triggered flip-flop clocked by clk_core)
    Endpoint: scan_out[10] (output port clocked by clk_core)
@@ -109,8 +110,9 @@ worst ``scan_out`` port passes with +17.9 ps.
 The top's placed setup, -0.042 ns, is within the specification's 5% of the
 period (at least -0.047 ns). It is one placement: between netlists of
 nearly the same sources a family's worst endpoint has moved by up to
-0.1 ns (record 20). The decoder's placement of its signed-off layout
-(record 18) has +0.019 ns with no failing endpoint.
+0.1 ns ("Report readiness, the scan's line copy and the netlist's share of
+the misses"). The decoder's placement of its signed-off layout
+("Decoder faults and new layout") has +0.019 ns with no failing endpoint.
 
 These figures are before the scan stage, which swaps in the scan flops and
 stitches the chains after placement (the netlist is scan-ready, and the
@@ -202,7 +204,7 @@ overflow::
 
 Top 42's database after its clock tree, in a global route with three
 congestion iterations, had kept 83 overflowed edges beside ``u_arbiter0``'s
-register file (record 17).
+register file ("Falling-edge register file read").
 This probe has no clock tree yet, so it does not show that the flow's own
 global route of these sources will end without overflow.
 
@@ -225,4 +227,5 @@ The global route now carries the tree's 3,788 clock nets and the 20,853
 cells of hold repair, and the overflow again follows the macros. It is
 open.
 
-The committed sources are those of record 20, so their checks there stand.
+The committed sources are those of "Report readiness, the scan's line copy
+and the netlist's share of the misses", so their checks there stand.
