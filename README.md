@@ -350,8 +350,11 @@ in signoff/pending.
   (runs/15_decision_logic.rst, runs/16_queues_and_placement.rst). Top 96
   changes bits 32:0 of the pending write-back image, which are written or
   read through before the next frame can change them. The report channel
-  survivor loads the decoder's report channel register in every cycle; why
-  no run sees it has not been read. The aligner survivor changes the
+  survivor loads the decoder's report channel register in every cycle. By
+  reading the RTL, it cannot be seen at the block's ports: the register
+  differs from the design's only in cycles after one without `report_fire`,
+  in which `rec_frame_valid` is low, and the arbiter's queue writes the
+  channel only with that valid. The aligner survivor changes the
   template choice only in the cycle of the context lookup, in which the
   normalizer takes no byte.
 - The held-run latency meets 17 cycles with no margin.
