@@ -75,7 +75,8 @@
       "+test=credits",
       "+test=resets",
       "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=registers"
+      "+test=registers",
+      "+test=decoder"
     ]
   },
   "spec": "doc/plan.rst",

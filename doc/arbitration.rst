@@ -486,9 +486,10 @@ Credits and overload
 --------------------
 
 The credit count is 8 bits, starts at 0 after reset and saturates at 255.
-``link_credit`` adds one credit per cycle in which it is high, after
-``link_ready`` has risen. Every cycle with ``link_valid`` high uses one. A
-record is built only with a credit in hand.
+``link_credit`` adds one credit per cycle in which it is high, for the pulses
+that count by the rule of "Walhalla-ARB interface, Record link". Every cycle
+with ``link_valid`` high uses one. A record is built only with a credit in
+hand.
 
 The arbiter never waits for a credit to decide a record. A number that would
 commit without a credit advances E as a commit does and is counted in the
@@ -505,8 +506,9 @@ Line down and channel wait
 
 Line l is up while it is enabled in ``LINE_CTRL``, its synchronized PHY lock
 is high and fewer than ``LINE_TIMEOUT`` cycles have passed since its last
-frame report. ``LINE_STATUS`` shows the registered result. When line Y is
-down, a record of line X beyond E declares the gap at once.
+frame report. A core reset counts as a frame report of both lines.
+``LINE_STATUS`` shows the registered result. When line Y is down, a record of
+line X beyond E declares the gap at once.
 
 A line can be up and carry no records on one channel. The channel scan visits
 one channel per cycle. Once the channel has had exactly one line beyond E for
@@ -547,6 +549,10 @@ decision:
 #. else withdraws the frame's commits, from its first to its last commit
    within the reported range,
 #. then drains the held run again.
+
+The reported range can hold numbers that the decoder dropped at its full
+output queue. The line neither holds nor committed them, so only the line's
+own records in the range are cancelled.
 
 The withdraw record has kind 4, the line of the failed frame, the first
 withdrawn number and the count. It cancels every record of that line in the

@@ -117,8 +117,8 @@ named below by their function.
        completes the transfer with OKAY.
      - high
      - ``rst_ahb_n`` is used directly as a synchronous reset and timed as a
-       ``clk_ahb`` input. Core-side registers answer ERROR while the core
-       domain is in reset or sweeping.
+       ``clk_ahb`` input. A core-side register answers ERROR while its
+       target is in reset or still sweeping.
      - bench run with AHB accesses in the first cycle after each reset
    * - DR-12
      - After ``rst_core_n`` alone the credit count restarts at its initial

@@ -94,10 +94,57 @@ Budgets count from the mean clock arrival at the block's port registers, and
 the minimum delays are 0. The block is timed with a BUFx2 driving each input
 and 5 fF on each output.
 
-The trigger engine grants credits. After a core reset and the SRAM sweep
+The trigger engine grants credits. After a core reset and the arbiter's sweep
 ``recN_ready`` rises with a credit count of 0, and the engine then sends one
 ``recN_credit`` pulse for each record it can take. A falling ``recN_ready``
 means the link has restarted and every credit granted before it is void.
+
+PHY parallel side
+-----------------
+
+The PHY macro's parallel side feeds the lane FIFOs. A testbench of the block
+drives it in place of the serial pins, through the PHY's bench model. Each
+lane n has the pins below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin of ``u_phy``
+     - dir
+     - function
+   * - ``rx_clk[n]``
+     - out
+     - lane receive clock, 2.482 ns, kept running through lane reset and
+       loss of lock
+   * - ``rx_valid[n]``, ``rx_sof[n]``, ``rx_eof[n]``, ``rx_err[n]``
+     - out
+     - lane word qualifiers
+   * - ``rx_bytes[3n+2:3n]``
+     - out
+     - valid bytes in an end word, 0 means 8
+   * - ``rx_data[64n+63:64n]``
+     - out
+     - lane word, one per ``rx_clk`` cycle, as in Walhalla-ARB interface
+       (Frames)
+   * - ``lock[n]``
+     - out
+     - high while the lane is locked
+   * - ``rst_n``
+     - in
+     - parallel-side reset, from ``rst_phy_n``
+   * - ``lane_en[n]``
+     - in
+     - lane enable, from ``PHY_CTRL``
+
+The bench model (``tb/rx_phy_model.sv``) takes frames from one queue per lane
+in ``phy_bench_pkg``, which the testbench fills with ``send_frame``. Each
+frame gives its bytes, the idle ``rx_clk`` cycles before it and the index of
+a word to send with ``rx_err``. The lane locks after 16 ``rx_clk`` cycles
+with ``rst_n`` high and the serial pairs and the reference clock driven
+differentially. The model then sends each frame one word per cycle, with the
+bytes past the end of the frame at 0. A reset or a loss of lock cuts the
+frame in flight, and a frame taken from the queue while ``lane_en[n]`` is
+low is discarded.
 
 Clocks and resets
 -----------------
@@ -123,9 +170,10 @@ Clocks and resets
        ``clk_ahb``, at least 6 ``clk_ahb`` cycles
 
 Each reset alone leaves the logic of the other domains running (Plan, Each
-reset alone). After ``rst_core_n`` is released, ``STATUS`` bit 0 and
-``recN_ready`` rise once the 256-cycle SRAM sweep and a few synchronizer
-cycles have passed, about 250 ns.
+reset alone). After ``rst_core_n`` is released, ``recN_ready`` rises once
+the arbiter's 64-cycle sweep and its register stages have passed, about 71
+cycles (67 ns). ``STATUS`` bit 0 rises once every decoder's 256-cycle sweep
+is done and a few synchronizer cycles have passed, about 250 ns.
 
 Test mode
 ---------

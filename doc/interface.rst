@@ -112,12 +112,15 @@ Record link
 -----------
 
 The link from each port to the trigger engine runs on ``clk_core``. A record
-leaves only with a credit in hand. After reset, and once the SRAM sweep is
-done, ``recN_ready`` rises and the credit count is 0. The trigger engine then
-sends one ``recN_credit`` pulse for each record it can accept. Each cycle with
-``recN_valid`` high uses one credit. The count is 8 bits and saturates at 255.
-While ``rst_core_n`` is in effect, ``recN_ready`` and ``recN_valid`` are low
-and credits are ignored.
+leaves only with a credit in hand. After reset ``recN_ready`` rises with a
+credit count of 0 once the arbiter's 64-cycle sweep and its register stages
+have passed, about 71 cycles after ``rst_core_n`` is released. It does not
+wait for the decoders' 256-cycle sweep, whose end ``STATUS`` bit 0 shows. The
+trigger engine then sends one ``recN_credit`` pulse for each record it can
+accept. A pulse counts only when ``recN_ready`` is high at the pins in the
+cycle of the pulse. Each cycle with ``recN_valid`` high uses one credit. The
+count is 8 bits and saturates at 255. While ``rst_core_n`` is in effect,
+``recN_ready`` and ``recN_valid`` are low.
 
 Record layout
 ~~~~~~~~~~~~~
@@ -216,8 +219,7 @@ network order (most significant byte first).
      - EtherType 0x0800
    * - 14 to 33
      - IPv4 header
-     - version 4, IHL 5, protocol 17, header checksum, total length at most
-       the frame length less 18
+     - version 4, IHL 5, protocol 17, header checksum
    * - 34 to 41
      - UDP header, destination port at 36 and 37, length at 38 and 39
      - UDP length equals IPv4 total length less 20 and is at least 16, so
@@ -236,10 +238,10 @@ network order (most significant byte first).
      - FCS
 
 The channel is the UDP destination port less the decoder's ``PORT_BASE``,
-when the difference is 0 to 63 and the channel is enabled in ``CHAN_EN``. A
-frame that fails a header check, or whose channel does not map, is dropped
-before any record of it leaves, and no frame report is made for it. UDP
-checksums are not checked.
+when the difference is 0 to 63 and the channel is enabled in ``CHAN_EN`` (a
+port below ``PORT_BASE`` does not map). A frame that fails a header check, or
+whose channel does not map, is dropped before any record of it leaves, and no
+frame report is made for it. UDP checksums are not checked.
 
 The SPH holds, in order:
 
@@ -264,10 +266,11 @@ payload is split: its bytes so far are saved in the channel's context and the
 next packet of the channel completes it with its continuation bytes. The split
 message carries the number that follows the last complete message of the
 packet. A continuation is joined only if the context holds a split message
-whose number is one less than the new packet's SPH sequence number; otherwise
-its bytes are skipped and counted in ``SPLIT_LOST``. A length outside 16 to 64
-ends the walk of that packet, counts a header error, and leaves the rest of
-its payload unread; records already sent stand.
+whose number is one less than the new packet's SPH sequence number and whose
+bytes so far and the continuation length make its length. Otherwise its bytes
+are skipped and counted in ``SPLIT_LOST``. A length outside 16 to 64 ends
+the walk of that packet, counts a header error, and leaves the rest of its
+payload unread; records already sent stand.
 
 Normalization
 ~~~~~~~~~~~~~
@@ -334,7 +337,7 @@ Every port of ``line_decoder`` is registered next to its pin. All run on
    * - ``rec_data``
      - out
      - 256
-     - record, kind 1, line 0
+     - record, kind 1, line 0, drained bit 0
    * - ``rec_tag``
      - out
      - 2
@@ -350,11 +353,13 @@ Every port of ``line_decoder`` is registered next to its pin. All run on
    * - ``rec_frame_ok``
      - out
      - 1
-     - FCS good and no ``err`` in the frame
+     - FCS good, no ``err`` in the frame, and the frame not short of its
+       IPv4 total length plus 18 bytes
    * - ``rec_frame_channel``, ``rec_frame_first``, ``rec_frame_count``
      - out
-     - 6, 32, 8
-     - channel, first number and count of the records the frame sent
+     - 6, 32, 12
+     - channel, first number and count of the numbers that the frame's
+       records span
    * - ``win_valid``
      - in
      - 1
@@ -389,8 +394,10 @@ come in record order. A live record is held in one of four pending entries,
 named by ``rec_tag``, until a window command with that tag arrives: release
 frees the entry, and hold writes the record into the window at ``win_addr``
 and then frees it. The decoder sends no live record while all four entries
-are taken. Live records wait for ``rec_ready``. A decoder whose output queue
-is full drops the newest live record and counts it in ``DROPS``.
+are taken. Live records wait for ``rec_ready``. A live record leaves in the
+second cycle after a cycle with ``rec_ready`` high at the pins, at most one
+for each such cycle. A decoder whose output queue is full drops the newest
+live record and counts it in ``DROPS``.
 
 A drain command reads ``win_addr`` and presents the record with
 ``rec_drained`` high exactly five cycles after the command is at the pins
@@ -403,16 +410,36 @@ in the order they arrive.
 After the last record of a frame that passed its header checks, the decoder
 makes one frame report, at the earliest in the cycle after that record is at
 the pins, so a live record at the pins together with a report belongs to a
-later frame. A frame
-with no record reports a count of 0 and its SPH number as the first. The
-report's first number and count are those of the records the frame actually
-sent. A frame that ends short of its IPv4 total length plus 18 bytes is
-reported not ok once any of its records may have left, and is dropped
-silently only if it ends before its header checks are done.
+later frame. The report's first number is the number of the first record
+that the frame sent, and its count is the count of numbers from it to the
+number of the last record that the frame sent, so numbers dropped between
+them at a full output queue lie inside the range. A frame that sent no record
+(none, or all dropped) reports a count of 0 and its SPH number as the first.
+The 12-bit count covers the largest frame that the decoder takes, 65,553
+bytes, which carries at most 4,093 messages of 16 bytes and one joined
+continuation.
+
+The decoder holds frame reports in four report entries, apart from the
+pending entries. A frame reserves an entry when it passes its header checks,
+and the entry is freed when the frame's report leaves the pins. Whether an
+entry is free is judged when the frame's word 4 arrives, so an entry freed
+later serves only later frames. A frame that passes its header checks while
+every report entry is reserved is dropped whole. It sends no notice, no
+record and no report, changes no context, and is counted once in ``DROPS``.
+No report is therefore lost or wrong, no record leaves ahead of an earlier
+frame's report, and the decoder never stalls, however many frames end while
+``rec_ready`` is low or the pending entries are taken.
+
+A frame that ends before its header checks are done, which is every frame
+shorter than 40 bytes, is dropped silently at the header checks and counted
+in ``HDR_ERRORS``. A frame cut to 33 to 39 bytes counts as such, whatever its
+last word holds beyond ``bytes``. A longer frame that ends short of its IPv4
+total length plus 18 bytes is reported not ok. A message that ends in the
+last four bytes of a frame cut short may or may not be sent.
 
 The SPH message count is not used: the walk is bounded by the UDP length. A
-continuation that the end of its payload cuts off again is skipped, counted in
-``SPLIT_LOST``, and not saved.
+continuation that the end of its payload or of its frame cuts off again is
+skipped, counted in ``SPLIT_LOST``, and not saved.
 
 The output queue holds four records. When it is full, the newest live record
 is dropped at its notice stage, so no notice goes out for it, and ``DROPS``
@@ -427,6 +454,10 @@ lowers ``cfg_valid`` in the next cycle, and waits for ``cfg_rvalid``. A
 target answers with exactly one ``cfg_rvalid`` for each request, writes
 included, in the cycle of ``cfg_ready`` or later. The decoder answers one
 cycle after ``cfg_ready`` at the earliest, the arbiter in the same cycle.
+
+The decoder's configuration port takes requests during the context sweep as
+well. A ``CHAN_BANK`` request taken then is answered once the sweep is done,
+and a write is kept. The other decoder registers answer as usual.
 
 Context
 ~~~~~~~
@@ -464,7 +495,8 @@ The split message's number is not stored. It is the last number plus one,
 so a packet whose first message is split sets the last number to that
 message's number less one. The template bank is read with the context at the
 start of each packet, so the second part of a split message uses the bank in
-force when its packet starts.
+force when its packet starts. A split message whose template changes
+between its parts has fields 0 to 5 free, and their values are not specified.
 
 The count is 35 bits of line state and 214 of split message, 249 of the 256.
 Because the record's fields are taken from the byte stream as it passes, the
@@ -481,11 +513,12 @@ Registers
 ---------
 
 The AHB-Lite slave answers word accesses (``ahb_hsize`` = 2) in the map
-below. Any other size, an unmapped address, or a core-side register while the
-core domain is in reset or sweeping, gets a two-cycle ERROR response. Top
-registers answer with no wait state. Core-side registers are reached through
-the configuration bridge and insert wait states until the core side answers.
-Bursts are taken as single transfers.
+below. Any other size, an unmapped address, or a core-side register whose
+target is in reset or still sweeping, gets a two-cycle ERROR response. An
+arbiter page answers once its arbiter has swept, while the decoders still
+sweep. Top registers answer with no wait state. Core-side registers are
+reached through the configuration bridge and insert wait states until the
+core side answers. Bursts are taken as single transfers.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +563,8 @@ Top registers
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - [3:0] lane lost lock, [7:4] lane FIFO truncated a frame
+     - [3:0] lane lost lock, [7:4] lane FIFO truncated a frame. An event in
+       the cycle of a write that clears its bit leaves the bit set.
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -604,7 +638,8 @@ Decoder registers
      - ``DROPS``
      - RO
      - 0
-     - live records dropped at a full output queue
+     - live records dropped at a full output queue, and frames dropped for
+       want of a report entry
    * - 0x024
      - ``SPLIT_LOST``
      - RO
@@ -631,6 +666,10 @@ of context word 0 of that channel. It waits for a cycle in which the frame
 pipeline does not use the context, and takes effect from the first frame whose
 context read follows it. A frame in progress keeps the bank it read.
 
+A write to ``PORT_BASE``, ``CHAN_EN`` or a ``TEMPLATE`` word applies to the
+frames that start after its response, and a frame in progress may see either
+value. Bits outside the listed fields read 0 and ignore writes.
+
 Arbiter registers
 ~~~~~~~~~~~~~~~~~
 
@@ -651,13 +690,13 @@ Arbiter registers
      - ``LINE_TIMEOUT``
      - RW
      - 65536
-     - core cycles without a frame report after which a line is down
+     - [31:0] core cycles without a frame report after which a line is down
    * - 0x008
      - ``CHANNEL_WAIT``
      - RW
      - 4096
-     - core cycles that one line may lead on a channel before the gap is
-       declared
+     - [31:0] core cycles that one line may lead on a channel before the gap
+       is declared
    * - 0x00C
      - ``LINE_STATUS``
      - RO

@@ -243,8 +243,8 @@ side held in reset without a break at these lengths, and broken at 4 ns.
 Ports during reset
 ~~~~~~~~~~~~~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset or sweeping
-its SRAMs.
+No port of the block accepts a transfer while the logic behind it is in reset
+or sweeping its SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -255,14 +255,14 @@ its SRAMs.
      - low from the assertion of ``rst_core_n`` until the arbiter's sweep is
        done
    * - ``recN_credit``
-     - ignored while ``recN_ready`` is low
+     - ignored while ``recN_ready`` is low at the pins
    * - ``ahb_*`` during ``rst_ahb_n``
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, ``ahb_irq`` low, no
        transfer taken
    * - ``ahb_*`` during ``rst_core_n`` or a sweep
-     - top registers answer as usual. A core-side register gets the two-cycle
-       ERROR response, and an access already waiting for the core side ends
-       with ERROR.
+     - top registers answer as usual. A core-side register whose target is in
+       reset or still sweeping gets the two-cycle ERROR response, and an
+       access already waiting for the core side ends with ERROR.
    * - PHY lane outputs
      - ignored by the lane FIFO while its write side is in reset. After
        release the FIFO takes words again, starting at the next ``rx_sof``.

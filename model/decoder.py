@@ -8,6 +8,7 @@ CHANNELS = 64
 TEMPLATES = 32
 MIN_LENGTH = 16
 MAX_LENGTH = 64
+HEADER_BYTES = 40
 
 KIND_MESSAGE = 1
 KIND_GAP = 2
@@ -152,8 +153,9 @@ class Decoder:
         total_length = int.from_bytes(data[16:18], "big")
         short = total_length > len(data) - 18
         udp_end = min(14 + total_length, len(data) - 4)
-        sequence = int.from_bytes(data[42:46], "big")
-        continuation = data[47]
+        # a frame cut inside its sph reads the missing bytes as 0
+        sequence = int.from_bytes(data[42:46].ljust(4, b"\0"), "big")
+        continuation = data[47] if len(data) > 47 else 0
 
         records = []
         walk_ended = False
@@ -221,7 +223,8 @@ class Decoder:
         return Result(records, Report(ok, channel, first_number, len(records)))
 
     def check_header(self, data):
-        if len(data) < PAYLOAD_START + 4:
+        # the checks end with the udp length in bytes 38 and 39
+        if len(data) < HEADER_BYTES:
             return None
         if data[12:14] != b"\x08\x00":
             return None

@@ -313,7 +313,7 @@ module arb_top (
   logic [3:0] frame_ok;
   logic [3:0][5:0] frame_channel;
   logic [3:0][31:0] frame_first;
-  logic [3:0][7:0] frame_count;
+  logic [3:0][11:0] frame_count;
   logic [3:0] win_valid;
   logic [3:0][1:0] win_op;
   logic [3:0][1:0] win_tag;

@@ -4,6 +4,7 @@ module decoder_crc32 (
 
   input  logic frame_word,
   input  logic frame_end,
+  input  logic header_cut,
   input  logic word_sof,
   input  logic [2:0] word_bytes,
   input  logic [63:0] word_data,
@@ -81,12 +82,12 @@ module decoder_crc32 (
     end
   end
 
-  // partial end word, four then two then one byte
+  // partial end word, four then two then one byte; a frame cut before its header gets no fcs result
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       tail_valid <= 1'b0;
     end else begin
-      tail_valid <= frame_end;
+      tail_valid <= frame_end & ~header_cut;
     end
   end
 

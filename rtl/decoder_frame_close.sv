@@ -4,6 +4,7 @@ module decoder_frame_close (
 
   input  logic header_result,
   input  logic header_ok,
+  input  logic header_dropped,
   input  logic [5:0] channel,
   input  logic end_valid,
   input  logic end_length_ok,
@@ -14,7 +15,7 @@ module decoder_frame_close (
   input  logic walk_finished,
   input  logic [31:0] next_number,
   input  logic [31:0] first_number,
-  input  logic [7:0] record_count,
+  input  logic [11:0] record_count,
   input  logic split_save,
   input  logic [6:0] split_received,
   input  logic [6:0] split_length,
@@ -22,7 +23,7 @@ module decoder_frame_close (
   input  logic [191:0] split_fields,
 
   input  logic [255:0] context_image,
-  input  logic writeback_busy,
+  input  logic writeback_space,
 
   output logic writeback_valid,
   output logic [5:0] writeback_channel,
@@ -33,7 +34,7 @@ module decoder_frame_close (
   output logic report_ok,
   output logic [5:0] report_channel,
   output logic [31:0] report_first,
-  output logic [7:0] report_count,
+  output logic [11:0] report_count,
 
   output logic frame_reported,
   output logic frame_failed,
@@ -44,6 +45,7 @@ module decoder_frame_close (
   logic have_fcs;
   logic have_walk;
   logic kept_header_ok;
+  logic kept_dropped;
   logic [5:0] kept_channel;
   logic kept_length_ok;
   logic kept_error;
@@ -54,9 +56,12 @@ module decoder_frame_close (
   logic save;
   logic [191:0] saved_fields;
 
-  // wait for header, fcs and walk of the frame
+  // Wait for header, fcs and walk of the frame. All three are in by the next frame's context read and that
+  // frame's own results come later, so one set of registers holds them. The waiting word beside the write-back
+  // entry, the short read of a frame that ends before word 6 and the one-word write of a short split keep a
+  // close that waits for the write-back within that bound, and the assertions below check it.
   assign ready = have_header & have_fcs & have_walk;
-  assign close = ready & ~(kept_header_ok & writeback_busy);
+  assign close = ready & ~(kept_header_ok & ~writeback_space);
   assign frame_ok = kept_fcs_ok & kept_length_ok & ~kept_error;
   assign save = frame_ok & split_save;
 
@@ -86,6 +91,7 @@ module decoder_frame_close (
   always_ff @(posedge clk_core) begin
     if (header_result) begin
       kept_header_ok <= header_ok;
+      kept_dropped <= header_dropped;
       kept_channel <= channel;
     end
 
@@ -118,7 +124,8 @@ module decoder_frame_close (
 
   assign writeback_valid = close & kept_header_ok;
   assign writeback_channel = kept_channel;
-  assign writeback_full = save;
+  // a split of fewer than 3 bytes has no field bytes, so context word 0 alone is written
+  assign writeback_full = save & (split_received >= 7'd3);
 
   // report and counters
   always_ff @(posedge clk_core) begin
@@ -131,7 +138,7 @@ module decoder_frame_close (
       report_valid <= close & kept_header_ok;
       frame_reported <= close & kept_header_ok;
       frame_failed <= close & kept_header_ok & ~frame_ok;
-      header_error_frame <= close & ~kept_header_ok;
+      header_error_frame <= close & ~kept_header_ok & ~kept_dropped;
     end
   end
 
@@ -143,5 +150,26 @@ module decoder_frame_close (
       report_count <= record_count;
     end
   end
+
+`ifndef SYNTHESIS
+  // checked only once the unit has seen its reset, since the registers start random in a gate-level run
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n && reset_seen) begin
+      assert (!(header_result && have_header && !close))
+        else $error("%m: header result of a frame while the previous frame is open");
+      assert (!(fcs_done && have_fcs && !close))
+        else $error("%m: fcs result of a frame while the previous frame is open");
+      assert (!(walk_finished && have_walk && !close))
+        else $error("%m: walk result of a frame while the previous frame is open");
+    end
+  end
+`endif
 
 endmodule

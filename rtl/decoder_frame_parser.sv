@@ -11,6 +11,7 @@ module decoder_frame_parser (
 
   input  logic [15:0] port_base,
   input  logic [63:0] channel_enable,
+  input  logic report_space,
 
   output logic frame_word,
   output logic frame_end,
@@ -21,11 +22,15 @@ module decoder_frame_parser (
   output logic sph_word,
 
   output logic read_start,
+  output logic read_cancel,
   output logic [5:0] read_channel,
   output logic pre_read,
 
+  output logic header_cut,
+  output logic [1:0] frame_cuts,
   output logic header_result,
   output logic header_ok,
+  output logic header_dropped,
   output logic header_pass,
   output logic [5:0] channel,
   output logic [31:0] sph_sequence,
@@ -50,7 +55,6 @@ module decoder_frame_parser (
   logic at_last;
   logic [16:0] payload_end;
   logic abort;
-  logic header_cut;
   logic [7:0] byte_value [8];
   logic [7:0] valid_bytes;
 
@@ -60,11 +64,14 @@ module decoder_frame_parser (
   logic total_ok;
   logic udp_ok;
   logic channel_ok;
-  logic checksum_ok;
+  logic admitted;
+  logic header_fields_ok;
+  logic header_checks;
+  logic header_drop;
   logic [15:0] total_length;
   logic [15:0] destination_port;
   logic [15:0] udp_length;
-  logic [15:0] port_offset;
+  logic [16:0] port_offset;
   logic [13:0] last_payload_word;
   logic [2:0] end_position;
   logic error_seen;
@@ -127,7 +134,7 @@ module decoder_frame_parser (
   // header fields
   assign destination_port = {byte_value[4], byte_value[5]};
   assign udp_length = {byte_value[6], byte_value[7]};
-  assign port_offset = destination_port - port_base;
+  assign port_offset = {1'b0, destination_port} - {1'b0, port_base};
 
   always_ff @(posedge clk_core) begin
     if (frame_word && word_index == 14'd1) begin
@@ -141,11 +148,13 @@ module decoder_frame_parser (
       protocol_ok <= byte_value[7] == 8'd17;
     end
 
+    // a word 4 that ends the frame short of byte 40 leaves the udp header incomplete
     if (frame_word && word_index == 14'd4) begin
-      udp_ok <= udp_length == total_length - 16'd20;
-      channel_ok <= port_offset[15:6] == 10'd0 && channel_enable[port_offset[5:0]];
+      udp_ok <= (udp_length == total_length - 16'd20) & (~word_eof | (word_bytes == 3'd0));
+      channel_ok <= port_offset[16:6] == 11'd0 && channel_enable[port_offset[5:0]];
       channel <= port_offset[5:0];
       {last_payload_word, end_position} <= payload_end;
+      admitted <= report_space;
     end
 
     if (frame_word && word_index == 14'd5) begin
@@ -158,6 +167,10 @@ module decoder_frame_parser (
   assign read_start = frame_word & ~word_sof & at_four;
   assign read_channel = destination_port[5:0] - port_base[5:0];
   assign sph_word = frame_word & ~word_sof & at_five;
+
+  // A frame that ends before word 6 is never walked and needs context word 0 alone, so the rest of its read
+  // stops and leaves those cycles to the write-back.
+  assign read_cancel = (frame_word & ~word_sof & word_eof & (at_four | at_five)) | (abort & (at_five | at_six));
 
   // payload bytes
   assign valid_bytes = (word_eof && word_bytes != 3'd0) ? 8'((9'd1 << word_bytes) - 9'd1) : 8'hFF;
@@ -216,32 +229,41 @@ module decoder_frame_parser (
   // a ones-complement sum of 0xFFFF folds from at most one carry nibble
   assign checksum_fold = {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
 
+  // Every check is valid from the cycle the sum is done to the end of the frame, which the walk uses. They are
+  // kept then, since a frame that ends in word 4 can be followed at once by one whose first words replace them.
+  assign header_fields_ok = ethertype_ok & version_ok & protocol_ok & total_ok & udp_ok & channel_ok
+                            & (checksum_fold == 17'h0FFFF);
+  assign header_pass = header_fields_ok & admitted;
+
   always_ff @(posedge clk_core) begin
     if (checksum_sum_last) begin
-      checksum_ok <= checksum_fold == 17'h0FFFF;
+      header_checks <= header_fields_ok;
     end
   end
 
-  // the same checks ahead of header_ok, valid from the first payload word to the end of the frame
-  assign header_pass = ethertype_ok & version_ok & protocol_ok & total_ok & udp_ok & channel_ok
-                       & (checksum_fold == 17'h0FFFF);
-
-  // header result, once for each frame
+  // A frame cut before word 4 makes no header result. It is counted at once and gives no end, fcs or walk
+  // result, so that only frames with a header result reach the frame close. A one-word frame that aborts the
+  // frame before it ends in the same cycle; both are counted, and the end results belong to the aborted one.
   assign header_cut = (frame_word & word_eof & ~abort & (word_index <= 14'd3)) | (abort & (word_count <= 14'd4));
 
+  // header result of every other frame; a frame that passes without a free report entry is dropped
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       header_result <= 1'b0;
       header_ok <= 1'b0;
+      header_drop <= 1'b0;
+      frame_cuts <= '0;
     end else begin
-      header_result <= checksum_done | header_cut;
+      header_result <= checksum_done;
+      frame_cuts <= {1'b0, header_cut} + {1'b0, abort & word_eof};
       if (checksum_done) begin
-        header_ok <= ethertype_ok & version_ok & protocol_ok & total_ok & udp_ok & channel_ok & checksum_ok;
-      end else if (header_cut) begin
-        header_ok <= 1'b0;
+        header_ok <= header_checks & admitted;
+        header_drop <= header_checks & ~admitted;
       end
     end
   end
+
+  assign header_dropped = header_result & header_drop;
 
   // frame end
   assign frame_length = {1'b0, word_index, 3'd0} + ((word_bytes == 3'd0) ? 18'd8 : {15'd0, word_bytes});
@@ -254,7 +276,7 @@ module decoder_frame_parser (
       if (frame_word) begin
         error_seen <= (error_seen & ~word_sof) | word_err;
       end
-      end_valid <= frame_end;
+      end_valid <= frame_end & ~header_cut;
     end
   end
 

@@ -4,6 +4,7 @@ module decoder_message_walker (
 
   input  logic frame_word,
   input  logic frame_end,
+  input  logic header_cut,
   input  logic [63:0] word_data,
   input  logic payload_first,
   input  logic payload_start,
@@ -90,6 +91,7 @@ module decoder_message_walker (
   logic n_ok;
   logic n_tag;
   logic done_here;
+  logic a_type;
   logic [3:0] a_type_position;
   logic [3:0] n_type_position;
 
@@ -161,6 +163,10 @@ module decoder_message_walker (
   assign n_tag = a_valid ? ~a_tag : (payload_start | ~current_tag);
   assign done_here = payload_last | a_dead | n_bad;
 
+  // The message at the start of the word takes the type lookup only if its type byte is still to come and it
+  // runs past this word. A continuation that starts and ends in one word is shorter than 16 bytes and never
+  // joins, so the lookup goes to the message after it.
+  assign a_type = a_valid & ~a_dead & ~a_complete & (a_offset <= 7'd2);
   assign a_type_position = low + 4'd2 - {1'b0, a_offset[2:0]};
   assign n_type_position = start + 4'd2;
 
@@ -217,12 +223,11 @@ module decoder_message_walker (
     end else begin
       step_valid <= walked;
       serve_valid <= walked & ((a_valid & ~a_dead) | n_ok);
-      type_valid <= walked & ((a_valid & ~a_dead & (a_offset <= 7'd2) & (a_type_position < limit))
-                              | (n_ok & (n_type_position < limit)));
+      type_valid <= walked & ((a_type & (a_type_position < limit)) | (n_ok & (n_type_position < limit)));
       context_lookup <= sph_word;
       flush <= walked & a_complete & n_ok & payload_last;
       bad_length <= walked & (a_dead | n_bad);
-      walk_done <= (walked & done_here) | (frame_end & ~walked & ~finished);
+      walk_done <= (walked & done_here) | (frame_end & ~walked & ~finished & ~header_cut);
     end
   end
 
@@ -253,7 +258,7 @@ module decoder_message_walker (
       serve_received <= {3'd0, limit} - {3'd0, start};
     end
 
-    if (a_valid && !a_dead && a_offset <= 7'd2) begin
+    if (a_type) begin
       type_position <= a_type_position[2:0];
       type_for_served <= 1'b1;
     end else begin

@@ -37,7 +37,7 @@ module decoder_normalizer (
   output logic walk_finished,
   output logic [31:0] next_number,
   output logic [31:0] first_number,
-  output logic [7:0] record_count,
+  output logic [11:0] record_count,
   output logic split_save,
   output logic [6:0] split_received,
   output logic [6:0] split_length,
@@ -60,6 +60,7 @@ module decoder_normalizer (
   logic [6:0] context_received;
   logic [6:0] context_length;
   logic [7:0] context_type;
+  logic context_fields;
   logic [7:0] joined_length;
   logic join_ok;
   logic sequence_follows;
@@ -68,7 +69,8 @@ module decoder_normalizer (
   logic [31:0] number_base;
   logic [31:0] number_following;
   logic [31:0] number;
-  logic [7:0] count_base;
+  logic first_record;
+  logic [11:0] count_offset;
   logic first_valid;
   logic walk_started;
 
@@ -144,6 +146,8 @@ module decoder_normalizer (
   assign context_received = context_image[41:35];
   assign context_length = context_image[48:42];
   assign context_type = context_image[56:49];
+  // a split of fewer than 3 bytes writes context word 0 alone, so the field words may be stale
+  assign context_fields = context_received >= 7'd3;
   assign joined_length = (context_received >= 7'd2) ? {1'b0, context_length} : field[1];
   // both operands hold still from the frame's sph word on, so the compare is registered
   always_ff @(posedge clk_core) begin
@@ -161,7 +165,7 @@ module decoder_normalizer (
   assign number_base = window_first ? sph_sequence : next_number;
   assign number = window_continuation ? sph_sequence - 32'd1 : number_base;
   assign number_following = (window_first ? sph_sequence : next_number) + 32'd1;
-  assign count_base = window_first ? 8'd0 : record_count;
+  assign first_record = notify & (window_first | ~first_valid);
   assign split_lost = window_valid & header_ok & window_serve & window_continuation
                       & ((window_end & ~join_ok) | window_split);
   assign header_error_walk = window_bad_length & header_ok;
@@ -177,8 +181,15 @@ module decoder_normalizer (
       completion_valid <= notify;
       walk_finished <= window_walk_done;
 
+      // the count runs from the first record sent to the last, over any dropped between them
       if (window_valid) begin
-        record_count <= count_base + {7'd0, notify};
+        if (first_record) begin
+          record_count <= 12'd1;
+        end else if (notify) begin
+          record_count <= next_number[11:0] + count_offset;
+        end else if (window_first) begin
+          record_count <= '0;
+        end
         first_valid <= (first_valid & ~window_first) | notify;
       end
 
@@ -199,8 +210,12 @@ module decoder_normalizer (
       next_number <= (message_end && !window_continuation) ? number_following : number_base;
     end
 
-    if (notify && (window_first || !first_valid)) begin
+    // a frame that sends no record reports its sph number
+    if (first_record) begin
       first_number <= number;
+      count_offset <= 12'd1 - number[11:0];
+    end else if ((window_valid && window_first) || (window_walk_done && !walk_started)) begin
+      first_number <= sph_sequence;
     end
 
     if (message_end) begin
@@ -244,7 +259,7 @@ module decoder_normalizer (
         logic [7:0] value;
         offset = {1'b0, completion_template[6*k +: 6]} + 7'(b);
         value = completion_field[3+4*k+b];
-        if (completion_continuation) begin
+        if (completion_continuation && context_fields) begin
           value = value | context_image[248-32*k-8*b -: 8];
         end
         if (offset < 7'd3) begin

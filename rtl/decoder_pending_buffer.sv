@@ -1,13 +1,12 @@
 module decoder_pending_buffer #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 4,
+  parameter int REPORT_DEPTH = 4
 ) (
   input  logic clk_core,
   input  logic rst_n,
 
   input  logic reserve,
   output logic queue_space,
-  input  logic reserve_step,
-  input  logic reserve_window,
   input  logic record_valid,
   input  logic [255:0] record_data,
 
@@ -18,11 +17,13 @@ module decoder_pending_buffer #(
   input  logic [1:0] free_tag,
   output logic [255:0] held_record,
 
+  input  logic report_reserve,
+  output logic report_space,
   input  logic report_valid,
   input  logic report_ok,
   input  logic [5:0] report_channel,
   input  logic [31:0] report_first,
-  input  logic [7:0] report_count,
+  input  logic [11:0] report_count,
 
   output logic rec_valid,
   output logic [255:0] rec_data,
@@ -32,14 +33,15 @@ module decoder_pending_buffer #(
   output logic rec_frame_ok,
   output logic [5:0] rec_frame_channel,
   output logic [31:0] rec_frame_first,
-  output logic [7:0] rec_frame_count,
+  output logic [11:0] rec_frame_count,
 
   output logic record_sent
 );
 
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
-  localparam int REPORT_DEPTH = 4;
+  localparam int REPORT_BITS = $clog2(REPORT_DEPTH);
+  localparam int REPORT_COUNT_BITS = $clog2(REPORT_DEPTH + 1);
 
   logic [255:0] queue_data [QUEUE_DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
@@ -58,10 +60,12 @@ module decoder_pending_buffer #(
   logic report_entry_ok [REPORT_DEPTH];
   logic [5:0] report_entry_channel [REPORT_DEPTH];
   logic [31:0] report_entry_first [REPORT_DEPTH];
-  logic [7:0] report_entry_count [REPORT_DEPTH];
+  logic [11:0] report_entry_count [REPORT_DEPTH];
   logic [COUNT_BITS-1:0] report_entry_ahead [REPORT_DEPTH];
-  logic [1:0] report_head;
-  logic [1:0] report_tail;
+  logic [REPORT_BITS-1:0] report_head;
+  logic [REPORT_BITS-1:0] report_tail;
+  logic [REPORT_BITS-1:0] report_second;
+  logic [REPORT_COUNT_BITS-1:0] reports_reserved;
   logic report_fire;
   logic report_second_ready;
 
@@ -153,9 +157,22 @@ module decoder_pending_buffer #(
     end
   end
 
+  // A frame holds a report entry from its header checks until its report is at the pins, so a report always
+  // finds its entry free. A frame that passes while every entry is held is dropped by the parser.
+  assign report_space = reports_reserved != REPORT_COUNT_BITS'(REPORT_DEPTH);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reports_reserved <= '0;
+    end else begin
+      reports_reserved <= reports_reserved + REPORT_COUNT_BITS'(report_reserve) - REPORT_COUNT_BITS'(report_fire);
+    end
+  end
+
   // frame reports follow the last record of their frame
+  assign report_second = report_head + REPORT_BITS'(1);
   assign report_fire = report_entry_valid[report_head] & (report_entry_ahead[report_head] == '0);
-  assign report_second_ready = report_entry_valid[report_head + 2'd1] & (report_entry_ahead[report_head + 2'd1] == '0);
+  assign report_second_ready = report_entry_valid[report_second] & (report_entry_ahead[report_second] == '0);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -169,24 +186,24 @@ module decoder_pending_buffer #(
       rec_frame_valid <= report_fire;
       if (report_fire) begin
         report_entry_valid[report_head] <= 1'b0;
-        report_head <= report_head + 2'd1;
+        report_head <= report_second;
       end
       if (report_valid) begin
         report_entry_valid[report_tail] <= 1'b1;
-        report_tail <= report_tail + 2'd1;
+        report_tail <= report_tail + REPORT_BITS'(1);
       end
     end
   end
 
+  // A report is made before the next frame reserves a queue slot, so every reserved slot is ahead of it.
   always_ff @(posedge clk_core) begin
     for (int r = 0; r < REPORT_DEPTH; r++) begin
-      if (report_valid && report_tail == 2'(r)) begin
+      if (report_valid && report_tail == REPORT_BITS'(r)) begin
         report_entry_ok[r] <= report_ok;
         report_entry_channel[r] <= report_channel;
         report_entry_first[r] <= report_first;
         report_entry_count[r] <= report_count;
-        // slots reserved by the next frame's messages still in the walk stages are not ahead of the report
-        report_entry_ahead[r] <= reserved_after_pop - COUNT_BITS'(reserve_step) - COUNT_BITS'(reserve_window);
+        report_entry_ahead[r] <= reserved_after_pop;
       end else if (pop && report_entry_ahead[r] != '0) begin
         report_entry_ahead[r] <= report_entry_ahead[r] - COUNT_BITS'(1);
       end
@@ -199,5 +216,26 @@ module decoder_pending_buffer #(
       rec_frame_count <= report_entry_count[report_head];
     end
   end
+
+`ifndef SYNTHESIS
+  // checked only once the unit has seen its reset, since the registers start random in a gate-level run
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n && reset_seen) begin
+      assert (!(report_reserve && !report_space))
+        else $error("%m: report entry reserved beyond the %0d entries", REPORT_DEPTH);
+      assert (!(report_valid && report_entry_valid[report_tail]))
+        else $error("%m: frame report into a taken report entry");
+      assert (!(report_valid && reserve))
+        else $error("%m: frame report beside a queue slot of the next frame");
+    end
+  end
+`endif
 
 endmodule

@@ -26,8 +26,10 @@ module decoder_regs (
   input  logic frame_failed,
   input  logic header_error_frame,
   input  logic header_error_walk,
+  input  logic [1:0] header_error_cuts,
   input  logic record_sent,
   input  logic record_dropped,
+  input  logic frame_dropped,
   input  logic split_lost
 );
 
@@ -62,13 +64,16 @@ module decoder_regs (
 
   logic [5:0] template_offset [32][6];
   logic [4:0] template_select;
-  logic [1:0] header_error_count;
+  logic [2:0] header_error_count;
+  logic [1:0] drop_count;
   logic reported_event;
   logic failed_event;
   logic header_frame_event;
   logic header_walk_event;
+  logic [1:0] header_cut_events;
   logic sent_event;
   logic dropped_event;
+  logic frame_dropped_event;
   logic lost_event;
 
   // request intake
@@ -179,21 +184,26 @@ module decoder_regs (
       failed_event <= 1'b0;
       header_frame_event <= 1'b0;
       header_walk_event <= 1'b0;
+      header_cut_events <= '0;
       sent_event <= 1'b0;
       dropped_event <= 1'b0;
+      frame_dropped_event <= 1'b0;
       lost_event <= 1'b0;
     end else begin
       reported_event <= frame_reported;
       failed_event <= frame_failed;
       header_frame_event <= header_error_frame;
       header_walk_event <= header_error_walk;
+      header_cut_events <= header_error_cuts;
       sent_event <= record_sent;
       dropped_event <= record_dropped;
+      frame_dropped_event <= frame_dropped;
       lost_event <= split_lost;
     end
   end
 
-  assign header_error_count = {1'b0, header_frame_event} + {1'b0, header_walk_event};
+  assign header_error_count = {2'd0, header_frame_event} + {2'd0, header_walk_event} + {1'b0, header_cut_events};
+  assign drop_count = {1'b0, dropped_event} + {1'b0, frame_dropped_event};
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -205,10 +215,10 @@ module decoder_regs (
       splits_lost <= '0;
     end else begin
       frames <= frames + {31'd0, reported_event};
-      header_errors <= header_errors + {30'd0, header_error_count};
+      header_errors <= header_errors + {29'd0, header_error_count};
       fcs_errors <= fcs_errors + {31'd0, failed_event};
       records <= records + {31'd0, sent_event};
-      drops <= drops + {31'd0, dropped_event};
+      drops <= drops + {30'd0, drop_count};
       splits_lost <= splits_lost + {31'd0, lost_event};
     end
   end

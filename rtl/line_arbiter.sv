@@ -16,7 +16,7 @@ module line_arbiter
   input  logic a_frame_ok,
   input  logic [5:0] a_frame_channel,
   input  logic [31:0] a_frame_first,
-  input  logic [7:0] a_frame_count,
+  input  logic [11:0] a_frame_count,
   output logic a_win_valid,
   output logic [1:0] a_win_op,
   output logic [1:0] a_win_tag,
@@ -34,7 +34,7 @@ module line_arbiter
   input  logic b_frame_ok,
   input  logic [5:0] b_frame_channel,
   input  logic [31:0] b_frame_first,
-  input  logic [7:0] b_frame_count,
+  input  logic [11:0] b_frame_count,
   output logic b_win_valid,
   output logic [1:0] b_win_op,
   output logic [1:0] b_win_tag,
@@ -70,7 +70,7 @@ module line_arbiter
   logic [1:0] frame_ok;
   logic [5:0] frame_channel [2];
   logic [31:0] frame_first [2];
-  logic [7:0] frame_count [2];
+  logic [11:0] frame_count [2];
   logic [1:0] lock;
   logic credit;
   logic request_valid;
@@ -140,7 +140,7 @@ module line_arbiter
   logic [1:0] report_ok;
   logic [5:0] report_channel [2];
   logic [31:0] report_first [2];
-  logic [7:0] report_count [2];
+  logic [11:0] report_count [2];
   logic [1:0] report_take;
   logic [1:0] drained_valid;
 

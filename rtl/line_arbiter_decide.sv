@@ -16,7 +16,7 @@ module line_arbiter_decide
   input  logic [1:0] report_ok,
   input  logic [5:0] report_channel [2],
   input  logic [31:0] report_first [2],
-  input  logic [7:0] report_count [2],
+  input  logic [11:0] report_count [2],
   output logic [1:0] report_take,
 
   input  logic [1:0] drained_valid,
@@ -205,7 +205,7 @@ module line_arbiter_decide
   logic [1:0] op_tag;
   logic op_ok;
   logic [31:0] op_first;
-  logic [7:0] op_count;
+  logic [11:0] op_count;
   logic [31:0] op_last;
 
   // a live or parked record of each line in decision, kept with op_kind and op_line
@@ -383,7 +383,7 @@ module line_arbiter_decide
 
   always_comb begin
     for (int l = 0; l < 2; l++)
-      report_last[l] = report_first[l] + {24'd0, report_count[l]} - 32'd1;
+      report_last[l] = report_first[l] + {20'd0, report_count[l]} - 32'd1;
   end
 
   // the first parked tag of the chosen line, one select for op_tag and every payload copy
@@ -1061,7 +1061,8 @@ module line_arbiter_decide
   end
 
   // State after a failed frame. E's differences from the report's first number and from the saved E
-  // matter only when small, so each is a lower byte and two upper compares (all zero or all one).
+  // matter only when small, so each is a lower part and two upper compares (all zero or all one). The
+  // lower part is 12 bits for the first number, as wide as the count, and a byte for the saved E.
   function automatic logic [1:0] upper_difference(input logic [23:0] upper, input logic [23:0] other,
                                                   input logic borrow);
     logic [23:0] other_next;
@@ -1085,25 +1086,36 @@ module line_arbiter_decide
   endfunction
 
   logic [31:0] saved_expected;
-  logic [7:0] first_low;
+  logic [11:0] first_low;
+  logic first_borrow;
+  logic [19:0] first_upper_next;
+  logic [19:0] first_upper_back;
   logic [1:0] first_upper;
   logic [7:0] saved_low;
   logic [1:0] saved_upper;
   logic [4:0] in_report;
 
   assign saved_expected = saved_x;
-  assign first_low = current_sums.expected[7:0] - op_first[7:0];
-  assign first_upper = upper_difference(current_sums.expected[31:8], op_first[31:8], current_sums.expected[7:0] < op_first[7:0]);
+  assign first_low = current_sums.expected[11:0] - op_first[11:0];
+  assign first_borrow = current_sums.expected[11:0] < op_first[11:0];
+  assign first_upper_next = op_first[31:12] + 20'd1;
+  assign first_upper_back = op_first[31:12] - 20'd1;
+  assign first_upper = first_borrow
+                     ? {current_sums.expected[31:12] == first_upper_next, current_sums.expected[31:12] == op_first[31:12]}
+                     : {current_sums.expected[31:12] == op_first[31:12], current_sums.expected[31:12] == first_upper_back};
   assign saved_low = current_sums.expected[7:0] - saved_expected[7:0];
   assign saved_upper = upper_difference(current_sums.expected[31:8], saved_expected[31:8],
                                         current_sums.expected[7:0] < saved_expected[7:0]);
 
-  // E + j lies in the report's numbers
+  // E + j lies in the report's numbers when 0 <= E - first + j < count. The count less j comes from the
+  // register alone, so that E's path has one subtraction and one compare and no sum between them. With
+  // the upper bits all ones, E lies below the first number and only j can reach it.
   always_comb begin
     for (int j = 0; j < 5; j++) begin
-      logic [8:0] sum;
-      sum = {1'b0, first_low} + 9'(j);
-      in_report[j] = (first_upper[1] ? !sum[8] : first_upper[0] && sum[8]) && sum[7:0] < op_count;
+      logic [12:0] room;
+      room = {1'b0, op_count} - 13'(j);
+      in_report[j] = (first_upper[1] && !room[12] && {1'b0, first_low} < room)
+                  || (first_upper[0] && j != 0 && first_low >= 12'(4096 - j) && {1'b0, first_low} < room + 13'd4096);
     end
   end
 

@@ -12,7 +12,7 @@ module line_arbiter_queue (
   input  logic frame_ok,
   input  logic [5:0] frame_channel,
   input  logic [31:0] frame_first,
-  input  logic [7:0] frame_count,
+  input  logic [11:0] frame_count,
   output logic rec_ready,
 
   output logic live_valid,
@@ -25,7 +25,7 @@ module line_arbiter_queue (
   output logic report_ok,
   output logic [5:0] report_channel,
   output logic [31:0] report_first,
-  output logic [7:0] report_count,
+  output logic [11:0] report_count,
   input  logic report_take
 );
 
@@ -96,7 +96,7 @@ module line_arbiter_queue (
 
   logic [REPORTS-1:0] report_pending;
   logic [2:0] report_ahead [REPORTS];
-  logic [47:0] report_fields [REPORTS];
+  logic [49:0] report_fields [REPORTS];
   logic report_ok_bits [REPORTS];
   logic [1:0] report_write;
   logic [1:0] report_read;
@@ -140,9 +140,9 @@ module line_arbiter_queue (
 
   assign report_valid = report_ready;
   assign report_ok = report_ok_bits[report_read];
-  assign report_channel = report_fields[report_read][45:40];
-  assign report_first = report_fields[report_read][39:8];
-  assign report_count = report_fields[report_read][7:0];
+  assign report_channel = report_fields[report_read][49:44];
+  assign report_first = report_fields[report_read][43:12];
+  assign report_count = report_fields[report_read][11:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,7 +171,7 @@ module line_arbiter_queue (
   always_ff @(posedge clk) begin
     if (frame_valid) begin
       report_ok_bits[report_write] <= frame_ok;
-      report_fields[report_write] <= {2'b00, frame_channel, frame_first, frame_count};
+      report_fields[report_write] <= {frame_channel, frame_first, frame_count};
     end
   end
 

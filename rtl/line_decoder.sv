@@ -10,7 +10,7 @@ module line_decoder #(
   output logic rec_valid, input logic rec_ready, output logic [255:0] rec_data, output logic [1:0] rec_tag,
   output logic rec_drained,
   output logic rec_frame_valid, rec_frame_ok, output logic [5:0] rec_frame_channel,
-  output logic [31:0] rec_frame_first, output logic [7:0] rec_frame_count,
+  output logic [31:0] rec_frame_first, output logic [11:0] rec_frame_count,
   input  logic win_valid, input logic [1:0] win_op, input logic [1:0] win_tag,
   input  logic [WINDOW_ADDRESS_BITS-1:0] win_addr,
   input  logic cfg_valid, cfg_write, input logic [9:0] cfg_addr, input logic [31:0] cfg_wdata,
@@ -46,10 +46,14 @@ module line_decoder #(
   logic [7:0] payload_mask;
   logic sph_word;
   logic read_start;
+  logic read_cancel;
   logic [5:0] read_channel;
   logic pre_read;
+  logic header_cut;
+  logic [1:0] frame_cuts;
   logic header_result;
   logic header_ok;
+  logic header_dropped;
   logic header_pass;
   logic [5:0] channel;
   logic [31:0] sph_sequence;
@@ -119,7 +123,7 @@ module line_decoder #(
   logic walk_finished;
   logic [31:0] next_number;
   logic [31:0] first_number;
-  logic [7:0] record_count;
+  logic [11:0] record_count;
   logic split_save;
   logic [6:0] split_received;
   logic [6:0] split_length;
@@ -129,7 +133,8 @@ module line_decoder #(
   logic report_ok;
   logic [5:0] report_channel;
   logic [31:0] report_first;
-  logic [7:0] report_count;
+  logic [11:0] report_count;
+  logic report_space;
   logic frame_reported;
   logic frame_failed;
   logic header_error_frame;
@@ -142,7 +147,7 @@ module line_decoder #(
   logic [5:0] writeback_channel;
   logic [255:0] writeback_image;
   logic writeback_full;
-  logic writeback_busy;
+  logic writeback_space;
   logic bank_request;
   logic bank_write;
   logic [5:0] bank_channel;
@@ -210,6 +215,7 @@ module line_decoder #(
     .word_data(word_data),
     .port_base(port_base),
     .channel_enable(channel_enable),
+    .report_space(report_space),
     .frame_word(frame_word),
     .frame_end(frame_end),
     .payload_first(payload_first),
@@ -218,10 +224,14 @@ module line_decoder #(
     .payload_mask(payload_mask),
     .sph_word(sph_word),
     .read_start(read_start),
+    .read_cancel(read_cancel),
     .read_channel(read_channel),
     .pre_read(pre_read),
+    .header_cut(header_cut),
+    .frame_cuts(frame_cuts),
     .header_result(header_result),
     .header_ok(header_ok),
+    .header_dropped(header_dropped),
     .header_pass(header_pass),
     .channel(channel),
     .sph_sequence(sph_sequence),
@@ -236,6 +246,7 @@ module line_decoder #(
     .rst_n(rst_n),
     .frame_word(frame_word),
     .frame_end(frame_end),
+    .header_cut(header_cut),
     .word_sof(word_sof),
     .word_bytes(word_bytes),
     .word_data(word_data),
@@ -248,6 +259,7 @@ module line_decoder #(
     .rst_n(rst_n),
     .frame_word(frame_word),
     .frame_end(frame_end),
+    .header_cut(header_cut),
     .word_data(word_data),
     .payload_first(payload_first),
     .payload_start(payload_start),
@@ -393,6 +405,7 @@ module line_decoder #(
     .rst_n(rst_n),
     .header_result(header_result),
     .header_ok(header_ok),
+    .header_dropped(header_dropped),
     .channel(channel),
     .end_valid(end_valid),
     .end_length_ok(end_length_ok),
@@ -409,7 +422,7 @@ module line_decoder #(
     .split_type(split_type),
     .split_fields(split_fields),
     .context_image(context_image),
-    .writeback_busy(writeback_busy),
+    .writeback_space(writeback_space),
     .writeback_valid(writeback_valid),
     .writeback_channel(writeback_channel),
     .writeback_image(writeback_image),
@@ -429,6 +442,7 @@ module line_decoder #(
     .rst_n(rst_n),
     .sweep_done(sweep_done),
     .read_start(read_start),
+    .read_cancel(read_cancel),
     .read_channel(read_channel),
     .pre_read(pre_read),
     .context_image(context_image),
@@ -437,7 +451,7 @@ module line_decoder #(
     .writeback_channel(writeback_channel),
     .writeback_image(writeback_image),
     .writeback_full(writeback_full),
-    .writeback_busy(writeback_busy),
+    .writeback_space(writeback_space),
     .bank_request(bank_request),
     .bank_write(bank_write),
     .bank_channel(bank_channel),
@@ -451,8 +465,6 @@ module line_decoder #(
     .rst_n(rst_n),
     .reserve(reserve),
     .queue_space(queue_space),
-    .reserve_step(rec_notice_valid),
-    .reserve_window(window_keep),
     .record_valid(record_valid),
     .record_data(record_data),
     .ready(ready_held),
@@ -461,6 +473,8 @@ module line_decoder #(
     .free_valid(free_valid),
     .free_tag(free_tag),
     .held_record(held_record),
+    .report_reserve(header_result & header_ok),
+    .report_space(report_space),
     .report_valid(report_valid),
     .report_ok(report_ok),
     .report_channel(report_channel),
@@ -518,8 +532,10 @@ module line_decoder #(
     .frame_failed(frame_failed),
     .header_error_frame(header_error_frame),
     .header_error_walk(header_error_walk),
+    .header_error_cuts(frame_cuts),
     .record_sent(record_sent),
     .record_dropped(record_dropped),
+    .frame_dropped(header_dropped),
     .split_lost(split_lost)
   );
 

@@ -15,12 +15,13 @@ module link_out (
   logic [255:0] middle_data;
   logic middle_ready;
 
-  // credit entry register
+  // A credit is taken only while rec_ready is high at the pin, which the arbiter's link_ready leads by
+  // the two stages below.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       link_credit <= 1'b0;
     end else begin
-      link_credit <= rec_credit;
+      link_credit <= rec_credit && rec_ready;
     end
   end
 

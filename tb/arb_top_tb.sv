@@ -196,6 +196,260 @@ module arb_top_tb;
     .credit(rec1_credit)
   );
 
+  // a decoder of the bench's own, driven and checked at its ports
+  localparam int REPORT_ENTRIES = 4;
+  localparam int OUTPUT_QUEUE = 4;
+
+  logic solo_clock_on = 1'b0;
+  logic solo_clock;
+  logic solo_rst_n = 1'b0;
+  logic solo_lane_valid = 1'b0;
+  logic solo_lane_sof = 1'b0;
+  logic solo_lane_eof = 1'b0;
+  logic [2:0] solo_lane_bytes = 3'd0;
+  logic solo_lane_err = 1'b0;
+  logic [63:0] solo_lane_data = '0;
+  logic solo_rec_ready = 1'b1;
+  logic solo_win_valid = 1'b0;
+  logic [1:0] solo_win_op = 2'd0;
+  logic [1:0] solo_win_tag = 2'd0;
+  logic [7:0] solo_win_addr = '0;
+  logic solo_cfg_valid = 1'b0;
+  logic solo_cfg_write = 1'b0;
+  logic [9:0] solo_cfg_addr = '0;
+  logic [31:0] solo_cfg_wdata = '0;
+
+  // outputs are wires, so that bits past a narrower port read 0
+  wire solo_lane_ready;
+  wire solo_notice_valid;
+  wire [5:0] solo_notice_channel;
+  wire [31:0] solo_notice_seq;
+  wire solo_rec_valid;
+  wire [255:0] solo_rec_data;
+  wire [1:0] solo_rec_tag;
+  wire solo_rec_drained;
+  wire solo_frame_valid;
+  wire solo_frame_ok;
+  wire [5:0] solo_frame_channel;
+  wire [31:0] solo_frame_first;
+  wire [11:0] solo_frame_count;
+  wire solo_cfg_ready;
+  wire solo_cfg_rvalid;
+  wire [31:0] solo_cfg_rdata;
+  wire [3:0] solo_scan_out;
+
+  // the clock runs only while the decoder run uses it, and solo_clock_on changes only while clk_core is low
+  assign solo_clock = clk_core & solo_clock_on;
+
+  line_decoder u_solo_decoder (
+    .clk_core(solo_clock),
+    .rst_n(solo_rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(4'd0),
+    .scan_out(solo_scan_out),
+    .lane_valid(solo_lane_valid),
+    .lane_sof(solo_lane_sof),
+    .lane_eof(solo_lane_eof),
+    .lane_bytes(solo_lane_bytes),
+    .lane_err(solo_lane_err),
+    .lane_data(solo_lane_data),
+    .lane_ready(solo_lane_ready),
+    .rec_notice_valid(solo_notice_valid),
+    .rec_notice_channel(solo_notice_channel),
+    .rec_notice_seq(solo_notice_seq),
+    .rec_valid(solo_rec_valid),
+    .rec_ready(solo_rec_ready),
+    .rec_data(solo_rec_data),
+    .rec_tag(solo_rec_tag),
+    .rec_drained(solo_rec_drained),
+    .rec_frame_valid(solo_frame_valid),
+    .rec_frame_ok(solo_frame_ok),
+    .rec_frame_channel(solo_frame_channel),
+    .rec_frame_first(solo_frame_first),
+    .rec_frame_count(solo_frame_count),
+    .win_valid(solo_win_valid),
+    .win_op(solo_win_op),
+    .win_tag(solo_win_tag),
+    .win_addr(solo_win_addr),
+    .cfg_valid(solo_cfg_valid),
+    .cfg_write(solo_cfg_write),
+    .cfg_addr(solo_cfg_addr),
+    .cfg_wdata(solo_cfg_wdata),
+    .cfg_ready(solo_cfg_ready),
+    .cfg_rvalid(solo_cfg_rvalid),
+    .cfg_rdata(solo_cfg_rdata)
+  );
+
+  // lane words, one a cycle, driven at the falling edge
+  typedef struct {
+    bit valid;
+    bit sof;
+    bit eof;
+    logic [2:0] bytes;
+    bit err;
+    logic [63:0] data;
+    int frame;
+  } solo_word_t;
+
+  solo_word_t solo_words[$];
+  decoder_frame solo_expected[$];
+  decoder_frame solo_frames[int];
+  int solo_serial;
+  line_model solo_model;
+  string solo_case = "";
+  bit solo_checking;
+  int solo_seen_records;
+  int solo_whole_drops;
+
+  // window commands: each live record is released a few cycles after it leaves, unless release is off
+  bit solo_release_on = 1'b1;
+  int solo_release_delay = 2;
+  int solo_release_tags[$];
+  longint solo_release_due[$];
+  bit solo_tag_taken[4];
+
+  longint solo_notice_cycle[$];
+  int solo_notice_channel_seen[$];
+  int unsigned solo_notice_number[$];
+
+  always @(negedge clk_core) begin
+    solo_word_t word;
+    if (solo_words.size() > 0) begin
+      word = solo_words.pop_front();
+      if (word.valid && word.eof && solo_frames.exists(word.frame))
+        solo_frames[word.frame].end_cycle = cycle;
+    end else begin
+      word = '{valid: 1'b0, sof: 1'b0, eof: 1'b0, bytes: 3'd0, err: 1'b0, data: 64'd0, frame: -1};
+    end
+    solo_lane_valid = word.valid;
+    solo_lane_sof = word.sof;
+    solo_lane_eof = word.eof;
+    solo_lane_bytes = word.bytes;
+    solo_lane_err = word.err;
+    solo_lane_data = word.data;
+  end
+
+  // a report in the same cycle as a live record belongs to an earlier frame, so it is taken first
+  always @(negedge clk_core) begin
+    if (solo_checking) begin
+      if (solo_frame_valid === 1'b1)
+        solo_take_report();
+      if (solo_notice_valid === 1'b1) begin
+        solo_notice_cycle.push_back(cycle);
+        solo_notice_channel_seen.push_back(solo_notice_channel);
+        solo_notice_number.push_back(solo_notice_seq);
+      end
+      if (solo_rec_valid === 1'b1)
+        solo_take_record();
+    end
+    if (solo_release_on && solo_release_tags.size() > 0 && cycle >= solo_release_due[0]) begin
+      solo_win_valid = 1'b1;
+      solo_win_op = 2'd0;
+      solo_win_tag = 2'(solo_release_tags.pop_front());
+      void'(solo_release_due.pop_front());
+      solo_tag_taken[solo_win_tag] = 1'b0;
+    end else begin
+      solo_win_valid = 1'b0;
+    end
+  end
+
+  function automatic void solo_take_report();
+    decoder_frame frame;
+    int unsigned first;
+    int unsigned count;
+    if (solo_expected.size() == 0) begin
+      miss($sformatf("%s: frame report ok %0d channel %0d first %0h count %0d with no frame outstanding", solo_case,
+                     solo_frame_ok, solo_frame_channel, solo_frame_first, solo_frame_count));
+      return;
+    end
+    frame = solo_expected[0];
+
+    // a report ahead of the next reporting frame's last word belongs to no frame that reports
+    if (frame.end_cycle < 0 || cycle <= frame.end_cycle + 1) begin
+      miss($sformatf("%s: frame report ok %0d channel %0d first %0h count %0d before the last word of %s, the next frame to report",
+                     solo_case, solo_frame_ok, solo_frame_channel, solo_frame_first, solo_frame_count, frame.name));
+      return;
+    end
+    void'(solo_expected.pop_front());
+    first = frame.sent > 0 ? frame.first_sent : frame.sph;
+    count = frame.sent > 0 ? frame.last_sent - frame.first_sent + 1 : 0;
+    if (!frame.drops_allowed && frame.sent < frame.records.size())
+      miss($sformatf("%s: report of %s after %0d of its %0d records", solo_case, frame.name, frame.sent,
+                     frame.records.size()));
+    if (solo_frame_ok !== frame.ok || solo_frame_channel !== 6'(frame.channel) || solo_frame_first !== first
+        || solo_frame_count !== 12'(count))
+      miss($sformatf("%s: report of %s is ok %0d channel %0d first %0h count %0d, expected ok %0d channel %0d first %0h count %0d",
+                     solo_case, frame.name, solo_frame_ok, solo_frame_channel, solo_frame_first, solo_frame_count,
+                     frame.ok, frame.channel, first, count));
+  endfunction
+
+  function automatic void solo_take_record();
+    logic [255:0] data;
+    int channel;
+    int unsigned number;
+    decoder_frame frame;
+    int found;
+    data = solo_rec_data;
+    channel = data[245:240];
+    number = data[239:208];
+    solo_seen_records++;
+    if (solo_rec_drained !== 1'b0) begin
+      miss($sformatf("%s: drained record channel %0d number %0h with no drain command", solo_case, channel, number));
+      return;
+    end
+
+    // pending entry, released later
+    if (solo_tag_taken[solo_rec_tag])
+      miss($sformatf("%s: record number %0h on pending entry %0d, which is still taken", solo_case, number,
+                     solo_rec_tag));
+    solo_tag_taken[solo_rec_tag] = 1'b1;
+    solo_release_tags.push_back(solo_rec_tag);
+    solo_release_due.push_back(cycle + solo_release_delay);
+
+    // notice
+    if (solo_notice_number.size() == 0) begin
+      miss($sformatf("%s: record channel %0d number %0h without a notice", solo_case, channel, number));
+    end else begin
+      if (solo_notice_channel_seen[0] != channel || solo_notice_number[0] != number)
+        miss($sformatf("%s: record channel %0d number %0h where the oldest notice is channel %0d number %0h",
+                       solo_case, channel, number, solo_notice_channel_seen[0], solo_notice_number[0]));
+      else if (cycle - solo_notice_cycle[0] < 5)
+        miss($sformatf("%s: notice of number %0h only %0d cycles ahead of its record", solo_case, number,
+                       cycle - solo_notice_cycle[0]));
+      void'(solo_notice_cycle.pop_front());
+      void'(solo_notice_channel_seen.pop_front());
+      void'(solo_notice_number.pop_front());
+    end
+
+    if (solo_expected.size() == 0) begin
+      miss($sformatf("%s: record channel %0d number %0h with no frame outstanding", solo_case, channel, number));
+      return;
+    end
+    frame = solo_expected[0];
+    found = -1;
+    for (int i = frame.position; i < frame.records.size(); i++)
+      if (found < 0 && frame.records[i].seq == number && (frame.drops_allowed || i == frame.position))
+        found = i;
+    if (found < 0) begin
+      if (frame.position < frame.records.size())
+        miss($sformatf("%s: record channel %0d number %0h where %s sends number %0h next", solo_case, channel,
+                       number, frame.name, frame.records[frame.position].seq));
+      else
+        miss($sformatf("%s: record channel %0d number %0h ahead of the report of %s", solo_case, channel, number,
+                       frame.name));
+      return;
+    end
+    if (data !== frame.records[found].data)
+      miss($sformatf("%s: content of number %0h of %s\n  got      %h\n  expected %h", solo_case, number,
+                     frame.name, data, frame.records[found].data));
+    if (frame.sent == 0)
+      frame.first_sent = number;
+    frame.last_sent = number;
+    frame.sent++;
+    frame.position = found + 1;
+  endfunction
+
   link_checker scoreboard[2];
   line_model model[4];
 
@@ -213,7 +467,6 @@ module arb_top_tb;
   traffic_source traffic;
   int seed = 1;
   int long_frame_pad;
-  bit runt_strict;
   int port = 0;
   int lead = 0;
 
@@ -315,6 +568,9 @@ module arb_top_tb;
       begin
         #(core_length);
         rst_core_n = 1'b1;
+
+        // the bench's own decoder, unclocked outside the decoder run, leaves reset with the core
+        solo_rst_n = 1'b1;
       end
       begin
         wait_cycles(6);
@@ -1736,50 +1992,35 @@ module arb_top_tb;
       check_decoder_counters(d, "decode");
 
     // A frame that ends inside its headers or its sph carries no record, and the frame after it decodes as
-    // usual. The reference model drops a frame shorter than its sph and fcs (54 bytes) at the header checks.
-    // The run requires each such frame to count once, as a header error or as a frame reported not ok;
-    // +runt_strict requires the header error.
-    runt_strict = $test$plusargs("runt_strict");
+    // usual. Below 40 bytes it ends before the header checks are done and counts a header error, from 40
+    // bytes on it is reported not ok.
     for (int length = 34; length < 54; length++)
       for (int p = 0; p < 2; p++) begin
-        logic [31:0] earlier[4][3];
-        logic [31:0] later[4][3];
         byte_queue runt;
-        phy_frame runt_frame;
-        for (int d = 2 * p; d < 2 * p + 2; d++) begin
-          read_register(decoder_base(d) + DEC_FRAMES, earlier[d][0]);
-          read_register(decoder_base(d) + DEC_HDR_ERRORS, earlier[d][1]);
-          read_register(decoder_base(d) + DEC_FCS_ERRORS, earlier[d][2]);
-        end
         frame = traffic.uniform_frame(p, 12, 3);
         for (int b = 0; b < length; b++)
           runt.push_back(frame[b]);
         frame = traffic.uniform_frame(p, 12, 2);
         for (int d = 2 * p; d < 2 * p + 2; d++) begin
-          runt_frame = new();
-          runt_frame.bytes = runt;
-          send_frame(d, runt_frame);
+          void'(traffic.queue_frame(d, runt));
           void'(traffic.queue_frame(d, frame));
         end
         wait_port_idle(p);
         for (int d = 2 * p; d < 2 * p + 2; d++) begin
-          read_register(decoder_base(d) + DEC_FRAMES, later[d][0]);
-          read_register(decoder_base(d) + DEC_HDR_ERRORS, later[d][1]);
-          read_register(decoder_base(d) + DEC_FCS_ERRORS, later[d][2]);
-          if (later[d][0] - earlier[d][0] == 2 && later[d][1] == earlier[d][1]
-              && later[d][2] - earlier[d][2] == 1 && !runt_strict) begin
-            model[d].frames++;
-            model[d].fcs_errors++;
-          end else if (later[d][0] - earlier[d][0] == 1 && later[d][1] - earlier[d][1] == 1
-                       && later[d][2] == earlier[d][2]) begin
-            model[d].header_errors++;
-          end else begin
-            miss($sformatf("decoder %0d after a %0d-byte frame and a good one: FRAMES +%0d, HDR_ERRORS +%0d, FCS_ERRORS +%0d",
-                           d, length, later[d][0] - earlier[d][0], later[d][1] - earlier[d][1],
-                           later[d][2] - earlier[d][2]));
-            model[d].frames = later[d][0];
-            model[d].header_errors = later[d][1];
-            model[d].fcs_errors = later[d][2];
+          logic [31:0] frames;
+          logic [31:0] header_errors;
+          logic [31:0] fcs_errors;
+          read_register(decoder_base(d) + DEC_FRAMES, frames);
+          read_register(decoder_base(d) + DEC_HDR_ERRORS, header_errors);
+          read_register(decoder_base(d) + DEC_FCS_ERRORS, fcs_errors);
+          if (frames != model[d].frames || header_errors != model[d].header_errors
+              || fcs_errors != model[d].fcs_errors) begin
+            miss($sformatf("decoder %0d after a %0d-byte frame and a good one: FRAMES %0d, HDR_ERRORS %0d, FCS_ERRORS %0d, expected %0d, %0d, %0d",
+                           d, length, frames, header_errors, fcs_errors, model[d].frames,
+                           model[d].header_errors, model[d].fcs_errors));
+            model[d].frames = frames;
+            model[d].header_errors = header_errors;
+            model[d].fcs_errors = fcs_errors;
           end
         end
       end
@@ -3460,6 +3701,899 @@ module arb_top_tb;
     scoreboard[1].check_complete("registers");
   endtask
 
+  // the bench's own decoder
+  task automatic solo_reset();
+    solo_checking = 1'b0;
+    @(negedge clk_core);
+    solo_clock_on = 1'b1;
+    solo_rst_n = 1'b0;
+    solo_words.delete();
+    solo_rec_ready = 1'b1;
+    solo_cfg_valid = 1'b0;
+    repeat (4) @(negedge clk_core);
+    solo_rst_n = 1'b1;
+    for (int guard = 0; guard < 400 && solo_lane_ready !== 1'b1; guard++)
+      @(negedge clk_core);
+    if (solo_lane_ready !== 1'b1)
+      miss($sformatf("%s: lane_ready of the bench's decoder never rose after its reset", solo_case));
+    solo_model.reset();
+    solo_expected.delete();
+    solo_frames.delete();
+    solo_seen_records = 0;
+    solo_whole_drops = 0;
+    solo_notice_cycle.delete();
+    solo_notice_channel_seen.delete();
+    solo_notice_number.delete();
+    solo_release_on = 1'b1;
+    solo_release_tags.delete();
+    solo_release_due.delete();
+    for (int t = 0; t < 4; t++)
+      solo_tag_taken[t] = 1'b0;
+    solo_checking = 1'b1;
+  endtask
+
+  // one request on the configuration port: valid held until cfg_ready, then the answer
+  task automatic solo_access(input bit write, input logic [31:0] offset, input logic [31:0] wdata,
+                             output logic [31:0] rdata);
+    int guard;
+    @(negedge clk_core);
+    solo_cfg_valid = 1'b1;
+    solo_cfg_write = write;
+    solo_cfg_addr = 10'(offset >> 2);
+    solo_cfg_wdata = wdata;
+    guard = 0;
+    do begin
+      @(negedge clk_core);
+      guard++;
+    end while (solo_cfg_ready !== 1'b1 && guard < 200);
+    solo_cfg_valid = 1'b0;
+    if (solo_cfg_ready !== 1'b1)
+      miss($sformatf("%s: decoder request at %h never taken", solo_case, offset));
+    guard = 0;
+    while (solo_cfg_rvalid !== 1'b1 && guard < 200) begin
+      @(negedge clk_core);
+      guard++;
+    end
+    if (solo_cfg_rvalid !== 1'b1)
+      miss($sformatf("%s: decoder request at %h never answered", solo_case, offset));
+    rdata = solo_cfg_rdata;
+  endtask
+
+  task automatic solo_write(logic [31:0] offset, logic [31:0] wdata);
+    logic [31:0] rdata;
+    solo_access(1'b1, offset, wdata, rdata);
+  endtask
+
+  task automatic solo_read_check(logic [31:0] offset, logic [31:0] expected, string name);
+    logic [31:0] rdata;
+    solo_access(1'b0, offset, 32'd0, rdata);
+    if (rdata !== expected)
+      miss($sformatf("%s: %s of the bench's decoder reads %0d, expected %0d", solo_case, name, rdata, expected));
+  endtask
+
+  task automatic solo_check_counters();
+    solo_read_check(DEC_FRAMES, solo_model.frames, "FRAMES");
+    solo_read_check(DEC_HDR_ERRORS, solo_model.header_errors, "HDR_ERRORS");
+    solo_read_check(DEC_FCS_ERRORS, solo_model.fcs_errors, "FCS_ERRORS");
+    solo_read_check(DEC_RECORDS, solo_seen_records, "RECORDS");
+    // more records than the model sent are misses of their own
+    if (solo_seen_records <= solo_model.records)
+      solo_read_check(DEC_DROPS, solo_model.records - solo_seen_records + solo_whole_drops, "DROPS");
+    solo_read_check(DEC_SPLIT_LOST, solo_model.split_lost, "SPLIT_LOST");
+  endtask
+
+  // distinct offsets in every template
+  task automatic solo_templates();
+    for (int t = 0; t < 32; t++) begin
+      logic [31:0] word0;
+      logic [31:0] word1;
+      int offsets[6];
+      for (int k = 0; k < 6; k++) begin
+        offsets[k] = (5 * t + 9 * k + 2) % 64;
+        solo_model.offsets[t][k] = offsets[k];
+      end
+      word0 = {2'b00, 6'(offsets[3]), 2'b00, 6'(offsets[2]), 2'b00, 6'(offsets[1]), 2'b00, 6'(offsets[0])};
+      word1 = {18'd0, 6'(offsets[5]), 2'b00, 6'(offsets[4])};
+      solo_write(DEC_TEMPLATE + 8 * t, word0);
+      solo_write(DEC_TEMPLATE + 8 * t + 4, word1);
+    end
+  endtask
+
+  function automatic byte_queue solo_bytes(int channel, int unsigned sph, int lengths[$]);
+    byte_queue payload;
+    foreach (lengths[i]) begin
+      byte_queue message;
+      message = frame_builder::make_message(lengths[i], channel, sph + i, 0);
+      foreach (message[b])
+        payload.push_back(message[b]);
+    end
+    return frame_builder::build_frame(UDP_PORT_BASE + channel, sph, lengths.size(), 0, payload, no_faults());
+  endfunction
+
+  // a frame's words; bytes past its end come from backing where it is longer, else 0
+  function automatic decoder_frame solo_send(string name, byte_queue bytes, byte_queue backing, int idle_before,
+                                             bit drop_whole, bit drops_allowed);
+    decoder_frame frame;
+    expected_record_t sent[$];
+    int channel;
+    bit ok;
+    int identifier;
+    int words;
+    identifier = solo_serial++;
+    frame = null;
+    if (drop_whole) begin
+      solo_whole_drops++;
+    end else if (solo_model.decode(bytes, 1'b0, channel, ok, sent)) begin
+      frame = new();
+      frame.channel = channel;
+      frame.ok = ok;
+      frame.sph = 0;
+      for (int i = 42; i < 46; i++)
+        frame.sph = {frame.sph[23:0], i < bytes.size() ? bytes[i] : 8'h00};
+      frame.name = $sformatf("%s (channel %0d, sph %0h)", name, channel, frame.sph);
+      frame.records = sent;
+      frame.drops_allowed = drops_allowed;
+      solo_expected.push_back(frame);
+      solo_frames[identifier] = frame;
+    end
+
+    for (int i = 0; i < idle_before; i++)
+      solo_words.push_back('{valid: 1'b0, sof: 1'b0, eof: 1'b0, bytes: 3'd0, err: 1'b0, data: 64'd0, frame: -1});
+    words = (bytes.size() + 7) / 8;
+    for (int w = 0; w < words; w++) begin
+      solo_word_t word;
+      word.data = '0;
+      for (int b = 0; b < 8; b++) begin
+        int position;
+        position = 8 * w + b;
+        if (position < bytes.size())
+          word.data[8 * b +: 8] = bytes[position];
+        else if (position < backing.size())
+          word.data[8 * b +: 8] = backing[position];
+      end
+      word.valid = 1'b1;
+      word.sof = (w == 0);
+      word.eof = (w == words - 1);
+      word.bytes = word.eof ? 3'(bytes.size() - 8 * w) : 3'd0;
+      word.err = 1'b0;
+      word.frame = identifier;
+      solo_words.push_back(word);
+    end
+    return frame;
+  endfunction
+
+  function automatic decoder_frame solo_queue(string name, byte_queue bytes, int idle_before = 0,
+                                              bit drop_whole = 1'b0, bit drops_allowed = 1'b0);
+    return solo_send(name, bytes, bytes, idle_before, drop_whole, drops_allowed);
+  endfunction
+
+  // every frame sent so far reports in order, or the wait ends after limit cycles
+  task automatic solo_settle(int limit = 2000);
+    longint start;
+    while (solo_words.size() > 0)
+      @(negedge clk_core);
+    start = cycle;
+    while (solo_expected.size() > 0 && cycle - start < limit)
+      @(negedge clk_core);
+    repeat (40)
+      @(negedge clk_core);
+    foreach (solo_expected[i])
+      miss($sformatf("%s: %s never reported, %0d of its %0d records seen, in %0d cycles after the last word",
+                     solo_case, solo_expected[i].name, solo_expected[i].sent, solo_expected[i].records.size(),
+                     limit));
+    solo_expected.delete();
+    solo_frames.delete();
+    if (solo_notice_number.size() > 0)
+      miss($sformatf("%s: %0d notices whose records never came, first channel %0d number %0h", solo_case,
+                     solo_notice_number.size(), solo_notice_channel_seen[0], solo_notice_number[0]));
+    solo_notice_cycle.delete();
+    solo_notice_channel_seen.delete();
+    solo_notice_number.delete();
+  endtask
+
+  // cases of the decoder run, each selected alone by +case=NAME
+  string only_case = "";
+  string failed_cases[$];
+  int case_errors;
+
+  function automatic bit case_on(string name);
+    return only_case == "" || only_case == name;
+  endfunction
+
+  task automatic case_start(string name);
+    solo_case = name;
+    case_errors = error_count;
+    phase_misses = 0;
+    $display("case %s at %0t", name, $realtime);
+  endtask
+
+  task automatic case_end();
+    if (error_count > case_errors) begin
+      $display("case %s: %0d misses", solo_case, error_count - case_errors);
+      failed_cases.push_back(solo_case);
+    end else begin
+      $display("case %s: passed", solo_case);
+    end
+    solo_case = "";
+  endtask
+
+  // Four frames take every pending entry, then later frames wait behind them with their reports. A frame
+  // that passes its header checks while every report entry is reserved is dropped whole.
+  task automatic case_report_entries();
+    int later_counts[3] = '{5, 6, 8};
+    foreach (later_counts[v]) begin
+      int unsigned number;
+      byte_queue split;
+      byte_queue payload;
+      byte_queue message;
+      solo_reset();
+      number = 32'h100 * (v + 1);
+      solo_release_on = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        void'(solo_queue($sformatf("%0d later frames, frame %0d", later_counts[v], i + 1),
+                         solo_bytes(9, number, '{16 + 8 * i}), 3));
+        number++;
+      end
+      for (int guard = 0; guard < 600 && (solo_words.size() > 0 || solo_expected.size() > 0); guard++)
+        @(negedge clk_core);
+      for (int j = 0; j < later_counts[v]; j++) begin
+        string name;
+        byte_queue frame;
+        name = $sformatf("%0d later frames, frame %0d", later_counts[v], j + 5);
+        if (j >= REPORT_ENTRIES)
+          name = {name, ", past the report entries"};
+        frame = solo_bytes(9, number, '{16 + 3 * j});
+
+        // the last one also begins a message that the frame after the release completes
+        if (j == later_counts[v] - 1) begin
+          frame = frame_builder::make_message(16, 9, number, 0);
+          split = frame_builder::make_message(40, 9, number + 1, 0);
+          for (int b = 0; b < 10; b++)
+            frame.push_back(split[b]);
+          frame = frame_builder::build_frame(UDP_PORT_BASE + 9, number, 2, 0, frame, no_faults());
+          number++;
+        end
+        void'(solo_queue(name, frame, 4, j >= REPORT_ENTRIES, j >= OUTPUT_QUEUE));
+        number++;
+      end
+      while (solo_words.size() > 0)
+        @(negedge clk_core);
+      repeat (200)
+        @(negedge clk_core);
+      solo_release_on = 1'b1;
+
+      // joined only if the frame dropped whole had saved its split message
+      payload.delete();
+      for (int b = 10; b < 40; b++)
+        payload.push_back(split[b]);
+      message = frame_builder::make_message(24, 9, number, 0);
+      foreach (message[b])
+        payload.push_back(message[b]);
+      void'(solo_queue($sformatf("%0d later frames, frame after the release", later_counts[v]),
+                       frame_builder::build_frame(UDP_PORT_BASE + 9, number, 1, 30, payload, no_faults()), 60));
+      solo_settle();
+      solo_check_counters();
+    end
+  endtask
+
+  // a one-word frame right behind the end of a good frame
+  task automatic case_close_ends();
+    int unsigned number;
+    number = 32'h2000;
+    for (int gap = 0; gap < 2; gap++)
+      for (int length = 1; length <= 8; length++) begin
+        byte_queue good;
+        byte_queue runt;
+        solo_reset();
+        good = solo_bytes(12, number, '{40});
+        for (int b = 0; b < length; b++)
+          runt.push_back(good[b]);
+        void'(solo_queue($sformatf("good frame before a %0d-byte frame %0d idle cycles behind", length, gap),
+                         good, 2));
+        void'(solo_queue("one-word frame", runt, gap));
+        void'(solo_queue("good frame after it", solo_bytes(12, number + 1, '{16}), 6));
+        number += 2;
+        solo_settle(600);
+        solo_check_counters();
+      end
+  endtask
+
+  // two frames cut inside their headers, then a good one
+  task automatic case_header_error_pair();
+    for (int gap = 0; gap < 3; gap++) begin
+      byte_queue good;
+      byte_queue first;
+      byte_queue second;
+      solo_reset();
+      good = solo_bytes(16, 32'h3000 + gap, '{16});
+      for (int b = 0; b < 20; b++)
+        first.push_back(good[b]);
+      for (int b = 0; b < 7; b++)
+        second.push_back(good[b]);
+      void'(solo_queue("20-byte frame", first, 2));
+      void'(solo_queue("7-byte frame", second, gap));
+      void'(solo_queue($sformatf("good frame %0d idle cycles behind two short ones", gap), good, gap));
+      solo_settle(600);
+      solo_check_counters();
+    end
+  endtask
+
+  // frames without a record between frames of one, back to back
+  task automatic case_empty_frames();
+    byte_queue frame;
+    solo_reset();
+    void'(solo_queue("frame of one record", solo_bytes(20, 32'h4000, '{16}), 2));
+    for (int i = 0; i < 3; i++) begin
+      byte_queue payload;
+      byte_queue message;
+      message = frame_builder::make_message(40, 21 + i, 32'h4100 + 16 * i, 0);
+      payload.push_back(message[0]);
+      payload.push_back(message[1]);
+      frame = frame_builder::build_frame(UDP_PORT_BASE + 21 + i, 32'h4100 + 16 * i, 1, 0, payload, no_faults(), 0);
+      void'(solo_queue($sformatf("56-byte frame %0d holding two bytes of a message", i + 1), frame));
+    end
+    for (int i = 0; i < 3; i++)
+      void'(solo_queue($sformatf("frame of one record %0d after them", i + 1),
+                       solo_bytes(24 + i, 32'h4200 + 16 * i, '{16 + 8 * i})));
+    solo_settle();
+    solo_check_counters();
+  endtask
+
+  task automatic case_long_frame();
+    int lengths[$];
+    byte_queue frame;
+    solo_reset();
+    for (int i = 0; i < 300; i++)
+      lengths.push_back(16);
+    frame = solo_bytes(5, 32'h5000, lengths);
+    traffic_source::flip_bit(frame, frame.size() - 1, 0);
+    void'(solo_queue("frame of 300 records with a bad fcs", frame, 2));
+    void'(solo_queue("good frame after it", solo_bytes(5, 32'h5000 + 300, '{16}), 4));
+    solo_settle();
+    solo_check_counters();
+  endtask
+
+  // A message of type 0x3E right behind a skipped continuation, first on a channel that holds no split message
+  // after reset, then on channels in use, each holding a split message of another type or none.
+  task automatic case_continuation_templates();
+    for (int length = 1; length <= 3; length++) begin
+      byte_queue payload;
+      byte_queue message;
+      solo_reset();
+      solo_templates();
+      for (int b = 0; b < length; b++)
+        payload.push_back(8'hA0 + 8'(b));
+      message = frame_builder::make_message(40, 30, 32'h6000, 1);
+      message[2] = 8'h3E;
+      foreach (message[b])
+        payload.push_back(message[b]);
+      message = frame_builder::make_message(24, 30, 32'h6001, 1);
+      message[2] = 8'h21;
+      foreach (message[b])
+        payload.push_back(message[b]);
+      void'(solo_queue($sformatf("continuation of %0d bytes after reset", length),
+                       frame_builder::build_frame(UDP_PORT_BASE + 30, 32'h6000, 2, length, payload, no_faults()), 2));
+      solo_settle(600);
+      solo_check_counters();
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      int continuations[2] = '{9, 17};
+      for (int held = 0; held < 2; held++) begin
+        int channel;
+        int unsigned sph;
+        byte_queue payload;
+        byte_queue message;
+        channel = 31 + 2 * i + held;
+        sph = 32'h6100 + 32'h100 * channel;
+
+        // a frame of the channel, ending in a split message of type 0x17 or whole
+        message = frame_builder::make_message(16, channel, sph, 2);
+        message[2] = 8'h05;
+        foreach (message[b])
+          payload.push_back(message[b]);
+        if (held) begin
+          message = frame_builder::make_message(40, channel, sph + 1, 2);
+          message[2] = 8'h17;
+          for (int b = 0; b < 20; b++)
+            payload.push_back(message[b]);
+        end
+        void'(solo_queue(held ? "channel in use, split held" : "channel in use, no split",
+                         frame_builder::build_frame(UDP_PORT_BASE + channel, sph, 1 + held, 0, payload, no_faults()),
+                         2));
+
+        // a later packet, one lost between them, opening with a continuation that is skipped
+        payload.delete();
+        for (int b = 0; b < continuations[i]; b++)
+          payload.push_back(8'hC0 + 8'(b));
+        message = frame_builder::make_message(48, channel, sph + 5, 3);
+        message[2] = 8'h3E;
+        foreach (message[b])
+          payload.push_back(message[b]);
+        void'(solo_queue($sformatf("skipped continuation of %0d bytes, split %0s", continuations[i],
+                                   held ? "held" : "none"),
+                         frame_builder::build_frame(UDP_PORT_BASE + channel, sph + 5, 1, continuations[i], payload,
+                                                    no_faults()), 2));
+      end
+    end
+    solo_settle();
+    solo_check_counters();
+  endtask
+
+  // rec_ready low for 24 cycles in the middle of a failing frame of 24 records
+  task automatic case_dropped_range();
+    int lengths[$];
+    byte_queue frame;
+    decoder_frame handle;
+    solo_reset();
+    for (int i = 0; i < 24; i++)
+      lengths.push_back(16);
+    frame = solo_bytes(11, 32'h1400, lengths);
+    traffic_source::flip_bit(frame, frame.size() - 1, 0);
+    handle = solo_queue("frame of 24 records with a bad fcs", frame, 2, 1'b0, 1'b1);
+    while (handle.sent < 4 && solo_expected.size() > 0)
+      @(negedge clk_core);
+    solo_rec_ready = 1'b0;
+    repeat (24)
+      @(negedge clk_core);
+    solo_rec_ready = 1'b1;
+    void'(solo_queue("good frame after it", solo_bytes(11, 32'h1400 + 24, '{16}), 4));
+    solo_settle();
+    if (handle.sent == 24)
+      miss($sformatf("%s: no record was dropped while rec_ready was low", solo_case));
+    solo_check_counters();
+  endtask
+
+  task automatic case_empty_first();
+    int no_lengths[$];
+    solo_reset();
+    void'(solo_queue("frame of one record", solo_bytes(7, 32'h1000, '{16}), 2));
+    void'(solo_queue("frame of the sph alone", solo_bytes(7, 32'h2000, no_lengths), 4));
+    void'(solo_queue("frame of the sph alone, back to back", solo_bytes(7, 32'h2100, no_lengths)));
+    solo_settle();
+    solo_check_counters();
+  endtask
+
+  // the last word of a cut frame carries the uncut header's bytes past lane_bytes
+  task automatic case_stale_tail();
+    solo_reset();
+    for (int length = 33; length < 40; length++) begin
+      byte_queue full;
+      byte_queue cut;
+      full = solo_bytes(13, 32'h7000 + length, '{16});
+      for (int b = 0; b < length; b++)
+        cut.push_back(full[b]);
+      void'(solo_send($sformatf("frame cut to %0d bytes", length), cut, full, 2, 1'b0, 1'b0));
+      void'(solo_queue($sformatf("good frame after the %0d-byte one", length),
+                       solo_bytes(13, 32'h7100 + length, '{16}), 3));
+    end
+    solo_settle();
+    solo_check_counters();
+  endtask
+
+  task automatic case_port_below_base();
+    byte_queue payload;
+    byte_queue message;
+    solo_reset();
+    solo_write(DEC_PORT_BASE, 32'hFFE0);
+    solo_model.port_base = 32'hFFE0;
+    message = frame_builder::make_message(16, 37, 32'h8000, 0);
+    foreach (message[b])
+      payload.push_back(message[b]);
+    void'(solo_queue("frame to udp port 0x0005",
+                     frame_builder::build_frame(16'h0005, 32'h8000, 1, 0, payload, no_faults()), 2));
+    void'(solo_queue("frame to udp port 0xFFE3",
+                     frame_builder::build_frame(16'hFFE3, 32'h8001, 1, 0, payload, no_faults()), 4));
+    solo_settle();
+    solo_check_counters();
+  endtask
+
+  // each block case starts from a core reset, so that a failure does not carry into the next
+  task automatic block_reset();
+    sink_credits(0, 32, 1'b0);
+    sink_credits(1, 32, 1'b0);
+    core_reset();
+    wait_ready();
+    wait_core_ready();
+    wait_cycles(20);
+  endtask
+
+  // Idle rx cycles ahead of lane 0's next frame, queued in this cycle, so that its first word is sent within
+  // window of the windows that divide the clk_core period. The rx clock never stops, and clk_core runs on from
+  // the edge taken here.
+  task automatic idle_for_phase(input int window, input int windows, output int idle);
+    longint core_ps;
+    longint core_period;
+    longint rx_first;
+    longint rx_index;
+    longint phase;
+    @(posedge clk_core);
+    core_ps = longint'($realtime * 1000.0);
+    core_period = core_high_ps + core_low_ps;
+    rx_first = 1 + rx_phase_ps[0];
+    rx_index = (core_ps - launch_delay_ps - rx_first) / rx_period_ps;
+    while (rx_first + rx_index * rx_period_ps + launch_delay_ps <= core_ps)
+      rx_index++;
+    for (idle = 0; idle < 4 * core_period; idle++) begin
+      phase = (rx_first + (rx_index + idle) * rx_period_ps + launch_delay_ps - core_ps) % core_period;
+      if (phase * windows >= window * core_period && phase * windows < (window + 1) * core_period)
+        return;
+    end
+    miss($sformatf("%s: no start found in phase window %0d", solo_case, window));
+    idle = 0;
+  endtask
+
+  // Line B disabled: a frame of 1 to 8 bytes right behind a good frame on lane 0, then a failing frame. In the
+  // first eight passes clk_core stands still while the good frame's last word and the short frame arrive, so
+  // that the decoder reads them in consecutive cycles. The other passes take every length in each of eight
+  // phase windows of the lane crossing.
+  task automatic case_runt_behind();
+    int channel;
+    channel = 36;
+    sync_channel(0, channel);
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h1);
+    for (int pass = 0; pass < 72; pass++) begin
+      int mark;
+      int unsigned e;
+      int length;
+      int window;
+      int idle;
+      bit bunched;
+      string name;
+      longint start_words;
+      byte_queue good;
+      byte_queue runt;
+      byte_queue bad;
+      record_expect_t expected[$];
+      bunched = pass < 8;
+      length = 1 + pass % 8;
+      window = pass / 8 - 1;
+      name = $sformatf("%s, %0d-byte frame behind a good one, phase window %0d of 8", solo_case, length, window);
+      if (bunched)
+        name = $sformatf("%s, %0d-byte frame behind a good one, read back to back", solo_case, length);
+      e = traffic.next_number[0][channel];
+      good = traffic.uniform_frame(0, channel, 3);
+      for (int b = 0; b < length; b++)
+        runt.push_back(good[b]);
+      bad = traffic.uniform_frame(0, channel, 2);
+      traffic.flip_bit(bad, bad.size() - 1, 0);
+      idle = 0;
+      if (!bunched)
+        idle_for_phase(window, 8, idle);
+      mark = scoreboard[0].log.size();
+      start_words = words_sent[0];
+      void'(traffic.queue_frame(0, good, idle));
+      void'(traffic.queue_frame(0, runt));
+      void'(traffic.queue_frame(0, bad));
+      if (bunched) begin
+        while (words_sent[0] < start_words + traffic.word_count(good) - 1)
+          @(posedge clk_core);
+        core_clock_hold = 1'b1;
+        while (words_sent[0] < start_words + traffic.word_count(good) + 1)
+          #100ps;
+        core_clock_hold = 1'b0;
+      end
+      wait_port_idle(0, 150);
+      for (int i = 0; i < 5; i++)
+        expected.push_back(expect_record(1, e + i, 0, 0, 0));
+      expected.push_back(expect_record(4, e + 3, 2, 0));
+      scoreboard[0].check_list(name, channel, mark, expected);
+
+      // a failure leaves the decoder out of step, so the later passes would only repeat it
+      if (error_count > case_errors) begin
+        $display("%s: the sweep stops at pass %0d", solo_case, pass);
+        break;
+      end
+    end
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h3);
+    scoreboard[0].check_complete(solo_case);
+  endtask
+
+  // line B disabled: a failing frame of 300 records on lane 0
+  task automatic case_long_withdraw();
+    int channel;
+    int mark;
+    int unsigned e;
+    byte_queue frame;
+    record_expect_t expected[$];
+    channel = 37;
+    sync_channel(0, channel);
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h1);
+    mark = scoreboard[0].log.size();
+    e = traffic.next_number[0][channel];
+    frame = traffic.uniform_frame(0, channel, 300);
+    traffic.flip_bit(frame, frame.size() - 1, 0);
+    void'(traffic.queue_frame(0, frame));
+    wait_port_idle(0, 300);
+    for (int i = 0; i < 300; i++)
+      expected.push_back(expect_record(1, e + i, 0, 0, 0));
+    expected.push_back(expect_record(4, e, 300, 0));
+    scoreboard[0].check_list(solo_case, channel, mark, expected);
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h3);
+    scoreboard[0].check_complete(solo_case);
+  endtask
+
+  // Line B disabled. A failing frame commits with the last credit, so its report waits for one and the arbiter
+  // stalls. A failing frame of 24 records on the same lane meets the full output queue of decoder 0, and the
+  // credits return while it is still arriving. Every record that it sent must be withdrawn.
+  task automatic case_dropped_withdraw();
+    int spare;
+    int mark;
+    byte_queue frame;
+    byte_queue cause;
+    byte_queue big;
+    phy_frame handle;
+    longint start_words;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    for (int c = 38; c < 41; c++)
+      sync_channel(0, c);
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h1);
+
+    // spend the credits in hand down to one
+    sink_credits(0, 1, 1'b0);
+    wait_cycles(100);
+    spare = credits_in_hand(0) - 1;
+    if (spare > 0) begin
+      frame = traffic.uniform_frame(0, 40, spare);
+      void'(traffic.queue_frame(0, frame));
+      wait_port_idle(0);
+    end
+    sink_credits(0, 1, 1'b1);
+    if (credits_in_hand(0) != 1)
+      miss($sformatf("%s: %0d credits in hand, expected 1", solo_case, credits_in_hand(0)));
+
+    read_register(decoder_base(0) + DEC_DROPS, drops_before);
+    mark = scoreboard[0].log.size();
+    cause = traffic.uniform_frame(0, 38, 1);
+    traffic.flip_bit(cause, 50 + 10, 3);
+    handle = traffic.queue_frame(0, cause);
+    wait_frame_sent(handle);
+    wait_cycles(100);
+    big = traffic.uniform_frame(0, 39, 24);
+    traffic.flip_bit(big, big.size() - 1, 0);
+    start_words = words_sent[0];
+    void'(traffic.queue_frame(0, big));
+    while (words_sent[0] < start_words + 36)
+      @(posedge clk_core);
+    sink_credits(0, 32, 1'b0);
+    wait_port_idle(0, 300);
+    read_register(decoder_base(0) + DEC_DROPS, drops_after);
+    if (drops_after == drops_before)
+      miss($sformatf("%s: decoder 0 dropped no record during the stall", solo_case));
+    if (scoreboard[0].count_kind(39, mark, 4) == 0)
+      miss($sformatf("%s: no withdraw record on channel 39", solo_case));
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h3);
+    scoreboard[0].check_complete(solo_case);
+  endtask
+
+  // frames of channels 50 and 51 on both lines of both ports, some lost on one line, some failing on one
+  task automatic stall_traffic(int frames, int offset);
+    for (int i = 0; i < frames; i++)
+      for (int p = 0; p < 2; p++) begin
+        int channel;
+        int choice;
+        byte_queue frame;
+        byte_queue bad;
+        channel = (i % 3 == 2) ? 51 : 50;
+        frame = traffic.uniform_frame(p, channel, channel == 50 ? 3 : 1);
+        choice = (i + 7 * p + offset) % 11;
+        if (choice == 3) begin
+          void'(traffic.queue_frame(2 * p + 1, frame, 0, -1, LOOSE));
+        end else if (choice == 6 || choice == 9) begin
+          bad = frame;
+          traffic.flip_bit(bad, bad.size() - 1, 0);
+          void'(traffic.queue_frame(2 * p + (choice == 6 ? 0 : 1), bad, 0, -1, LOOSE));
+          void'(traffic.queue_frame(2 * p + (choice == 6 ? 1 : 0), frame, 0, -1, LOOSE));
+        end else begin
+          void'(traffic.queue_frame(2 * p, frame, 0, -1, LOOSE));
+          void'(traffic.queue_frame(2 * p + 1, frame, 0, -1, LOOSE));
+        end
+      end
+  endtask
+
+  // No credit while channel 50's overload count fills to 255 and frames keep arriving, so that both lines'
+  // rec_ready stay low; then scarce credits with losses and failing frames, then plenty. Every failing
+  // frame's records must be withdrawn, every number must leave or lie in a gap, and nothing may stay stuck.
+  task automatic case_credit_stall();
+    for (int p = 0; p < 2; p++)
+      for (int c = 50; c < 53; c++)
+        sync_channel(p, c);
+
+    // spend every credit in hand
+    sink_credits(0, 0, 1'b1);
+    sink_credits(1, 0, 1'b1);
+    wait_cycles(50);
+    for (int p = 0; p < 2; p++)
+      if (credits_in_hand(p) > 0) begin
+        byte_queue frame;
+        frame = traffic.uniform_frame(p, 52, credits_in_hand(p));
+        void'(traffic.queue_frame(2 * p, frame));
+        void'(traffic.queue_frame(2 * p + 1, frame));
+      end
+    wait_lanes_idle(200);
+    for (int p = 0; p < 2; p++) begin
+      if (credits_in_hand(p) != 0)
+        miss($sformatf("%s: %0d credits in hand on link %0d, expected none", solo_case, credits_in_hand(p), p));
+      scoreboard[p].overload_allowed = 1'b1;
+    end
+
+    stall_traffic(160, 0);
+    wait_lanes_idle(2000);
+    sink_credits(0, 2, 1'b0);
+    sink_credits(1, 2, 1'b0);
+    stall_traffic(60, 5);
+    wait_lanes_idle(400);
+    sink_credits(0, 32, 1'b0);
+    sink_credits(1, 32, 1'b0);
+    wait_cycles(300);
+
+    // a good frame of every channel on both lines
+    for (int p = 0; p < 2; p++)
+      for (int c = 50; c < 52; c++) begin
+        byte_queue frame;
+        frame = traffic.uniform_frame(p, c, 1);
+        void'(traffic.queue_frame(2 * p, frame));
+        void'(traffic.queue_frame(2 * p + 1, frame));
+      end
+    wait_lanes_idle(400);
+    for (int p = 0; p < 2; p++) begin
+      scoreboard[p].overload_allowed = 1'b0;
+      scoreboard[p].check_complete(solo_case);
+      for (int c = 50; c < 52; c++)
+        if (!scoreboard[p].synced[c] || scoreboard[p].next[c] != traffic.next_number[p][c])
+          miss($sformatf("%s: port %0d channel %0d reached number %0d on the link, the lines sent up to %0d",
+                         solo_case, p, c, scoreboard[p].next[c], traffic.next_number[p][c]));
+    end
+  endtask
+
+  // The trigger engine pulses recN_credit in every cycle until it sees recN_ready high after a core reset.
+  // Only the credit of the cycle in which recN_ready was high at the pins counts.
+  task automatic case_ready_credits();
+    int marks[2];
+    int unsigned firsts[2];
+    u_sink0.withhold = 1'b1;
+    u_sink1.withhold = 1'b1;
+    u_sink0.pulse_in_reset = 1'b1;
+    u_sink1.pulse_in_reset = 1'b1;
+    core_reset();
+    wait_ready();
+    u_sink0.pulse_in_reset = 1'b0;
+    u_sink1.pulse_in_reset = 1'b0;
+    wait_core_ready();
+    wait_cycles(50);
+    for (int p = 0; p < 2; p++) begin
+      byte_queue frame;
+      if (credits_in_hand(p) != 1)
+        miss($sformatf("%s: the trigger engine counts %0d credits on link %0d, expected 1", solo_case,
+                       credits_in_hand(p), p));
+      scoreboard[p].overload_allowed = 1'b1;
+      marks[p] = scoreboard[p].log.size();
+      firsts[p] = traffic.next_number[p][6];
+      frame = traffic.uniform_frame(p, 6, 3);
+      void'(traffic.queue_frame(2 * p, frame));
+      void'(traffic.queue_frame(2 * p + 1, frame));
+    end
+    wait_lanes_idle(300);
+    for (int p = 0; p < 2; p++)
+      if (scoreboard[p].log.size() - marks[p] != 1)
+        miss($sformatf("%s: %0d records left link %0d on the one credit granted while rec%0d_ready was high",
+                       solo_case, scoreboard[p].log.size() - marks[p], p, p));
+    u_sink0.withhold = 1'b0;
+    u_sink1.withhold = 1'b0;
+    wait_cycles(200);
+    for (int p = 0; p < 2; p++) begin
+      record_expect_t expected[$];
+      expected.push_back(expect_record(1, firsts[p], 0));
+      expected.push_back(expect_record(2, firsts[p] + 1, 2));
+      scoreboard[p].check_list(solo_case, 6, marks[p], expected);
+      if (scoreboard[p].log.size() > marks[p] + 1 && scoreboard[p].log[marks[p] + 1].data[249] !== 1'b1)
+        miss($sformatf("%s: the gap record on link %0d is not marked overload", solo_case, p));
+      scoreboard[p].overload_allowed = 1'b0;
+      scoreboard[p].check_complete(solo_case);
+    end
+  endtask
+
+  task automatic run_decoder();
+    string summary;
+    void'($value$plusargs("case=%s", only_case));
+    error_limit = 1000;
+    phase_limit = 30;
+    solo_model = new(0);
+
+    // at the ports of the bench's own decoder
+    if (case_on("report_entries")) begin
+      case_start("report_entries");
+      case_report_entries();
+      case_end();
+    end
+    if (case_on("close_ends")) begin
+      case_start("close_ends");
+      case_close_ends();
+      case_end();
+    end
+    if (case_on("header_error_pair")) begin
+      case_start("header_error_pair");
+      case_header_error_pair();
+      case_end();
+    end
+    if (case_on("empty_frames")) begin
+      case_start("empty_frames");
+      case_empty_frames();
+      case_end();
+    end
+    if (case_on("long_frame")) begin
+      case_start("long_frame");
+      case_long_frame();
+      case_end();
+    end
+    if (case_on("continuation_templates")) begin
+      case_start("continuation_templates");
+      case_continuation_templates();
+      case_end();
+    end
+    if (case_on("dropped_range")) begin
+      case_start("dropped_range");
+      case_dropped_range();
+      case_end();
+    end
+    if (case_on("empty_first")) begin
+      case_start("empty_first");
+      case_empty_first();
+      case_end();
+    end
+    if (case_on("stale_tail")) begin
+      case_start("stale_tail");
+      case_stale_tail();
+      case_end();
+    end
+    if (case_on("port_below_base")) begin
+      case_start("port_below_base");
+      case_port_below_base();
+      case_end();
+    end
+    solo_checking = 1'b0;
+    @(negedge clk_core);
+    solo_clock_on = 1'b0;
+
+    // at the block's ports
+    if (case_on("runt_behind")) begin
+      case_start("runt_behind");
+      block_reset();
+      case_runt_behind();
+      case_end();
+    end
+    if (case_on("long_withdraw")) begin
+      case_start("long_withdraw");
+      block_reset();
+      case_long_withdraw();
+      case_end();
+    end
+    if (case_on("dropped_withdraw")) begin
+      case_start("dropped_withdraw");
+      block_reset();
+      case_dropped_withdraw();
+      case_end();
+    end
+    if (case_on("credit_stall")) begin
+      case_start("credit_stall");
+      block_reset();
+      case_credit_stall();
+      case_end();
+    end
+    if (case_on("ready_credits")) begin
+      case_start("ready_credits");
+      case_ready_credits();
+      case_end();
+    end
+
+    summary = "";
+    foreach (failed_cases[i])
+      summary = {summary, " ", failed_cases[i]};
+    if (failed_cases.size() > 0)
+      $display("failing cases:%s", summary);
+  endtask
+
   string test_name = "workload";
 
   initial begin
@@ -3498,6 +4632,7 @@ module arb_top_tb;
       "resets": run_resets();
       "reset_minimum": run_reset_minimum();
       "registers": run_registers();
+      "decoder": run_decoder();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
 

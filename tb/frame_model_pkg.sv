@@ -212,6 +212,12 @@ package frame_model_pkg;
       sent.delete();
       channel = -1;
       frame_ok = 1'b0;
+
+      // the header checks end with the udp length in bytes 38 and 39
+      if (frame.size() < 40) begin
+        header_errors++;
+        return 1'b0;
+      end
       for (int i = 0; i < 34; i++)
         header.push_back(frame[i]);
       total_length = {frame[16], frame[17]};
@@ -219,7 +225,7 @@ package frame_model_pkg;
       port = {frame[36], frame[37]};
       if ({frame[12], frame[13]} != 16'h0800 || frame[14] != 8'h45 || frame[23] != 8'd17
           || frame_builder::ip_checksum(header) != {frame[24], frame[25]}
-          || total_length > frame.size() - 18 || udp_length != total_length - 20
+          || udp_length != total_length - 20 || udp_length < 16
           || port - int'(port_base) < 0 || port - int'(port_base) > 63
           || !channel_enable[port - int'(port_base)]) begin
         header_errors++;
@@ -227,16 +233,21 @@ package frame_model_pkg;
       end
       channel = port - int'(port_base);
       fcs = {frame[frame.size() - 1], frame[frame.size() - 2], frame[frame.size() - 3], frame[frame.size() - 4]};
-      frame_ok = !err && fcs == frame_builder::crc32(frame, frame.size() - 4);
+      frame_ok = !err && total_length + 18 <= frame.size() && fcs == frame_builder::crc32(frame, frame.size() - 4);
 
-      sph_seq = {frame[42], frame[43], frame[44], frame[45]};
-      continuation = frame[47];
+      // a frame cut inside its sph reads the missing bytes as 0
+      sph_seq = 0;
+      for (int i = 42; i < 46; i++)
+        sph_seq = {sph_seq[23:0], i < frame.size() ? frame[i] : 8'h00};
+      continuation = frame.size() > 47 ? frame[47] : 0;
       udp_end = 34 + udp_length;
+      if (udp_end > frame.size() - 4)
+        udp_end = frame.size() - 4;
       position = 50;
 
       // continuation
       if (continuation > 0) begin
-        if (split_valid[channel] && split_seq[channel] == sph_seq - 1) begin
+        if (position + continuation <= udp_end && split_valid[channel] && split_seq[channel] == sph_seq - 1) begin
           byte_queue message;
           message = split_bytes[channel];
           for (int i = 0; i < continuation; i++)

@@ -42,9 +42,14 @@ package record_check_pkg;
   int error_limit = 40;
   bit trace;
 
+  // a run may also cap the misses printed between two resets of phase_misses
+  int phase_limit;
+  int phase_misses;
+
   function automatic void miss(string text);
     error_count++;
-    if (error_count <= error_limit)
+    phase_misses++;
+    if (error_count <= error_limit && (phase_limit == 0 || phase_misses <= phase_limit))
       $display("MISS %0t %s", $realtime, text);
   endfunction
 
@@ -58,6 +63,7 @@ package record_check_pkg;
     bit forbidden[longint];
     bit gap_allowed[longint];
     bit may_fail[longint];
+    bit failed[longint];
     bit overload_allowed;
 
     bit synced[64];
@@ -69,6 +75,7 @@ package record_check_pkg;
     bit gapped[longint];
     bit excused[longint];
     bit must_withdraw[longint];
+    bit failed_sent[longint];
     bit restore_valid[64];
     int unsigned restore_seq[64];
     int unsigned gap_first[64][$];
@@ -99,6 +106,7 @@ package record_check_pkg;
       excused.delete();
       required.delete();
       gap_allowed.delete();
+      failed_sent.delete();
     endfunction
 
     function void add_reference(int line, int channel, int unsigned seq, logic [255:0] data);
@@ -173,6 +181,8 @@ package record_check_pkg;
             miss($sformatf("record of a frame the lane took in reset, %s", where(channel, seq)));
           if (kind == 1) begin
             messages++;
+            if (failed.exists(line_key(line, channel, seq)))
+              failed_sent[line_key(line, channel, seq)] = 1'b1;
             check_order(channel, seq, "message");
             if (delivered.exists(key) && !withdrawn.exists(key))
               miss($sformatf("number sent twice, %s", where(channel, seq)));
@@ -256,12 +266,18 @@ package record_check_pkg;
                 end
               if (in_gap)
                 continue;
+              // a withdraw cancels its own line's records only, so a twin commit may lie inside its range
+              if (delivered.exists(number) && delivered[number] == 2 - line && !withdrawn.exists(number)) begin
+                position++;
+                continue;
+              end
               if (!delivered.exists(number) || delivered[number] != line + 1)
                 not_sent++;
               else if (!may_fail.exists(line_key(line, channel, seq + position)))
                 not_failed++;
               withdrawn[number] = line;
               must_withdraw.delete(line_key(line, channel, seq + position));
+              failed_sent.delete(line_key(line, channel, seq + position));
               position++;
             end
             if (not_sent > 0)
@@ -307,6 +323,15 @@ package record_check_pkg;
       foreach (must_withdraw[k])
         miss($sformatf("%s: %s from line %0d left with content the line never delivered and was not withdrawn",
                        phase, where(int'(k[39:32]), k[31:0]), int'(k >> 40)));
+      missing = 0;
+      foreach (failed_sent[k]) begin
+        missing++;
+        if (missing <= 8)
+          miss($sformatf("%s: %s from line %0d left as a message of a failed frame and was never withdrawn",
+                         phase, where(int'(k[39:32]), k[31:0]), int'(k >> 40)));
+      end
+      if (missing > 8)
+        miss($sformatf("%s: %0d messages of failed frames on port %0d never withdrawn in all", phase, missing, port));
     endfunction
 
     function int count_kind(int channel, int first_index, int kind);
@@ -385,6 +410,21 @@ package record_check_pkg;
             records++;
       end
     endfunction
+  endclass
+
+  // a frame sent to a decoder that the bench checks at its own ports
+  class decoder_frame;
+    string name;
+    int channel;
+    bit ok;
+    int unsigned sph;
+    expected_record_t records[$];
+    bit drops_allowed;
+    longint end_cycle = -1;
+    int position;
+    int sent;
+    int unsigned first_sent;
+    int unsigned last_sent;
   endclass
 
   // frame checking policy
@@ -488,6 +528,8 @@ package record_check_pkg;
           scoreboard[port].required[key] = 1'b1;
         if (policy != STRICT || !frame_ok)
           scoreboard[port].may_fail[line_key(line, channel, sent[i].seq)] = 1'b1;
+        if (policy != FORBIDDEN && !frame_ok)
+          scoreboard[port].failed[line_key(line, channel, sent[i].seq)] = 1'b1;
       end
       send_frame(lane, frame);
       return frame;

@@ -4,7 +4,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 from model import Arbiter, Context, Decoder, LINE_A, LINE_B, record_fields
-from model.frames import PORT_BASE, channel_frames, corrupt_byte, frame, message, words
+from model.frames import PORT_BASE, channel_frames, corrupt_byte, frame, ipv4_checksum, message, words
 from model.resets import minimum_length_ns, worst_read_side_gap
 
 
@@ -105,7 +105,41 @@ def test_short_frame_is_reported_not_ok():
     result = decoder.decode(short)
     assert result.report.ok == 0
     assert [record_fields(value)["sequence"] for value in result.records] == [30, 31]
-    assert decoder.decode(data[:40]).report is None
+    assert decoder.counters["FCS_ERRORS"] == 1 and decoder.counters["HDR_ERRORS"] == 0
+
+
+def test_header_checks_end_at_the_udp_length():
+    data = channel_frames(6, 30, stream(4))[0]
+    for length in range(33, 40):
+        decoder = Decoder()
+        result = decoder.decode(data[:length])
+        assert result.report is None and result.records == [], length
+        assert decoder.counters["HDR_ERRORS"] == 1 and decoder.counters["FRAMES"] == 0, length
+    for length in range(40, 54):
+        decoder = Decoder()
+        result = decoder.decode(data[:length])
+        assert (result.report.ok, result.report.channel, result.report.count) == (0, 6, 0), length
+        assert result.records == [], length
+        assert decoder.counters["FRAMES"] == 1 and decoder.counters["FCS_ERRORS"] == 1, length
+        assert decoder.counters["HDR_ERRORS"] == 0, length
+        assert decoder.read_context(6).last_valid == 0, length
+
+
+def test_total_length_past_the_frame_is_no_header_check():
+    decoder = Decoder()
+    body = stream(2)
+    data = channel_frames(2, 70, body)[0]
+    # total length and udp length both 64 beyond the frame, header checksum made good again
+    longer = bytearray(data)
+    longer[16:18] = (int.from_bytes(data[16:18], "big") + 64).to_bytes(2, "big")
+    longer[38:40] = (int.from_bytes(data[38:40], "big") + 64).to_bytes(2, "big")
+    longer[24:26] = b"\0\0"
+    checksum = ipv4_checksum(bytes(longer[14:34]))
+    longer[24:26] = checksum.to_bytes(2, "big")
+    result = decoder.decode(bytes(longer))
+    assert result.report is not None and result.report.ok == 0
+    assert [record_fields(value)["sequence"] for value in result.records] == [70, 71]
+    assert decoder.counters["HDR_ERRORS"] == 0 and decoder.counters["FCS_ERRORS"] == 1
 
 
 def test_dr8_split_at_every_offset():

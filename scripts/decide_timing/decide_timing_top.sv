@@ -15,7 +15,7 @@ module decide_timing_top
   input  logic [1:0] report_ok,
   input  logic [5:0] report_channel [2],
   input  logic [31:0] report_first [2],
-  input  logic [7:0] report_count [2],
+  input  logic [11:0] report_count [2],
   output logic [1:0] report_take,
   input  logic [1:0] drained_valid,
   input  logic [5:0] drained_channel [2],

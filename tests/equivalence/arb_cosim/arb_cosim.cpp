@@ -55,6 +55,9 @@ enum Case {
   EMPTY_REPORT,
   CFG_READ,
   CFG_WRITE,
+  WIDE_REPORT,
+  WIDE_DISCARD,
+  WIDE_WITHDRAW,
   CASE_COUNT
 };
 
@@ -63,7 +66,7 @@ const char *const case_names[CASE_COUNT] = {
     "drained_waiting", "drained_three_waiting", "drop", "gap", "overload_gap", "replacement", "withdraw", "replay", "park",
     "parked_decided", "early_drain", "drain_behind_hold", "channel_wait_gap", "line_down", "all_tags_a",
     "all_tags_b", "tag_reused_at_once", "rec_ready_low", "live_behind_drained", "report", "empty_report",
-    "cfg_read", "cfg_write"};
+    "cfg_read", "cfg_write", "wide_report", "wide_discard", "wide_withdraw"};
 
 const uint32_t WIN_RELEASE = 0;
 const uint32_t WIN_HOLD = 1;
@@ -146,9 +149,11 @@ struct Line {
 
   int frame_left;
   uint32_t frame_channel;
-  uint32_t frame_next;
   uint32_t frame_first;
-  uint32_t frame_count;
+  // the numbers of the frame's records less its first, and the span from its first to its last
+  std::vector<uint32_t> frame_offsets;
+  size_t frame_sent;
+  uint32_t frame_span;
   bool frame_ok;
 };
 
@@ -170,6 +175,8 @@ struct Settings {
   double stray_notice;
   double fail;
   double empty_frame;
+  double long_frame;
+  double inner_loss;
   double lock_loss;
   double request;
 };
@@ -233,7 +240,7 @@ class Stimulus {
     top->rec_tag = static_cast<uint32_t>(noise >> 12) & 15;
     top->frame_ok = static_cast<uint32_t>(noise >> 16) & 3;
     top->frame_channel = static_cast<uint32_t>(noise >> 18) & 0xFFF;
-    top->frame_count = static_cast<uint32_t>(noise >> 30) & 0xFFFF;
+    top->frame_count = static_cast<uint32_t>(noise >> 30) & 0xFFFFFF;
     top->cfg_write = static_cast<uint32_t>(noise >> 46) & 1;
     top->cfg_addr = static_cast<uint32_t>(noise >> 47) & 0x3FF;
     top->notice_seq = random_.next();
@@ -305,7 +312,7 @@ class Stimulus {
       else if (kind == KIND_REPLACEMENT)
         cases_[REPLACEMENT]++;
       else if (kind == KIND_WITHDRAW)
-        cases_[WITHDRAW]++;
+        cases_[top->ref_link_data[5] > 255 ? WIDE_WITHDRAW : WITHDRAW]++;
       else
         model_error("a link record of unknown kind", now);
     }
@@ -381,6 +388,8 @@ class Stimulus {
     settings_.stray_notice = random_.pick(std::vector<double>{0.0, 0.01, 0.05});
     settings_.fail = random_.pick(std::vector<double>{0.02, 0.1, 0.3});
     settings_.empty_frame = random_.pick(std::vector<double>{0.0, 0.0, 0.02});
+    settings_.long_frame = random_.pick(std::vector<double>{0.0, 0.0, 0.001, 0.005});
+    settings_.inner_loss = random_.pick(std::vector<double>{0.0, 0.0, 0.01, 0.1});
     settings_.lock_loss = random_.pick(std::vector<double>{0.0, 0.0, 0.0, 1e-5, 1e-4});
     settings_.request = random_.pick(std::vector<double>{0.0, 0.002, 0.02});
 
@@ -439,6 +448,24 @@ class Stimulus {
     if (line.frame_left == 0) {
       uint32_t channel = random_.pick(line.channels);
       uint32_t count = random_.chance(0.9) ? 1 + random_.below(4) : 1 + random_.below(20);
+      if (random_.chance(settings_.long_frame))
+        count = 256 + random_.below(3840);
+      // A long frame often loses a number among its last records, so that its line still holds the numbers
+      // after it, far from the first, when the report comes.
+      uint32_t late_loss = count > 255 && random_.chance(0.5) ? count - 1 - random_.below(4) : 0;
+
+      // The decoder's report spans its frame's first to last record, so numbers that it drops inside the
+      // frame lie in the reported range. The span stays within the 4,095 of a 12-bit count.
+      line.frame_offsets.assign(1, 0);
+      for (uint32_t i = 1; i < count; i++) {
+        uint32_t skip = random_.chance(settings_.inner_loss) ? 1 + random_.below(3) : 0;
+        if (i == late_loss)
+          skip = 1;
+        if (line.frame_offsets.back() + 1 + skip + (count - 1 - i) > 4094)
+          skip = 0;
+        line.frame_offsets.push_back(line.frame_offsets.back() + 1 + skip);
+      }
+      uint32_t span = line.frame_offsets.back() + 1;
       uint32_t first;
       if (random_.chance(settings_.near_expected)) {
         first = near_expected(channel);
@@ -448,9 +475,9 @@ class Stimulus {
           first = feed_[channel] - random_.below(8);
         if (random_.chance(settings_.loss))
           first += random_.chance(0.8) ? 1 + random_.below(4) : random_.chance(0.9) ? 5 + random_.below(300) : random_.word();
-        position_[l][channel] = first + count;
-        if (static_cast<int32_t>(first + count - feed_[channel]) > 0)
-          feed_[channel] = first + count;
+        position_[l][channel] = first + span;
+        if (static_cast<int32_t>(first + span - feed_[channel]) > 0)
+          feed_[channel] = first + span;
       }
       line.frame_ok = !random_.chance(settings_.fail);
       // a corrupt header number carries the whole frame elsewhere
@@ -458,8 +485,8 @@ class Stimulus {
         first += random_.chance(0.7) ? 1 + random_.below(8) : random_.word();
       line.frame_channel = channel;
       line.frame_first = first;
-      line.frame_next = first;
-      line.frame_count = count;
+      line.frame_sent = 0;
+      line.frame_span = span;
       line.frame_left = static_cast<int>(count);
     }
 
@@ -471,12 +498,12 @@ class Stimulus {
     Item item{};
     item.report = false;
     item.record = random_record();
-    item.record.set(line.frame_channel, line.frame_next);
+    uint32_t seq = line.frame_first + line.frame_offsets[line.frame_sent++];
+    item.record.set(line.frame_channel, seq);
     item.ready = ready;
     line.stream.push_back(item);
     if (random_.chance(settings_.notice))
-      set_notice(top, l, line.frame_channel, line.frame_next);
-    line.frame_next++;
+      set_notice(top, l, line.frame_channel, seq);
 
     if (--line.frame_left == 0) {
       Item report{};
@@ -484,7 +511,7 @@ class Stimulus {
       report.ok = line.frame_ok;
       report.channel = line.frame_channel;
       report.first = line.frame_first;
-      report.count = line.frame_count;
+      report.count = line.frame_span;
       report.ready = ready;
       line.stream.push_back(report);
     }
@@ -520,7 +547,7 @@ class Stimulus {
         top->frame_ok = (top->frame_ok & ~(1u << l)) | (head.ok ? 1u : 0u) << l;
         top->frame_channel = (top->frame_channel & ~(63u << (6 * l))) | head.channel << (6 * l);
         top->frame_first = (top->frame_first & ~(0xFFFFFFFFull << (32 * l))) | static_cast<uint64_t>(head.first) << (32 * l);
-        top->frame_count = (top->frame_count & ~(255u << (8 * l))) | head.count << (8 * l);
+        top->frame_count = (top->frame_count & ~(0xFFFu << (12 * l))) | head.count << (12 * l);
         line.reports_queued++;
         report_sent = true;
         cases_[head.count == 0 ? EMPTY_REPORT : REPORT]++;
@@ -770,6 +797,10 @@ int main(int argc, char **argv) {
       if (probe >> (8 + i) & 1)
         stimulus.count(probed[i]);
     }
+    if (top->wide_report & 1)
+      stimulus.count(WIDE_REPORT);
+    if (top->wide_report >> 1 & 1)
+      stimulus.count(WIDE_DISCARD);
 
     // the reference loses a drained record when a replay waits for a credit with five drains in flight, after
     // which neither unit keeps to its specification, so both are reset at once

@@ -13,7 +13,7 @@ module arb_cosim (
   input  logic [1:0] frame_ok,
   input  logic [11:0] frame_channel,
   input  logic [63:0] frame_first,
-  input  logic [15:0] frame_count,
+  input  logic [23:0] frame_count,
   input  logic [1:0] lock,
   input  logic link_credit,
   input  logic cfg_valid,
@@ -40,6 +40,7 @@ module arb_cosim (
 
   output logic [15:0] differ,
   output logic [15:0] probe,
+  output logic [1:0] wide_report,
   output logic [2:0] drained_queued,
   output logic [3:0] fault,
   output logic drain_held
@@ -61,13 +62,13 @@ module arb_cosim (
     .a_rec_valid(rec_valid[0]), .a_rec_ready(rec_ready_new[0]), .a_rec_data(rec_data[255:0]),
     .a_rec_tag(rec_tag[1:0]), .a_rec_drained(rec_drained[0]),
     .a_frame_valid(frame_valid[0]), .a_frame_ok(frame_ok[0]), .a_frame_channel(frame_channel[5:0]),
-    .a_frame_first(frame_first[31:0]), .a_frame_count(frame_count[7:0]),
+    .a_frame_first(frame_first[31:0]), .a_frame_count(frame_count[11:0]),
     .a_win_valid(win_valid_new[0]), .a_win_op(win_op_new[0]), .a_win_tag(win_tag_new[0]), .a_win_addr(win_addr_new[0]),
     .b_notice_valid(notice_valid[1]), .b_notice_channel(notice_channel[11:6]), .b_notice_seq(notice_seq[63:32]),
     .b_rec_valid(rec_valid[1]), .b_rec_ready(rec_ready_new[1]), .b_rec_data(rec_data[511:256]),
     .b_rec_tag(rec_tag[3:2]), .b_rec_drained(rec_drained[1]),
     .b_frame_valid(frame_valid[1]), .b_frame_ok(frame_ok[1]), .b_frame_channel(frame_channel[11:6]),
-    .b_frame_first(frame_first[63:32]), .b_frame_count(frame_count[15:8]),
+    .b_frame_first(frame_first[63:32]), .b_frame_count(frame_count[23:12]),
     .b_win_valid(win_valid_new[1]), .b_win_op(win_op_new[1]), .b_win_tag(win_tag_new[1]), .b_win_addr(win_addr_new[1]),
     .a_lock(lock[0]), .b_lock(lock[1]),
     .link_valid(link_valid_new), .link_data(link_data_new), .link_credit, .link_ready(link_ready_new),
@@ -91,13 +92,13 @@ module arb_cosim (
     .a_rec_valid(rec_valid[0]), .a_rec_ready(rec_ready_old[0]), .a_rec_data(rec_data[255:0]),
     .a_rec_tag(rec_tag[1:0]), .a_rec_drained(rec_drained[0]),
     .a_frame_valid(frame_valid[0]), .a_frame_ok(frame_ok[0]), .a_frame_channel(frame_channel[5:0]),
-    .a_frame_first(frame_first[31:0]), .a_frame_count(frame_count[7:0]),
+    .a_frame_first(frame_first[31:0]), .a_frame_count(frame_count[11:0]),
     .a_win_valid(win_valid_old[0]), .a_win_op(win_op_old[0]), .a_win_tag(win_tag_old[0]), .a_win_addr(win_addr_old[0]),
     .b_notice_valid(notice_valid[1]), .b_notice_channel(notice_channel[11:6]), .b_notice_seq(notice_seq[63:32]),
     .b_rec_valid(rec_valid[1]), .b_rec_ready(rec_ready_old[1]), .b_rec_data(rec_data[511:256]),
     .b_rec_tag(rec_tag[3:2]), .b_rec_drained(rec_drained[1]),
     .b_frame_valid(frame_valid[1]), .b_frame_ok(frame_ok[1]), .b_frame_channel(frame_channel[11:6]),
-    .b_frame_first(frame_first[63:32]), .b_frame_count(frame_count[15:8]),
+    .b_frame_first(frame_first[63:32]), .b_frame_count(frame_count[23:12]),
     .b_win_valid(win_valid_old[1]), .b_win_op(win_op_old[1]), .b_win_tag(win_tag_old[1]), .b_win_addr(win_addr_old[1]),
     .a_lock(lock[0]), .b_lock(lock[1]),
     .link_valid(link_valid_old), .link_data(link_data_old), .link_credit, .link_ready(link_ready_old),
@@ -166,6 +167,23 @@ module arb_cosim (
   };
 
   assign drained_queued = u_previous.u_decide.u_drained.count;
+
+  // a failed frame's decision with a count above a byte, and one that discards a held number of its line
+  // 256 or more past the report's first number
+  logic [4:0] held_far;
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      logic [31:0] offset;
+      offset = u_previous.u_decide.current.expected + 32'(j) - u_previous.u_decide.op_first;
+      held_far[j] = (u_previous.u_decide.x_line ? u_previous.u_decide.current.held_b[j]
+                                                : u_previous.u_decide.current.held_a[j])
+                    && offset >= 32'd256 && offset < {20'd0, u_previous.u_decide.op_count};
+    end
+  end
+
+  assign wide_report = {u_previous.u_decide.frame_fail && held_far != 5'd0,
+                        u_previous.u_decide.frame_fail && u_previous.u_decide.op_count > 12'd255};
 
   // a drain that the revised unit holds back for want of room in its drained queue
   assign drain_held = !u_revised.u_commands.drain_room
