@@ -144,10 +144,29 @@ latency:
 decide-timing:
 	scripts/decide_timing/run.sh $(BUILD)/decide_timing/read_240 240
 
-# every level to GDS, both sign-off runs (recorded in runs/signoff.csv), flat timing and the project checks
+# every level to GDS, both sign-off runs (recorded in runs/signoff.csv) and the project checks, flat timing
+# among them. Every part runs even when an earlier one failed, and the target fails unless both levels read
+# SIGNOFF PASS and every check passed. A level's report is read only if this run wrote it, because a level
+# whose flow stopped leaves the previous run's report in place.
+SIGNOFF_REPORTS = line_decoder:$(LD)/signoff/report.json arb_top:$(AT)/signoff/report.json
+
 .PHONY: signoff
 signoff:
-	-$(MAKE) signoff-line_decoder
-	-$(MAKE) signoff-arb_top
-	-$(MAKE) flat-timing
-	$(MAKE) --no-print-directory signoff-checks
+	@mkdir -p $(BUILD); touch $(BUILD)/signoff.start; failed=""; \
+	for level in line_decoder arb_top; do \
+	  $(MAKE) signoff-$$level || failed="$$failed, signoff-$$level exit $$?"; \
+	done; \
+	$(MAKE) --no-print-directory signoff-checks 2>&1 | tee $(BUILD)/signoff_checks.log || \
+	  failed="$$failed, signoff-checks ($$(sed -n 's/^FAIL signoff-checks: *//p' $(BUILD)/signoff_checks.log))"; \
+	case "$(firstword -$(MAKEFLAGS))" in *n*) exit 0 ;; esac; \
+	for entry in $(SIGNOFF_REPORTS); do \
+	  level=$${entry%%:*}; report=$${entry#*:}; verdict="no report from this run"; \
+	  if [ "$$report" -nt $(BUILD)/signoff.start ]; then \
+	    verdict=$$($(PYTHON) -c 'import json, sys; print("SIGNOFF", json.load(open(sys.argv[1]))["verdict"])' $$report) || \
+	      verdict="an unreadable report"; \
+	  fi; \
+	  echo "$$level: $$verdict ($$report)"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed, $$level $$verdict"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff: $${failed#, }"; exit 1; fi; \
+	echo "PASS signoff: both levels SIGNOFF PASS, every project check passed"

@@ -22,7 +22,7 @@ DECODER_INSERTION ?= $(LD)/clock_insertion.json
 
 SIGNOFF_CHECKS := check-latency check-scan-line_decoder check-scan-arb_top check-xprop check-slvt-line_decoder \
   check-slvt-arb_top check-utilization check-channels check-keepout-routed check-phy-ir check-phy-views check-clock-trees \
-  check-known-misses check-decide-cosim check-arb-cosim check-phy-pins
+  check-known-misses check-decide-cosim check-arb-cosim check-phy-pins flat-timing
 
 .PHONY: signoff-checks check-bad-cases $(SIGNOFF_CHECKS)
 
@@ -143,7 +143,7 @@ define accept
 	@echo "$(1): control passed, $$(grep 'PASS' $(OUT)/cases/$(1).log | tail -1)"
 endef
 
-check-bad-cases: check-decide-cosim-bad check-arb-cosim-bad
+check-bad-cases: check-decide-cosim-bad check-arb-cosim-bad check-flat-timing-bad
 	$(call reject,latency_held_run_over,$(PYTHON) tests/latency/check_latency.py tests/cases/latency_held_run_over.log)
 	$(call accept,scan_case,$(PYTHON) scripts/scan_shift.py --netlist tests/scan/scan_case.v \
 	  --chains tests/scan/scan_case_chains.json --out $(OUT)/cases/scan_case)
@@ -200,3 +200,29 @@ check-arb-cosim-bad:
 	  tests/equivalence/arb_cosim/run_cosim.sh --mutant tests/cases/arb_cosim_queue_tag.sed)
 	@grep -q '^FAIL arb-cosim: outputs differ' $(OUT)/cases/arb_cosim_queue_tag.log || \
 	  { echo "FAIL check-arb-cosim-bad: arb_cosim_queue_tag was rejected without an output mismatch"; exit 1; }
+
+# the flat timing verdict on a small top with four decoder copies, at FF in the functional mode. Each bad
+# input must fail for its own reason, not for one that stopped the session earlier.
+.PHONY: check-flat-timing-bad
+
+FLAT_CASE = MODE=func CORNER=FF PHY_VIEWS=views SDC=tests/cases/flat_timing_case.sdc \
+  TOP_NETLIST=tests/cases/flat_timing_case.v TOP_SPEF=tests/cases/flat_timing_case.spef \
+  DECODER_NETLIST=tests/cases/flat_timing_case_decoder.v DECODER_SPEF=tests/cases/flat_timing_case_decoder.spef
+FLAT_STA = sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+check-flat-timing-bad:
+	$(call accept,flat_timing_case,$(FLAT_CASE) REPORT=$(OUT)/cases/flat_timing_case.rpt $(FLAT_STA))
+	@[ "$$(grep -c '^PASS flat-timing func FF' $(OUT)/cases/flat_timing_case.log)" -eq 2 ] || \
+	  { echo "FAIL check-flat-timing-bad: flat_timing_case passed without its setup and hold lines"; exit 1; }
+	$(call reject,flat_timing_hold_miss,$(FLAT_CASE) DECODER_NETLIST=tests/cases/flat_timing_hold_miss.v \
+	  REPORT=$(OUT)/cases/flat_timing_hold_miss.rpt $(FLAT_STA))
+	@grep -q '^FAIL flat-timing func FF hold: worst slack -[0-9.]* ns at u_decoder_' $(OUT)/cases/flat_timing_hold_miss.log || \
+	  { echo "FAIL check-flat-timing-bad: flat_timing_hold_miss was rejected without the hold miss inside a decoder"; exit 1; }
+	$(call reject,flat_timing_no_clock,$(FLAT_CASE) SDC=tests/cases/flat_timing_no_clock.sdc \
+	  REPORT=$(OUT)/cases/flat_timing_no_clock.rpt $(FLAT_STA))
+	@grep -q '^FAIL flat-timing func FF setup: no path is timed' $(OUT)/cases/flat_timing_no_clock.log || \
+	  { echo "FAIL check-flat-timing-bad: flat_timing_no_clock was rejected without an empty path set"; exit 1; }
+	$(call reject,flat_timing_spef_missing,$(FLAT_CASE) DECODER_SPEF=tests/cases/flat_timing_missing.spef \
+	  REPORT=$(OUT)/cases/flat_timing_spef_missing.rpt $(FLAT_STA))
+	@grep -q '^FAIL flat-timing func FF: DECODER_SPEF .* cannot be read' $(OUT)/cases/flat_timing_spef_missing.log || \
+	  { echo "FAIL check-flat-timing-bad: flat_timing_spef_missing was rejected without naming the missing SPEF"; exit 1; }

@@ -123,12 +123,27 @@ doc/images/arb_top_route.png: route-arb_top
 signoff-arb_top: route-arb_top
 	signoff run signoff/arb_top.toml --record --out $(AT)/signoff -j 6
 
-# flat timing across both levels with extracted parasitics, SS then FF
+# flat timing across both levels with extracted parasitics, in both modes at SS and FF. It reads the routed
+# results as they are (route-arb_top builds them), so that the project checks never start a layout. Every
+# session runs even when an earlier one failed, and one that exits non-zero or lacks its two PASS lines fails.
 .PHONY: flat-timing
-flat-timing: route-arb_top
+flat-timing:
+	$(call need,$(AT)/final.v $(AT)/final.spef $(LD)/final.v $(LD)/final.spef)
 	@mkdir -p $(BUILD)/flat
-	for corner in SS FF; do \
-	  CORNER=$$corner TOP_RESULTS=$(AT) DECODER_RESULTS=$(LD) SDC=$(arb_top_SDC) PHY_VIEWS=$(PHY_VIEWS) \
-	    REPORT=$(BUILD)/flat/flat_$$corner.rpt sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/flat/flat_$$corner.log || exit 1; \
-	  head -3 $(BUILD)/flat/flat_$$corner.rpt; \
-	done
+	@failed=""; \
+	for entry in func:$(arb_top_SDC) shift:constraints/arb_top_shift.sdc; do \
+	  mode=$${entry%%:*}; \
+	  for corner in SS FF; do \
+	    log=$(BUILD)/flat/flat_$${mode}_$$corner.log; status=0; \
+	    MODE=$$mode CORNER=$$corner SDC=$${entry#*:} PHY_VIEWS=$(PHY_VIEWS) \
+	      TOP_NETLIST=$(AT)/final.v TOP_SPEF=$(AT)/final.spef DECODER_NETLIST=$(LD)/final.v DECODER_SPEF=$(LD)/final.spef \
+	      REPORT=$(BUILD)/flat/flat_$${mode}_$$corner.rpt sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=$$?; \
+	    grep -E '^(PASS|FAIL) ' $$log || true; \
+	    if [ $$status -ne 0 ] || [ "$$(grep -c '^PASS ' $$log)" -ne 2 ]; then \
+	      grep -q '^FAIL ' $$log || echo "FAIL flat-timing $$mode $$corner: stopped without a verdict (exit $$status), see $$log"; \
+	      failed="$$failed $$mode/$$corner"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL flat-timing:$$failed"; exit 1; fi; \
+	echo "PASS flat-timing: setup and hold met in func and shift at SS and FF"

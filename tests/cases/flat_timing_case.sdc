@@ -1,0 +1,8 @@
+create_clock -name clk_core -period 941 [get_ports clk_core]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_input_delay -clock clk_core -max 376 [get_ports data_in]
+set_input_delay -clock clk_core -min 50 [get_ports data_in]
+set_output_delay -clock clk_core -max 376 [all_outputs]
+set_output_delay -clock clk_core -min 0 [all_outputs]
+set_load 5 [all_outputs]

@@ -1,0 +1,5 @@
+set_input_delay -max 376 [get_ports data_in]
+set_input_delay -min 50 [get_ports data_in]
+set_output_delay -max 376 [all_outputs]
+set_output_delay -min 0 [all_outputs]
+set_load 5 [all_outputs]
