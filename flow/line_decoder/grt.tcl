@@ -24,7 +24,7 @@ check_antennas -report_file $results/5_1_grt_antennas.rpt
 # repair on global-route parasitics, then route the changed nets again
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 0 -max_utilization 72
+repair_timing -setup -setup_margin 0 -max_utilization 72 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_utilization 74
 detailed_placement
 check_placement -verbose
