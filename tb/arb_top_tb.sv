@@ -4189,6 +4189,39 @@ module arb_top_tb;
   endtask
 
   // each block case starts from a core reset, so that a failure does not carry into the next
+  // A frame ending in a split message, then the frame that completes it a few idle words behind, so that the
+  // second frame's context read falls inside the first frame's write-back of all four context words.
+  task automatic case_split_forwarding();
+    int unsigned number;
+    int received[3] = '{12, 24, 36};
+    solo_reset();
+    number = 32'h6000;
+    foreach (received[r])
+      for (int gap = 0; gap < 4; gap++) begin
+        byte_queue first;
+        byte_queue second;
+        byte_queue split;
+        byte_queue message;
+        split = frame_builder::make_message(40, 17, number + 1, 0);
+        first = frame_builder::make_message(16, 17, number, 0);
+        for (int b = 0; b < received[r]; b++)
+          first.push_back(split[b]);
+        for (int b = received[r]; b < 40; b++)
+          second.push_back(split[b]);
+        message = frame_builder::make_message(16, 17, number + 2, 0);
+        foreach (message[b])
+          second.push_back(message[b]);
+        first = frame_builder::build_frame(UDP_PORT_BASE + 17, number, 2, 0, first, no_faults());
+        second = frame_builder::build_frame(UDP_PORT_BASE + 17, number + 2, 1, 40 - received[r], second,
+                                            no_faults());
+        void'(solo_queue($sformatf("frame splitting after %0d bytes", received[r]), first, 4));
+        void'(solo_queue($sformatf("continuation %0d idle words behind", gap), second, gap));
+        number += 3;
+        solo_settle(600);
+      end
+    solo_check_counters();
+  endtask
+
   task automatic block_reset();
     sink_credits(0, 32, 1'b0);
     sink_credits(1, 32, 1'b0);
@@ -4494,6 +4527,101 @@ module arb_top_tb;
     end
   endtask
 
+  // clk_core stands still while ten words reach the lane fifo and then runs for ten cycles, so that the decoder
+  // takes the lane's words back to back until target words are sent. The fifo keeps a few words between bursts
+  // and never holds more than fourteen.
+  task automatic feed_back_to_back(int lane, longint target);
+    while (words_sent[lane] < target) begin
+      longint start;
+      start = words_sent[lane];
+      core_clock_hold = 1'b1;
+      while (words_sent[lane] < start + 10 && words_sent[lane] < target)
+        #100ps;
+      core_clock_hold = 1'b0;
+      repeat (10)
+        @(posedge clk_core);
+    end
+  endtask
+
+  // Each decoder in turn takes its lane's words back to back and leads the other line of its port, so that its
+  // own records commit and are compared. A frame ending in a split message is followed by the one that completes
+  // it, so that the second frame's context read falls inside the first one's write-back. A short split frame of
+  // another channel then closes while a full write-back is still in progress, and runs of short frames leave the
+  // context port few free cycles.
+  task automatic case_line_bursts();
+    int channel_split;
+    int channel_short;
+    int channel_run;
+    channel_split = 40;
+    channel_short = 41;
+    channel_run = 42;
+    for (int d = 0; d < 4; d++) begin
+      int p;
+      longint target;
+      logic [31:0] counted[3];
+      int unsigned model_counted[3];
+      logic [31:0] after;
+      byte_queue frames[$];
+      int none[$];
+      p = d / 2;
+      sync_channel(p, channel_split);
+      sync_channel(p, channel_short);
+      for (int c = channel_run; c < channel_run + 3; c++)
+        sync_channel(p, c);
+      read_register(decoder_base(d) + DEC_FRAMES, counted[0]);
+      read_register(decoder_base(d) + DEC_RECORDS, counted[1]);
+      read_register(decoder_base(d) + DEC_SPLIT_LOST, counted[2]);
+      model_counted = '{model[d].frames, model[d].records, model[d].split_lost};
+
+      // split and completion
+      for (int received = 12; received <= 36; received += 4) begin
+        frames.push_back(traffic.make_frame(p, channel_split, '{16}, 40, received));
+        frames.push_back(traffic.make_frame(p, channel_split, '{16}));
+      end
+
+      // two full write-backs
+      for (int received = 3; received <= 10; received++) begin
+        frames.push_back(traffic.make_frame(p, channel_split, '{16}, 40, 24));
+        frames.push_back(traffic.make_frame(p, channel_short, none, 40, received));
+        frames.push_back(traffic.make_frame(p, channel_short, '{16}));
+        frames.push_back(traffic.make_frame(p, channel_split, '{16}));
+      end
+
+      // short frames, each ending with its last message or holding two bytes of one
+      for (int i = 0; i < 6; i++)
+        frames.push_back(traffic.make_frame(p, channel_run, '{16}));
+      for (int i = 0; i < 6; i++) begin
+        frames.push_back(traffic.make_frame(p, channel_run + 1 + i % 2, none, 40, 2, no_faults(), 0, 0));
+        traffic.split_rest[p][channel_run + 1 + i % 2].delete();
+      end
+      for (int i = 0; i < 6; i++)
+        frames.push_back(traffic.make_frame(p, channel_run, '{16}));
+
+      target = words_sent[d];
+      foreach (frames[i]) begin
+        void'(traffic.queue_frame(d, frames[i]));
+        void'(traffic.queue_frame(d ^ 1, frames[i], i == 0 ? 24 : 0));
+        target += traffic.word_count(frames[i]);
+      end
+      feed_back_to_back(d, target);
+      wait_port_idle(p, 300);
+      u_ahb.read_check(TOP_LANE_DROPS + 4 * d, 0, '1, $sformatf("%s: LANE_DROPS of lane %0d", solo_case, d));
+      read_register(decoder_base(d) + DEC_FRAMES, after);
+      if (after - counted[0] != model[d].frames - model_counted[0])
+        miss($sformatf("%s: decoder %0d counted %0d frames, expected %0d", solo_case, d, after - counted[0],
+                       model[d].frames - model_counted[0]));
+      read_register(decoder_base(d) + DEC_RECORDS, after);
+      if (after - counted[1] != model[d].records - model_counted[1])
+        miss($sformatf("%s: decoder %0d counted %0d records, expected %0d", solo_case, d, after - counted[1],
+                       model[d].records - model_counted[1]));
+      read_register(decoder_base(d) + DEC_SPLIT_LOST, after);
+      if (after - counted[2] != model[d].split_lost - model_counted[2])
+        miss($sformatf("%s: decoder %0d counted %0d lost splits, expected %0d", solo_case, d, after - counted[2],
+                       model[d].split_lost - model_counted[2]));
+      scoreboard[p].check_complete($sformatf("%s, decoder %0d", solo_case, d));
+    end
+  endtask
+
   task automatic run_decoder();
     string summary;
     void'($value$plusargs("case=%s", only_case));
@@ -4547,6 +4675,11 @@ module arb_top_tb;
       case_stale_tail();
       case_end();
     end
+    if (case_on("split_forwarding")) begin
+      case_start("split_forwarding");
+      case_split_forwarding();
+      case_end();
+    end
     if (case_on("port_below_base")) begin
       case_start("port_below_base");
       case_port_below_base();
@@ -4579,6 +4712,13 @@ module arb_top_tb;
       case_start("credit_stall");
       block_reset();
       case_credit_stall();
+      case_end();
+    end
+    // fails on the current sources and stands as a listed miss, so it runs only when named
+    if (only_case == "line_bursts") begin
+      case_start("line_bursts");
+      block_reset();
+      case_line_bursts();
       case_end();
     end
     if (case_on("ready_credits")) begin

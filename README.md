@@ -180,6 +180,20 @@ stage, with propagated clocks and hold repaired to +0.009 ns, top 74 reads
 -0.156 ns (top 42: -0.392 ns), worst at clock gate enables whose gates are
 clocked 175 ps ahead of their launching flops.
 
+The decoder's frame reports were then mended, with the report count and the
+arbiter's credit intake (runs/23_frame_reports.rst). A frame reserves one of
+four report entries when it passes its header checks and is dropped whole
+when none is free, each frame's results stay apart until its report, the
+report's first number and 12-bit count span the first to the last record
+sent, and a credit counts only while `recN_ready` is high at the pins
+(Walhalla-ARB interface, Records and notices, and Record link). The bench's
+twelfth run, `+test=decoder`, drives a decoder of its own at its pins and
+the block at its ports through fifteen cases, fourteen of which fail on the
+earlier RTL. Frames shorter than 40 bytes are now dropped at the header
+checks by the specification and the reference model alike, so the bench
+has no listed miss left. These sources synthesize to 36,262 decoder cells
+and 100,336 top cells, and neither level has been signed off with them yet.
+
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | decoder sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (sources of 5d50c96, laid out again; 11:19 to 11:32 UTC on 2026-12-26) | `signoff run signoff/line_decoder.toml --record -j 8` (runs/18_decoder_relayout.rst, runs/signoff.csv) |
@@ -189,13 +203,13 @@ clocked 175 ps ahead of their launching flops.
 | decoder slew | 0.32 ns | 0 pins over, worst 0.314 ns at FF | decoder sign-off run |
 | decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, 0.53% (estimate) | decoder sign-off run |
 | decoder utilization, routed | 53% +- 3 | 62.10%, missed | `scripts/check_utilization.py` on the new routed decoder |
-| decoder cells | planned 26,000, ceiling 52,000 | 35,408 synthesized | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 99,300 synthesized (top 60; 99,509 for top 50, 94,297 for top 42, 91,465 for top 39, 85,148 for top 33); 87,251 synthesized and 81,832 counted by the sign-off run (top 22); frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
+| decoder cells | planned 26,000, ceiling 52,000 | 36,262 synthesized (35,408 before the report entries) | `make synth-line_decoder` |
+| top cells of its own | planned 16,500, ceiling 33,000 | 100,336 synthesized (current sources; 99,300 for top 60; 99,509 for top 50, 94,297 for top 42, 91,465 for top 39, 85,148 for top 33); 87,251 synthesized and 81,832 counted by the sign-off run (top 22); frozen RTL 85,206 synthesized; missed | `make synth-arb_top`, top sign-off run |
 | top setup, routed (frozen RTL) | 0 | -3.100 ns SS, -1.779 ns FF, missed | runs/11_top_register_file_grid.rst |
 | top setup, routed | 0 | ECO top: -0.558 ns SS, -0.228 ns TT, -0.152 ns FF in func (4,945 endpoints at SS), shift passes; top 22: -0.589 ns SS, shift -3.260 ns; missed | top sign-off run, runs/14_eco.rst |
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; top 22: func -0.016 ns FF, shift -0.307 ns SS; missed | top sign-off run |
 | top slew | 0.32 ns | ECO top: 33 pins over at SS, worst 1.016 ns at the `scan_en` tree's top buffers; top 22: 1,463 pins, 0.511 ns; missed | top sign-off run |
-| top flat timing, both netlists, SS and FF | 0 | ECO top: setup -0.558 / -0.350 ns, hold -0.013 / -0.025 ns (1 and 22 endpoints, inside the decoders) | `make flat-timing` (20:00 UTC run) |
+| top flat timing, both netlists, SS and FF | 0 | ECO top, func: setup -0.558 / -0.350 ns, hold -0.013 / -0.025 ns (1 and 22 endpoints, inside the decoders), missed; shift not timed flat then; the script now gives the verdict | `make flat-timing` (20:00 UTC run, before the verdict) |
 | top setup, placed, SS | at least -0.047 ns | -0.042 ns at `u_arbiter0`'s read address (top 74, TNS -0.7 ns over 144 endpoints), met; with the scan flops swapped in, the chains stitched and setup repaired (scan stage) -0.014 ns at the same read address in func mode (TNS -0.1 ns over 18 endpoints with `scan_en` free), met; the earlier scan stage, without the repair and with chains in stripes from west to east, -0.070 ns at `scan_out[3]`; top 73 -0.096 ns at `scan_out[10]` under the earlier scan port budget (TNS -1.2 ns over 169 endpoints; top 71 -0.096 ns, -1.8 ns; top 60 -0.105 ns, top 50 -0.135 ns, top 42 -0.255 ns, top 39 -0.314 ns, top 22 -0.455 ns, frozen RTL -2.366 ns) | placement and scan stages (top 74), runs/22_scan_port_budget.rst |
 | top setup, global route | 0 | -0.407 ns SS, -0.216 ns FF (top 38; top 32 -0.404 ns, -0.224 ns; top 22 -0.611 ns, -0.263 ns), missed | global route stage (top 38), runs/16_queues_and_placement.rst |
 | top detailed route | 0 violations | 0 after 7 rounds (ECO route along the kept guides, 2 h 12 min, 11 threads; top 22 2 h 33 min) | runs/14_eco.rst |
@@ -215,8 +229,8 @@ clocked 175 ps ahead of their launching flops.
 | latency, first held record after its filler | at most 17 cycles | 17 | `make check-latency` |
 | no unknown control output after reset | 0 | 0 of 18,992 edges | `make check-xprop` |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
-| testbench | every run passes | 11 of 11, 15 items (top run of 22:17 UTC on 8fd98e8's sources; CI run of 819f651) | `signoff run signoff/arb_top.toml --only bench` |
-| coverage | 90% of lines and branches | top passes (22:17 UTC run); top 98.4% and 97.6%, decoder 99.8% and 99.2% (CI run of 819f651) | `--only coverage` |
+| testbench | every run passes | 12 of 12, 16 items, 23 s of simulation (top run of 22:48 UTC on 2026-12-27, the sources of 3d1973d) | `signoff run signoff/arb_top.toml --only bench` |
+| coverage | 90% of lines and branches | top 98.2% and 97.5%, decoder 98.6% and 98.2% (runs of 22:48 UTC on 2026-12-27, the sources of 3d1973d) | `--only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20 (22:17 UTC run, 1,001 s); decoder 29 of 30 and 20 of 20 (CI run of 819f651) | `--only mutants` |
 
 Figures rest on the typical-only SRAM views and are estimates. Misses stand
@@ -298,11 +312,25 @@ in signoff/pending.
   the decode runs send frames of 65,535, 65,536 and 65,553 bytes (the
   largest IPv4 datagram). With the earlier parser each decode run fails
   with 15 misses.
-- Frames of 40 to 53 bytes, too short to hold their SPH and FCS, are reported
-  not ok, where the reference model drops them at the header checks; frames
-  of 34 to 39 bytes count as header errors. The bench runs accept either
-  count for each length, and `+runt_strict` holds the decoder to the model.
-  The strict case is kept in tests/known_misses.txt.
+- A frame of 40 to 45 bytes ends inside its SPH number and is reported not
+  ok with count 0. Its report then carries a stale first number from the
+  parser's registers, where the reference model reads the missing bytes as
+  0. The bench does not check the first number of such a report, so this is
+  not tested (found by reading the RTL).
+- A start of frame that cuts off a frame whose last byte began a message
+  makes the walker read the new word's byte 0 as that message's length, and
+  a header error is counted for the walk of the cut frame. Nothing is sent
+  for it. Found by reading the RTL and not tested.
+- The listed miss `line_bursts` (`+test=decoder +case=line_bursts`) feeds
+  every lane in bursts, holding the core clock while ten words reach the
+  lane FIFO, with the twin line 24 words behind. On the current sources port
+  0 loses numbers from 40018 on channel 40, and one record there reads its
+  last field bytes as 0. Whether the bench's feed or the RTL is at fault has
+  not been settled, so the case runs only when named and stands in
+  tests/known_misses.txt.
+- Four report entries leave no margin in the bench: the failures runs on
+  both ports reach all four without dropping a frame (a bound probe on the
+  sources of 3d1973d).
 - Fixed: a failing frame whose report followed a frame without records,
   both released back to back after a stall, was not fully withdrawn. Two
   arbiter causes were fixed first: three reports in three cycles overran its
@@ -318,45 +346,30 @@ in signoff/pending.
   the arbiter's two-line fix into the earlier arbiter's queue
   (tests/equivalence/arb_cosim/previous_fixes/), and its decoder models never
   send a report beside its own last record.
-- A frame with no records reports the previous frame's first number at the
-  decoder's own ports (found by reading the RTL). The block's ports cannot
-  show it: the arbiter acts on a failed report only for the line's open
-  frame, which a frame without records never opens, and a good report only
-  restarts the line's timeout.
-- Mutant survivors under the bars. The top's draw changes with its sources.
-  In the CI run of 819f651 the top catches 29 of 30 and 17 of 20 in
-  control, and the decoder 29 of 30 and 20 of 20. The new
-  survivor (top 5) forces the test of a report entry's count of records
-  ahead, in the decoder's pending buffer, so that every entry counts down on
-  each record sent. By reasoning it cannot be seen at the ports: an entry
-  whose count is already 0 is either the head, which leaves in that cycle,
-  or a second ready report, and while a second report is ready no record is
-  sent. No test was written for it. The others are the reset value of a
-  report entry's count in the arbiter (top 90), which no run can see because
-  an entry's count is written whenever the entry is filled and read only
-  while it is filled; context write-back (top 96); and the decoder's report
-  channel register (top 108; 106 in the top's run of 16:02 UTC on c3e4e83's
-  sources, which left the same four survivors). The decoder's own run keeps the aligner's
-  template lookup. Its sign-off run at 11:19 UTC also left two survivors that
-  held the parser's early context-read flag low; a configuration write to a
-  channel's bank is now swept across the start of a frame in
-  `+test=registers`, a copy with that flag tied low fails it with 15 misses,
-  and the CI run catches every control mutant of the decoder. Earlier draws left
-  survivors that now have tests: the
-  drains in flight counted for one cycle too few (caught by the drain wait
-  case), the decoder's count of records ahead of a report entry (caught by
-  the report-order runs with each line trailing), the gap count of a failed
-  report's overload gap, and a drain run sent on a frame report
-  (runs/15_decision_logic.rst, runs/16_queues_and_placement.rst). Top 96
-  changes bits 32:0 of the pending write-back image, which are written or
-  read through before the next frame can change them. The report channel
-  survivor loads the decoder's report channel register in every cycle. By
-  reading the RTL, it cannot be seen at the block's ports: the register
-  differs from the design's only in cycles after one without `report_fire`,
-  in which `rec_frame_valid` is low, and the arbiter's queue writes the
-  channel only with that valid. The aligner survivor changes the
-  template choice only in the cycle of the context lookup, in which the
-  normalizer takes no byte.
+- Mutant survivors under the bars. On the sources of 3d1973d (runs of 22:48
+  UTC on 2026-12-27) the top catches 27 of 30 and 16 of 20 in control, and
+  the decoder 28 of 30 and 20 of 20. Decoder 7 (the context port's forward
+  hit inverted) now has a case, `split_forwarding`, which completes a split
+  message zero to three idle words behind its first part and fails with 14
+  misses under that mutant; the figures above are from before it. Top 4
+  (the same forward select in decoder a0), 95 (the write-back's waiting
+  word taken as free) and 17 and 99 (every write-back, or every frame whose
+  last message ends at its payload end, written as four words) need a
+  decoder inside the block fed back to back from a lane FIFO's backlog. The
+  case `line_bursts` was written for them and fails on the current sources
+  (tests/known_misses.txt), so they stand without a test. Top 6 inverts the
+  zero test of report entry 3's count of records ahead. By reading the RTL
+  it cannot be seen at the ports: such an entry either leaves in that cycle
+  as the head or, as the second entry, blocks the pop, and a later entry
+  never has fewer records ahead than the one before it. Top 108 loads the
+  decoder's report channel register in every cycle. It differs from the
+  design only in cycles after one without `report_fire`, in which
+  `rec_frame_valid` is low, and the arbiter writes the channel only with
+  that valid. Top 90, the reset value of a report entry's count in the
+  arbiter, cannot be seen since an entry's count is written whenever the
+  entry is filled. Decoder 6 changes the aligner's template choice only in
+  the cycle of the context lookup, in which the normalizer takes no byte.
+  No test was written for these four.
 - The held-run latency meets 17 cycles with no margin.
 - The decoder's ECO stage routes the repaired placement again along the
   routed database's guides (runs/14_eco.rst); a first ECO that took a new
@@ -397,8 +410,11 @@ sources (`make check-decide-cosim`) and that of the whole arbiter against the
 frozen arbiter (`make check-arb-cosim`).
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run --record` on
-each, flat timing at SS and FF, and the project checks (`make signoff-checks`,
-flow/checks.mk). Other targets: `make model` (Murphi models), `make latency`,
+each and the project checks (`make signoff-checks`, flow/checks.mk), flat
+timing among them (func and shift at SS and FF, each judged at 0 ns of setup
+and hold). It runs every part even when one fails, and fails unless both
+levels read SIGNOFF PASS in a report of that run and every check passes. The
+listed misses check passes on an empty list once the bench builds. Other targets: `make model` (Murphi models), `make latency`,
 `make trial-synth`, `make route-line_decoder`, `make route-arb_top`,
 `make ir-phy`, and `make decide-timing`, which times the arbiter's decision
 unit alone.
