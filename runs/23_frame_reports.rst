@@ -119,3 +119,25 @@ The decoder grew from 35,408 to 36,262 cells synthesized. Its global route
 stage's setup repair stopped with ``GRT-0229`` (an edge usage of 65535) after
 its first buffer removal, on 561 failing endpoints at -34.7 ps. The repair now
 keeps every buffer and reached -17.2 ps.
+
+The decoder's first detailed route (8 threads, beside the function checks
+and a top placement) ended with no violations after 2 h 0 min. The ECO
+stage's repair on its extracted parasitics reached -3.7 ps of setup at SS
+(TNS -16.2 ps) with hold +12.0 ps at FF. Its detailed route along the kept
+guides was still running when these figures were taken, so the new decoder
+has no routed timing, views or sign-off yet.
+
+Top placement
+-------------
+
+The committed sources of 3d1973d were placed with views of the new decoder's
+placed database ("top 75", 4 threads, the committed floorplan, power grid and
+placement scripts run by hand outside make, since the routed decoder's views
+did not exist yet). After three setup repair passes and legalization::
+
+   stage detailed_placement: wns -0.120 ns tns -7.4 ns hold 0.021 ns failing 597 slew 362 cap 0 cells 106794 area 14919 um2
+
+The worst endpoints are ``u_arbiter0``'s register file read address
+(-0.120 ns) and the credit flags of both arbiters (-0.068 ns), the families
+that top 74 missed by -0.042 ns. The top was not taken further.
+

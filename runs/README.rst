@@ -355,6 +355,17 @@ propagated clocks.
      - 0
      - 6,012 um2, 888 cells added
      - 18_decoder_relayout.rst
+   * - decoder 23
+     - ``make views-routed-line_decoder`` on the sources of 3d1973d (report
+       entries, frame results apart, 12-bit counts), 8 threads
+     - ECO repair; its detailed route still running
+     - -0.0037 (ECO repair, extracted)
+     - -0.016
+     - +0.012 (FF)
+     - none
+     - 0 after the first detailed route (2 h 0 min)
+     - 36,262 cells synthesized
+     - 23_frame_reports.rst
    * - top ECO
      - ``eco-arb_top`` steps on top 22's routed database (polish replaced by
        ``keep``), finish, sign-off
@@ -916,6 +927,17 @@ propagated clocks.
      - not routed
      - 133,580 cells placed, 19,376 um2
      - 22_scan_port_budget.rst
+   * - top 75
+     - the sources of 3d1973d placed with views of the new decoder's placement
+       (committed stage scripts run by hand), 4 threads
+     - placement
+     - -0.120
+     - -7.4
+     - +0.021
+     - not measured
+     - not routed
+     - 106,794 cells placed, 14,919 um2
+     - 23_frame_reports.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

@@ -192,7 +192,10 @@ the block at its ports through fifteen cases, fourteen of which fail on the
 earlier RTL. Frames shorter than 40 bytes are now dropped at the header
 checks by the specification and the reference model alike, so the bench
 has no listed miss left. These sources synthesize to 36,262 decoder cells
-and 100,336 top cells, and neither level has been signed off with them yet.
+and 100,336 top cells. The decoder is being laid out again from synthesis
+(routed clean, its ECO stage's route not finished), the top is placed at
+-0.120 ns with views of the new decoder's placement (top 75), and neither
+level has been signed off with them yet.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
