@@ -234,7 +234,7 @@ level has been signed off with them yet.
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
 | testbench | every run passes | 12 of 12, 16 items, 23 s of simulation (top run of 22:48 UTC on 2026-12-27, the sources of 3d1973d) | `signoff run signoff/arb_top.toml --only bench` |
 | coverage | 90% of lines and branches | top 98.2% and 97.5%, decoder 98.6% and 98.2% (runs of 22:48 UTC on 2026-12-27, the sources of 3d1973d) | `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20 (22:17 UTC run, 1,001 s); decoder 29 of 30 and 20 of 20 (CI run of 819f651) | `--only mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20, decoder 29 of 30 and 20 of 20 (CI run of 682caf1) | `--only mutants` |
 
 Figures rest on the typical-only SRAM views and are estimates. Misses stand
 in signoff/pending.
@@ -354,7 +354,9 @@ in signoff/pending.
   the decoder 28 of 30 and 20 of 20. Decoder 7 (the context port's forward
   hit inverted) now has a case, `split_forwarding`, which completes a split
   message zero to three idle words behind its first part and fails with 14
-  misses under that mutant; the figures above are from before it. Top 4
+  misses under that mutant. In the CI run of 682caf1 the decoder then
+  catches 29 of 30 and 20 of 20, and the top the same 27 of 30 and 16 of
+  20. Top 4
   (the same forward select in decoder a0), 95 (the write-back's waiting
   word taken as free) and 17 and 99 (every write-back, or every frame whose
   last message ends at its payload end, written as four words) need a
