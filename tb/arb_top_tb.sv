@@ -4527,27 +4527,28 @@ module arb_top_tb;
     end
   endtask
 
-  // clk_core stands still while ten words reach the lane fifo and then runs for ten cycles, so that the decoder
-  // takes the lane's words back to back until target words are sent. The fifo keeps a few words between bursts
-  // and never holds more than fourteen.
+  // clk_core stands still while three words reach the lane fifo and then runs for six cycles, so that the decoder
+  // takes the lane's words in runs of four back to back until target words are sent. The hold is kept that short
+  // because the write side sees reads up to three clk_rx cycles late and keeps the last of the eight entries for
+  // an error end word, so a hold of five words already cuts frames in both lane fifos of the port.
   task automatic feed_back_to_back(int lane, longint target);
     while (words_sent[lane] < target) begin
       longint start;
       start = words_sent[lane];
       core_clock_hold = 1'b1;
-      while (words_sent[lane] < start + 10 && words_sent[lane] < target)
+      while (words_sent[lane] < start + 3 && words_sent[lane] < target)
         #100ps;
       core_clock_hold = 1'b0;
-      repeat (10)
+      repeat (6)
         @(posedge clk_core);
     end
   endtask
 
   // Each decoder in turn takes its lane's words back to back and leads the other line of its port, so that its
   // own records commit and are compared. A frame ending in a split message is followed by the one that completes
-  // it, so that the second frame's context read falls inside the first one's write-back. A short split frame of
-  // another channel then closes while a full write-back is still in progress, and runs of short frames leave the
-  // context port few free cycles.
+  // it, so that the second frame's context read falls inside the first one's write-back and takes its words from
+  // it. Short split frames of another channel and runs of short frames then leave the context port few free
+  // cycles. No write-back of this feed waits beside a busy one, since the lane fifo cannot hold the words for it.
   task automatic case_line_bursts();
     int channel_split;
     int channel_short;
@@ -4606,6 +4607,7 @@ module arb_top_tb;
       feed_back_to_back(d, target);
       wait_port_idle(p, 300);
       u_ahb.read_check(TOP_LANE_DROPS + 4 * d, 0, '1, $sformatf("%s: LANE_DROPS of lane %0d", solo_case, d));
+      u_ahb.read_check(TOP_LANE_DROPS + 4 * (d ^ 1), 0, '1, $sformatf("%s: LANE_DROPS of lane %0d", solo_case, d ^ 1));
       read_register(decoder_base(d) + DEC_FRAMES, after);
       if (after - counted[0] != model[d].frames - model_counted[0])
         miss($sformatf("%s: decoder %0d counted %0d frames, expected %0d", solo_case, d, after - counted[0],
@@ -4714,8 +4716,7 @@ module arb_top_tb;
       case_credit_stall();
       case_end();
     end
-    // fails on the current sources and stands as a listed miss, so it runs only when named
-    if (only_case == "line_bursts") begin
+    if (case_on("line_bursts")) begin
       case_start("line_bursts");
       block_reset();
       case_line_bursts();
