@@ -31,6 +31,11 @@ foreach line [split $sdc_text \n] {
   }
 }
 close $sdc_out
+# a database with its clock tree gives views with the tree's insertion in every arc
+if {[info exists ::env(DECODER_CLOCK_TREE)] && $::env(DECODER_CLOCK_TREE)} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+}
 read_sdc $sdc_file
 
 source $platform_dir/setRC.tcl

@@ -15,7 +15,7 @@ DECODER_VIEWS ?= $(LD)/views
 
 export PHY_VIEWS DECODER_VIEWS
 
-.PHONY: synth-arb_top views-line_decoder floorplan-arb_top pdn-arb_top ir-phy global-place-arb_top place-arb_top keepout-arb_top early-arb_top
+.PHONY: synth-arb_top views-line_decoder layout-views-line_decoder floorplan-arb_top pdn-arb_top ir-phy global-place-arb_top place-arb_top keepout-arb_top early-arb_top
 
 # the decoder is a black box, but its sources name the decoder's srams, so their libraries are read too.
 # Its instances come out with the default parameters written on them, which the netlist reader refuses,
@@ -42,27 +42,43 @@ views-line_decoder:
 AT_OPENROAD = LEVEL=arb_top RESULTS=$(AT) SDC=$(arb_top_SDC) MACROS="$(arb_top_MACROS)" \
   $(OPENROAD) -no_init -no_splash -exit
 
-floorplan-arb_top: synth-arb_top routed-views-line_decoder
-	$(call stage,$(AT)/2_floorplan.stamp,$(AT)/synth.v $(arb_top_SDC) $(DECODER_VIEWS)/line_decoder.lef \
+# The top is laid out up to its detailed route with views of the decoder after its global route, which
+# carry its clock tree, so that the top's layout does not wait for the decoder's detailed route. Their
+# abstract (size, pins, blocked layers) must be the routed decoder's. The ECO on the routed top, the
+# final database and sign-off read the routed decoder's views, and the ECO stage compares the abstracts.
+LAYOUT_DECODER_VIEWS := $(AT)/layout_views
+
+layout-views-line_decoder: grt-line_decoder
+	$(call stage,$(AT)/layout_views.stamp,$(LD)/5_1_grt.odb $(DECODER_SDC) flow/arb_top/decoder_views.tcl,\
+	  for corner in SS TT FF; do \
+	    CORNER=$$corner DECODER_ODB=$(LD)/5_1_grt.odb DECODER_SDC=$(DECODER_SDC) DECODER_CLOCK_TREE=1 \
+	    VIEWS=$(LAYOUT_DECODER_VIEWS) LEVEL=line_decoder RESULTS=$(AT) MACROS="$(line_decoder_MACROS)" \
+	    $(OPENROAD) -no_init -no_splash -exit -log $(AT)/layout_views_$$corner.log flow/arb_top/decoder_views.tcl > /dev/null || exit 1; \
+	  done)
+
+AT_LAYOUT_OPENROAD = DECODER_VIEWS=$(LAYOUT_DECODER_VIEWS) $(AT_OPENROAD)
+
+floorplan-arb_top: synth-arb_top layout-views-line_decoder
+	$(call stage,$(AT)/2_floorplan.stamp,$(AT)/synth.v $(arb_top_SDC) $(LAYOUT_DECODER_VIEWS)/line_decoder.lef \
 	  $(PHY_VIEWS)/rx_phy.lef $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl flow/arb_top/floorplan.tcl,\
-	  $(AT_OPENROAD) -log $(AT)/2_floorplan.log flow/arb_top/floorplan.tcl > /dev/null)
+	  $(AT_LAYOUT_OPENROAD) -log $(AT)/2_floorplan.log flow/arb_top/floorplan.tcl > /dev/null)
 
 pdn-arb_top: floorplan-arb_top
 	$(call stage,$(AT)/2_pdn.stamp,$(AT)/2_floorplan.odb flow/arb_top/bumps.json $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl flow/arb_top/pdn.tcl,\
-	  $(AT_OPENROAD) -log $(AT)/2_pdn.log flow/arb_top/pdn.tcl > /dev/null)
+	  $(AT_LAYOUT_OPENROAD) -log $(AT)/2_pdn.log flow/arb_top/pdn.tcl > /dev/null)
 
 ir-phy: pdn-arb_top
 	$(call stage,$(AT)/ir_phy.stamp,$(AT)/2_pdn.odb flow/arb_top/bumps.json $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl flow/arb_top/ir_phy.tcl scripts/check_phy_ir.py,\
-	  $(AT_OPENROAD) -log $(AT)/ir_phy.log flow/arb_top/ir_phy.tcl > /dev/null && \
+	  $(AT_LAYOUT_OPENROAD) -log $(AT)/ir_phy.log flow/arb_top/ir_phy.tcl > /dev/null && \
 	  $(PYTHON) scripts/check_phy_ir.py $(AT)/ir_phy.rpt)
 
 global-place-arb_top: pdn-arb_top
 	$(call stage,$(AT)/3_1_global.stamp,$(AT)/2_pdn.odb $(arb_top_SDC) $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl flow/arb_top/global_place.tcl,\
-	  $(AT_OPENROAD) -log $(AT)/3_1_global.log flow/arb_top/global_place.tcl > /dev/null)
+	  $(AT_LAYOUT_OPENROAD) -log $(AT)/3_1_global.log flow/arb_top/global_place.tcl > /dev/null)
 
 place-arb_top: global-place-arb_top
 	$(call stage,$(AT)/3_place.stamp,$(AT)/3_1_global.odb $(arb_top_SDC) $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl flow/arb_top/place.tcl,\
-	  $(AT_OPENROAD) -log $(AT)/3_place.log flow/arb_top/place.tcl > /dev/null)
+	  $(AT_LAYOUT_OPENROAD) -log $(AT)/3_place.log flow/arb_top/place.tcl > /dev/null)
 
 keepout-arb_top: place-arb_top
 	$(PYTHON) scripts/check_keepout.py flow/arb_top/targets.json $(AT)/keepout.rpt
@@ -72,38 +88,43 @@ early-arb_top: place-arb_top
 
 doc/images/arb_top_place.png: place-arb_top
 	@mkdir -p doc/images
-	$(PYTHON) flow/arb_top/place_image.py $(AT)/3_place.def $@ --lefs $(PHY_VIEWS)/rx_phy.lef $(DECODER_VIEWS)/line_decoder.lef --width 800
+	$(PYTHON) flow/arb_top/place_image.py $(AT)/3_place.def $@ --lefs $(PHY_VIEWS)/rx_phy.lef $(LAYOUT_DECODER_VIEWS)/line_decoder.lef --width 800
 
 # scan, clock tree, routing and the final database
 AT_TOP_VIEWS := $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl $(PHY_VIEWS)/rx_phy.lef $(DECODER_VIEWS)/line_decoder.lef
 AT_CORNER_SCRIPTS := $(AT_TOP_VIEWS) flow/common/extract.tcl $(DECODER_VIEWS)/line_decoder_ss.lib $(DECODER_VIEWS)/line_decoder_ff.lib
+AT_LAYOUT_VIEWS := $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl $(PHY_VIEWS)/rx_phy.lef $(LAYOUT_DECODER_VIEWS)/line_decoder.lef
+AT_LAYOUT_CORNER_SCRIPTS := $(AT_LAYOUT_VIEWS) flow/common/extract.tcl \
+  $(LAYOUT_DECODER_VIEWS)/line_decoder_ss.lib $(LAYOUT_DECODER_VIEWS)/line_decoder_ff.lib
 
 .PHONY: scan-arb_top cts-arb_top grt-arb_top detail-route-arb_top eco-arb_top route-arb_top signoff-arb_top
 
 scan-arb_top: place-arb_top
-	$(call stage,$(AT)/4_1_scan.stamp,$(AT)/3_place.odb $(arb_top_SDC) $(AT_TOP_VIEWS) flow/common/scan_stitch.tcl flow/arb_top/scan.tcl,\
-	  $(AT_OPENROAD) -log $(AT)/4_1_scan.log flow/arb_top/scan.tcl > /dev/null)
+	$(call stage,$(AT)/4_1_scan.stamp,$(AT)/3_place.odb $(arb_top_SDC) $(AT_LAYOUT_VIEWS) flow/common/scan_stitch.tcl flow/arb_top/scan.tcl,\
+	  $(AT_LAYOUT_OPENROAD) -log $(AT)/4_1_scan.log flow/arb_top/scan.tcl > /dev/null)
 
 cts-arb_top: scan-arb_top
-	$(call stage,$(AT)/4_2_cts.stamp,$(AT)/4_1_scan.odb $(arb_top_SDC) $(AT_CORNER_SCRIPTS) flow/common/clock_tree.tcl flow/arb_top/cts.tcl,\
-	  $(AT_OPENROAD) -log $(AT)/4_2_cts.log flow/arb_top/cts.tcl > /dev/null)
+	$(call stage,$(AT)/4_2_cts.stamp,$(AT)/4_1_scan.odb $(arb_top_SDC) $(AT_LAYOUT_CORNER_SCRIPTS) flow/common/clock_tree.tcl flow/arb_top/cts.tcl,\
+	  $(AT_LAYOUT_OPENROAD) -log $(AT)/4_2_cts.log flow/arb_top/cts.tcl > /dev/null)
 
 grt-arb_top: cts-arb_top
-	$(call stage,$(AT)/5_1_grt.stamp,$(AT)/4_2_cts.odb $(arb_top_SDC) $(AT_CORNER_SCRIPTS) flow/arb_top/grt.tcl,\
-	  $(AT_OPENROAD) -log $(AT)/5_1_grt.log flow/arb_top/grt.tcl > /dev/null)
+	$(call stage,$(AT)/5_1_grt.stamp,$(AT)/4_2_cts.odb $(arb_top_SDC) $(AT_LAYOUT_CORNER_SCRIPTS) flow/arb_top/grt.tcl,\
+	  $(AT_LAYOUT_OPENROAD) -log $(AT)/5_1_grt.log flow/arb_top/grt.tcl > /dev/null)
 
 detail-route-arb_top: grt-arb_top
-	$(call stage,$(AT)/5_2_route.stamp,$(AT)/5_1_grt.odb $(AT_TOP_VIEWS) flow/arb_top/route.tcl,\
-	  $(AT_OPENROAD) -log $(AT)/5_2_route.log flow/arb_top/route.tcl > /dev/null)
+	$(call stage,$(AT)/5_2_route.stamp,$(AT)/5_1_grt.odb $(AT_LAYOUT_VIEWS) flow/arb_top/route.tcl,\
+	  $(AT_LAYOUT_OPENROAD) -log $(AT)/5_2_route.log flow/arb_top/route.tcl > /dev/null)
 
 # repair on the routed database (functional constraints, then the scan paths' hold in the shift
 # constraints) and a new detailed route along the kept guides; the threshold swaps stopped on their own
 # check at the top (flow/arb_top/eco.tcl), so the routed ECO database is kept as it is
 AT_ECO_STEPS := extract func shift route report keep
 
-eco-arb_top: detail-route-arb_top
+eco-arb_top: detail-route-arb_top routed-views-line_decoder
 	$(call stage,$(AT)/5_4_polish.stamp,$(AT)/5_2_route.odb $(arb_top_SDC) constraints/arb_top_shift.sdc \
 	  $(AT_CORNER_SCRIPTS) flow/common/eco.tcl flow/arb_top/eco.tcl,\
+	  cmp $(LAYOUT_DECODER_VIEWS)/line_decoder.lef $(DECODER_VIEWS)/line_decoder.lef || \
+	    { echo "eco-arb_top: the routed decoder's abstract differs from the one the top was laid out with"; exit 1; }; \
 	  for step in $(AT_ECO_STEPS); do \
 	    ECO_STEP=$$step SHIFT_SDC=constraints/arb_top_shift.sdc \
 	      $(AT_OPENROAD) -log $(AT)/5_3_eco_$$step.log flow/arb_top/eco.tcl > /dev/null || exit 1; \
