@@ -4,7 +4,7 @@ source flow/common/clock_tree.tcl
 source flow/common/scan_stitch.tcl
 
 read_kit_corners {SS FF}
-read_db $results/5_4_polish.odb
+read_db $results/5_5_slew.odb
 set_corner_slow
 set block [ord::get_db_block]
 

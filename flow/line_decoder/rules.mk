@@ -1,4 +1,4 @@
-.PHONY: scan-line_decoder cts-line_decoder grt-line_decoder detail-route-line_decoder eco-line_decoder route-line_decoder
+.PHONY: scan-line_decoder cts-line_decoder grt-line_decoder detail-route-line_decoder eco-line_decoder slew-line_decoder route-line_decoder
 .PHONY: views-routed-line_decoder routed-views-line_decoder signoff-line_decoder check-route-cases
 
 LD_ROUTE_OPENROAD = LEVEL=line_decoder RESULTS=$(LD) SDC=$(line_decoder_SDC) MACROS="$(line_decoder_MACROS)" \
@@ -34,9 +34,19 @@ eco-line_decoder: detail-route-line_decoder
 	    ECO_STEP=$$step $(LD_ROUTE_OPENROAD) -log $(LD)/5_3_eco_$$step.log flow/line_decoder/eco.tcl > /dev/null || exit 1; \
 	  done)
 
+# buffers for the slews that the extracted wires of the ECO's route missed, routed beside the kept wires
+LD_SLEW_STEPS := repair route report
+
+slew-line_decoder: eco-line_decoder
+	$(call stage,$(LD)/5_5_slew.stamp,$(LD)/5_4_polish.odb $(LD)/5_3_eco.spef $(line_decoder_SDC) $(LD_CORNER_SCRIPTS) \
+	  flow/common/eco.tcl flow/line_decoder/eco_slew.tcl,\
+	  for step in $(LD_SLEW_STEPS); do \
+	    ECO_STEP=$$step $(LD_ROUTE_OPENROAD) -log $(LD)/5_5_slew_$$step.log flow/line_decoder/eco_slew.tcl > /dev/null || exit 1; \
+	  done)
+
 # database, DEF, netlist, SPEF, then the GDS streamed from the DEF
-route-line_decoder: eco-line_decoder
-	$(call stage,$(LD)/6_final.stamp,$(LD)/5_4_polish.odb $(LD)/scan_chains.json $(line_decoder_SDC) $(LD_CORNER_SCRIPTS) \
+route-line_decoder: slew-line_decoder
+	$(call stage,$(LD)/6_final.stamp,$(LD)/5_5_slew.odb $(LD)/scan_chains.json $(line_decoder_SDC) $(LD_CORNER_SCRIPTS) \
 	  flow/common/clock_tree.tcl flow/common/scan_stitch.tcl flow/line_decoder/finish.tcl flow/common/gds.py,\
 	  $(LD_ROUTE_OPENROAD) -log $(LD)/6_final.log flow/line_decoder/finish.tcl > /dev/null && \
 	  $(PYTHON) flow/common/gds.py --def $(LD)/final.def --top line_decoder --macros "$(line_decoder_MACROS)" \
