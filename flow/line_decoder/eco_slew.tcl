@@ -5,9 +5,8 @@ fconfigure stdout -buffering line
 
 # Slew repair on the routed and polished decoder, after the main ECO, each step in a session of its own:
 #   repair   buffers where an extracted slew misses the limit -> 5_5_slew_repaired.odb
-#   route    the changed nets routed beside the kept wires -> 5_5_slew.odb
+#   route    every signal net routed again along its guide -> 5_5_slew.odb
 #   report   extraction and reports of 5_5_slew.odb -> 5_5_slew.spef
-# The main ECO's route takes the whole block again (1 h 40 min here), which a few buffers do not need.
 set step $::env(ECO_STEP)
 
 proc read_routed {db} {
@@ -42,7 +41,9 @@ if {$step eq "repair"} {
   exit
 }
 
-# the router keeps every wire and routes the nets that the repair changed, along their new guides
+# Every signal wire is removed and the block routed again along the kept guides, as in the main ECO.
+# Started from the kept wires, the router stood at 856 violations after two rounds of 22 minutes and
+# then stopped with DRT-1231 on the SI pins of two flops that the repair had not touched.
 if {$step eq "route"} {
   read_lef $tech_lef
   foreach lef [concat $cell_lefs [macro_lefs $macros]] {
@@ -50,6 +51,7 @@ if {$step eq "route"} {
   }
   read_db $results/5_5_slew_repaired.odb
   set_routing_layers -signal M2-M6 -clock M4-M6
+  eco_clear_wires
   detailed_route -output_drc $results/5_5_slew_drc.rpt -drc_report_iter_step 10 -verbose 1
   save_stage 5_5_slew
   puts "detailed route: [count_route_violations $results/5_5_slew_drc.rpt] violations"

@@ -34,7 +34,7 @@ eco-line_decoder: detail-route-line_decoder
 	    ECO_STEP=$$step $(LD_ROUTE_OPENROAD) -log $(LD)/5_3_eco_$$step.log flow/line_decoder/eco.tcl > /dev/null || exit 1; \
 	  done)
 
-# buffers for the slews that the extracted wires of the ECO's route missed, routed beside the kept wires
+# buffers for the slews that the extracted wires of the ECO's route missed, and the block routed again
 LD_SLEW_STEPS := repair route report
 
 slew-line_decoder: eco-line_decoder
