@@ -366,6 +366,17 @@ propagated clocks.
      - 0 after the first detailed route (2 h 0 min)
      - 36,262 cells synthesized
      - 23_frame_reports.rst
+   * - decoder 24
+     - ``make views-routed-line_decoder`` again on the same sources (ECO route
+       run whole), 8 threads; sign-off run ``make signoff-line_decoder``
+     - final database, views, sign-off (SIGNOFF FAIL, electrical: 15 pins over the slew limit at FF)
+     - +0.0071 (sign-off)
+     - 0
+     - +0.0102 (FF, sign-off)
+     - none
+     - 0 after the ECO route along the kept guides (2 h 01 min)
+     - 6,134 um2, 62.54%
+     - 24_routed_decoder.rst
    * - top ECO
      - ``eco-arb_top`` steps on top 22's routed database (polish replaced by
        ``keep``), finish, sign-off
@@ -938,6 +949,17 @@ propagated clocks.
      - not routed
      - 106,794 cells placed, 14,919 um2
      - 23_frame_reports.rst
+   * - top 76
+     - the committed sources laid out by ``make grt-arb_top`` with views of the
+       decoder's global-routed database, 4 threads
+     - scan; clock tree stage not finished
+     - -0.111 (scan); -0.306 with the tree, before repair
+     - -1.7 (scan)
+     - +0.016 (scan)
+     - not measured
+     - not routed
+     - 107,485 cells placed, 16,875 um2 (scan)
+     - 24_routed_decoder.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.
