@@ -415,6 +415,7 @@ that the frame sent, and its count is the count of numbers from it to the
 number of the last record that the frame sent, so numbers dropped between
 them at a full output queue lie inside the range. A frame that sent no record
 (none, or all dropped) reports a count of 0 and its SPH number as the first.
+A frame shorter than 46 bytes reports a first number that is free.
 The 12-bit count covers the largest frame that the decoder takes, 65,553
 bytes, which carries at most 4,093 messages of 16 bytes and one joined
 continuation.

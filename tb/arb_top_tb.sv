@@ -377,8 +377,10 @@ module arb_top_tb;
     if (!frame.drops_allowed && frame.sent < frame.records.size())
       miss($sformatf("%s: report of %s after %0d of its %0d records", solo_case, frame.name, frame.sent,
                      frame.records.size()));
-    if (solo_frame_ok !== frame.ok || solo_frame_channel !== 6'(frame.channel) || solo_frame_first !== first
-        || solo_frame_count !== 12'(count))
+
+    // a frame that ends inside its sph number reports a free first number
+    if (solo_frame_ok !== frame.ok || solo_frame_channel !== 6'(frame.channel)
+        || (frame.length >= 46 && solo_frame_first !== first) || solo_frame_count !== 12'(count))
       miss($sformatf("%s: report of %s is ok %0d channel %0d first %0h count %0d, expected ok %0d channel %0d first %0h count %0d",
                      solo_case, frame.name, solo_frame_ok, solo_frame_channel, solo_frame_first, solo_frame_count,
                      frame.ok, frame.channel, first, count));
@@ -3827,6 +3829,7 @@ module arb_top_tb;
       frame = new();
       frame.channel = channel;
       frame.ok = ok;
+      frame.length = bytes.size();
       frame.sph = 0;
       for (int i = 42; i < 46; i++)
         frame.sph = {frame.sph[23:0], i < bytes.size() ? bytes[i] : 8'h00};

@@ -418,6 +418,7 @@ package record_check_pkg;
     int channel;
     bit ok;
     int unsigned sph;
+    int length;
     expected_record_t records[$];
     bit drops_allowed;
     longint end_cycle = -1;

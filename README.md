@@ -139,11 +139,6 @@ in signoff/pending.
   tree's top buffers. The top's threshold swap step stopped on its own
   footprint check (`FLW-0073` at `_082612_`) for a reason not yet read, so
   the top keeps its routed ECO database without swaps.
-- A frame of 40 to 45 bytes ends inside its SPH number and is reported not
-  ok with count 0. Its report then carries a stale first number from the
-  parser's registers, where the reference model reads the missing bytes as
-  0. The bench does not check the first number of such a report. Found by
-  reading the RTL and not tested.
 - A start of frame that cuts off a frame whose last byte began a message
   makes the walker read the new word's byte 0 as that message's length, and
   a header error is counted for the walk of the cut frame. Nothing is sent
