@@ -109,9 +109,16 @@ hand.
 Input queues and rec_ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each line has a queue of four live records and a queue of four frame reports,
-since the decoder can release four reports back to back after a stall. The
-queues, the park entries and the select and decide stages carry only a
+Each line has a queue of four live records and a queue of five frame reports.
+A report of count 0 takes no entry. Its frame sent no live record, so by the
+time it would be decided the reports before it have closed the line's frame
+and its decision would change nothing. It is complete when it arrives, and it
+still counts as a frame report for the line timeout. Every other report
+follows a live record of its own frame that arrived after the report before
+it. Live records that arrived after the oldest report are not selected until
+it is decided, and ``rec_ready`` keeps the queued records and the input
+register to four, so at most four reports wait behind the oldest, however long
+a decision repeats. The queues, the park entries and the select and decide stages carry only a
 record's header (tag, channel and number). Its 256-bit payload is written from
 the input register into a record store (see Record store) and read once, in
 the decide stage, for the record that is sent. A frame report stores the

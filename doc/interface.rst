@@ -431,6 +431,15 @@ No report is therefore lost or wrong, no record leaves ahead of an earlier
 frame's report, and the decoder never stalls, however many frames end while
 ``rec_ready`` is low or the pending entries are taken.
 
+Reports do not wait for ``rec_ready``. A report of count 1 or more leaves
+after the last record of its frame, which needed ``rec_ready``, and the
+records of a frame leave after the report before it. At least one live record
+therefore crosses the pins between two reports of count 1 or more, so the
+records that ``rec_ready`` admits bound them. Reports of count 0 have no such
+bound and can arrive for as long as frames without records end, at most one
+for every five lane words. The receiver takes them in any number (Walhalla-ARB
+arbitration, Input queues and rec_ready).
+
 A frame that ends before its header checks are done, which is every frame
 shorter than 40 bytes, is dropped silently at the header checks and counted
 in ``HDR_ERRORS``. A frame cut to 33 to 39 bytes counts as such, whatever its

@@ -911,9 +911,8 @@ Another failing testbench case is the reason for a fourth change. A live
 record at the pins beside a frame report belongs to the next frame, but was
 decided ahead of the report, and three reports in three cycles overran the
 two report entries. Live records now wait while the line's oldest report has
-no record ahead of it, and each line keeps four report entries. The
-co-simulation applies the same fix to the earlier sources before it compares
-them.
+no record ahead of it. The co-simulation applies the same fix to the earlier
+sources before it compares them.
 
 The event counters are the reason for a fifth change. The arbiter counted an
 overload gap record in ``GAPS`` and a gap declared without a credit in
@@ -921,6 +920,12 @@ overload gap record in ``GAPS`` and a gap declared without a credit in
 and only numbers that commit without a credit in ``OVERLOADS``. The interface
 now defines every counter, and the co-simulation applies the change to the
 earlier decision as well.
+
+A failing testbench case is the reason for a sixth change. While a failed
+report waited for a credit, reports of frames without records kept arriving
+and overwrote the line's report entries, so a later failed frame was never
+withdrawn. A report of count 0 now takes no entry, and each line keeps five.
+The co-simulation applies the first part to the earlier sources.
 
 To be measured
 ~~~~~~~~~~~~~~

@@ -41,13 +41,19 @@ module line_arbiter_queue (
   logic ready_delayed;
   logic ready_delayed_twice;
   logic [3:0] promised;
+  logic report_arrival;
 
   assign live_arrival = rec_valid && !rec_drained;
 
+  // A report of count 0 is complete when it arrives. Its frame sent no live record, so when it would be
+  // decided every earlier report has closed the line's frame and its decision changes nothing. It takes no
+  // entry, and reports of frames without records cannot fill the entries however long a decision waits.
+  assign report_arrival = frame_valid && frame_count != 12'd0;
+
   // A direct take bypasses the queue only while it is empty. A report comes at the earliest in the cycle
-  // after its frame's last record, so a record beside it belongs to a later frame and waits with the
-  // queued records until the report is taken.
-  assign live_valid = !report_valid && (queue_not_empty || (live_arrival && !frame_valid));
+  // after its frame's last record, so a record beside a report that takes an entry belongs to a later
+  // frame and waits with the queued records until the report is taken.
+  assign live_valid = !report_valid && (queue_not_empty || (live_arrival && !report_arrival));
   assign live_tag = queue_not_empty ? queue_head[39:38] : rec_tag;
   assign live_channel = queue_not_empty ? queue_head[37:32] : rec_channel;
   assign live_seq = queue_not_empty ? queue_head[31:0] : rec_seq;
@@ -90,16 +96,22 @@ module line_arbiter_queue (
     end
   end
 
-  // Frame reports wait behind the records that arrived before them. The decoder releases up to four
-  // reports back to back after a stall, so four entries are kept.
-  localparam int REPORTS = 4;
+  // Frame reports wait behind the records that arrived before them. A report of count 1 or more follows a
+  // live record of its own frame, which arrived after the report before it. Live records behind the oldest
+  // report are not taken while it waits, and rec_ready keeps the queued records to four, so one entry
+  // for the oldest report and one for each of four queued records are kept.
+  localparam int REPORTS = 5;
 
   logic [REPORTS-1:0] report_pending;
   logic [2:0] report_ahead [REPORTS];
   logic [49:0] report_fields [REPORTS];
   logic report_ok_bits [REPORTS];
-  logic [1:0] report_write;
-  logic [1:0] report_read;
+  logic [2:0] report_write;
+  logic [2:0] report_read;
+
+  function automatic logic [2:0] report_next(input logic [2:0] index);
+    return index == 3'(REPORTS - 1) ? 3'd0 : index + 3'd1;
+  endfunction
 
   assign records_ahead = queue_count - {2'd0, live_take && queue_not_empty};
 
@@ -114,13 +126,13 @@ module line_arbiter_queue (
     for (int t = 0; t < 4; t++) begin
       logic took_report;
       logic took_live;
-      logic [1:0] head;
+      logic [2:0] head;
       logic head_written;
       logic [2:0] head_ahead;
       took_report = t[1];
       took_live = t[0];
-      head = report_read + {1'b0, took_report};
-      head_written = frame_valid && report_write == head;
+      head = took_report ? report_next(report_read) : report_read;
+      head_written = report_arrival && report_write == head;
       if (head_written)
         head_ahead = queue_count - {2'd0, took_live && queue_not_empty};
       else if (report_pending[head] && took_live && report_ahead[head] != 3'd0)
@@ -147,8 +159,8 @@ module line_arbiter_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       report_pending <= '0;
-      report_write <= 2'd0;
-      report_read <= 2'd0;
+      report_write <= 3'd0;
+      report_read <= 3'd0;
       for (int i = 0; i < REPORTS; i++)
         report_ahead[i] <= 3'd0;
     end else begin
@@ -158,18 +170,18 @@ module line_arbiter_queue (
       end
       if (report_take) begin
         report_pending[report_read] <= 1'b0;
-        report_read <= report_read + 2'd1;
+        report_read <= report_next(report_read);
       end
-      if (frame_valid) begin
+      if (report_arrival) begin
         report_pending[report_write] <= 1'b1;
         report_ahead[report_write] <= records_ahead;
-        report_write <= report_write + 2'd1;
+        report_write <= report_next(report_write);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (frame_valid) begin
+    if (report_arrival) begin
       report_ok_bits[report_write] <= frame_ok;
       report_fields[report_write] <= {frame_channel, frame_first, frame_count};
     end
@@ -186,7 +198,7 @@ module line_arbiter_queue (
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen)
-      assert (!(frame_valid && report_pending[report_write] && !(report_take && report_read == report_write)))
+      assert (!(report_arrival && report_pending[report_write] && !(report_take && report_read == report_write)))
         else $error("%m: frame report into a full set of %0d report entries", REPORTS);
   end
 

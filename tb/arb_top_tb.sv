@@ -4530,6 +4530,166 @@ module arb_top_tb;
     end
   endtask
 
+  // after a core reset the trigger engine grants port 0 the given credits and then none
+  task automatic reset_with_credits(int credits, logic [31:0] line_control);
+    longint granted;
+    sink_credits(0, credits, 1'b0);
+    core_reset();
+    granted = u_sink0.granted;
+    wait_ready();
+    while (u_sink0.granted - granted < credits)
+      @(posedge clk_core);
+    u_sink0.withhold = 1'b1;
+    wait_core_ready();
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, line_control);
+    if (u_sink0.granted - granted != credits)
+      miss($sformatf("%s: %0d credits granted after the core reset, expected %0d", solo_case,
+                     u_sink0.granted - granted, credits));
+  endtask
+
+  // Line B disabled. Line A's failing frame of three records spends three credits, so its report waits for a
+  // credit and the decision repeats.
+  task automatic stall_on_failed_report(input int channel, output int mark, output int unsigned first,
+                                        output longint start);
+    byte_queue frame;
+    reset_with_credits(3, 32'h1);
+    mark = scoreboard[0].log.size();
+    start = cycle;
+    first = traffic.next_number[0][channel];
+    frame = traffic.uniform_frame(0, channel, 3);
+    traffic.flip_bit(frame, frame.size() - 1, 0);
+    void'(traffic.queue_frame(0, frame));
+  endtask
+
+  // credits return about 1,000 cycles into the stall, once the frames behind it are in
+  task automatic end_report_stall(phy_frame last, int mark, longint start, int sent);
+    wait_frame_sent(last);
+    if (cycle > start + 1000)
+      miss($sformatf("%s: the frames of the stall took %0d cycles", solo_case, cycle - start));
+    while (cycle < start + 1000)
+      @(posedge clk_core);
+    if (scoreboard[0].log.size() - mark != sent)
+      miss($sformatf("%s: %0d records left during the stall, expected %0d", solo_case,
+                     scoreboard[0].log.size() - mark, sent));
+    sink_credits(0, 32, 1'b0);
+  endtask
+
+  // A second failing frame waits in the queues of line A behind the stalled report, and frames of the SPH
+  // alone report a count of 0 each while the decision repeats.
+  task automatic case_stall_empty_reports();
+    int channel;
+    int mark;
+    int unsigned first;
+    longint start;
+    int no_lengths[$];
+    byte_queue frame;
+    phy_frame handle;
+    record_expect_t expected[$];
+    channel = 21;
+    stall_on_failed_report(channel, mark, first, start);
+    frame = traffic.uniform_frame(0, channel, 3);
+    traffic.flip_bit(frame, frame.size() - 1, 0);
+    void'(traffic.queue_frame(0, frame, 4));
+    for (int i = 0; i < 6; i++)
+      handle = traffic.queue_frame(0, traffic.make_frame(0, channel, no_lengths), 4);
+    end_report_stall(handle, mark, start, 3);
+    void'(traffic.queue_frame(0, traffic.uniform_frame(0, channel, 2)));
+    wait_port_idle(0, 300);
+
+    for (int i = 0; i < 3; i++)
+      expected.push_back(expect_record(1, first + i, 0, 0, 0));
+    expected.push_back(expect_record(4, first, 3, 0));
+    for (int i = 3; i < 6; i++)
+      expected.push_back(expect_record(1, first + i, 0, 0, 0));
+    expected.push_back(expect_record(4, first + 3, 3, 0));
+    for (int i = 6; i < 8; i++)
+      expected.push_back(expect_record(1, first + i, 0, 0, 0));
+    scoreboard[0].check_list(solo_case, channel, mark, expected);
+    if (scoreboard[0].log.size() - mark != expected.size())
+      miss($sformatf("%s: %0d records on link 0, expected %0d", solo_case, scoreboard[0].log.size() - mark,
+                     expected.size()));
+    check_decoder_counters(0, solo_case);
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h3);
+    scoreboard[0].check_complete(solo_case);
+  endtask
+
+  // Good frames of one record each arrive behind the stalled report. The first four fill the arbiter's live
+  // queue, each with a report of its own, and the last two wait in the decoder, whose output queue and report
+  // entries still have room, so nothing may be dropped.
+  task automatic case_stall_record_reports();
+    int channel;
+    int mark;
+    int unsigned first;
+    longint start;
+    phy_frame handle;
+    record_expect_t expected[$];
+    channel = 22;
+    stall_on_failed_report(channel, mark, first, start);
+    for (int i = 0; i < 6; i++)
+      handle = traffic.queue_frame(0, traffic.uniform_frame(0, channel, 1), 4);
+    end_report_stall(handle, mark, start, 3);
+    wait_port_idle(0, 300);
+
+    for (int i = 0; i < 3; i++)
+      expected.push_back(expect_record(1, first + i, 0, 0, 0));
+    expected.push_back(expect_record(4, first, 3, 0));
+    for (int i = 3; i < 9; i++)
+      expected.push_back(expect_record(1, first + i, 0, 0, 0));
+    scoreboard[0].check_list(solo_case, channel, mark, expected);
+    if (scoreboard[0].log.size() - mark != expected.size())
+      miss($sformatf("%s: %0d records on link 0, expected %0d", solo_case, scoreboard[0].log.size() - mark,
+                     expected.size()));
+    check_decoder_counters(0, solo_case);
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h3);
+    scoreboard[0].check_complete(solo_case);
+  endtask
+
+  // Both lines enabled, four credits after the core reset. Line A's first frame carries one record and 1,000
+  // bytes of padding, so its report comes long after the record has committed. Line B's failing frame of
+  // three records spends the other credits in between, and its report repeats its decision while line A's
+  // report waits with no record ahead of it. Four frames of one record each then fill line A's live queue and
+  // bring a report each, and two more wait in the decoder.
+  task automatic case_padded_report_stall();
+    int channel_a;
+    int channel_b;
+    int mark;
+    int unsigned first_a;
+    int unsigned first_b;
+    longint start;
+    byte_queue frame;
+    phy_frame handle;
+    record_expect_t expected[$];
+    channel_a = 24;
+    channel_b = 25;
+    reset_with_credits(4, 32'h3);
+    mark = scoreboard[0].log.size();
+    start = cycle;
+    first_a = traffic.next_number[0][channel_a];
+    first_b = traffic.next_number[0][channel_b];
+    void'(traffic.queue_frame(0, traffic.make_frame(0, channel_a, '{16}, 0, 0, no_faults(), 0, 1000)));
+    frame = traffic.uniform_frame(0, channel_b, 3);
+    traffic.flip_bit(frame, frame.size() - 1, 0);
+    void'(traffic.queue_frame(1, frame, 40));
+    for (int i = 0; i < 6; i++)
+      handle = traffic.queue_frame(0, traffic.uniform_frame(0, channel_a, 1), 4);
+    end_report_stall(handle, mark, start, 4);
+    wait_port_idle(0, 300);
+
+    for (int i = 0; i < 3; i++)
+      expected.push_back(expect_record(1, first_b + i, 0, 1, 0));
+    expected.push_back(expect_record(4, first_b, 3, 1));
+    scoreboard[0].check_list({solo_case, ", line B"}, channel_b, mark, expected);
+    expected = {};
+    for (int i = 0; i < 7; i++)
+      expected.push_back(expect_record(1, first_a + i, 0, 0, 0));
+    scoreboard[0].check_list({solo_case, ", line A"}, channel_a, mark, expected);
+    if (scoreboard[0].log.size() - mark != 11)
+      miss($sformatf("%s: %0d records on link 0, expected 11", solo_case, scoreboard[0].log.size() - mark));
+    check_decoder_counters(0, solo_case);
+    check_decoder_counters(1, solo_case);
+    scoreboard[0].check_complete(solo_case);
+  endtask
+
   // clk_core stands still while three words reach the lane fifo and then runs for six cycles, so that the decoder
   // takes the lane's words in runs of four back to back until target words are sent. The hold is kept that short
   // because the write side sees reads up to three clk_rx cycles late and keeps the last of the eight entries for
@@ -4728,6 +4888,21 @@ module arb_top_tb;
     if (case_on("ready_credits")) begin
       case_start("ready_credits");
       case_ready_credits();
+      case_end();
+    end
+    if (case_on("stall_empty_reports")) begin
+      case_start("stall_empty_reports");
+      case_stall_empty_reports();
+      case_end();
+    end
+    if (case_on("stall_record_reports")) begin
+      case_start("stall_record_reports");
+      case_stall_record_reports();
+      case_end();
+    end
+    if (case_on("padded_report_stall")) begin
+      case_start("padded_report_stall");
+      case_padded_report_stall();
       case_end();
     end
 

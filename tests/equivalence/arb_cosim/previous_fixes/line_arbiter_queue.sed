@@ -9,3 +9,6 @@ s/report_fields\[report_read\]\[45:40\]/report_fields[report_read][49:44]/
 s/report_fields\[report_read\]\[39:8\]/report_fields[report_read][43:12]/
 s/report_fields\[report_read\]\[7:0\]/report_fields[report_read][11:0]/
 s/{2'b00, frame_channel, frame_first, frame_count}/{frame_channel, frame_first, frame_count}/
+# a report of count 0 is complete when it arrives and takes no entry
+s/(live_arrival \&\& !frame_valid)/(live_arrival \&\& !(frame_valid \&\& frame_count != 12'd0))/
+s/if (frame_valid) begin/if (frame_valid \&\& frame_count != 12'd0) begin/
