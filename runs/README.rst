@@ -377,6 +377,17 @@ propagated clocks.
      - 0 after the ECO route along the kept guides (2 h 01 min)
      - 6,134 um2, 62.54%
      - 24_routed_decoder.rst
+   * - decoder 25
+     - ``make route-line_decoder views-routed-line_decoder`` (slew stage, whole
+       block routed along the kept guides), 8 threads; ``make signoff-line_decoder``
+     - final database, views, sign-off (SIGNOFF PASS, 27 checks)
+     - +0.0077 (sign-off)
+     - 0
+     - +0.0098 (FF, sign-off)
+     - none
+     - 0 after the slew stage's route (1 h 25 min)
+     - 6,135 um2, 62.54%
+     - 25_report_queue.rst
    * - top ECO
      - ``eco-arb_top`` steps on top 22's routed database (polish replaced by
        ``keep``), finish, sign-off
@@ -960,6 +971,17 @@ propagated clocks.
      - not routed
      - 107,485 cells placed, 16,875 um2 (scan)
      - 24_routed_decoder.rst
+   * - top 77
+     - the committed sources (report queue of five entries) laid out by ``make
+       grt-arb_top``, 4 threads
+     - scan; clock tree stage in its setup repair
+     - -0.145 (placement), -0.144 (scan); -0.320 with the tree, before repair
+     - -72.4 (placement), -56.0 (scan)
+     - +0.020 (scan)
+     - not measured
+     - not routed
+     - 104,939 cells placed, 16,656 um2 (scan)
+     - 25_report_queue.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

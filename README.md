@@ -16,7 +16,7 @@ M6 red, M7 purple), drawn from its GDS by `make doc/images/arb_top_route.png`:
 the PHY in the south-west corner, the four decoders in two rows with their
 SRAMs, and the 64 um spine between them, which carries the arbiters'
 east-west wiring on M6. The routed decoder of the committed sources is in
-doc/images/line_decoder_route.png, drawn from its GDS, and the placed top 76
+doc/images/line_decoder_route.png, drawn from its GDS, and the placed top 77
 in doc/images/arb_top_place.png, drawn from its DEF by
 `make doc/images/arb_top_place.png`.
 
@@ -29,20 +29,15 @@ top's timing, and the decoder and arbiter defects that the testbench found
 have been mended. Each change and its runs are recorded in runs/, starting
 at the run table in runs/README.rst.
 
-The decoder is laid out from synthesis with the committed sources, by the
-flow of commit 9579bcc, which has no slew ECO stage yet. Its
-sign-off run (05:43 to 06:40 UTC on 2026-12-28, `make
-signoff-line_decoder`) ended SIGNOFF FAIL with 26 checks passed, failing
-only the slew limit at FF on 15 `SE` pins of one `scan_en` leaf (0.3263 ns
-against 0.32 ns). Setup is +7.1 ps and hold +10.2 ps. The flow's slew ECO
-stage after the main ECO inserts two buffers for them, but its route has
-not yet run to the end, so the decoder is not signed off and the miss
-stands in signoff/pending (runs/24_routed_decoder.rst).
+The decoder is laid out from synthesis with the committed sources and is
+signed off. Its sign-off run (18:52 to 19:46 UTC on 2026-12-28, `make
+signoff-line_decoder`) ended SIGNOFF PASS with 27 checks passed. Setup is
++7.7 ps at SS and hold +9.8 ps at FF (runs/25_report_queue.rst).
 
 The top is not signed off. The committed sources have been laid out by
-the flow through placement and the scan stage ("top 76",
-runs/24_routed_decoder.rst), and its clock tree stage was still running
-when these figures were taken. The top's
+the flow through placement and the scan stage ("top 77",
+runs/25_report_queue.rst), and its clock tree stage was still in its setup
+repair when these figures were taken. The top's
 stages up to its detailed route read views of the decoder's global-routed
 database, so that the top's layout does not wait for the decoder's route,
 and its ECO stage, final database and sign-off read the routed decoder's
@@ -55,18 +50,18 @@ like the top's rows in signoff/pending, give its figures.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| decoder sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass, electrical fails (slew at FF), missed | decoder sign-off run, 05:43 to 06:40 UTC on 2026-12-28 (runs/signoff.csv) |
+| decoder sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | decoder sign-off run, 18:52 to 19:46 UTC on 2026-12-28 (runs/signoff.csv) |
 | top sign-off | SIGNOFF PASS | ECO top: SIGNOFF OPEN, 23 checks pass, none fail; the committed sources not yet routed | top sign-off run of the ECO top (runs/14_eco.rst) |
-| decoder setup, routed, SS | 0 | +7.1 ps | decoder sign-off run |
-| decoder hold, routed, all modes | 0 | +10.2 ps at FF | decoder sign-off run |
-| decoder slew | 0.32 ns | 15 pins over at FF, worst 0.3263 ns; none at SS and TT (worst 0.3084 ns at SS), missed | decoder sign-off run |
-| decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, VDD 0.53% and VSS 0.52% (estimate) | decoder sign-off run |
+| decoder setup, routed, SS | 0 | +7.7 ps | decoder sign-off run |
+| decoder hold, routed, all modes | 0 | +9.8 ps at FF | decoder sign-off run |
+| decoder slew | 0.32 ns | no pin over at SS, TT or FF | decoder sign-off run |
+| decoder DRC, LVS, equivalence, IR | clean, 1.0% | clean, clean, pass, at most 0.53% (estimate) | decoder sign-off run |
 | decoder power, workload | none set | 29.1 mW at TT (estimate) | decoder sign-off run |
 | decoder utilization, routed | 53% +- 3 | 62.54%, missed | `make check-utilization` on the decoder of 2026-12-28 |
 | decoder cells | planned 26,000, ceiling 52,000 | 36,262 synthesized | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 100,336 synthesized; ECO top 81,832 counted by its sign-off run; missed | `make synth-arb_top`, top sign-off run |
-| top setup, placed, SS | at least -0.047 ns | -0.120 ns at `u_arbiter0`'s register file read address (TNS -4.0 ns over 316 endpoints); -0.111 ns after the scan stage; missed | placement and scan stages of top 76 |
-| top setup after the clock tree, SS | 0 | top 76: -0.306 ns with the tree built, before its setup and hold repair (hold -0.192 ns on 2,295 endpoints); the stage had not finished; missed | clock tree stage of top 76 (its first report) |
+| top cells of its own | planned 16,500, ceiling 33,000 | 98,363 synthesized; ECO top 81,832 counted by its sign-off run; missed | `make synth-arb_top`, top sign-off run |
+| top setup, placed, SS | at least -0.047 ns | -0.145 ns in `u_arbiter1`'s decide stage (TNS -72.4 ns over 1,830 endpoints); -0.144 ns after the scan stage; missed | placement and scan stages of top 77 |
+| top setup after the clock tree, SS | 0 | top 77: -0.320 ns with the tree built, before its setup and hold repair (TNS -291.3 ns over 2,883 endpoints, hold -0.205 ns); the stage had not finished; missed | clock tree stage of top 77 (its first report) |
 | top global route | no overflow | not run on the committed sources; top 74 after its tree: 201 overflowed edges in a short probe, beside `u_arbiter0`'s register file | runs/22_scan_port_budget.rst |
 | top setup, routed | 0 | ECO top: -0.558 ns SS, -0.228 ns TT, -0.152 ns FF in func, shift passes; missed | top sign-off run of the ECO top |
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; missed | top sign-off run of the ECO top |
@@ -78,7 +73,7 @@ like the top's rows in signoff/pending, give its figures.
 | top gate-level bench | every run passes | ECO top: passes, 22 items | top sign-off run of the ECO top |
 | top static IR, with the workload | at most 2% | ECO top: VDD 1.59%, VSS 1.77% (estimate) | top sign-off run of the ECO top |
 | top power, workload | none set | ECO top: 75.1 mW at TT (estimate) | top sign-off run of the ECO top |
-| scan chains | at most 1,600 flops | decoder 1,722 and 1,723, top 6,056 and 6,057 (top 76's scan stage); missed | `make check-scan-line_decoder` (4 of 4 chains shift), scan stage of top 76 |
+| scan chains | at most 1,600 flops | decoder 1,722 and 1,723, top 6,123 and 6,124 (top 77's scan stage); missed | `make check-scan-line_decoder` (4 of 4 chains shift), scan stage of top 77 |
 | top scan shift | every chain shifts | ECO top: 4 of 4 | `make check-scan-arb_top` |
 | SLVT share | at most 35% | decoder 9.3%, ECO top 11.9% | `make check-slvt-line_decoder check-slvt-arb_top` |
 | static IR at the PHY supply pins, 50 mA, bare grid | at most 2% (12.6 mV) | VDD 9.62 mV, VSS 10.68 mV | `make check-phy-ir` (runs/top_pdn_phy_ir.rst) |
@@ -89,30 +84,27 @@ like the top's rows in signoff/pending, give its figures.
 | latency, first held record after its filler | at most 17 cycles | 17 | `make check-latency` |
 | no unknown control output after reset | 0 | 0 of 18,992 edges | `make check-xprop` |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
-| testbench | every run passes | 12 of 12 runs at both levels, 16 items at the top and 15 at the decoder (CI run of 9d80ff0, from 07:07 UTC on 2026-12-28) | `signoff run signoff/arb_top.toml --only bench` |
+| testbench | every run passes | 12 of 12 runs at both levels, 16 items at the top and 15 at the decoder (CI run of f093430, from 17:10 UTC on 2026-12-28) | `signoff run signoff/arb_top.toml --only bench` |
 | coverage | 90% of lines and branches | top 98.2% and 97.5%, decoder 98.6% and 98.2% (same run) | `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 16 of 20, decoder 29 of 30 and 20 of 20 (same run) | `--only mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, decoder 29 of 30 and 20 of 20 (same run) | `--only mutants` |
 
 Figures rest on the typical-only SRAM views and are estimates. Misses stand
 in signoff/pending.
 
 ## Open items
 
-- The decoder misses the slew limit at FF on the 15 `SE` pins of one
-  `scan_en` leaf (net `net3733`, 76 loads on a BUFx24), whose slew is the
-  wire's: 21 ps at the buffer and 326 ps at the far pins. The slew ECO stage
-  (flow/line_decoder/eco_slew.tcl) inserts two buffers on the extracted
-  parasitics and routes the block again along the kept guides. Its first
-  run kept the other wires and stopped in the router with DRT-1231 after
-  two rounds (856 violations). The whole-block route, about two hours here,
-  has not been run, so the stage has not yet made a database.
 - The top misses its clock. The ECO top misses setup by 0.558 ns at SS
-  after routing. Top 76 (the committed sources) places at -0.120 ns and
-  reads -0.306 ns once its clock tree is built, before the stage's setup
-  and hold repair, which had not finished when these figures were taken. The worst placed paths run from
-  `u_arbiter0`'s queue record counts through the read address select into
-  its register file, a half-cycle path into the falling-edge read (512.6 ps
-  against 392.5 ps required). Between netlists of nearly the same sources a
+  after routing. Top 77 (the committed sources) places at -0.145 ns and
+  reads -0.320 ns once its clock tree is built, before the stage's setup
+  and hold repair, which had not finished when these figures were taken.
+  Its worst placed path runs through `u_arbiter1`'s decide stage, from
+  `frame_x_high` into `link_built[191]`, and on top 76 the worst ran from
+  `u_arbiter0`'s queue record counts into its register file's half-cycle
+  read address. With the tree built, the worst paths start at flops behind
+  clock gates, whose clock comes up to 180 ps after the register leaves
+  that hold the gates themselves, and end on gate enables and on the decide
+  stage's registers (-0.320 ns from `u_arbiter1.u_decide.op_first[27]` to
+  a gate's enable). Between netlists of nearly the same sources a
   family's worst endpoint moves by up to 0.1 ns on paths that a change does
   not touch, so one placement is not a bound. The changes tried on this path
   and taken back are listed in runs/README.rst.
@@ -123,12 +115,12 @@ in signoff/pending.
   tree stage's hold misses are mostly scan shift paths into the `SI` pins
   of flops behind clock gates, whose clock comes later than that of the
   chain's previous flop (for example -52.6 ps into
-  `u_cfg_bridge.hold_target[2]` on top 76). Top 76 has not reached global
+  `u_cfg_bridge.hold_target[2]` on top 76). Top 77 has not reached global
   routing.
-- The top's own cells (100,336 synthesized) stay far above their ceiling of
+- The top's own cells (98,363 synthesized) stay far above their ceiling of
   33,000. The arbiters keep 256-bit records in flops.
 - Scan chains are longer than 1,600 flops at both levels (decoder 1,723,
-  top 6,057), since each level has four scan ports.
+  top 6,124), since each level has four scan ports.
 - The routed decoder's utilization (62.54%) misses the plan's 53% +- 3.
 - Flat timing of the ECO top missed func setup by 0.558 ns at SS and func
   hold by 0.025 ns at FF on 22 endpoints inside the decoders, which neither
@@ -155,26 +147,24 @@ in signoff/pending.
   own overload gap. Whether an overload gap counts as a declared gap
   (Walhalla-ARB arbitration, Failed frames) is not settled in the
   specification, and the case is not in the bench.
-- Mutant survivors of the CI run of 9d80ff0. Top 95 (the write-back's
-  waiting word taken as free) and 17 and 99 (every write-back, or every
+- Mutant survivors of the CI run of f093430. Top 95 (the write-back's
+  waiting word taken as free) and 16 and 99 (every write-back, or every
   frame whose last message ends at its payload end, written as four words)
   need a decoder inside the block fed back to back beside a busy
   write-back. The case `line_bursts` feeds every lane in bursts within the
-  lane FIFO's depth and catches top 4 (the context port's forward select in
-  decoder a0), but no write-back of that feed waits beside a busy one, and
-  hand-made readings of 95, 17 and 99 pass it. Top 6 inverts the zero test of report
-  entry 3's count of records ahead. By reading the RTL it cannot be seen at
-  the ports: such an entry either leaves in that cycle as the head or, as
-  the second entry, blocks the pop, and a later entry never has fewer
-  records ahead than the one before it. Top 108 loads the decoder's report
-  channel register in every cycle. It differs from the design only in
-  cycles after one without `report_fire`, in which `rec_frame_valid` is
-  low, and the arbiter writes the channel only with that valid. Top 90, the
-  reset value of a report entry's count in the arbiter, cannot be seen since
-  an entry's count is written whenever the entry is filled. Decoder 6
-  changes the aligner's template choice only in the cycle of the context
-  lookup, in which the normalizer takes no byte. No test was written for
-  these four.
+  lane FIFO's depth, but no write-back of that feed waits beside a busy
+  one, and hand-made readings of these three passed it on earlier sources.
+  Top 108 loads the decoder's report channel register in every cycle. It
+  differs from the design only in cycles after one without `report_fire`,
+  in which `rec_frame_valid` is low, and the arbiter writes the channel
+  only with that valid. Top 23 drops the reset of one line's
+  `ready_delayed_twice` in the arbiter, so that `rec_ready` counts one
+  record fewer in flight. The queue then overfills only if the line is not
+  served while its decoder releases a backlog back to back, and no case
+  makes that. Top 6 holds bit 0 of a decoder report entry's count of
+  records ahead at 1, and has not been read. Decoder 6 changes the
+  aligner's template choice only in the cycle of the context lookup, in
+  which the normalizer takes no byte. No test was written for these.
 - The held-run latency meets 17 cycles with no margin.
 - The decoder's ECO stage routes the repaired placement again along the
   routed database's guides. Sign-off reads the reset paths into clock gate
