@@ -982,6 +982,28 @@ propagated clocks.
      - not routed
      - 104,939 cells placed, 16,656 um2 (scan)
      - 25_report_queue.rst
+   * - top 77 probes
+     - clock gates split to at most 24 or 12 loads, or hung one or two tree
+       levels higher, on top 77's scan and tree databases (probe scripts)
+     - clock tree, before repair
+     - -0.311 to -0.833 (top 77: -0.320)
+     - -285.5 to -565.5
+     - -0.140 to -0.190
+     - not measured
+     - not routed
+     - 1,127 or 2,138 clock gates (split)
+     - 26_gated_branch_probes.rst
+   * - top 78
+     - top 77 with the decision's registers ungated in synthesis (``dffunmap
+       -ce-only``), the committed stage scripts run by hand, 8 threads
+     - clock tree, before repair
+     - -0.128 (placement), -0.120 (scan); -0.269 with the tree
+     - -80.4 (placement), -87.7 (scan), -383.2 (tree)
+     - +0.023 (scan)
+     - not measured
+     - not routed
+     - 113,150 cells placed, 17,475 um2 (scan)
+     - 26_gated_branch_probes.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

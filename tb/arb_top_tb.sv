@@ -4644,6 +4644,35 @@ module arb_top_tb;
     scoreboard[0].check_complete(solo_case);
   endtask
 
+  // A frame of eight records arrives behind the stalled report. Its first four fill line A's live queue and take
+  // every pending entry, and the other four wait in the decoder's output queue, so nothing may be dropped.
+  task automatic case_stall_record_burst();
+    int channel;
+    int mark;
+    int unsigned first;
+    longint start;
+    phy_frame handle;
+    record_expect_t expected[$];
+    channel = 23;
+    stall_on_failed_report(channel, mark, first, start);
+    handle = traffic.queue_frame(0, traffic.uniform_frame(0, channel, 8), 4);
+    end_report_stall(handle, mark, start, 3);
+    wait_port_idle(0, 300);
+
+    for (int i = 0; i < 3; i++)
+      expected.push_back(expect_record(1, first + i, 0, 0, 0));
+    expected.push_back(expect_record(4, first, 3, 0));
+    for (int i = 3; i < 11; i++)
+      expected.push_back(expect_record(1, first + i, 0, 0, 0));
+    scoreboard[0].check_list(solo_case, channel, mark, expected);
+    if (scoreboard[0].log.size() - mark != expected.size())
+      miss($sformatf("%s: %0d records on link 0, expected %0d", solo_case, scoreboard[0].log.size() - mark,
+                     expected.size()));
+    check_decoder_counters(0, solo_case);
+    u_ahb.write32(arbiter_base(0) + ARB_LINE_CTRL, 32'h3);
+    scoreboard[0].check_complete(solo_case);
+  endtask
+
   // Both lines enabled, four credits after the core reset. Line A's first frame carries one record and 1,000
   // bytes of padding, so its report comes long after the record has committed. Line B's failing frame of
   // three records spends the other credits in between, and its report repeats its decision while line A's
@@ -4903,6 +4932,11 @@ module arb_top_tb;
     if (case_on("padded_report_stall")) begin
       case_start("padded_report_stall");
       case_padded_report_stall();
+      case_end();
+    end
+    if (case_on("stall_record_burst")) begin
+      case_start("stall_record_burst");
+      case_stall_record_burst();
       case_end();
     end
 

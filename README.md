@@ -107,7 +107,12 @@ in signoff/pending.
   a gate's enable). Between netlists of nearly the same sources a
   family's worst endpoint moves by up to 0.1 ns on paths that a change does
   not touch, so one placement is not a bound. The changes tried on this path
-  and taken back are listed in runs/README.rst.
+  and taken back are listed in runs/README.rst. Split clock gates, gates
+  hung higher in the tree and a decision without clock gates were probed at
+  the tree stage (runs/26_gated_branch_probes.rst). The last brings the
+  worst register endpoint from -0.320 to -0.202 ns for 5% more area, and
+  none closes the decision's paths, whose logic and wire after the
+  clock-to-output take about 150 ps more than a clean clock leaves.
 - Global routing after the tree has not converged on recent sources. Top
   74's global route stage was stopped after 10 of its 50 extra iterations,
   and a short probe left 201 overflowed edges, most beside `u_arbiter0`'s
@@ -135,9 +140,17 @@ in signoff/pending.
   makes the walker read the new word's byte 0 as that message's length, and
   a header error is counted for the walk of the cut frame. Nothing is sent
   for it. Found by reading the RTL and not tested.
-- Four report entries leave no margin in the bench: the failures runs on
-  both ports reach all four without dropping a frame (a bound probe on the
-  sources of 3d1973d).
+- The `rec_ready` count of each line queue leaves out the cycle that is
+  being decided. A live record reaches the queue three cycles after
+  `rec_ready` is high, so three permitting cycles are in flight, and the
+  count takes two. With the mutant of `ready_delayed_twice` and without it,
+  a probe of `stall_record_burst` saw at most four queued records. The
+  four-record bound holds because of the decoder's four pending entries, as
+  above, and not by the count that the arbitration chapter (Input queues
+  and rec_ready) states. Found in the mutant probe and not changed.
+- The bound probe that filled every report entry in the failures runs
+  (sources of 3d1973d, four entries) has not been repeated with the five
+  entries of the committed queue.
 - When the trailing line sends its copies after a failed frame whose report
   first sent a pending overload gap, the arbiter squashes those copies
   instead of sending them as replacements, so two numbers are neither
@@ -157,11 +170,14 @@ in signoff/pending.
   Top 108 loads the decoder's report channel register in every cycle. It
   differs from the design only in cycles after one without `report_fire`,
   in which `rec_frame_valid` is low, and the arbiter writes the channel
-  only with that valid. Top 23 drops the reset of one line's
-  `ready_delayed_twice` in the arbiter, so that `rec_ready` counts one
-  record fewer in flight. The queue then overfills only if the line is not
-  served while its decoder releases a backlog back to back, and no case
-  makes that. Top 6 holds bit 0 of a decoder report entry's count of
+  only with that valid. Top 23 holds one line's `ready_delayed_twice` in
+  the arbiter at 0, so that `rec_ready` counts one record fewer in flight.
+  It passes the case `stall_record_burst`, in which an eight-record frame
+  waits behind a stalled report with four records in the line's queue and
+  four in the decoder, and every other run. Each queued live record holds
+  one of its decoder's four pending entries until its verdict, so the line
+  queue and the input register never hold more than four records, however
+  `rec_ready` counts. Top 6 holds bit 0 of a decoder report entry's count of
   records ahead at 1, and has not been read. Decoder 6 changes the
   aligner's template choice only in the cycle of the context lookup, in
   which the normalizer takes no byte. No test was written for these.
