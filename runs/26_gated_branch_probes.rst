@@ -199,9 +199,14 @@ What is open
 - The decision's paths from ``op_first`` to the built record and to the
   gate enables are about 150 ps longer than a clean clock allows, much of
   it in wire. No probe of the tree closes them, and the flow's repair after
-  the tree won only 45 ps on top 74 (runs/22_scan_port_budget.rst).
+  the tree won only 45 ps on top 74 (runs/22_scan_port_budget.rst). On top
+  77's placement the named registers of each decision (2,981) span 170 um
+  east to west and 45 um north to south between their 10th and 90th
+  percentiles, along the spine between the decoder rows.
 - ``scan_out[8]`` misses its func-mode budget by 0.27 ns on the long wire
   from decoder b0's pin to the port, in top 77 and top 78 alike.
 - Top 77's clock tree stage was run again with the committed flow from its
   scan database (``make cts-arb_top``, 4 threads, from 01:00 UTC). It built
-  the tree by 01:07 UTC and was still in its setup repair at 03:30 UTC.
+  the tree by 01:07 UTC (the same first report as before) and was still
+  in its setup repair at 06:15 UTC, when it was stopped for the end of the
+  session. Its global route has not been run.
