@@ -1004,6 +1004,27 @@ propagated clocks.
      - not routed
      - 113,150 cells placed, 17,475 um2 (scan)
      - 26_gated_branch_probes.rst
+   * - top 79
+     - the committed sources laid out again on a new machine by ``make grt-arb_top``, 8 threads,
+       with the tree stage's setup repair bounded
+     - scan; clock tree stage in its bounded setup repair
+     - -0.145 (placement), -0.144 (scan); -0.320 with the tree, before repair
+     - -72.4 (placement), -56.0 (scan)
+     - +0.020 (scan)
+     - not measured
+     - not routed
+     - 104,939 cells placed, 16,656 um2 (scan)
+     - 27_mapping_and_rebuild.rst
+   * - top 80
+     - top 79 with the span's widths and counts made beside their compares (a probe), 8 threads
+     - clock tree, before repair (stopped)
+     - -0.302 (placement), -0.299 (scan); -0.411 with the tree
+     - -265.4 (placement), -241.0 (scan), -478.0 (tree)
+     - +0.026 (scan); -0.201 (tree)
+     - not measured
+     - not routed
+     - 105,562 cells placed, 16,757 um2 (scan)
+     - 27_mapping_and_rebuild.rst
 
 The trial synthesis of the window depth is recorded in trial_synthesis.rst, and
 the flow's own checks on bad inputs in 02_flow_checks.rst.

@@ -29,6 +29,14 @@ synth-arb_top:
 	  perl -0pi -e 's/line_decoder #\x28\n.*?\n  \x29 (u_decoder_\w+) \x28/line_decoder $$1 \x28/gs' $(AT)/synth.v && \
 	  $(PYTHON) flow/common/cell_count.py $(AT)/synth_stat.json > $(AT)/synth_cells.txt && cat $(AT)/synth_cells.txt)
 
+# the synthesized top timed at SS with no wires (a probe): a change to the RTL is ranked here before it is laid out
+.PHONY: synth-timing-arb_top
+synth-timing-arb_top: synth-arb_top layout-views-line_decoder
+	rm -f $(AT)/synth_timing.log $(AT)/synth_timing.rpt
+	NETLIST=$(AT)/synth.v REPORT=$(AT)/synth_timing.rpt DECODER_VIEWS=$(LAYOUT_DECODER_VIEWS) \
+	  $(AT_OPENROAD) -log $(AT)/synth_timing.log scripts/synth_timing.tcl > /dev/null
+	@grep -m1 '^synth-timing: wns' $(AT)/synth_timing.log || { echo "FAIL synth-timing-arb_top: no figures in $(AT)/synth_timing.log"; exit 1; }
+
 # one session for each corner, so that each view keeps its own clock-to-output
 views-line_decoder:
 	@test -n "$(DECODER_ODB)" || { echo "views-line_decoder: no placed line_decoder database"; exit 1; }

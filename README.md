@@ -106,7 +106,12 @@ in signoff/pending.
   stage's registers (-0.320 ns from `u_arbiter1.u_decide.op_first[27]` to
   a gate's enable). Between netlists of nearly the same sources a
   family's worst endpoint moves by up to 0.1 ns on paths that a change does
-  not touch, so one placement is not a bound. The changes tried on this path
+  not touch, so one placement is not a bound. The synthesis script's ABC
+  step recovers area on every path up to one required time for the whole
+  top, and maps counters far from a change as ripple carries that miss
+  once wired (runs/27_mapping_and_rebuild.rst); a change is therefore first
+  ranked by `make synth-timing-arb_top` (committed sources: -0.159 ns, 64
+  failing endpoints with no wires). The changes tried on this path
   and taken back are listed in runs/README.rst. Split clock gates, gates
   hung higher in the tree and a decision without clock gates were probed at
   the tree stage (runs/26_gated_branch_probes.rst). The last brings the
@@ -228,7 +233,8 @@ and hold). It runs every part even when one fails, and fails unless both
 levels read SIGNOFF PASS in a report of that run and every check passes. The
 listed misses check passes on an empty list once the bench builds. Other targets: `make model` (Murphi models), `make latency`,
 `make trial-synth`, `make route-line_decoder`, `make route-arb_top`,
-`make ir-phy`, and `make decide-timing`, which times the arbiter's decision
-unit alone.
+`make ir-phy`, `make decide-timing`, which times the arbiter's decision
+unit alone, and `make synth-timing-arb_top`, which times the synthesized top
+with no wires, so that a change to the RTL is ranked before it is laid out.
 
 build/ is a link to a folder outside the repository and starts empty in CI.
