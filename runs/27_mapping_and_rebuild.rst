@@ -168,5 +168,12 @@ Top 79's scan stage and tree repeat top 77's figures::
    stage scan: wns -0.144 ns tns -56.0 ns hold 0.020 ns failing 1709 slew 166 cap 0 cells 104939 area 16656 um2
    stage tree: wns -0.320 ns tns -291.3 ns hold -0.205 ns failing 2883 slew 181 cap 0 cells 110829 area 17716 um2
 
-The bounded setup repair started at 18:03 UTC and was still running when
-this record was written.
+The bounded setup repair started at 18:03 UTC. It printed nothing more and
+was stopped at 20:38 UTC, 2 h 35 min in, without an end, so the stage left
+no database and no figures after repair. The bound does not bring the
+repair within a working session on this netlist. The tree takes the
+failing endpoints from 1,709 to 2,883, most of the new misses behind the
+clock gates (runs/26_gated_branch_probes.rst), so the tree has to start
+nearer to timing before its repair can be expected to end. The bound stays
+in the flow; it limits what the repair attempts and takes nothing from the
+checks.

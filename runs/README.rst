@@ -1007,7 +1007,7 @@ propagated clocks.
    * - top 79
      - the committed sources laid out again on a new machine by ``make grt-arb_top``, 8 threads,
        with the tree stage's setup repair bounded
-     - scan; clock tree stage in its bounded setup repair
+     - scan; the tree stage's bounded setup repair stopped after 2 h 35 min without an end
      - -0.145 (placement), -0.144 (scan); -0.320 with the tree, before repair
      - -72.4 (placement), -56.0 (scan)
      - +0.020 (scan)

@@ -36,8 +36,12 @@ signoff-line_decoder`) ended SIGNOFF PASS with 27 checks passed. Setup is
 
 The top is not signed off. The committed sources have been laid out by
 the flow through placement and the scan stage ("top 77",
-runs/25_report_queue.rst), and its clock tree stage was still in its setup
-repair when these figures were taken. The top's
+runs/25_report_queue.rst), and again from an empty build folder on a new
+machine at 8 threads ("top 79", runs/27_mapping_and_rebuild.rst), which
+gave the same figures to the last digit. Neither clock tree stage finished
+its setup repair: top 77's ran over 5 hours unbounded, and top 79's,
+bounded to the worst 20% of the failing endpoints, was stopped after
+2 h 35 min without an end. The top's
 stages up to its detailed route read views of the decoder's global-routed
 database, so that the top's layout does not wait for the decoder's route,
 and its ECO stage, final database and sign-off read the routed decoder's
@@ -60,8 +64,8 @@ like the top's rows in signoff/pending, give its figures.
 | decoder utilization, routed | 53% +- 3 | 62.54%, missed | `make check-utilization` on the decoder of 2026-12-28 |
 | decoder cells | planned 26,000, ceiling 52,000 | 36,262 synthesized | `make synth-line_decoder` |
 | top cells of its own | planned 16,500, ceiling 33,000 | 98,363 synthesized; ECO top 81,832 counted by its sign-off run; missed | `make synth-arb_top`, top sign-off run |
-| top setup, placed, SS | at least -0.047 ns | -0.145 ns in `u_arbiter1`'s decide stage (TNS -72.4 ns over 1,830 endpoints); -0.144 ns after the scan stage; missed | placement and scan stages of top 77 |
-| top setup after the clock tree, SS | 0 | top 77: -0.320 ns with the tree built, before its setup and hold repair (TNS -291.3 ns over 2,883 endpoints, hold -0.205 ns); the stage had not finished; missed | clock tree stage of top 77 (its first report) |
+| top setup, placed, SS | at least -0.047 ns | -0.145 ns in `u_arbiter1`'s decide stage (TNS -72.4 ns over 1,830 endpoints); -0.144 ns after the scan stage; missed | placement and scan stages of top 77, repeated by top 79 |
+| top setup after the clock tree, SS | 0 | top 77: -0.320 ns with the tree built, before its setup and hold repair (TNS -291.3 ns over 2,883 endpoints, hold -0.205 ns); the stage had not finished; missed | clock tree stage of top 77 (its first report), repeated by top 79 |
 | top global route | no overflow | not run on the committed sources; top 74 after its tree: 201 overflowed edges in a short probe, beside `u_arbiter0`'s register file | runs/22_scan_port_budget.rst |
 | top setup, routed | 0 | ECO top: -0.558 ns SS, -0.228 ns TT, -0.152 ns FF in func, shift passes; missed | top sign-off run of the ECO top |
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; missed | top sign-off run of the ECO top |
@@ -96,7 +100,9 @@ in signoff/pending.
 - The top misses its clock. The ECO top misses setup by 0.558 ns at SS
   after routing. Top 77 (the committed sources) places at -0.145 ns and
   reads -0.320 ns once its clock tree is built, before the stage's setup
-  and hold repair, which had not finished when these figures were taken.
+  and hold repair, which has not finished on this netlist: unbounded it ran
+  over 5 hours, and bounded to the worst 20% of the failing endpoints
+  without the last gasp (top 79) it was stopped after 2 h 35 min.
   Its worst placed path runs through `u_arbiter1`'s decide stage, from
   `frame_x_high` into `link_built[191]`, and on top 76 the worst ran from
   `u_arbiter0`'s queue record counts into its register file's half-cycle
