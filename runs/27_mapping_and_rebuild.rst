@@ -172,7 +172,7 @@ The bounded setup repair started at 18:03 UTC. It printed nothing more and
 was stopped at 20:38 UTC, 2 h 35 min in, without an end, so the stage left
 no database and no figures after repair. The bound does not bring the
 repair within a working session on this netlist. The tree takes the
-failing endpoints from 1,709 to 2,883, most of the new misses behind the
+failing endpoints from 1,709 to 2,883, the worst of them behind the
 clock gates (runs/26_gated_branch_probes.rst), so the tree has to start
 nearer to timing before its repair can be expected to end. The bound stays
 in the flow; it limits what the repair attempts and takes nothing from the
