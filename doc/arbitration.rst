@@ -116,9 +116,10 @@ and its decision would change nothing. It is complete when it arrives, and it
 still counts as a frame report for the line timeout. Every other report
 follows a live record of its own frame that arrived after the report before
 it. Live records that arrived after the oldest report are not selected until
-it is decided, and ``rec_ready`` keeps the queued records and the input
-register to four, so at most four reports wait behind the oldest, however long
-a decision repeats. The queues, the park entries and the select and decide stages carry only a
+it is decided. Each of them keeps one of the decoder's four pending entries
+until its verdict, so at most four are queued or in the input register, and at
+most four reports wait behind the oldest, however long a decision repeats.
+The queues, the park entries and the select and decide stages carry only a
 record's header (tag, channel and number). Its 256-bit payload is written from
 the input register into a record store (see Record store) and read once, in
 the decide stage, for the record that is sent. A frame report stores the
@@ -129,14 +130,19 @@ it belongs to a later frame, so while the line's oldest report has no record
 ahead of it, no live record of the line is selected. Drained records that are
 not selected at once wait in a shared queue of eight.
 
-``rec_ready`` is registered. Because a record may leave the decoder in any
-cycle in which the decoder's registered copy of ``rec_ready`` is high, up to
-three records can still arrive after the arbiter decides to lower it. The
-arbiter raises ``rec_ready`` only when the queued records, the record in the
-input register, the two earlier ``rec_ready`` cycles still in flight and the
-record that the new cycle permits together fit the four entries. With this
-rule a line that is served every cycle keeps ``rec_ready`` high. ``rec_ready``
-is low in reset and during the sweep. Drained records ignore it.
+``rec_ready`` is registered. A live record leaves the decoder in the second
+cycle after a cycle with ``rec_ready`` high at the pins and is registered on
+entry, so three permitting cycles are in flight when the arbiter makes the
+next ``rec_ready``. The arbiter raises ``rec_ready`` only when the queued
+records, the record in the input register, the two earlier ``rec_ready``
+cycles and the record that the new cycle permits together fit the four
+entries. The count takes the two earlier cycles and not the current one, so
+it does not alone keep the queue to four. The bound holds because each queued
+live record keeps one of the decoder's four pending entries until its
+verdict, and the decoder sends no live record while all four are taken
+(Walhalla-ARB interface, Records and notices). With this rule a line that is
+served every cycle keeps ``rec_ready`` high. ``rec_ready`` is low in reset
+and during the sweep. Drained records ignore it.
 
 Channel state
 -------------

@@ -151,14 +151,6 @@ in signoff/pending.
   makes the walker read the new word's byte 0 as that message's length, and
   a header error is counted for the walk of the cut frame. Nothing is sent
   for it. Found by reading the RTL and not tested.
-- The `rec_ready` count of each line queue leaves out the cycle that is
-  being decided. A live record reaches the queue three cycles after
-  `rec_ready` is high, so three permitting cycles are in flight, and the
-  count takes two. With the mutant of `ready_delayed_twice` and without it,
-  a probe of `stall_record_burst` saw at most four queued records. The
-  four-record bound holds because of the decoder's four pending entries, as
-  above, and not by the count that the arbitration chapter (Input queues
-  and rec_ready) states. Found in the mutant probe and not changed.
 - The bound probe that filled every report entry in the failures runs
   (sources of 3d1973d, four entries) has not been repeated with the five
   entries of the committed queue.
