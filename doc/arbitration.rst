@@ -235,9 +235,12 @@ Each line also has one frame state and one replacement range:
        the frame was beyond and the line had a beyond value
    * - synchronized
      - the frame's first commit synchronized the channel
+   * - overload
+     - an overload gap of the channel left after the frame's first commit
    * - gapped
      - a gap that the frame cannot undo was declared on the channel while
-       the frame was open
+       the frame was open, or the frame committed again after an overload
+       gap set overload
    * - replacement valid, channel, low, high
      - numbers of the last withdrawn frame whose twin copies leave as
        replacements
@@ -250,6 +253,14 @@ Saved and synchronized are also cleared when a twin commit or any
 replacement leaves on the channel, when an overload gap leaves, or when a
 number of the channel goes into the overload gap. After that the frame can
 no longer be undone exactly, and its failure withdraws only its own commits.
+
+An overload gap holds numbers above every commit before it and below every
+commit after it, so it lies inside a frame's range only when the frame
+committed both before and after it. It sets overload on each open frame of
+the channel that has committed, and a later commit of that frame sets
+gapped. An overload gap that left before the frame's first commit or after
+its last, such as the one that a failed report sends first, leaves gapped
+clear.
 
 The register file model reads on the rising edge of ``rclk`` (the falling
 edge of ``clk_core``) when ``ren_in`` is high and writes the bits set in ``wmask_in`` on the rising edge of
@@ -574,8 +585,11 @@ restored E. After a withdraw, twin copies that arrive with numbers in the
 replacement range and before E are sent as replacements (kind 3) instead of
 being squashed. The range is the withdrawn range, limited to numbers below
 the saved number after a restore. It is not set when the frame synchronized
-the channel or when a gap was declared on the channel while the frame was
-open, because a late copy of a gapped number must not be sent again. Twin
+the channel, when a gap was declared on the channel while the frame was open,
+or when an overload gap left between two of the frame's commits, because a
+late copy of a gapped number must not be sent again. An overload gap that
+left before the frame's first commit or after its last holds none of the
+range's numbers and does not withhold it. Twin
 copies that arrived before the failed report was decided were squashed, so
 their numbers stay withdrawn.
 
@@ -817,3 +831,9 @@ expected number E and all credits available unless stated.
    arrives while the drain of E + 1 is in flight. A's E + 2 is parked, then
    leaves as a message (not drained) in the cycle after E + 1, and A's later
    records of the channel commit as they arrive.
+#. Failed frame after its overload gap. Two credits in hand, A sends a frame
+   of E to E + 3 with a bad FCS. E and E + 1 commit, E + 2 and E + 3 go into
+   the overload gap, and the report waits for a credit. When credits return,
+   link: overload gap (E + 2, 2), withdraw (line 0, first E, count 2). B's
+   copies then give replacements of E and E + 1, and its E + 2 and E + 3 are
+   squashed. ``REPLACEMENTS`` 2, ``WITHDRAWS`` 1, ``OVERLOADS`` 2.

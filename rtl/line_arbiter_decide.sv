@@ -876,6 +876,7 @@ module line_arbiter_decide
   logic [1:0][31:0] frame_saved;
   logic [1:0] frame_synced;
   logic [1:0] frame_gapped;
+  logic [1:0] frame_overload;
   logic [1:0] frame_beyond;
   logic [1:0] replace_valid;
   logic [1:0][5:0] replace_channel;
@@ -903,6 +904,7 @@ module line_arbiter_decide
   logic run_request;
   logic gap_by_record;
   logic scan_gap;
+  logic overload_gap;
   logic record_beyond;
   logic frame_commit;
   logic frame_close;
@@ -1233,6 +1235,7 @@ module line_arbiter_decide
     run_mask = 5'd0;
     gap_by_record = 1'b0;
     scan_gap = 1'b0;
+    overload_gap = 1'b0;
     record_beyond = 1'b0;
     frame_commit = 1'b0;
     frame_close = 1'b0;
@@ -1264,6 +1267,7 @@ module line_arbiter_decide
           if (op_overload != 8'd0 && credit_available) begin
             emit = 1'b1;
             built_record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
+            overload_gap = 1'b1;
             next_overload = 8'd0;
             overload_write = 1'b1;
             replay = 1'b1;
@@ -1288,6 +1292,7 @@ module line_arbiter_decide
           if (op_overload != 8'd0 && credit_available) begin
             emit = 1'b1;
             built_record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
+            overload_gap = 1'b1;
             next_overload = 8'd0;
             overload_write = 1'b1;
             replay = 1'b1;
@@ -1336,6 +1341,7 @@ module line_arbiter_decide
           if (op_overload != 8'd0 && credit_available) begin
             emit = 1'b1;
             built_record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
+            overload_gap = 1'b1;
             next_overload = 8'd0;
             overload_write = 1'b1;
           end else if (credit_available) begin
@@ -1393,6 +1399,7 @@ module line_arbiter_decide
           if (credit_available) begin
             emit = 1'b1;
             built_record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
+            overload_gap = 1'b1;
             next_overload = 8'd0;
             overload_write = 1'b1;
             other_output = 1'b1;
@@ -1437,6 +1444,7 @@ module line_arbiter_decide
           if (credit_available) begin
             emit = 1'b1;
             built_record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);
+            overload_gap = 1'b1;
             next_overload = 8'd0;
             overload_write = 1'b1;
           end
@@ -1892,6 +1900,7 @@ module line_arbiter_decide
       frame_saved_valid <= 2'b00;
       frame_synced <= 2'b00;
       frame_gapped <= 2'b00;
+      frame_overload <= 2'b00;
       frame_beyond <= 2'b00;
       replace_valid <= 2'b00;
     end else if (op_kind != OP_NONE && !replay) begin
@@ -1902,6 +1911,7 @@ module line_arbiter_decide
         frame_saved_valid[frame_x] <= 1'b0;
         frame_synced[frame_x] <= 1'b0;
         frame_gapped[frame_x] <= 1'b0;
+        frame_overload[frame_x] <= 1'b0;
         frame_beyond[frame_x] <= record_beyond;
       end else if (record_beyond && frame_active[frame_x] && frame_channel[frame_x] == op_channel) begin
         frame_beyond[frame_x] <= 1'b1;
@@ -1913,6 +1923,9 @@ module line_arbiter_decide
         frame_high[frame_x] <= op_seq;
         if (!current_control.sync)
           frame_synced[frame_x] <= 1'b1;
+        // an overload gap that left after an earlier commit of the frame now lies inside its range
+        if (!frame_open && frame_overload[frame_x])
+          frame_gapped[frame_x] <= 1'b1;
       end
       for (int l = 0; l < 2; l++) begin
         if (frame_active[l] && frame_channel[l] == op_channel) begin
@@ -1926,6 +1939,8 @@ module line_arbiter_decide
             frame_synced[l] <= 1'b0;
             if (scan_gap)
               frame_gapped[l] <= 1'b1;
+            if (overload_gap && frame_committed[l])
+              frame_overload[l] <= 1'b1;
           end
         end
       end
@@ -1935,6 +1950,7 @@ module line_arbiter_decide
         frame_saved_valid[frame_x] <= 1'b0;
         frame_synced[frame_x] <= 1'b0;
         frame_gapped[frame_x] <= 1'b0;
+        frame_overload[frame_x] <= 1'b0;
         frame_beyond[frame_x] <= 1'b0;
       end
       if (frame_fail && record[REC_KIND_HI:REC_KIND_LO] == KIND_WITHDRAW && emit) begin
@@ -1954,6 +1970,7 @@ module line_arbiter_decide
         frame_committed[frame_x] <= 1'b0;
         frame_synced[frame_x] <= 1'b0;
         frame_gapped[frame_x] <= 1'b0;
+        frame_overload[frame_x] <= 1'b0;
       end
       if (frame_active[frame_x] || frame_open)
         frame_beyond[frame_x] <= 1'b1;
@@ -1972,11 +1989,14 @@ module line_arbiter_decide
         end
       end
     end else if (op_kind != OP_NONE && emit) begin
+      // A repeated decision sends only the channel's overload gap. Its numbers lie below every later commit and
+      // above every earlier one, so they fall inside a frame's range only when the frame commits again after it.
       for (int l = 0; l < 2; l++) begin
         if (frame_active[l] && frame_channel[l] == op_channel) begin
           frame_saved_valid[l] <= 1'b0;
           frame_synced[l] <= 1'b0;
-          frame_gapped[l] <= 1'b1;
+          if (frame_committed[l])
+            frame_overload[l] <= 1'b1;
         end
       end
     end

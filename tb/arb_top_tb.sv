@@ -2390,6 +2390,98 @@ module arb_top_tb;
                        gap_rise[1], gap_rise[0]));
     end
 
+    // Replacements after an overload gap. The leading line's failed frame of four commits two records with the
+    // last two credits and puts two into the overload gap, which leaves ahead of the withdraw once credits
+    // return. The gap lies above the withdrawn commits, so the trailing line's later copies of those still
+    // leave as replacements, while its copies of the two numbers in the gap are squashed.
+    begin
+      string counter_names[8] = '{"COMMITS", "SQUASHES", "HOLDS", "DROPS", "GAPS", "OVERLOADS", "REPLACEMENTS",
+                                  "WITHDRAWS"};
+      string name;
+      int channel;
+      int spare;
+      int failed_mark;
+      int counts_before[8];
+      int counts_after[8];
+      int rise[8];
+      phy_frame handle;
+      name = "replacements after an overload gap";
+      channel = 29;
+
+      // synchronize with the twin 30 words behind
+      mark = scoreboard[port].log.size();
+      frame = traffic.uniform_frame(port, channel, 1);
+      void'(traffic.queue_frame(lane_lead, frame));
+      void'(traffic.queue_frame(lane_trail, frame, 30));
+      wait_port_idle(port);
+
+      // spend the credits in hand down to two on another channel
+      sink_credits(port, 2, 1'b0);
+      wait_cycles(100);
+      spare = credits_in_hand(port) - 2;
+      if (spare > 0) begin
+        next_frame = traffic.uniform_frame(port, 28, spare);
+        void'(traffic.queue_frame(lane_lead, next_frame));
+        void'(traffic.queue_frame(lane_trail, next_frame));
+        wait_port_idle(port);
+      end
+      sink_credits(port, 2, 1'b1);
+      if (credits_in_hand(port) != 2)
+        miss($sformatf("%s: %0d credits in hand, expected 2", name, credits_in_hand(port)));
+
+      // failed frame on the leading line, credits back 500 cycles after it
+      arbiter_counters(port, counts_before);
+      scoreboard[port].overload_allowed = 1'b1;
+      e = traffic.next_number[port][channel];
+      frame = traffic.uniform_frame(port, channel, 4);
+      bad = frame;
+      traffic.flip_bit(bad, bad.size() - 1, 0);
+      failed_mark = scoreboard[port].log.size();
+      handle = traffic.queue_frame(lane_lead, bad);
+      wait_frame_sent(handle);
+      wait_cycles(500);
+      if (scoreboard[port].log.size() != failed_mark + 2)
+        miss($sformatf("%s: %0d records left with two credits", name, scoreboard[port].log.size() - failed_mark));
+      sink_credits(port, 32, 1'b0);
+
+      // the twin's copy once the withdraw has left
+      for (int guard = 0; guard < 2000 && scoreboard[port].count_kind(channel, failed_mark, 4) == 0; guard++)
+        @(posedge clk_core);
+      if (scoreboard[port].count_kind(channel, failed_mark, 4) == 0)
+        miss($sformatf("%s: no withdraw record 2000 cycles after credits returned", name));
+      scoreboard[port].overload_allowed = 1'b0;
+      void'(traffic.queue_frame(lane_trail, frame));
+      wait_port_idle(port);
+
+      frame = traffic.uniform_frame(port, channel, 1);
+      void'(traffic.queue_frame(lane_lead, frame));
+      void'(traffic.queue_frame(lane_trail, frame));
+      wait_port_idle(port);
+      arbiter_counters(port, counts_after);
+
+      expected = {};
+      expected.push_back(expect_record(1, e - 1, 0, lead, 0));
+      expected.push_back(expect_record(1, e, 0, lead, 0));
+      expected.push_back(expect_record(1, e + 1, 0, lead, 0));
+      expected.push_back(expect_record(2, e + 2, 2));
+      expected.push_back(expect_record(4, e, 2, lead));
+      expected.push_back(expect_record(3, e, 0, trail));
+      expected.push_back(expect_record(3, e + 1, 0, trail));
+      expected.push_back(expect_record(1, e + 4, 0, -1, 0));
+      scoreboard[port].check_list(name, channel, mark, expected);
+      for (int i = mark; i < scoreboard[port].log.size(); i++)
+        if (scoreboard[port].log[i].data[245:240] == channel && scoreboard[port].log[i].data[255:252] == 2
+            && scoreboard[port].log[i].data[249] !== 1'b1)
+          miss($sformatf("%s: the gap record has no overload bit", name));
+
+      // the twin's copies in the gap and of E + 4 are squashed
+      rise = '{3, 3, 0, 0, 0, 2, 2, 1};
+      for (int i = 0; i < 8; i++)
+        if (counts_after[i] - counts_before[i] != rise[i])
+          miss($sformatf("%s: %s rose by %0d, expected %0d", name, counter_names[i],
+                         counts_after[i] - counts_before[i], rise[i]));
+    end
+
     // failed frames reported behind records still queued in their decoder
     run_reports_behind_records(lane_lead, lane_trail);
 

@@ -5,3 +5,13 @@
 s/input  logic \[7:0\] report_count \[2\],/input  logic [11:0] report_count [2],/
 s/^  logic \[7:0\] op_count;/  logic [11:0] op_count;/
 s/{24'd0, op_count}/{20'd0, op_count}/g
+# an overload gap withholds a frame's replacement range only when the frame commits again after it
+s/^  logic \[1:0\] frame_gapped;$/&\n  logic [1:0] frame_overload;/
+s/^  logic scan_gap;$/&\n  logic overload_gap;/
+s/^    scan_gap = 1'b0;$/&\n    overload_gap = 1'b0;/
+s/^\( *\)record = gap_record(op_channel, current.expected - {24'd0, op_overload}, {24'd0, op_overload}, 1'b1);$/&\n\1overload_gap = 1'b1;/
+s/^      frame_gapped <= 2'b00;$/&\n      frame_overload <= 2'b00;/
+s/^\( *\)frame_gapped\[x_line\] <= 1'b0;$/&\n\1frame_overload[x_line] <= 1'b0;/
+/^        if (!current.sync)$/{n;s/^          frame_synced\[x_line\] <= 1'b1;$/&\n        if (!frame_open \&\& frame_overload[x_line])\n          frame_gapped[x_line] <= 1'b1;/}
+/^            if (scan_gap)$/{n;s/^              frame_gapped\[l\] <= 1'b1;$/&\n            if (overload_gap \&\& frame_committed[l])\n              frame_overload[l] <= 1'b1;/}
+s/^          frame_gapped\[l\] <= 1'b1;$/          if (frame_committed[l])\n            frame_overload[l] <= 1'b1;/

@@ -154,15 +154,6 @@ in signoff/pending.
 - The bound probe that filled every report entry in the failures runs
   (sources of 3d1973d, four entries) has not been repeated with the five
   entries of the committed queue.
-- When the trailing line sends its copies after a failed frame whose report
-  first sent a pending overload gap, the arbiter squashes those copies
-  instead of sending them as replacements, so two numbers are neither
-  delivered nor reported in a gap, where the reference model sends them.
-  The arbiter marks every open frame of the channel as gapped when a
-  repeated decision sends a record, which here includes the failing frame's
-  own overload gap. Whether an overload gap counts as a declared gap
-  (Walhalla-ARB arbitration, Failed frames) is not settled in the
-  specification, and the case is not in the bench.
 - Mutant survivors of the CI run of f093430. Top 95 (the write-back's
   waiting word taken as free) and 16 and 99 (every write-back, or every
   frame whose last message ends at its payload end, written as four words)
