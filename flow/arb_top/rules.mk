@@ -105,14 +105,18 @@ AT_LAYOUT_VIEWS := $(OPENROAD_SCRIPTS) flow/arb_top/views.tcl $(PHY_VIEWS)/rx_ph
 AT_LAYOUT_CORNER_SCRIPTS := $(AT_LAYOUT_VIEWS) flow/common/extract.tcl \
   $(LAYOUT_DECODER_VIEWS)/line_decoder_ss.lib $(LAYOUT_DECODER_VIEWS)/line_decoder_ff.lib
 
-.PHONY: scan-arb_top cts-arb_top grt-arb_top detail-route-arb_top eco-arb_top route-arb_top signoff-arb_top
+.PHONY: scan-arb_top tree-arb_top cts-arb_top grt-arb_top detail-route-arb_top eco-arb_top route-arb_top signoff-arb_top
 
 scan-arb_top: place-arb_top
 	$(call stage,$(AT)/4_1_scan.stamp,$(AT)/3_place.odb $(arb_top_SDC) $(AT_LAYOUT_VIEWS) flow/common/scan_stitch.tcl flow/arb_top/scan.tcl,\
 	  $(AT_LAYOUT_OPENROAD) -log $(AT)/4_1_scan.log flow/arb_top/scan.tcl > /dev/null)
 
-cts-arb_top: scan-arb_top
-	$(call stage,$(AT)/4_2_cts.stamp,$(AT)/4_1_scan.odb $(arb_top_SDC) $(AT_LAYOUT_CORNER_SCRIPTS) flow/common/clock_tree.tcl flow/arb_top/cts.tcl,\
+tree-arb_top: scan-arb_top
+	$(call stage,$(AT)/4_2_tree.stamp,$(AT)/4_1_scan.odb $(arb_top_SDC) $(AT_LAYOUT_CORNER_SCRIPTS) flow/common/clock_tree.tcl flow/arb_top/tree.tcl,\
+	  $(AT_LAYOUT_OPENROAD) -log $(AT)/4_2_tree.log flow/arb_top/tree.tcl > /dev/null)
+
+cts-arb_top: tree-arb_top
+	$(call stage,$(AT)/4_2_cts.stamp,$(AT)/4_2_tree.odb $(arb_top_SDC) $(AT_LAYOUT_CORNER_SCRIPTS) flow/common/clock_tree.tcl flow/arb_top/cts.tcl,\
 	  $(AT_LAYOUT_OPENROAD) -log $(AT)/4_2_cts.log flow/arb_top/cts.tcl > /dev/null)
 
 grt-arb_top: cts-arb_top
