@@ -239,8 +239,8 @@ Each line also has one frame state and one replacement range:
      - an overload gap of the channel left after the frame's first commit
    * - gapped
      - a gap that the frame cannot undo was declared on the channel while
-       the frame was open, or the frame committed again after an overload
-       gap set overload
+       the frame was open, a valid saved number was cleared, or the frame
+       committed again after an overload gap set overload
    * - replacement valid, channel, low, high
      - numbers of the last withdrawn frame whose twin copies leave as
        replacements
@@ -253,6 +253,8 @@ Saved and synchronized are also cleared when a twin commit or any
 replacement leaves on the channel, when an overload gap leaves, or when a
 number of the channel goes into the overload gap. After that the frame can
 no longer be undone exactly, and its failure withdraws only its own commits.
+Clearing a valid saved number sets gapped, since the gap that set it then
+stands whatever the frame's failure does.
 
 An overload gap holds numbers above every commit before it and below every
 commit after it, so it lies inside a frame's range only when the frame
@@ -837,3 +839,13 @@ expected number E and all credits available unless stated.
    link: overload gap (E + 2, 2), withdraw (line 0, first E, count 2). B's
    copies then give replacements of E and E + 1, and its E + 2 and E + 3 are
    squashed. ``REPLACEMENTS`` 2, ``WITHDRAWS`` 1, ``OVERLOADS`` 2.
+#. Failed frame whose declared gap stands. The channel is synchronized with
+   the last credit in hand, and B is disabled. A sends a frame of E to
+   E + 399 with a bad FCS, E to E + 254 go into the overload count, and the
+   decoder drops records at its full output queue. Forty credits send the
+   overload gap and the next commits, and A's first record after the drop
+   declares a gap at once, which sets saved. Later numbers go into the
+   overload count, which clears saved and sets gapped. The report sends the
+   overload gap and the withdraw of A's commits. B, enabled again, sends the
+   same frame with a good FCS. Its copies are squashed, no number of a gap
+   leaves again, and ``REPLACEMENTS`` does not rise.

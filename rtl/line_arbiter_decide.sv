@@ -1937,7 +1937,8 @@ module line_arbiter_decide
           end else if (other_output || overload_write || (emit && l != int'(x_line))) begin
             frame_saved_valid[l] <= 1'b0;
             frame_synced[l] <= 1'b0;
-            if (scan_gap)
+            // a gap whose saved number is cleared can no longer be undone by the frame's failure
+            if (scan_gap || (frame_saved_valid[l] && !(frame_open && l == int'(frame_x))))
               frame_gapped[l] <= 1'b1;
             if (overload_gap && frame_committed[l])
               frame_overload[l] <= 1'b1;
@@ -1995,6 +1996,8 @@ module line_arbiter_decide
         if (frame_active[l] && frame_channel[l] == op_channel) begin
           frame_saved_valid[l] <= 1'b0;
           frame_synced[l] <= 1'b0;
+          if (frame_saved_valid[l])
+            frame_gapped[l] <= 1'b1;
           if (frame_committed[l])
             frame_overload[l] <= 1'b1;
         end

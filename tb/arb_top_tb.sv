@@ -2495,6 +2495,157 @@ module arb_top_tb;
       run_report_order(lane_trail, lane_lead, failing == 1);
     end
 
+    // Failed frame whose declared gap stands. The leading line's frame of 400 fills the overload count while no
+    // credit is in hand, so its decoder drops records at the full output queue. With the trailing line
+    // disabled, the first record after the drop declares a gap at once, and once forty credits are spent the
+    // later numbers go into the overload count again. The failure withdraws the frame's commits and sets no
+    // replacement range, so the trailing line's copies are all squashed and no number of a gap leaves again.
+    // The block runs last because the leading decoder's DROPS no longer read 0 after it.
+    begin
+      string name;
+      int channel;
+      int spare;
+      int failed_mark;
+      int withdraw_index;
+      int declared;
+      int overload_after;
+      int counts_before[8];
+      logic [31:0] drops_before;
+      logic [31:0] drops;
+      longint granted;
+      longint deadline;
+      phy_frame handle;
+      name = "declared gap of a failed frame";
+      channel = 27;
+
+      // spend the credits in hand down to one on another channel
+      sink_credits(port, 1, 1'b0);
+      wait_cycles(100);
+      spare = credits_in_hand(port) - 1;
+      if (spare > 0) begin
+        next_frame = traffic.uniform_frame(port, 28, spare);
+        void'(traffic.queue_frame(lane_lead, next_frame));
+        void'(traffic.queue_frame(lane_trail, next_frame));
+        wait_port_idle(port);
+      end
+      sink_credits(port, 1, 1'b1);
+      if (credits_in_hand(port) != 1)
+        miss($sformatf("%s: %0d credits in hand, expected 1", name, credits_in_hand(port)));
+
+      // The channel is synchronized on the last credit, with the twin 30 words behind. A credit left for the
+      // failing frame would commit its first number ahead of the overload gap, which then withholds the
+      // replacement range by itself.
+      frame = traffic.uniform_frame(port, channel, 1);
+      void'(traffic.queue_frame(lane_lead, frame));
+      void'(traffic.queue_frame(lane_trail, frame, 30));
+      wait_port_idle(port);
+      if (credits_in_hand(port) != 0)
+        miss($sformatf("%s: %0d credits in hand, expected none", name, credits_in_hand(port)));
+
+      // failing frame of 400, trailing line disabled
+      arbiter_counters(port, counts_before);
+      read_register(decoder_base(lane_lead) + DEC_DROPS, drops_before);
+      u_ahb.write32(arbiter_base(port) + ARB_LINE_CTRL, 32'(1 << lead));
+      scoreboard[port].overload_allowed = 1'b1;
+      e = traffic.next_number[port][channel];
+      frame = traffic.uniform_frame(port, channel, 400);
+      bad = frame;
+      traffic.flip_bit(bad, bad.size() - 1, 0);
+      failed_mark = scoreboard[port].log.size();
+      handle = traffic.queue_frame(lane_lead, bad);
+
+      // forty credits after 20 drops
+      deadline = cycle + 5000;
+      drops = drops_before;
+      while (drops - drops_before < 20 && cycle < deadline)
+        read_register(decoder_base(lane_lead) + DEC_DROPS, drops);
+      if (drops - drops_before < 20)
+        miss($sformatf("%s: decoder %0d DROPS rose by %0d, expected 20 or more", name, lane_lead,
+                       drops - drops_before));
+      granted = credits_granted(port);
+      sink_credits(port, 40, 1'b0);
+      while (credits_granted(port) - granted < 40)
+        @(posedge clk_core);
+      sink_credits(port, 40, 1'b1);
+
+      // credits back once the report waits
+      wait_frame_sent(handle);
+      wait_cycles(300);
+      sink_credits(port, 32, 1'b0);
+      for (int guard = 0; guard < 2000 && scoreboard[port].count_kind(channel, failed_mark, 4) == 0; guard++)
+        @(posedge clk_core);
+      scoreboard[port].overload_allowed = 1'b0;
+
+      // The trailing line's good copy is queued loose, since the numbers of the gaps and of the withdrawn
+      // commits stay lost.
+      u_ahb.write32(arbiter_base(port) + ARB_LINE_CTRL, 32'h3);
+      void'(traffic.queue_frame(lane_trail, frame, 0, -1, LOOSE));
+      wait_port_idle(port);
+
+      frame = traffic.uniform_frame(port, channel, 1);
+      void'(traffic.queue_frame(lane_lead, frame));
+      void'(traffic.queue_frame(lane_trail, frame));
+      wait_port_idle(port);
+
+      // no gapped number leaves again
+      withdraw_index = -1;
+      declared = 0;
+      overload_after = 0;
+      for (int i = failed_mark; i < scoreboard[port].log.size(); i++) begin
+        logic [255:0] data;
+        int again;
+        int unsigned first_again;
+        data = scoreboard[port].log[i].data;
+        if (data[245:240] != channel)
+          continue;
+        if (data[255:252] == 4 && withdraw_index < 0)
+          withdraw_index = i;
+        if (data[255:252] != 2)
+          continue;
+        if (!data[249])
+          declared++;
+        else if (declared > 0)
+          overload_after++;
+        again = 0;
+        for (int j = i + 1; j < scoreboard[port].log.size(); j++) begin
+          logic [255:0] later;
+          later = scoreboard[port].log[j].data;
+          if (later[245:240] == channel && later[255:252] inside {1, 3}
+              && later[239:208] - data[239:208] < data[191:160]) begin
+            if (again == 0)
+              first_again = later[239:208];
+            again++;
+          end
+        end
+        if (again > 0)
+          miss($sformatf("%s: %0d numbers of gap (%0d, %0d) left after it, the first %0d", name, again,
+                         data[239:208], data[191:160], first_again));
+      end
+      if (declared == 0)
+        miss($sformatf("%s: no gap was declared during the frame", name));
+      if (overload_after == 0)
+        miss($sformatf("%s: no overload gap left after the declared gap", name));
+
+      // records after the withdraw
+      if (withdraw_index < 0) begin
+        miss($sformatf("%s: no withdraw record", name));
+      end else begin
+        if (scoreboard[port].log[withdraw_index].data[251] != lead)
+          miss($sformatf("%s: the withdraw is of line %0d, expected %0d", name,
+                         scoreboard[port].log[withdraw_index].data[251], lead));
+        if (scoreboard[port].count_kind(channel, withdraw_index, 3) > 0)
+          miss($sformatf("%s: %0d replacement records after the withdraw", name,
+                         scoreboard[port].count_kind(channel, withdraw_index, 3)));
+        expected = {};
+        expected.push_back(expect_record(1, e + 400, 0, 0, 0));
+        scoreboard[port].check_list({name, ", messages after the withdraw"}, channel, withdraw_index + 1, expected,
+                                    1);
+      end
+      check_counter_rise(port, ARB_REPLACEMENTS, "REPLACEMENTS", counts_before[6], 0, name);
+      check_counter_rise(port, ARB_WITHDRAWS, "WITHDRAWS", counts_before[7], 1, name);
+      check_counter_rise(port, ARB_SQUASHES, "SQUASHES", counts_before[1], 401, name);
+    end
+
     wait_lanes_idle(200);
     scoreboard[port].check_complete("failures");
     check_arbiter_counters(port, "failures");
@@ -2512,6 +2663,10 @@ module arb_top_tb;
 
   function automatic int credits_in_hand(int link);
     return link == 0 ? u_sink0.outstanding : u_sink1.outstanding;
+  endfunction
+
+  function automatic longint credits_granted(int link);
+    return link == 0 ? u_sink0.granted : u_sink1.granted;
   endfunction
 
   // The leading line's failed frame commits with the last credit, so its report replays until credits

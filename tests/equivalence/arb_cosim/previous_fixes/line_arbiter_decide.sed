@@ -15,3 +15,6 @@ s/^\( *\)frame_gapped\[x_line\] <= 1'b0;$/&\n\1frame_overload[x_line] <= 1'b0;/
 /^        if (!current.sync)$/{n;s/^          frame_synced\[x_line\] <= 1'b1;$/&\n        if (!frame_open \&\& frame_overload[x_line])\n          frame_gapped[x_line] <= 1'b1;/}
 /^            if (scan_gap)$/{n;s/^              frame_gapped\[l\] <= 1'b1;$/&\n            if (overload_gap \&\& frame_committed[l])\n              frame_overload[l] <= 1'b1;/}
 s/^          frame_gapped\[l\] <= 1'b1;$/          if (frame_committed[l])\n            frame_overload[l] <= 1'b1;/
+# clearing a valid saved number sets gapped
+s/^            frame_synced\[l\] <= 1'b0;$/&\n            if (frame_saved_valid[l] \&\& !(frame_open \&\& l == int'(x_line)))\n              frame_gapped[l] <= 1'b1;/
+s/^          frame_synced\[l\] <= 1'b0;$/&\n          if (frame_saved_valid[l])\n            frame_gapped[l] <= 1'b1;/
