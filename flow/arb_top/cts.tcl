@@ -19,10 +19,12 @@ set fanout_before [functional_fanout]
 
 # Setup repair on the propagated clocks, before hold repair. Gate clones and pin swaps are left out, since the
 # fanout check below takes a cloned gate or a swapped input pin for a changed functional load (FLW-0045 named
-# 13 flops after a repair with pin swaps). Unbounded, the repair ran over 5 hours at 4 threads on top 77's tree
-# (2,883 failing endpoints) without an end, so it works on the worst 20% of the failing endpoints and leaves out
-# the last pass of sizing over all of them; the routed ECO repairs what remains.
-repair_timing -setup -max_utilization 72 -skip_gate_cloning -skip_pin_swap -repair_tns 20 -skip_last_gasp
+# 13 flops after a repair with pin swaps). Unbounded, the repair ran over 5 hours on top 77's tree without an
+# end, and bounded to the worst 20% of the failing endpoints for over 2.5 hours. It takes about 20 iterations a
+# minute on top 81's tree, so it stops after 600, and it only removes buffers, sizes and swaps, which gained more
+# per iteration there than the default moves with buffering. The routed ECO repairs what remains.
+repair_timing -setup -max_utilization 72 -skip_gate_cloning -skip_pin_swap -repair_tns 20 -skip_last_gasp \
+  -sequence unbuffer,sizeup,swap -max_iterations 600 -verbose
 detailed_placement -max_displacement {1000 200}
 stage_report setup_repair
 # one call makes a single pass over the failing endpoints and leaves about 140 ps behind the gated
