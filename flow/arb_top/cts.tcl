@@ -20,9 +20,10 @@ set fanout_before [functional_fanout]
 # Setup repair on the propagated clocks, before hold repair. Gate clones and pin swaps are left out, since the
 # fanout check below takes a cloned gate or a swapped input pin for a changed functional load (FLW-0045 named
 # 13 flops after a repair with pin swaps). Unbounded, the repair ran over 5 hours on top 77's tree without an
-# end, and bounded to the worst 20% of the failing endpoints for over 2.5 hours. It takes about 20 iterations a
-# minute on top 81's tree, so it stops after 600, and it only removes buffers, sizes and swaps, which gained more
-# per iteration there than the default moves with buffering. The routed ECO repairs what remains.
+# end, and bounded to the worst 20% of the failing endpoints for over 2.5 hours. On top 81's tree it took about 20
+# iterations a minute and had flattened by 600. Past that bound it makes one move on each of its remaining
+# endpoints and ends with a threshold swap (952 iterations and 465 swaps there). Buffer removal, sizing and
+# swaps gained as much per iteration as the default moves and insert no cells. The routed ECO repairs the rest.
 repair_timing -setup -max_utilization 72 -skip_gate_cloning -skip_pin_swap -repair_tns 20 -skip_last_gasp \
   -sequence unbuffer,sizeup,swap -max_iterations 600 -verbose
 detailed_placement -max_displacement {1000 200}
