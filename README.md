@@ -16,9 +16,9 @@ M6 red, M7 purple), drawn from its GDS by `make doc/images/arb_top_route.png`:
 the PHY in the south-west corner, the four decoders in two rows with their
 SRAMs, and the 64 um spine between them, which carries the arbiters'
 east-west wiring on M6. The routed decoder of the committed sources is in
-doc/images/line_decoder_route.png, drawn from its GDS, and the placed top 77
-in doc/images/arb_top_place.png, drawn from its DEF by
-`make doc/images/arb_top_place.png`.
+doc/images/line_decoder_route.png, drawn from its GDS, and the placed top 81
+(the sources of f0a4e46) in doc/images/arb_top_place.png, drawn from its DEF
+by `make doc/images/arb_top_place.png`.
 
 ## Status
 
@@ -34,20 +34,18 @@ signed off. Its sign-off run (18:52 to 19:46 UTC on 2026-12-28, `make
 signoff-line_decoder`) ended SIGNOFF PASS with 27 checks passed. Setup is
 +7.7 ps at SS and hold +9.8 ps at FF (runs/25_report_queue.rst).
 
-The top is not signed off. The committed sources have been laid out by
-the flow through placement and the scan stage ("top 77",
-runs/25_report_queue.rst), and again from an empty build folder on a new
-machine at 8 threads ("top 79", runs/27_mapping_and_rebuild.rst), which
-gave the same figures to the last digit. Neither clock tree stage finished
-its setup repair: top 77's ran over 5 hours unbounded, and top 79's,
-bounded to the worst 20% of the failing endpoints, was stopped after
-2 h 35 min without an end. The top's
+The top is not signed off, and no layout of the committed sources has
+finished. The sources of f0a4e46, whose RTL the later commits keep, were
+laid out from synthesis as "top 81" (runs/28_declared_gap_and_top_81.rst)
+through placement, the scan stage and the clock tree stage, with the tree's
+setup repair bounded to 600 iterations. It has not been routed. The top's
 stages up to its detailed route read views of the decoder's global-routed
 database, so that the top's layout does not wait for the decoder's route,
 and its ECO stage, final database and sign-off read the routed decoder's
-views. The last top that was routed and taken through sign-off is the "ECO
-top", built from the sources of f8de8d4 with an earlier decoder
-(runs/14_eco.rst). Its whole sign-off run (19:26 to 20:56 UTC on
+views. The last top layout that finished, routed and taken through sign-off, is
+the "ECO top", built from the sources of f8de8d4 with an earlier decoder
+(runs/14_eco.rst). It holds none of the arbiter's and the top's later
+mends. Its whole sign-off run (19:26 to 20:56 UTC on
 2026-12-25) gave SIGNOFF OPEN with 23 checks passed and none failed. Its
 databases no longer exist, and the rows of the table below that name it,
 like the top's rows in signoff/pending, give its figures.
@@ -63,10 +61,10 @@ like the top's rows in signoff/pending, give its figures.
 | decoder power, workload | none set | 29.1 mW at TT (estimate) | decoder sign-off run |
 | decoder utilization, routed | 53% +- 3 | 62.54%, missed | `make check-utilization` on the decoder of 2026-12-28 |
 | decoder cells | planned 26,000, ceiling 52,000 | 36,262 synthesized | `make synth-line_decoder` |
-| top cells of its own | planned 16,500, ceiling 33,000 | 98,363 synthesized; ECO top 81,832 counted by its sign-off run; missed | `make synth-arb_top`, top sign-off run |
-| top setup, placed, SS | at least -0.047 ns | -0.145 ns in `u_arbiter1`'s decide stage (TNS -72.4 ns over 1,830 endpoints); -0.144 ns after the scan stage; missed | placement and scan stages of top 77, repeated by top 79 |
-| top setup after the clock tree, SS | 0 | top 77: -0.320 ns with the tree built, before its setup and hold repair (TNS -291.3 ns over 2,883 endpoints, hold -0.205 ns); the stage had not finished; missed | clock tree stage of top 77 (its first report), repeated by top 79 |
-| top global route | no overflow | not run on the committed sources; top 74 after its tree: 201 overflowed edges in a short probe, beside `u_arbiter0`'s register file | runs/22_scan_port_budget.rst |
+| top cells of its own | planned 16,500, ceiling 33,000 | 101,526 synthesized (top 81); ECO top 81,832 counted by its sign-off run; missed | `make synth-arb_top` of f0a4e46, top sign-off run |
+| top setup, placed, SS | at least -0.047 ns | top 81: -0.141 ns into `u_arbiter0`'s register file read address (TNS -5.0 ns over 311 endpoints); -0.140 ns after the scan stage (TNS -1.2 ns, 80 endpoints); missed | placement and scan stages of top 81 |
+| top setup after the clock tree, SS | 0 | top 81: -0.228 ns with the tree built, before its repair (TNS -167.2 ns over 2,370 endpoints, hold -0.199 ns); -0.195 ns after the stage's bounded setup repair and its hold repair (TNS -134.3 ns over 2,247 endpoints, the worst two at scan outputs and the worst register path -0.149 ns), hold in func mode +16.8 ps at SS and +9.4 ps at FF; missed | tree and clock tree stages of top 81 |
+| top global route | no overflow | top 81 after its tree: 50 overflowed edges after 10 extra iterations, at and beside the west edge of `u_arbiter0`'s register file; the flow's stage, with up to 50 extra iterations, has not finished; missed | global route probe of top 81 (runs/28_declared_gap_and_top_81.rst) |
 | top setup, routed | 0 | ECO top: -0.558 ns SS, -0.228 ns TT, -0.152 ns FF in func, shift passes; missed | top sign-off run of the ECO top |
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; missed | top sign-off run of the ECO top |
 | top slew | 0.32 ns | ECO top: 33 pins over at SS, worst 1.016 ns at the `scan_en` tree's top buffers; missed | top sign-off run of the ECO top |
@@ -77,7 +75,7 @@ like the top's rows in signoff/pending, give its figures.
 | top gate-level bench | every run passes | ECO top: passes, 22 items | top sign-off run of the ECO top |
 | top static IR, with the workload | at most 2% | ECO top: VDD 1.59%, VSS 1.77% (estimate) | top sign-off run of the ECO top |
 | top power, workload | none set | ECO top: 75.1 mW at TT (estimate) | top sign-off run of the ECO top |
-| scan chains | at most 1,600 flops | decoder 1,722 and 1,723, top 6,123 and 6,124 (top 77's scan stage); missed | `make check-scan-line_decoder` (4 of 4 chains shift), scan stage of top 77 |
+| scan chains | at most 1,600 flops | decoder 1,722 and 1,723, top 6,124 and 6,125 (top 81's scan stage); missed | `make check-scan-line_decoder` (4 of 4 chains shift), scan stage of top 81 |
 | top scan shift | every chain shifts | ECO top: 4 of 4 | `make check-scan-arb_top` |
 | SLVT share | at most 35% | decoder 9.3%, ECO top 11.9% | `make check-slvt-line_decoder check-slvt-arb_top` |
 | static IR at the PHY supply pins, 50 mA, bare grid | at most 2% (12.6 mV) | VDD 9.62 mV, VSS 10.68 mV | `make check-phy-ir` (runs/top_pdn_phy_ir.rst) |
@@ -88,9 +86,9 @@ like the top's rows in signoff/pending, give its figures.
 | latency, first held record after its filler | at most 17 cycles | 17 | `make check-latency` |
 | no unknown control output after reset | 0 | 0 of 18,992 edges | `make check-xprop` |
 | drain rate of held runs | 1,000 records per kcycle | 1,000 | bench run `+test=workload` |
-| testbench | every run passes | 12 of 12 runs at both levels, 16 items at the top and 15 at the decoder (CI run of f093430, from 17:10 UTC on 2026-12-28) | `signoff run signoff/arb_top.toml --only bench` |
+| testbench | every run passes | 12 of 12 runs at both levels, 16 items at the top and 15 at the decoder (CI run of f0a4e46, from 16:47 UTC on 2026-12-30) | `signoff run signoff/arb_top.toml --only bench` |
 | coverage | 90% of lines and branches | top 98.2% and 97.5%, decoder 98.6% and 98.2% (same run) | `--only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, decoder 29 of 30 and 20 of 20 (same run) | `--only mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20, decoder 29 of 30 and 20 of 20 (same run) | `--only mutants` |
 
 Figures rest on the typical-only SRAM views and are estimates. Misses stand
 in signoff/pending.
@@ -98,31 +96,31 @@ in signoff/pending.
 ## Open items
 
 - The top misses its clock. The ECO top misses setup by 0.558 ns at SS
-  after routing. Top 77 (the committed sources) places at -0.145 ns and
-  reads -0.320 ns once its clock tree is built, before the stage's setup
-  and hold repair, which has not finished on this netlist: unbounded it ran
-  over 5 hours, and bounded to the worst 20% of the failing endpoints
-  without the last gasp (top 79) it was stopped after 2 h 35 min.
-  Its worst placed path runs through `u_arbiter1`'s decide stage, from
-  `frame_x_high` into `link_built[191]`, and on top 76 the worst ran from
-  `u_arbiter0`'s queue record counts into its register file's half-cycle
-  read address. With the tree built, the worst paths start at flops behind
-  clock gates, whose clock comes up to 180 ps after the register leaves
-  that hold the gates themselves, and end on gate enables and on the decide
-  stage's registers (-0.320 ns from `u_arbiter1.u_decide.op_first[27]` to
-  a gate's enable). Between netlists of nearly the same sources a
-  family's worst endpoint moves by up to 0.1 ns on paths that a change does
-  not touch, so one placement is not a bound. The synthesis script's ABC
-  step recovers area on every path up to one required time for the whole
-  top, and maps counters far from a change as ripple carries that miss
-  once wired (runs/27_mapping_and_rebuild.rst); a change is therefore first
-  ranked by `make synth-timing-arb_top` (committed sources: -0.159 ns, 64
-  failing endpoints with no wires). The changes tried on this path
-  and taken back are listed in runs/README.rst. Split clock gates, gates
-  hung higher in the tree and a decision without clock gates were probed at
-  the tree stage (runs/26_gated_branch_probes.rst). The last brings the
-  worst register endpoint from -0.320 to -0.202 ns for 5% more area, and
-  none closes the decision's paths, whose logic and wire after the
+  after routing. Top 81 (the sources of f0a4e46) places at -0.141 ns, with
+  its worst path from `u_arbiter0.frame_count` into its register file's
+  half-cycle read address, and reads -0.228 ns once its clock tree is
+  built (TNS -167.2 ns over 2,370 endpoints). The worst of those are the
+  scan outputs, which are timed in the tree stage with `scan_en` free and
+  whose last flops sit behind clock gates, then `cfg_valid` and the decide
+  stage's registers and gate enables. With the tree built, the worst
+  register paths start at flops behind clock gates, whose clock comes up to
+  180 ps after the register leaves that hold the gates themselves. The
+  tree's setup repair gained about 1.5 ns of TNS per 100 iterations after
+  its first 500 here, and the stage now stops it at 600. It took the tree
+  from -0.228 to -0.195 ns and from -167.2 to -129.7 ns of TNS, and hold
+  repair then added 21,973 cells. Between netlists of nearly the same
+  sources a family's worst endpoint moves by up to 0.1 ns on paths that a change does not touch, so one placement is not
+  a bound. The synthesis script's ABC step recovers area on every path up
+  to one required time for the whole top, and maps counters far from a
+  change as ripple carries that miss once wired
+  (runs/27_mapping_and_rebuild.rst); a change is therefore first ranked by
+  `make synth-timing-arb_top` (top 81: -0.155 ns, 14 failing endpoints
+  with no wires). The changes tried on the decision's paths and taken back
+  are listed in runs/README.rst. Split clock gates, gates hung higher in
+  the tree and a decision without clock gates were probed at the tree stage
+  (runs/26_gated_branch_probes.rst). The last brings the worst register
+  endpoint of top 77 from -0.320 to -0.202 ns for 5% more area, and none
+  closes the decision's paths, whose logic and wire after the
   clock-to-output take about 150 ps more than a clean clock leaves.
 - Global routing after the tree has not converged on recent sources. Top
   74's global route stage was stopped after 10 of its 50 extra iterations,
@@ -131,12 +129,14 @@ in signoff/pending.
   tree stage's hold misses are mostly scan shift paths into the `SI` pins
   of flops behind clock gates, whose clock comes later than that of the
   chain's previous flop (for example -52.6 ps into
-  `u_cfg_bridge.hold_target[2]` on top 76). Top 77 has not reached global
-  routing.
-- The top's own cells (98,363 synthesized) stay far above their ceiling of
+  `u_cfg_bridge.hold_target[2]` on top 76). On top 81 a global route with
+  10 extra iterations left 50 overflowed edges, at and beside the west edge
+  of `u_arbiter0`'s register file, and the flow's stage, which allows up to
+  50, has not finished. Top 81 has not been routed.
+- The top's own cells (101,526 synthesized in top 81) stay far above their ceiling of
   33,000. The arbiters keep 256-bit records in flops.
 - Scan chains are longer than 1,600 flops at both levels (decoder 1,723,
-  top 6,124), since each level has four scan ports.
+  top 6,125), since each level has four scan ports.
 - The routed decoder's utilization (62.54%) misses the plan's 53% +- 3.
 - Flat timing of the ECO top missed func setup by 0.558 ns at SS and func
   hold by 0.025 ns at FF on 22 endpoints inside the decoders, which neither
@@ -154,7 +154,7 @@ in signoff/pending.
 - The bound probe that filled every report entry in the failures runs
   (sources of 3d1973d, four entries) has not been repeated with the five
   entries of the committed queue.
-- Mutant survivors of the CI run of f093430. Top 95 (the write-back's
+- Mutant survivors of the CI run of f0a4e46. Top 95 (the write-back's
   waiting word taken as free) and 16 and 99 (every write-back, or every
   frame whose last message ends at its payload end, written as four words)
   need a decoder inside the block fed back to back beside a busy
@@ -172,9 +172,18 @@ in signoff/pending.
   one of its decoder's four pending entries until its verdict, so the line
   queue and the input register never hold more than four records, however
   `rec_ready` counts. Top 6 holds bit 0 of a decoder report entry's count of
-  records ahead at 1, and has not been read. Decoder 6 changes the
+  records ahead at 1, and has not been read. Top 90 inverts the reset
+  value of a line queue's report entry counts of records ahead. By reading
+  the RTL it cannot change an output, since a count is read only while its
+  entry's report is pending, and each report's arrival loads it first. No
+  proof was run. Decoder 6 changes the
   aligner's template choice only in the cycle of the context lookup, in
   which the normalizer takes no byte. No test was written for these.
+- A failed frame with an overload gap between two of its commits, whose
+  range the overload gap withholds, has no testbench case of its own. The
+  block "declared gap of a failed frame" spends the last credit before its
+  failing frame, because with a credit left the frame meets this case
+  instead and passes on earlier sources too.
 - The held-run latency meets 17 cycles with no margin.
 - The decoder's ECO stage routes the repaired placement again along the
   routed database's guides. Sign-off reads the reset paths into clock gate
