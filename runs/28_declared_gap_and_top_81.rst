@@ -179,3 +179,16 @@ global routing), ended with::
 and beside the west edge of ``u_arbiter0``'s register file (placed at
 183.6, 121.0 um), with the queue's and the decision's nets among their
 sources. Top 74's probe had left 201 edges in the same place.
+
+The stage itself ran its 50 extra iterations in 68 minutes (19:41 to 20:49
+UTC) and stopped::
+
+   Total          8859009       2073377           23.40%             4 /  0 / 24
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Its 12 places of overflow lie at x 183 to 185 um and y 104 to 119 um, just
+south of ``u_arbiter0``'s register file on the line of its west edge, on
+M2, M4 and M5. The stage saves no database on overflow, so top 81 has not
+been routed. Why the wiring gathers there has not been read. The register
+file's pin side, the cells packed against it and the spine's M6 wiring are
+the places to read first, with the congestion map and the layout picture.

@@ -1028,11 +1028,11 @@ propagated clocks.
    * - top 81
      - the sources of f0a4e46 from synthesis by make (``THREADS=8`` to the tree, 4 for its repair), the tree
        stage split in two and its setup repair bounded to 600 iterations
-     - clock tree; global route probed (the flow's global route stage not finished)
+     - clock tree; global route stopped on overflow (GRT-0116)
      - -0.141 (placement), -0.140 (scan); -0.228 with the tree; -0.195 after the tree's repair
      - -5.0 (placement), -1.2 (scan), -167.2 (tree); -134.3 (tree, repaired)
      - +0.018 (scan); -0.199 (tree); +0.009 (tree, repaired)
-     - 50 after 10 extra iterations (probe)
+     - 24 after 50 extra iterations (50 after 10 in a probe)
      - not routed
      - 108,721 cells placed, 17,029 um2 (scan); 136,607 cells, 19,714 um2 (tree)
      - 28_declared_gap_and_top_81.rst

@@ -38,7 +38,8 @@ The top is not signed off, and no layout of the committed sources has
 finished. The sources of f0a4e46, whose RTL the later commits keep, were
 laid out from synthesis as "top 81" (runs/28_declared_gap_and_top_81.rst)
 through placement, the scan stage and the clock tree stage, with the tree's
-setup repair bounded to 600 iterations. It has not been routed. The top's
+setup repair bounded to 600 iterations. Its global route stopped on 24
+overflowed edges, and it has not been routed. The top's
 stages up to its detailed route read views of the decoder's global-routed
 database, so that the top's layout does not wait for the decoder's route,
 and its ECO stage, final database and sign-off read the routed decoder's
@@ -64,7 +65,7 @@ like the top's rows in signoff/pending, give its figures.
 | top cells of its own | planned 16,500, ceiling 33,000 | 101,526 synthesized (top 81); ECO top 81,832 counted by its sign-off run; missed | `make synth-arb_top` of f0a4e46, top sign-off run |
 | top setup, placed, SS | at least -0.047 ns | top 81: -0.141 ns into `u_arbiter0`'s register file read address (TNS -5.0 ns over 311 endpoints); -0.140 ns after the scan stage (TNS -1.2 ns, 80 endpoints); missed | placement and scan stages of top 81 |
 | top setup after the clock tree, SS | 0 | top 81: -0.228 ns with the tree built, before its repair (TNS -167.2 ns over 2,370 endpoints, hold -0.199 ns); -0.195 ns after the stage's bounded setup repair and its hold repair (TNS -134.3 ns over 2,247 endpoints, the worst two at scan outputs and the worst register path -0.149 ns), hold in func mode +16.8 ps at SS and +9.4 ps at FF; missed | tree and clock tree stages of top 81 |
-| top global route | no overflow | top 81 after its tree: 50 overflowed edges after 10 extra iterations, at and beside the west edge of `u_arbiter0`'s register file; the flow's stage, with up to 50 extra iterations, has not finished; missed | global route probe of top 81 (runs/28_declared_gap_and_top_81.rst) |
+| top global route | no overflow | top 81 after its tree: 24 overflowed edges after 50 extra iterations, all just south of `u_arbiter0`'s register file on the line of its west edge; the stage stopped on the overflow (GRT-0116); missed | global route stage of top 81 (runs/28_declared_gap_and_top_81.rst) |
 | top setup, routed | 0 | ECO top: -0.558 ns SS, -0.228 ns TT, -0.152 ns FF in func, shift passes; missed | top sign-off run of the ECO top |
 | top hold, routed | 0 | ECO top: func passes at every corner; shift -0.198 ns SS on 120 capture paths into the lane FIFOs' synchronizers; missed | top sign-off run of the ECO top |
 | top slew | 0.32 ns | ECO top: 33 pins over at SS, worst 1.016 ns at the `scan_en` tree's top buffers; missed | top sign-off run of the ECO top |
@@ -129,10 +130,12 @@ in signoff/pending.
   tree stage's hold misses are mostly scan shift paths into the `SI` pins
   of flops behind clock gates, whose clock comes later than that of the
   chain's previous flop (for example -52.6 ps into
-  `u_cfg_bridge.hold_target[2]` on top 76). On top 81 a global route with
-  10 extra iterations left 50 overflowed edges, at and beside the west edge
-  of `u_arbiter0`'s register file, and the flow's stage, which allows up to
-  50, has not finished. Top 81 has not been routed.
+  `u_cfg_bridge.hold_target[2]` on top 76). Top 81's global route stage
+  left 24 overflowed edges after its 50 extra iterations and stopped on
+  them, so top 81 has not been routed. All 12 places lie at x 183 to
+  185 um and y 104 to 119 um, just south of `u_arbiter0`'s register file
+  (placed at 183.6, 121.0 um) on the line of its west edge. Why the
+  overflow gathers there has not been read.
 - The top's own cells (101,526 synthesized in top 81) stay far above their ceiling of
   33,000. The arbiters keep 256-bit records in flops.
 - Scan chains are longer than 1,600 flops at both levels (decoder 1,723,
