@@ -189,6 +189,8 @@ UTC) and stopped::
 Its 12 places of overflow lie at x 183 to 185 um and y 104 to 119 um, just
 south of ``u_arbiter0``'s register file on the line of its west edge, on
 M2, M4 and M5. The stage saves no database on overflow, so top 81 has not
-been routed. Why the wiring gathers there has not been read. The register
-file's pin side, the cells packed against it and the spine's M6 wiring are
-the places to read first, with the congestion map and the layout picture.
+been routed. The register file's 210 pins all lie on one edge of its
+abstract (x = 0), which its FN orientation puts on its east side, so nets
+from the cells west of it may pass round its south end to reach them. That
+reading comes from the abstract and the placement alone; the congestion map
+and the routes of the overflowed nets have not been read.

@@ -134,8 +134,10 @@ in signoff/pending.
   left 24 overflowed edges after its 50 extra iterations and stopped on
   them, so top 81 has not been routed. All 12 places lie at x 183 to
   185 um and y 104 to 119 um, just south of `u_arbiter0`'s register file
-  (placed at 183.6, 121.0 um) on the line of its west edge. Why the
-  overflow gathers there has not been read.
+  (placed at 183.6, 121.0 um) on the line of its west edge. Its pins all
+  lie on the east side as placed, so wiring from the west may pass round
+  its south end. That cause is read from the abstract and the placement
+  only, not from the congestion map.
 - The top's own cells (101,526 synthesized in top 81) stay far above their ceiling of
   33,000. The arbiters keep 256-bit records in flops.
 - Scan chains are longer than 1,600 flops at both levels (decoder 1,723,
